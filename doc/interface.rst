@@ -1,0 +1,801 @@
+Interface
+=========
+
+This page defines what is seen at the ports of ``hnsf_top`` and ``hnsf_bank`` and at
+the register ring. Cycle counts are rising edges of ``clk`` unless a ring clock is
+named. Field positions and code points are also in ``rtl/common/hnsf_pkg.sv``, and the two
+agree.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, asserted low asynchronously, released through a synchronizer
+   * - ``mesh_rxreq_flitv``, ``mesh_rxreq_flit``
+     - in
+     - 1, 128
+     - ``clk``
+     - REQ flit from the mesh
+   * - ``mesh_rxreq_lcrdv``
+     - out
+     - 1
+     - ``clk``
+     - one REQ link credit to the mesh
+   * - ``mesh_txsnp_flitv``, ``mesh_txsnp_flit``
+     - out
+     - 1, 96
+     - ``clk``
+     - SNP flit to the mesh
+   * - ``mesh_txsnp_lcrdv``
+     - in
+     - 1
+     - ``clk``
+     - one SNP link credit from the mesh
+   * - ``mesh_rxrsp_flitv``, ``mesh_rxrsp_flit``, ``mesh_rxrsp_lcrdv``
+     - in, in, out
+     - 1, 64, 1
+     - ``clk``
+     - RSP channel in
+   * - ``mesh_txrsp_flitv``, ``mesh_txrsp_flit``, ``mesh_txrsp_lcrdv``
+     - out, out, in
+     - 1, 64, 1
+     - ``clk``
+     - RSP channel out
+   * - ``mesh_rxdat_flitv``, ``mesh_rxdat_flit``, ``mesh_rxdat_lcrdv``
+     - in, in, out
+     - 1, 288, 1
+     - ``clk``
+     - DAT channel in
+   * - ``mesh_txdat_flitv``, ``mesh_txdat_flit``, ``mesh_txdat_lcrdv``
+     - out, out, in
+     - 1, 288, 1
+     - ``clk``
+     - DAT channel out
+   * - ``mesh_rxlinkactivereq``, ``mesh_rxlinkactiveack``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - activation of the inbound link (REQ, RSP, DAT in)
+   * - ``mesh_txlinkactivereq``, ``mesh_txlinkactiveack``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - activation of the outbound link (SNP, RSP, DAT out)
+   * - ``pm_off_req``, ``pm_flush_done``
+     - in
+     - 1, 1
+     - ``clk``
+     - power-manager request and flush completion
+   * - ``pm_off_ack``, ``pm_filtered``
+     - out
+     - 1, 1
+     - ``clk``
+     - power-manager acknowledge and filtered-mode indication
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, asserted low asynchronously, released through a synchronizer
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - ring words from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - ring words to the next node
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 21
+     - both
+     - scan shift enable and chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     - both
+     - chain outputs
+
+Chains 0 to 15 are the banks' (bank k owns chains 4k to 4k+3), chains 16 to 19 are the
+top's ``clk`` chains and chain 20 is the ``ring_clk`` chain. In RTL the scan outputs
+are driven low; scan insertion connects them.
+
+Addresses and transactions
+--------------------------
+
+Addresses are 48-bit physical addresses of 64-byte lines. The line address is
+PA[47:6] (42 bits). PA[7:6] selects the bank, PA[15:8] the set and PA[47:22] is the tag.
+PA[21:16] is compared with ``NODE_ID``; a mismatch is logged (error kind 3) and the
+request is processed as usual.
+
+Mesh node IDs are six bits. Clusters are 0 to 31 and the memory controller is 32
+(``6'h20``). Cluster TxnIDs are 0 to 127; TxnID bit 7 is set only on stash data and
+its CompAck. The node's own TxnIDs (on snoops, DBIDs and memory writes) are its
+transaction index: request entries 0 to ``TT_DEPTH``-1, victim entries 32 to 47.
+
+Flit formats
+------------
+
+Every flit starts with a 4-bit opcode. Opcode 0 on any channel is a link-credit
+return, sent only while a link deactivates. Reserved bits are sent as zero and ignored
+on receipt.
+
+.. list-table:: REQ flit (128 bits, in)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 11:4
+     - TxnID (requester's)
+   * - 17:12
+     - SrcID (requesting cluster)
+   * - 65:18
+     - Addr, PA[47:0]
+   * - 71:66
+     - StashTgt (target cluster of a stash write)
+   * - 127:72
+     - reserved
+
+.. list-table:: SNP flit (96 bits, out)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 11:4
+     - TxnID (node's transaction index)
+   * - 17:12
+     - TgtID (snooped cluster)
+   * - 59:18
+     - line address PA[47:6]
+   * - 95:60
+     - reserved
+
+.. list-table:: RSP flit (64 bits, both ways)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 11:4
+     - TxnID
+   * - 17:12
+     - ID: TgtID on the way out, SrcID on the way in
+   * - 20:18
+     - Resp
+   * - 62:21
+     - line address PA[47:6] on MemRead and MemWrite; bits 28:21 are the DBID on
+       CompDBIDResp and DBIDResp; zero otherwise
+   * - 63
+     - reserved
+
+.. list-table:: DAT flit (288 bits, both ways)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 11:4
+     - TxnID
+   * - 17:12
+     - ID: TgtID on the way out, SrcID on the way in
+   * - 20:18
+     - Resp
+   * - 21
+     - beat: 0 carries line bytes 0 to 31, 1 carries bytes 32 to 63
+   * - 31:22
+     - reserved
+   * - 287:32
+     - data
+
+Resp codes: 0 I, 1 SC (shared clean), 2 UC (unique clean), 3 UD (unique dirty).
+Every line moves as two DAT flits, beat 0 first, not necessarily in consecutive
+cycles. The node may interleave beats of different lines on DAT out.
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - channel
+     - code
+     - name
+     - meaning
+   * - REQ in
+     - 1
+     - ReadShared
+     - requester wants a readable copy; granted SC or UC
+   * - REQ in
+     - 2
+     - ReadUnique
+     - requester wants the only copy; granted UC or UD
+   * - REQ in
+     - 3
+     - Evict
+     - requester dropped a clean copy
+   * - REQ in
+     - 4
+     - WriteBackFull
+     - requester writes back a dirty line and drops it
+   * - REQ in
+     - 5
+     - WriteUniqueFullStash
+     - requester writes a whole line, to be installed at StashTgt
+   * - SNP out
+     - 1
+     - SnpShared
+     - keep at most a shared copy; return the line if dirty
+   * - SNP out
+     - 2
+     - SnpUnique
+     - invalidate; return the line if dirty
+   * - SNP out
+     - 3
+     - SnpMakeInvalid
+     - invalidate, return no data
+   * - SNP out
+     - 4
+     - StashOffer
+     - offer a line to the stash target
+   * - RSP out
+     - 1
+     - Comp
+     - completion to the requester of an Evict or a stash write
+   * - RSP out
+     - 2
+     - CompDBIDResp
+     - completion of a WriteBackFull; send data with TxnID = DBID
+   * - RSP out
+     - 3
+     - DBIDResp
+     - a stash write may send its data with TxnID = DBID
+   * - RSP out
+     - 4
+     - MemRead
+     - memory reads the line and sends CompData to TgtID with TxnID and Resp of this flit
+   * - RSP out
+     - 5
+     - MemWrite
+     - memory writes the line whose data follows on DAT out with the same TxnID, then
+       answers MemWriteAck
+   * - RSP in
+     - 1
+     - SnpResp
+     - snoop answered without data; Resp is the cluster's state afterwards (I or SC)
+   * - RSP in
+     - 2
+     - CompAck
+     - requester received its data (TxnID and SrcID of the read, or of the stash data)
+   * - RSP in
+     - 3
+     - StashAccept
+     - target takes the offered line
+   * - RSP in
+     - 4
+     - StashDecline
+     - target refuses the offered line
+   * - RSP in
+     - 5
+     - MemWriteAck
+     - memory has performed the write with this TxnID
+   * - DAT in
+     - 1
+     - SnpRespData
+     - snoop answered with the dirty line; Resp is the state afterwards (I or SC)
+   * - DAT in
+     - 2
+     - CopyBackWrData
+     - write-back data; Resp I means that the copy was lost to a snoop and the data is
+       not valid
+   * - DAT in
+     - 3
+     - NonCopyBackWrData
+     - stash write data
+   * - DAT out
+     - 1
+     - CompData
+     - read data to the requester, with the granted state in Resp
+   * - DAT out
+     - 2
+     - StashData
+     - stash line to its target, Resp UD, TxnID = 0x80 plus the transaction index
+   * - DAT out
+     - 3
+     - MemWrData
+     - data of a MemWrite
+
+Link layer
+----------
+
+Each direction of the mesh port is a link with CHI-style activation. A flit may be
+sent only against a credit that the receiver gave by a one-cycle ``lcrdv`` pulse, one
+credit per pulse and per channel.
+
+Inbound link (REQ, RSP and DAT in). The partner raises ``mesh_rxlinkactivereq``. The
+node raises ``mesh_rxlinkactiveack`` in return once it is out of reset, and only then
+issues credits. REQ credits are issued only against free request entries of the
+transient table, so the number of REQ credits held by the partner plus requests in the
+node never exceeds ``TT_DEPTH``. RSP and DAT in take 8 credits each. When the partner
+lowers ``mesh_rxlinkactivereq`` the node stops issuing credits, the partner returns
+every unused credit with a credit-return flit (opcode 0), and the node lowers
+``mesh_rxlinkactiveack`` once every credit it issued has come back as a flit.
+
+Outbound link (SNP, RSP and DAT out). The node raises ``mesh_txlinkactivereq`` when it
+leaves reset. The partner answers ``mesh_txlinkactiveack`` and then gives credits. The
+node sends flits only while both are high. The node does not deactivate its outbound
+link except by reset.
+
+Reset. While ``rst_n`` is asserted, and until the node has left reset, both
+activation outputs and every ``lcrdv`` output are low and no flit is sent or accepted.
+A core reset discards every transaction and credit: the partner must treat a link
+whose ``req`` or ``ack`` fell without the handshake as stopped, with all credits void,
+and must send no flit until the link is active again. The first flit may arrive in
+the cycle after the credit that allows it.
+
+Flows
+-----
+
+The node serializes transactions per line: at most one transaction on a line is active
+at a time, and later ones wait in arrival order. Requests on different lines are
+independent, and their completions may come in any order. A bank pass is one operation
+on the filter bank of the line, described under Bank operations. The mode (filtered,
+tracking or broadcast) is the one in force when the transaction becomes active.
+
+.. list-table:: Bank pass and snoops by request
+   :header-rows: 1
+
+   * - request
+     - bank operation
+     - snooped in filtered mode
+     - snooped in tracking or broadcast mode
+     - snoop
+   * - ReadShared
+     - add sharer
+     - the owner, when the old state is E or M and the owner is not the requester
+     - every cluster but the requester
+     - SnpShared
+   * - ReadUnique
+     - make unique
+     - every present cluster but the requester
+     - every cluster but the requester
+     - SnpUnique
+   * - Evict
+     - remove sharer
+     - none
+     - none
+     -
+   * - WriteBackFull
+     - remove sharer
+     - none
+     - none
+     -
+   * - WriteUniqueFullStash
+     - set presence to the target alone
+     - every present cluster
+     - every cluster
+     - SnpMakeInvalid
+   * - victim (back-invalidation)
+     - none
+     - every cluster in the victim's presence vector
+     - same
+     - SnpUnique
+
+In broadcast mode no bank pass is made. In tracking mode bank passes are made as in
+filtered mode, but the snoop set is the broadcast one.
+
+ReadShared and ReadUnique. After the snoop responses, if one carried data
+(SnpRespData), the node sends CompData from the line buffer: for ReadShared with Resp SC,
+followed by a MemWrite of the same data; for ReadUnique with Resp UD and no memory
+write. Otherwise the node sends MemRead with TgtID the requester, TxnID the
+requester's and Resp the grant, and memory sends the data. A ReadShared is granted UC
+when no other cluster was present (filtered) or no snoop answered SC or with data
+(tracking, broadcast), else SC. A ReadUnique is granted UC. The transaction is complete
+at Comp, which is the last CompData beat or the MemRead flit, once any MemWriteAck has
+come back. Its line then waits for the requester's CompAck in the CompAck tracker, and
+its request entry and REQ credit are free. With the tracker full the entry stays in the
+table until the CompAck.
+
+Evict. The node sends Comp after the bank pass (at once in broadcast mode).
+
+WriteBackFull. The node sends CompDBIDResp with DBID equal to the transaction index
+when the transaction becomes active, and makes its bank pass. Valid data
+(CopyBackWrData with Resp UD) is written to memory by MemWrite, and the transaction
+completes at MemWriteAck. Data with Resp I completes it at once.
+
+WriteUniqueFullStash. The node sends DBIDResp when the transaction becomes active,
+makes its bank pass (presence set to the target, state M, allocating on a miss) and
+sends SnpMakeInvalid to every cluster that the pass returned (every cluster in tracking
+and broadcast mode), the requester and target included. Once the data and every snoop
+response have arrived, it sends Comp to the requester and StashOffer to the target. On
+StashAccept it sends the two StashData beats, and the target answers CompAck with the
+StashData's TxnID; the CompAck tracker holds the line until then. On StashDecline it
+writes the line to memory (MemWrite, MemWriteAck) and makes a second bank pass, set
+presence with an empty mask, which removes the entry and never allocates. Because the
+target is recorded by the first pass, an accepted stash needs no second pass.
+
+Back-invalidation. A bank pass that allocates into a full set evicts the PLRU way and
+reports it as a victim, which the node turns into a back-invalidation in one of 16
+victim entries (four per bank). Each back-invalidation sends SnpUnique to the victim's
+clusters. Dirty data is written to memory by MemWrite, and the back-invalidation
+completes at MemWriteAck, or at the last snoop response when no data came.
+
+Ordering on one address
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests meeting
+     - outcome
+   * - two requests on one line
+     - the later waits until the earlier is complete and its CompAck (if any) has
+       arrived, then runs in full, bank pass included
+   * - a request and a line in the CompAck tracker
+     - the request waits for the CompAck
+   * - a victim and an active transaction on its line that has received its bank
+       response
+     - the back-invalidation waits behind that transaction, ahead of every other waiter
+   * - a victim and a line in the CompAck tracker
+     - the back-invalidation waits for the CompAck
+   * - a victim and a transaction on its line that has not received its bank response
+       or has not been dispatched
+     - the back-invalidation goes first; the transaction waits behind it and repeats
+       its bank pass
+   * - a REQ flit and a victim on one line in the same cycle
+     - the victim goes first; the request waits behind it
+   * - a REQ flit on a line allocated one cycle earlier
+     - the request waits behind it (no second cycle is needed to see it)
+   * - a WriteBackFull behind a snoop of its own line
+     - the writer answers the snoop from its copy and later sends CopyBackWrData with
+       Resp I
+   * - two requests on different lines of one bank
+     - order of bank passes is free; responses to the bank's operations come back in
+       the order of dispatch
+   * - line-buffer write and read on one SRAM in one cycle
+     - the write goes first; the read waits a cycle
+   * - a request and no REQ credit
+     - cannot happen: the partner holds no credit
+   * - SNP, RSP or DAT out at zero credits
+     - the flit waits; other channels go on
+   * - memory write and later read of one line
+     - the later transaction waits for the MemWriteAck, so memory never sees a read
+       overtake a write of the same line
+
+Bank ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock; reset, synchronous, active low, driven by the power sequencer
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - request handshake; a request is accepted at an edge where both are high
+   * - ``req_op``
+     - in
+     - 3
+     - bank operation
+   * - ``req_id``
+     - in
+     - 6
+     - transaction index, returned on ``rsp_id``
+   * - ``req_set``, ``req_tag``
+     - in
+     - 8, 26
+     - PA[15:8] and PA[47:22]
+   * - ``req_src``
+     - in
+     - 5
+     - requesting cluster
+   * - ``req_mask``
+     - in
+     - 32
+     - presence vector for set presence
+   * - ``rsp_valid``
+     - out
+     - 1
+     - one-cycle response strobe
+   * - ``rsp_id``
+     - out
+     - 6
+     - ``req_id`` of the request
+   * - ``rsp_hit``, ``rsp_state``, ``rsp_presence``
+     - out
+     - 1, 2, 32
+     - hit, and the entry's state and presence before the operation (I and zero on a
+       miss)
+   * - ``rsp_victim_valid``, ``rsp_victim_tag``, ``rsp_victim_state``,
+       ``rsp_victim_presence``
+     - out
+     - 1, 26, 2, 32
+     - an allocation evicted this valid entry (same set)
+   * - ``rsp_parity_error``
+     - out
+     - 2
+     - bit 0: presence-slice error in the hit or victim way; bit 1: tag- or state-slice
+       error in any way of the set
+   * - ``clr_start``, ``clr_done``
+     - in, out
+     - 1, 1
+     - clear sweep start strobe; one-cycle done strobe
+   * - ``bist_start``, ``bist_done``, ``bist_fail``
+     - in, out, out
+     - 1, 1, 8
+     - March C- start strobe; one-cycle done strobe; fail flag per way, held until the
+       next start
+
+Every output is driven by a flop and every input except ``clk`` and ``scan_en`` goes
+straight to a flop. Outputs are low in reset.
+
+Bank timing
+-----------
+
+Edges count from the edge that accepts a request (edge 0). ``rsp_valid`` and the
+response are high in the cycle after edge 3, so the bench samples them at edge 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - bank action
+   * - 0
+     - request registered
+   * - 1
+     - all eight ways read
+   * - 2
+     - hit, way, old entry and victim registered
+   * - 3
+     - response registered on the outputs; PLRU updated; write buffer loaded
+   * - 4
+     - write buffer written to the chosen way
+
+``req_ready`` is low in the cycles that would make an acceptance at edges a+1 and a+3
+of any acceptance a, and during the clear sweep and BIST. Apart from those, it is high
+out of reset. A request on a set whose previous request is not yet written sees that
+update, and its PLRU update, so back-to-back requests behave exactly as if each
+completed before the next was accepted.
+
+Bank operations
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_op``
+     - name
+     - on a hit
+     - on a miss
+   * - 0
+     - lookup
+     - no change
+     - no change
+   * - 1
+     - add sharer
+     - presence gains ``req_src``; state E if that is the only bit, else S
+     - allocate: presence ``req_src``, state E
+   * - 2
+     - make unique
+     - presence ``req_src`` alone, state M
+     - allocate: presence ``req_src``, state M
+   * - 3
+     - remove sharer
+     - presence loses ``req_src``; an empty vector makes the entry invalid; state
+       otherwise unchanged
+     - no change
+   * - 4
+     - set presence
+     - presence ``req_mask``; state M for one bit, S for several; an empty mask makes the
+       entry invalid
+     - allocate with the same rule when ``req_mask`` is not empty, else no change
+   * - 5 to 7
+     - reserved
+     - as lookup
+     - as lookup
+
+An allocation takes the lowest invalid way, else the tree pseudo-LRU way, whose entry
+is reported as the victim. Every hit or allocation makes its way most recently used.
+
+A way entry is one 64-bit word: presence in bits 31:0, tag in 57:32, state in 59:58 and
+even parity in 63:60, one bit for each 16-bit slice (bit 60 covers bits 15:0, bit 61
+bits 31:16, bit 62 bits 47:32 and bit 63 bits 59:48). Slices 0 and 1 are the presence
+slices, and 2 and 3 the tag and state slices. Parity is checked on every way read. A
+presence-slice error in the hit way reports, and uses, a presence of all ones; in the
+victim way it reports an all-ones victim presence. Either sets ``rsp_parity_error[0]``.
+A tag- or state-slice error in any way sets ``rsp_parity_error[1]``, and the node then
+stays in broadcast mode until the next clear sweep and flush. Entries are always
+written with correct parity.
+
+Clear sweep. A ``clr_start`` strobe writes the all-zero (invalid) entry to every way
+of all 256 sets, one set per cycle, resets the PLRU state and ends with ``clr_done``.
+BIST. A ``bist_start`` strobe runs March C- on all eight ways in parallel and ends
+with ``bist_done`` and ``bist_fail``; the ways are left all zero, which is invalid.
+Neither may be started while requests are in the bank.
+
+Power-manager handshake
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - node
+   * - reset
+     - broadcast mode, clamps closed, banks in reset, ``pm_off_ack`` high,
+       ``pm_filtered`` low
+   * - ``pm_off_req`` low (supply good) while off
+     - bank reset held 16 cycles, clamps opened, clear sweep of every bank, tracking
+       mode; once no transaction that skipped its bank pass is in flight (CompAck
+       included), ``pm_off_ack`` falls
+   * - ``pm_flush_done`` seen low and then high, in tracking mode
+     - filtered mode, ``pm_filtered`` rises
+   * - ``pm_off_req`` high while on
+     - dispatch stops, bank operations in flight drain, broadcast mode
+       (``pm_filtered`` falls), clamps close, bank reset asserts, ``pm_off_ack`` rises;
+       the supply may then be removed
+   * - ``pm_off_req`` high at reset
+     - the node stays off in broadcast mode
+
+The power manager keeps ``pm_flush_done`` low from the time that it lowers
+``pm_off_req`` until its flush has completed. ``pm_off_req`` may change again only
+after ``pm_off_ack`` has followed it. Snoops are correct in every mode; only their
+number differs.
+
+Register ring
+-------------
+
+The ring carries packets of two words, a header and a data word, on consecutive or
+separate valid cycles of ``ring_clk``. Each node registers every word once (one cycle
+from ``ring_in`` to ``ring_out``).
+
+.. list-table:: Ring header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:14
+     - kind: 0 read request, 1 write request, 2 read response, 3 write response
+   * - 13:8
+     - hop count
+   * - 7:0
+     - register address
+
+A request with hop count 0 is executed by this node, which forwards it as the matching
+response with the same address and hop count; the data word carries the value read, or
+the value written. A request with a non-zero hop count is forwarded with the count
+decremented. Responses are forwarded unchanged. While the ring domain is in reset,
+``ring_out_valid`` is low and incoming words are dropped.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5346
+   * - 0x01
+     - ``NODE_ID``
+     - RW
+     - 5:0 node ID compared with PA[21:16], reset 0
+   * - 0x02
+     - ``CTRL``
+     - RW
+     - 0 broadcast request (reset 0); 1 BIST start (write 1, reads 0); 2 error-log clear
+       (write 1, reads 0)
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 1:0 mode (0 broadcast, 1 tracking, 2 filtered); 2 banks powered; 3 sweep busy;
+       4 BIST busy; 5 BIST done; 6 BIST refused; 7 BIST pass; 8 flush may start;
+       9 broadcast after a parity error
+   * - 0x04
+     - ``BIST_FAIL0``
+     - RO
+     - bank 0 ways in 7:0, bank 1 ways in 15:8
+   * - 0x05
+     - ``BIST_FAIL1``
+     - RO
+     - bank 2 ways in 7:0, bank 3 ways in 15:8
+   * - 0x06
+     - ``BIST_FAIL2``
+     - RO
+     - line-buffer SRAM 0 in bit 0, SRAM 1 in bit 1
+   * - 0x07
+     - ``ERR_FIRST``
+     - RO
+     - 15 valid; 14:12 kind; 11:10 bank; 7:0 set (or PA[15:8])
+   * - 0x08
+     - ``ERR_COUNT``
+     - RO
+     - errors since the last clear, saturating at 0xFFFF
+   * - other
+     -
+     - RO
+     - zero
+
+Error kinds: 1 tag- or state-slice parity, 2 presence-slice parity, 3 home-node
+mismatch, 4 protocol (a message that no transaction expects, which is dropped).
+
+Register values cross to ``clk`` and status crosses back through request and
+acknowledge handshakes. A write takes effect in the core domain within 16 ``ring_clk``
+cycles, and ``STATUS`` and the error log reflect the core state within 16 ``ring_clk``
+cycles.
+
+BIST. A BIST start is accepted only when the node is in broadcast mode by the broadcast
+request, with the banks powered and no transaction in flight. Otherwise ``STATUS``
+bit 6 is set and nothing else happens. An accepted start clears bits 5 to 7, runs
+March C- on all 34 SRAMs, then sets bit 5, the fail registers and bit 7 (no fail).
+The clear sweep and tracking mode follow at once, and filtering resumes only after
+``pm_flush_done`` is seen low and then high. Clearing the broadcast request also starts a
+clear sweep and tracking mode; this is how the node leaves broadcast after a parity
+error.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - every core transaction, credit and line-buffer content is lost; links inactive
+       while asserted; the node leaves reset in broadcast mode and then follows the
+       power-up sequence when ``pm_off_req`` is low. Ring registers keep their values
+       and are copied to the core again within 16 ``ring_clk`` cycles. The error log
+       and BIST results are cleared.
+   * - ``ring_rst_n`` alone
+     - ring registers return to their reset values, ``ring_out_valid`` is low and input
+       words are dropped while asserted. The core keeps its mode, node ID and
+       transactions; a ring reset never starts BIST or changes the mode.
+   * - both
+     - as the core reset, with ring registers at their reset values
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Latency
+-------
+
+Without contention, the first SNP flit of a request leaves at most 11 edges after the
+edge that samples the REQ flit, and a bank's response is valid 3 edges after the
+request is accepted (5 allowed).
