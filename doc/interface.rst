@@ -562,7 +562,8 @@ Bank ports
        next start
 
 Every output is driven by a flop and every input except ``clk`` and ``scan_en`` goes
-straight to a flop. Outputs are low in reset.
+straight to a flop. Outputs are low in reset, and every ``rsp_`` output is zero while
+``rsp_valid`` is low.
 
 Bank timing
 -----------
@@ -792,6 +793,34 @@ Resets
      - as the core reset, with ring registers at their reset values
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Throughput stream
+-----------------
+
+The rate of one request per cycle is measured on this stream. After the power-up
+sequence and the flush (filtered mode), the mesh sends ReadShared requests from
+clusters in rotation to distinct lines that no cluster holds, with PA[7:6] counting
+0, 1, 2, 3 and the set changing every four requests, one flit in every cycle for which
+it holds a credit. The partner behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partner
+     - behaviour
+   * - mesh, inbound
+     - a REQ flit in the cycle after the edge that samples its credit
+   * - mesh, outbound
+     - 8 credits on each of SNP, RSP and DAT out; each credit is given back 2 cycles
+       after the flit that used it
+   * - memory
+     - the first CompData beat 4 cycles after the edge that samples MemRead, the second
+       in the next cycle
+   * - requester
+     - CompAck 2 cycles after the edge that samples its second data beat
+
+The figure is the number of REQ flits accepted in 4,096 consecutive cycles after the
+first 512, scaled to 1,000 cycles.
 
 Latency
 -------

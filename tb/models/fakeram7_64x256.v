@@ -8,14 +8,25 @@ module fakeram7_64x256 (
   input              ce_in
 );
 
+  import hnsf_sram_fault_pkg::*;
+
   reg [255:0] mem [0:63];
+  string path;
+
+  initial path = $sformatf("%m");
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
+      else if (stuck_enable && path_match(path, stuck_path))
+        rd_out <= mem[addr_in] & ~(256'd1 << stuck_bit) | ({255'd0, stuck_value} << stuck_bit);
       else
         rd_out <= mem[addr_in];
+    end
+    if (flip_request && path_match(path, flip_path)) begin
+      mem[flip_addr] <= mem[flip_addr] ^ flip_mask;
+      flip_request <= 1'b0;
     end
   end
 

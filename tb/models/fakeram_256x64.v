@@ -9,14 +9,25 @@ module fakeram_256x64 (
   input             ce_in
 );
 
+  import hnsf_sram_fault_pkg::*;
+
   reg [63:0] mem [0:255];
+  string path;
+
+  initial path = $sformatf("%m");
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
+      else if (stuck_enable && path_match(path, stuck_path))
+        rd_out <= {mem[addr_in][63:0]} & ~(64'd1 << stuck_bit) | ({63'd0, stuck_value} << stuck_bit);
       else
         rd_out <= mem[addr_in];
+    end
+    if (flip_request && path_match(path, flip_path)) begin
+      mem[flip_addr] <= mem[flip_addr] ^ flip_mask[63:0];
+      flip_request <= 1'b0;
     end
   end
 

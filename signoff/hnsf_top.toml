@@ -1,0 +1,16 @@
+include = "signoff/hnsf_top.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/hnsf_sram_fault_pkg.sv", "tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/hnsf_sram_fault_pkg.sv", "tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "hnsf_bank"
+lef = "build/hnsf_bank/views/hnsf_bank.lef"
+gds = "build/hnsf_bank/views/hnsf_bank.gds"
+lib = { slow = "build/hnsf_bank/views/hnsf_bank_slow.lib", typical = "build/hnsf_bank/views/hnsf_bank_typical.lib", fast = "build/hnsf_bank/views/hnsf_bank_fast.lib" }
