@@ -1,0 +1,254 @@
+Home-node snoop filter and stash engine
+=======================================
+
+The block is one of the 64 home nodes of a coherent mesh server SoC, one per mesh tile.
+The chip's 32 dual-core clusters each hold a 512 KB private L2. For every line homed
+here the node records which clusters may hold it, so that a request snoops only those
+clusters, and it turns a stash-hinted write into an install on a target cluster. The
+block is built in ASAP7 for 900 MHz at the slow corner, as two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - supply
+   * - ``hnsf_bank`` (four instances ``u_bank0`` to ``u_bank3``)
+     - one address-interleaved filter bank: eight ways of 256 sets in eight
+       ``fakeram_256x64``, pseudo-LRU, clear sweep, March C- BIST
+     - ``VDD_SW``, switched off chip
+   * - ``hnsf_top``
+     - mesh interface, transient table, stash converter, line buffer (two
+       ``fakeram7_64x256``), snoop fan-out, power sequencer, isolation clamps,
+       register ring
+     - ``VDD``, always on
+
+Ports, flit formats, flows, ordering rules and registers are defined in
+:doc:`interface`, and the split of the top into units in :doc:`microarchitecture`.
+
+Filter
+------
+
+Physical addresses are 48 bits and lines 64 bytes. PA[21:16] selects the home node,
+PA[7:6] the bank, PA[15:8] the set, and PA[47:22] is the 26-bit tag. Each entry is one
+64-bit SRAM word holding the tag, the MESI state of the line as the filter sees it, a
+32-bit cluster presence vector and four parity bits. The node holds 4 x 8 x 256 = 8,192
+entries against about 4,096 lines cached on average by the clusters that home here.
+
+The filter may over-approximate presence and never under-approximates it. Clusters may
+drop clean lines silently, so a presence bit means "may hold". The filter state E or M
+means that a single cluster may hold the line with write permission, and is the reason
+that a ReadShared snoops the owner.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - bank passes
+     - snoops
+     - entered
+   * - filtered
+     - made
+     - from the presence vector
+     - from tracking, once the flush has completed
+   * - tracking
+     - made
+     - every cluster but the requester
+     - after a clear sweep
+   * - broadcast
+     - skipped
+     - every cluster but the requester
+     - at reset, power-down, a broadcast request from the ring, a tag- or state-slice
+       parity error
+
+Tracking before the flush is what makes the filter exact when filtering resumes: every
+line installed after the sweep has been recorded, and every line installed before it
+is written back or dropped by the flush. For the same reason a transaction that skipped
+its bank pass must be complete, CompAck included, before the flush may start.
+
+Transient states
+----------------
+
+A transaction occupies one request entry (up to ``TT_DEPTH``) or one victim entry (16,
+four per bank) from allocation to completion, and a read or an accepted stash then
+holds a CompAck tracker entry (16) until its CompAck. Each entry moves through these
+states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - waiting
+     - another transaction on the line is ahead; released when it completes
+   * - dispatch
+     - ready for its bank pass, which is skipped in broadcast mode
+   * - bank
+     - the bank operation is in flight
+   * - snoop
+     - snoops are being sent and their responses counted; write data may be arriving
+   * - offer
+     - a stash offer waits for StashAccept or StashDecline
+   * - data out
+     - CompData, StashData or MemWrData beats are being sent from the line buffer
+   * - memory
+     - a MemWrite waits for MemWriteAck
+   * - CompAck
+     - the line waits in the CompAck tracker for the requester's or target's CompAck
+
+The request entry and its REQ credit are free at Comp, so ``TT_DEPTH`` sets how many
+transactions are in flight and not the request rate.
+
+Bank pipeline
+-------------
+
+A bank reads, updates and writes back its entry, so it accepts a request every second
+cycle. With one SRAM port per way, reads fall on odd edges and writes on even edges
+relative to acceptance, and the four banks together sustain one request per cycle on an
+interleaved stream. The compare of eight 26-bit tags, the parity check and the 64-bit
+8:1 way select share the SRAM read cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the read cycle
+     - ps
+   * - SRAM clock to data (typical view, 10% derate)
+     - 240
+   * - forwarding mux of the pending write
+     - 40
+   * - 26-bit compare and parity
+     - 150
+   * - 4:1 pre-select in the channel, 2:1 final select
+     - 120
+   * - wire across a 38 um channel and up to the strip
+     - 60
+   * - setup and uncertainty
+     - 60
+   * - total against 1,111
+     - 670
+
+The response leaves the bank three cycles after acceptance, within the five allowed.
+
+Power sequence
+--------------
+
+The regulator removes ``VDD_SW`` in the chip's low-core-count states. No switch cell
+exists in the block. The sequencer keeps the banks' reset asserted and every clamp
+closed while they are off, and a power-up ends with a clear sweep of every bank and
+tracking mode, as the handshake table in :doc:`interface` sets out. A core reset ends
+in the same state as a power-up because the filter contents are then stale.
+
+Isolation is in the RTL: ``hnsf_bank_clamp`` places an AND gate with the inverted
+clamp enable on every bank output, in the always-on area at the bank's port edge. The
+clamps are held open while ``scan_en`` is high, because scan runs with the banks
+powered and the enable's flop shifts with its chain. The UPF (``hnsf_top.upf``)
+describes the always-on and switched domains and the isolation that the clamps
+implement.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns
+     - core, banks included
+   * - ``ring_clk``
+     - 10 ns
+     - register ring, asynchronous to ``clk``
+
+In scan shift both clocks run at 10 ns. ``rst_n`` and ``ring_rst_n`` are asserted
+asynchronously and released through a two-flop synchronizer each; every other flop
+resets synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+banks get their reset as a synchronous input from the power sequencer. Every crossing
+between ``clk`` and ``ring_clk`` uses two-flop synchronizers behind request and
+acknowledge handshakes.
+
+Test
+----
+
+Full scan uses the ``SDFH*`` flops. Chains never cross a power domain or a clock: four
+in each bank (16), four on ``clk`` in the top and one on ``ring_clk``, 21 in all.
+Clock gates are ``ICG`` cells behind ``hnsf_clk_gate``, with the test enable on
+``scan_en``. Memory BIST runs March C- on all 34 SRAMs and is started and read through
+the ring.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock
+     - 1.111 ns at SS, 0.63 V, 100 C, 5% OCV on cells and nets; hold also at FF
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+   * - mesh port delay (external share, in and out)
+     - 445 ps
+   * - power-manager handshake
+     - 610 ps
+   * - register ring
+     - 5 ns against ``ring_clk``
+   * - SRAM views
+     - typical only, derated 10%
+   * - SLVT
+     - at most 28% of cells at each level
+
+Every bank port is driven straight by a flop or goes straight into one, so the top has
+a whole cycle for the clamp and the 12 um channel. The transient-table match (allocate
+bypass, 42-bit compare over up to 64 entries, priority and enable fan-out) is the top's
+longest path, at about 650 ps before wire.
+
+Floorplan
+---------
+
+The bank's size follows from its routed area. At about 24,000 cells of 0.11 um2 with
+scan, the logic is 2,900 um2, and scan, repair and hold buffers add about 15% plus
+170 um2 of taps and clock tree, so about 3,500 um2. Eight SRAMs of 16.72 x 42 um add
+5,620 um2. At 53% utilization the core is about 17,200 um2, or 155 x 111 um at 1.4:1.
+The SRAMs stand in four columns of two. From west to east: column A mirrored (pins
+east), logic channel 1 of about 38 um, column B (pins west), column C mirrored and back
+to back with B, logic channel 2, and column D (pins west). Ways 0 to 3 face channel 1
+and ways 4 to 7 channel 2, and each channel holds its four ways' compare and 4:1
+pre-select. The final select, PLRU flops and port registers sit in a strip of about
+20 um above the SRAM stacks, under the north-edge ports. Every third M6 track over the
+whole bank is kept free of bank wiring, so that the top's buses can cross the banks
+anywhere.
+
+The top is about 322 x 290 um. The four banks form a 2x2 group of 322 x 234 um flush
+with the south, west and east edges, with 12 um channels, all at R0. A north strip of
+about 55 um holds the mesh interface, the transient table in the centre, the line
+buffer near the DAT pins, fan-out, stash converter, sequencer and ring at the west end
+by its ports. The upper banks' clamps sit at the south edge of the strip, the lower
+banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper
+banks and through the vertical channel.
+
+Power grid and IR drop
+----------------------
+
+Bumps lie on a 50 um grid, alternating supply and ground. Supply bumps over the bank
+group are ``VDD_SW`` and the rest ``VDD``; every ground bump is ``VSS``. The static drop
+limit is 3% at 1.25 times the peak load. Drop is linear in load, so that is 2.4% at the
+peak workload, shared as 0.6% in the bank and 1.8% in the top, since the drops of the
+two levels add. The peak workload is simulated: each bank updating every second cycle,
+and back-to-back stash and snoop traffic with the line buffer busy every cycle. With
+the SRAM clocks gated, each SRAM is about 2.5 mW at one access per cycle (estimate).
+
+Verification
+------------
+
+Two Murphi models check the protocol and the bank pipeline (:doc:`protocol_models`).
+Two self-checking benches, each with a transaction-level reference model as its
+scoreboard, test ``hnsf_bank`` alone and the top. They are written from this
+specification and :doc:`interface`, not from the RTL. Every review finding in
+:doc:`design_review` names the run that covers it.
