@@ -14,3 +14,22 @@ name = "hnsf_bank"
 lef = "build/hnsf_bank/views/hnsf_bank.lef"
 gds = "build/hnsf_bank/views/hnsf_bank.gds"
 lib = { slow = "build/hnsf_bank/views/hnsf_bank_slow.lib", typical = "build/hnsf_bank/views/hnsf_bank_typical.lib", fast = "build/hnsf_bank/views/hnsf_bank_fast.lib" }
+
+[files]
+synth = "build/hnsf_top/1_synth.v"
+odb = "build/hnsf_top/final.odb"
+gds = "build/hnsf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/hnsf_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/hnsf_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in and chained after placement; the RTL leaves their scan_in unread and ties their scan_out low"

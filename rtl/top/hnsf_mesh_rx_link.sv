@@ -1,0 +1,73 @@
+module hnsf_mesh_rx_link (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       linkactivereq,
+  output logic       linkactiveack,
+  input  logic [5:0] req_entries_free,
+  input  logic       req_pending,
+  input  logic       req_received,
+  input  logic       rsp_received,
+  input  logic       dat_received,
+  output logic       req_lcrdv,
+  output logic       rsp_lcrdv,
+  output logic       dat_lcrdv
+);
+
+  localparam logic [3:0] RSP_CREDITS = 4'd8;
+  localparam logic [3:0] DAT_CREDITS = 4'd8;
+
+  logic       request;
+  logic       run;
+  logic       settled;
+  logic [5:0] req_held;
+  logic [3:0] rsp_held;
+  logic [3:0] dat_held;
+  logic [6:0] req_committed;
+  logic       req_issue;
+  logic       rsp_issue;
+  logic       dat_issue;
+
+  assign run = linkactiveack && request;
+  assign settled = req_held == '0 && rsp_held == '0 && dat_held == '0;
+
+  // a REQ credit needs a request entry that no held credit or unseen flit has claimed
+  assign req_committed = {1'b0, req_held} + {6'd0, req_pending};
+  assign req_issue = run && req_committed < {1'b0, req_entries_free};
+  assign rsp_issue = run && rsp_held < RSP_CREDITS;
+  assign dat_issue = run && dat_held < DAT_CREDITS;
+
+  // activation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      linkactiveack <= 1'b0;
+    end else begin
+      request <= linkactivereq;
+      if (!linkactiveack && request) begin
+        linkactiveack <= 1'b1;
+      end else if (linkactiveack && !request && settled) begin
+        linkactiveack <= 1'b0;
+      end
+    end
+  end
+
+  // credits held by the partner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_lcrdv <= 1'b0;
+      rsp_lcrdv <= 1'b0;
+      dat_lcrdv <= 1'b0;
+      req_held <= '0;
+      rsp_held <= '0;
+      dat_held <= '0;
+    end else begin
+      req_lcrdv <= req_issue;
+      rsp_lcrdv <= rsp_issue;
+      dat_lcrdv <= dat_issue;
+      req_held <= req_held + {5'd0, req_issue} - {5'd0, req_received};
+      rsp_held <= rsp_held + {3'd0, rsp_issue} - {3'd0, rsp_received};
+      dat_held <= dat_held + {3'd0, dat_issue} - {3'd0, dat_received};
+    end
+  end
+
+endmodule
