@@ -345,10 +345,11 @@ lowers ``mesh_rxlinkactivereq`` the node stops issuing credits, the partner retu
 every unused credit with a credit-return flit (opcode 0), and the node lowers
 ``mesh_rxlinkactiveack`` once every credit it issued has come back as a flit.
 
-Outbound link (SNP, RSP and DAT out). The node raises ``mesh_txlinkactivereq`` when it
-leaves reset. The partner answers ``mesh_txlinkactiveack`` and then gives credits. The
-node sends flits only while both are high. The node does not deactivate its outbound
-link except by reset.
+Outbound link (SNP, RSP and DAT out). The node raises ``mesh_txlinkactivereq`` when
+it leaves reset. The partner answers ``mesh_txlinkactiveack`` and then gives credits.
+The node sends flits only while both are high, counts up to 15 credits per channel and
+clears them when the partner lowers ``mesh_txlinkactiveack``. The node does not
+deactivate its outbound link except by reset.
 
 Reset. While ``rst_n`` is asserted, and until the node has left reset, both
 activation outputs and every ``lcrdv`` output are low and no flit is sent or accepted.
@@ -363,8 +364,11 @@ Flows
 The node serializes transactions per line: at most one transaction on a line is active
 at a time, and later ones wait in arrival order. Requests on different lines are
 independent, and their completions may come in any order. A bank pass is one operation
-on the filter bank of the line, described under Bank operations. The mode (filtered,
-tracking or broadcast) is the one in force when the transaction becomes active.
+on the filter bank of the line, described under Bank operations. A transaction that is
+ready for its bank pass skips it while the mode is broadcast, also when the mode turns
+to broadcast while it waits for dispatch. The snoop set is fixed by the mode in force
+when the bank response arrives, or when the pass is skipped. Snoops are sent only after
+the bank response, in tracking mode too.
 
 .. list-table:: Bank pass and snoops by request
    :header-rows: 1
@@ -376,7 +380,7 @@ tracking or broadcast) is the one in force when the transaction becomes active.
      - snoop
    * - ReadShared
      - add sharer
-     - the owner, when the old state is E or M and the owner is not the requester
+     - every present cluster but the requester, when the old state is E or M
      - every cluster but the requester
      - SnpShared
    * - ReadUnique
@@ -412,9 +416,10 @@ ReadShared and ReadUnique. After the snoop responses, if one carried data
 (SnpRespData), the node sends CompData from the line buffer: for ReadShared with Resp SC,
 followed by a MemWrite of the same data; for ReadUnique with Resp UD and no memory
 write. Otherwise the node sends MemRead with TgtID the requester, TxnID the
-requester's and Resp the grant, and memory sends the data. A ReadShared is granted UC
-when no other cluster was present (filtered) or no snoop answered SC or with data
-(tracking, broadcast), else SC. A ReadUnique is granted UC. The transaction is complete
+requester's and Resp the grant, and memory sends the data. A ReadShared is granted SC
+when another cluster was present in the bank response or a snoop answered SC or with
+data, else UC. A ReadUnique is granted UC. A CompAck that arrives before the
+MemWriteAck is kept by the transaction, which then needs no tracker entry. The transaction is complete
 at Comp, which is the last CompData beat or the MemRead flit, once any MemWriteAck has
 come back. Its line then waits for the requester's CompAck in the CompAck tracker, and
 its request entry and REQ credit are free. With the tracker full the entry stays in the
@@ -425,7 +430,8 @@ Evict. The node sends Comp after the bank pass (at once in broadcast mode).
 WriteBackFull. The node sends CompDBIDResp with DBID equal to the transaction index
 when the transaction becomes active, and makes its bank pass. Valid data
 (CopyBackWrData with Resp UD) is written to memory by MemWrite, and the transaction
-completes at MemWriteAck. Data with Resp I completes it at once.
+completes at MemWriteAck. Data with Resp I or SC completes it at once: the copy was
+lost to a snoop, or a SnpShared already wrote it to memory.
 
 WriteUniqueFullStash. The node sends DBIDResp when the transaction becomes active,
 makes its bank pass (presence set to the target, state M, allocating on a miss) and
@@ -436,11 +442,16 @@ StashAccept it sends the two StashData beats, and the target answers CompAck wit
 StashData's TxnID; the CompAck tracker holds the line until then. On StashDecline it
 writes the line to memory (MemWrite, MemWriteAck) and makes a second bank pass, set
 presence with an empty mask, which removes the entry and never allocates. Because the
-target is recorded by the first pass, an accepted stash needs no second pass.
+target is recorded by the first pass, an accepted stash needs no second pass. A cluster
+must decline a StashOffer while it has a request of its own outstanding on the line,
+because that request is queued behind the stash and would otherwise read memory.
 
 Back-invalidation. A bank pass that allocates into a full set evicts the PLRU way and
 reports it as a victim, which the node turns into a back-invalidation in one of 16
-victim entries (four per bank). Each back-invalidation sends SnpUnique to the victim's
+victim entries (four per bank). A victim entry is reserved when an operation that may
+allocate (add sharer, make unique, set presence with a non-empty mask) is dispatched,
+and released on a response without a victim. Lookup, remove sharer and set presence
+with an empty mask never reserve one or wait for one. Each back-invalidation sends SnpUnique to the victim's
 clusters. Dirty data is written to memory by MemWrite, and the back-invalidation
 completes at MemWriteAck, or at the last snoop response when no data came.
 
@@ -464,8 +475,11 @@ Ordering on one address
      - the back-invalidation waits for the CompAck
    * - a victim and a transaction on its line that has not received its bank response
        or has not been dispatched
-     - the back-invalidation goes first; the transaction waits behind it and repeats
-       its bank pass
+     - the back-invalidation goes first; the transaction waits behind it, keeps what
+       it has sent and received, and repeats only its bank pass; its stale bank
+       response is dropped except for a victim that it reports
+   * - a victim and back-invalidations already waiting on its line
+     - the new back-invalidation waits behind them and ahead of every waiting request
    * - a REQ flit and a victim on one line in the same cycle
      - the victim goes first; the request waits behind it
    * - a REQ flit on a line allocated one cycle earlier
@@ -664,7 +678,7 @@ Power-manager handshake
      - bank reset held 16 cycles, clamps opened, clear sweep of every bank, tracking
        mode; once no transaction that skipped its bank pass is in flight (CompAck
        included), ``pm_off_ack`` falls
-   * - ``pm_flush_done`` seen low and then high, in tracking mode
+   * - ``pm_flush_done`` seen low after ``pm_off_ack`` has fallen, and then high
      - filtered mode, ``pm_filtered`` rises
    * - ``pm_off_req`` high while on
      - dispatch stops, bank operations in flight drain, broadcast mode
@@ -673,8 +687,11 @@ Power-manager handshake
    * - ``pm_off_req`` high at reset
      - the node stays off in broadcast mode
 
-The power manager keeps ``pm_flush_done`` low from the time that it lowers
-``pm_off_req`` until its flush has completed. ``pm_off_req`` may change again only
+The power manager starts its flush only after ``pm_off_ack`` has fallen, and keeps
+``pm_flush_done`` low from the time that it lowers ``pm_off_req`` until the flush has
+completed. A transaction or CompAck tracker entry that is in flight when a clear sweep
+ends counts as having skipped its bank pass, because the sweep erased what it
+recorded. ``pm_off_req`` may change again only
 after ``pm_off_ack`` has followed it. Snoops are correct in every mode; only their
 number differs.
 
@@ -762,8 +779,21 @@ acknowledge handshakes. A write takes effect in the core domain within 16 ``ring
 cycles, and ``STATUS`` and the error log reflect the core state within 16 ``ring_clk``
 cycles.
 
+Writes to ``CTRL`` take effect as follows. Bit 0 sets or clears the broadcast request.
+Clearing it leaves broadcast mode, whether entered by the request or by a parity error,
+through a clear sweep, tracking mode and the flush; in tracking or filtered mode it
+changes nothing. The parity flag (``STATUS`` bit 9) is cleared when a sweep starts.
+``STATUS`` bit 8 is high in tracking mode while no skipped transaction is in flight.
+A power-up with the broadcast request set ends in broadcast mode, and ``pm_off_ack``
+then falls at once.
+
 BIST. A BIST start is accepted only when the node is in broadcast mode by the broadcast
-request, with the banks powered and no transaction in flight. Otherwise ``STATUS``
+request, with the banks powered (``pm_off_req`` and ``pm_off_ack`` low), no bank
+operation in flight and no transaction in flight. The decision uses the state before
+the same write changes bit 0, so writing 0x3 in filtered mode is refused. An accepted
+BIST uses up the broadcast request: tracking follows although bit 0 still reads 1, and
+software writes it again to stay in broadcast. A power-down request waits for a running
+BIST or sweep to finish. Otherwise ``STATUS``
 bit 6 is set and nothing else happens. An accepted start clears bits 5 to 7, runs
 March C- on all 34 SRAMs, then sets bit 5, the fail registers and bit 7 (no fail).
 The clear sweep and tracking mode follow at once, and filtering resumes only after
@@ -784,11 +814,13 @@ Resets
        while asserted; the node leaves reset in broadcast mode and then follows the
        power-up sequence when ``pm_off_req`` is low. Ring registers keep their values
        and are copied to the core again within 16 ``ring_clk`` cycles. The error log
-       and BIST results are cleared.
+       and BIST results are cleared. A BIST start or log clear written while the core
+       was in reset is dropped, neither run nor refused.
    * - ``ring_rst_n`` alone
      - ring registers return to their reset values, ``ring_out_valid`` is low and input
-       words are dropped while asserted. The core keeps its mode, node ID and
-       transactions; a ring reset never starts BIST or changes the mode.
+       words are dropped while asserted, and the first word after it is a header. The
+       core keeps its mode, node ID and transactions until ``NODE_ID`` or ``CTRL`` is
+       written again; a ring reset never starts BIST or changes the mode.
    * - both
      - as the core reset, with ring registers at their reset values
 
