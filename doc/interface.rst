@@ -216,6 +216,9 @@ on receipt.
      - data
 
 Resp codes: 0 I, 1 SC (shared clean), 2 UC (unique clean), 3 UD (unique dirty).
+MemWrite and MemWrData carry TgtID 0x20, and MemWrData never precedes its MemWrite.
+StashAccept and StashDecline carry the StashOffer's TxnID, and MemWriteAck carries
+SrcID 0x20 and the MemWrite's TxnID. NonCopyBackWrData is sent with Resp I.
 Every line moves as two DAT flits, beat 0 first, not necessarily in consecutive
 cycles. The node may interleave beats of different lines on DAT out.
 
@@ -651,6 +654,7 @@ A way entry is one 64-bit word: presence in bits 31:0, tag in 57:32, state in 59
 even parity in 63:60, one bit for each 16-bit slice (bit 60 covers bits 15:0, bit 61
 bits 31:16, bit 62 bits 47:32 and bit 63 bits 59:48). Slices 0 and 1 are the presence
 slices, and 2 and 3 the tag and state slices. Parity is checked on every way read. A
+presence-slice error in a way that is neither hit nor victim is not reported. A
 presence-slice error in the hit way reports, and uses, a presence of all ones; in the
 victim way it reports an all-ones victim presence. Either sets ``rsp_parity_error[0]``.
 A tag- or state-slice error in any way sets ``rsp_parity_error[1]``, and the node then
@@ -717,7 +721,8 @@ from ``ring_in`` to ``ring_out``).
 A request with hop count 0 is executed by this node, which forwards it as the matching
 response with the same address and hop count; the data word carries the value read, or
 the value written. A request with a non-zero hop count is forwarded with the count
-decremented. Responses are forwarded unchanged. While the ring domain is in reset,
+decremented. Responses are forwarded unchanged. A write response echoes the value
+written, also for a read-only register. While the ring domain is in reset,
 ``ring_out_valid`` is low and incoming words are dropped.
 
 .. list-table:: Ring registers

@@ -1,0 +1,2847 @@
+module hnsf_top_tb;
+
+  import hnsf_pkg::*;
+  import hnsf_top_ref_pkg::*;
+  import hnsf_top_partner_pkg::*;
+  import hnsf_sram_fault_pkg::*;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic mesh_rxreq_flitv = 1'b0;
+  logic [127:0] mesh_rxreq_flit = '0;
+  logic mesh_rxreq_lcrdv;
+  logic mesh_txsnp_flitv;
+  logic [95:0] mesh_txsnp_flit;
+  logic mesh_txsnp_lcrdv = 1'b0;
+  logic mesh_rxrsp_flitv = 1'b0;
+  logic [63:0] mesh_rxrsp_flit = '0;
+  logic mesh_rxrsp_lcrdv;
+  logic mesh_txrsp_flitv;
+  logic [63:0] mesh_txrsp_flit;
+  logic mesh_txrsp_lcrdv = 1'b0;
+  logic mesh_rxdat_flitv = 1'b0;
+  logic [287:0] mesh_rxdat_flit = '0;
+  logic mesh_rxdat_lcrdv;
+  logic mesh_txdat_flitv;
+  logic [287:0] mesh_txdat_flit;
+  logic mesh_txdat_lcrdv = 1'b0;
+  logic mesh_rxlinkactivereq = 1'b0;
+  logic mesh_rxlinkactiveack;
+  logic mesh_txlinkactivereq;
+  logic mesh_txlinkactiveack = 1'b0;
+  logic pm_off_req = 1'b0;
+  logic pm_flush_done = 1'b0;
+  logic pm_off_ack;
+  logic pm_filtered;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  hnsf_top dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .mesh_rxreq_flitv     (mesh_rxreq_flitv),
+    .mesh_rxreq_flit      (mesh_rxreq_flit),
+    .mesh_rxreq_lcrdv     (mesh_rxreq_lcrdv),
+    .mesh_txsnp_flitv     (mesh_txsnp_flitv),
+    .mesh_txsnp_flit      (mesh_txsnp_flit),
+    .mesh_txsnp_lcrdv     (mesh_txsnp_lcrdv),
+    .mesh_rxrsp_flitv     (mesh_rxrsp_flitv),
+    .mesh_rxrsp_flit      (mesh_rxrsp_flit),
+    .mesh_rxrsp_lcrdv     (mesh_rxrsp_lcrdv),
+    .mesh_txrsp_flitv     (mesh_txrsp_flitv),
+    .mesh_txrsp_flit      (mesh_txrsp_flit),
+    .mesh_txrsp_lcrdv     (mesh_txrsp_lcrdv),
+    .mesh_rxdat_flitv     (mesh_rxdat_flitv),
+    .mesh_rxdat_flit      (mesh_rxdat_flit),
+    .mesh_rxdat_lcrdv     (mesh_rxdat_lcrdv),
+    .mesh_txdat_flitv     (mesh_txdat_flitv),
+    .mesh_txdat_flit      (mesh_txdat_flit),
+    .mesh_txdat_lcrdv     (mesh_txdat_lcrdv),
+    .mesh_rxlinkactivereq (mesh_rxlinkactivereq),
+    .mesh_rxlinkactiveack (mesh_rxlinkactiveack),
+    .mesh_txlinkactivereq (mesh_txlinkactivereq),
+    .mesh_txlinkactiveack (mesh_txlinkactiveack),
+    .pm_off_req           (pm_off_req),
+    .pm_flush_done        (pm_flush_done),
+    .pm_off_ack           (pm_off_ack),
+    .pm_filtered          (pm_filtered),
+    .ring_clk             (ring_clk),
+    .ring_rst_n           (ring_rst_n),
+    .ring_in_valid        (ring_in_valid),
+    .ring_in_data         (ring_in_data),
+    .ring_out_valid       (ring_out_valid),
+    .ring_out_data        (ring_out_data),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  string test_name = "workload";
+  real period_ns = 1.111;
+  longint cycle = 0;
+  bit running = 1'b0;
+
+  // clocks
+  initial begin
+    int total_ps;
+    real low_ns;
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns = (total_ps / 2) / 1000.0;
+    low_ns = (total_ps - total_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #2.37;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // core reset and power-manager bookkeeping
+  bit in_reset = 1'b1;
+  int reset_edges = 0;
+  bit ever_released = 1'b0;
+  bit flush_low = 1'b0;
+  bit flush_ok = 1'b0;
+  bit fall_allowed = 1'b0;
+  bit off_ack_seen = 1'b1;
+  bit filtered_seen = 1'b0;
+  longint sweep_floor = 0;
+  bit reset_garbage = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (!pm_flush_done)
+      flush_low = 1'b1;
+    else if (flush_low)
+      flush_ok = 1'b1;
+  end
+
+  // inbound link, the mesh side
+  bit rx_req_want = 1'b1;
+  bit rx_req_drive = 1'b0;
+  bit rx_ack_seen = 1'b0;
+  bit rx_closing = 1'b0;
+  longint rx_req_fell = -100;
+  int held[3];
+  int credit_now[3];
+  int req_over = 0;
+  int credit_returns = 0;
+  longint last_activity = 0;
+
+  // outbound link, the mesh side
+  bit tx_req_seen = 1'b0;
+  bit tx_ack_drive = 1'b0;
+  longint tx_ack_due = -1;
+  int tx_ack_delay = 3;
+  int out_given[3];
+  int out_used[3];
+  longint due_snp[$];
+  longint due_rsp[$];
+  longint due_dat[$];
+  int out_limit[3];
+  int out_delay[3];
+  bit out_hold[3];
+  int out_flits[3];
+  int in_flits[3];
+
+  // traffic and run state
+  bit traffic_on = 1'b0;
+  int traffic_percent = 40;
+  int traffic_open_max = 20;
+  int traffic_stash_percent = 15;
+  line_t pool[$];
+  int home_id = 0;
+  bit stream_on = 1'b0;
+  int stream_index = 0;
+  longint stream_start = -1;
+  int stream_window = 0;
+  bit peak_on = 1'b0;
+
+  initial begin
+    for (int ch = 0; ch < 3; ch++) begin
+      held[ch] = 0;
+      credit_now[ch] = 0;
+      out_given[ch] = 0;
+      out_used[ch] = 0;
+      out_limit[ch] = 8;
+      out_delay[ch] = 2;
+      out_hold[ch] = 1'b0;
+      out_flits[ch] = 0;
+      in_flits[ch] = 0;
+    end
+  end
+
+  function automatic void finish_run();
+    $display("runs: %0d snoops, %0d back-invalidations, %0d stash offers (%0d accepted), %0d memory reads, %0d memory writes",
+             snoops_seen, victims_seen, stash_offers, stash_accepts, memory_reads, memory_writes);
+    $display("flits out: %0d SNP, %0d RSP, %0d DAT; in: %0d REQ, %0d RSP, %0d DAT",
+             out_flits[0], out_flits[1], out_flits[2], in_flits[0], in_flits[1], in_flits[2]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic void on_core_reset();
+    lose_everything();
+    abandon_all();
+    rx_ack_seen = 1'b0;
+    rx_closing = 1'b0;
+    tx_req_seen = 1'b0;
+    tx_ack_drive = 1'b0;
+    tx_ack_due = -1;
+    for (int ch = 0; ch < 3; ch++) begin
+      held[ch] = 0;
+      out_given[ch] = 0;
+      out_used[ch] = 0;
+      due_clear(ch);
+    end
+    mode_now = MODE_B;
+    filter_wipe();
+    broadcast_until = NEVER;
+    flush_low = 1'b0;
+    flush_ok = 1'b0;
+  endfunction
+
+  function automatic void core_reset_step();
+    if (!in_reset) begin
+      in_reset = 1'b1;
+      on_core_reset();
+    end
+    // the synchronous reset has surely acted from the second edge
+    if (reset_edges >= 2) begin
+      if (mesh_rxreq_lcrdv !== 1'b0 || mesh_rxrsp_lcrdv !== 1'b0 || mesh_rxdat_lcrdv !== 1'b0)
+        fail("a link credit while rst_n is asserted");
+      if (mesh_rxlinkactiveack !== 1'b0 || mesh_txlinkactivereq !== 1'b0)
+        fail("a link activation output while rst_n is asserted");
+      if (mesh_txsnp_flitv !== 1'b0 || mesh_txrsp_flitv !== 1'b0 || mesh_txdat_flitv !== 1'b0)
+        fail("a flit sent while rst_n is asserted");
+      if (pm_off_ack !== 1'b1 || pm_filtered !== 1'b0)
+        fail("pm_off_ack low or pm_filtered high while rst_n is asserted");
+    end
+    off_ack_seen = 1'b1;
+    filtered_seen = 1'b0;
+    mesh_txsnp_lcrdv = 1'b0;
+    mesh_txrsp_lcrdv = 1'b0;
+    mesh_txdat_lcrdv = 1'b0;
+    mesh_txlinkactiveack = 1'b0;
+    mesh_rxlinkactivereq = rx_req_drive;
+    if (reset_garbage) begin
+      mesh_rxreq_flitv = 1'b1;
+      mesh_rxreq_flit = {rand32(), rand32(), rand32(), 20'd0, 6'd3, 8'd5, 4'd2};
+      mesh_rxrsp_flitv = 1'b1;
+      mesh_rxrsp_flit = {rand32(), rand32()};
+      mesh_rxdat_flitv = 1'b1;
+      mesh_rxdat_flit = {9{rand32()}};
+    end else begin
+      mesh_rxreq_flitv = 1'b0;
+      mesh_rxrsp_flitv = 1'b0;
+      mesh_rxdat_flitv = 1'b0;
+    end
+  endfunction
+
+  function automatic void leave_reset();
+    in_reset = 1'b0;
+    ever_released = 1'b1;
+    sweep_floor = now + 272;
+    broadcast_until = pm_off_req ? NEVER : now + 272;
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({mesh_rxreq_lcrdv, mesh_txsnp_flitv, mesh_rxrsp_lcrdv, mesh_txrsp_flitv, mesh_rxdat_lcrdv,
+                    mesh_txdat_flitv, mesh_rxlinkactiveack, mesh_txlinkactivereq, pm_off_ack, pm_filtered}))
+      fail("an unknown value on a control output");
+    if (mesh_txsnp_flitv === 1'b1 && $isunknown(mesh_txsnp_flit))
+      fail("an unknown bit in a SNP flit");
+    if (mesh_txrsp_flitv === 1'b1 && $isunknown(mesh_txrsp_flit))
+      fail("an unknown bit in a RSP flit");
+    if (mesh_txdat_flitv === 1'b1 && $isunknown(mesh_txdat_flit))
+      fail("an unknown bit in a DAT flit");
+    if (scan_out !== '0)
+      fail($sformatf("scan_out is %h with scan_en low", scan_out));
+  endfunction
+
+  function automatic void observe_pm();
+    if (pm_filtered && !filtered_seen) begin
+      if (!flush_ok)
+        fail("pm_filtered rose before pm_flush_done was seen low and then high");
+      if (pm_off_ack)
+        fail("pm_filtered rose while pm_off_ack is high");
+      if (now < sweep_floor)
+        fail("pm_filtered rose before a clear sweep could have finished");
+      mode_now = MODE_F;
+      mode_blur(MODE_T | MODE_F, 6);
+    end
+    if (!pm_filtered && filtered_seen) begin
+      if (!fall_allowed)
+        fail("pm_filtered fell with no cause");
+      mode_now = MODE_B;
+      mode_blur(MODE_F | MODE_B, 6);
+      filter_wipe();
+      broadcast_until = NEVER;
+      flush_low = 1'b0;
+      flush_ok = 1'b0;
+    end
+    if (pm_off_ack && !off_ack_seen) begin
+      if (!pm_off_req)
+        fail("pm_off_ack rose without pm_off_req");
+      flush_low = 1'b0;
+      flush_ok = 1'b0;
+    end
+    if (!pm_off_ack && off_ack_seen) begin
+      if (pm_off_req)
+        fail("pm_off_ack fell while pm_off_req is high");
+      if (now < sweep_floor)
+        fail("pm_off_ack fell before a clear sweep could have finished");
+      foreach (open_txns[i]) begin
+        if (!open_txns[i].lost && !open_txns[i].victim && open_txns[i].started && open_txns[i].t_start < broadcast_until
+            && !open_txns[i].finished)
+          fail($sformatf("pm_off_ack fell while %s, started in broadcast mode, is not complete", describe(open_txns[i])));
+      end
+      if (!pm_filtered)
+        mode_now = MODE_T;
+      // only a pm_flush_done low after this fall counts
+      flush_low = 1'b0;
+      flush_ok = 1'b0;
+    end
+    if (trace && (pm_filtered != filtered_seen || pm_off_ack != off_ack_seen))
+      $display("edge %0d pm_off_ack %0d pm_filtered %0d", now, pm_off_ack, pm_filtered);
+    if (pm_filtered && pm_off_ack)
+      fail("pm_filtered and pm_off_ack both high");
+    off_ack_seen = pm_off_ack;
+    filtered_seen = pm_filtered;
+  endfunction
+
+  function automatic void mode_update();
+    if (mode_now == MODE_B && now >= broadcast_until)
+      mode_now = MODE_B | MODE_T;
+  endfunction
+
+  function automatic void observe_links();
+    if (mesh_txlinkactivereq && !tx_req_seen) begin
+      tx_req_seen = 1'b1;
+      tx_ack_due = now + tx_ack_delay;
+    end else if (!mesh_txlinkactivereq && tx_req_seen) begin
+      fail("the node lowered mesh_txlinkactivereq outside reset");
+      tx_req_seen = 1'b0;
+      tx_ack_drive = 1'b0;
+    end
+    if (mesh_rxlinkactiveack && !rx_ack_seen) begin
+      if (!rx_req_drive)
+        fail("mesh_rxlinkactiveack rose without mesh_rxlinkactivereq");
+      rx_ack_seen = 1'b1;
+    end else if (!mesh_rxlinkactiveack && rx_ack_seen) begin
+      if (!rx_closing)
+        fail("the node lowered mesh_rxlinkactiveack while the link was wanted");
+      else if (held[0] + held[1] + held[2] != 0)
+        fail("mesh_rxlinkactiveack fell before every credit came back");
+      rx_ack_seen = 1'b0;
+      rx_closing = 1'b0;
+      for (int ch = 0; ch < 3; ch++)
+        held[ch] = 0;
+    end
+    credit_now[0] = mesh_rxreq_lcrdv;
+    credit_now[1] = mesh_rxrsp_lcrdv;
+    credit_now[2] = mesh_rxdat_lcrdv;
+    for (int ch = 0; ch < 3; ch++) begin
+      if (credit_now[ch] != 0 && !rx_ack_seen) begin
+        fail($sformatf("a credit on inbound channel %0d while the link is inactive", ch));
+        credit_now[ch] = 0;
+      end
+      if (credit_now[ch] != 0 && !rx_req_drive && now > rx_req_fell + 3)
+        fail($sformatf("a credit on inbound channel %0d after mesh_rxlinkactivereq fell", ch));
+    end
+  endfunction
+
+  // credits that the mesh gives back, one queue per outbound channel
+  function automatic void due_push(int ch, longint due);
+    case (ch)
+      0: due_snp.push_back(due);
+      1: due_rsp.push_back(due);
+      default: due_dat.push_back(due);
+    endcase
+  endfunction
+
+  function automatic bit due_ready(int ch);
+    case (ch)
+      0: return due_snp.size() > 0 && due_snp[0] <= now;
+      1: return due_rsp.size() > 0 && due_rsp[0] <= now;
+      default: return due_dat.size() > 0 && due_dat[0] <= now;
+    endcase
+  endfunction
+
+  function automatic void due_pop(int ch);
+    case (ch)
+      0: void'(due_snp.pop_front());
+      1: void'(due_rsp.pop_front());
+      default: void'(due_dat.pop_front());
+    endcase
+  endfunction
+
+  function automatic void due_clear(int ch);
+    case (ch)
+      0: due_snp.delete();
+      1: due_rsp.delete();
+      default: due_dat.delete();
+    endcase
+  endfunction
+
+  function automatic void out_flit(int ch);
+    if (!(tx_req_seen && tx_ack_drive))
+      fail($sformatf("a flit on outbound channel %0d while the link is not active", ch));
+    if (out_given[ch] - out_used[ch] <= 0)
+      fail($sformatf("a flit on outbound channel %0d without a credit", ch));
+    out_used[ch]++;
+    out_flits[ch]++;
+    due_push(ch, now + out_delay[ch]);
+    last_activity = now;
+  endfunction
+
+  bit trace = 1'b0;
+
+  function automatic void trace_flit(string channel, logic [287:0] flit);
+    if (trace)
+      $display("edge %0d %s op %0d txn %0d id %0d resp %0d %h", now, channel, flit[3:0], flit[11:4], flit[17:12], flit[20:18],
+               (channel == "SNP") ? 288'(flit[59:18]) : (channel == "REQ") ? 288'(flit[71:18]) : (channel == "DAT" || channel == "dat") ? 288'(flit[21]) : 288'(flit[62:21]));
+  endfunction
+
+  function automatic void observe_flits();
+    if (mesh_txsnp_flitv)
+      trace_flit("SNP", 288'(mesh_txsnp_flit));
+    if (mesh_txrsp_flitv)
+      trace_flit("RSP", 288'(mesh_txrsp_flit));
+    if (mesh_txdat_flitv)
+      trace_flit("DAT", mesh_txdat_flit);
+    if (mesh_txsnp_flitv) begin
+      out_flit(0);
+      node_snp(mesh_txsnp_flit);
+    end
+    if (mesh_txrsp_flitv) begin
+      out_flit(1);
+      node_rsp(mesh_txrsp_flit);
+    end
+    if (mesh_txdat_flitv) begin
+      out_flit(2);
+      node_dat(mesh_txdat_flit);
+    end
+  endfunction
+
+  // flits that the mesh presents this cycle
+  function automatic flit_in take(ref flit_in queue[$], input bit in_order);
+    flit_in f;
+    foreach (queue[i]) begin
+      if (queue[i].t_ready <= now) begin
+        f = queue[i];
+        queue.delete(i);
+        return f;
+      end
+      if (in_order)
+        return null;
+    end
+    return null;
+  endfunction
+
+  function automatic void send_flits();
+    flit_in f;
+    mesh_rxreq_flitv = 1'b0;
+    mesh_rxrsp_flitv = 1'b0;
+    mesh_rxdat_flitv = 1'b0;
+    if (rx_closing) begin
+      // every unused credit goes back as a credit-return flit
+      if (held[0] > 0) begin
+        mesh_rxreq_flitv = 1'b1;
+        mesh_rxreq_flit = '0;
+        held[0]--;
+        credit_returns++;
+      end
+      if (held[1] > 0) begin
+        mesh_rxrsp_flitv = 1'b1;
+        mesh_rxrsp_flit = '0;
+        held[1]--;
+        credit_returns++;
+      end
+      if (held[2] > 0) begin
+        mesh_rxdat_flitv = 1'b1;
+        mesh_rxdat_flit = '0;
+        held[2]--;
+        credit_returns++;
+      end
+      return;
+    end
+    if (!(rx_ack_seen && rx_req_drive))
+      return;
+    if (held[0] > 0) begin
+      f = take(queue_req, 1'b1);
+      if (f != null) begin
+        held[0]--;
+        in_flits[0]++;
+        mesh_rxreq_flitv = 1'b1;
+        mesh_rxreq_flit = f.bits[127:0];
+        trace_flit("REQ", f.bits);
+        if (f.kind != K_RAW)
+          flit_sampled(f);
+        stream_count();
+      end
+    end
+    if (held[1] > 0) begin
+      f = take(queue_rsp, 1'b0);
+      if (f != null) begin
+        held[1]--;
+        in_flits[1]++;
+        mesh_rxrsp_flitv = 1'b1;
+        mesh_rxrsp_flit = f.bits[63:0];
+        trace_flit("rsp", f.bits);
+        if (f.kind != K_RAW)
+          flit_sampled(f);
+      end
+    end
+    if (held[2] > 0) begin
+      f = take(queue_dat, 1'b0);
+      if (f != null) begin
+        held[2]--;
+        in_flits[2]++;
+        mesh_rxdat_flitv = 1'b1;
+        mesh_rxdat_flit = f.bits;
+        trace_flit("dat", f.bits);
+        if (f.kind != K_RAW)
+          flit_sampled(f);
+      end
+    end
+  endfunction
+
+  function automatic void give_credits();
+    bit give[3];
+    for (int ch = 0; ch < 3; ch++) begin
+      give[ch] = 1'b0;
+      if (tx_req_seen && tx_ack_drive && !out_hold[ch] && due_ready(ch)) begin
+        due_pop(ch);
+        give[ch] = 1'b1;
+        out_given[ch]++;
+      end
+    end
+    mesh_txsnp_lcrdv = give[0];
+    mesh_txrsp_lcrdv = give[1];
+    mesh_txdat_lcrdv = give[2];
+  endfunction
+
+  function automatic void drive_links();
+    if (tx_req_seen && !tx_ack_drive && now >= tx_ack_due) begin
+      tx_ack_drive = 1'b1;
+      for (int ch = 0; ch < 3; ch++)
+        for (int k = 0; k < out_limit[ch]; k++)
+          due_push(ch, now + 1);
+    end
+    mesh_txlinkactiveack = tx_ack_drive;
+    if (rx_req_drive && !rx_req_want && rx_ack_seen && !rx_closing) begin
+      rx_req_drive = 1'b0;
+      rx_closing = 1'b1;
+      rx_req_fell = now;
+    end else if (!rx_req_drive && rx_req_want && !rx_closing && !rx_ack_seen) begin
+      rx_req_drive = 1'b1;
+    end
+    mesh_rxlinkactivereq = rx_req_drive;
+  endfunction
+
+  function automatic void credit_checks();
+    if (!rx_ack_seen || rx_closing)
+      return;
+    if (held[1] > IN_CREDITS || held[2] > IN_CREDITS)
+      fail($sformatf("the mesh holds %0d RSP and %0d DAT credits, more than %0d", held[1], held[2], IN_CREDITS));
+    if (held[0] + requests_in_node > TT_DEPTH)
+      req_over++;
+    else
+      req_over = 0;
+    if (req_over > 3)
+      fail($sformatf("%0d REQ credits held with %0d requests in the node", held[0], requests_in_node));
+  endfunction
+
+  // workload streams
+  function automatic void stream_count();
+    if (!stream_on)
+      return;
+    if (stream_start < 0)
+      stream_start = now;
+    if (now >= stream_start + 512 && now < stream_start + 512 + 4096)
+      stream_window++;
+  endfunction
+
+  function automatic void stream_step();
+    line_t line;
+    txn t;
+    int cluster;
+    while (queue_req.size() < 3) begin
+      line = make_line(stream_index % 4, (stream_index / 4) % 256, home_id, 16 + stream_index / 1024);
+      cluster = stream_index % 32;
+      if (!can_issue(cluster, line))
+        break;
+      t = issue(cluster, REQ_READ_SHARED, line, 0, now);
+      stream_index++;
+    end
+  endfunction
+
+  localparam int PEAK_LINES = 40;
+  line_t peak_line[PEAK_LINES];
+  int peak_holder[PEAK_LINES];
+  bit peak_stash_next[PEAK_LINES];
+  txn peak_txn[PEAK_LINES];
+
+  function automatic void peak_step();
+    int h;
+    int r;
+    int g;
+    line_t line;
+    for (int k = 0; k < PEAK_LINES; k++) begin
+      if (peak_txn[k] != null)
+        if (!peak_txn[k].finished)
+          continue;
+      line = peak_line[k];
+      h = peak_holder[k];
+      if (state_of(h, line) != CS_UD || is_busy(h, line))
+        continue;
+      if (peak_stash_next[k]) begin
+        r = (h + 7) % CLUSTERS;
+        g = (h + 13) % CLUSTERS;
+        if (is_busy(r, line) || is_busy(g, line) || free_txnid(r) < 0)
+          continue;
+        void'(cluster_write(h, line));
+        peak_txn[k] = issue(r, REQ_WRITE_UNIQUE_FULL_STASH, line, g, now);
+        peak_holder[k] = g;
+      end else begin
+        r = (h + 5) % CLUSTERS;
+        if (is_busy(r, line) || free_txnid(r) < 0)
+          continue;
+        void'(cluster_write(h, line));
+        peak_txn[k] = issue(r, REQ_READ_UNIQUE, line, 0, now);
+        peak_holder[k] = r;
+      end
+      peak_stash_next[k] = !peak_stash_next[k];
+    end
+  endfunction
+
+  // random traffic over the pool
+  function automatic void traffic_step();
+    int cluster;
+    int target;
+    int roll;
+    line_t line;
+    byte state;
+    txn t;
+    // every broadcast read costs 31 snoops, so fewer requests are kept open outside filtered mode
+    if (pool.size() == 0 || queue_req.size() > 6)
+      return;
+    if (requests_in_node + queue_req.size() > (pm_filtered ? traffic_open_max + 6 : 8))
+      return;
+    if (!chance(traffic_percent))
+      return;
+    cluster = urange(0, CLUSTERS - 1);
+    line = pool[urange(0, pool.size() - 1)];
+    if (!can_issue(cluster, line))
+      return;
+    state = state_of(cluster, line);
+    roll = urange(0, 99);
+    target = (cluster + urange(1, CLUSTERS - 1)) % CLUSTERS;
+    if (roll < traffic_stash_percent) begin
+      t = issue(cluster, REQ_WRITE_UNIQUE_FULL_STASH, line, target, now);
+      return;
+    end
+    roll = urange(0, 99);
+    case (state)
+      CS_I: begin
+        if (roll < 55)
+          t = issue(cluster, REQ_READ_SHARED, line, 0, now);
+        else
+          t = issue(cluster, REQ_READ_UNIQUE, line, 0, now);
+      end
+      CS_SC: begin
+        if (roll < 35)
+          t = issue(cluster, REQ_READ_UNIQUE, line, 0, now);
+        else if (roll < 70)
+          t = issue(cluster, REQ_EVICT, line, 0, now);
+        else
+          void'(cluster_drop(cluster, line));
+      end
+      CS_UC: begin
+        if (roll < 40)
+          void'(cluster_write(cluster, line));
+        else if (roll < 70)
+          t = issue(cluster, REQ_EVICT, line, 0, now);
+        else
+          void'(cluster_drop(cluster, line));
+      end
+      default: begin
+        if (roll < 50)
+          void'(cluster_write(cluster, line));
+        else
+          t = issue(cluster, REQ_WRITE_BACK_FULL, line, 0, now);
+      end
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    if (running)
+      step();
+  end
+
+  function automatic void step();
+    now = cycle + 1;
+    mode_update();
+    mode_record();
+    if (stop_request) begin
+      running = 1'b0;
+      finish_run();
+      return;
+    end
+    if (!rst_n) begin
+      core_reset_step();
+      return;
+    end
+    if (in_reset)
+      leave_reset();
+    if (reset_edges == 0 && ever_released)
+      check_known();
+    observe_pm();
+    observe_links();
+    observe_flits();
+    memory_step();
+    if (traffic_on)
+      traffic_step();
+    if (stream_on)
+      stream_step();
+    if (peak_on)
+      peak_step();
+    send_flits();
+    for (int ch = 0; ch < 3; ch++)
+      held[ch] += credit_now[ch];
+    give_credits();
+    drive_links();
+    credit_checks();
+  endfunction
+
+  // ring master and the ring node's expected behaviour
+  typedef struct {
+    logic [15:0] data;
+    int gap;
+  } ring_word_t;
+
+  ring_word_t ring_tx[$];
+  logic [15:0] ring_responses[$];
+  int ring_gap = 0;
+  int ring_ok = 0;
+  bit ring_header_next = 1'b1;
+  logic [1:0] ring_kind = '0;
+  logic [7:0] ring_addr = '0;
+  bit ring_exec = 1'b0;
+  bit ring_expect_valid = 1'b0;
+  bit ring_expect_known = 1'b0;
+  bit ring_capture = 1'b0;
+  logic [15:0] ring_expect_data = '0;
+  logic [5:0] ring_node_id = '0;
+  bit ring_bcast = 1'b0;
+
+  int ring_reset_edges = 0;
+  int ring_words_dropped = 0;
+
+  function automatic void ring_reg_read(logic [7:0] addr, output bit known, output logic [15:0] value);
+    known = 1'b1;
+    case (addr)
+      8'h00: value = 16'h5346;
+      8'h01: value = {10'd0, ring_node_id};
+      8'h02: value = {15'd0, ring_bcast};
+      8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08: begin
+        known = 1'b0;
+        value = '0;
+      end
+      default: value = '0;
+    endcase
+  endfunction
+
+  function automatic void ring_word_in(logic [15:0] word);
+    logic [5:0] hop;
+    bit known;
+    logic [15:0] value;
+    ring_expect_valid = 1'b1;
+    ring_expect_known = 1'b1;
+    ring_capture = 1'b0;
+    if (ring_header_next) begin
+      ring_kind = word[15:14];
+      hop = word[13:8];
+      ring_addr = word[7:0];
+      ring_exec = 1'b0;
+      if (ring_kind <= 2'd1 && hop == 0) begin
+        ring_expect_data = {ring_kind + 2'd2, hop, ring_addr};
+        ring_exec = 1'b1;
+      end else if (ring_kind <= 2'd1) begin
+        ring_expect_data = {ring_kind, hop - 6'd1, ring_addr};
+      end else begin
+        ring_expect_data = word;
+      end
+      ring_header_next = 1'b0;
+      return;
+    end
+    ring_header_next = 1'b1;
+    ring_expect_data = word;
+    if (!ring_exec)
+      return;
+    ring_capture = 1'b1;
+    if (ring_kind == 2'd1) begin
+      if (ring_addr == 8'h01)
+        ring_node_id = word[5:0];
+      if (ring_addr == 8'h02)
+        ring_bcast = word[0];
+      return;
+    end
+    ring_reg_read(ring_addr, known, value);
+    ring_expect_known = known;
+    ring_expect_data = value;
+  endfunction
+
+  always @(posedge ring_clk) begin
+
+    ring_expect_valid = 1'b0;
+    ring_capture = 1'b0;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_ok = 0;
+      ring_header_next = 1'b1;
+      ring_node_id = '0;
+      ring_bcast = 1'b0;
+      if (ring_in_valid)
+        ring_words_dropped++;
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_ok < 3)
+        ring_ok++;
+      if (ring_in_valid && ring_ok == 3)
+        ring_word_in(ring_in_data);
+      else if (ring_in_valid)
+        ring_words_dropped++;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (running) begin
+      if (ring_ok == 3 || (!ring_rst_n && ring_reset_edges >= 2)) begin
+        if ($isunknown(ring_out_valid))
+          fail("ring_out_valid unknown");
+        else if (ring_out_valid != ring_expect_valid)
+          fail($sformatf("ring_out_valid is %0d, expected %0d", ring_out_valid, ring_expect_valid));
+        else if (ring_expect_valid && ring_expect_known && ring_out_data !== ring_expect_data)
+          fail($sformatf("ring_out_data %h, expected %h", ring_out_data, ring_expect_data));
+      end else if (ring_ok > 0 && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid high while the ring leaves reset");
+      end
+      if (ring_expect_valid && ring_capture)
+        ring_responses.push_back(ring_out_data);
+    end
+    ring_in_valid = 1'b0;
+    if (ring_gap > 0) begin
+      ring_gap--;
+    end else if (ring_tx.size() > 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_tx[0].data;
+      ring_gap = ring_tx[0].gap;
+      void'(ring_tx.pop_front());
+    end
+  end
+
+  task automatic do_ring_access(input bit write, input logic [7:0] addr, input logic [15:0] value, output logic [15:0] result);
+    int waited;
+    ring_tx.push_back('{data: {write ? 2'd1 : 2'd0, 6'd0, addr}, gap: urange(0, 1)});
+    ring_tx.push_back('{data: write ? value : 16'(rand32()), gap: urange(0, 2)});
+    waited = 0;
+    while (ring_responses.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("no ring response to a %s of register %h", write ? "write" : "read", addr));
+        result = '0;
+        return;
+      end
+    end
+    result = ring_responses.pop_front();
+  endtask
+
+  task automatic do_ring_read(input logic [7:0] addr, output logic [15:0] value);
+    do_ring_access(1'b0, addr, 16'd0, value);
+  endtask
+
+  task automatic do_ring_write(input logic [7:0] addr, input logic [15:0] value);
+    logic [15:0] echo;
+    do_ring_access(1'b1, addr, value, echo);
+  endtask
+
+  task automatic ring_pause(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // STATUS, with what it says about the mode
+  task automatic do_read_status(output logic [15:0] status);
+    do_ring_read(8'h03, status);
+    if (status[15:10] != 0)
+      fail($sformatf("STATUS %h has reserved bits set", status));
+    // STATUS may lag by 16 ring cycles, so only transactions older than that are judged
+    if (status[8])
+      foreach (open_txns[i])
+        if (!open_txns[i].lost && !open_txns[i].victim && open_txns[i].started && open_txns[i].t_start < broadcast_until
+            && !open_txns[i].finished && open_txns[i].t_start < now - 160)
+          fail($sformatf("STATUS says the flush may start while %s, started in broadcast mode, is open", describe(open_txns[i])));
+    if (status[1:0] == MODE_TRACKING && !pm_filtered && (mode_now & MODE_T) != 0)
+      mode_now = MODE_T;
+  endtask
+
+  task automatic do_wait_status(input logic [15:0] mask, input logic [15:0] value, input int reads, input string what);
+    logic [15:0] status;
+    for (int i = 0; i < reads; i++) begin
+      do_read_status(status);
+      if ((status & mask) == value)
+        return;
+      ring_pause(8);
+    end
+    fail($sformatf("STATUS never showed %s (last %h)", what, status));
+  endtask
+
+  task automatic do_expect_register(input logic [7:0] addr, input logic [15:0] value, input string what);
+    logic [15:0] seen;
+    do_ring_read(addr, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, seen, value));
+  endtask
+
+  // core-side waiting
+  task automatic tick(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit quiet_now();
+    if (queued() != 0 || pending.size() != 0 || incoming.size() != 0 || awaiting_ack.size() != 0)
+      return 1'b0;
+    if (now - last_activity < 24)
+      return 1'b0;
+    foreach (open_txns[i]) begin
+      if (open_txns[i].lost)
+        continue;
+      if (open_txns[i].victim ? !victim_finished(open_txns[i]) : !open_txns[i].finished)
+        return 1'b0;
+    end
+    if (rx_ack_seen && !rx_closing && (held[0] != TT_DEPTH || held[1] != IN_CREDITS || held[2] != IN_CREDITS))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_open();
+    int shown;
+    shown = 0;
+    foreach (open_txns[i]) begin
+      if (open_txns[i].lost || open_txns[i].finished || shown >= 6)
+        continue;
+      shown++;
+      note($sformatf("open: %s started %0d applied %0d done %0d ack %0d/%0d snooped %h answered %h data %0d dbid %0d",
+                     describe(open_txns[i]), open_txns[i].started, open_txns[i].applied, open_txns[i].done,
+                     open_txns[i].ack_needed, open_txns[i].ack_seen, open_txns[i].snooped, open_txns[i].answered,
+                     open_txns[i].data_beats, open_txns[i].dbid_seen));
+    end
+    note($sformatf("queued %0d REQ %0d RSP %0d DAT, reads %0d, writes %0d; credits held %0d %0d %0d; in node %0d; link %0d%0d%0d",
+                   queue_req.size(), queue_rsp.size(), queue_dat.size(), reads_pending.size(), writes_pending.size(),
+                   held[0], held[1], held[2], requests_in_node, rx_req_drive, rx_ack_seen, rx_closing));
+    if (queue_rsp.size() > 0)
+      note($sformatf("first RSP flit kind %0d ready at %0d: %h", queue_rsp[0].kind, queue_rsp[0].t_ready, queue_rsp[0].bits[63:0]));
+  endtask
+
+  task automatic do_wait_quiet(input int limit);
+    longint start_edge;
+    int idle;
+    start_edge = now;
+    idle = 0;
+    while (idle < 8) begin
+      @(posedge clk);
+      if (quiet_now())
+        idle++;
+      else
+        idle = 0;
+      if (now - start_edge > limit) begin
+        fail($sformatf("no quiet point within %0d cycles", limit));
+        report_open();
+        return;
+      end
+    end
+    quiet_check();
+  endtask
+
+  task automatic do_wait_done(input txn t, input int limit);
+    longint start_edge;
+    start_edge = now;
+    while (!t.finished) begin
+      @(posedge clk);
+      if (now - start_edge > limit) begin
+        fail($sformatf("%s did not complete within %0d cycles", describe(t), limit));
+        report_open();
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_wait_filtered(input bit value, input int limit, input string what);
+    longint start_edge;
+    start_edge = now;
+    while (pm_filtered !== value) begin
+      @(posedge clk);
+      if (now - start_edge > limit) begin
+        fail($sformatf("pm_filtered did not become %0d (%s)", value, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_wait_off_ack(input bit value, input int limit, input string what);
+    longint start_edge;
+    start_edge = now;
+    while (pm_off_ack !== value) begin
+      @(posedge clk);
+      if (now - start_edge > limit) begin
+        fail($sformatf("pm_off_ack did not become %0d (%s)", value, what));
+        return;
+      end
+    end
+  endtask
+
+  // requests from the test program
+  function automatic txn request(int cluster, logic [3:0] opcode, line_t line, int target);
+    return issue(cluster, opcode, line, target, now);
+  endfunction
+
+  task automatic do_obtain(input int cluster, input line_t line, input byte state);
+    txn t;
+    if (state == CS_SC || state == CS_UC) begin
+      t = request(cluster, REQ_READ_SHARED, line, 0);
+      do_wait_done(t, 3000);
+      if (state == CS_UC && state_of(cluster, line) != CS_UC)
+        fail($sformatf("cluster %0d did not get line %h unique", cluster, line));
+    end else begin
+      t = request(cluster, REQ_READ_UNIQUE, line, 0);
+      do_wait_done(t, 3000);
+      void'(cluster_write(cluster, line));
+    end
+  endtask
+
+  // the chip's flush, in which every cluster gives up what it holds
+  task automatic do_flush_caches(input int limit);
+    longint keys[$];
+    txn issued[$];
+    txn t;
+    int cluster;
+    line_t line;
+    longint start_edge;
+    foreach (cache_state[k])
+      keys.push_back(k);
+    foreach (keys[i]) begin
+      if (!cache_state.exists(keys[i]))
+        continue;
+      cluster = int'(keys[i][4:0]);
+      line = keys[i][46:5];
+      if (is_busy(cluster, line))
+        continue;
+      if (cache_state[keys[i]] == CS_UD) begin
+        t = request(cluster, REQ_WRITE_BACK_FULL, line, 0);
+        issued.push_back(t);
+      end else if (chance(silent_drop_percent)) begin
+        void'(cluster_drop(cluster, line));
+      end else begin
+        t = request(cluster, REQ_EVICT, line, 0);
+        issued.push_back(t);
+      end
+    end
+    start_edge = now;
+    foreach (issued[i]) begin
+      while (!issued[i].finished && !issued[i].lost) begin
+        @(posedge clk);
+        if (now - start_edge > limit) begin
+          fail("the flush did not complete");
+          report_open();
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic do_finish_flush(input int limit);
+    do_flush_caches(limit);
+    @(negedge clk);
+    pm_flush_done = 1'b1;
+    do_wait_filtered(1'b1, 200, "after the flush");
+  endtask
+
+  task automatic bring_up(input bit off_at_reset);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    pm_off_req = off_at_reset;
+    pm_flush_done = 1'b0;
+    rx_req_want = 1'b1;
+    running = 1'b1;
+    tick(6);
+    #0.3;
+    ring_rst_n = 1'b1;
+    tick(3);
+    #0.2;
+    rst_n = 1'b1;
+    if (off_at_reset)
+      return;
+    wait_off_ack(1'b0, 3000, "power-up after reset");
+    finish_flush(2000);
+  endtask
+
+  // fault hooks of the SRAM models
+  function automatic string way_path(int bank, int w);
+    return $sformatf("u_bank%0d.g_way[%0d].u_sram.u_ram", bank, w);
+  endfunction
+
+  function automatic string linebuf_path(int beat);
+    return $sformatf("u_linebuf.g_sram[%0d].u_sram.u_ram", beat);
+  endfunction
+
+  // partner settings shared by the runs
+  task automatic partner_defaults();
+    snoop_delay_min = 1;
+    snoop_delay_max = 6;
+    ack_delay_min = 1;
+    ack_delay_max = 8;
+    memory_delay_min = 3;
+    memory_delay_max = 12;
+    write_ack_delay_min = 2;
+    write_ack_delay_max = 10;
+    data_delay_min = 1;
+    data_delay_max = 6;
+    answer_delay_min = 1;
+    answer_delay_max = 5;
+    accept_percent = 70;
+    force_answer = -1;
+    slow_ack_cluster = -1;
+    for (int ch = 0; ch < 3; ch++) begin
+      out_delay[ch] = 2;
+      out_hold[ch] = 1'b0;
+    end
+  endtask
+
+  // a cluster without a copy of the line, so that its read is a plain one
+  function automatic int outsider(line_t line, int prefer);
+    int c;
+    for (int i = 0; i < CLUSTERS; i++) begin
+      c = (prefer + i) % CLUSTERS;
+      if (state_of(c, line) == CS_I && can_issue(c, line))
+        return c;
+    end
+    fail($sformatf("no cluster is free to read line %h", line));
+    return prefer;
+  endfunction
+
+  task automatic make_pool(input int lines, input int sets_used, input int tag_base);
+    pool.delete();
+    for (int i = 0; i < lines; i++)
+      pool.push_back(make_line(i % 4, (tag_base + (i / 4) % sets_used * 7) % 256, home_id, tag_base + i));
+  endtask
+
+  task automatic run_traffic(input int cycles);
+    traffic_on = 1'b1;
+    tick(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  // a set of eight lines allocated one at a time, so that the model knows every way
+  task automatic do_fill_set(input int bank, input int set, input int tag_base, input int first_cluster, output line_t lines[8]);
+    int cluster;
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(bank, set, home_id, tag_base + w);
+      cluster = (first_cluster + w * 3) % CLUSTERS;
+      do_obtain(cluster, lines[w], (w % 3 == 0) ? CS_UD : (w % 3 == 1) ? CS_UC : CS_SC);
+      if (w % 3 == 2)
+        do_obtain((cluster + 1) % CLUSTERS, lines[w], CS_SC);
+      do_wait_quiet(3000);
+    end
+    for (int w = 0; w < WAYS; w++)
+      if (way_of(lines[w]) != w)
+        fail($sformatf("line %h not in way %0d of bank %0d set %0d as the model expects", lines[w], w, bank, set));
+  endtask
+
+  // a bank access on another set, which applies a planted fault at the SRAM's next clock
+  task automatic do_prime_bank(input int bank, input int tag);
+    txn t;
+    t = request(31, REQ_READ_SHARED, make_line(bank, 255, home_id, tag), 0);
+    do_wait_done(t, 2000);
+    do_wait_quiet(2000);
+    if (flip_request)
+      fail("the planted fault was never applied");
+  endtask
+
+  task automatic do_enter_broadcast();
+    fall_allowed = 1'b1;
+    do_ring_write(8'h02, 16'h0001);
+    do_wait_filtered(1'b0, 400, "broadcast request");
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+  endtask
+
+  // clearing the broadcast request starts the sweep, tracking, the flush and filtering
+  task automatic do_leave_broadcast(input int flush_limit);
+    do_ring_write(8'h02, 16'h0000);
+    broadcast_until = now + 256;
+    sweep_floor = now + 256;
+    flush_low = 1'b0;
+    flush_ok = 1'b0;
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    do_wait_status(16'h0103, 16'h0101, 200, "tracking mode with the flush allowed to start");
+    fall_allowed = 1'b0;
+    do_finish_flush(flush_limit);
+  endtask
+
+  task automatic do_check_error_log(input int kind, input int bank, input int set, input int count, input string what);
+    logic [15:0] first;
+    logic [15:0] seen;
+    ring_pause(18);
+    do_ring_read(8'h07, first);
+    do_ring_read(8'h08, seen);
+    if (count == 0) begin
+      if (first[15] || seen != 0)
+        fail($sformatf("%s: error log %h count %0d, expected empty", what, first, seen));
+      return;
+    end
+    if (!first[15] || first[14:12] != kind[2:0] || (kind != int'(ERR_PROTOCOL) && (first[11:10] != bank[1:0] || first[7:0] != set[7:0])))
+      fail($sformatf("%s: ERR_FIRST %h, expected kind %0d bank %0d set %0d", what, first, kind, bank, set));
+    if (seen != count)
+      fail($sformatf("%s: ERR_COUNT %0d, expected %0d", what, seen, count));
+  endtask
+
+  task automatic do_clear_error_log();
+    do_ring_write(8'h02, {13'd0, 1'b1, 1'b0, ring_bcast});
+    ring_pause(18);
+  endtask
+
+  // each helper runs in the service process below, so that its body is compiled once
+  localparam int S_RING = 1;
+  localparam int S_STATUS = 2;
+  localparam int S_WAIT_STATUS = 3;
+  localparam int S_EXPECT = 4;
+  localparam int S_QUIET = 5;
+  localparam int S_DONE = 6;
+  localparam int S_FILTERED = 7;
+  localparam int S_OFF_ACK = 8;
+  localparam int S_OBTAIN = 9;
+  localparam int S_FLUSH = 10;
+  localparam int S_FILL = 11;
+  localparam int S_PRIME = 12;
+  localparam int S_ENTER = 13;
+  localparam int S_LEAVE = 14;
+  localparam int S_ERROR_LOG = 15;
+  localparam int S_CLEAR = 16;
+  localparam int S_BIST = 17;
+
+  int service_code = 0;
+  bit service_busy = 1'b0;
+  int arg_int[4];
+  logic [7:0] arg_addr = '0;
+  logic [15:0] arg_word[2];
+  line_t arg_line = '0;
+  byte arg_state = 0;
+  txn arg_txn;
+  string arg_text = "";
+  logic [15:0] result_word = '0;
+  line_t result_lines[8];
+
+  task automatic service(input int code);
+    service_code = code;
+    service_busy = 1'b1;
+    wait (!service_busy);
+  endtask
+
+  initial begin
+    forever begin
+      wait (service_busy);
+      case (service_code)
+        S_RING: do_ring_access(arg_int[0][0], arg_addr, arg_word[0], result_word);
+        S_STATUS: do_read_status(result_word);
+        S_WAIT_STATUS: do_wait_status(arg_word[0], arg_word[1], arg_int[0], arg_text);
+        S_EXPECT: do_expect_register(arg_addr, arg_word[0], arg_text);
+        S_QUIET: do_wait_quiet(arg_int[0]);
+        S_DONE: do_wait_done(arg_txn, arg_int[0]);
+        S_FILTERED: do_wait_filtered(arg_int[0][0], arg_int[1], arg_text);
+        S_OFF_ACK: do_wait_off_ack(arg_int[0][0], arg_int[1], arg_text);
+        S_OBTAIN: do_obtain(arg_int[0], arg_line, arg_state);
+        S_FLUSH: do_finish_flush(arg_int[0]);
+        S_FILL: do_fill_set(arg_int[0], arg_int[1], arg_int[2], arg_int[3], result_lines);
+        S_PRIME: do_prime_bank(arg_int[0], arg_int[1]);
+        S_ENTER: do_enter_broadcast();
+        S_LEAVE: do_leave_broadcast(arg_int[0]);
+        S_ERROR_LOG: do_check_error_log(arg_int[0], arg_int[1], arg_int[2], arg_int[3], arg_text);
+        S_CLEAR: do_clear_error_log();
+        S_BIST: do_bist_and_wait(arg_text);
+        default: fail($sformatf("no helper %0d", service_code));
+      endcase
+      service_busy = 1'b0;
+    end
+  end
+
+  task automatic ring_access(input bit write, input logic [7:0] addr, input logic [15:0] value, output logic [15:0] result);
+    arg_int[0] = write;
+    arg_addr = addr;
+    arg_word[0] = value;
+    service(S_RING);
+    result = result_word;
+  endtask
+
+  task automatic ring_read(input logic [7:0] addr, output logic [15:0] value);
+    ring_access(1'b0, addr, 16'd0, value);
+  endtask
+
+  task automatic ring_write(input logic [7:0] addr, input logic [15:0] value);
+    logic [15:0] echo;
+    ring_access(1'b1, addr, value, echo);
+  endtask
+
+  task automatic read_status(output logic [15:0] status);
+    service(S_STATUS);
+    status = result_word;
+  endtask
+
+  task automatic wait_status(input logic [15:0] mask, input logic [15:0] value, input int reads, input string what);
+    arg_word[0] = mask;
+    arg_word[1] = value;
+    arg_int[0] = reads;
+    arg_text = what;
+    service(S_WAIT_STATUS);
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input logic [15:0] value, input string what);
+    arg_addr = addr;
+    arg_word[0] = value;
+    arg_text = what;
+    service(S_EXPECT);
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    arg_int[0] = limit;
+    service(S_QUIET);
+  endtask
+
+  task automatic wait_done(input txn t, input int limit);
+    arg_txn = t;
+    arg_int[0] = limit;
+    service(S_DONE);
+  endtask
+
+  task automatic wait_filtered(input bit value, input int limit, input string what);
+    arg_int[0] = value;
+    arg_int[1] = limit;
+    arg_text = what;
+    service(S_FILTERED);
+  endtask
+
+  task automatic wait_off_ack(input bit value, input int limit, input string what);
+    arg_int[0] = value;
+    arg_int[1] = limit;
+    arg_text = what;
+    service(S_OFF_ACK);
+  endtask
+
+  task automatic obtain(input int cluster, input line_t line, input byte state);
+    arg_int[0] = cluster;
+    arg_line = line;
+    arg_state = state;
+    service(S_OBTAIN);
+  endtask
+
+  task automatic finish_flush(input int limit);
+    arg_int[0] = limit;
+    service(S_FLUSH);
+  endtask
+
+  task automatic fill_set(input int bank, input int set, input int tag_base, input int first_cluster, output line_t lines[8]);
+    arg_int[0] = bank;
+    arg_int[1] = set;
+    arg_int[2] = tag_base;
+    arg_int[3] = first_cluster;
+    service(S_FILL);
+    lines = result_lines;
+  endtask
+
+  task automatic prime_bank(input int bank, input int tag);
+    arg_int[0] = bank;
+    arg_int[1] = tag;
+    service(S_PRIME);
+  endtask
+
+  task automatic enter_broadcast();
+    service(S_ENTER);
+  endtask
+
+  task automatic leave_broadcast(input int flush_limit);
+    arg_int[0] = flush_limit;
+    service(S_LEAVE);
+  endtask
+
+  task automatic check_error_log(input int kind, input int bank, input int set, input int count, input string what);
+    arg_int[0] = kind;
+    arg_int[1] = bank;
+    arg_int[2] = set;
+    arg_int[3] = count;
+    arg_text = what;
+    service(S_ERROR_LOG);
+  endtask
+
+  task automatic clear_error_log();
+    service(S_CLEAR);
+  endtask
+
+  task automatic bist_and_wait(input string what);
+    arg_text = what;
+    service(S_BIST);
+  endtask
+
+  task automatic test_workload();
+    int figure;
+    longint start_edge;
+    int dat_in_start;
+    int dat_out_start;
+    real start_ns;
+    partner_defaults();
+    bring_up(1'b0);
+
+    // throughput stream, partner latencies as the specification fixes them
+    memory_delay_min = 4;
+    memory_delay_max = 4;
+    ack_delay_min = 2;
+    ack_delay_max = 2;
+    stream_index = 0;
+    stream_window = 0;
+    stream_start = -1;
+    stream_on = 1'b1;
+    start_edge = now;
+    while (stream_start < 0 || now < stream_start + 512 + 4096 + 1) begin
+      tick(1);
+      if (now - start_edge > 20000) begin
+        fail("the throughput stream stalled");
+        break;
+      end
+    end
+    stream_on = 1'b0;
+    wait_quiet(6000);
+    figure = stream_window * 1000 / 4096;
+    $display("FIGURE req_per_kcycle %0d", figure);
+    if (figure < 1000)
+      fail($sformatf("%0d REQ flits in 4096 cycles of the throughput stream", stream_window));
+
+    // peak of stashes and ReadUniques of lines held dirty elsewhere, back to back
+    partner_defaults();
+    snoop_delay_min = 1;
+    snoop_delay_max = 1;
+    answer_delay_min = 1;
+    answer_delay_max = 1;
+    data_delay_min = 1;
+    data_delay_max = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    force_answer = 1;
+    for (int k = 0; k < PEAK_LINES; k++) begin
+      peak_line[k] = make_line(k % 4, (k * 37 + 11) % 256, home_id, 400 + k);
+      peak_holder[k] = k % CLUSTERS;
+      peak_stash_next[k] = 1'b1;
+      peak_txn[k] = request(peak_holder[k], REQ_READ_UNIQUE, peak_line[k], 0);
+    end
+    wait_quiet(4000);
+    for (int k = 0; k < PEAK_LINES; k++) begin
+      void'(cluster_write(peak_holder[k], peak_line[k]));
+      peak_txn[k] = null;
+    end
+    peak_on = 1'b1;
+    tick(400);
+    start_ns = $realtime;
+    dat_in_start = in_flits[2];
+    dat_out_start = out_flits[2];
+    $display("FIGURE peak_start_ns %0.1f", start_ns);
+    tick(2500);
+    $display("FIGURE peak_end_ns %0.1f", $realtime);
+    $display("peak: %0d DAT in and %0d DAT out over 2500 cycles", in_flits[2] - dat_in_start, out_flits[2] - dat_out_start);
+    peak_on = 1'b0;
+    wait_quiet(6000);
+  endtask
+
+  task automatic test_latency();
+    txn t;
+    int latency;
+    int worst;
+    int worst_other;
+    line_t line;
+    partner_defaults();
+    snoop_delay_min = 1;
+    snoop_delay_max = 2;
+    bring_up(1'b0);
+    worst = 0;
+    worst_other = 0;
+    for (int k = 0; k < 8; k++) begin
+      line = make_line(k % 4, 20 + 3 * k, home_id, 500 + k);
+      obtain(k, line, (k % 2 == 1) ? CS_UD : CS_UC);
+      wait_quiet(2000);
+      t = request((k + 9) % CLUSTERS, REQ_READ_UNIQUE, line, 0);
+      wait_done(t, 2000);
+      wait_quiet(2000);
+      latency = int'(t.t_snoop - t.t_req);
+      note($sformatf("ReadUnique of line %h: first SNP %0d edges after the REQ", line, latency));
+      if (t.t_snoop < 0)
+        fail("the ReadUnique sent no snoop");
+      else if (latency > worst)
+        worst = latency;
+    end
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(k % 4, 60 + 3 * k, home_id, 520 + k);
+      obtain(k + 10, line, CS_UD);
+      wait_quiet(2000);
+      t = request(k + 20, REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+      wait_quiet(2000);
+      latency = int'(t.t_snoop - t.t_req);
+      if (latency > worst_other)
+        worst_other = latency;
+      t = request(k + 24, REQ_WRITE_UNIQUE_FULL_STASH, line, k + 28);
+      wait_done(t, 2000);
+      wait_quiet(2000);
+      latency = int'(t.t_snoop - t.t_req);
+      if (latency > worst_other)
+        worst_other = latency;
+    end
+    $display("FIGURE snp_latency_max %0d", worst);
+    if (worst > 11)
+      fail($sformatf("first snoop %0d edges after the REQ flit, more than 11", worst));
+    if (worst_other > 11)
+      fail($sformatf("first snoop of a ReadShared or stash %0d edges after the REQ flit, more than 11", worst_other));
+  endtask
+
+  task automatic test_reset_core();
+    txn first;
+    longint release_edge;
+    logic [15:0] value;
+    line_t odd_line;
+    partner_defaults();
+    bring_up(1'b0);
+    ring_write(8'h01, 16'h0011);
+    ring_pause(18);
+    home_id = 8'h11;
+    make_pool(64, 16, 40);
+    run_traffic(600);
+    // a mismatch logged before the reset, which the reset must clear
+    odd_line = make_line(2, 8'hEE, 0, 77);
+    first = request(9, REQ_READ_SHARED, odd_line, 0);
+    wait_done(first, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 2, 8'hEE, 1, "mismatch before the core reset");
+    void'(cluster_drop(9, odd_line));
+    traffic_on = 1'b1;
+    tick(700);
+
+    // rst_n alone, in mid-traffic
+    fall_allowed = 1'b1;
+    reset_garbage = 1'b1;
+    #0.37;
+    rst_n = 1'b0;
+    traffic_on = 1'b0;
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    tick(24);
+    ring_read(8'h01, value);
+    if (value != 16'h0011)
+      fail($sformatf("NODE_ID reads %h during a core reset", value));
+    first = request(outsider(pool[5], 4), REQ_READ_UNIQUE, pool[5], 0);
+    @(posedge clk);
+    #0.21;
+    rst_n = 1'b1;
+    @(negedge clk);
+    reset_garbage = 1'b0;
+    release_edge = now;
+    traffic_on = 1'b1;
+    wait_done(first, 3000);
+    // the queued request goes in the cycle after the first REQ credit
+    note($sformatf("first request after the reset sampled %0d edges after release", first.t_req - release_edge));
+    wait_off_ack(1'b0, 4000, "power-up after a core reset");
+    if (now - release_edge < 272)
+      fail($sformatf("pm_off_ack fell %0d edges after reset, before the bank reset and sweep", now - release_edge));
+    traffic_on = 1'b0;
+    ring_read(8'h07, value);
+    if (value[15] && !(value[14:12] == 3'(ERR_HOME_MISMATCH) && value[7:0] == set_of(pool[5])))
+      fail($sformatf("ERR_FIRST %h after a core reset: the old entry survived", value));
+    ring_read(8'h08, value);
+    if (value > 1)
+      fail($sformatf("ERR_COUNT %0d after a core reset", value));
+    clear_error_log();
+    traffic_on = 1'b1;
+    finish_flush(4000);
+    run_traffic(800);
+    wait_quiet(4000);
+    check_error_log(0, 0, 0, 0, "traffic after the core reset, node ID restored");
+    first = request(12, REQ_READ_SHARED, odd_line, 0);
+    wait_done(first, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 2, 8'hEE, 1, "NODE_ID copied back to the core");
+    void'(cluster_drop(12, odd_line));
+    clear_error_log();
+
+    // inbound link deactivated and activated again
+    rx_req_want = 1'b0;
+    credit_returns = 0;
+    tick(80);
+    if (rx_ack_seen)
+      fail("mesh_rxlinkactiveack stayed high after the link was released");
+    if (credit_returns != TT_DEPTH + 2 * IN_CREDITS)
+      fail($sformatf("%0d credits returned on deactivation", credit_returns));
+    rx_req_want = 1'b1;
+    run_traffic(600);
+    wait_quiet(4000);
+
+    // rst_n with the inbound link closed, and the access in its first cycle
+    fall_allowed = 1'b1;
+    rx_req_want = 1'b0;
+    tick(60);
+    #0.41;
+    rst_n = 1'b0;
+    tick(10);
+    rx_req_want = 1'b1;
+    first = request(6, REQ_WRITE_UNIQUE_FULL_STASH, pool[9], 7);
+    @(posedge clk);
+    #0.13;
+    rst_n = 1'b1;
+    wait_done(first, 3000);
+    wait_off_ack(1'b0, 4000, "second core reset");
+    // pm_flush_done never went low, so the node must wait for a fresh low and high
+    traffic_on = 1'b1;
+    tick(400);
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    tick(30);
+    finish_flush(4000);
+    run_traffic(500);
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_reset_ring();
+    int dropped;
+    line_t odd_line;
+    txn t;
+    partner_defaults();
+    bring_up(1'b0);
+    ring_write(8'h01, 16'h002A);
+    ring_pause(18);
+    home_id = 8'h2A;
+    make_pool(64, 16, 90);
+    traffic_on = 1'b1;
+    tick(500);
+
+    // the ring busy with requests and passing packets when its reset hits
+    for (int i = 0; i < 12; i++) begin
+      ring_tx.push_back('{data: {2'd0, 6'(i % 3), 8'(i)}, gap: i % 2});
+      ring_tx.push_back('{data: 16'(rand32()), gap: 0});
+      ring_tx.push_back('{data: {2'd2, 6'(i), 8'h33}, gap: 0});
+      ring_tx.push_back('{data: 16'(rand32()), gap: 1});
+    end
+    ring_pause(9);
+    dropped = ring_words_dropped;
+    #1.3;
+    ring_rst_n = 1'b0;
+    ring_pause(3);
+    for (int i = 0; i < 4; i++)
+      ring_tx.push_back('{data: {2'd1, 6'd0, 8'h02}, gap: 0});
+    ring_pause(4);
+    ring_tx.delete();
+    ring_gap = 0;
+    if (ring_words_dropped - dropped < 4)
+      fail("the words sent during the ring reset were not sent");
+    @(posedge ring_clk);
+    #2.0;
+    ring_responses.delete();
+    ring_rst_n = 1'b1;
+    // two words fall in the synchronizer's edges, and the packet after them is the first access
+    ring_tx.push_back('{data: {2'd1, 6'd0, 8'h02}, gap: 0});
+    ring_tx.push_back('{data: 16'h0001, gap: 0});
+    ring_tx.push_back('{data: {2'd0, 6'd0, 8'h01}, gap: 0});
+    ring_tx.push_back('{data: 16'h0000, gap: 0});
+    ring_pause(8);
+    if (ring_responses.size() != 1)
+      fail($sformatf("%0d ring responses to the first packet after the ring reset", ring_responses.size()));
+    else if (ring_responses[0] != 16'h0000)
+      fail($sformatf("NODE_ID reads %h after a ring reset", ring_responses[0]));
+    ring_responses.delete();
+    expect_register(8'h02, 16'h0000, "CTRL after a ring reset");
+    wait_status(16'h0003, 16'h0002, 4, "filtered mode kept through the ring reset");
+    if (!pm_filtered)
+      fail("the ring reset changed the mode");
+
+    // the core keeps node ID 0x2A, so its own lines log nothing and others do
+    clear_error_log();
+    tick(600);
+    traffic_on = 1'b0;
+    wait_quiet(4000);
+    check_error_log(0, 0, 0, 0, "traffic after the ring reset");
+    odd_line = make_line(1, 8'h5C, 0, 91);
+    t = request(3, REQ_READ_SHARED, odd_line, 0);
+    wait_done(t, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 1, 8'h5C, 1, "mismatch against the node ID kept by the core");
+    ring_write(8'h01, 16'h002A);
+    traffic_on = 1'b1;
+    tick(400);
+    traffic_on = 1'b0;
+    wait_quiet(4000);
+  endtask
+
+  task automatic power_down();
+    fall_allowed = 1'b1;
+    @(negedge clk);
+    pm_off_req = 1'b1;
+    wait_off_ack(1'b1, 3000, "power-down");
+    if (pm_filtered)
+      fail("pm_filtered high at pm_off_ack");
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+  endtask
+
+  task automatic power_up_start();
+    @(negedge clk);
+    pm_off_req = 1'b0;
+    broadcast_until = now + 272;
+    sweep_floor = now + 272;
+  endtask
+
+  task automatic wait_txn_done(input txn t, input int limit);
+    longint start_edge;
+    start_edge = now;
+    while (!t.done && now - start_edge <= limit)
+      tick(1);
+    if (!t.done)
+      fail($sformatf("%s got no completion within %0d cycles", describe(t), limit));
+  endtask
+
+  task automatic wait_sampled(input txn t);
+    longint start_edge;
+    start_edge = now;
+    while (!t.sampled && now - start_edge <= 2000)
+      @(posedge clk);
+  endtask
+
+  task automatic test_power();
+    logic [15:0] status;
+    line_t line;
+    txn t;
+    txn first;
+    partner_defaults();
+    make_pool(64, 16, 130);
+    bring_up(1'b1);
+
+    // held off from reset, broadcast traffic with the banks unpowered
+    traffic_on = 1'b1;
+    tick(700);
+    if (pm_off_ack !== 1'b1 || pm_filtered !== 1'b0)
+      fail("the node left the off state while pm_off_req was high");
+    read_status(status);
+    if (status[2] || status[8] || status[1:0] != MODE_BROADCAST)
+      fail($sformatf("STATUS %h while off", status));
+    traffic_on = 1'b0;
+    wait_quiet(6000);
+
+    // a read made while off keeps pm_off_ack high through the power-up until its CompAck
+    line = make_line(0, 140, home_id, 9000);
+    held_read_valid = 1'b1;
+    held_read_line = line;
+    held_read_delay = 900;
+    t = request(2, REQ_READ_SHARED, line, 0);
+    wait_txn_done(t, 2000);
+    power_up_start();
+    tick(500);
+    if (!pm_off_ack)
+      fail("pm_off_ack fell while a read made with the banks off waits for its data");
+    read_status(status);
+    if (status[8])
+      fail($sformatf("STATUS %h allows the flush while a read made with the banks off is open", status));
+    wait_done(t, 3000);
+    wait_off_ack(1'b0, 3000, "power-up after the held read");
+    ring_pause(20);
+    read_status(status);
+    if (!status[8] || !status[2] || status[1:0] != MODE_TRACKING)
+      fail($sformatf("STATUS %h after pm_off_ack fell", status));
+
+    // in tracking mode the owner drops its copy but the entry keeps two bits, so the grant is SC
+    first = request(1, REQ_READ_SHARED, make_line(0, 141, home_id, 9001), 0);
+    wait_done(first, 2000);
+    keep_shared_percent = 0;
+    first = request(2, REQ_READ_SHARED, make_line(0, 141, home_id, 9001), 0);
+    wait_done(first, 2000);
+    keep_shared_percent = 50;
+    if (state_of(2, make_line(0, 141, home_id, 9001)) != CS_SC)
+      fail("a ReadShared in tracking mode beside a present cluster was not granted SC");
+    wait_quiet(3000);
+
+    // filtering only after the flush, with traffic at every stage
+    traffic_on = 1'b1;
+    tick(300);
+    if (pm_filtered)
+      fail("filtered before the flush");
+    finish_flush(8000);
+    traffic_on = 1'b0;
+    wait_quiet(6000);
+    first = request(3, REQ_READ_UNIQUE, line, 0);
+    wait_done(first, 2000);
+    if (first.snooped != 0)
+      fail("a line read while off and flushed since was snooped in filtered mode");
+    run_traffic(1000);
+    wait_quiet(6000);
+
+    // a read whose bank pass the sweep erases holds pm_off_ack until its CompAck
+    line = make_line(0, 142, home_id, 9002);
+    held_read_valid = 1'b1;
+    held_read_line = line;
+    held_read_delay = 1500;
+    t = request(2, REQ_READ_SHARED, line, 0);
+    wait_txn_done(t, 2000);
+    power_down();
+    power_up_start();
+    tick(400);
+    if (!pm_off_ack)
+      fail("pm_off_ack fell while a read from before the power cycle waits for its data");
+    wait_done(t, 3000);
+    wait_off_ack(1'b0, 3000, "power-up after a read across the power cycle");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (state_of(c, line) != CS_I)
+        fail("the flush left a copy of a line read across the power cycle");
+    first = request(3, REQ_READ_UNIQUE, line, 0);
+    wait_done(first, 2000);
+    if (first.snooped != 0)
+      fail("a line flushed after a power cycle was snooped in filtered mode");
+
+    // a read not yet dispatched when pm_off_req rises skips its pass, four offsets
+    for (int k = 1; k <= 4; k++) begin
+      wait_quiet(4000);
+      for (int i = 0; i < 12; i++)
+        first = request(10 + i, REQ_READ_SHARED, make_line(0, 150 + i, home_id, 9100 + k * 16 + i), 0);
+      line = make_line(0, 170 + k, home_id, 9200 + k);
+      if (k == 4) begin
+        slow_ack_cluster = 2;
+        slow_ack_delay = 600;
+      end
+      t = request(2, REQ_READ_SHARED, line, 0);
+      wait_sampled(t);
+      repeat (k - 1) @(posedge clk);
+      fall_allowed = 1'b1;
+      @(negedge clk);
+      pm_off_req = 1'b1;
+      wait_off_ack(1'b1, 3000, "power-down behind a waiting read");
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(300);
+      if (!t.done)
+        fail($sformatf("a read waiting for dispatch at power-down (offset %0d) did not complete while off", k));
+      power_up_start();
+      wait_off_ack(1'b0, 3000, "power-up after a skipped read");
+      fall_allowed = 1'b0;
+      slow_ack_cluster = -1;
+      finish_flush(4000);
+    end
+    wait_quiet(4000);
+
+    // a flush_done pulse while pm_off_ack is high does not count
+    line = make_line(0, 180, home_id, 9300);
+    held_read_valid = 1'b1;
+    held_read_line = line;
+    held_read_delay = 900;
+    t = request(2, REQ_READ_SHARED, line, 0);
+    wait_sampled(t);
+    fall_allowed = 1'b1;
+    @(negedge clk);
+    pm_off_req = 1'b1;
+    wait_off_ack(1'b1, 3000, "power-down beside a read");
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    power_up_start();
+    tick(100);
+    @(negedge clk);
+    pm_flush_done = 1'b1;
+    wait_done(t, 3000);
+    wait_off_ack(1'b0, 3000, "power-up after the early flush pulse");
+    fall_allowed = 1'b0;
+    tick(300);
+    if (pm_filtered)
+      fail("filtered on a pm_flush_done pulse seen before pm_off_ack fell");
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    tick(20);
+    finish_flush(4000);
+
+    // power-down with traffic
+    traffic_on = 1'b1;
+    tick(600);
+    power_down();
+    tick(900);
+    read_status(status);
+    if (status[2])
+      fail("STATUS says the banks are powered while off");
+
+    // the node stays off through a core reset while off
+    #0.33;
+    rst_n = 1'b0;
+    tick(6);
+    @(posedge clk);
+    #0.4;
+    rst_n = 1'b1;
+    tick(600);
+    if (pm_off_ack !== 1'b1 || pm_filtered !== 1'b0)
+      fail("a core reset with the banks off left the off state");
+
+    // and up again, holding the flush back for a while
+    power_up_start();
+    wait_off_ack(1'b0, 4000, "second power-up");
+    fall_allowed = 1'b0;
+    tick(500);
+    finish_flush(8000);
+    tick(1000);
+    traffic_on = 1'b0;
+    wait_quiet(6000);
+  endtask
+
+  // the stashes of the second-pass case whose lines the model has evicted
+  function automatic int stashed_victims();
+    int n;
+    n = 0;
+    for (int k = 0; k < 4; k++)
+      if (filter_presence(make_line(0, 200, home_id, 870 + k)) == 0)
+        n++;
+    return n;
+  endfunction
+
+  task automatic wait_quiet_offers(input int count);
+    longint start_edge;
+    start_edge = now;
+    while (stash_offers_held() < count && now - start_edge < 2000)
+      tick(1);
+    if (stash_offers_held() < count)
+      fail("the stash offers never reached their target");
+  endtask
+
+  function automatic int stash_offers_held();
+    int n;
+    n = 0;
+    foreach (queue_rsp[i])
+      if (queue_rsp[i].t_ready > now + 100000)
+        n++;
+    return n;
+  endfunction
+
+  task automatic test_stash();
+    txn racer;
+    line_t line;
+    line_t lines[8];
+    txn t;
+    partner_defaults();
+    bring_up(1'b0);
+
+    // sharers invalidated, target accepts
+    line = make_line(0, 30, home_id, 800);
+    obtain(1, line, CS_SC);
+    obtain(2, line, CS_SC);
+    obtain(3, line, CS_SC);
+    wait_quiet(2000);
+    force_answer = 1;
+    t = request(4, REQ_WRITE_UNIQUE_FULL_STASH, line, 5);
+    wait_done(t, 3000);
+    if (t.snooped != 32'h0000_000E)
+      fail($sformatf("stash snooped %h, the sharers are 1 to 3", t.snooped));
+    t = request(6, REQ_READ_UNIQUE, line, 0);
+    wait_done(t, 3000);
+    wait_quiet(2000);
+
+    // a declined stash is written to memory and its entry removed, so a later read goes to memory
+    line = make_line(1, 31, home_id, 801);
+    obtain(7, line, CS_UD);
+    wait_quiet(2000);
+    force_answer = 0;
+    t = request(8, REQ_WRITE_UNIQUE_FULL_STASH, line, 9);
+    wait_done(t, 3000);
+    wait_quiet(2000);
+    if (filter_presence(line) != 0)
+      fail("the declined stash left an entry in the model");
+    t = request(10, REQ_READ_SHARED, line, 0);
+    wait_done(t, 3000);
+    if (t.snooped != 0)
+      fail("a read after a declined stash snooped");
+    wait_quiet(2000);
+
+    // target equal to a sharer, and a requester holding the line dirty
+    line = make_line(2, 32, home_id, 802);
+    obtain(11, line, CS_SC);
+    obtain(12, line, CS_SC);
+    wait_quiet(2000);
+    force_answer = 1;
+    t = request(13, REQ_WRITE_UNIQUE_FULL_STASH, line, 12);
+    wait_done(t, 3000);
+    wait_quiet(2000);
+    line = make_line(3, 33, home_id, 803);
+    obtain(14, line, CS_UD);
+    wait_quiet(2000);
+    t = request(14, REQ_WRITE_UNIQUE_FULL_STASH, line, 15);
+    wait_done(t, 3000);
+    wait_quiet(2000);
+
+    // back-invalidation of a line stashed first into an empty set and followed by seven more lines
+    line = make_line(2, 90, home_id, 810);
+    t = request(17, REQ_WRITE_UNIQUE_FULL_STASH, line, 16);
+    wait_done(t, 3000);
+    wait_quiet(2000);
+    for (int w = 1; w < WAYS; w++) begin
+      lines[w] = make_line(2, 90, home_id, 810 + w);
+      obtain(18 + w, lines[w], CS_UC);
+      wait_quiet(2000);
+    end
+    t = request(27, REQ_READ_SHARED, make_line(2, 90, home_id, 820), 0);
+    wait_done(t, 3000);
+    wait_quiet(3000);
+    if (state_of(16, line) != CS_I)
+      fail("the stashed line survived its back-invalidation");
+    t = request(28, REQ_READ_SHARED, line, 0);
+    wait_done(t, 3000);
+    wait_quiet(2000);
+
+    // a target with its own request on the line declines, and that request then reads the stash
+    force_answer = 1;
+    line = make_line(3, 36, home_id, 805);
+    t = request(1, REQ_WRITE_UNIQUE_FULL_STASH, line, 2);
+    racer = request(2, REQ_READ_SHARED, line, 0);
+    wait_done(racer, 3000);
+    if (!t.declined)
+      fail("a target with a request outstanding accepted the stash");
+    wait_quiet(2000);
+
+    // declined stashes whose lines are evicted behind them, so that the second pass finds no victim entry free
+    line = make_line(0, 200, home_id, 870);
+    held_offer_cluster = 5;
+    force_answer = 0;
+    for (int k = 0; k < 4; k++) begin
+      t = request(1, REQ_WRITE_UNIQUE_FULL_STASH, make_line(0, 200, home_id, 870 + k), 5);
+      wait_quiet_offers(k + 1);
+    end
+    for (int k = 4; k < 40 && stashed_victims() < 4; k++) begin
+      racer = request(2, REQ_READ_SHARED, make_line(0, 200, home_id, 870 + k), 0);
+      wait_done(racer, 2000);
+    end
+    if (stashed_victims() < 4)
+      fail("the stashed lines were not all evicted");
+    tick(50);
+    release_answers();
+    wait_quiet(3000);
+    for (int k = 0; k < 4; k++)
+      if (!victim_log.exists(make_line(0, 200, home_id, 870 + k)))
+        fail("a declined stash's line was never back-invalidated");
+    force_answer = -1;
+
+    // four stashes in one bank at once, each allocating into a full set
+    for (int a = 0; a < 2; a++) begin
+      for (int k = 0; k < 4; k++)
+        fill_set(1, 100 + a * 4 + k, 860 + (a * 4 + k) * 16, 4 + k, lines);
+      force_answer = (a == 0) ? 1 : 0;
+      for (int k = 0; k < 4; k++)
+        t = request(20 + k, REQ_WRITE_UNIQUE_FULL_STASH, make_line(1, 100 + a * 4 + k, home_id, 860 + (a * 4 + k) * 16 + 9), 24 + k);
+      wait_quiet(6000);
+    end
+
+    // stashes with the line held in every state, by every kind of cluster, accept and decline
+    force_answer = -1;
+    accept_percent = 50;
+    make_pool(24, 6, 840);
+    traffic_stash_percent = 45;
+    run_traffic(2500);
+    wait_quiet(6000);
+
+    // in broadcast mode every cluster is snooped
+    enter_broadcast();
+    line = make_line(0, 34, home_id, 804);
+    t = request(18, REQ_WRITE_UNIQUE_FULL_STASH, line, 19);
+    wait_done(t, 3000);
+    if (t.snooped != 32'hFFFF_FFFF)
+      fail($sformatf("a stash in broadcast mode snooped %h", t.snooped));
+    run_traffic(600);
+    wait_quiet(4000);
+    leave_broadcast(6000);
+    run_traffic(800);
+    traffic_stash_percent = 15;
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_evict();
+    line_t lines[8];
+    line_t victim;
+    line_t extra;
+    txn t;
+    txn racer;
+    int index;
+    int holder;
+    int order[7];
+    int v;
+    line_t dirty[$];
+    partner_defaults();
+    bring_up(1'b0);
+
+    // more misses into full sets than there are victim entries, with slow back-invalidations
+    for (int s = 0; s < 4; s++)
+      fill_set(0, 77 + s, 900 + s * 16, s * 5, lines);
+    fill_set(1, 77, 980, 7, lines);
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        extra = make_line(0, 77 + s, home_id, 900 + s * 16 + w);
+        for (int c = 0; c < CLUSTERS; c++)
+          if (state_of(c, extra) == CS_UD)
+            dirty.push_back(extra);
+      end
+    end
+    snoop_delay_min = 20;
+    snoop_delay_max = 40;
+    for (int i = 0; i < 12; i++)
+      t = request(i % CLUSTERS, REQ_READ_SHARED, make_line(0, 77, home_id, 1100 + i), 0);
+    for (int s = 1; s < 4; s++)
+      for (int i = 0; i < 4; i++)
+        t = request((i + 13 * s) % CLUSTERS, REQ_READ_UNIQUE, make_line(0, 77 + s, home_id, 1120 + s * 8 + i), 0);
+    for (int i = 0; i < 4; i++)
+      t = request((i + 20) % CLUSTERS, REQ_READ_SHARED, make_line(1, 77, home_id, 1160 + i), 0);
+    wait_quiet(12000);
+    snoop_delay_min = 1;
+    snoop_delay_max = 6;
+    // the dirty victims went to memory and are read back
+    foreach (dirty[i]) begin
+      holder = 30 - i % 4;
+      if (can_issue(holder, dirty[i]) && state_of(holder, dirty[i]) == CS_I)
+        t = request(holder, REQ_READ_SHARED, dirty[i], 0);
+    end
+    wait_quiet(6000);
+
+    // back-invalidations racing a transaction on their line, with a ReadUnique at every offset
+    // around the cycle in which the victim is reported and then the other requests
+    for (int d = 0; d < 20; d++) begin
+      fill_set(d % 4, 120 + d, 1200 + d * 16, d, lines);
+      index = (d % 4) * SETS + 120 + d;
+      if (!next_victim(index, victim)) begin
+        fail("the model cannot name the next victim");
+        continue;
+      end
+      holder = -1;
+      for (int c = 0; c < CLUSTERS; c++)
+        if (state_of(c, victim) != CS_I && holder < 0)
+          holder = c;
+      t = request(29, REQ_READ_SHARED, make_line(d % 4, 120 + d, home_id, 1200 + d * 16 + 9), 0);
+      tick(d < 12 ? d : d - 12);
+      if (d < 12)
+        racer = request(outsider(victim, 30), REQ_READ_UNIQUE, victim, 0);
+      else
+        case (d % 4)
+          0: racer = request(outsider(victim, 30), REQ_READ_SHARED, victim, 0);
+          1: begin
+            if (holder >= 0 && state_of(holder, victim) == CS_UD)
+              racer = request(holder, REQ_WRITE_BACK_FULL, victim, 0);
+            else if (holder >= 0)
+              racer = request(holder, REQ_EVICT, victim, 0);
+            else
+              racer = request(outsider(victim, 30), REQ_READ_UNIQUE, victim, 0);
+          end
+          2: racer = request(30, REQ_WRITE_UNIQUE_FULL_STASH, victim, 28);
+          default: racer = request(outsider(victim, 28), REQ_READ_SHARED, victim, 0);
+        endcase
+      wait_quiet(4000);
+      if (!victim_log.exists(victim))
+        fail($sformatf("line %h, named by the model as the victim, was never back-invalidated", victim));
+      for (int c = 0; c < CLUSTERS; c++)
+        if (c != racer.source && state_of(c, victim) != CS_I && racer.opcode == REQ_READ_UNIQUE)
+          fail($sformatf("cluster %0d kept line %h beside the ReadUnique that raced its eviction", c, victim));
+    end
+
+    // a victim whose line waits for a CompAck, or for memory data and then the CompAck
+    for (int variant = 0; variant < 2; variant++) begin
+      index = 2 * SETS + 140 + variant;
+      v = 7;
+      for (int w = 0; w < WAYS - 1; w++) begin
+        lines[w] = make_line(2, 140 + variant, home_id, 1500 + variant * 16 + w);
+        obtain(3, lines[w], CS_UC);
+        wait_quiet(2000);
+      end
+      lines[v] = make_line(2, 140 + variant, home_id, 1500 + variant * 16 + v);
+      if (variant == 0) begin
+        slow_ack_cluster = 2;
+        slow_ack_delay = 200;
+      end else begin
+        held_read_valid = 1'b1;
+        held_read_line = lines[v];
+        held_read_delay = 300;
+      end
+      t = request(2, REQ_READ_SHARED, lines[v], 0);
+      wait_txn_done(t, 2000);
+      order = '{v ^ 1, v ^ 2, v ^ 3, v ^ 4, v ^ 5, v ^ 6, v ^ 7};
+      for (int i = 0; i < 7; i++) begin
+        racer = request(outsider(lines[order[i]], 20 + i), REQ_READ_SHARED, lines[order[i]], 0);
+        wait_txn_done(racer, 2000);
+      end
+      tick(8);
+      if (!next_victim(index, victim) || victim != lines[v])
+        fail("the model does not make the waiting line the next victim");
+      if (t.finished)
+        fail("the CompAck came before the victim could race it");
+      racer = request(27, REQ_READ_SHARED, make_line(2, 140 + variant, home_id, 1500 + variant * 16 + 9), 0);
+      wait_quiet(4000);
+      if (!victim_log.exists(lines[v]))
+        fail("the line waiting for its CompAck was never back-invalidated");
+      slow_ack_cluster = -1;
+    end
+
+    // a victim behind a ReadUnique past its bank pass, whose snoop answer is held
+    index = 3 * SETS + 142;
+    lines[0] = make_line(3, 142, home_id, 1540);
+    obtain(3, lines[0], CS_UC);
+    for (int w = 1; w < WAYS; w++) begin
+      lines[w] = make_line(3, 142, home_id, 1540 + w);
+      obtain(4, lines[w], CS_UC);
+    end
+    wait_quiet(2000);
+    slow_snoop_cluster = 3;
+    slow_snoop_delay = 300;
+    slow_ack_cluster = 2;
+    slow_ack_delay = 20;
+    t = request(2, REQ_READ_UNIQUE, lines[0], 0);
+    for (int i = 0; i < 2000 && !t.applied; i++)
+      tick(1);
+    for (int k = 0; k < 16; k++) begin
+      if (!next_victim(index, victim))
+        break;
+      racer = request(1, REQ_READ_SHARED, make_line(3, 142, home_id, 1550 + k), 0);
+      if (victim == lines[0])
+        break;
+      wait_done(racer, 2000);
+    end
+    for (int i = 0; i < 3000 && state_of(2, lines[0]) != CS_UC; i++)
+      tick(1);
+    void'(cluster_write(2, lines[0]));
+    wait_quiet(4000);
+    if (!victim_log.exists(lines[0]))
+      fail("the line behind a ReadUnique past its bank pass was never back-invalidated");
+    slow_snoop_cluster = -1;
+    slow_ack_cluster = -1;
+
+    // a request that is not dispatched because no victim entry is free
+    for (int s2 = 0; s2 < 3; s2++)
+      for (int w = 0; w < WAYS; w++) begin
+        obtain(5, make_line(0, 150 + s2, home_id, 1600 + s2 * 16 + w), CS_UC);
+        wait_quiet(2000);
+      end
+    lines[0] = make_line(0, 153, home_id, 1660);
+    obtain(3, lines[0], CS_UC);
+    for (int w = 1; w < WAYS; w++) begin
+      lines[w] = make_line(0, 153, home_id, 1660 + w);
+      obtain(4, lines[w], CS_UC);
+    end
+    wait_quiet(2000);
+    slow_snoop_cluster = 5;
+    slow_snoop_delay = 400;
+    for (int s2 = 0; s2 < 3; s2++)
+      racer = request(6 + s2, REQ_READ_SHARED, make_line(0, 150 + s2, home_id, 1600 + s2 * 16 + 9), 0);
+    tick(60);
+    t = request(1, REQ_READ_SHARED, make_line(0, 153, home_id, 1670), 0);
+    racer = request(2, REQ_READ_SHARED, lines[0], 0);
+    wait_quiet(4000);
+    slow_snoop_cluster = -1;
+    if (!victim_log.exists(lines[0]))
+      fail("the line of the undispatched read was never back-invalidated");
+
+    // six misses into a full set while slow back-invalidations hold the victim entries of the bank
+    for (int w = 0; w < WAYS; w++) begin
+      obtain(3, make_line(1, 154, home_id, 1700 + w), CS_UC);
+      wait_quiet(2000);
+    end
+    slow_snoop_cluster = 3;
+    slow_snoop_delay = 400;
+    for (int i = 0; i < 6; i++)
+      racer = request(1 + i % 2, REQ_READ_SHARED, make_line(1, 154, home_id, 1710 + i), 0);
+    wait_quiet(4000);
+    slow_snoop_cluster = -1;
+
+    // back-to-back misses into full sets of every bank with random traffic on their lines
+    make_pool(40, 2, 1600);
+    run_traffic(2500);
+    wait_quiet(6000);
+  endtask
+
+  task automatic test_ordering();
+    txn tracked;
+    logic [3:0] ops[5];
+    logic [3:0] op1;
+    logic [3:0] op2;
+    line_t line;
+    int a;
+    int b;
+    int c;
+    int k;
+    int start_flits[3];
+    txn t;
+    line_t held_lines[$];
+    partner_defaults();
+    ack_delay_min = 6;
+    ack_delay_max = 30;
+    snoop_delay_min = 2;
+    snoop_delay_max = 12;
+    bring_up(1'b0);
+    ops = '{REQ_READ_SHARED, REQ_READ_UNIQUE, REQ_EVICT, REQ_WRITE_BACK_FULL, REQ_WRITE_UNIQUE_FULL_STASH};
+    k = 0;
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        op1 = ops[i];
+        op2 = ops[j];
+        // two writers of one dirty line, or a writer and a clean holder, cannot coexist
+        if ((op1 == REQ_WRITE_BACK_FULL || op2 == REQ_WRITE_BACK_FULL)
+            && (op1 == REQ_WRITE_BACK_FULL || op1 == REQ_EVICT) && (op2 == REQ_WRITE_BACK_FULL || op2 == REQ_EVICT))
+          continue;
+        for (int rep = 0; rep < 2; rep++) begin
+          line = make_line(k % 4, 60 + k % 40, home_id, 2000 + k);
+          a = (k * 3) % CLUSTERS;
+          b = (a + 11) % CLUSTERS;
+          c = (a + 21) % CLUSTERS;
+          k++;
+          if (op1 == REQ_WRITE_BACK_FULL)
+            obtain(a, line, CS_UD);
+          if (op2 == REQ_WRITE_BACK_FULL)
+            obtain(b, line, CS_UD);
+          if (op1 == REQ_EVICT)
+            obtain(a, line, CS_SC);
+          if (op2 == REQ_EVICT)
+            obtain(b, line, CS_SC);
+          if (op1 != REQ_WRITE_BACK_FULL && op2 != REQ_WRITE_BACK_FULL && op1 != REQ_EVICT && op2 != REQ_EVICT)
+            obtain(c, line, rep == 0 ? CS_UD : CS_SC);
+          else if (rep == 1 && op1 != REQ_WRITE_BACK_FULL && op2 != REQ_WRITE_BACK_FULL)
+            obtain(c, line, CS_SC);
+          wait_quiet(3000);
+          t = request(a, op1, line, (a + 5) % CLUSTERS);
+          t = request(b, op2, line, (b + 5) % CLUSTERS);
+          wait_quiet(4000);
+        end
+      end
+    end
+
+    // a request on a line in the CompAck tracker waits for the CompAck, also with the tracker full
+    for (int full = 0; full < 2; full++) begin
+      slow_ack_cluster = 2;
+      slow_ack_delay = 200;
+      if (full == 1)
+        for (int i = 0; i < 16; i++)
+          t = request(2, REQ_READ_SHARED, make_line(i % 4, 90 + i, home_id, 2500 + i), 0);
+      line = make_line(0, 88 + full, home_id, 2520 + full);
+      tracked = request(2, REQ_READ_SHARED, line, 0);
+      wait_txn_done(tracked, 2000);
+      t = request(3, REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+      if (t.snooped != 32'h0000_0004)
+        fail($sformatf("ReadShared behind the CompAck tracker snooped %h, the owner is cluster 2", t.snooped));
+      if (state_of(3, line) != CS_SC)
+        fail("ReadShared behind the CompAck tracker was not granted SC");
+      slow_ack_cluster = -1;
+      wait_quiet(4000);
+    end
+
+    // a write-back behind a ReadShared whose snoop leaves the writer a shared copy
+    clear_error_log();
+    line = make_line(1, 89, home_id, 2530);
+    obtain(1, line, CS_UD);
+    wait_quiet(2000);
+    writer_keeps_shared = 1'b1;
+    snoop_delay_min = 6;
+    snoop_delay_max = 6;
+    t = request(2, REQ_READ_SHARED, line, 0);
+    tracked = request(1, REQ_WRITE_BACK_FULL, line, 0);
+    wait_quiet(3000);
+    writer_keeps_shared = 1'b0;
+    snoop_delay_min = 2;
+    snoop_delay_max = 12;
+    if (!tracked.wb_shared || tracked.data_resp != RESP_SC)
+      fail("the copy-back with Resp SC case did not happen as set up");
+    check_error_log(0, 0, 0, 0, "copy-back with Resp SC");
+    t = request(3, REQ_READ_UNIQUE, line, 0);
+    wait_done(t, 2000);
+    if (t.snooped != 32'h0000_0004)
+      fail($sformatf("ReadUnique after the copy-back with Resp SC snooped %h, expected cluster 2", t.snooped));
+    wait_quiet(3000);
+
+    // a read of memory waits for the MemWriteAck of the line
+    line = make_line(2, 89, home_id, 2540);
+    obtain(1, line, CS_UD);
+    wait_quiet(2000);
+    keep_shared_percent = 0;
+    held_write_valid = 1'b1;
+    held_write_line = line;
+    held_write_delay = 200;
+    t = request(2, REQ_READ_SHARED, line, 0);
+    for (int i = 0; i < 2000 && !t.ack_seen; i++)
+      tick(1);
+    keep_shared_percent = 50;
+    if (t.done)
+      fail("the ReadShared with a held MemWriteAck completed before the acknowledge");
+    t = request(1, REQ_READ_SHARED, line, 0);
+    wait_done(t, 2000);
+    if (t.snooped != 0)
+      fail("a ReadShared of an S entry snooped");
+    wait_quiet(3000);
+
+    // every request pair again, a third request behind them, all in consecutive cycles
+    make_pool(6, 2, 2200);
+    traffic_percent = 90;
+    run_traffic(2000);
+    wait_quiet(6000);
+    traffic_percent = 40;
+
+    // one outbound channel at a time without credits, whose flits wait while the others go on
+    for (int ch = 0; ch < 3; ch++) begin
+      held_lines.delete();
+      for (int i = 0; i < 10; i++) begin
+        line = make_line(i % 4, 200 + ch * 12 + i, home_id, 2300 + ch * 20 + i);
+        obtain(i, line, CS_UD);
+        held_lines.push_back(line);
+      end
+      for (int i = 0; i < 5; i++) begin
+        line = make_line(i % 4, 224 + ch * 6 + i, home_id, 2360 + ch * 20 + i);
+        obtain(22 + i, line, CS_UD);
+        held_lines.push_back(line);
+      end
+      wait_quiet(4000);
+      out_hold[ch] = 1'b1;
+      for (int i = 0; i < 3; i++)
+        start_flits[i] = out_flits[i];
+      for (int i = 0; i < 10; i++)
+        t = request(i + 12, REQ_READ_UNIQUE, held_lines[i], 0);
+      for (int i = 10; i < 15; i++)
+        t = request(22 + i - 10, REQ_WRITE_BACK_FULL, held_lines[i], 0);
+      for (int i = 0; i < 10; i++)
+        t = request(i + 12, REQ_READ_SHARED, make_line(i % 4, 230 + ch * 12 + i, home_id, 2400 + ch * 20 + i), 0);
+      tick(400);
+      for (int i = 0; i < 3; i++)
+        if (i != ch && out_flits[i] == start_flits[i])
+          fail($sformatf("outbound channel %0d stopped while channel %0d had no credits", i, ch));
+      out_hold[ch] = 1'b0;
+      wait_quiet(4000);
+    end
+  endtask
+
+  task automatic do_bist_and_wait(input string what);
+    logic [15:0] status;
+    do_ring_write(8'h02, 16'h0003);
+    broadcast_until = NEVER;
+    // the command reaches the core and STATUS comes back within 32 ring cycles, far less than a March C- run
+    ring_pause(36);
+    do_read_status(status);
+    if (!status[4] || status[5] || status[6] || status[7])
+      fail($sformatf("%s: STATUS %h while BIST should be running", what, status));
+    do_wait_status(16'h0020, 16'h0020, 400, "BIST done");
+    do_read_status(status);
+    if (status[6])
+      fail($sformatf("%s: BIST refused, STATUS %h", what, status));
+  endtask
+
+  task automatic test_bist();
+    logic [15:0] status;
+    partner_defaults();
+    bring_up(1'b0);
+    make_pool(48, 12, 3000);
+    traffic_on = 1'b1;
+    tick(400);
+
+    // refused in filtered mode, and nothing changes
+    ring_write(8'h02, 16'h0002);
+    ring_pause(36);
+    read_status(status);
+    if (!status[6] || status[4] || status[5] || status[1:0] != MODE_FILTERED)
+      fail($sformatf("BIST start in filtered mode: STATUS %h", status));
+    tick(400);
+
+    // refused in broadcast with transactions in flight
+    enter_broadcast();
+    snoop_delay_min = 10;
+    snoop_delay_max = 30;
+    tick(300);
+    ring_write(8'h02, 16'h0003);
+    ring_pause(36);
+    read_status(status);
+    if (!status[6] || status[4] || status[5])
+      fail($sformatf("BIST start during traffic: STATUS %h", status));
+    tick(300);
+    traffic_on = 1'b0;
+    snoop_delay_min = 1;
+    snoop_delay_max = 6;
+    wait_quiet(6000);
+
+    // accepted in broadcast mode by request with the node idle
+    bist_and_wait("good memories");
+    read_status(status);
+    if (!status[7])
+      fail($sformatf("BIST failed on good memories: STATUS %h", status));
+    expect_register(8'h04, 16'h0000, "BIST_FAIL0");
+    expect_register(8'h05, 16'h0000, "BIST_FAIL1");
+    expect_register(8'h06, 16'h0000, "BIST_FAIL2");
+
+    // a stale pm_flush_done must not end tracking
+    @(negedge clk);
+    pm_flush_done = 1'b1;
+    ring_write(8'h02, 16'h0000);
+    broadcast_until = now + 256;
+    sweep_floor = now + 256;
+    flush_low = 1'b0;
+    flush_ok = 1'b0;
+    wait_status(16'h0003, 16'h0001, 200, "tracking after BIST");
+    traffic_on = 1'b1;
+    tick(500);
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    tick(40);
+    finish_flush(6000);
+    tick(600);
+    traffic_on = 1'b0;
+    wait_quiet(6000);
+
+    // stuck bit in bank 2 way 5
+    enter_broadcast();
+    stuck_path = way_path(2, 5);
+    stuck_bit = 13;
+    stuck_value = 1'b1;
+    stuck_enable = 1'b1;
+    bist_and_wait("stuck bit in a bank way");
+    stuck_enable = 1'b0;
+    read_status(status);
+    if (status[7])
+      fail("BIST passed with a stuck bit");
+    expect_register(8'h04, 16'h0000, "BIST_FAIL0 with bank 2 way 5 stuck");
+    expect_register(8'h05, 16'h0020, "BIST_FAIL1 with bank 2 way 5 stuck");
+    expect_register(8'h06, 16'h0000, "BIST_FAIL2 with bank 2 way 5 stuck");
+
+    // stuck bit in line-buffer SRAM 1
+    leave_broadcast(6000);
+    enter_broadcast();
+    stuck_path = linebuf_path(1);
+    stuck_bit = 200;
+    stuck_value = 1'b0;
+    stuck_enable = 1'b1;
+    bist_and_wait("stuck bit in the line buffer");
+    stuck_enable = 1'b0;
+    read_status(status);
+    if (status[7])
+      fail("BIST passed with a stuck line-buffer bit");
+    expect_register(8'h04, 16'h0000, "BIST_FAIL0 with line-buffer SRAM 1 stuck");
+    expect_register(8'h05, 16'h0000, "BIST_FAIL1 with line-buffer SRAM 1 stuck");
+    expect_register(8'h06, 16'h0002, "BIST_FAIL2 with line-buffer SRAM 1 stuck");
+
+    // a core reset clears the results
+    fall_allowed = 1'b1;
+    #0.29;
+    rst_n = 1'b0;
+    tick(12);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    ring_write(8'h02, 16'h0000);
+    wait_off_ack(1'b0, 4000, "power-up after reset");
+    read_status(status);
+    if (status[7:5] != 0)
+      fail($sformatf("STATUS %h keeps BIST results after a core reset", status));
+    expect_register(8'h06, 16'h0000, "BIST_FAIL2 after a core reset");
+    finish_flush(4000);
+    fall_allowed = 1'b0;
+    traffic_on = 1'b1;
+    tick(800);
+    traffic_on = 1'b0;
+    wait_quiet(6000);
+  endtask
+
+  // a parity fault in one slice of one way's word, for a way that is hit, evicted or only read alongside
+  task automatic parity_case(input int slice, input int role, input int number);
+    line_t lines[8];
+    int bank;
+    int set;
+    int index;
+    int w;
+    int bit_number;
+    int count;
+    txn t;
+    bank = number % 4;
+    set = 40 + number;
+    index = bank * SETS + set;
+    fill_set(bank, set, 4000 + number * 16, number, lines);
+    case (role)
+      0: w = number % WAYS;
+      1: w = plru_way(index);
+      default: w = (number + 3) % WAYS;
+    endcase
+    if (role == 2 && w == plru_way(index))
+      w = (w + 1) % WAYS;
+    bit_number = slice * 16 + 3 + number % 11;
+    if (slice == 3)
+      bit_number = (role == 1) ? 58 : 50;
+    flip_path = way_path(bank, w);
+    flip_addr = set;
+    flip_mask = '0;
+    flip_mask[bit_number] = 1'b1;
+    flip_request = 1'b1;
+    if (slice < 2)
+      plant_presence_fault(index, w);
+    else
+      plant_tag_fault(index);
+    prime_bank(bank, 4000 + number * 16 + 12);
+    check_error_log(0, 0, 0, 0, "before the access");
+    if (slice >= 2)
+      fall_allowed = 1'b1;
+    case (role)
+      0: t = request(outsider(lines[w], 30), REQ_READ_UNIQUE, lines[w], 0);
+      1: t = request(30, REQ_READ_SHARED, make_line(bank, set, home_id, 4000 + number * 16 + 9), 0);
+      default: t = request(outsider(lines[(w + 1) % WAYS], 30), REQ_READ_SHARED, lines[(w + 1) % WAYS], 0);
+    endcase
+    wait_done(t, 3000);
+    wait_quiet(4000);
+    if (slice < 2 && role == 2) begin
+      // not reported from a way that is neither hit nor evicted, but found when it is hit
+      check_error_log(0, 0, 0, 0, "presence fault in another way");
+      t = request(outsider(lines[w], 29), REQ_READ_UNIQUE, lines[w], 0);
+      wait_done(t, 3000);
+      wait_quiet(4000);
+    end
+    count = 1;
+    check_error_log((slice < 2) ? int'(ERR_PRESENCE_PARITY) : int'(ERR_TAG_PARITY), bank, set, count,
+                    $sformatf("slice %0d fault in the %s way", slice, role == 0 ? "hit" : role == 1 ? "victim" : "other"));
+    if (slice >= 2) begin
+      wait_filtered(1'b0, 400, "tag or state parity error");
+      wait_status(16'h0200, 16'h0200, 20, "broadcast after a parity error");
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      run_traffic(300);
+      wait_quiet(4000);
+      ring_write(8'h02, 16'h0001);
+      ring_pause(20);
+      leave_broadcast(6000);
+      wait_status(16'h0200, 16'h0000, 20, "parity broadcast cleared");
+    end else if (!pm_filtered) begin
+      fail("a presence-slice fault changed the mode");
+    end
+    clear_error_log();
+  endtask
+
+  task automatic test_parity();
+    line_t line;
+    int w;
+    txn t;
+    partner_defaults();
+    bring_up(1'b0);
+    make_pool(32, 8, 4500);
+    for (int slice = 0; slice < 4; slice++)
+      for (int role = 0; role < 3; role++)
+        parity_case(slice, role, slice * 3 + role);
+
+    // a ReadShared on an E entry whose presence slice is bad names no owner, so every cluster but the requester is snooped
+    line = make_line(2, 60, home_id, 4900);
+    obtain(1, line, CS_UC);
+    wait_quiet(2000);
+    w = way_of(line);
+    flip_path = way_path(2, w);
+    flip_addr = 60;
+    flip_mask = '0;
+    flip_mask[1] = 1'b1;
+    flip_request = 1'b1;
+    plant_presence_fault(2 * SETS + 60, w);
+    prime_bank(2, 4910);
+    t = request(2, REQ_READ_SHARED, line, 0);
+    wait_done(t, 2000);
+    if (t.snooped != ~32'h0000_0004)
+      fail($sformatf("ReadShared on an E entry with a presence error snooped %h", t.snooped));
+    if (state_of(2, line) != CS_SC)
+      fail("ReadShared on an E entry with a presence error was not granted SC");
+    check_error_log(int'(ERR_PRESENCE_PARITY), 2, 60, 1, "presence error on an E entry");
+    clear_error_log();
+    // traffic after the faults
+    run_traffic(600);
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] status;
+    line_t line;
+    txn t;
+    flit_in stray;
+    real write_ns;
+    partner_defaults();
+    bring_up(1'b0);
+
+    // every register read at its reset value
+    expect_register(8'h00, 16'h5346, "ID");
+    expect_register(8'h01, 16'h0000, "NODE_ID");
+    expect_register(8'h02, 16'h0000, "CTRL");
+    read_status(status);
+    if (status[1:0] != MODE_FILTERED || !status[2] || status[9:3] != 0)
+      fail($sformatf("STATUS %h in filtered mode", status));
+    expect_register(8'h04, 16'h0000, "BIST_FAIL0");
+    expect_register(8'h05, 16'h0000, "BIST_FAIL1");
+    expect_register(8'h06, 16'h0000, "BIST_FAIL2");
+    expect_register(8'h07, 16'h0000, "ERR_FIRST");
+    expect_register(8'h08, 16'h0000, "ERR_COUNT");
+    expect_register(8'h09, 16'h0000, "unused 09");
+    expect_register(8'h3C, 16'h0000, "unused 3C");
+    expect_register(8'hFF, 16'h0000, "unused FF");
+
+    // every register written
+    ring_write(8'h00, 16'hFFFF);
+    expect_register(8'h00, 16'h5346, "ID after a write");
+    ring_write(8'h01, 16'hFFEA);
+    expect_register(8'h01, 16'h002A, "NODE_ID after a write");
+    ring_write(8'h02, 16'hFFF8);
+    expect_register(8'h02, 16'h0000, "CTRL after a write of its unused bits");
+    for (int a = 3; a <= 8; a++)
+      ring_write(8'(a), 16'hFFFF);
+    ring_write(8'h80, 16'h1234);
+    expect_register(8'h80, 16'h0000, "unused 80 after a write");
+    expect_register(8'h04, 16'h0000, "BIST_FAIL0 after a write");
+    expect_register(8'h08, 16'h0000, "ERR_COUNT after a write");
+    read_status(status);
+    if (status[1:0] != MODE_FILTERED || status[9:3] != 0)
+      fail($sformatf("STATUS %h after writes", status));
+
+    // packets for other nodes pass with the hop count decremented, responses pass unchanged
+    for (int i = 0; i < 24; i++) begin
+      ring_tx.push_back('{data: {2'(i % 4), 6'(1 + i % 63), 8'(i * 11)}, gap: i % 3 == 0 ? 1 : 0});
+      ring_tx.push_back('{data: 16'(rand32()), gap: i % 2});
+    end
+    ring_pause(90);
+    if (ring_responses.size() != 0)
+      fail("a ring packet for another node was executed");
+
+    // a node ID mismatch is logged and served as usual
+    home_id = 8'h2A;
+    line = make_line(3, 8'h47, 0, 5000);
+    t = request(5, REQ_READ_SHARED, line, 0);
+    wait_done(t, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 3, 8'h47, 1, "node ID mismatch");
+    t = request(6, REQ_READ_SHARED, make_line(1, 8'h48, 8'h2A, 5001), 0);
+    wait_done(t, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 3, 8'h47, 1, "matching node ID");
+    t = request(7, REQ_READ_UNIQUE, make_line(0, 8'h49, 5, 5002), 0);
+    wait_done(t, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 3, 8'h47, 2, "second mismatch");
+    clear_error_log();
+    check_error_log(0, 0, 0, 0, "error log cleared");
+
+    // messages that no transaction expects
+    stray = new();
+    stray.kind = K_RAW;
+    stray.bits = '0;
+    stray.bits[3:0] = RSP_COMP_ACK;
+    stray.bits[11:4] = 8'd99;
+    stray.bits[17:12] = 6'd7;
+    stray.t_ready = now;
+    queue_rsp.push_back(stray);
+    check_error_log(int'(ERR_PROTOCOL), 0, 0, 1, "stray CompAck");
+    stray = new();
+    stray.kind = K_RAW;
+    stray.bits = '0;
+    stray.bits[3:0] = RSP_SNP_RESP;
+    stray.bits[11:4] = 8'd3;
+    stray.bits[17:12] = 6'd9;
+    stray.t_ready = now;
+    queue_rsp.push_back(stray);
+    check_error_log(int'(ERR_PROTOCOL), 0, 0, 2, "stray SnpResp");
+    clear_error_log();
+
+    // a ring write reaches the core within 16 ring cycles
+    make_pool(32, 8, 5100);
+    traffic_on = 1'b1;
+    tick(300);
+    fall_allowed = 1'b1;
+    write_ns = $realtime;
+    ring_write(8'h02, 16'h0001);
+    wait_filtered(1'b0, 400, "broadcast request");
+    if ($realtime - write_ns > 16 * 10.0 + 60.0)
+      fail($sformatf("the broadcast request took %0.1f ns to reach the core", $realtime - write_ns));
+    expect_register(8'h02, 16'h0001, "CTRL broadcast request");
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    tick(400);
+    wait_status(16'h0003, 16'h0000, 4, "broadcast mode");
+    leave_broadcast(6000);
+    tick(400);
+    traffic_on = 1'b0;
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_random();
+    partner_defaults();
+    bring_up(1'b0);
+    make_pool(12, 3, 6000);
+    traffic_percent = 70;
+    traffic_stash_percent = 20;
+    run_traffic(3000);
+    wait_quiet(6000);
+    snoop_delay_max = 30;
+    ack_delay_max = 40;
+    memory_delay_max = 40;
+    make_pool(96, 24, 6100);
+    run_traffic(3000);
+    wait_quiet(8000);
+  endtask
+
+  initial begin
+    int seed;
+    model_init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    trace_on = trace;
+    seed_random(seed);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "power": test_power();
+      "stash": test_stash();
+      "evict": test_evict();
+      "ordering": test_ordering();
+      "bist": test_bist();
+      "parity": test_parity();
+      "ring": test_ring();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    tick(20);
+    running = 1'b0;
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #200000;
+    fail("the run did not finish within 200 us of simulated time");
+    finish_run();
+  end
+
+endmodule
