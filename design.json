@@ -16,6 +16,8 @@
     "rtl/top/hnsf_compack.sv",
     "rtl/top/hnsf_dispatch.sv",
     "rtl/top/hnsf_engine.sv",
+    "rtl/top/hnsf_engine_rr_split.sv",
+    "rtl/top/hnsf_engine_decode.sv",
     "rtl/top/hnsf_engine_count.sv",
     "rtl/top/hnsf_engine_dat.sv",
     "rtl/top/hnsf_engine_encode.sv",
@@ -46,11 +48,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hnsf_top_tb",
     "files": [
@@ -82,9 +102,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/hnsf_top_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "hnsf_bank"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "hnsf_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/hnsf_top/config.mk", "sdc": ["flow/hnsf_top/func.sdc"]},
-  "goal": {"figure": "bench_req_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/hnsf_top/config.mk",
+    "sdc": [
+      "flow/hnsf_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_req_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -33,3 +33,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and chained after placement; the RTL leaves their scan_in unread and ties their scan_out low"
+
+# Ports that the specification gives no budget in functional mode: scan, clocks and
+# resets. Scan ports take half the period outside, as the functional SDC writes them.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan shift at 10 ns: half the period outside on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

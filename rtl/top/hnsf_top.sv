@@ -226,6 +226,7 @@ module hnsf_top
   ) u_engine (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .scan_en                  (scan_en),
     .req_in_valid             (req_in_valid),
     .req_in_flit              (req_in_flit),
     .rsp_in_valid             (rsp_in_valid),

@@ -13,7 +13,10 @@ module fakeram7_64x256 (
   reg [255:0] mem [0:63];
   string path;
 
-  initial path = $sformatf("%m");
+  initial begin
+    path = $sformatf("%m");
+    model_paths.push_back(path);
+  end
 
   always @(posedge clk) begin
     if (ce_in) begin

@@ -14,7 +14,10 @@ module fakeram_256x64 (
   reg [63:0] mem [0:255];
   string path;
 
-  initial path = $sformatf("%m");
+  initial begin
+    path = $sformatf("%m");
+    model_paths.push_back(path);
+  end
 
   always @(posedge clk) begin
     if (ce_in) begin

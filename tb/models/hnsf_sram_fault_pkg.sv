@@ -14,6 +14,10 @@ package hnsf_sram_fault_pkg;
   int stuck_bit = 0;
   bit stuck_value = 1'b0;
 
+  // every model instance adds its own path at time zero, so that a bench can find the
+  // instances of a design whose names it does not know
+  string model_paths[$];
+
   function automatic bit path_match(string path, string suffix);
     if (suffix.len() == 0 || suffix.len() > path.len())
       return 1'b0;

@@ -1,0 +1,183 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+PROJECT_DIR := $(CURDIR)
+BUILD := build
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+export PROJECT_DIR FLOW_HOME
+
+# tools
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+KIT_VARIABLES := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES BC_NLDM_LIB_FILES \
+  TC_NLDM_LIB_FILES ADDITIONAL_LIBS TAP_CELL_NAME TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+  MIN_BUF_CELL_AND_PORTS HOLD_BUF_CELL FILL_CELLS MAKE_TRACKS VT_LIST PLACE_SITE DONT_USE_CELLS
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk \
+  WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$*/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  VERILOG_FILES='$(abspath $(SYNTH_RTL_$*))'
+
+# A stage reruns when the hash of its inputs changes. Each stamp holds the hash of
+# its own scripts and of the stamp before it, and is rewritten only when that
+# hash moves, so dates alone never start a stage.
+stamp = mkdir -p $(@D) && { sha256sum $1; echo '$2'; } | sha256sum >$@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+stage = mkdir -p $(BUILD)/$*/logs && LEVEL=$* BUILD_DIR=$(BUILD)/$* \
+  $(OPENROAD) -log $(BUILD)/$*/logs/$1.log flow/common/$1.tcl
+
+COMMON_TCL := flow/common/setup.tcl
+LEVELS := hnsf_bank hnsf_top
+at = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$1)
+
+# synthesis (ORFS)
+$(call at,synth.sum): $(BUILD)/%/synth.sum: FORCE
+	@$(call stamp,$(SYNTH_RTL_$*) flow/common/asap7.mk flow/$*/config.mk flow/$*/func.sdc,$(DONT_USE) $(KIT_VARIABLES))
+
+$(call at,1_synth.v): $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sum
+	rm -rf $(BUILD)/$*/orfs
+	$(ORFS) synth
+	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/synth_stat.txt
+	awk '/design hierarchy/ {tree = 1} tree && $$NF == "$*" {print "$* cells after synthesis:", $$1; exit}' \
+	  $(BUILD)/$*/synth_stat.txt | tee $(BUILD)/$*/synth_cells.txt
+	$(ORFS) $(addprefix print-,$(KIT_VARIABLES)) | \
+	  sed -nE 's/^([A-Z_]+): *(.*)$$/set kit(\1) {\2}/p' >$(BUILD)/$*/kit.tcl
+
+# own stages, each on the database of the one before
+$(call at,floorplan.sum): $(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.sum FORCE
+	@$(call stamp,$< $(FLOORPLAN_INPUTS_$*) $(COMMON_TCL) flow/common/floorplan.tcl flow/$*/settings.tcl flow/$*/floorplan.tcl flow/$*/func.sdc)
+
+$(call at,2_floorplan.odb): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.sum | $(BUILD)/%/1_synth.v
+	$(call stage,floorplan)
+
+$(call at,pdn.sum): $(BUILD)/%/pdn.sum: $(BUILD)/%/floorplan.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/common/pdn.tcl flow/$*/pdn.tcl)
+
+$(call at,3_pdn.odb): $(BUILD)/%/3_pdn.odb: $(BUILD)/%/pdn.sum | $(BUILD)/%/2_floorplan.odb
+	$(call stage,pdn)
+
+$(call at,scan.sum): $(BUILD)/%/scan.sum: $(BUILD)/%/pdn.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/common/scan.tcl)
+
+$(call at,4_scan.odb): $(BUILD)/%/4_scan.odb: $(BUILD)/%/scan.sum | $(BUILD)/%/3_pdn.odb
+	$(call stage,scan)
+
+$(call at,place.sum): $(BUILD)/%/place.sum: $(BUILD)/%/scan.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/common/global_place.tcl flow/common/stitch.tcl)
+
+$(call at,5_global_place.odb): $(BUILD)/%/5_global_place.odb: $(BUILD)/%/place.sum | $(BUILD)/%/4_scan.odb
+	$(call stage,global_place)
+
+$(call at,detail.sum): $(BUILD)/%/detail.sum: $(BUILD)/%/place.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/common/detail_place.tcl)
+
+$(call at,6_detail_place.odb): $(BUILD)/%/6_detail_place.odb: $(BUILD)/%/detail.sum | $(BUILD)/%/5_global_place.odb
+	$(call stage,detail_place)
+
+$(call at,report.sum): $(BUILD)/%/report.sum: $(BUILD)/%/detail.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/common/report.tcl)
+
+$(call at,timing.rpt): $(BUILD)/%/timing.rpt: $(BUILD)/%/report.sum | $(BUILD)/%/6_detail_place.odb
+	$(call stage,report)
+
+# own checks, run on a placed database
+CHECK = openroad -exit -no_init -no_splash
+picture = mkdir -p $(@D) && LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+  openroad -gui -no_init -no_splash -log $(BUILD)/$*/logs/picture.log flow/common/picture.tcl
+
+$(call at,picture.sum): $(BUILD)/%/picture.sum: $(BUILD)/%/detail.sum FORCE
+	@$(call stamp,$< flow/common/picture.tcl)
+
+$(call at,placed.png): $(BUILD)/%/placed.png: $(BUILD)/%/picture.sum | $(BUILD)/%/6_detail_place.odb
+	$(picture)
+
+.PHONY: cells test-checks
+cells:
+	@cat $(wildcard $(call at,synth_cells.txt))
+
+# each check must fail on its bad case
+test-checks:
+	! LAYOUT=tests/cases/slvt_heavy.def $(CHECK) scripts/slvt_share.tcl
+	! LAYOUT=tests/cases/utilization_overfull.def UTILIZATION_MIN=45 UTILIZATION_MAX=53 $(CHECK) scripts/utilization.tcl
+	! LAYOUT=tests/cases/floorplan_west_pins.def LEVEL=hnsf_bank $(CHECK) scripts/check_floorplan.tcl
+
+# hnsf_bank
+RTL_hnsf_bank = $(shell jq -r '.files[]' designs/hnsf_bank.json)
+SYNTH_RTL_hnsf_bank = $(RTL_hnsf_bank)
+BANK := $(BUILD)/hnsf_bank
+
+.PHONY: bank bank-synth bank-floorplan bank-pdn bank-place bank-detail bank-picture bank-check bank-early bank-views
+bank: $(BANK)/timing.rpt
+bank-synth: $(BANK)/1_synth.v
+bank-floorplan: $(BANK)/2_floorplan.odb
+bank-pdn: $(BANK)/3_pdn.odb
+bank-place: $(BANK)/5_global_place.odb
+bank-detail: $(BANK)/6_detail_place.odb
+bank-picture: $(BANK)/placed.png
+BANK_VIEWS := $(BANK)/views/hnsf_bank.lef $(BANK)/views/hnsf_bank_stub.v \
+  $(foreach corner,slow typical fast,$(BANK)/views/hnsf_bank_$(corner).lib)
+bank-views: $(BANK_VIEWS)
+
+bank-check: $(BANK)/5_global_place.odb
+	LAYOUT=$< LEVEL=hnsf_bank $(CHECK) scripts/check_floorplan.tcl
+	LAYOUT=$< $(CHECK) scripts/slvt_share.tcl
+
+bank-early: $(BANK)/5_global_place.odb
+	signoff run signoff/hnsf_bank.toml --early $<
+
+# abstract and timing models for the top, one corner a session
+bank_view = mkdir -p $(BANK)/views && LEVEL=hnsf_bank BUILD_DIR=$(BANK) VIEW=$1 $(OPENROAD) -log $(BANK)/logs/view_$1.log flow/hnsf_bank/abstract.tcl
+
+$(BANK)/views.sum: $(BANK)/detail.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/hnsf_bank/abstract.tcl flow/hnsf_bank/func.sdc)
+
+# The top reads the bank as a port list. The bank's own RTL would bring its
+# generate indices along as parameters of the black box.
+$(BANK)/views/hnsf_bank_stub.v: $(BANK)/synth.sum | $(BANK)/1_synth.v
+	mkdir -p $(@D)
+	awk '/^module hnsf_bank\(/ {top = 1; header = 1} \
+	  header {print; if (/\);/) header = 0; next} \
+	  top && /^ *(input|output)/ {print} top && /^endmodule/ {print; exit}' \
+	  $(BANK)/1_synth.v | sed '1s/^/(* blackbox *)\n/' >$@
+
+$(BANK)/views/hnsf_bank.lef: $(BANK)/views.sum | $(BANK)/6_detail_place.odb
+	$(call bank_view,lef)
+
+$(foreach corner,slow typical fast,$(BANK)/views/hnsf_bank_$(corner).lib): $(BANK)/views/hnsf_bank_%.lib: $(BANK)/views.sum | $(BANK)/6_detail_place.odb
+	$(call bank_view,$*)
+
+# hnsf_top
+RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
+SYNTH_RTL_hnsf_top = $(filter-out rtl/bank/%,$(RTL_hnsf_top)) $(BANK)/views/hnsf_bank_stub.v
+FLOORPLAN_INPUTS_hnsf_top = $(BANK_VIEWS)
+TOP := $(BUILD)/hnsf_top
+
+# the bank's views come before the top's stages that read them
+$(TOP)/synth.sum: $(BANK)/views/hnsf_bank_stub.v
+$(TOP)/floorplan.sum: $(BANK_VIEWS)
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-picture top-check top-early
+top: $(TOP)/timing.rpt
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/5_global_place.odb
+top-detail: $(TOP)/6_detail_place.odb
+top-picture: $(TOP)/placed.png
+
+top-check: $(TOP)/5_global_place.odb
+	LAYOUT=$< LEVEL=hnsf_top $(CHECK) scripts/check_floorplan.tcl
+	LAYOUT=$< $(CHECK) scripts/slvt_share.tcl
+
+top-early: $(TOP)/1_synth.v
+	signoff run signoff/hnsf_top.toml --early $<
+
+# continuous integration: the bank through global placement and its checks
+.PHONY: flow-ci
+flow-ci: test-checks bank-check bank-early
+
+include mk/verify.mk

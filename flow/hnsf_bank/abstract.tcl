@@ -1,0 +1,73 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+
+# One corner a session, because a model written with several loaded takes the
+# slow clock-to-output at every corner and hides hold at the top.
+set view $::env(VIEW)
+switch $view {
+  slow {
+    set libs $kit(LIB_FILES)
+  }
+  typical {
+    set libs [concat $kit(TC_NLDM_LIB_FILES) $kit(ADDITIONAL_LIBS)]
+  }
+  fast {
+    set libs [concat $kit(BC_NLDM_LIB_FILES) $kit(ADDITIONAL_LIBS)]
+  }
+  lef {
+    set libs {}
+  }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $build/6_detail_place.odb
+set block [ord::get_db_block]
+
+if {$view ne "lef"} {
+  # the model is written as sign-off reads the constraints, with no port drivers
+  unset ::flow_leaves_scan_free
+  set ::timing_view 1
+  read_sdc $project/flow/$level/func.sdc
+  source $kit(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${level}_$view $build/views/${level}_$view.lib
+  exit
+}
+
+# The abstract blocks every layer that the bank uses, but M6 only between the
+# tracks that the bank keeps free, so the top can route over it there.
+set reserved [[ord::get_db_tech] findLayer $reserved_layer]
+set tracks {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved} {
+    lappend tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set tracks [lsort -integer $tracks]
+write_abstract_lef -bloat_occupied_layers $build/views/$level.bloated.lef
+
+set die [$block getDieArea]
+set clearance [expr {[$reserved getWidth] / 2 + [$reserved getSpacing]}]
+set bands {}
+set bottom [$die yMin]
+foreach y [concat $tracks [list [expr {[$die yMax] + $clearance}]]] {
+  set top [expr {min($y - $clearance, [$die yMax])}]
+  if {$top > $bottom} {
+    lappend bands [format "     RECT  %s %s %s %s ;" [dbu_um [$die xMin]] [dbu_um $bottom] [dbu_um [$die xMax]] [dbu_um $top]]
+  }
+  set bottom [expr {$y + $clearance}]
+}
+set source [open $build/views/$level.bloated.lef]
+set text [read $source]
+close $source
+set pattern "(\n    LAYER $reserved_layer ;\n)     RECT  \[^\n\]*;\n"
+if {![regsub $pattern $text "\\1[join $bands \n]\n" text]} {
+  utl::error FLW 8 "no $reserved_layer obstruction in the abstract"
+}
+set lef [open $build/views/$level.lef w]
+puts -nonewline $lef $text
+close $lef
+puts "abstract: $reserved_layer open on [llength $tracks] tracks, blocked in [llength $bands] bands"

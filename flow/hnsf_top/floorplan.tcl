@@ -1,0 +1,149 @@
+set block [ord::get_db_block]
+set site [placement_site]
+set site_width [dbu_um [$site getWidth]]
+set row_height [dbu_um [$site getHeight]]
+
+# macros by master, numbered by the first index in their names
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {![regexp {([0-9]+)} [$inst getName] -> index]} {
+      error "no index in [$inst getName]"
+    }
+    dict set found $index $inst
+  }
+  return $found
+}
+set banks [macros_of $bank_master]
+if {[dict size $banks] != 4} {
+  error "found [dict size $banks] banks, expected 4"
+}
+set bank [[dict get $banks 0] getMaster]
+set bank_width [dbu_um [$bank getWidth]]
+set bank_height [dbu_um [$bank getHeight]]
+
+# The banks fill the south of the die as a 2x2 group with channels of at most
+# 12 um, and the always-on logic fills a strip along the north edge. The east
+# banks start on a multiple of the M5 pitch and the site, and the upper banks
+# on the M6 pitch, so that the banks' pins and reserved tracks stay on the
+# top's tracks.
+set m5_pitch [dbu_um [[[ord::get_db_tech] findLayer M5] getPitch]]
+set m6_pitch [dbu_um [[[ord::get_db_tech] findLayer M6] getPitch]]
+# least common multiple of two pitches, on the database grid
+proc common_step {a b} {
+  set x [um $a]
+  set y [um $b]
+  set p $x
+  set q $y
+  while {$q} {
+    set r [expr {$p % $q}]
+    set p $q
+    set q $r
+  }
+  return [dbu_um [expr {$x / $p * $y}]]
+}
+set column_step [common_step $m5_pitch $site_width]
+set east_x [expr {floor(($bank_width + $bank_channel_um) / $column_step + 1e-6) * $column_step}]
+set upper_y [expr {floor(($bank_height + $bank_channel_um) / $m6_pitch + 1e-6) * $m6_pitch}]
+set die_width [expr {$east_x + $bank_width}]
+set group_height [expr {$upper_y + $bank_height}]
+set die_height [expr {ceil(($group_height + $north_strip_um) / $row_height - 1e-6) * $row_height}]
+puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, channels [format %.3f [expr {$east_x - $bank_width}]] and [format %.3f [expr {$upper_y - $bank_height}]] um, north strip [format %.2f [expr {$die_height - $group_height}]] um"
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site $kit(PLACE_SITE)
+source $kit(MAKE_TRACKS)
+
+# The row on the south edge and the two on the north edge go, because their
+# outer rails would have no room for vias there.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] >= [um [expr {$die_height - $row_height}]]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+dict for {index slot} $bank_slots {
+  lassign $slot column row
+  set inst [dict get $banks $index]
+  set x [expr {$column ? $east_x : 0}]
+  set y [expr {$row ? $upper_y : 0}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+}
+
+# Line-buffer SRAMs sit at the east end of the strip under the DAT pins, the
+# first mirrored, so that both face the line-buffer logic between them.
+set rams [macros_of $line_buffer_master]
+if {[dict size $rams] != 2} {
+  error "found [dict size $rams] line-buffer SRAMs, expected 2"
+}
+set ram [[dict get $rams 0] getMaster]
+set ram_width [dbu_um [$ram getWidth]]
+set ram_height [dbu_um [$ram getHeight]]
+set m4_pitch [dbu_um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set ram_y [expr {$die_height - $row_height - $ram_height}]
+while {abs($ram_y / $m4_pitch - round($ram_y / $m4_pitch)) > 1e-6 || abs($ram_y / $row_height - round($ram_y / $row_height)) > 1e-6} {
+  set ram_y [expr {round(($ram_y - 0.006) * 1000) / 1000.0}]
+}
+set ram_east_x [expr {floor(($die_width - $ram_width) / $column_step) * $column_step}]
+set ram_west_x [expr {floor(($ram_east_x - $line_buffer_channel_um - $ram_width) / $column_step) * $column_step}]
+place_macro -macro_name [[dict get $rams 0] getName] -location [list $ram_west_x $ram_y] -orientation MY
+place_macro -macro_name [[dict get $rams 1] getName] -location [list $ram_east_x $ram_y] -orientation R0
+dict for {index inst} $rams {
+  $inst setPlacementStatus FIRM
+}
+
+# Each bank's clamps stay on the always-on side of its port edge: in the strip
+# above an upper bank, in the horizontal channel above a lower one.
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clamp([0-9]+)/} [$inst getName] -> index]} {
+    dict lappend clamp_cells $index $inst
+  }
+}
+dict for {index slot} $bank_slots {
+  if {![dict exists $clamp_cells $index]} {
+    error "no clamp cells for bank $index"
+  }
+  set box [[dict get $banks $index] getBBox]
+  set region [odb::dbRegion_create $block clamp$index]
+  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [um $clamp_band_um]}]
+  set group [odb::dbGroup_create $region clamp$index]
+  foreach inst [dict get $clamp_cells $index] {
+    $group addInst $inst
+  }
+}
+
+# Mesh port on the north edge, clock and reset at its centre. The pins stop
+# short of the line-buffer SRAMs, which leave no rows for port buffers under
+# them, and the DAT channels come last, beside the SRAMs.
+set mesh_order {
+  mesh_rxreq_flitv mesh_rxreq_flit mesh_rxreq_lcrdv
+  mesh_txsnp_flitv mesh_txsnp_flit mesh_txsnp_lcrdv
+  mesh_rxrsp_flitv mesh_rxrsp_flit mesh_rxrsp_lcrdv
+  mesh_txrsp_flitv mesh_txrsp_flit mesh_txrsp_lcrdv
+  mesh_rxlinkactivereq mesh_rxlinkactiveack mesh_txlinkactivereq mesh_txlinkactiveack
+  mesh_rxdat_flitv mesh_rxdat_flit mesh_rxdat_lcrdv
+  mesh_txdat_flitv mesh_txdat_flit mesh_txdat_lcrdv
+}
+set north [ports_in_order $mesh_order]
+set north_end [expr {$ram_west_x - 2.0}]
+set middle [expr {round(($die_width / 2 - 2.0) / ($north_end - 2.0) * ([llength $north] + 2))}]
+set north [linsert $north $middle clk rst_n]
+place_pins_along $north top $pin_layer_north 2.0 $north_end
+
+# ring, power manager and scan on the west edge of the strip, ring northmost
+set west [ports_in_order {
+  ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data
+  pm_off_req pm_flush_done pm_off_ack pm_filtered
+  scan_en scan_in scan_out
+}]
+set west [lreverse $west]
+place_pins_along $west left $pin_layer_west [expr {$group_height + 2.0}] [expr {$die_height - 2.0}]
+
+if {[llength $north] + [llength $west] != [llength [$block getBTerms]]} {
+  error "[expr {[llength [$block getBTerms]] - [llength $north] - [llength $west]}] ports are missing from the pin order"
+}

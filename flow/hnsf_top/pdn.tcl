@@ -1,0 +1,51 @@
+# The top's cells and line buffer run on the always-on VDD, the banks on the
+# switched VDD_SW, and all share VSS.
+set block [ord::get_db_block]
+foreach {name type} {VDD POWER VDD_SW POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+add_global_connection -net VDD_SW -inst_pattern {^u_bank[0-9]+$} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {^(?!u_bank[0-9]+$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# Always-on rails and straps wherever there are rows, dense enough that the
+# channels between the banks get straps of their own. M7 carries the always-on
+# rail over the strip and channels, and M8 and M9 meshes of all three nets join
+# the banks' switched grids. The bumps will land on M9.
+define_pdn_grid -name top -voltage_domains CORE -pins $top_mesh_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer $strap_layer -width 0.12 -spacing 0.072 -pitch $strap_pitch_um -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer $pin_strap_layer -width 0.288 -spacing 0.096 -pitch $pin_strap_pitch_um -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer $bank_strap_layer -width 0.544 -spacing 0.128 -pitch $bank_strap_pitch_um -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer $mesh_layer -width 1.6 -spacing 0.4 -pitch $mesh_pitch_um -offset 2.0 -nets {VDD VDD_SW VSS}
+add_pdn_stripe -grid top -layer $top_mesh_layer -width 1.6 -spacing 0.4 -pitch $mesh_pitch_um -offset 2.0 -nets {VDD VDD_SW VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers [list M2 $strap_layer]
+add_pdn_connect -grid top -layers [list $strap_layer $pin_strap_layer]
+add_pdn_connect -grid top -layers [list $pin_strap_layer $bank_strap_layer] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers [list $bank_strap_layer $mesh_layer]
+add_pdn_connect -grid top -layers [list $mesh_layer $top_mesh_layer] -cut_pitch {0.114 0.114}
+
+# The switched rail and ground reach each bank's M6 straps from M7. The cut
+# pitch keeps the V6 cuts at the deck's spacing.
+define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE \
+  -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_stripe -grid banks -layer $bank_strap_layer -width 0.544 -spacing 0.128 \
+  -pitch $bank_strap_pitch_um -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid banks -layers [list $pin_strap_layer $bank_strap_layer] -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers [list $bank_strap_layer $mesh_layer]
+
+# the line-buffer SRAMs' M4 pins meet the M5 straps that cross them
+define_pdn_grid -name rams -macro -cells $line_buffer_master -voltage_domains CORE \
+  -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um]
+add_pdn_connect -grid rams -layers [list M4 $strap_layer]
+
+pdngen

@@ -1,0 +1,34 @@
+# floorplan
+set bank_master hnsf_bank
+set bank_slots {0 {0 1} 1 {1 1} 2 {0 0} 3 {1 0}}
+set bank_channel_um 12.0
+set north_strip_um 55.0
+set line_buffer_master fakeram7_64x256
+set line_buffer_channel_um 20.0
+set clamp_module hnsf_bank_clamp
+set clamp_band_um 6.48
+set macro_halo_um 2.0
+set pin_layer_north M5
+set pin_layer_west M4
+set min_routing_layer M2
+set max_routing_layer M7
+
+# power grid
+set strap_layer M5
+set strap_pitch_um 5.4
+set pin_strap_layer M6
+set pin_strap_pitch_um 5.4
+set bank_strap_layer M7
+set bank_strap_pitch_um 10.8
+set mesh_layer M8
+set top_mesh_layer M9
+set mesh_pitch_um 21.6
+
+# scan: chain port indices by clock, and modules that stay unscanned
+set scan_chains {clk {16 17 18 19} ring_clk {20}}
+set scan_exclude_modules {hnsf_sync2 hnsf_rst_sync}
+set scan_band_um 2.16
+
+# placement
+set place_density 0.62
+set setup_margin_ps 20

@@ -1,0 +1,117 @@
+module hnsf_compack
+  import hnsf_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // a completed transaction moves in
+  input  logic                             move,
+  input  logic [41:0]                      move_line,
+  input  logic [5:0]                       move_src,
+  input  logic [7:0]                       move_txn,
+  input  logic                             move_skipped,
+  input  logic                             move_has_succ,
+  input  logic [5:0]                       move_succ,
+  output logic                             full,
+
+  // line compares
+  input  logic [41:0]                      req_line,
+  input  logic [41:0]                      ins_line,
+  output logic [COMPACK_ENTRIES-1:0]       req_match,
+  output logic [COMPACK_ENTRIES-1:0]       ins_match,
+
+  // chain
+  input  logic [COMPACK_ENTRIES-1:0]       link,
+  input  logic [5:0]                       link_index,
+  input  logic [COMPACK_ENTRIES-1:0]       ins_pred,
+  input  logic [5:0]                       ins_index,
+  output logic [COMPACK_ENTRIES-1:0]       has_succ,
+  output logic [COMPACK_ENTRIES-1:0][5:0]  succ,
+
+  // CompAck
+  input  logic                             ack_valid,
+  input  logic [5:0]                       ack_src,
+  input  logic [7:0]                       ack_txn,
+  output logic [COMPACK_ENTRIES-1:0]       ack_match,
+  input  logic [COMPACK_ENTRIES-1:0]       ack_free,
+
+  output logic [COMPACK_ENTRIES-1:0]       valid,
+  output logic                             skipped_any
+);
+
+  logic [COMPACK_ENTRIES-1:0]      skipped;
+  logic [COMPACK_ENTRIES-1:0]      has_succ_next;
+  logic [COMPACK_ENTRIES-1:0][5:0] succ_next;
+  logic [COMPACK_ENTRIES-1:0] slot_onehot;
+  logic                       slot_any;
+
+  // first free slot
+  hnsf_engine_first #(.N(COMPACK_ENTRIES)) u_slot (
+    .bits  (~valid),
+    .first (slot_onehot),
+    .above (),
+    .any   (slot_any)
+  );
+
+  assign full = !slot_any;
+
+  for (genvar entry = 0; entry < COMPACK_ENTRIES; entry++) begin : g_entry
+    logic        take;
+    logic        field_clk;
+    logic [41:0] line;
+    logic [5:0]  src;
+    logic [7:0]  txn;
+    logic [5:0]  succ_q;
+
+    assign take = move && slot_onehot[entry];
+    assign req_match[entry] = valid[entry] && {line[41:16], line[9:0]} == {req_line[41:16], req_line[9:0]};
+    assign ins_match[entry] = valid[entry] && {line[41:16], line[9:0]} == {ins_line[41:16], ins_line[9:0]};
+    assign ack_match[entry] = ack_valid && valid[entry] && src == ack_src && txn == ack_txn;
+    assign has_succ_next[entry] = has_succ[entry] || link[entry] || ins_pred[entry];
+    assign succ[entry] = succ_q;
+    assign succ_next[entry] = link[entry] ? link_index : (ins_pred[entry] ? ins_index : succ_q);
+
+    hnsf_clk_gate u_field_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      line <= move_line;
+      src <= move_src;
+      txn <= move_txn;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[entry] <= 1'b0;
+        skipped[entry] <= 1'b0;
+        has_succ[entry] <= 1'b0;
+      end else if (take) begin
+        valid[entry] <= 1'b1;
+        skipped[entry] <= move_skipped;
+        has_succ[entry] <= move_has_succ;
+      end else begin
+        if (ack_free[entry]) begin
+          valid[entry] <= 1'b0;
+          skipped[entry] <= 1'b0;
+        end
+        has_succ[entry] <= has_succ_next[entry];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        succ_q <= move_succ;
+      end else if (link[entry] || ins_pred[entry]) begin
+        succ_q <= succ_next[entry];
+      end
+    end
+  end
+
+  assign skipped_any = |(skipped & valid);
+
+endmodule

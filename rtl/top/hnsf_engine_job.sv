@@ -1,0 +1,298 @@
+module hnsf_engine_job
+  import hnsf_pkg::*;
+#(
+  parameter int TT_DEPTH = 24
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // banks, after their clamps
+  input  logic [BANKS-1:0]              bank_rsp_valid,
+  input  logic [BANKS-1:0][5:0]         bank_rsp_id,
+  input  logic [BANKS-1:0][1:0]         bank_rsp_state,
+  input  logic [BANKS-1:0][31:0]        bank_rsp_presence,
+  input  logic [BANKS-1:0]              bank_rsp_victim_valid,
+  input  logic [BANKS-1:0][25:0]        bank_rsp_victim_tag,
+  input  logic [BANKS-1:0][31:0]        bank_rsp_victim_presence,
+  input  logic [BANKS-1:0][1:0]         bank_rsp_parity_error,
+  output logic [BANKS-1:0]              response_seen,
+
+  // the accepted operation that this response answers
+  input  logic                          accept_valid,
+  input  logic [1:0]                    accept_class,
+  input  logic [4:0]                    accept_src,
+  input  logic [7:0]                    accept_set,
+
+  // skip tokens
+  input  logic                          skip_valid,
+  input  logic [5:0]                    skip_index,
+  input  logic [1:0]                    skip_class,
+  input  logic [4:0]                    skip_src,
+  output logic                          skip_take,
+  input  logic                          insert_busy,
+
+  // request entries
+  input  logic [TT_DEPTH-1:0]           entry_valid,
+  input  logic [TT_DEPTH-1:0]           entry_in_flight,
+  input  logic [TT_DEPTH-1:0]           entry_discard,
+  output logic [TT_DEPTH-1:0]           job_hit,
+  output logic                          job_skip,
+  output logic [31:0]                   job_vector,
+  output logic [5:0]                    job_count,
+  output logic                          job_share,
+
+  // first snoop straight to the fan-out when it is idle
+  output logic                          first_valid,
+  output logic [TT_DEPTH-1:0]           first_entry,
+  output logic [31:0]                   first_target,
+  output logic [3:0]                    first_opcode,
+  input  logic                          first_taken,
+
+  // victims
+  input  logic [5:0]                    node_id,
+  input  logic [BANKS-1:0]              victim_reserved,
+  output logic [BANKS-1:0]              victim_unreserve,
+  output logic [BANKS-1:0]              victim_fill,
+  output logic [41:0]                   fill_line,
+  output logic [31:0]                   fill_vector,
+  output logic [5:0]                    fill_count,
+
+  // mode and errors
+  input  logic [1:0]                    mode,
+  output logic                          tag_parity,
+  output logic                          presence_parity,
+  output logic                          bank_protocol,
+  output logic [1:0]                    error_bank,
+  output logic [7:0]                    error_set
+);
+
+  localparam logic [1:0] CLASS_NONE = 2'd0;
+  localparam logic [1:0] CLASS_READ_SHARED = 2'd1;
+  localparam logic [1:0] CLASS_READ_UNIQUE = 2'd2;
+  localparam logic [1:0] CLASS_STASH = 2'd3;
+
+  // response capture
+  // Every clamped bank output goes straight into a flop. Only the strobe is reset, because
+  // the clamps hold every bank output low in reset.
+  logic [BANKS-1:0]       captured_valid;
+  logic [BANKS-1:0][5:0]  captured_id;
+  logic [BANKS-1:0][1:0]  captured_state;
+  logic [BANKS-1:0][31:0] captured_presence;
+  logic [BANKS-1:0]       captured_victim_valid;
+  logic [BANKS-1:0][25:0] captured_victim_tag;
+  logic [BANKS-1:0][31:0] captured_victim_presence;
+  logic [BANKS-1:0][1:0]  captured_parity_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured_valid <= '0;
+    end else begin
+      captured_valid <= bank_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    captured_id <= bank_rsp_id;
+    captured_state <= bank_rsp_state;
+    captured_presence <= bank_rsp_presence;
+    captured_victim_valid <= bank_rsp_victim_valid;
+    captured_victim_tag <= bank_rsp_victim_tag;
+    captured_victim_presence <= bank_rsp_victim_presence;
+    captured_parity_error <= bank_rsp_parity_error;
+  end
+
+  assign response_seen = captured_valid;
+
+  // dispatch tries one bank per cycle, so at most one response is valid here, and a bank
+  // drives every rsp output low with rsp_valid low
+  logic        response;
+  logic [1:0]  response_bank;
+  logic [5:0]  response_id;
+  logic [1:0]  response_state;
+  logic [31:0] response_presence;
+  logic        response_victim;
+  logic [25:0] response_victim_tag;
+  logic [31:0] response_victim_presence;
+  logic [1:0]  response_parity;
+
+  always_comb begin
+    response_id = '0;
+    response_state = '0;
+    response_presence = '0;
+    response_victim = 1'b0;
+    response_victim_tag = '0;
+    response_victim_presence = '0;
+    response_parity = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      response_id = response_id | captured_id[bank];
+      response_state = response_state | captured_state[bank];
+      response_presence = response_presence | captured_presence[bank];
+      response_victim = response_victim | captured_victim_valid[bank];
+      response_victim_tag = response_victim_tag | captured_victim_tag[bank];
+      response_victim_presence = response_victim_presence | captured_victim_presence[bank];
+      response_parity = response_parity | captured_parity_error[bank];
+    end
+  end
+
+  assign response = captured_valid != '0;
+
+  hnsf_engine_encode #(.N(BANKS), .W(2)) u_response_bank (
+    .onehot (captured_valid),
+    .index  (response_bank)
+  );
+
+  // stage a
+  // A skip is taken only in a cycle with neither a bank response nor a victim insertion.
+  logic        job;
+  logic [5:0]  job_index;
+  logic [1:0]  job_class;
+  logic [4:0]  job_src;
+  logic [63:0] job_onehot;
+  logic        expected;
+  logic        sel_discard;
+
+  assign skip_take = skip_valid && !response && !insert_busy;
+  assign job = response || skip_take;
+  assign job_index = response ? response_id : skip_index;
+  assign job_class = response ? accept_class : skip_class;
+  assign job_src = response ? accept_src : skip_src;
+
+  hnsf_engine_decode u_job_decode (
+    .enable (job),
+    .index  (job_index),
+    .onehot (job_onehot)
+  );
+
+  always_comb begin
+    expected = 1'b0;
+    sel_discard = 1'b0;
+    for (int entry = 0; entry < TT_DEPTH; entry++) begin
+      expected = expected | (job_onehot[entry] & entry_valid[entry] & entry_in_flight[entry]);
+      sel_discard = sel_discard | (job_onehot[entry] & entry_discard[entry]);
+    end
+  end
+
+  // snoop set, fixed by the mode now in force
+  // A skipped pass takes the broadcast set.
+  logic        filtered;
+  logic        owned;
+  logic [31:0] requester;
+  logic [31:0] others;
+  logic [31:0] vector;
+
+  assign filtered = mode == MODE_FILTERED && response;
+  assign owned = response_state == ST_E || response_state == ST_M;
+  assign requester = 32'b1 << job_src;
+  assign others = response_presence & ~requester;
+
+  always_comb begin
+    case (job_class)
+      CLASS_READ_SHARED: vector = filtered ? (owned ? others : '0) : ~requester;
+      CLASS_READ_UNIQUE: vector = filtered ? others : ~requester;
+      CLASS_STASH: vector = filtered ? response_presence : '1;
+      default: vector = '0;
+    endcase
+  end
+
+  // first target
+  logic [31:0] vector_first;
+  logic        vector_any;
+  logic [4:0]  first_index;
+  logic        live;
+
+  hnsf_engine_first #(.N(32)) u_first (
+    .bits  (vector),
+    .first (vector_first),
+    .above (),
+    .any   (vector_any)
+  );
+
+  hnsf_engine_encode #(.N(32), .W(5)) u_first_index (
+    .onehot (vector_first),
+    .index  (first_index)
+  );
+
+  assign live = expected && !sel_discard;
+  assign first_valid = vector_any && live;
+  assign first_entry = job_onehot[TT_DEPTH-1:0];
+  assign first_target = vector_first;
+
+  always_comb begin
+    case (job_class)
+      CLASS_READ_SHARED: first_opcode = SNP_SHARED;
+      CLASS_READ_UNIQUE: first_opcode = SNP_UNIQUE;
+      default: first_opcode = SNP_MAKE_INVALID;
+    endcase
+  end
+
+  // stage b, where the entry takes its snoop set
+  logic        stage_valid;
+  logic [5:0]  stage_index;
+  logic [31:0] stage_vector;
+  logic [4:0]  stage_first;
+  logic        stage_taken;
+  logic        stage_skip;
+  logic        stage_share;
+  logic [63:0] stage_onehot;
+  logic [31:0] taken_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= job && expected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_index <= job_index;
+    stage_vector <= vector;
+    stage_first <= first_index;
+    stage_taken <= first_taken;
+    stage_skip <= !response;
+    stage_share <= filtered && others != '0;
+  end
+
+  hnsf_engine_decode u_stage_decode (
+    .enable (stage_valid),
+    .index  (stage_index),
+    .onehot (stage_onehot)
+  );
+
+  always_comb begin
+    taken_onehot = '0;
+    taken_onehot[stage_first] = stage_taken;
+  end
+
+  assign job_hit = stage_onehot[TT_DEPTH-1:0];
+  assign job_skip = stage_skip;
+  assign job_share = stage_share;
+  assign job_vector = stage_vector & ~taken_onehot;
+
+  hnsf_engine_count #(.N(32), .W(6)) u_job_count (
+    .bits  (stage_vector),
+    .count (job_count)
+  );
+
+  // victim of an allocation, in a reserved entry of its bank
+  logic reserved_here;
+
+  assign reserved_here = |(victim_reserved & captured_valid);
+  assign victim_fill = (response_victim && reserved_here) ? captured_valid : '0;
+  assign victim_unreserve = (!response_victim && expected && job_class != CLASS_NONE) ? captured_valid : '0;
+  assign fill_line = {response_victim_tag, node_id, accept_set, response_bank};
+  assign fill_vector = response_victim_presence;
+
+  hnsf_engine_count #(.N(32), .W(6)) u_fill_count (
+    .bits  (response_victim_presence),
+    .count (fill_count)
+  );
+
+  // errors
+  assign tag_parity = response && response_parity[1];
+  assign presence_parity = response && response_parity[0];
+  assign bank_protocol = response && (!expected || !accept_valid || (response_victim && !reserved_here));
+  assign error_bank = response_bank;
+  assign error_set = accept_set;
+
+endmodule

@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+bank-01-grid,hnsf_bank,detail_place,-277.5,-1984.3,,,,5772,633
+bank-02-outline,hnsf_bank,detail_place,29.5,0.0,,0,,7657,13808
+bank-03-scan-enable,hnsf_bank,detail_place (stopped in repair),-685.7,-785153.2,,,,,
+bank-04-placed,hnsf_bank,detail_place,43.1,0.0,11.5,0,,7657,13800
+bank-05-placed,hnsf_bank,detail_place,24.1,0.0,10.2,0,,7686,13782
+bank-06-pin-order,hnsf_bank,detail_place,20.3,0.0,11.0,0,,7692,13818
+top-01-floorplan,hnsf_top,pdn,,,,,,76853,67124
+top-02-first-place,hnsf_top,detail_place (failed DPL-0036),-2047.6,,,,,,
+top-03-region-check,hnsf_top,detail_place (failed DPL-0033),-466.8,-672884.9,,,,,
+top-04-placed,hnsf_top,detail_place,-391.0,-861138.1,28.0,101972,,78818,77309

@@ -1,0 +1,225 @@
+source [file dirname [info script]]/layout.tcl
+
+set level $::env(LEVEL)
+set project [file normalize [file dirname [info script]]/..]
+source $project/flow/$level/settings.tcl
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# targets of the plan's floorplan and test sections
+if {$level eq "hnsf_bank"} {
+  set target {
+    utilization {45.0 53.0} aspect {1.4 0.03} chains 4
+    pins {* top}
+    macros {fakeram_256x64 {0 MY 1 MY 2 R0 3 R0 4 MY 5 MY 6 R0 7 R0}}
+  }
+} else {
+  set target {
+    utilization {0.0 100.0} aspect {} chains 5
+    pins {mesh_* top clk top rst_n top pm_* left ring_* left scan_* left}
+    macros {hnsf_bank {0 R0 1 R0 2 R0 3 R0}}
+  }
+}
+
+proc layer_number {name} {
+  global tech
+  return [[$tech findLayer $name] getRoutingLevel]
+}
+
+proc edge_of {bterm} {
+  global die
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] >= [$die yMax]} {return top}
+      if {[$box yMin] <= [$die yMin]} {return bottom}
+      if {[$box xMin] <= [$die xMin]} {return left}
+      if {[$box xMax] >= [$die xMax]} {return right}
+    }
+  }
+  return none
+}
+
+# routing layers: the settings and the pins against the specification's top layer
+set limits [open $project/signoff/$level.limits.toml]
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+close $limits
+verdict routing_layers [expr {$max_routing_layer eq $top_layer}] "flow routes signals up to $max_routing_layer, specification $top_layer"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[layer_number [[$box getTechLayer] getName]] > [layer_number $top_layer]} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+verdict pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above $top_layer [lrange $high_pins 0 4]"
+
+# utilization and outline
+lassign [dict get $target utilization] low high
+set value [utilization $block]
+verdict utilization [expr {$value >= $low && $value <= $high}] [format "%.1f%% (%.0f to %.0f%%)" $value $low $high]
+if {[llength [dict get $target aspect]]} {
+  lassign [dict get $target aspect] ratio tolerance
+  set measured [expr {double([$core dx]) / [$core dy]}]
+  verdict aspect_ratio [expr {abs($measured - $ratio) <= $tolerance && abs($aspect_ratio - $ratio) <= $tolerance}] \
+    [format "core %.1f x %.1f um is %.3f:1, settings %.2f, target %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $measured $aspect_ratio $ratio]
+}
+
+# pin sides, first matching pattern wins
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  foreach {pattern edge} [dict get $target pins] {
+    if {[string match $pattern $name]} {
+      if {[edge_of $bterm] ne $edge} {
+        lappend wrong "$name on [edge_of $bterm], not $edge"
+      }
+      break
+    }
+  }
+}
+verdict pin_sides [expr {![llength $wrong]}] "[llength $wrong] misplaced [lrange $wrong 0 2]"
+
+# macro orientation, by the index in each instance's name
+lassign [dict get $target macros] master orientations
+set found {}
+set wrong {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $master} continue
+  if {![regexp {([0-9]+)} [$inst getName] -> index]} continue
+  dict set found $index 1
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {![dict exists $orientations $index] || [$inst getOrient] ne [dict get $orientations $index] || !$fixed} {
+    lappend wrong "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+  }
+}
+verdict macro_orientation [expr {[dict size $found] == [dict size $orientations] && ![llength $wrong]}] \
+  "[dict size $found] of [dict size $orientations] $master placed as planned [lrange $wrong 0 2]"
+
+# keep-outs: every third M6 track of the bank blocked to its own wiring, except under its supply straps
+if {$level eq "hnsf_bank"} {
+  set reserved [$tech findLayer $reserved_layer]
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $reserved && [$box getDX] >= [$die dx]} {
+      dict set blocked [expr {([$box yMin] + [$box yMax]) / 2}] 1
+    }
+  }
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $reserved} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set missing 0
+  set extra 0
+  set index 0
+  set grid [$block findTrackGrid $reserved]
+  set ys [expr {$grid eq "NULL" ? {} : [$grid getGridY]}]
+  foreach y $ys {
+    set under_strap 0
+    foreach strap $straps {
+      if {$y >= [lindex $strap 0] - [$reserved getPitch] && $y <= [lindex $strap 1] + [$reserved getPitch]} {
+        set under_strap 1
+      }
+    }
+    set is_blocked [dict exists $blocked $y]
+    if {$index % 3 == 0 && !$is_blocked && !$under_strap} {
+      incr missing
+    }
+    if {$index % 3 != 0 && $is_blocked} {
+      incr extra
+    }
+    incr index
+  }
+  verdict reserved_tracks [expr {$reserved_track_period == 3 && $missing == 0 && $extra == 0 && [dict size $blocked] > 0}] \
+    "[dict size $blocked] of $index $reserved_layer tracks blocked, $missing open that should be reserved, $extra reserved off the pattern"
+}
+
+# the top's bank group, and the clamp gates at each bank's port edge (repair buffers aside)
+if {$level eq "hnsf_top"} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hnsf_bank" && [regexp {([0-9]+)} [$inst getName] -> index]} {
+      dict set boxes $index [$inst getBBox]
+    }
+  }
+  set xs {}
+  set ys {}
+  dict for {index box} $boxes {
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set flush [expr {[llength $xs] == 4 && [llength $ys] == 4 && [lindex $xs 0] == [$die xMin] && [lindex $xs end] == [$die xMax] && [lindex $ys 0] == [$die yMin]}]
+  set channel_x [expr {[llength $xs] == 4 ? ([lindex $xs 2] - [lindex $xs 1]) / double($dbu) : -1}]
+  set channel_y [expr {[llength $ys] == 4 ? ([lindex $ys 2] - [lindex $ys 1]) / double($dbu) : -1}]
+  verdict bank_group [expr {$flush && $channel_x >= 0 && $channel_x <= 12.0 && $channel_y >= 0 && $channel_y <= 12.0}] \
+    [format "%d banks, flush south, west and east: %s, channels %.3f and %.3f um (at most 12)" [dict size $boxes] [expr {$flush ? "yes" : "no"}] $channel_x $channel_y]
+
+  set stray {}
+  set clamp_cells 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_clamp([0-9]+)/} [$inst getName] -> index] || ![dict exists $boxes $index]} continue
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    incr clamp_cells
+    set bank [dict get $boxes $index]
+    set box [$inst getBBox]
+    if {[$box yMin] < [$bank yMax] || [$box yMax] > [$bank yMax] + round(($clamp_band_um + 1.0) * $dbu) || [$box xMin] < [$bank xMin] || [$box xMax] > [$bank xMax]} {
+      lappend stray [$inst getName]
+    }
+  }
+  verdict clamps [expr {$clamp_cells > 0 && ![llength $stray]}] "$clamp_cells clamp gates, [llength $stray] beyond [expr {$clamp_band_um + 1.0}] um of their bank's port edge [lrange $stray 0 2]"
+}
+
+# Scan chains, traced from each scan_in through flops and buffers to its
+# scan_out. Repair can clone a flop, so a chain net may feed more than one SI
+# and every branch is followed.
+proc chain_length {bterm port} {
+  set pending [list [list [$bterm getNet] 0]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net flops
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {"scan_out\[$port\]" in [lmap out [$net getBTerms] {$out getName}] && $flops > 0} {
+      return $flops
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend pending [list [[$inst findITerm QN] getNet] [expr {$flops + 1}]]
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [list [[$inst getFirstOutput] getNet] $flops]
+      }
+    }
+  }
+  return 0
+}
+set chains 0
+set lengths {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> port]} continue
+  set flops [chain_length $bterm $port]
+  if {$flops > 0} {
+    incr chains
+    lappend lengths "$port:$flops"
+  }
+}
+verdict scan_chains [expr {$chains == [dict get $target chains]}] "$chains stitched (target [dict get $target chains]) [lsort -dictionary $lengths]"
+
+finish

@@ -1,0 +1,67 @@
+# Home-node snoop filter and stash engine
+
+One home node of a 64-core coherent mesh SoC, in ASAP7 at 900 MHz. The node tracks
+which of the chip's 32 clusters may hold each line homed here, so that a request
+snoops only those clusters, and turns a stash-hinted write into an install on a target
+cluster. Four filter banks (`hnsf_bank`, eight ways of 256 sets in SRAM each) are
+hardened as a partition on an externally switched supply. The top (`hnsf_top`, always
+on) holds the mesh interface, the transient table, the stash converter, the line
+buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
+ring.
+
+![placed filter bank](runs/hnsf_bank_placed.png)
+
+The design is not signed off. It has reached placement at both levels; clock trees,
+routing and the sign-off run are the next stage of work.
+
+## Targets and results
+
+Figures come from the runs named, on the commit that adds this table; runs/ has the
+records.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| core clock, slow corner, placed, bank | 1.111 ns, WNS within 5% | see runs/runs.csv | bank-06-pin-order |
+| core clock, slow corner, placed, top | 1.111 ns, WNS within 5% | not reached | top-01-floorplan |
+| bank hit latency | at most 5 cycles | 3 by design; bench figure open | bench workload |
+| mesh REQ to first SNP | at most 11 cycles | 10 by design; bench figure open | bench latency |
+| requests per 1,000 cycles | at least 1,000 | open | bench workload |
+| SLVT share | at most 28% | bank 22.7% | bank-04-placed |
+| bank utilization | 53% | 47.9% (placed, before the tree) | bank-04-placed |
+| cells, bank | about 24,000 (limit 48,000) | 13,800 | bank-04-placed |
+| cells, top's own | about 17,000 (limit 34,000) | 67,124 at synthesis | top-01-floorplan |
+| static IR drop | 0.6% bank, 1.8% top | not run | |
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| rtl/ | SystemVerilog: common wrappers, the bank, the top |
+| tb/ | testbenches, reference models, SRAM models with fault hooks |
+| model/ | Murphi models of the protocol and the bank pipeline |
+| doc/ | specification, interface, microarchitecture, protocol models, design review |
+| flow/ | synthesis settings, constraints and the Tcl stages of each level |
+| scripts/ | the project's own checks (floorplan, utilization, SLVT share) |
+| signoff/ | sign-off configurations, locked limits and the open items |
+| runs/ | run table, run records and layout pictures |
+| tests/cases/ | directed cases and inputs of the project's own checks |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off. Only its
+verdict SIGNOFF PASS means signed off. It also needs OpenROAD-flow-scripts (in
+`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and, for `make
+model` only, rumur (Debian package `rumur`).
+
+## Commands
+
+| command | what it does |
+| --- | --- |
+| `.ci/run` | the test command: benches of both levels, mutants of the bank, the bank through global placement with its floorplan check and early sign-off, the top's early sign-off on its netlist |
+| `make bank`, `make top` | each level through detailed placement and its timing report |
+| `make model` | both Murphi models and every counterexample trace (outside CI, about 16 minutes) |
+| `make bench` | both benches under `signoff` |
+
+## Open items
+
+signoff/pending lists every check that fails, with its figure and cause.
