@@ -16,21 +16,28 @@ routing and the sign-off run are the next stage of work.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that adds this table; runs/ has the
-records.
+Runs/ has the records of the layout runs named here.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, placed, bank | 1.111 ns, WNS within 5% | see runs/runs.csv | bank-06-pin-order |
-| core clock, slow corner, placed, top | 1.111 ns, WNS within 5% | not reached | top-01-floorplan |
-| bank hit latency | at most 5 cycles | 3 by design; bench figure open | bench workload |
-| mesh REQ to first SNP | at most 11 cycles | 10 by design; bench figure open | bench latency |
-| requests per 1,000 cycles | at least 1,000 | open | bench workload |
+| core clock, slow corner, placed, bank | 1.111 ns, WNS no worse than about -55 ps | +24.1 ps | bank-05-placed |
+| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | not reached yet | top-01-floorplan |
+| bank hit latency | at most 5 cycles | 3 | bank bench, workload |
+| mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
+| requests per 1,000 cycles | at least 1,000 | 1,000 | top bench, workload |
 | SLVT share | at most 28% | bank 22.7% | bank-04-placed |
-| bank utilization | 53% | 47.9% (placed, before the tree) | bank-04-placed |
+| bank utilization | 53% at routing | 47.9% placed, before the clock tree | bank-04-placed |
 | cells, bank | about 24,000 (limit 48,000) | 13,800 | bank-04-placed |
-| cells, top's own | about 17,000 (limit 34,000) | 67,124 at synthesis | top-01-floorplan |
+| cells, top's own | about 17,000 (limit 34,000) | 67,124 at synthesis, over the limit | top-01-floorplan |
+| top bench | every run passes | 6 of 12 runs open | signoff/pending |
+| bank bench and mutants | every run passes, mutant bars | 7 of 7 runs pass, mutants pass with one survivor | CI |
 | static IR drop | 0.6% bank, 1.8% top | not run | |
+
+The bench figures come from `signoff run --only bench` on the commit that adds this
+table. The cell counts are from synthesis at `TT_DEPTH` 24: the banks hold 55,200
+cells together and the top 67,124, so the design is 122,000 cells against about
+113,000 planned, with its weight in the transient table (about 890 cells an entry)
+rather than in the banks.
 
 ## Layout of the repository
 
@@ -64,4 +71,12 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-signoff/pending lists every check that fails, with its figure and cause.
+signoff/pending lists every check that fails, with its figure and cause. Besides those:
+
+- The top's own cells (67,124 at synthesis) are twice its limit of 34,000, mostly in
+  the transient-table entries and the fan-out; the entries must be made leaner.
+- One bank mutant survives within the bars (`hnsf_bank_bist.sv` line 34, the write
+  phase term of the BIST read enable stuck at 1) and needs a better BIST test.
+- Not yet built: clock trees, routing, GDS, the hand-off views, the UPF, the bump map,
+  the scan shift, four-state, power-cycle, BIST and flat-timing simulations and
+  scripts, and coverage in CI. Throughput at `TT_DEPTH` 16 and 32 has not been run.
