@@ -661,11 +661,33 @@ A tag- or state-slice error in any way sets ``rsp_parity_error[1]``, and the nod
 stays in broadcast mode until the next clear sweep and flush. Entries are always
 written with correct parity.
 
+A parity error changes only the reported presence and the error bits; the tag compare,
+the state and the victim choice use the words as read. An invalid way taken by an
+allocation is no victim and sets no presence error, while ``rsp_parity_error[1]``
+counts invalid ways too. A lookup never writes. An allocation, or a hit with operations
+1 to 4, rewrites the entry with fresh parity, and an entry that becomes invalid is
+written as the all-zero word. The victim fields are zero when ``rsp_victim_valid`` is
+low.
+
+The tree pseudo-LRU of a set has seven bits. Bit 0 is the root (0 evicts from ways 0
+to 3), bits 1 and 2 choose a pair within each half (0 the lower pair) and bits 3 to 6
+a way within each pair (0 the even way). A touch points every node on the way's path
+away from it.
+
 Clear sweep. A ``clr_start`` strobe writes the all-zero (invalid) entry to every way
-of all 256 sets, one set per cycle, resets the PLRU state and ends with ``clr_done``.
-BIST. A ``bist_start`` strobe runs March C- on all eight ways in parallel and ends
-with ``bist_done`` and ``bist_fail``; the ways are left all zero, which is invalid.
-Neither may be started while requests are in the bank.
+of all 256 sets, one set per cycle, sets every PLRU bit to 0 and ends with
+``clr_done`` 256 edges after the edge that samples the strobe (a bench may allow up to
+264). BIST. A ``bist_start`` strobe runs March C- on all eight ways in parallel and
+ends with ``bist_done`` and ``bist_fail`` 2,561 edges after the strobe (a bench may
+allow 2,560 to 10,240); the ways are left all zero, which is invalid. ``bist_fail`` is
+zero after reset, valid with ``bist_done`` and held until the next start.
+
+``req_ready`` is low from the edge that samples a start strobe until the done strobe,
+and high in the cycle after it. A strobe must come at least four edges after the last
+acceptance, and is ignored in reset, while a sweep or BIST runs, and (``bist_start``)
+in the same edge as ``clr_start``. A reset abandons a sweep or BIST with no done strobe.
+A reset keeps the SRAM contents and the PLRU bits, so a sweep must follow it; a request
+accepted in the four edges before a reset may or may not have written.
 
 Power-manager handshake
 -----------------------

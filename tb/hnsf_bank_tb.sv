@@ -179,11 +179,11 @@ module hnsf_bank_tb;
       ready_expected = !(accepted_1 || accepted_3);
       if (sweep_running) begin
         ready_expected = 1'b0;
-        ready_checked = edge_count >= sweep_start_edge + 2 && clr_done !== 1'b1;
+        ready_checked = clr_done !== 1'b1;
       end
       if (bist_running) begin
         ready_expected = 1'b0;
-        ready_checked = edge_count >= bist_start_edge + 2 && bist_done !== 1'b1;
+        ready_checked = bist_done !== 1'b1;
       end
       if (ready_checked && req_ready !== ready_expected)
         fail($sformatf("req_ready %b, expected %b", req_ready, ready_expected));
@@ -331,10 +331,8 @@ module hnsf_bank_tb;
 
     // edges at which req_ready must be low, so that a junk request is safe
     ready_low_next = reset_now || accepted_1 || accepted_3
-                  || (sweep_running && edge_count + 1 >= sweep_start_edge + 2
-                      && edge_count + 1 < sweep_start_edge + SWEEP_MIN - 8)
-                  || (bist_running && edge_count + 1 >= bist_start_edge + 2
-                      && edge_count + 1 < bist_start_edge + BIST_MIN - 8);
+                  || (sweep_running && edge_count + 1 < sweep_start_edge + SWEEP_MIN - 8)
+                  || (bist_running && edge_count + 1 < bist_start_edge + BIST_MIN - 8);
   endfunction
 
   // the checker runs at the falling edge before each rising edge, when the outputs of
@@ -763,7 +761,7 @@ module hnsf_bank_tb;
     send(OP_LOOKUP, set, tag_in_way(set, 1), 5'd0, '0);
 
     // presence slice 1 of the hit way on a lookup; the set is left alone until the
-    // sweep, because the specification does not say whether a lookup rewrites
+    // sweep, so that the run does not depend on whether a lookup rewrites its entry
     set = 8'h11;
     fill_set(set, 2);
     flip_way(0, set, 64'd1 << 20);
@@ -1098,9 +1096,10 @@ module hnsf_bank_tb;
     drain();
     idle(4);
 
-    $display("accepted %0d, hits %0d, victims %0d, parity errors %0d and %0d, ops %p, sweep %0d edges, BIST %0d edges",
-             count_accepted, count_hits, count_victims, count_parity[0], count_parity[1],
-             count_ops, sweep_edges, bist_edges);
+    $display("accepted %0d (ops 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d), hits %0d, victims %0d, parity errors %0d and %0d",
+             count_accepted, count_ops[0], count_ops[1], count_ops[2], count_ops[3], count_ops[4],
+             count_ops[5], count_ops[6], count_ops[7], count_hits, count_victims, count_parity[0], count_parity[1]);
+    $display("last sweep %0d edges, last BIST %0d edges", sweep_edges, bist_edges);
     $display("FIGURE hit_latency_max %0d", hit_latency_max);
     foreach (printed[kind])
       if (printed[kind] > PRINT_LIMIT)

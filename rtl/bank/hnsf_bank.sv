@@ -62,6 +62,7 @@ module hnsf_bank
   logic result_valid;
   logic [WAYS-1:0] result_hit_way;
   logic [WAYS-1:0] result_way_valid;
+  logic [WAYS-1:0] result_victim_way;
   logic [WAYS-1:0] result_presence_error;
   logic result_tag_error;
   logic [33:0] result_hit_data;
@@ -236,6 +237,7 @@ module hnsf_bank
   always_ff @(posedge clk) begin
     result_hit_way <= group_match | ({WAYS{forward_match}} & forward_way);
     result_way_valid <= group_valid | ({WAYS{forward_valid}} & forward_way);
+    result_victim_way <= plru_victim;
     result_hit_data <= group_hit_data[0] | group_hit_data[1] | ({34{forward_hit}} & {write_entry[ENT_STATE_LSB +: 2], write_entry[31:0]});
     result_victim_data <= group_victim_data[0] | group_victim_data[1];
     result_presence_error <= group_presence_error;
@@ -257,7 +259,7 @@ module hnsf_bank
     .tag            (request_tag),
     .hit_way        (result_hit_way),
     .way_valid      (result_way_valid),
-    .victim_way     (plru_victim),
+    .victim_way     (result_victim_way),
     .presence_error (result_presence_error),
     .tag_error      (result_tag_error),
     .hit_data       (result_hit_data),

@@ -20,17 +20,17 @@ Runs/ has the records of the layout runs named here.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, placed, bank | 1.111 ns, WNS no worse than about -55 ps | +24.1 ps | bank-05-placed |
+| core clock, slow corner, placed, bank | 1.111 ns, WNS no worse than about -55 ps | +20.6 ps | bank-07-no-slvt |
 | core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | not reached yet | top-01-floorplan |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 | top bench, workload |
-| SLVT share | at most 28% | bank 22.7% | bank-04-placed |
-| bank utilization | 53% at routing | 47.9% placed, before the clock tree | bank-04-placed |
-| cells, bank | about 24,000 (limit 48,000) | 13,800 | bank-04-placed |
+| SLVT share | at most 28% | bank 0.0% (LVT and RVT only) | bank-07-no-slvt |
+| bank utilization | 53% at routing | 48.0% placed, before the clock tree | bank-07-no-slvt |
+| cells, bank | about 24,000 (limit 48,000) | 13,732 placed | bank-07-no-slvt |
 | cells, top's own | about 17,000 (limit 34,000) | 67,124 at synthesis, over the limit | top-01-floorplan |
 | top bench | every run passes | 6 of 12 runs open | signoff/pending |
-| bank bench and mutants | every run passes, mutant bars | 7 of 7 runs pass, mutants pass with one survivor | CI |
+| bank bench, coverage and mutants | every run passes, 90% lines and branches, mutant bars | 7 of 7 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 mutants caught | CI (coverage outside CI) |
 | static IR drop | 0.6% bank, 1.8% top | not run | |
 
 The bench figures come from `signoff run --only bench` on the commit that adds this
