@@ -157,7 +157,7 @@ FLOORPLAN_INPUTS_hnsf_top = $(BANK_VIEWS)
 TOP := $(BUILD)/hnsf_top
 
 # the bank's views come before the top's stages that read them
-$(TOP)/synth.sum: $(BANK)/views/hnsf_bank_stub.v
+$(TOP)/synth.sum: $(BANK_VIEWS)
 $(TOP)/floorplan.sum: $(BANK_VIEWS)
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-detail top-picture top-check top-early
