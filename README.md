@@ -21,7 +21,7 @@ Runs/ has the records of the layout runs named here.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, slow corner, placed, bank | 1.111 ns, WNS no worse than about -55 ps | +20.6 ps | bank-07-no-slvt |
-| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -391 ps, global-route overflow 101,972, north strip packed | top-04-placed |
+| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -363 ps, global-route overflow 86,399, north strip packed | top-05-real-rtl |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 | top bench, workload |
