@@ -55,7 +55,7 @@ $(call at,2_floorplan.odb): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.sum
 	$(call stage,floorplan)
 
 $(call at,pdn.sum): $(BUILD)/%/pdn.sum: $(BUILD)/%/floorplan.sum FORCE
-	@$(call stamp,$< $(COMMON_TCL) flow/common/pdn.tcl flow/$*/pdn.tcl)
+	@$(call stamp,$< $(COMMON_TCL) flow/common/pdn.tcl flow/$*/pdn.tcl $(wildcard flow/$*/bumps.csv))
 
 $(call at,3_pdn.odb): $(BUILD)/%/3_pdn.odb: $(BUILD)/%/pdn.sum | $(BUILD)/%/2_floorplan.odb
 	$(call stage,pdn)
@@ -104,6 +104,8 @@ test-checks:
 	! LAYOUT=tests/cases/slvt_heavy.def $(CHECK) scripts/slvt_share.tcl
 	! LAYOUT=tests/cases/utilization_overfull.def UTILIZATION_MIN=45 UTILIZATION_MAX=53 $(CHECK) scripts/utilization.tcl
 	! LAYOUT=tests/cases/floorplan_west_pins.def LEVEL=hnsf_bank $(CHECK) scripts/check_floorplan.tcl
+	! python3 scripts/bump_map.py --check --settings tests/cases/bump_sparse_mesh.tcl
+	python3 scripts/bump_map.py --check
 
 # hnsf_bank
 RTL_hnsf_bank = $(shell jq -r '.files[]' designs/hnsf_bank.json)

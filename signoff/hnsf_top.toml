@@ -1,4 +1,4 @@
-include = "signoff/hnsf_top.limits.toml"
+include = ["signoff/hnsf_top.limits.toml", "signoff/hnsf_top.power.toml"]
 design = "design.json"
 
 [[macro]]
@@ -52,3 +52,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The peak phase of the workload run (back-to-back stash and snoop traffic, the
+# line buffer busy every cycle) is the power window. The supply sources are the
+# bump map's, in signoff/hnsf_top.power.toml.
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

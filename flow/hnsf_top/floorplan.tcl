@@ -49,6 +49,11 @@ set upper_y [expr {floor(($bank_height + $bank_channel_um) / $m6_pitch + 1e-6) *
 set die_width [expr {$east_x + $bank_width}]
 set group_height [expr {$upper_y + $bank_height}]
 set die_height [expr {ceil(($group_height + $north_strip_um) / $row_height - 1e-6) * $row_height}]
+# the bump map is drawn for this outline
+lassign $die_um bump_die_width bump_die_height
+if {abs($die_width - $bump_die_width) > 0.001 || abs($die_height - $bump_die_height) > 0.001 || abs($group_height - $bank_group_height_um) > 0.001} {
+  error "die [format %.3f $die_width] x [format %.3f $die_height] um, bank group [format %.3f $group_height] um: settings.tcl and the bump map (scripts/bump_map.py) are drawn for $die_um and $bank_group_height_um"
+}
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, channels [format %.3f [expr {$east_x - $bank_width}]] and [format %.3f [expr {$upper_y - $bank_height}]] um, north strip [format %.2f [expr {$die_height - $group_height}]] um"
 
 initialize_floorplan \

@@ -26,7 +26,8 @@ add_pdn_stripe -grid top -layer $strap_layer -width 0.12 -spacing 0.072 -pitch $
 add_pdn_stripe -grid top -layer $pin_strap_layer -width 0.288 -spacing 0.096 -pitch $pin_strap_pitch_um -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer $bank_strap_layer -width 0.544 -spacing 0.128 -pitch $bank_strap_pitch_um -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer $mesh_layer -width 1.6 -spacing 0.4 -pitch $mesh_pitch_um -offset 2.0 -nets {VDD VDD_SW VSS}
-add_pdn_stripe -grid top -layer $top_mesh_layer -width 1.6 -spacing 0.4 -pitch $mesh_pitch_um -offset 2.0 -nets {VDD VDD_SW VSS}
+add_pdn_stripe -grid top -layer $top_mesh_layer -width $top_mesh_width_um -spacing $top_mesh_spacing_um \
+  -pitch $top_mesh_pitch_um -offset $top_mesh_offset_um -nets $top_mesh_nets
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers [list M2 $strap_layer]
 add_pdn_connect -grid top -layers [list $strap_layer $pin_strap_layer]
@@ -49,3 +50,28 @@ define_pdn_grid -name rams -macro -cells $line_buffer_master -voltage_domains CO
 add_pdn_connect -grid rams -layers [list M4 $strap_layer]
 
 pdngen
+
+# Every bump must find an M9 strap of its own net under its pad, since the
+# bump map gives sign-off its supply sources there.
+set bump_file [open $::env(PROJECT_DIR)/flow/hnsf_top/bumps.csv]
+set bump_count 0
+foreach line [split [read $bump_file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} continue
+  lassign [split $line ,] name net x y pad
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[[$box getTechLayer] getName] ne $top_mesh_layer} continue
+      if {[dbu_um [$box xMin]] < $x + $pad / 2 && [dbu_um [$box xMax]] > $x - $pad / 2 && \
+          [dbu_um [$box yMin]] < $y - $pad / 2 && [dbu_um [$box yMax]] > $y + $pad / 2} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    error "bump $name ($net at $x $y) has no $top_mesh_layer strap of its net under its pad"
+  }
+  incr bump_count
+}
+close $bump_file
+puts "bumps: $bump_count on $top_mesh_layer straps of their nets"
