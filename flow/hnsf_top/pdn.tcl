@@ -61,7 +61,7 @@ foreach line [split [read $bump_file] "\n"] {
   set found 0
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne $top_mesh_layer} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $top_mesh_layer} continue
       if {[dbu_um [$box xMin]] < $x + $pad / 2 && [dbu_um [$box xMax]] > $x - $pad / 2 && \
           [dbu_um [$box yMin]] < $y - $pad / 2 && [dbu_um [$box yMax]] > $y + $pad / 2} {
         set found 1
