@@ -237,7 +237,15 @@ Power grid and IR drop
 ----------------------
 
 Bumps lie on a 50 um grid, alternating supply and ground. Supply bumps over the bank
-group are ``VDD_SW`` and the rest ``VDD``; every ground bump is ``VSS``. The static drop
+group are ``VDD_SW`` and the rest ``VDD``; every ground bump is ``VSS``. On the top's
+die of 313.1 x 283.2 um the grid has six columns and five rows, centred, which gives 12
+``VDD_SW``, 3 ``VDD`` and 15 ``VSS`` bumps with pads of 16 um. The bump map
+(``flow/hnsf_top/bumps.csv``) is a hand-off file, and the points of the M9 straps under
+each pad are the supply sources of the top's sign-off. The top grid has M1 and M2 rails
+in the always-on rows, M5 and M6 straps in the strip and channels, M7 straps over
+everything (``VDD_SW`` and ``VSS`` landing on the banks' M6 pins), and M8 and M9
+meshes of all three nets. M9 repeats every 10.8 um, so that every pad covers a strap of
+its own net. The static drop
 limit is 3% at 1.25 times the peak load. Drop is linear in load, so that is 2.4% at the
 peak workload, shared as 0.6% in the bank and 1.8% in the top, since the drops of the
 two levels add. The peak workload is simulated: each bank updating every second cycle,
