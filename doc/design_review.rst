@@ -86,8 +86,7 @@ First review
      - Entries held until CompAck make the request rate depend on the table depth.
      - moderate
      - A CompAck tracker frees the entry and its credit at Comp.
-     - ``top:workload`` at the chosen depth; depths 16 and 32 by an own run (not yet
-       built)
+     - ``top:workload`` at the chosen depth; depths 16 and 32 by ``make throughput``
    * - 11
      - A reserved M6 band over the bank's north third starves its flop strip of supply.
      - moderate

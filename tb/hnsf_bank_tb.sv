@@ -559,6 +559,19 @@ module hnsf_bank_tb;
       send(OP_LOOKUP, set, tag_in_way(set, model.plru_way(set)), 5'd0, '0);
   endtask
 
+  function automatic logic [25:0] absent_tag(int set);
+    logic [25:0] tag;
+    bit present;
+    do begin
+      tag = 26'($urandom);
+      present = 1'b0;
+      for (int way = 0; way < WAYS; way++)
+        if (word_state(model.words[set][way]) != ST_I && word_tag(model.words[set][way]) == tag)
+          present = 1'b1;
+    end while (present);
+    return tag;
+  endfunction
+
   function automatic logic [25:0] tag_in_way(int set, int way);
     return word_tag(model.words[set][way]);
   endfunction
@@ -722,6 +735,20 @@ module hnsf_bank_tb;
       end
     repeat (1000)
       churn(8'($urandom));
+
+    // in every full set, a miss that allocates nothing and then an idle bank leave the
+    // pseudo-LRU bits alone, so the next allocation evicts the way that was named before
+    for (int index = 0; index < SETS; index++) begin
+      set = 8'(index);
+      case (index % 4)
+        0: send(OP_LOOKUP, set, absent_tag(set), random_source(), '0);
+        1: send(OP_REMOVE_SHARER, set, absent_tag(set), random_source(), '0);
+        2: send(OP_SET_PRESENCE, set, absent_tag(set), random_source(), '0);
+        default: send(3'd5, set, absent_tag(set), random_source(), '0);
+      endcase
+      idle(4);
+      send(OP_ADD_SHARER, set, absent_tag(set), random_source(), '0);
+    end
 
     // back to back in two sets that differ in one bit, so that neither may see the
     // other's pending update
@@ -957,7 +984,11 @@ module hnsf_bank_tb;
     hnsf_sram_fault_pkg::stuck_enable = 1'b0;
     idle(50);
 
+    // memories that show the written word in every write cycle, which March C- must not
+    // take for read data
+    hnsf_sram_fault_pkg::write_through = 1'b1;
     run_bist('0);
+    hnsf_sram_fault_pkg::write_through = 1'b0;
     full_rate_traffic(1500, 64);
   endtask
 

@@ -2,7 +2,8 @@ package hnsf_top_ref_pkg;
 
   import hnsf_pkg::*;
 
-  localparam int TT_DEPTH = 24;
+  localparam int TT_DEPTH_MIN = 16;
+  localparam int TT_DEPTH_MAX = 32;
   localparam int IN_CREDITS = 8;
   localparam int MAX_EDGES = 1 << 20;
   localparam int ALL_SETS = BANKS * SETS;
@@ -19,6 +20,9 @@ package hnsf_top_ref_pkg;
   bit trace_on = 1'b0;
   int errors = 0;
   bit stop_request = 1'b0;
+
+  // request entries of the design, zero until the bench learns them from its REQ credits
+  int tt_depth = 0;
 
   // random numbers
   // the bench keeps its own generator so that a run repeats whatever $urandom is seeded with
@@ -149,6 +153,7 @@ package hnsf_top_ref_pkg;
     bit lost;
     bit wb_lost;
     bit wb_shared;
+    bit pass_repeated;
     longint t_snoop = -1;
   endclass
 
@@ -592,8 +597,9 @@ package hnsf_top_ref_pkg;
       requests_in_node++;
     endfunction
 
+    // a back-invalidation snoops at least one cluster, and is first seen at that snoop
     static function bit victim_finished(txn t);
-      if (t.answered != t.snooped)
+      if (t.snooped == 0 || t.answered != t.snooped)
         return 1'b0;
       if (t.answer_data && !t.memwrite_acked)
         return 1'b0;
@@ -609,6 +615,9 @@ package hnsf_top_ref_pkg;
       if (t.allow_broadcast && t.snooped == t.expect_broadcast)
         ok = 1'b1;
       if (t.allow_filtered && (!t.filtered_exact || t.snooped == t.expect_filtered))
+        ok = 1'b1;
+      if (t.allow_filtered && t.pass_repeated && t.opcode == REQ_WRITE_UNIQUE_FULL_STASH
+          && t.snooped == (t.expect_filtered | (32'd1 << t.target)))
         ok = 1'b1;
       if (!ok)
         fail($sformatf("%s (%s): snooped %h, expected %s%h%s%h (modes %0d)", describe(t), what, t.snooped,
@@ -685,6 +694,8 @@ package hnsf_top_ref_pkg;
           if (e.applied || e.done)
             fail($sformatf("%s ran beside %s, which had passed the bank", describe(t), describe(e)));
           // the transaction that had not read the bank waits behind the back-invalidation
+          // and repeats its pass, which then finds whatever its dropped first pass wrote
+          e.pass_repeated = 1'b1;
           line_queue[t.line].delete(position);
           line_queue[t.line].insert(i, t);
           break;
@@ -699,7 +710,7 @@ package hnsf_top_ref_pkg;
       if (t.victim) begin
         if (index < 32 || index > 47)
           fail($sformatf("victim index %0d outside 32 to 47", index));
-      end else if (index < 0 || index >= TT_DEPTH) begin
+      end else if (index < 0 || index >= tt_depth) begin
         fail($sformatf("%s given index %0d outside the request entries", describe(t), index));
         return;
       end
@@ -860,7 +871,7 @@ package hnsf_top_ref_pkg;
         if (opcode != SNP_UNIQUE)
           fail($sformatf("%s sent snoop opcode %0d", describe(t), opcode));
       end else begin
-        if (index < TT_DEPTH)
+        if (index < tt_depth)
           if (by_index[index] != null)
             if (!by_index[index].index_free && !by_index[index].victim && by_index[index].line == line && !by_index[index].lost)
               t = by_index[index];

@@ -128,6 +128,7 @@ module hnsf_top_tb;
   bit filtered_seen = 1'b0;
   longint sweep_floor = 0;
   bit reset_garbage = 1'b0;
+  bit power_up_broadcast = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
@@ -151,6 +152,7 @@ module hnsf_top_tb;
   int credit_now[3];
   int req_over = 0;
   int credit_returns = 0;
+  longint req_credit_last = -1;
   longint last_activity = 0;
 
   // outbound link, the mesh side
@@ -176,6 +178,7 @@ module hnsf_top_tb;
   int traffic_stash_percent = 15;
   line_t pool[$];
   int home_id = 0;
+  int strays_left = 0;
   bit stream_on = 1'b0;
   int stream_index = 0;
   longint stream_start = -1;
@@ -311,6 +314,13 @@ module hnsf_top_tb;
     if (pm_off_ack && !off_ack_seen) begin
       if (!pm_off_req)
         fail("pm_off_ack rose without pm_off_req");
+      // a power-down from tracking mode enters broadcast with no pm_filtered edge
+      if (mode_now != MODE_B) begin
+        mode_now = MODE_B;
+        mode_blur(MODE_T | MODE_B, 6);
+        filter_wipe();
+      end
+      broadcast_until = NEVER;
       flush_low = 1'b0;
       flush_ok = 1'b0;
     end
@@ -324,7 +334,7 @@ module hnsf_top_tb;
             && !open_txns[i].finished)
           fail($sformatf("pm_off_ack fell while %s, started in broadcast mode, is not complete", describe(open_txns[i])));
       end
-      if (!pm_filtered)
+      if (!pm_filtered && !power_up_broadcast)
         mode_now = MODE_T;
       // only a pm_flush_done low after this fall counts
       flush_low = 1'b0;
@@ -496,7 +506,7 @@ module hnsf_top_tb;
     end
     if (!(rx_ack_seen && rx_req_drive))
       return;
-    if (held[0] > 0) begin
+    if (held[0] > 0 && tt_depth != 0) begin
       f = take(queue_req, 1'b1);
       if (f != null) begin
         held[0]--;
@@ -568,12 +578,35 @@ module hnsf_top_tb;
     mesh_rxlinkactivereq = rx_req_drive;
   endfunction
 
+  // the first activation finds every request entry free, so the REQ credits given before
+  // a pause of 16 edges are the depth, and REQ flits wait until it is known
+  function automatic void learn_depth();
+    int expected;
+    if (tt_depth != 0 || !rx_ack_seen || rx_closing)
+      return;
+    if (credit_now[0] != 0)
+      req_credit_last = now;
+    if (held[0] > TT_DEPTH_MAX) begin
+      fail($sformatf("%0d REQ credits at link activation, more than %0d request entries", held[0], TT_DEPTH_MAX));
+      tt_depth = held[0];
+      return;
+    end
+    if (held[0] == 0 || now - req_credit_last < 16)
+      return;
+    tt_depth = held[0];
+    note($sformatf("%0d REQ credits at link activation", tt_depth));
+    if (tt_depth < TT_DEPTH_MIN)
+      fail($sformatf("%0d REQ credits at link activation, fewer than %0d request entries", tt_depth, TT_DEPTH_MIN));
+    if ($value$plusargs("tt_depth=%d", expected) && expected != tt_depth)
+      fail($sformatf("%0d REQ credits at link activation, but the design was built with TT_DEPTH %0d", tt_depth, expected));
+  endfunction
+
   function automatic void credit_checks();
-    if (!rx_ack_seen || rx_closing)
+    if (!rx_ack_seen || rx_closing || tt_depth == 0)
       return;
     if (held[1] > IN_CREDITS || held[2] > IN_CREDITS)
       fail($sformatf("the mesh holds %0d RSP and %0d DAT credits, more than %0d", held[1], held[2], IN_CREDITS));
-    if (held[0] + requests_in_node > TT_DEPTH)
+    if (held[0] + requests_in_node > tt_depth)
       req_over++;
     else
       req_over = 0;
@@ -642,6 +675,19 @@ module hnsf_top_tb;
       end
       peak_stash_next[k] = !peak_stash_next[k];
     end
+  endfunction
+
+  // a CompAck that no transaction expects
+  function automatic void stray_ack();
+    flit_in stray;
+    stray = new();
+    stray.kind = K_RAW;
+    stray.bits = '0;
+    stray.bits[3:0] = RSP_COMP_ACK;
+    stray.bits[11:4] = 8'd99;
+    stray.bits[17:12] = 6'd7;
+    stray.t_ready = now;
+    queue_rsp.push_back(stray);
   endfunction
 
   // random traffic over the pool
@@ -735,9 +781,14 @@ module hnsf_top_tb;
       stream_step();
     if (peak_on)
       peak_step();
+    if (strays_left > 0 && queue_rsp.size() < 4) begin
+      stray_ack();
+      strays_left--;
+    end
     send_flits();
     for (int ch = 0; ch < 3; ch++)
       held[ch] += credit_now[ch];
+    learn_depth();
     give_credits();
     drive_links();
     credit_checks();
@@ -949,7 +1000,7 @@ module hnsf_top_tb;
       if (open_txns[i].victim ? !victim_finished(open_txns[i]) : !open_txns[i].finished)
         return 1'b0;
     end
-    if (rx_ack_seen && !rx_closing && (held[0] != TT_DEPTH || held[1] != IN_CREDITS || held[2] != IN_CREDITS))
+    if (rx_ack_seen && !rx_closing && (held[0] != tt_depth || held[1] != IN_CREDITS || held[2] != IN_CREDITS))
       return 1'b0;
     return 1'b1;
   endfunction
@@ -1611,7 +1662,7 @@ module hnsf_top_tb;
     tick(80);
     if (rx_ack_seen)
       fail("mesh_rxlinkactiveack stayed high after the link was released");
-    if (credit_returns != TT_DEPTH + 2 * IN_CREDITS)
+    if (credit_returns != tt_depth + 2 * IN_CREDITS)
       fail($sformatf("%0d credits returned on deactivation", credit_returns));
     rx_req_want = 1'b1;
     run_traffic(600);
@@ -1715,6 +1766,8 @@ module hnsf_top_tb;
     fall_allowed = 1'b1;
     @(negedge clk);
     pm_off_req = 1'b1;
+    if (!pm_filtered)
+      mode_now |= MODE_B;
     wait_off_ack(1'b1, 3000, "power-down");
     if (pm_filtered)
       fail("pm_filtered high at pm_off_ack");
@@ -1919,6 +1972,14 @@ module hnsf_top_tb;
     wait_off_ack(1'b0, 4000, "second power-up");
     fall_allowed = 1'b0;
     tick(500);
+
+    // a power-down in tracking mode, before the flush
+    power_down();
+    tick(300);
+    power_up_start();
+    wait_off_ack(1'b0, 4000, "power-up after a power-down in tracking mode");
+    fall_allowed = 1'b0;
+    tick(300);
     finish_flush(8000);
     tick(1000);
     traffic_on = 1'b0;
@@ -2177,8 +2238,33 @@ module hnsf_top_tb;
           fail($sformatf("cluster %0d kept line %h beside the ReadUnique that raced its eviction", c, victim));
     end
 
-    // a victim whose line waits for a CompAck, or for memory data and then the CompAck
-    for (int variant = 0; variant < 2; variant++) begin
+    // a read of the victim's line at every offset around the cycle in which the
+    // back-invalidation retires, so that it may join behind it in that cycle
+    snoop_delay_min = 3;
+    snoop_delay_max = 3;
+    write_ack_delay_min = 3;
+    write_ack_delay_max = 3;
+    for (int d = 0; d < 32; d++) begin
+      fill_set(d % 4, 160 + d, 1800 + d * 16, d + 5, lines);
+      index = (d % 4) * SETS + 160 + d;
+      if (!next_victim(index, victim)) begin
+        fail("the model cannot name the next victim");
+        continue;
+      end
+      t = request(29, REQ_READ_SHARED, make_line(d % 4, 160 + d, home_id, 1800 + d * 16 + 9), 0);
+      racer = issue(outsider(victim, 30), REQ_READ_SHARED, victim, 0, now + 6 + d);
+      wait_quiet(4000);
+      if (!victim_log.exists(victim))
+        fail($sformatf("line %h, named by the model as the victim, was never back-invalidated", victim));
+    end
+    snoop_delay_min = 1;
+    snoop_delay_max = 6;
+    write_ack_delay_min = 2;
+    write_ack_delay_max = 10;
+
+    // a victim whose line waits for a CompAck, or for memory data and then the CompAck, and
+    // then a CompAck that arrives at every offset around the victim's report
+    for (int variant = 0; variant < 22; variant++) begin
       index = 2 * SETS + 140 + variant;
       v = 7;
       for (int w = 0; w < WAYS - 1; w++) begin
@@ -2187,9 +2273,9 @@ module hnsf_top_tb;
         wait_quiet(2000);
       end
       lines[v] = make_line(2, 140 + variant, home_id, 1500 + variant * 16 + v);
-      if (variant == 0) begin
+      if (variant != 1) begin
         slow_ack_cluster = 2;
-        slow_ack_delay = 200;
+        slow_ack_delay = (variant == 0) ? 200 : 100000;
       end else begin
         held_read_valid = 1'b1;
         held_read_line = lines[v];
@@ -2208,6 +2294,10 @@ module hnsf_top_tb;
       if (t.finished)
         fail("the CompAck came before the victim could race it");
       racer = request(27, REQ_READ_SHARED, make_line(2, 140 + variant, home_id, 1500 + variant * 16 + 9), 0);
+      if (variant >= 2)
+        foreach (queue_rsp[i])
+          if (queue_rsp[i].kind == K_COMP_ACK && queue_rsp[i].source == 2)
+            queue_rsp[i].t_ready = now + variant;
       wait_quiet(4000);
       if (!victim_log.exists(lines[v]))
         fail("the line waiting for its CompAck was never back-invalidated");
@@ -2408,6 +2498,24 @@ module hnsf_top_tb;
       fail("a ReadShared of an S entry snooped");
     wait_quiet(3000);
 
+    // a second read of the line at every offset around the first one's Comp and CompAck,
+    // so that it joins behind the entry in the cycle that the entry retires or is freed
+    memory_delay_min = 4;
+    memory_delay_max = 4;
+    ack_delay_min = 2;
+    ack_delay_max = 2;
+    for (int d = 4; d < 32; d++) begin
+      line = make_line(d % 4, 100 + d, home_id, 2600 + d);
+      t = issue(5, REQ_READ_SHARED, line, 0, now);
+      t = issue(6, REQ_READ_SHARED, line, 0, now + d);
+      wait_quiet(2000);
+    end
+    partner_defaults();
+    ack_delay_min = 6;
+    ack_delay_max = 30;
+    snoop_delay_min = 2;
+    snoop_delay_max = 12;
+
     // every request pair again, a third request behind them, all in consecutive cycles
     make_pool(6, 2, 2200);
     traffic_percent = 90;
@@ -2449,8 +2557,12 @@ module hnsf_top_tb;
 
   task automatic do_bist_and_wait(input string what);
     logic [15:0] status;
+    longint start_edge;
+    // the sweep follows BIST at once, so tracking may begin 2,560 + 256 edges after the write
+    start_edge = now;
     do_ring_write(8'h02, 16'h0003);
-    broadcast_until = NEVER;
+    broadcast_until = start_edge + 2560 + 256;
+    sweep_floor = start_edge + 2560 + 256;
     // the command reaches the core and STATUS comes back within 32 ring cycles, far less than a March C- run
     ring_pause(36);
     do_read_status(status);
@@ -2462,8 +2574,17 @@ module hnsf_top_tb;
       fail($sformatf("%s: BIST refused, STATUS %h", what, status));
   endtask
 
+  // tracking and the flush that follow every BIST, with the broadcast request still set
+  task automatic after_bist();
+    @(negedge clk);
+    pm_flush_done = 1'b0;
+    wait_status(16'h0103, 16'h0101, 200, "tracking after BIST with the flush allowed to start");
+    finish_flush(6000);
+  endtask
+
   task automatic test_bist();
     logic [15:0] status;
+    longint start_edge;
     partner_defaults();
     bring_up(1'b0);
     make_pool(48, 12, 3000);
@@ -2494,8 +2615,16 @@ module hnsf_top_tb;
     snoop_delay_max = 6;
     wait_quiet(6000);
 
-    // accepted in broadcast mode by request with the node idle
+    // accepted in broadcast mode by request with the node idle, on memories that show the
+    // written word in write cycles, and with a pm_flush_done that rises before tracking and
+    // so must not end it
+    @(negedge clk);
+    pm_flush_done = 1'b1;
+    flush_low = 1'b0;
+    flush_ok = 1'b0;
+    write_through = 1'b1;
     bist_and_wait("good memories");
+    write_through = 1'b0;
     read_status(status);
     if (!status[7])
       fail($sformatf("BIST failed on good memories: STATUS %h", status));
@@ -2503,24 +2632,40 @@ module hnsf_top_tb;
     expect_register(8'h05, 16'h0000, "BIST_FAIL1");
     expect_register(8'h06, 16'h0000, "BIST_FAIL2");
 
-    // a stale pm_flush_done must not end tracking
-    @(negedge clk);
-    pm_flush_done = 1'b1;
     ring_write(8'h02, 16'h0000);
-    broadcast_until = now + 256;
-    sweep_floor = now + 256;
-    flush_low = 1'b0;
-    flush_ok = 1'b0;
     wait_status(16'h0003, 16'h0001, 200, "tracking after BIST");
     traffic_on = 1'b1;
     tick(500);
     @(negedge clk);
     pm_flush_done = 1'b0;
     tick(40);
+    // the chip flushes only once no request that skipped its bank pass is left
+    wait_status(16'h0103, 16'h0101, 200, "tracking after BIST with the flush allowed to start");
     finish_flush(6000);
     tick(600);
     traffic_on = 1'b0;
     wait_quiet(6000);
+
+    // a power-down request waits for a running BIST
+    enter_broadcast();
+    start_edge = now;
+    ring_write(8'h02, 16'h0003);
+    ring_pause(36);
+    read_status(status);
+    if (!status[4])
+      fail($sformatf("BIST before the power-down request: STATUS %h", status));
+    power_down();
+    if (now < start_edge + 2560)
+      fail($sformatf("pm_off_ack rose %0d edges after the BIST start, before March C- could end", now - start_edge));
+    ring_pause(18);
+    read_status(status);
+    if (status[4] || !status[5] || !status[7] || status[2])
+      fail($sformatf("STATUS %h after a power-down during BIST", status));
+    ring_write(8'h02, 16'h0000);
+    power_up_start();
+    wait_off_ack(1'b0, 4000, "power-up after a power-down during BIST");
+    fall_allowed = 1'b0;
+    finish_flush(6000);
 
     // stuck bit in bank 2 way 5
     enter_broadcast();
@@ -2538,7 +2683,7 @@ module hnsf_top_tb;
     expect_register(8'h06, 16'h0000, "BIST_FAIL2 with bank 2 way 5 stuck");
 
     // stuck bit in line-buffer SRAM 1
-    leave_broadcast(6000);
+    after_bist();
     enter_broadcast();
     stuck_path = linebuf_path(1);
     stuck_bit = 200;
@@ -2684,6 +2829,11 @@ module hnsf_top_tb;
 
   task automatic test_ring();
     logic [15:0] status;
+    logic [15:0] first;
+    logic [15:0] count;
+    int flits_before;
+    int flits_after;
+    longint write_edge;
     line_t line;
     txn t;
     flit_in stray;
@@ -2767,6 +2917,43 @@ module hnsf_top_tb;
     stray.t_ready = now;
     queue_rsp.push_back(stray);
     check_error_log(int'(ERR_PROTOCOL), 0, 0, 2, "stray SnpResp");
+    stray = new();
+    stray.kind = K_RAW;
+    stray.bits = '0;
+    stray.bits[3:0] = 4'd6;
+    stray.bits[11:4] = 8'd1;
+    stray.bits[17:12] = 6'd4;
+    stray.bits[65:18] = {make_line(1, 8'h50, home_id, 5003), 6'd0};
+    stray.t_ready = now;
+    queue_req.push_back(stray);
+    check_error_log(int'(ERR_PROTOCOL), 0, 0, 3, "REQ with a reserved opcode");
+    wait_quiet(2000);
+    clear_error_log();
+
+    // ERR_COUNT saturates, with a protocol error in every cycle
+    strays_left = 65600;
+    while (strays_left > 0 || queue_rsp.size() > 0)
+      tick(1);
+    check_error_log(int'(ERR_PROTOCOL), 0, 0, 16'hFFFF, "65,600 stray CompAcks");
+
+    // a clear among errors, after which the errors that follow it, and perhaps one in its own
+    // cycle, start the new log
+    strays_left = 3000;
+    tick(100);
+    flits_before = in_flits[1];
+    ring_write(8'h02, {13'd0, 1'b1, 1'b0, ring_bcast});
+    ring_pause(16);
+    flits_after = in_flits[1];
+    while (strays_left > 0 || queue_rsp.size() > 0)
+      tick(1);
+    ring_pause(18);
+    ring_read(8'h07, first);
+    ring_read(8'h08, count);
+    if (!first[15] || first[14:12] != 3'(ERR_PROTOCOL))
+      fail($sformatf("ERR_FIRST %h after a clear among stray CompAcks", first));
+    if (count > in_flits[1] - flits_before || count < in_flits[1] - flits_after)
+      fail($sformatf("ERR_COUNT %0d after a clear among stray CompAcks, expected %0d to %0d", count,
+                     in_flits[1] - flits_after, in_flits[1] - flits_before));
     clear_error_log();
 
     // a ring write reaches the core within 16 ring cycles
@@ -2784,6 +2971,44 @@ module hnsf_top_tb;
     pm_flush_done = 1'b0;
     tick(400);
     wait_status(16'h0003, 16'h0000, 4, "broadcast mode");
+
+    // a power cycle with the broadcast request set ends in broadcast mode
+    traffic_on = 1'b0;
+    wait_quiet(4000);
+    power_down();
+    tick(100);
+    power_up_broadcast = 1'b1;
+    power_up_start();
+    broadcast_until = NEVER;
+    wait_off_ack(1'b0, 3000, "power-up with the broadcast request set");
+    power_up_broadcast = 1'b0;
+    wait_status(16'h0003, 16'h0000, 4, "broadcast mode after the power-up");
+    traffic_on = 1'b1;
+    tick(300);
+
+    // a power-down waits for the sweep that clearing the request starts
+    write_edge = now;
+    ring_write(8'h02, 16'h0000);
+    broadcast_until = write_edge + 256;
+    sweep_floor = write_edge + 256;
+    wait_status(16'h0008, 16'h0008, 10, "a sweep after the broadcast request is cleared");
+    power_down();
+    if (now < write_edge + 256)
+      fail($sformatf("pm_off_ack rose %0d edges after the sweep could have started", now - write_edge));
+    tick(200);
+    power_up_start();
+    wait_off_ack(1'b0, 3000, "power-up after a power-down during a sweep");
+    fall_allowed = 1'b0;
+
+    // a broadcast request in tracking mode
+    wait_status(16'h0003, 16'h0001, 10, "tracking after the power-up");
+    mode_now |= MODE_B;
+    ring_write(8'h02, 16'h0001);
+    wait_status(16'h0003, 16'h0000, 10, "broadcast request in tracking mode");
+    mode_now = MODE_B;
+    filter_wipe();
+    broadcast_until = NEVER;
+    tick(300);
     leave_broadcast(6000);
     tick(400);
     traffic_on = 1'b0;

@@ -20,9 +20,11 @@ module fakeram7_64x256 (
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= wd_in;
-      else if (stuck_enable && path_match(path, stuck_path))
+        if (write_through)
+          rd_out <= wd_in;
+      end else if (stuck_enable && path_match(path, stuck_path))
         rd_out <= mem[addr_in] & ~(256'd1 << stuck_bit) | ({255'd0, stuck_value} << stuck_bit);
       else
         rd_out <= mem[addr_in];

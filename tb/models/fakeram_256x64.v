@@ -21,9 +21,11 @@ module fakeram_256x64 (
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= wd_in;
-      else if (stuck_enable && path_match(path, stuck_path))
+        if (write_through)
+          rd_out <= wd_in;
+      end else if (stuck_enable && path_match(path, stuck_path))
         rd_out <= {mem[addr_in][63:0]} & ~(64'd1 << stuck_bit) | ({63'd0, stuck_value} << stuck_bit);
       else
         rd_out <= mem[addr_in];

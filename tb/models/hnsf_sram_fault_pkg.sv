@@ -14,6 +14,10 @@ package hnsf_sram_fault_pkg;
   int stuck_bit = 0;
   bit stuck_value = 1'b0;
 
+  // write-first output: while write_through is set, every model also drives the written
+  // word on its output in a write cycle, which a design must never take for read data
+  bit write_through = 1'b0;
+
   // every model instance adds its own path at time zero, so that a bench can find the
   // instances of a design whose names it does not know
   string model_paths[$];

@@ -1,0 +1,19 @@
+// the kit's clock gate for bench builds outside signoff, whose own cell models need
+// the timing checks to drive their delayed inputs
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
