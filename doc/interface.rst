@@ -130,6 +130,12 @@ PA[47:6] (42 bits). PA[7:6] selects the bank, PA[15:8] the set and PA[47:22] is 
 PA[21:16] is compared with ``NODE_ID``; a mismatch is logged (error kind 3) and the
 request is processed as usual.
 
+Two requests are on the same line when their PA[47:22] and PA[15:6] are equal. PA[21:16]
+takes no part in this, as the filter holds no such field, so a request with a foreign
+PA[21:16] is ordered with the node's own line of the same tag, set and bank. The snoops,
+MemRead and MemWrite of a request carry its own PA[47:6]. A back-invalidation carries
+``NODE_ID`` in PA[21:16], as it reads when the flit is sent.
+
 Mesh node IDs are six bits. Clusters are 0 to 31 and the memory controller is 32
 (``6'h20``). Cluster TxnIDs are 0 to 127; TxnID bit 7 is set only on stash data and
 its CompAck. The node's own TxnIDs (on snoops, DBIDs and memory writes) are its
@@ -216,7 +222,8 @@ on receipt.
      - data
 
 Resp codes: 0 I, 1 SC (shared clean), 2 UC (unique clean), 3 UD (unique dirty).
-MemWrite and MemWrData carry TgtID 0x20, and MemWrData never precedes its MemWrite.
+MemWrite and MemWrData carry TgtID 0x20, MemWrData carries Resp UD, and MemWrData never
+precedes its MemWrite.
 StashAccept and StashDecline carry the StashOffer's TxnID, and MemWriteAck carries
 SrcID 0x20 and the MemWrite's TxnID. NonCopyBackWrData is sent with Resp I.
 Every line moves as two DAT flits, beat 0 first, not necessarily in consecutive
@@ -343,7 +350,11 @@ Inbound link (REQ, RSP and DAT in). The partner raises ``mesh_rxlinkactivereq``.
 node raises ``mesh_rxlinkactiveack`` in return once it is out of reset, and only then
 issues credits. REQ credits are issued only against free request entries of the
 transient table, so the number of REQ credits held by the partner plus requests in the
-node never exceeds ``TT_DEPTH``. RSP and DAT in take 8 credits each. When the partner
+node never exceeds ``TT_DEPTH``. A request is in the node from its REQ flit until it is
+complete (see Flows); where a flit completes it (MemRead, the last CompData or StashData
+beat, the Comp of an Evict), that flit must have left on the port. A REQ flit with an
+opcode other than 1 to 5 is dropped and logged (error kind 4), and takes no entry. RSP
+and DAT in take 8 credits each. When the partner
 lowers ``mesh_rxlinkactivereq`` the node stops issuing credits, the partner returns
 every unused credit with a credit-return flit (opcode 0), and the node lowers
 ``mesh_rxlinkactiveack`` once every credit it issued has come back as a flit.
@@ -440,7 +451,8 @@ WriteUniqueFullStash. The node sends DBIDResp when the transaction becomes activ
 makes its bank pass (presence set to the target, state M, allocating on a miss) and
 sends SnpMakeInvalid to every cluster that the pass returned (every cluster in tracking
 and broadcast mode), the requester and target included. Once the data and every snoop
-response have arrived, it sends Comp to the requester and StashOffer to the target. On
+response have arrived, it sends Comp to the requester and StashOffer to the target. The
+Comp leaves on the port before the first StashData beat or the MemWrite. On
 StashAccept it sends the two StashData beats, and the target answers CompAck with the
 StashData's TxnID; the CompAck tracker holds the line until then. On StashDecline it
 writes the line to memory (MemWrite, MemWriteAck) and makes a second bank pass, set
@@ -454,9 +466,19 @@ reports it as a victim, which the node turns into a back-invalidation in one of 
 victim entries (four per bank). A victim entry is reserved when an operation that may
 allocate (add sharer, make unique, set presence with a non-empty mask) is dispatched,
 and released on a response without a victim. Lookup, remove sharer and set presence
-with an empty mask never reserve one or wait for one. Each back-invalidation sends SnpUnique to the victim's
-clusters. Dirty data is written to memory by MemWrite, and the back-invalidation
-completes at MemWriteAck, or at the last snoop response when no data came.
+with an empty mask never reserve one or wait for one. Each back-invalidation sends
+SnpUnique to the victim's clusters. Dirty data is written to memory by MemWrite, and the
+back-invalidation completes at MemWriteAck, or at the last snoop response when no data
+came.
+
+Untrusted bank responses. A bank response with ``rsp_parity_error[1]`` set may report a
+wrong hit, presence or victim tag. Its transaction takes the broadcast snoop set, a
+ReadShared counts only the snoop answers for its grant, and a victim that the response
+reports is dropped with its reservation and sends no back-invalidation. The node is
+then in broadcast mode until a clear sweep and the flush, which leave no copy
+untracked. A response that a victim made stale is dropped as described under Ordering
+on one address, but its parity errors are still logged and still put the node in
+broadcast mode.
 
 Ordering on one address
 -----------------------
@@ -604,6 +626,10 @@ response are high in the cycle after edge 3, so the bench samples them at edge 4
    * - 4
      - write buffer written to the chosen way
 
+The top relies on this latency being exactly three edges for every operation, because it
+pairs each response with the operation accepted three edges earlier. It presents a
+request to at most one bank in a cycle, so at most one bank responds in a cycle.
+
 ``req_ready`` is low in the cycles that would make an acceptance at edges a+1 and a+3
 of any acceptance a, and during the clear sweep and BIST. Apart from those, it is high
 out of reset. A request on a set whose previous request is not yet written sees that
@@ -717,7 +743,11 @@ The power manager starts its flush only after ``pm_off_ack`` has fallen, and kee
 ``pm_flush_done`` low from the time that it lowers ``pm_off_req`` until the flush has
 completed. A transaction or CompAck tracker entry that is in flight when a clear sweep
 ends counts as having skipped its bank pass, because the sweep erased what it
-recorded. ``pm_off_req`` may change again only
+recorded. Only the pass that records a transaction counts: a stash decline's second
+pass, which only removes the entry, does not hold ``pm_off_ack`` when it is skipped.
+``pm_off_ack`` falls, and ``STATUS`` bit 8 rises, no earlier than the third cycle of
+tracking mode, and ``pm_flush_done`` counts as seen low only when it is sampled at an
+edge after the one at which ``pm_off_ack`` falls. ``pm_off_req`` may change again only
 after ``pm_off_ack`` has followed it. Snoops are correct in every mode; only their
 number differs.
 
@@ -799,7 +829,33 @@ written, also for a read-only register. While the ring domain is in reset,
      - zero
 
 Error kinds: 1 tag- or state-slice parity, 2 presence-slice parity, 3 home-node
-mismatch, 4 protocol (a message that no transaction expects, which is dropped).
+mismatch, 4 protocol (a message that no transaction expects, which is dropped). Each
+event counts once in ``ERR_COUNT``, and a bank response may give one event of kind 1,
+one of kind 2 and one of kind 4. ``ERR_FIRST`` takes its bank and set fields as follows.
+
+.. list-table:: Error events
+   :header-rows: 1
+
+   * - kind
+     - event
+     - bank and set
+   * - 1, 2
+     - a bank response with ``rsp_parity_error[1]`` or ``[0]``, stale responses included
+     - the bank and the set of the operation
+   * - 3
+     - a REQ flit whose PA[21:16] differs from ``NODE_ID``
+     - PA[7:6] and PA[15:8]
+   * - 4
+     - a REQ flit with an unknown opcode (not also logged as kind 3)
+     - PA[7:6] and PA[15:8]
+   * - 4
+     - a bank response that matches no operation in flight, or reports a victim with no
+       reserved victim entry
+     - the bank, and the set of the operation accepted three edges earlier (0 if none)
+   * - 4
+     - an RSP or DAT flit that no transaction expects, a CompAck from a node that is not
+       a cluster included
+     - 0 and 0
 
 Register values cross to ``clk`` and status crosses back through request and
 acknowledge handshakes. A write takes effect in the core domain within 16 ``ring_clk``

@@ -14,7 +14,7 @@ modules, in ``rtl/top``.
    * - ``hnsf_top``
      - instances and wiring only
    * - ``hnsf_mesh_if``
-     - flit registers on every mesh channel, link activation, credit counters
+     - inbound flit registers, the DAT out register, link activation, credit counters
    * - ``hnsf_engine``
      - transient table, victim entries, CompAck tracker, bank dispatch, snoop fan-out,
        stash converter, RSP out messages, line-buffer read scheduling
@@ -43,7 +43,9 @@ Mesh interface and engine
 
 Inbound flits are registered at the port and handed to the engine in the next cycle.
 Credit-return flits end in the mesh interface. The engine accepts every inbound flit in
-the cycle that it is presented.
+the cycle that it is presented. Fields that the node never reads are not registered and
+reach the engine as zero: PA[5:0] and the reserved bits of REQ, the bits of RSP above
+Resp, and the reserved header bits of DAT.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,9 @@ the cycle that it is presented.
    * - ``req_entries_free[5:0]``
      - engine
      - free request entries, registered; an entry counts as used from the cycle that
-       its REQ flit is presented
+       its REQ flit is presented until its request is complete, and a completing flit
+       that has not left yet (a MemRead or Comp in the RSP output register, a last
+       CompData or StashData beat in the line buffer) keeps one entry counted
    * - ``snp_out_valid``, ``snp_out_flit[95:0]``, ``snp_out_ready``
      - engine, engine, mesh_if
      - SNP flit; moves when valid and ready are both high
@@ -71,10 +75,13 @@ the cycle that it is presented.
      - engine, engine, mesh_if
      - RSP flit, alike
 
-``snp_out_ready`` and ``rsp_out_ready`` are high when the outbound link is active, a
-credit is held and the output register is free or leaving. The mesh interface issues a
-REQ credit only while ``req_entries_free`` exceeds the REQ credits held by the partner
-plus the REQ flits that it has registered but the engine has not yet seen.
+SNP and RSP flits leave from the engine's own output registers, which drive the port
+through the mesh interface. ``snp_out_ready`` and ``rsp_out_ready`` are high when the
+outbound link is active and a credit is held, and ``mesh_txsnp_flitv`` is high exactly
+when ``snp_out_valid`` and ``snp_out_ready`` are (RSP alike), so a flit is on the port
+in the cycle that it moves. The mesh interface issues a REQ credit only while
+``req_entries_free`` exceeds the REQ credits held by the partner plus the REQ flits that
+it has registered but the engine has not yet seen.
 
 Line buffer
 -----------
@@ -95,21 +102,42 @@ to 47. Beat b of a line is in SRAM b.
        ``lb_rd_ready``
      - engine, engine, engine, engine, linebuf
      - read of one beat, sent on DAT out with this header; ``lb_rd_ready`` is low when a
-       write takes the same SRAM in that cycle, during BIST, or when the DAT out stage
-       has no room
+       write takes the same SRAM in that cycle, during BIST, or while ``dat_out_room``
+       is low
    * - ``dat_out_valid``, ``dat_out_flit[287:0]``, ``dat_out_ready``
      - linebuf, linebuf, mesh_if
-     - DAT flit to the mesh interface
+     - DAT flit to the mesh interface, in the cycle after its read; ``dat_out_ready``
+       is high whenever a flit is presented, because the read was admitted by
+       ``dat_out_room``
+   * - ``dat_out_room``
+     - mesh_if
+     - a read may start in this cycle: the link is active, the DAT out register holds
+       no waiting flit, and a credit is left for this beat after any beat presented now
 
 A read that is accepted is sent: the engine counts a beat as sent when ``lb_rd_valid``
-and ``lb_rd_ready`` are both high.
+and ``lb_rd_ready`` are both high. The beat leaves the SRAM output in the next cycle and
+goes straight into the DAT out register of the mesh interface, which is on the port a
+cycle later. Because ``dat_out_room`` keeps a credit for every beat in the read stage,
+the line buffer needs no buffer of its own. A beat that meets an outbound link that the
+partner has just deactivated waits in the DAT out register, and reads stop, until the
+link is active again and a credit arrives.
+
+One March C- engine tests SRAM 0 and then SRAM 1, and checks the read data of either
+SRAM through the same multiplexer that selects the DAT out beat, with a fail flag per
+SRAM. Both SRAMs share one write bus, so the test pauses in every cycle in which the
+engine writes either SRAM. A line that the engine writes during the test is left out of
+the rest of it, so that stash and write-back data arriving meanwhile are kept. Without
+such writes the test takes 1,282 cycles.
 
 Banks
 -----
 
-The engine drives every bank input from its own flops, and captures every clamped bank
-output in a flop, so that the clamp and the channel between the levels have a whole
-cycle. Bank ``k`` serves lines with PA[7:6] equal to ``k``.
+The engine drives every bank input from its own flops, and captures the clamped bank
+outputs in flops, so that the clamp and the channel between the levels have a whole
+cycle. At most one bank responds in a cycle and a bank drives its response low when
+``rsp_valid`` is low, so the four responses pass an OR ahead of a single capture
+register, and only the four ``rsp_valid`` strobes are captured one by one. Bank ``k``
+serves lines with PA[7:6] equal to ``k``.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +178,10 @@ Power sequencer and engine
    * - ``dispatch_enable``
      - pwr_seq
      - the engine starts no bank operation while low
+   * - ``sweep_end``
+     - pwr_seq
+     - strobe in the cycle after a clear sweep ends: every valid request and CompAck
+       tracker entry is marked as having skipped its bank pass
    * - ``bank_busy[3:0]``
      - engine
      - bank ``k`` has an operation whose response has not come back
@@ -171,6 +203,11 @@ broadcast mode the pass is skipped and the transaction is marked as having skipp
 otherwise it waits for ``dispatch_enable``. The snoop set is fixed by the mode in force
 when the bank response arrives, or when the pass is skipped. A second bank pass (stash
 decline, or a repeat after a victim) is skipped in broadcast mode.
+
+``skipped_busy`` is registered, and the marks of ``sweep_end`` reach it two cycles after
+the sweep ends, so the sequencer reads it from the third cycle of tracking mode on. Its
+flush permission (``STATUS`` bit 8) then lowers ``pm_off_ack`` at the next edge, and
+``pm_flush_done`` is watched from the edge after that.
 
 Errors and ring
 ---------------
@@ -195,6 +232,89 @@ Errors and ring
      - ``STATUS``, ``BIST_FAIL*``, ``ERR_FIRST``, ``ERR_COUNT`` in ``clk``, moved to
        ``ring_clk`` by a continuous handshake
 
+Transaction table
+-----------------
+
+The table (``hnsf_tt``) holds the request entries (``hnsf_tt_req``), the victim
+entries (``hnsf_tt_victim``, four per bank) and the CompAck tracker
+(``hnsf_compack``). An entry keeps only its state, its fields and its own compares.
+Everything that is the same for all entries is done once in the table: the opcode and
+Resp of the inbound RSP and DAT flits are decoded into strobes, the transaction index
+into a hit per entry, and the shared inputs of the entries are inverted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - fields
+     - compares
+   * - request
+     - op, PA[47:6], requester (5 bits), TxnID (7 bits), stash target (5 bits), phase,
+       snoop vector and response count, successor
+     - REQ line and victim line on PA[47:22] and PA[15:6]; CompAck (SrcID, TxnID)
+   * - victim
+     - PA[47:22] and PA[15:8] (the bank is the entry's own, PA[21:16] is ``NODE_ID``),
+       state, snoop vector and response count, successor
+     - REQ line and victim line, each with one bank compare shared by the bank's four
+       entries
+   * - CompAck tracker
+     - PA[47:22] and PA[15:6], expected SrcID (5 bits) and TxnID, successor
+     - REQ line and victim line; CompAck
+
+The kit's flops have only an inverted output, and synthesis keeps the hierarchy, so a
+flop that drives a module output costs an inverter. The fields, snoop vectors and
+successors of the entries, and the bank request registers, are therefore held
+inverted, and their inputs are inverted once for all entries. The request entry's
+phase keeps its binary code, since synthesis would otherwise recode it one-hot.
+
+The dispatch stage registers only the position of its candidate, whether a waiting entry
+chosen by round robin or a request allocated in the previous cycle with nothing ahead
+of it, and reads the candidate's fields from its entry into the bank request register.
+The job stage takes one bank response per cycle (stage a) and loads the entry's snoop
+vector one cycle later (stage b). The rsp unit picks among the entries' live requests by
+round robin, leaving out its current pick, and serves the pick in the next cycle; the
+line-buffer read unit does the same and reads both beats of a line in turn. It holds
+the reads of an entry while the entry's MemWrite or Comp is still in the RSP output
+register, so that MemWrData and StashData follow them on the port.
+
+An entry leaves the table through one of three release ports: a request entry that is
+done (port a, by round robin, moving to the tracker when a CompAck is still due), a
+victim entry that is done (port b), or a CompAck (port c). Each port names the
+successor of the leaving entry in the next cycle. An entry whose MemRead or Comp the rsp
+unit has picked asks port a at once, and the port checks the entry when it carries the
+move out, which takes a cycle off every read's stay in the table.
+
+.. list-table:: Entry of a ReadShared with nothing to snoop, and its credit
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - REQ flit presented to the engine; the entry counts as used
+   * - 1
+     - entry allocated; candidate for dispatch
+   * - 2
+     - bank request on the port, accepted at the next edge
+   * - 7
+     - bank response captured (stage a)
+   * - 8
+     - stage b: the entry asks for its MemRead
+   * - 9
+     - MemRead served into the RSP output register; the entry asks port a
+   * - 10
+     - port a carries out the move to the CompAck tracker
+   * - 11
+     - the entry is free in ``req_entries_free``'s count
+   * - 13
+     - the REQ credit on the port, after ``req_entries_free`` and the mesh interface
+   * - 14
+     - the partner sends the next REQ flit
+   * - 15
+     - that flit presented to the engine
+
+A request entry thus serves a new request every 15 cycles, and 16 entries carry the
+throughput stream at one request per cycle with one cycle to spare.
+
 Latency of the first snoop
 --------------------------
 
@@ -216,10 +336,44 @@ Latency of the first snoop
    * - 7
      - clamped response registered in the engine
    * - 8
-     - first SNP flit registered by the fan-out
+     - first target registered by the fan-out
    * - 9
-     - SNP flit registered on the port
+     - SNP flit registered in the fan-out's output register, which drives the port
    * - 10
      - SNP flit sampled by the partner
 
 This is one edge inside the limit of 11.
+
+Snoop fan-out
+-------------
+
+The fan-out sends one SNP flit per cycle. The first snoop of a job comes from the job
+stage together with the bank response, and is registered in the fan-out as soon as its
+register is free. It goes out in the next cycle, ahead of the other jobs, which wait
+meanwhile. The remaining targets of every job are sent in turn, one flit per job, in
+three stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registered
+     - action
+   * - pick
+     - snoop-pending flags of the request and victim entries, one cycle old
+     - round robin over the request entries and over the victim entries, the two
+       groups taking turns
+   * - serve
+     - the picked entry, and a copy of its snoop vector
+     - lowest target of the copy, target and transaction index encoded, line address
+       and opcode selected
+   * - output
+     - the SNP flit
+     - held until the mesh interface has a credit for it
+
+The served entry's vector is written back without the target that was sent. When the
+same entry is picked in the next cycle, its vector in the table is still one target
+behind, so the serve stage takes its own copy instead. A job that ends while it is
+being picked again costs up to two empty cycles, which send nothing. No path from a flop to
+the output register runs through more than one 32-bit priority pick, one encoder and
+the opcode and target selection.

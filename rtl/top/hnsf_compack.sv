@@ -7,31 +7,32 @@ module hnsf_compack
 
   // a completed transaction moves in
   input  logic                             move,
-  input  logic [41:0]                      move_line,
-  input  logic [5:0]                       move_src,
+  input  logic [35:0]                      move_key,
+  input  logic [4:0]                       move_src,
   input  logic [7:0]                       move_txn,
   input  logic                             move_skipped,
   input  logic                             move_has_succ,
-  input  logic [5:0]                       move_succ,
+  input  logic [5:0]                       move_succ_n,
+  input  logic                             sweep_end,
   output logic                             full,
 
-  // line compares
-  input  logic [41:0]                      req_line,
-  input  logic [41:0]                      ins_line,
+  // line compares on PA[47:22] and PA[15:6]
+  input  logic [35:0]                      req_key,
+  input  logic [35:0]                      ins_key,
   output logic [COMPACK_ENTRIES-1:0]       req_match,
   output logic [COMPACK_ENTRIES-1:0]       ins_match,
 
-  // chain
+  // chain, indices inverted
   input  logic [COMPACK_ENTRIES-1:0]       link,
-  input  logic [5:0]                       link_index,
+  input  logic [5:0]                       link_index_n,
   input  logic [COMPACK_ENTRIES-1:0]       ins_pred,
-  input  logic [5:0]                       ins_index,
+  input  logic [5:0]                       ins_index_n,
   output logic [COMPACK_ENTRIES-1:0]       has_succ,
   output logic [COMPACK_ENTRIES-1:0][5:0]  succ,
 
   // CompAck
   input  logic                             ack_valid,
-  input  logic [5:0]                       ack_src,
+  input  logic [4:0]                       ack_src,
   input  logic [7:0]                       ack_txn,
   output logic [COMPACK_ENTRIES-1:0]       ack_match,
   input  logic [COMPACK_ENTRIES-1:0]       ack_free,
@@ -40,9 +41,7 @@ module hnsf_compack
   output logic                             skipped_any
 );
 
-  logic [COMPACK_ENTRIES-1:0]      skipped;
-  logic [COMPACK_ENTRIES-1:0]      has_succ_next;
-  logic [COMPACK_ENTRIES-1:0][5:0] succ_next;
+  logic [COMPACK_ENTRIES-1:0] skipped;
   logic [COMPACK_ENTRIES-1:0] slot_onehot;
   logic                       slot_any;
 
@@ -59,18 +58,15 @@ module hnsf_compack
   for (genvar entry = 0; entry < COMPACK_ENTRIES; entry++) begin : g_entry
     logic        take;
     logic        field_clk;
-    logic [41:0] line;
-    logic [5:0]  src;
+    logic [35:0] key;
+    logic [4:0]  src;
     logic [7:0]  txn;
-    logic [5:0]  succ_q;
+    logic [5:0]  succ_n;
 
     assign take = move && slot_onehot[entry];
-    assign req_match[entry] = valid[entry] && {line[41:16], line[9:0]} == {req_line[41:16], req_line[9:0]};
-    assign ins_match[entry] = valid[entry] && {line[41:16], line[9:0]} == {ins_line[41:16], ins_line[9:0]};
+    assign req_match[entry] = valid[entry] && key == req_key;
+    assign ins_match[entry] = valid[entry] && key == ins_key;
     assign ack_match[entry] = ack_valid && valid[entry] && src == ack_src && txn == ack_txn;
-    assign has_succ_next[entry] = has_succ[entry] || link[entry] || ins_pred[entry];
-    assign succ[entry] = succ_q;
-    assign succ_next[entry] = link[entry] ? link_index : (ins_pred[entry] ? ins_index : succ_q);
 
     hnsf_clk_gate u_field_gate (
       .clk         (clk),
@@ -80,7 +76,7 @@ module hnsf_compack
     );
 
     always_ff @(posedge field_clk) begin
-      line <= move_line;
+      key <= move_key;
       src <= move_src;
       txn <= move_txn;
     end
@@ -92,24 +88,30 @@ module hnsf_compack
         has_succ[entry] <= 1'b0;
       end else if (take) begin
         valid[entry] <= 1'b1;
-        skipped[entry] <= move_skipped;
+        skipped[entry] <= move_skipped || sweep_end;
         has_succ[entry] <= move_has_succ;
       end else begin
         if (ack_free[entry]) begin
           valid[entry] <= 1'b0;
           skipped[entry] <= 1'b0;
+        end else if (sweep_end) begin
+          skipped[entry] <= 1'b1;
         end
-        has_succ[entry] <= has_succ_next[entry];
+        has_succ[entry] <= has_succ[entry] || link[entry] || ins_pred[entry];
       end
     end
 
+    // the successor is held inverted, as in the request entries, because it leaves the
+    // tracker
     always_ff @(posedge clk) begin
       if (take) begin
-        succ_q <= move_succ;
+        succ_n <= move_succ_n;
       end else if (link[entry] || ins_pred[entry]) begin
-        succ_q <= succ_next[entry];
+        succ_n <= link[entry] ? link_index_n : ins_index_n;
       end
     end
+
+    assign succ[entry] = ~succ_n;
   end
 
   assign skipped_any = |(skipped & valid);

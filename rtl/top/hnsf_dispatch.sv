@@ -1,7 +1,7 @@
 module hnsf_dispatch
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -13,15 +13,14 @@ module hnsf_dispatch
   input  logic [TT_DEPTH-1:0]            entry_second,
   input  logic [TT_DEPTH-1:0][2:0]       entry_op,
   input  logic [TT_DEPTH-1:0][41:0]      entry_line,
-  input  logic [TT_DEPTH-1:0][5:0]       entry_src,
-  input  logic [TT_DEPTH-1:0][5:0]       entry_tgt,
+  input  logic [TT_DEPTH-1:0][4:0]       entry_src,
+  input  logic [TT_DEPTH-1:0][4:0]       entry_tgt,
   output logic [TT_DEPTH-1:0]            dispatched,
 
   // a request allocated now with nothing ahead of it
   input  logic                           fresh_valid,
   input  logic [TT_DEPTH-1:0]            fresh_onehot,
-  input  logic [5:0]                     fresh_index,
-  input  logic [127:0]                   req_in_flit,
+  input  logic [1:0]                     fresh_bank,
 
   // mode and victim entries
   input  logic [1:0]                     mode,
@@ -90,19 +89,15 @@ module hnsf_dispatch
   // candidate selection, one cycle ahead of the bank request
   // A waiting entry is chosen by round robin and only its position is registered. Its fields
   // are read in the next cycle, straight into the bank request register. A request arriving
-  // with nothing ahead of it is registered with its own fields from the flit, and goes when
-  // no waiting entry was chosen.
+  // with nothing ahead of it is its own candidate in the cycle after its allocation, when no
+  // waiting entry was chosen, and its fields are read from its entry in the same way.
   logic                broadcast;
   logic                grant_valid;
   logic [TT_DEPTH-1:0] grant_onehot;
   logic [1:0]          grant_bank;
   logic                fresh_held;
   logic [TT_DEPTH-1:0] fresh_held_onehot;
-  logic [5:0]          fresh_held_index;
-  logic [41:0]         fresh_line;
-  logic [4:0]          fresh_src;
-  logic [4:0]          fresh_tgt;
-  logic [2:0]          fresh_op;
+  logic [1:0]          fresh_held_bank;
   logic                cand_valid;
   logic [TT_DEPTH-1:0] cand_onehot;
   logic [1:0]          cand_bank;
@@ -113,7 +108,7 @@ module hnsf_dispatch
   assign broadcast = mode != MODE_TRACKING && mode != MODE_FILTERED;
   assign cand_valid = grant_valid || fresh_held;
   assign cand_onehot = grant_valid ? grant_onehot : (fresh_held ? fresh_held_onehot : '0);
-  assign cand_bank = grant_valid ? grant_bank : fresh_line[1:0];
+  assign cand_bank = grant_valid ? grant_bank : fresh_held_bank;
 
   // candidate eligibility
   // A candidate is chosen only for a bank that can take a request in the next cycle, on the
@@ -172,40 +167,18 @@ module hnsf_dispatch
       grant_bank <= '0;
       fresh_held <= 1'b0;
       fresh_held_onehot <= '0;
+      fresh_held_bank <= '0;
     end else begin
       grant_valid <= grant_any;
       grant_onehot <= grant;
       grant_bank <= grant_line_bank;
       fresh_held <= fresh_valid;
       fresh_held_onehot <= fresh_onehot;
+      fresh_held_bank <= fresh_bank;
     end
   end
 
-  logic fresh_clk;
-
-  hnsf_clk_gate u_fresh_gate (
-    .clk         (clk),
-    .enable      (fresh_valid),
-    .test_enable (scan_en),
-    .gated_clk   (fresh_clk)
-  );
-
-  always_ff @(posedge fresh_clk) begin
-    fresh_held_index <= fresh_index;
-    fresh_line <= req_in_flit[REQ_ADDR_LSB + 6 +: 42];
-    fresh_src <= req_in_flit[REQ_SRC_LSB +: 5];
-    fresh_tgt <= req_in_flit[REQ_STASH_TGT_LSB +: 5];
-    fresh_op <= req_in_flit[REQ_OPCODE_LSB +: 3];
-  end
-
   // fields of the candidate
-  logic [5:0]  grant_index;
-  logic [41:0] grant_line;
-  logic [5:0]  grant_src;
-  logic [5:0]  grant_tgt;
-  logic [2:0]  grant_op;
-  logic        grant_second;
-  logic        grant_allocate;
   logic [5:0]  cand_index;
   logic [41:0] cand_line;
   logic [4:0]  cand_src;
@@ -215,46 +188,29 @@ module hnsf_dispatch
   logic        cand_allocate;
   logic [1:0]  cand_class;
 
-  hnsf_engine_encode #(.N(TT_DEPTH), .W(6)) u_grant_index (
-    .onehot (grant_onehot),
-    .index  (grant_index)
+  hnsf_engine_encode #(.N(TT_DEPTH), .W(6)) u_cand_index (
+    .onehot (cand_onehot),
+    .index  (cand_index)
   );
 
   always_comb begin
-    grant_line = '0;
-    grant_src = '0;
-    grant_tgt = '0;
-    grant_op = '0;
-    grant_second = 1'b0;
-    grant_allocate = 1'b0;
+    cand_line = '0;
+    cand_src = '0;
+    cand_tgt = '0;
+    cand_op = '0;
+    cand_second = 1'b0;
+    cand_allocate = 1'b0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
-      grant_line = grant_line | ({42{grant_onehot[entry]}} & entry_line[entry]);
-      grant_src = grant_src | ({6{grant_onehot[entry]}} & entry_src[entry]);
-      grant_tgt = grant_tgt | ({6{grant_onehot[entry]}} & entry_tgt[entry]);
-      grant_op = grant_op | ({3{grant_onehot[entry]}} & entry_op[entry]);
-      grant_second = grant_second | (grant_onehot[entry] & entry_second[entry]);
-      grant_allocate = grant_allocate | (grant_onehot[entry] & may_allocate[entry]);
+      cand_line = cand_line | ({42{cand_onehot[entry]}} & entry_line[entry]);
+      cand_src = cand_src | ({5{cand_onehot[entry]}} & entry_src[entry]);
+      cand_tgt = cand_tgt | ({5{cand_onehot[entry]}} & entry_tgt[entry]);
+      cand_op = cand_op | ({3{cand_onehot[entry]}} & entry_op[entry]);
+      cand_second = cand_second | (cand_onehot[entry] & entry_second[entry]);
+      cand_allocate = cand_allocate | (cand_onehot[entry] & may_allocate[entry]);
     end
   end
 
   always_comb begin
-    if (grant_valid) begin
-      cand_index = grant_index;
-      cand_line = grant_line;
-      cand_src = grant_src[4:0];
-      cand_tgt = grant_tgt[4:0];
-      cand_op = grant_op;
-      cand_second = grant_second;
-      cand_allocate = grant_allocate;
-    end else begin
-      cand_index = fresh_held_index;
-      cand_line = fresh_line;
-      cand_src = fresh_src;
-      cand_tgt = fresh_tgt;
-      cand_op = fresh_op;
-      cand_second = 1'b0;
-      cand_allocate = fresh_op != REQ_EVICT[2:0] && fresh_op != REQ_WRITE_BACK_FULL[2:0];
-    end
     case (cand_op)
       REQ_READ_SHARED[2:0]: cand_class = CLASS_READ_SHARED;
       REQ_READ_UNIQUE[2:0]: cand_class = CLASS_READ_UNIQUE;
@@ -310,16 +266,18 @@ module hnsf_dispatch
   end
 
   // bank request registers
+  // The fields are held inverted, because the kit's flops have only an inverted output and
+  // every bit goes to a bank port; the inversion of the candidate is shared by the banks.
   logic [BANKS-1:0][1:0] bank_class;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic        field_clk;
-    logic [2:0]  op_q;
-    logic [5:0]  id_q;
-    logic [7:0]  set_q;
-    logic [25:0] tag_q;
-    logic [4:0]  src_q;
-    logic [31:0] mask_q;
+    logic [2:0]  op_n;
+    logic [5:0]  id_n;
+    logic [7:0]  set_n;
+    logic [25:0] tag_n;
+    logic [4:0]  src_n;
+    logic [31:0] mask_n;
     logic [1:0]  class_q;
     logic [1:0]  in_bank;
 
@@ -339,21 +297,21 @@ module hnsf_dispatch
     end
 
     always_ff @(posedge field_clk) begin
-      op_q <= cand_bank_op;
-      id_q <= cand_index;
-      set_q <= cand_line[9:2];
-      tag_q <= cand_line[41:16];
-      src_q <= cand_src;
-      mask_q <= cand_mask;
+      op_n <= ~cand_bank_op;
+      id_n <= ~cand_index;
+      set_n <= ~cand_line[9:2];
+      tag_n <= ~cand_line[41:16];
+      src_n <= ~cand_src;
+      mask_n <= ~cand_mask;
       class_q <= cand_class;
     end
 
-    assign bank_req_op[bank] = op_q;
-    assign bank_req_id[bank] = id_q;
-    assign bank_req_set[bank] = set_q;
-    assign bank_req_tag[bank] = tag_q;
-    assign bank_req_src[bank] = src_q;
-    assign bank_req_mask[bank] = mask_q;
+    assign bank_req_op[bank] = ~op_n;
+    assign bank_req_id[bank] = ~id_n;
+    assign bank_req_set[bank] = ~set_n;
+    assign bank_req_tag[bank] = ~tag_n;
+    assign bank_req_src[bank] = ~src_n;
+    assign bank_req_mask[bank] = ~mask_n;
     assign bank_class[bank] = class_q;
 
     always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 module hnsf_engine
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -32,6 +32,9 @@ module hnsf_engine
   output logic                  lb_rd_beat,
   output logic [31:0]           lb_rd_header,
   input  logic                  lb_rd_ready,
+  input  logic                  dat_out_valid,
+  input  logic [21:0]           dat_out_header,
+  input  logic                  dat_out_ready,
 
   // banks, after their clamps
   output logic [BANKS-1:0]      bank_req_valid,
@@ -56,6 +59,7 @@ module hnsf_engine
   // power sequencer
   input  logic [1:0]            mode,
   input  logic                  dispatch_enable,
+  input  logic                  sweep_end,
   output logic [BANKS-1:0]      bank_busy,
   output logic                  skipped_busy,
   output logic                  engine_idle,
@@ -72,13 +76,12 @@ module hnsf_engine
   // table outputs
   logic                          fresh_valid;
   logic [TT_DEPTH-1:0]           fresh_onehot;
-  logic [5:0]                    fresh_index;
   logic [TT_DEPTH-1:0]           entry_valid;
   logic [TT_DEPTH-1:0][2:0]      entry_op;
   logic [TT_DEPTH-1:0][41:0]     entry_line;
-  logic [TT_DEPTH-1:0][5:0]      entry_src;
-  logic [TT_DEPTH-1:0][7:0]      entry_txn;
-  logic [TT_DEPTH-1:0][5:0]      entry_tgt;
+  logic [TT_DEPTH-1:0][4:0]      entry_src;
+  logic [TT_DEPTH-1:0][6:0]      entry_txn;
+  logic [TT_DEPTH-1:0][4:0]      entry_tgt;
   logic [TT_DEPTH-1:0]           pass_ready;
   logic [TT_DEPTH-1:0]           may_allocate;
   logic [TT_DEPTH-1:0]           entry_second;
@@ -88,19 +91,23 @@ module hnsf_engine
   logic [TT_DEPTH-1:0][31:0]     entry_vector;
   logic [TT_DEPTH-1:0]           entry_offer;
   logic [TT_DEPTH-1:0]           rsp_request;
-  logic [TT_DEPTH-1:0][3:0]      rsp_opcode;
+  logic [TT_DEPTH-1:0][2:0]      rsp_opcode;
   logic [TT_DEPTH-1:0]           read_shared_grant;
+  logic [TT_DEPTH-1:0]           rsp_last;
+  logic [TT_DEPTH-1:0]           rsp_pick;
+  logic                          rsp_comp_held;
+  logic [5:0]                    rsp_out_index;
+  logic                          dat_comp_held;
   logic [TT_DEPTH-1:0]           lb_request;
-  logic [TT_DEPTH-1:0][3:0]      lb_opcode;
-  logic [TT_DEPTH-1:0]           lb_beat;
+  logic [TT_DEPTH-1:0][1:0]      lb_opcode;
   logic [BANKS-1:0]              victim_free;
   logic [BANKS-1:0]              victim_reserved;
+  logic [VICTIMS-1:0][33:0]      victim_key;
   logic [VICTIMS-1:0][41:0]      victim_line;
   logic [VICTIMS-1:0]            victim_snoop_pending;
   logic [VICTIMS-1:0][31:0]      victim_vector;
   logic [VICTIMS-1:0]            victim_rsp_request;
   logic [VICTIMS-1:0]            victim_lb_request;
-  logic [VICTIMS-1:0]            victim_lb_beat;
   logic                          insert_busy;
 
   // unit strobes into the table
@@ -109,11 +116,12 @@ module hnsf_engine
   logic                          job_skip;
   logic [31:0]                   job_vector;
   logic [5:0]                    job_count;
+  logic                          job_none;
   logic                          job_share;
   logic [BANKS-1:0]              victim_reserve;
   logic [BANKS-1:0]              victim_unreserve;
   logic [BANKS-1:0]              victim_fill;
-  logic [41:0]                   fill_line;
+  logic [33:0]                   fill_key;
   logic [31:0]                   fill_vector;
   logic [5:0]                    fill_count;
   logic [TT_DEPTH-1:0]           snoop_load;
@@ -122,9 +130,7 @@ module hnsf_engine
   logic [TT_DEPTH-1:0]           offer_sent;
   logic [TT_DEPTH-1:0]           rsp_sent;
   logic [VICTIMS-1:0]            victim_rsp_sent;
-  logic [TT_DEPTH-1:0]           lb_loaded;
   logic [TT_DEPTH-1:0]           lb_done;
-  logic [VICTIMS-1:0]            victim_lb_loaded;
   logic [VICTIMS-1:0]            victim_lb_done;
 
   // dispatch to job stage
@@ -159,6 +165,13 @@ module hnsf_engine
   logic [1:0]                    bank_error_bank;
   logic [7:0]                    bank_error_set;
 
+  // the fan-out takes 6-bit node IDs
+  logic [TT_DEPTH-1:0][5:0] fanout_tgt;
+
+  for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_fanout_tgt
+    assign fanout_tgt[entry] = {1'b0, entry_tgt[entry]};
+  end
+
   // inbound data goes to the line buffer at its transaction index
   assign lb_wr_valid = dat_in_valid;
   assign lb_wr_index = dat_in_flit[DAT_TXN_LSB +: 6];
@@ -173,6 +186,7 @@ module hnsf_engine
     .req_in_flit          (req_in_flit),
     .node_id              (node_id),
     .req_entries_free     (req_entries_free),
+    .comp_held            ({dat_comp_held, rsp_comp_held}),
     .rsp_in_valid         (rsp_in_valid),
     .rsp_in_flit          (rsp_in_flit),
     .dat_in_valid         (dat_in_valid),
@@ -185,7 +199,6 @@ module hnsf_engine
     .dat_error            (dat_error),
     .fresh_valid          (fresh_valid),
     .fresh_onehot         (fresh_onehot),
-    .fresh_index          (fresh_index),
     .entry_valid          (entry_valid),
     .entry_op             (entry_op),
     .entry_line           (entry_line),
@@ -202,15 +215,18 @@ module hnsf_engine
     .job_skip             (job_skip),
     .job_vector           (job_vector),
     .job_count            (job_count),
+    .job_none             (job_none),
     .job_share            (job_share),
+    .sweep_end            (sweep_end),
     .victim_reserve       (victim_reserve),
     .victim_unreserve     (victim_unreserve),
     .victim_fill          (victim_fill),
-    .fill_line            (fill_line),
+    .fill_key             (fill_key),
     .fill_vector          (fill_vector),
     .fill_count           (fill_count),
     .victim_free          (victim_free),
     .victim_reserved      (victim_reserved),
+    .victim_key           (victim_key),
     .victim_line          (victim_line),
     .insert_busy          (insert_busy),
     .snoop_load           (snoop_load),
@@ -227,16 +243,14 @@ module hnsf_engine
     .rsp_request          (rsp_request),
     .rsp_opcode           (rsp_opcode),
     .read_shared_grant    (read_shared_grant),
+    .rsp_last             (rsp_last),
+    .rsp_pick             (rsp_pick),
     .victim_rsp_request   (victim_rsp_request),
-    .lb_loaded            (lb_loaded),
     .lb_done              (lb_done),
-    .victim_lb_loaded     (victim_lb_loaded),
     .victim_lb_done       (victim_lb_done),
     .lb_request           (lb_request),
     .lb_opcode            (lb_opcode),
-    .lb_beat              (lb_beat),
     .victim_lb_request    (victim_lb_request),
-    .victim_lb_beat       (victim_lb_beat),
     .engine_idle          (engine_idle),
     .skipped_busy         (skipped_busy)
   );
@@ -255,8 +269,7 @@ module hnsf_engine
     .dispatched      (dispatched),
     .fresh_valid     (fresh_valid),
     .fresh_onehot    (fresh_onehot),
-    .fresh_index     (fresh_index),
-    .req_in_flit     (req_in_flit),
+    .fresh_bank      (req_in_flit[REQ_ADDR_LSB + 6 +: 2]),
     .mode            (mode),
     .dispatch_enable (dispatch_enable),
     .victim_free     (victim_free),
@@ -311,17 +324,17 @@ module hnsf_engine
     .job_skip                 (job_skip),
     .job_vector               (job_vector),
     .job_count                (job_count),
+    .job_none                 (job_none),
     .job_share                (job_share),
     .first_valid              (first_valid),
     .first_entry              (first_entry),
     .first_target             (first_target),
     .first_opcode             (first_opcode),
     .first_taken              (first_taken),
-    .node_id                  (node_id),
     .victim_reserved          (victim_reserved),
     .victim_unreserve         (victim_unreserve),
     .victim_fill              (victim_fill),
-    .fill_line                (fill_line),
+    .fill_key                 (fill_key),
     .fill_vector              (fill_vector),
     .fill_count               (fill_count),
     .mode                     (mode),
@@ -340,7 +353,7 @@ module hnsf_engine
     .entry_vector         (entry_vector),
     .entry_offer          (entry_offer),
     .entry_op             (entry_op),
-    .entry_tgt            (entry_tgt),
+    .entry_tgt            (fanout_tgt),
     .entry_line           (entry_line),
     .snoop_load           (snoop_load),
     .offer_sent           (offer_sent),
@@ -366,16 +379,21 @@ module hnsf_engine
     .rsp_request        (rsp_request),
     .rsp_opcode         (rsp_opcode),
     .read_shared_grant  (read_shared_grant),
+    .rsp_last           (rsp_last),
     .entry_txn          (entry_txn),
     .entry_src          (entry_src),
     .entry_line         (entry_line),
     .rsp_sent           (rsp_sent),
+    .rsp_pick           (rsp_pick),
     .victim_rsp_request (victim_rsp_request),
-    .victim_line        (victim_line),
+    .victim_key         (victim_key),
+    .node_id            (node_id),
     .victim_rsp_sent    (victim_rsp_sent),
     .rsp_out_valid      (rsp_out_valid),
     .rsp_out_flit       (rsp_out_flit),
-    .rsp_out_ready      (rsp_out_ready)
+    .rsp_out_ready      (rsp_out_ready),
+    .comp_held          (rsp_comp_held),
+    .out_index          (rsp_out_index)
   );
 
   hnsf_engine_dat #(.TT_DEPTH(TT_DEPTH)) u_dat (
@@ -384,22 +402,24 @@ module hnsf_engine
     .scan_en           (scan_en),
     .lb_request        (lb_request),
     .lb_opcode         (lb_opcode),
-    .lb_beat           (lb_beat),
     .entry_op          (entry_op),
     .entry_txn         (entry_txn),
     .entry_src         (entry_src),
     .entry_tgt         (entry_tgt),
-    .lb_loaded         (lb_loaded),
     .lb_done           (lb_done),
     .victim_lb_request (victim_lb_request),
-    .victim_lb_beat    (victim_lb_beat),
-    .victim_lb_loaded  (victim_lb_loaded),
     .victim_lb_done    (victim_lb_done),
     .lb_rd_valid       (lb_rd_valid),
     .lb_rd_index       (lb_rd_index),
     .lb_rd_beat        (lb_rd_beat),
     .lb_rd_header      (lb_rd_header),
-    .lb_rd_ready       (lb_rd_ready)
+    .lb_rd_ready       (lb_rd_ready),
+    .rsp_out_valid     (rsp_out_valid),
+    .rsp_out_index     (rsp_out_index),
+    .dat_out_valid     (dat_out_valid),
+    .dat_out_header    (dat_out_header),
+    .dat_out_ready     (dat_out_ready),
+    .comp_held         (dat_comp_held)
   );
 
   hnsf_engine_err u_err (

@@ -1,7 +1,7 @@
 module hnsf_engine_dat
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -9,19 +9,15 @@ module hnsf_engine_dat
 
   // request entries
   input  logic [TT_DEPTH-1:0]           lb_request,
-  input  logic [TT_DEPTH-1:0][3:0]      lb_opcode,
-  input  logic [TT_DEPTH-1:0]           lb_beat,
+  input  logic [TT_DEPTH-1:0][1:0]      lb_opcode,
   input  logic [TT_DEPTH-1:0][2:0]      entry_op,
-  input  logic [TT_DEPTH-1:0][7:0]      entry_txn,
-  input  logic [TT_DEPTH-1:0][5:0]      entry_src,
-  input  logic [TT_DEPTH-1:0][5:0]      entry_tgt,
-  output logic [TT_DEPTH-1:0]           lb_loaded,
+  input  logic [TT_DEPTH-1:0][6:0]      entry_txn,
+  input  logic [TT_DEPTH-1:0][4:0]      entry_src,
+  input  logic [TT_DEPTH-1:0][4:0]      entry_tgt,
   output logic [TT_DEPTH-1:0]           lb_done,
 
   // victim entries, which only write memory
   input  logic [VICTIMS-1:0]            victim_lb_request,
-  input  logic [VICTIMS-1:0]            victim_lb_beat,
-  output logic [VICTIMS-1:0]            victim_lb_loaded,
   output logic [VICTIMS-1:0]            victim_lb_done,
 
   // line buffer
@@ -29,21 +25,46 @@ module hnsf_engine_dat
   output logic [5:0]                    lb_rd_index,
   output logic                          lb_rd_beat,
   output logic [31:0]                   lb_rd_header,
-  input  logic                          lb_rd_ready
+  input  logic                          lb_rd_ready,
+
+  // the entry whose message waits in the rsp output register
+  input  logic                          rsp_out_valid,
+  input  logic [5:0]                    rsp_out_index,
+
+  // line-buffer output, for completions that have not reached the mesh interface
+  input  logic                          dat_out_valid,
+  input  logic [21:0]                   dat_out_header,
+  input  logic                          dat_out_ready,
+  output logic                          comp_held
 );
 
   localparam int N = TT_DEPTH + VICTIMS;
 
-  // the pick is registered and checked again against the request when it is served
-  logic [N-1:0] request;
-  logic [N-1:0] request_q;
-  logic [N-1:0] grant;
-  logic         any;
-  logic         load;
-  logic [N-1:0] pick;
-  logic         serve;
+  // the pick is registered and checked again against the request when it is served, and
+  // it is held for the second beat, so the two beats of a line are read in turn
+  logic [N-1:0]  request;
+  logic [N-1:0]  request_q;
+  logic [N-1:0]  grant;
+  logic          any;
+  logic          load;
+  logic          hold;
+  logic [N-1:0]  pick;
+  logic          second;
+  logic          serve;
+  logic [N-1:0]  last_pending;
+  logic [N-1:0]  rsp_pending;
 
-  assign request = {victim_lb_request, lb_request};
+  // An entry whose last beat waits in the read register still requests, and is not served
+  // again. An entry whose MemWrite or Comp has not yet left the rsp output register, which
+  // waits for an RSP credit, is not served either: MemWrData and StashData follow them.
+  for (genvar source = 0; source < N; source++) begin : g_hold
+    localparam int INDEX = (source < TT_DEPTH) ? source : 32 + source - TT_DEPTH;
+
+    assign last_pending[source] = lb_rd_valid && lb_rd_beat && lb_rd_index == 6'(INDEX);
+    assign rsp_pending[source] = rsp_out_valid && rsp_out_index == 6'(INDEX);
+  end
+
+  assign request = {victim_lb_request, lb_request} & ~last_pending & ~rsp_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,13 +73,16 @@ module hnsf_engine_dat
       request_q <= request;
     end
   end
+
   assign load = !lb_rd_valid || lb_rd_ready;
+  assign serve = load && |(pick & request);
+  assign hold = serve && !second;
 
   hnsf_engine_rr_split #(.LOW(TT_DEPTH), .HIGH(VICTIMS)) u_rr (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (request_q),
-    .advance (load),
+    .advance (load && !hold),
     .grant   (grant),
     .any     (any)
   );
@@ -66,24 +90,23 @@ module hnsf_engine_dat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick <= '0;
+      second <= 1'b0;
     end else if (load) begin
-      pick <= any ? grant : '0;
+      second <= hold;
+      if (!hold) begin
+        pick <= any ? grant : '0;
+      end
     end
   end
-
-  assign serve = load && |(pick & request);
-  assign lb_loaded = serve ? pick[TT_DEPTH-1:0] : '0;
-  assign victim_lb_loaded = serve ? pick[N-1:TT_DEPTH] : '0;
 
   // fields of the picked entry
   logic [63:0] index_onehot;
   logic [5:0]  index;
   logic [3:0]  opcode;
-  logic        beat;
   logic        read_shared;
-  logic [7:0]  txn;
-  logic [5:0]  src;
-  logic [5:0]  tgt;
+  logic [6:0]  txn;
+  logic [4:0]  src;
+  logic [4:0]  tgt;
 
   always_comb begin
     index_onehot = '0;
@@ -98,18 +121,16 @@ module hnsf_engine_dat
 
   always_comb begin
     opcode = (pick[N-1:TT_DEPTH] != '0) ? DAT_MEM_WR_DATA : 4'd0;
-    beat = |(pick[N-1:TT_DEPTH] & victim_lb_beat);
     read_shared = 1'b0;
     txn = '0;
     src = '0;
     tgt = '0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
-      opcode = opcode | ({4{pick[entry]}} & lb_opcode[entry]);
-      beat = beat | (pick[entry] & lb_beat[entry]);
+      opcode = opcode | {2'b00, {2{pick[entry]}} & lb_opcode[entry]};
       read_shared = read_shared | (pick[entry] && entry_op[entry] == REQ_READ_SHARED[2:0]);
-      txn = txn | ({8{pick[entry]}} & entry_txn[entry]);
-      src = src | ({6{pick[entry]}} & entry_src[entry]);
-      tgt = tgt | ({6{pick[entry]}} & entry_tgt[entry]);
+      txn = txn | ({7{pick[entry]}} & entry_txn[entry]);
+      src = src | ({5{pick[entry]}} & entry_src[entry]);
+      tgt = tgt | ({5{pick[entry]}} & entry_tgt[entry]);
     end
   end
 
@@ -121,18 +142,18 @@ module hnsf_engine_dat
     header = '0;
     header[DAT_OPCODE_LSB +: 4] = opcode;
     header[DAT_RESP_LSB +: 3] = RESP_UD;
-    header[DAT_BEAT_LSB] = beat;
+    header[DAT_BEAT_LSB] = second;
     case (opcode)
       DAT_COMP_DATA: begin
-        header[DAT_TXN_LSB +: 8] = txn;
-        header[DAT_ID_LSB +: 6] = src;
+        header[DAT_TXN_LSB +: 8] = {1'b0, txn};
+        header[DAT_ID_LSB +: 6] = {1'b0, src};
         if (read_shared) begin
           header[DAT_RESP_LSB +: 3] = RESP_SC;
         end
       end
       DAT_STASH_DATA: begin
         header[DAT_TXN_LSB +: 8] = STASH_TXN_FLAG | {2'b00, index};
-        header[DAT_ID_LSB +: 6] = tgt;
+        header[DAT_ID_LSB +: 6] = {1'b0, tgt};
       end
       default: begin
         header[DAT_TXN_LSB +: 8] = {2'b00, index};
@@ -158,7 +179,7 @@ module hnsf_engine_dat
     end else if (load) begin
       lb_rd_valid <= serve;
       if (serve) begin
-        lb_rd_beat <= beat;
+        lb_rd_beat <= second;
       end
     end
   end
@@ -169,15 +190,33 @@ module hnsf_engine_dat
   end
 
   // the last beat counts as sent when the line buffer takes it
-  logic [63:0] done_onehot;
+  assign lb_done = lb_rd_ready ? last_pending[TT_DEPTH-1:0] : '0;
+  assign victim_lb_done = lb_rd_ready ? last_pending[N-1:TT_DEPTH] : '0;
 
-  hnsf_engine_decode u_done (
-    .enable (lb_rd_valid && lb_rd_ready && lb_rd_beat),
-    .index  (lb_rd_index),
-    .onehot (done_onehot)
-  );
+  // completing beats inside the line buffer
+  // The last beat of a CompData with Resp UD or of a StashData completes its request, and
+  // the entry may be free before that beat leaves, so the table counts it as used.
+  logic       last_in;
+  logic       last_out;
+  logic [1:0] last_count;
 
-  assign lb_done = done_onehot[TT_DEPTH-1:0];
-  assign victim_lb_done = done_onehot[32 +: VICTIMS];
+  assign last_in = lb_rd_valid && lb_rd_ready && lb_rd_beat
+                   && (lb_rd_header[DAT_OPCODE_LSB +: 4] == DAT_STASH_DATA
+                       || (lb_rd_header[DAT_OPCODE_LSB +: 4] == DAT_COMP_DATA
+                           && lb_rd_header[DAT_RESP_LSB +: 3] == RESP_UD));
+  assign last_out = dat_out_valid && dat_out_ready && dat_out_header[DAT_BEAT_LSB]
+                    && (dat_out_header[DAT_OPCODE_LSB +: 4] == DAT_STASH_DATA
+                        || (dat_out_header[DAT_OPCODE_LSB +: 4] == DAT_COMP_DATA
+                            && dat_out_header[DAT_RESP_LSB +: 3] == RESP_UD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_count <= '0;
+    end else begin
+      last_count <= last_count + 2'(last_in) - 2'(last_out);
+    end
+  end
+
+  assign comp_held = last_count > 2'(last_out);
 
 endmodule

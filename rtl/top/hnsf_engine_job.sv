@@ -1,7 +1,7 @@
 module hnsf_engine_job
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -39,6 +39,7 @@ module hnsf_engine_job
   output logic                          job_skip,
   output logic [31:0]                   job_vector,
   output logic [5:0]                    job_count,
+  output logic                          job_none,
   output logic                          job_share,
 
   // first snoop straight to the fan-out when it is idle
@@ -49,11 +50,10 @@ module hnsf_engine_job
   input  logic                          first_taken,
 
   // victims
-  input  logic [5:0]                    node_id,
   input  logic [BANKS-1:0]              victim_reserved,
   output logic [BANKS-1:0]              victim_unreserve,
   output logic [BANKS-1:0]              victim_fill,
-  output logic [41:0]                   fill_line,
+  output logic [33:0]                   fill_key,
   output logic [31:0]                   fill_vector,
   output logic [5:0]                    fill_count,
 
@@ -72,39 +72,38 @@ module hnsf_engine_job
   localparam logic [1:0] CLASS_STASH = 2'd3;
 
   // response capture
-  // Every clamped bank output goes straight into a flop. Only the strobe is reset, because
-  // the clamps hold every bank output low in reset.
-  logic [BANKS-1:0]       captured_valid;
-  logic [BANKS-1:0][5:0]  captured_id;
-  logic [BANKS-1:0][1:0]  captured_state;
-  logic [BANKS-1:0][31:0] captured_presence;
-  logic [BANKS-1:0]       captured_victim_valid;
-  logic [BANKS-1:0][25:0] captured_victim_tag;
-  logic [BANKS-1:0][31:0] captured_victim_presence;
-  logic [BANKS-1:0][1:0]  captured_parity_error;
+  // Dispatch tries one bank per cycle and the bank latency is fixed, so at most one bank
+  // responds in a cycle, and a bank drives every rsp output low with rsp_valid low. The
+  // four banks' outputs are therefore merged by an OR ahead of a single capture register.
+  // Only the strobes are reset, because the clamps hold every bank output low in reset.
+  logic [BANKS-1:0] captured_valid;
+  logic [5:0]       merged_id;
+  logic [1:0]       merged_state;
+  logic [31:0]      merged_presence;
+  logic             merged_victim;
+  logic [25:0]      merged_victim_tag;
+  logic [31:0]      merged_victim_presence;
+  logic [1:0]       merged_parity;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      captured_valid <= '0;
-    end else begin
-      captured_valid <= bank_rsp_valid;
+  always_comb begin
+    merged_id = '0;
+    merged_state = '0;
+    merged_presence = '0;
+    merged_victim = 1'b0;
+    merged_victim_tag = '0;
+    merged_victim_presence = '0;
+    merged_parity = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      merged_id = merged_id | bank_rsp_id[bank];
+      merged_state = merged_state | bank_rsp_state[bank];
+      merged_presence = merged_presence | bank_rsp_presence[bank];
+      merged_victim = merged_victim | bank_rsp_victim_valid[bank];
+      merged_victim_tag = merged_victim_tag | bank_rsp_victim_tag[bank];
+      merged_victim_presence = merged_victim_presence | bank_rsp_victim_presence[bank];
+      merged_parity = merged_parity | bank_rsp_parity_error[bank];
     end
   end
 
-  always_ff @(posedge clk) begin
-    captured_id <= bank_rsp_id;
-    captured_state <= bank_rsp_state;
-    captured_presence <= bank_rsp_presence;
-    captured_victim_valid <= bank_rsp_victim_valid;
-    captured_victim_tag <= bank_rsp_victim_tag;
-    captured_victim_presence <= bank_rsp_victim_presence;
-    captured_parity_error <= bank_rsp_parity_error;
-  end
-
-  assign response_seen = captured_valid;
-
-  // dispatch tries one bank per cycle, so at most one response is valid here, and a bank
-  // drives every rsp output low with rsp_valid low
   logic        response;
   logic [1:0]  response_bank;
   logic [5:0]  response_id;
@@ -115,25 +114,25 @@ module hnsf_engine_job
   logic [31:0] response_victim_presence;
   logic [1:0]  response_parity;
 
-  always_comb begin
-    response_id = '0;
-    response_state = '0;
-    response_presence = '0;
-    response_victim = 1'b0;
-    response_victim_tag = '0;
-    response_victim_presence = '0;
-    response_parity = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      response_id = response_id | captured_id[bank];
-      response_state = response_state | captured_state[bank];
-      response_presence = response_presence | captured_presence[bank];
-      response_victim = response_victim | captured_victim_valid[bank];
-      response_victim_tag = response_victim_tag | captured_victim_tag[bank];
-      response_victim_presence = response_victim_presence | captured_victim_presence[bank];
-      response_parity = response_parity | captured_parity_error[bank];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured_valid <= '0;
+    end else begin
+      captured_valid <= bank_rsp_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    response_id <= merged_id;
+    response_state <= merged_state;
+    response_presence <= merged_presence;
+    response_victim <= merged_victim;
+    response_victim_tag <= merged_victim_tag;
+    response_victim_presence <= merged_victim_presence;
+    response_parity <= merged_parity;
+  end
+
+  assign response_seen = captured_valid;
   assign response = captured_valid != '0;
 
   hnsf_engine_encode #(.N(BANKS), .W(2)) u_response_bank (
@@ -147,7 +146,7 @@ module hnsf_engine_job
   logic [5:0]  job_index;
   logic [1:0]  job_class;
   logic [4:0]  job_src;
-  logic [63:0] job_onehot;
+  logic [TT_DEPTH-1:0] job_onehot;
   logic        expected;
   logic        sel_discard;
 
@@ -157,11 +156,9 @@ module hnsf_engine_job
   assign job_class = response ? accept_class : skip_class;
   assign job_src = response ? accept_src : skip_src;
 
-  hnsf_engine_decode u_job_decode (
-    .enable (job),
-    .index  (job_index),
-    .onehot (job_onehot)
-  );
+  for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_job_decode
+    assign job_onehot[entry] = job && job_index == 6'(entry);
+  end
 
   always_comb begin
     expected = 1'b0;
@@ -173,14 +170,17 @@ module hnsf_engine_job
   end
 
   // snoop set, fixed by the mode now in force
-  // A skipped pass takes the broadcast set.
+  // A skipped pass takes the broadcast set, and so does a response with a tag- or state-slice
+  // parity error, whose hit and presence cannot be trusted.
+  logic        trusted;
   logic        filtered;
   logic        owned;
   logic [31:0] requester;
   logic [31:0] others;
   logic [31:0] vector;
 
-  assign filtered = mode == MODE_FILTERED && response;
+  assign trusted = response && !response_parity[1];
+  assign filtered = mode == MODE_FILTERED && trusted;
   assign owned = response_state == ST_E || response_state == ST_M;
   assign requester = 32'b1 << job_src;
   assign others = response_presence & ~requester;
@@ -214,7 +214,7 @@ module hnsf_engine_job
 
   assign live = expected && !sel_discard;
   assign first_valid = vector_any && live;
-  assign first_entry = job_onehot[TT_DEPTH-1:0];
+  assign first_entry = job_onehot;
   assign first_target = vector_first;
 
   always_comb begin
@@ -233,7 +233,7 @@ module hnsf_engine_job
   logic        stage_taken;
   logic        stage_skip;
   logic        stage_share;
-  logic [63:0] stage_onehot;
+  logic [TT_DEPTH-1:0] stage_onehot;
   logic [31:0] taken_onehot;
 
   always_ff @(posedge clk) begin
@@ -250,24 +250,25 @@ module hnsf_engine_job
     stage_first <= first_index;
     stage_taken <= first_taken;
     stage_skip <= !response;
-    stage_share <= filtered && others != '0;
+    stage_share <= trusted && others != '0;
   end
 
-  hnsf_engine_decode u_stage_decode (
-    .enable (stage_valid),
-    .index  (stage_index),
-    .onehot (stage_onehot)
-  );
+  for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_stage_decode
+    assign stage_onehot[entry] = stage_valid && stage_index == 6'(entry);
+  end
 
   always_comb begin
     taken_onehot = '0;
     taken_onehot[stage_first] = stage_taken;
   end
 
-  assign job_hit = stage_onehot[TT_DEPTH-1:0];
+  assign job_hit = stage_onehot;
   assign job_skip = stage_skip;
   assign job_share = stage_share;
   assign job_vector = stage_vector & ~taken_onehot;
+
+  // nothing to snoop, known ahead of the count
+  assign job_none = stage_vector == '0;
 
   hnsf_engine_count #(.N(32), .W(6)) u_job_count (
     .bits  (stage_vector),
@@ -275,12 +276,17 @@ module hnsf_engine_job
   );
 
   // victim of an allocation, in a reserved entry of its bank
+  // A victim reported beside a tag- or state-slice parity error is dropped with its
+  // reservation. Its tag may be wrong, and the node stays in broadcast mode until a sweep
+  // and a flush, which leave no copy untracked.
   logic reserved_here;
+  logic victim_kept;
 
   assign reserved_here = |(victim_reserved & captured_valid);
-  assign victim_fill = (response_victim && reserved_here) ? captured_valid : '0;
-  assign victim_unreserve = (!response_victim && expected && job_class != CLASS_NONE) ? captured_valid : '0;
-  assign fill_line = {response_victim_tag, node_id, accept_set, response_bank};
+  assign victim_kept = response_victim && !response_parity[1];
+  assign victim_fill = (victim_kept && reserved_here) ? captured_valid : '0;
+  assign victim_unreserve = (!victim_kept && expected && job_class != CLASS_NONE) ? captured_valid : '0;
+  assign fill_key = {response_victim_tag, accept_set};
   assign fill_vector = response_victim_presence;
 
   hnsf_engine_count #(.N(32), .W(6)) u_fill_count (

@@ -1,7 +1,7 @@
 module hnsf_fanout
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -41,16 +41,54 @@ module hnsf_fanout
 
   localparam int N = TT_DEPTH + VICTIMS;
 
-  logic [N-1:0] pending;
-  logic [N-1:0] pick;
-  logic         pick_valid;
-  logic [N-1:0] next_pick;
-  logic         next_any;
-  logic         load;
+  logic load;
+  logic advance;
+  logic advance_clk;
 
   assign load = !snp_out_valid || snp_out_ready;
 
-  // one flit per job in turn, picked from flags a cycle old
+  // first snoop of a new job
+  // It is registered here so that the job stage's path ends at a flop, and it goes out
+  // ahead of the jobs in turn, which wait meanwhile.
+  logic                fresh_valid;
+  logic [TT_DEPTH-1:0] fresh_entry;
+  logic [31:0]         fresh_target;
+  logic [3:0]          fresh_opcode;
+  logic                fresh_free;
+  logic                fresh_send;
+  logic                fresh_clk;
+
+  assign fresh_free = !fresh_valid || load;
+  assign fresh_send = fresh_valid && load;
+  assign first_taken = first_valid && fresh_free;
+  assign advance = load && !fresh_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_valid <= 1'b0;
+    end else if (fresh_free) begin
+      fresh_valid <= first_valid;
+    end
+  end
+
+  hnsf_clk_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (fresh_free),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    fresh_entry <= first_entry;
+    fresh_target <= first_target;
+    fresh_opcode <= first_opcode;
+  end
+
+  // jobs in turn, one flit each, picked from flags a cycle old
+  logic [N-1:0] pending;
+  logic [N-1:0] next_pick;
+  logic         next_any;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
@@ -63,59 +101,101 @@ module hnsf_fanout
     .clk     (clk),
     .rst_n   (rst_n),
     .request (pending),
-    .advance (load),
+    .advance (advance),
     .grant   (next_pick),
     .any     (next_any)
   );
 
+  // pick stage
+  logic [N-1:0] pick;
+  logic         pick_valid;
+  logic [31:0]  pick_vector;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick <= '0;
       pick_valid <= 1'b0;
-    end else if (load) begin
-      pick <= next_pick;
+    end else if (advance) begin
       pick_valid <= next_any;
     end
   end
 
-  // served entry
-  // A pick whose last target went out in the previous cycle finds nothing and sends nothing.
-  logic        pick_offer;
-  logic [31:0] pick_vector;
-  logic [2:0]  pick_op;
-  logic [5:0]  pick_tgt;
-  logic        pick_victim;
-  logic [31:0] pick_first;
-  logic        pick_any;
-
   always_comb begin
     pick_vector = '0;
-    pick_offer = 1'b0;
-    pick_op = '0;
-    pick_tgt = '0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
       pick_vector = pick_vector | ({32{pick[entry]}} & entry_vector[entry]);
-      pick_offer = pick_offer | (pick[entry] & entry_offer[entry]);
-      pick_op = pick_op | ({3{pick[entry]}} & entry_op[entry]);
-      pick_tgt = pick_tgt | ({6{pick[entry]}} & entry_tgt[entry]);
     end
     for (int victim = 0; victim < VICTIMS; victim++) begin
       pick_vector = pick_vector | ({32{pick[TT_DEPTH+victim]}} & victim_vector[victim]);
     end
   end
 
-  assign pick_victim = pick[N-1:TT_DEPTH] != '0;
+  // serve stage, which holds its own copy of the targets left
+  // When the entry being served is picked again, the table has not yet dropped the target
+  // sent in this cycle, so the copy takes the remaining targets instead.
+  logic [N-1:0] serve_entry;
+  logic         serve_valid;
+  logic [31:0]  serve_vector;
+  logic         serve_offer;
+  logic [2:0]   serve_op;
+  logic [5:0]   serve_tgt;
+  logic         serve_victim;
+  logic [31:0]  serve_first;
+  logic         serve_any;
+  logic         serve;
+  logic         again;
 
-  hnsf_engine_first #(.N(32)) u_pick_first (
-    .bits  (pick_vector),
-    .first (pick_first),
+  always_comb begin
+    serve_offer = 1'b0;
+    serve_op = '0;
+    serve_tgt = '0;
+    for (int entry = 0; entry < TT_DEPTH; entry++) begin
+      serve_offer = serve_offer | (serve_entry[entry] & entry_offer[entry]);
+      serve_op = serve_op | ({3{serve_entry[entry]}} & entry_op[entry]);
+      serve_tgt = serve_tgt | ({6{serve_entry[entry]}} & entry_tgt[entry]);
+    end
+  end
+
+  assign serve_victim = serve_entry[N-1:TT_DEPTH] != '0;
+
+  hnsf_engine_first #(.N(32)) u_serve_first (
+    .bits  (serve_vector),
+    .first (serve_first),
     .above (),
-    .any   (pick_any)
+    .any   (serve_any)
   );
 
-  // flit source, the registered pick or else the first snoop of a new job
-  logic         serve;
-  logic         bypass;
+  assign serve = advance && serve_valid && (serve_offer || serve_any);
+  assign snoop_vector = serve_vector & ~serve_first;
+  assign again = (pick & serve_entry) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_valid <= 1'b0;
+    end else if (advance) begin
+      serve_valid <= pick_valid;
+    end
+  end
+
+  // the one-hot selects are zero whenever their valid is low, from the first advance on
+  hnsf_clk_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
+    pick <= next_pick;
+    serve_entry <= pick;
+    serve_vector <= again ? snoop_vector : pick_vector;
+  end
+
+  // entry updates
+  assign snoop_load = (serve && !serve_offer) ? serve_entry[TT_DEPTH-1:0] : '0;
+  assign victim_snoop_load = serve ? serve_entry[N-1:TT_DEPTH] : '0;
+  assign offer_sent = (serve && serve_offer) ? serve_entry[TT_DEPTH-1:0] : '0;
+
+  // flit source, the fresh snoop or else the served entry
   logic [N-1:0] source;
   logic [63:0]  source_index_onehot;
   logic [5:0]   source_index;
@@ -125,10 +205,7 @@ module hnsf_fanout
   logic [5:0]   target_id;
   logic [3:0]   opcode;
 
-  assign serve = load && pick_valid && (pick_offer || pick_any);
-  assign bypass = load && !pick_valid && first_valid;
-  assign first_taken = bypass;
-  assign source = pick_valid ? pick : {{VICTIMS{1'b0}}, first_entry};
+  assign source = fresh_valid ? {{VICTIMS{1'b0}}, fresh_entry} : serve_entry;
 
   always_comb begin
     source_index_onehot = '0;
@@ -151,7 +228,7 @@ module hnsf_fanout
     end
   end
 
-  assign target_onehot = pick_valid ? pick_first : first_target;
+  assign target_onehot = fresh_valid ? fresh_target : serve_first;
 
   hnsf_engine_encode #(.N(32), .W(5)) u_target_index (
     .onehot (target_onehot),
@@ -160,28 +237,23 @@ module hnsf_fanout
 
   always_comb begin
     target_id = {1'b0, target_index};
-    if (!pick_valid) begin
-      opcode = first_opcode;
-    end else if (pick_offer) begin
+    if (fresh_valid) begin
+      opcode = fresh_opcode;
+    end else if (serve_offer) begin
       opcode = SNP_STASH_OFFER;
-      target_id = pick_tgt;
-    end else if (pick_victim || pick_op == REQ_READ_UNIQUE[2:0]) begin
+      target_id = serve_tgt;
+    end else if (serve_victim || serve_op == REQ_READ_UNIQUE[2:0]) begin
       opcode = SNP_UNIQUE;
-    end else if (pick_op == REQ_READ_SHARED[2:0]) begin
+    end else if (serve_op == REQ_READ_SHARED[2:0]) begin
       opcode = SNP_SHARED;
     end else begin
       opcode = SNP_MAKE_INVALID;
     end
   end
 
-  // entry updates
-  assign snoop_vector = pick_vector & ~pick_first;
-  assign snoop_load = (serve && !pick_offer) ? pick[TT_DEPTH-1:0] : '0;
-  assign victim_snoop_load = serve ? pick[N-1:TT_DEPTH] : '0;
-  assign offer_sent = (serve && pick_offer) ? pick[TT_DEPTH-1:0] : '0;
-
-  // flit register
+  // output register, which drives the mesh port
   logic [95:0] flit;
+  logic        flit_clk;
 
   always_comb begin
     flit = '0;
@@ -191,24 +263,22 @@ module hnsf_fanout
     flit[SNP_ADDR_LSB +: 42] = source_line;
   end
 
-  logic stage_clk;
-
-  hnsf_clk_gate u_stage_gate (
+  hnsf_clk_gate u_flit_gate (
     .clk         (clk),
-    .enable      (serve || bypass),
+    .enable      (fresh_send || serve),
     .test_enable (scan_en),
-    .gated_clk   (stage_clk)
+    .gated_clk   (flit_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_out_valid <= 1'b0;
     end else if (load) begin
-      snp_out_valid <= serve || bypass;
+      snp_out_valid <= fresh_send || serve;
     end
   end
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge flit_clk) begin
     snp_out_flit <= flit;
   end
 

@@ -17,7 +17,7 @@ module hnsf_linebuf (
   // mesh interface
   output logic         dat_out_valid,
   output logic [287:0] dat_out_flit,
-  input  logic         dat_out_ready,
+  input  logic         dat_out_room,
 
   // power sequencer
   input  logic         lb_bist_start,
@@ -25,47 +25,46 @@ module hnsf_linebuf (
   output logic [1:0]   lb_bist_fail
 );
 
-  logic [1:0]         write_sram;
-  logic [1:0]         read_sram;
-  logic               read_accept;
-  logic               room;
-  logic               bist_busy;
-  logic               bist_running;
-  logic [1:0]         bist_busy_sram;
-  logic [1:0]         bist_ce;
-  logic [1:0]         bist_we;
-  logic [1:0][5:0]    bist_addr;
-  logic [1:0]         bist_pattern;
-  logic [1:0][255:0]  rdata;
+  logic [1:0]        write_sram;
+  logic [1:0]        read_sram;
+  logic              read_accept;
+  logic              bist_busy;
+  logic              bist_running;
+  logic              bist_ce;
+  logic              bist_we;
+  logic              bist_sram;
+  logic [5:0]        bist_addr;
+  logic              bist_pattern;
+  logic [255:0]      wdata;
+  logic [1:0][255:0] rdata;
 
-  logic               read_pending;
-  logic               read_beat;
-  logic [30:0]        read_header;
-  logic [287:0]       read_flit;
-  logic               skid_valid;
-  logic [287:0]       skid_flit;
+  logic              read_pending;
+  logic              read_beat;
+  logic [20:0]       read_header;
+  logic [255:0]      read_data;
 
   // write first, so a read waits while a write takes its sram
   assign write_sram[0] = lb_wr_valid && !lb_wr_beat;
   assign write_sram[1] = lb_wr_valid && lb_wr_beat;
-  assign bist_busy = |bist_busy_sram;
-  assign room = !(skid_valid || read_pending) || dat_out_ready;
-  assign lb_rd_ready = room && !bist_busy && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
+  assign lb_rd_ready = dat_out_room && !bist_busy && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
   assign read_accept = lb_rd_valid && lb_rd_ready;
   assign read_sram[0] = read_accept && !lb_rd_beat;
   assign read_sram[1] = read_accept && lb_rd_beat;
 
+  // the test never writes in a cycle with an engine write, so both srams share one bus
+  assign wdata = lb_wr_valid ? lb_wr_data : {256{bist_pattern}};
+
   // beat b of every line in sram b
   for (genvar b = 0; b < 2; b++) begin : g_sram
-    logic         ce;
-    logic         we;
-    logic [5:0]   addr;
-    logic [255:0] wdata;
+    logic       bist_here;
+    logic       ce;
+    logic       we;
+    logic [5:0] addr;
 
-    assign ce = write_sram[b] || read_sram[b] || bist_ce[b];
-    assign we = write_sram[b] || bist_we[b];
-    assign addr = write_sram[b] ? lb_wr_index : (read_sram[b] ? lb_rd_index : bist_addr[b]);
-    assign wdata = write_sram[b] ? lb_wr_data : {256{bist_pattern[b]}};
+    assign bist_here = bist_ce && bist_sram == 1'(b);
+    assign ce = write_sram[b] || read_sram[b] || bist_here;
+    assign we = write_sram[b] || (bist_here && bist_we);
+    assign addr = write_sram[b] ? lb_wr_index : (read_sram[b] ? lb_rd_index : bist_addr);
 
     hnsf_sram_64x256 u_sram (
       .clk     (clk),
@@ -76,24 +75,25 @@ module hnsf_linebuf (
       .wdata   (wdata),
       .rdata   (rdata[b])
     );
-
-    hnsf_linebuf_bist u_bist (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .start        (lb_bist_start),
-      .write_taken  (write_sram[b]),
-      .write_index  (lb_wr_index),
-      .rdata        (rdata[b]),
-      .sram_ce      (bist_ce[b]),
-      .sram_we      (bist_we[b]),
-      .sram_addr    (bist_addr[b]),
-      .sram_pattern (bist_pattern[b]),
-      .busy         (bist_busy_sram[b]),
-      .fail         (lb_bist_fail[b])
-    );
   end
 
-  // bist done strobe once both srams have finished
+  hnsf_linebuf_bist u_bist (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (lb_bist_start),
+    .write_taken  (lb_wr_valid),
+    .write_index  (lb_wr_index),
+    .rdata        (read_data),
+    .sram_ce      (bist_ce),
+    .sram_we      (bist_we),
+    .sram_select  (bist_sram),
+    .sram_addr    (bist_addr),
+    .sram_pattern (bist_pattern),
+    .busy         (bist_busy),
+    .fail         (lb_bist_fail)
+  );
+
+  // bist done strobe once the test has finished
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_running <= 1'b0;
@@ -108,40 +108,32 @@ module hnsf_linebuf (
     end
   end
 
-  // dat out assembly, beat field from the sram that was read
-  assign read_flit = {read_beat ? rdata[1] : rdata[0], read_header[30:21], read_beat, read_header[20:0]};
-  assign dat_out_valid = skid_valid || read_pending;
-  assign dat_out_flit = skid_valid ? skid_flit : read_flit;
-
+  // read stage
+  // The mesh interface gives room only when it can take the beat in the next cycle, so
+  // the beat leaves straight from the sram output and needs no buffer here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_beat <= 1'b0;
-      read_header <= '0;
     end else begin
       read_pending <= read_accept;
       if (read_accept) begin
         read_beat <= lb_rd_beat;
-        read_header <= {lb_rd_header[31:22], lb_rd_header[20:0]};
+      end else if (bist_busy) begin
+        read_beat <= bist_sram;
       end
     end
   end
 
-  // a beat that the mesh interface cannot take waits here, and reads stop until it leaves
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-      skid_flit <= '0;
-    end else begin
-      if (skid_valid && dat_out_ready) begin
-        skid_valid <= 1'b0;
-      end else if (read_pending && !dat_out_ready) begin
-        skid_valid <= 1'b1;
-      end
-      if (!skid_valid && read_pending && !dat_out_ready) begin
-        skid_flit <= read_flit;
-      end
+    if (read_accept) begin
+      read_header <= lb_rd_header[20:0];
     end
   end
+
+  // dat out, with the reserved header bits at zero
+  assign read_data = read_beat ? rdata[1] : rdata[0];
+  assign dat_out_valid = read_pending;
+  assign dat_out_flit = {read_data, 10'd0, read_beat, read_header};
 
 endmodule

@@ -1,6 +1,7 @@
 module hnsf_mesh_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // mesh port
   input  logic         mesh_rxreq_flitv,
@@ -44,8 +45,15 @@ module hnsf_mesh_if (
   // line buffer
   input  logic         dat_out_valid,
   input  logic [287:0] dat_out_flit,
-  output logic         dat_out_ready
+  output logic         dat_out_ready,
+  output logic         dat_out_room
 );
+
+  // inbound fields that the node reads: REQ without PA[5:0] and the reserved bits,
+  // RSP up to Resp, DAT without its reserved header bits
+  localparam logic [127:0] REQ_USED = {56'd0, 48'hffff_ffff_ffff, 6'd0, 18'h3_ffff};
+  localparam logic [63:0]  RSP_USED = {43'd0, 21'h1f_ffff};
+  localparam logic [287:0] DAT_USED = {{256{1'b1}}, 10'd0, 22'h3f_ffff};
 
   logic req_received;
   logic rsp_received;
@@ -69,10 +77,12 @@ module hnsf_mesh_if (
   );
 
   hnsf_mesh_rx_channel #(
-    .WIDTH (128)
+    .WIDTH (128),
+    .USED  (REQ_USED)
   ) u_rx_req (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .accept    (mesh_rxlinkactiveack),
     .flitv     (mesh_rxreq_flitv),
     .flit      (mesh_rxreq_flit),
@@ -82,10 +92,12 @@ module hnsf_mesh_if (
   );
 
   hnsf_mesh_rx_channel #(
-    .WIDTH (64)
+    .WIDTH (64),
+    .USED  (RSP_USED)
   ) u_rx_rsp (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .accept    (mesh_rxlinkactiveack),
     .flitv     (mesh_rxrsp_flitv),
     .flit      (mesh_rxrsp_flit),
@@ -95,10 +107,12 @@ module hnsf_mesh_if (
   );
 
   hnsf_mesh_rx_channel #(
-    .WIDTH (288)
+    .WIDTH (288),
+    .USED  (DAT_USED)
   ) u_rx_dat (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .accept    (mesh_rxlinkactiveack),
     .flitv     (mesh_rxdat_flitv),
     .flit      (mesh_rxdat_flit),
@@ -117,45 +131,54 @@ module hnsf_mesh_if (
   );
 
   hnsf_mesh_tx_channel #(
-    .WIDTH (96)
+    .WIDTH (96),
+    .STAGE (1'b0)
   ) u_tx_snp (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .active   (tx_active),
     .lcrdv    (mesh_txsnp_lcrdv),
     .flitv    (mesh_txsnp_flitv),
     .flit     (mesh_txsnp_flit),
     .in_valid (snp_out_valid),
     .in_flit  (snp_out_flit),
-    .in_ready (snp_out_ready)
+    .in_ready (snp_out_ready),
+    .in_room  ()
   );
 
   hnsf_mesh_tx_channel #(
-    .WIDTH (64)
+    .WIDTH (64),
+    .STAGE (1'b0)
   ) u_tx_rsp (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .active   (tx_active),
     .lcrdv    (mesh_txrsp_lcrdv),
     .flitv    (mesh_txrsp_flitv),
     .flit     (mesh_txrsp_flit),
     .in_valid (rsp_out_valid),
     .in_flit  (rsp_out_flit),
-    .in_ready (rsp_out_ready)
+    .in_ready (rsp_out_ready),
+    .in_room  ()
   );
 
   hnsf_mesh_tx_channel #(
-    .WIDTH (288)
+    .WIDTH (288),
+    .STAGE (1'b1)
   ) u_tx_dat (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .active   (tx_active),
     .lcrdv    (mesh_txdat_lcrdv),
     .flitv    (mesh_txdat_flitv),
     .flit     (mesh_txdat_flit),
     .in_valid (dat_out_valid),
     .in_flit  (dat_out_flit),
-    .in_ready (dat_out_ready)
+    .in_ready (dat_out_ready),
+    .in_room  (dat_out_room)
   );
 
 endmodule

@@ -1,10 +1,12 @@
 module hnsf_mesh_rx_channel
   import hnsf_pkg::*;
 #(
-  parameter int WIDTH = 64
+  parameter int             WIDTH = 64,
+  parameter logic [WIDTH-1:0] USED = '1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             accept,
   input  logic             flitv,
   input  logic [WIDTH-1:0] flit,
@@ -13,7 +15,9 @@ module hnsf_mesh_rx_channel
   output logic [WIDTH-1:0] out_flit
 );
 
-  logic taken;
+  logic             taken;
+  logic             flit_clk;
+  logic [WIDTH-1:0] stored;
 
   assign taken = flitv && accept;
 
@@ -22,14 +26,25 @@ module hnsf_mesh_rx_channel
     if (!rst_n) begin
       received <= 1'b0;
       out_valid <= 1'b0;
-      out_flit <= '0;
     end else begin
       received <= taken;
       out_valid <= taken && flit[3:0] != OPC_LCRD_RETURN;
-      if (taken) begin
-        out_flit <= flit;
-      end
     end
   end
+
+  // flit fields, valid only with out_valid
+  hnsf_clk_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (taken),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    stored <= flit;
+  end
+
+  // bits that the node never reads are passed on as zero, so their flops drop out
+  assign out_flit = stored & USED;
 
 endmodule

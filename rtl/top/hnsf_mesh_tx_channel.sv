@@ -1,15 +1,18 @@
 module hnsf_mesh_tx_channel #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit STAGE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             active,
   input  logic             lcrdv,
   output logic             flitv,
   output logic [WIDTH-1:0] flit,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_flit,
-  output logic             in_ready
+  output logic             in_ready,
+  output logic             in_room
 );
 
   localparam logic [3:0] CREDITS_MAX = 4'd15;
@@ -18,9 +21,6 @@ module hnsf_mesh_tx_channel #(
   logic [3:0] credits;
   logic       send;
   logic       gain;
-
-  assign in_ready = active && credits != '0;
-  assign send = in_valid && in_ready;
 
   // a credit beyond fifteen is dropped, which only leaves a partner buffer unused
   assign gain = credit && (credits != CREDITS_MAX || send);
@@ -40,17 +40,43 @@ module hnsf_mesh_tx_channel #(
     end
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flitv <= 1'b0;
-      flit <= '0;
-    end else begin
-      flitv <= send;
-      if (send) begin
-        flit <= in_flit;
+  if (STAGE) begin : g_stage
+    // The source presents a flit in the cycle after in_room and cannot hold it, so
+    // in_room keeps a credit for it. A flit that meets an inactive link waits here.
+    logic held;
+    logic flit_clk;
+
+    assign send = active && credits != '0 && (in_valid || held);
+    assign in_room = active && !held && credits > {3'd0, in_valid};
+    assign in_ready = !held;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flitv <= 1'b0;
+        held <= 1'b0;
+      end else begin
+        flitv <= send;
+        held <= (in_valid || held) && !send;
       end
     end
+
+    hnsf_clk_gate u_flit_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (scan_en),
+      .gated_clk   (flit_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+      flit <= in_flit;
+    end
+  end else begin : g_direct
+    // the source's own output register drives the port and holds the flit until it is sent
+    assign in_ready = active && credits != '0;
+    assign in_room = in_ready;
+    assign send = in_valid && in_ready;
+    assign flitv = send;
+    assign flit = in_flit;
   end
 
 endmodule

@@ -17,6 +17,7 @@ module hnsf_pwr_seq
   input  logic                   skipped_busy,
   input  logic                   engine_idle,
   input  logic                   parity_broadcast,
+  output logic                   sweep_end,
 
   // banks, through their clamps
   output logic                   bank_rst_n,
@@ -58,6 +59,7 @@ module hnsf_pwr_seq
 
   localparam logic [3:0] COUNT_MAX = 4'd15;
   localparam logic [3:0] DRAIN_MIN = 4'd2;
+  localparam logic [3:0] MARK_DELAY = 4'd2;
 
   seq_state_t            state;
   seq_state_t            state_next;
@@ -69,6 +71,8 @@ module hnsf_pwr_seq
   logic                  hold_next;
   logic                  parity_hold;
   logic                  flush_armed;
+  logic                  flush_allowed;
+  logic                  flush_watch;
   logic [BANKS-1:0]      clr_seen;
   logic [BANKS-1:0]      bist_seen;
   logic                  lb_bist_seen;
@@ -140,7 +144,7 @@ module hnsf_pwr_seq
           state_next = SEQ_OFF_DRAIN;
         end else if (set_broadcast || parity_broadcast) begin
           state_next = SEQ_BROADCAST;
-        end else if (flush_armed && flush_done && !skipped_busy) begin
+        end else if (flush_armed && flush_done) begin
           state_next = SEQ_FILTER;
         end
       end
@@ -236,7 +240,7 @@ module hnsf_pwr_seq
       bist_start <= entering && state_next == SEQ_BIST;
       if (state == SEQ_OFF) begin
         pm_off_ack <= 1'b1;
-      end else if ((state == SEQ_TRACK && !skipped_busy) || state == SEQ_BROADCAST || state == SEQ_FILTER) begin
+      end else if (flush_allowed || state == SEQ_BROADCAST || state == SEQ_FILTER) begin
         pm_off_ack <= 1'b0;
       end
     end
@@ -252,7 +256,6 @@ module hnsf_pwr_seq
       bcast_seen <= 1'b0;
       hold_broadcast <= 1'b0;
       parity_hold <= 1'b0;
-      flush_armed <= 1'b0;
     end else begin
       off_request <= pm_off_req;
       flush_done <= pm_flush_done;
@@ -263,10 +266,33 @@ module hnsf_pwr_seq
       end else if (parity_broadcast) begin
         parity_hold <= 1'b1;
       end
-      if (state != SEQ_TRACK) begin
+    end
+  end
+
+  // flush permission
+  // The engine marks everything in flight as skipped in the cycle after the sweep ends, and
+  // skipped_busy follows a cycle later, so it is read from the third cycle of tracking on.
+  // pm_flush_done counts only when sampled low after pm_off_ack has been seen low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_end <= 1'b0;
+      flush_allowed <= 1'b0;
+      flush_watch <= 1'b0;
+      flush_armed <= 1'b0;
+    end else begin
+      sweep_end <= state == SEQ_SWEEP && entering;
+      if (state_next != SEQ_TRACK) begin
+        flush_allowed <= 1'b0;
+        flush_watch <= 1'b0;
         flush_armed <= 1'b0;
-      end else if (!skipped_busy && !flush_done) begin
-        flush_armed <= 1'b1;
+      end else begin
+        if (state == SEQ_TRACK && count >= MARK_DELAY && !skipped_busy) begin
+          flush_allowed <= 1'b1;
+        end
+        flush_watch <= flush_allowed && !pm_off_ack;
+        if (flush_watch && !flush_done) begin
+          flush_armed <= 1'b1;
+        end
       end
     end
   end
@@ -328,7 +354,7 @@ module hnsf_pwr_seq
 
   assign status = {
     parity_hold,
-    state == SEQ_TRACK && !skipped_busy,
+    flush_allowed,
     bist_pass,
     bist_refused,
     bist_finished,

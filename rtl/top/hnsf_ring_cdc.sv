@@ -3,6 +3,7 @@ module hnsf_ring_cdc (
   input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
 
   // ring side
   input  logic [5:0]  ring_node_id,
@@ -72,6 +73,7 @@ module hnsf_ring_cdc (
   hnsf_ring_xfer #(
     .WIDTH (CONFIG_WIDTH)
   ) u_config (
+    .scan_en   (scan_en),
     .src_clk   (ring_clk),
     .src_rst_n (ring_rst_n),
     .src_data  (config_src),
@@ -112,6 +114,7 @@ module hnsf_ring_cdc (
   hnsf_ring_xfer #(
     .WIDTH (STATUS_WIDTH)
   ) u_status (
+    .scan_en   (scan_en),
     .src_clk   (clk),
     .src_rst_n (rst_n),
     .src_data  ({status, bist_result, err_first, err_count}),

@@ -1,6 +1,8 @@
 module hnsf_ring_xfer #(
   parameter int WIDTH = 8
 ) (
+  input  logic             scan_en,
+
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_data,
@@ -18,6 +20,8 @@ module hnsf_ring_xfer #(
   logic             acknowledge_sync;
   logic [WIDTH-1:0] payload;
   logic             capture;
+  logic             payload_clk;
+  logic             capture_clk;
 
   // four-phase handshake, restarted whenever the source is idle, in which each side waits
   // for the other's level so that a reset of either side alone leaves the pair in step
@@ -26,13 +30,23 @@ module hnsf_ring_xfer #(
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
       request <= 1'b0;
-      payload <= '0;
     end else if (src_load) begin
       request <= 1'b1;
-      payload <= src_data;
     end else if (request && acknowledge_sync) begin
       request <= 1'b0;
     end
+  end
+
+  // the payload needs no reset, because it is read only after a load has raised the request
+  hnsf_clk_gate u_payload_gate (
+    .clk         (src_clk),
+    .enable      (src_load),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    payload <= src_data;
   end
 
   hnsf_sync2 u_acknowledge_sync (
@@ -54,16 +68,25 @@ module hnsf_ring_xfer #(
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
       dst_valid <= 1'b0;
-      dst_data <= '0;
     end else begin
       dst_valid <= capture;
       if (capture) begin
         acknowledge <= 1'b1;
-        dst_data <= payload;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
     end
+  end
+
+  hnsf_clk_gate u_capture_gate (
+    .clk         (dst_clk),
+    .enable      (capture || !dst_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    dst_data <= dst_rst_n ? payload : '0;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 module hnsf_top
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -66,6 +66,7 @@ module hnsf_top
   logic                          dat_out_valid;
   logic [287:0]                  dat_out_flit;
   logic                          dat_out_ready;
+  logic                          dat_out_room;
 
   // line buffer
   logic                          lb_wr_valid;
@@ -124,6 +125,7 @@ module hnsf_top
   // power sequencer
   logic [1:0]                    mode;
   logic                          dispatch_enable;
+  logic                          sweep_end;
   logic [BANKS-1:0]              bank_busy;
   logic                          skipped_busy;
   logic                          engine_idle;
@@ -180,6 +182,7 @@ module hnsf_top
   hnsf_mesh_if u_mesh_if (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .mesh_rxreq_flitv     (mesh_rxreq_flitv),
     .mesh_rxreq_flit      (mesh_rxreq_flit),
     .mesh_rxreq_lcrdv     (mesh_rxreq_lcrdv),
@@ -217,7 +220,8 @@ module hnsf_top
     .rsp_out_ready        (rsp_out_ready),
     .dat_out_valid        (dat_out_valid),
     .dat_out_flit         (dat_out_flit),
-    .dat_out_ready        (dat_out_ready)
+    .dat_out_ready        (dat_out_ready),
+    .dat_out_room         (dat_out_room)
   );
 
   // transactions
@@ -249,6 +253,9 @@ module hnsf_top
     .lb_rd_beat               (lb_rd_beat),
     .lb_rd_header             (lb_rd_header),
     .lb_rd_ready              (lb_rd_ready),
+    .dat_out_valid            (dat_out_valid),
+    .dat_out_header           (dat_out_flit[21:0]),
+    .dat_out_ready            (dat_out_ready),
     .bank_req_valid           (bank_req_valid),
     .bank_req_ready           (bank_req_ready),
     .bank_req_op              (bank_req_op),
@@ -269,6 +276,7 @@ module hnsf_top
     .bank_rsp_parity_error    (bank_rsp_parity_error),
     .mode                     (mode),
     .dispatch_enable          (dispatch_enable),
+    .sweep_end                (sweep_end),
     .bank_busy                (bank_busy),
     .skipped_busy             (skipped_busy),
     .engine_idle              (engine_idle),
@@ -296,7 +304,7 @@ module hnsf_top
     .lb_rd_ready   (lb_rd_ready),
     .dat_out_valid (dat_out_valid),
     .dat_out_flit  (dat_out_flit),
-    .dat_out_ready (dat_out_ready),
+    .dat_out_room  (dat_out_room),
     .lb_bist_start (lb_bist_start),
     .lb_bist_done  (lb_bist_done),
     .lb_bist_fail  (lb_bist_fail)
@@ -316,6 +324,7 @@ module hnsf_top
     .skipped_busy     (skipped_busy),
     .engine_idle      (engine_idle),
     .parity_broadcast (parity_broadcast),
+    .sweep_end        (sweep_end),
     .bank_rst_n       (bank_rst_n),
     .clamp_en         (clamp_en),
     .clr_start        (clr_start),
@@ -386,6 +395,7 @@ module hnsf_top
     .rst_n                (core_rst_n),
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_sync_rst_n),
+    .scan_en              (scan_en),
     .ring_node_id         (ring_node_id),
     .ring_node_id_written (ring_node_id_written),
     .ring_bcast           (ring_bcast),

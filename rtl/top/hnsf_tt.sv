@@ -1,7 +1,7 @@
 module hnsf_tt
   import hnsf_pkg::*;
 #(
-  parameter int TT_DEPTH = 24
+  parameter int TT_DEPTH = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -12,6 +12,7 @@ module hnsf_tt
   input  logic [127:0]                  req_in_flit,
   input  logic [5:0]                    node_id,
   output logic [5:0]                    req_entries_free,
+  input  logic [1:0]                    comp_held,
 
   // RSP and DAT in
   input  logic                          rsp_in_valid,
@@ -30,13 +31,12 @@ module hnsf_tt
   // request entries
   output logic                          fresh_valid,
   output logic [TT_DEPTH-1:0]           fresh_onehot,
-  output logic [5:0]                    fresh_index,
   output logic [TT_DEPTH-1:0]           entry_valid,
   output logic [TT_DEPTH-1:0][2:0]      entry_op,
   output logic [TT_DEPTH-1:0][41:0]     entry_line,
-  output logic [TT_DEPTH-1:0][5:0]      entry_src,
-  output logic [TT_DEPTH-1:0][7:0]      entry_txn,
-  output logic [TT_DEPTH-1:0][5:0]      entry_tgt,
+  output logic [TT_DEPTH-1:0][4:0]      entry_src,
+  output logic [TT_DEPTH-1:0][6:0]      entry_txn,
+  output logic [TT_DEPTH-1:0][4:0]      entry_tgt,
 
   // bank pass
   output logic [TT_DEPTH-1:0]           pass_ready,
@@ -49,17 +49,20 @@ module hnsf_tt
   input  logic                          job_skip,
   input  logic [31:0]                   job_vector,
   input  logic [5:0]                    job_count,
+  input  logic                          job_none,
   input  logic                          job_share,
+  input  logic                          sweep_end,
 
   // victim entries
   input  logic [BANKS-1:0]              victim_reserve,
   input  logic [BANKS-1:0]              victim_unreserve,
   input  logic [BANKS-1:0]              victim_fill,
-  input  logic [41:0]                   fill_line,
+  input  logic [33:0]                   fill_key,
   input  logic [31:0]                   fill_vector,
   input  logic [5:0]                    fill_count,
   output logic [BANKS-1:0]              victim_free,
   output logic [BANKS-1:0]              victim_reserved,
+  output logic [VICTIMS-1:0][33:0]      victim_key,
   output logic [VICTIMS-1:0][41:0]      victim_line,
   output logic                          insert_busy,
 
@@ -78,20 +81,18 @@ module hnsf_tt
   input  logic [TT_DEPTH-1:0]           rsp_sent,
   input  logic [VICTIMS-1:0]            victim_rsp_sent,
   output logic [TT_DEPTH-1:0]           rsp_request,
-  output logic [TT_DEPTH-1:0][3:0]      rsp_opcode,
+  output logic [TT_DEPTH-1:0][2:0]      rsp_opcode,
   output logic [TT_DEPTH-1:0]           read_shared_grant,
+  output logic [TT_DEPTH-1:0]           rsp_last,
+  input  logic [TT_DEPTH-1:0]           rsp_pick,
   output logic [VICTIMS-1:0]            victim_rsp_request,
 
   // line-buffer reads
-  input  logic [TT_DEPTH-1:0]           lb_loaded,
   input  logic [TT_DEPTH-1:0]           lb_done,
-  input  logic [VICTIMS-1:0]            victim_lb_loaded,
   input  logic [VICTIMS-1:0]            victim_lb_done,
   output logic [TT_DEPTH-1:0]           lb_request,
-  output logic [TT_DEPTH-1:0][3:0]      lb_opcode,
-  output logic [TT_DEPTH-1:0]           lb_beat,
+  output logic [TT_DEPTH-1:0][1:0]      lb_opcode,
   output logic [VICTIMS-1:0]            victim_lb_request,
-  output logic [VICTIMS-1:0]            victim_lb_beat,
 
   // status
   output logic                          engine_idle,
@@ -115,6 +116,7 @@ module hnsf_tt
   logic [TT_DEPTH-1:0]           entry_done_free;
   logic [TT_DEPTH-1:0]           entry_done_track;
   logic [TT_DEPTH-1:0]           entry_skipped;
+  logic [TT_DEPTH-1:0]           entry_ack_free;
 
   // victim entry outputs
   logic [VICTIMS-1:0]            victim_free_each;
@@ -138,21 +140,24 @@ module hnsf_tt
   logic                            tracker_full;
   logic                            tracker_skipped;
 
-  // REQ fields
+  // REQ fields; clusters are 0 to 31 and their TxnIDs 0 to 127, so the top bit of each is
+  // not kept
   logic [3:0]  req_opcode;
   logic [41:0] req_line;
-  logic [5:0]  req_src;
-  logic [7:0]  req_txn;
-  logic [5:0]  req_tgt;
+  logic [35:0] req_key;
+  logic [4:0]  req_src;
+  logic [6:0]  req_txn;
+  logic [4:0]  req_tgt;
   logic [5:0]  req_home;
   logic        req_known;
 
   assign req_opcode = req_in_flit[REQ_OPCODE_LSB +: 4];
-  assign req_txn = req_in_flit[REQ_TXN_LSB +: 8];
-  assign req_src = req_in_flit[REQ_SRC_LSB +: 6];
+  assign req_txn = req_in_flit[REQ_TXN_LSB +: 7];
+  assign req_src = req_in_flit[REQ_SRC_LSB +: 5];
   assign req_line = req_in_flit[REQ_ADDR_LSB + 6 +: 42];
+  assign req_key = {req_line[41:16], req_line[9:0]};
   assign req_home = req_in_flit[REQ_ADDR_LSB + 16 +: 6];
-  assign req_tgt = req_in_flit[REQ_STASH_TGT_LSB +: 6];
+  assign req_tgt = req_in_flit[REQ_STASH_TGT_LSB +: 5];
   assign req_known = req_opcode >= REQ_READ_SHARED && req_opcode <= REQ_WRITE_UNIQUE_FULL_STASH;
 
   // allocation pointer, from the registered free mask
@@ -189,12 +194,19 @@ module hnsf_tt
 
   assign free_bits = ~entry_valid;
 
-  hnsf_engine_count #(.N(32), .W(6)) u_free_count (
-    .bits  (32'(free_bits)),
+  localparam int COUNT_WIDTH = (TT_DEPTH <= 16) ? 16 : 32;
+
+  hnsf_engine_count #(.N(COUNT_WIDTH), .W(6)) u_free_count (
+    .bits  (COUNT_WIDTH'(free_bits)),
     .count (free_now)
   );
 
-  assign free_count = free_now - 6'(alloc);
+  // a completion still inside the node keeps its entry counted, so that the partner never
+  // holds a credit for it before the completion has left
+  logic [5:0] free_taken;
+
+  assign free_taken = 6'(alloc) + 6'(comp_held[0]) + 6'(comp_held[1]);
+  assign free_count = (free_now > free_taken) ? free_now - free_taken : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -235,34 +247,21 @@ module hnsf_tt
   logic [5:0] free_b_index;
   logic       free_c_valid;
   logic [5:0] free_c_index;
-  logic [63:0] release_a;
-  logic [63:0] release_b;
-  logic [63:0] release_c;
   logic [63:0] release_now;
 
-  hnsf_engine_decode u_release_a (
-    .enable (free_a_valid),
-    .index  (free_a_index),
-    .onehot (release_a)
-  );
-
-  hnsf_engine_decode u_release_b (
-    .enable (free_b_valid),
-    .index  (free_b_index),
-    .onehot (release_b)
-  );
-
-  hnsf_engine_decode u_release_c (
-    .enable (free_c_valid),
-    .index  (free_c_index),
-    .onehot (release_c)
-  );
-
-  assign release_now = release_a | release_b | release_c;
+  for (genvar position = 0; position < 64; position++) begin : g_release
+    if (position < TT_DEPTH || position >= VICTIM_BASE) begin : g_used
+      assign release_now[position] = (free_a_valid && free_a_index == 6'(position))
+                                     || (free_b_valid && free_b_index == 6'(position))
+                                     || (free_c_valid && free_c_index == 6'(position));
+    end else begin : g_unused
+      assign release_now[position] = 1'b0;
+    end
+  end
 
   // insertion stage, where a victim filled in the previous cycle joins its line
   logic               ins_valid;
-  logic [41:0]        ins_line;
+  logic [35:0]        ins_key;
   logic [VICTIMS-1:0] ins_victim;
   logic [5:0]         ins_index;
 
@@ -346,7 +345,7 @@ module hnsf_tt
   logic        alloc_waiting;
   logic [63:0] link;
 
-  assign req_bypass = ins_valid && {ins_line[41:16], ins_line[9:0]} == {req_line[41:16], req_line[9:0]};
+  assign req_bypass = ins_valid && ins_key == req_key;
   assign req_tail = all_req_match & ~all_has_succ;
 
   always_comb begin
@@ -362,7 +361,6 @@ module hnsf_tt
   // a request allocated with nothing ahead of it may go to dispatch at once
   assign fresh_valid = alloc && !alloc_waiting;
   assign fresh_onehot = alloc_onehot;
-  assign fresh_index = alloc_index;
   assign link = alloc ? req_pred : '0;
 
   // retire of request entries (port a), picked in one cycle and carried out in the next
@@ -372,14 +370,27 @@ module hnsf_tt
   logic [TT_DEPTH-1:0] pick;
   logic                pick_track;
   logic [5:0]          pick_index;
-  logic [TT_DEPTH-1:0] entry_ack_free;
   logic                pick_live;
   logic                pick_keep;
   logic                pick_fire;
   logic                pick_move;
   logic [TT_DEPTH-1:0] retire;
 
-  assign retire_request = (entry_done_free | entry_done_track) & ~pick;
+  // An entry whose MemRead or Comp the rsp unit has picked asks to retire at once, which
+  // takes a cycle off every read's stay and lets TT_DEPTH 16 carry the throughput stream.
+  // The retire stage checks that the entry is done, so a turn taken for a message that did
+  // not go is lost.
+  logic [TT_DEPTH-1:0] completing;
+  logic [TT_DEPTH-1:0] entry_track_next;
+
+  assign completing = rsp_pick & rsp_last;
+
+  for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_track_next
+    assign entry_track_next[entry] = entry_op[entry] == REQ_READ_SHARED[2:0]
+                                     || entry_op[entry] == REQ_READ_UNIQUE[2:0];
+  end
+
+  assign retire_request = (entry_done_free | entry_done_track | completing) & ~pick;
 
   hnsf_engine_rr #(.N(TT_DEPTH)) u_retire_rr (
     .clk     (clk),
@@ -396,7 +407,7 @@ module hnsf_tt
       pick_track <= 1'b0;
     end else begin
       pick <= retire_any ? retire_grant : '0;
-      pick_track <= |(retire_grant & entry_done_track);
+      pick_track <= |(retire_grant & (entry_done_track | (completing & entry_track_next)));
     end
   end
 
@@ -414,10 +425,10 @@ module hnsf_tt
   assign pick_move = pick_fire && pick_track;
   assign retire = pick_live ? pick : '0;
 
-  logic [41:0] move_line;
-  logic [5:0]  move_src;
-  logic [5:0]  move_tgt;
-  logic [7:0]  move_txn;
+  logic [35:0] move_key;
+  logic [4:0]  move_src;
+  logic [4:0]  move_tgt;
+  logic [6:0]  move_txn;
   logic        move_stash;
   logic        move_skipped;
   logic        move_has_succ;
@@ -428,7 +439,7 @@ module hnsf_tt
   logic        pick_insert;
 
   always_comb begin
-    move_line = '0;
+    move_key = '0;
     move_src = '0;
     move_tgt = '0;
     move_txn = '0;
@@ -437,10 +448,10 @@ module hnsf_tt
     pick_had_succ = 1'b0;
     pick_succ = '0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
-      move_line = move_line | ({42{pick[entry]}} & entry_line[entry]);
-      move_src = move_src | ({6{pick[entry]}} & entry_src[entry]);
-      move_tgt = move_tgt | ({6{pick[entry]}} & entry_tgt[entry]);
-      move_txn = move_txn | ({8{pick[entry]}} & entry_txn[entry]);
+      move_key = move_key | ({36{pick[entry]}} & {entry_line[entry][41:16], entry_line[entry][9:0]});
+      move_src = move_src | ({5{pick[entry]}} & entry_src[entry]);
+      move_tgt = move_tgt | ({5{pick[entry]}} & entry_tgt[entry]);
+      move_txn = move_txn | ({7{pick[entry]}} & entry_txn[entry]);
       move_stash = move_stash | (pick[entry] && entry_op[entry] == REQ_WRITE_UNIQUE_FULL_STASH[2:0]);
       move_skipped = move_skipped | (pick[entry] & entry_skipped[entry]);
       pick_had_succ = pick_had_succ | (pick[entry] & entry_has_succ[entry]);
@@ -494,7 +505,7 @@ module hnsf_tt
   // CompAck (port c), from the tracker or from an entry held in the table
   // It is matched in one cycle and carried out in the next.
   logic                                 ack_valid;
-  logic [5:0]                           ack_src;
+  logic [4:0]                           ack_src;
   logic [7:0]                           ack_txn;
   logic [TT_DEPTH+COMPACK_ENTRIES-1:0]  ack_candidates;
   logic [TT_DEPTH+COMPACK_ENTRIES-1:0]  ack_first;
@@ -505,8 +516,10 @@ module hnsf_tt
   logic                                 ack_has_succ;
   logic [5:0]                           ack_succ;
 
-  assign ack_valid = rsp_in_valid && rsp_in_flit[RSP_OPCODE_LSB +: 4] == RSP_COMP_ACK;
-  assign ack_src = rsp_in_flit[RSP_ID_LSB +: 6];
+  // a CompAck from a node that is not a cluster matches nothing
+  assign ack_valid = rsp_in_valid && rsp_in_flit[RSP_OPCODE_LSB +: 4] == RSP_COMP_ACK
+                     && !rsp_in_flit[RSP_ID_LSB + 5];
+  assign ack_src = rsp_in_flit[RSP_ID_LSB +: 5];
   assign ack_txn = rsp_in_flit[RSP_TXN_LSB +: 8];
   // the tracker holds the older of two transactions that expect the same CompAck, as when an
   // entry index returns for a new stash to the same target, so the tracker goes first
@@ -588,17 +601,38 @@ module hnsf_tt
   assign in_dat_resp = dat_in_flit[DAT_RESP_LSB +: 3];
   assign in_dat_txn = dat_in_flit[DAT_TXN_LSB +: 8];
 
-  hnsf_engine_decode u_rsp_decode (
-    .enable (rsp_in_valid && in_rsp_txn[7:6] == 2'b00),
-    .index  (in_rsp_txn[5:0]),
-    .onehot (rsp_hit)
-  );
+  for (genvar position = 0; position < 64; position++) begin : g_in_decode
+    if (position < TT_DEPTH || (position >= VICTIM_BASE && position < VICTIM_BASE + VICTIMS)) begin : g_used
+      assign rsp_hit[position] = rsp_in_valid && in_rsp_txn == 8'(position);
+      assign dat_hit[position] = dat_in_valid && in_dat_txn == 8'(position);
+    end else begin : g_unused
+      assign rsp_hit[position] = 1'b0;
+      assign dat_hit[position] = 1'b0;
+    end
+  end
 
-  hnsf_engine_decode u_dat_decode (
-    .enable (dat_in_valid && in_dat_txn[7:6] == 2'b00),
-    .index  (in_dat_txn[5:0]),
-    .onehot (dat_hit)
-  );
+  // opcodes and Resp, decoded once for every entry
+  logic in_snoop_resp;
+  logic in_shared;
+  logic in_stash_accept;
+  logic in_stash_decline;
+  logic in_write_ack;
+  logic in_snoop_data;
+  logic in_copy_back;
+  logic in_write_data;
+  logic in_last_beat;
+  logic in_dirty;
+
+  assign in_snoop_resp = in_rsp_opcode == RSP_SNP_RESP;
+  assign in_shared = in_rsp_resp == RESP_SC;
+  assign in_stash_accept = in_rsp_opcode == RSP_STASH_ACCEPT;
+  assign in_stash_decline = in_rsp_opcode == RSP_STASH_DECLINE;
+  assign in_write_ack = in_rsp_opcode == RSP_MEM_WRITE_ACK;
+  assign in_snoop_data = in_dat_opcode == DAT_SNP_RESP_DATA;
+  assign in_copy_back = in_dat_opcode == DAT_COPY_BACK_WR_DATA;
+  assign in_write_data = in_dat_opcode == DAT_NON_COPY_BACK_WR_DATA;
+  assign in_last_beat = dat_in_flit[DAT_BEAT_LSB];
+  assign in_dirty = in_dat_resp == RESP_UD;
 
   assign rsp_error = rsp_in_valid && !ack_any && !(|entry_ack_match) && !(|entry_rsp_expected) && !(|victim_rsp_expected);
   assign dat_error = dat_in_valid && !(|entry_dat_expected) && !(|victim_dat_expected);
@@ -611,20 +645,21 @@ module hnsf_tt
       .scan_en           (scan_en),
       .alloc             (alloc_now[entry]),
       .alloc_op          (req_opcode[2:0]),
-      .alloc_line        (req_line),
-      .alloc_src         (req_src),
-      .alloc_txn         (req_txn),
-      .alloc_tgt         (req_tgt),
+      .alloc_op_n        (~req_opcode[2:0]),
+      .alloc_line_n      (~req_line),
+      .alloc_src_n       (~req_src),
+      .alloc_txn_n       (~req_txn),
+      .alloc_tgt_n       (~req_tgt),
       .alloc_waiting     (alloc_waiting),
-      .req_line          (req_line),
-      .ins_line          (ins_line),
+      .req_key           (req_key),
+      .ins_key           (ins_key),
       .req_match         (entry_req_match[entry]),
       .ins_match         (entry_ins_match[entry]),
       .link              (link[entry]),
-      .link_index        (alloc_index),
+      .link_index_n      (~alloc_index),
       .ins_pred          (ins_pred[entry]),
       .ins_ahead         (ins_ahead[entry]),
-      .ins_index         (ins_index),
+      .ins_index_n       (~ins_index),
       .release_now       (release_now[entry]),
       .waiting_now       (entry_waiting_now[entry]),
       .has_succ          (entry_has_succ[entry]),
@@ -633,16 +668,18 @@ module hnsf_tt
       .dispatched        (dispatched[entry]),
       .job_hit           (job_hit[entry]),
       .job_skip          (job_skip),
-      .job_vector        (job_vector),
+      .job_vector_n      (~job_vector),
       .job_count         (job_count),
+      .job_none          (job_none),
       .job_share         (job_share),
+      .sweep_end         (sweep_end),
       .pass_ready        (pass_ready[entry]),
       .may_allocate      (may_allocate[entry]),
       .second            (entry_second[entry]),
       .in_flight         (entry_in_flight[entry]),
       .discard           (entry_discard[entry]),
       .snoop_load        (snoop_load[entry]),
-      .snoop_vector      (snoop_vector),
+      .snoop_vector_n    (~snoop_vector),
       .offer_sent        (offer_sent[entry]),
       .snoop_pending     (snoop_pending[entry]),
       .vector            (entry_vector[entry]),
@@ -650,18 +687,23 @@ module hnsf_tt
       .rsp_sent          (rsp_sent[entry]),
       .rsp_request       (rsp_request[entry]),
       .rsp_opcode        (rsp_opcode[entry]),
-      .read_shared_grant (read_shared_grant[entry]),
-      .lb_loaded         (lb_loaded[entry]),
+      .rsp_shared        (read_shared_grant[entry]),
+      .rsp_last          (rsp_last[entry]),
       .lb_done           (lb_done[entry]),
       .lb_request        (lb_request[entry]),
       .lb_opcode         (lb_opcode[entry]),
-      .lb_beat           (lb_beat[entry]),
       .rsp_hit           (rsp_hit[entry]),
-      .in_rsp_opcode     (in_rsp_opcode),
-      .in_rsp_resp       (in_rsp_resp),
       .dat_hit           (dat_hit[entry]),
-      .in_dat_opcode     (in_dat_opcode),
-      .in_dat_resp       (in_dat_resp),
+      .in_snoop_resp     (in_snoop_resp),
+      .in_shared         (in_shared),
+      .in_stash_accept   (in_stash_accept),
+      .in_stash_decline  (in_stash_decline),
+      .in_write_ack      (in_write_ack),
+      .in_snoop_data     (in_snoop_data),
+      .in_copy_back      (in_copy_back),
+      .in_write_data     (in_write_data),
+      .in_last_beat      (in_last_beat),
+      .in_dirty          (in_dirty),
       .rsp_expected      (entry_rsp_expected[entry]),
       .dat_expected      (entry_dat_expected[entry]),
       .retire            (retire[entry]),
@@ -732,11 +774,25 @@ module hnsf_tt
   end
 
   always_ff @(posedge clk) begin
-    ins_line <= fill_line;
+    ins_key <= {fill_key, fill_index[3:2]};
     ins_index <= 6'(VICTIM_BASE) | {2'b00, fill_index};
   end
 
   assign insert_busy = ins_valid;
+
+  // a victim's PA[21:16] is the node's own ID, and its bank is that of its entry
+  logic [BANKS-1:0] req_bank;
+  logic [BANKS-1:0] ins_bank;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_match
+    assign req_bank[bank] = req_line[1:0] == 2'(bank);
+    assign ins_bank[bank] = ins_key[1:0] == 2'(bank);
+  end
+
+  for (genvar victim = 0; victim < VICTIMS; victim++) begin : g_victim_line
+    assign victim_line[victim] = {victim_key[victim][33:8], node_id, victim_key[victim][7:0],
+                                  2'(victim / VICTIMS_PER_BANK)};
+  end
 
   for (genvar victim = 0; victim < VICTIMS; victim++) begin : g_victim
     hnsf_tt_victim u_victim (
@@ -746,46 +802,48 @@ module hnsf_tt
       .reserve        (reserve_each[victim]),
       .unreserve      (unreserve_each[victim]),
       .fill           (fill_each[victim]),
-      .fill_line      (fill_line),
-      .fill_vector    (fill_vector),
+      .fill_key_n     (~fill_key),
+      .fill_vector_n  (~fill_vector),
       .fill_count     (fill_count),
       .free           (victim_free_each[victim]),
       .reserved       (victim_reserved_each[victim]),
-      .req_line       (req_line),
-      .ins_line       (ins_line),
+      .req_key        (req_key[35:2]),
+      .req_bank       (req_bank[victim / VICTIMS_PER_BANK]),
+      .ins_key        (ins_key[35:2]),
+      .ins_bank       (ins_bank[victim / VICTIMS_PER_BANK]),
       .req_match      (victim_req_match[victim]),
       .ins_match      (victim_ins_match[victim]),
       .inserted       (ins_victim[victim]),
       .ins_waiting    (ins_waiting),
       .ins_has_succ   (ins_has_succ),
-      .ins_succ       (ins_succ),
+      .ins_succ_n     (~ins_succ),
       .link           (link[VICTIM_BASE+victim]),
-      .link_index     (alloc_index),
+      .link_index_n   (~alloc_index),
       .ins_pred       (ins_pred[VICTIM_BASE+victim]),
-      .ins_index      (ins_index),
+      .ins_index_n    (~ins_index),
       .release_now    (release_now[VICTIM_BASE+victim]),
       .waiting_now    (victim_waiting_now[victim]),
       .has_succ       (victim_has_succ[victim]),
       .succ           (victim_succ[victim]),
       .snoop_load     (victim_snoop_load[victim]),
-      .snoop_vector   (snoop_vector),
+      .snoop_vector_n (~snoop_vector),
       .snoop_pending  (victim_snoop_pending[victim]),
       .vector         (victim_vector[victim]),
       .rsp_sent       (victim_rsp_sent[victim]),
       .rsp_request    (victim_rsp_request[victim]),
-      .lb_loaded      (victim_lb_loaded[victim]),
       .lb_done        (victim_lb_done[victim]),
       .lb_request     (victim_lb_request[victim]),
-      .lb_beat        (victim_lb_beat[victim]),
       .rsp_hit        (rsp_hit[VICTIM_BASE+victim]),
-      .in_rsp_opcode  (in_rsp_opcode),
       .dat_hit        (dat_hit[VICTIM_BASE+victim]),
-      .in_dat_opcode  (in_dat_opcode),
+      .in_snoop_resp  (in_snoop_resp),
+      .in_write_ack   (in_write_ack),
+      .in_snoop_data  (in_snoop_data),
+      .in_last_beat   (in_last_beat),
       .rsp_expected   (victim_rsp_expected[victim]),
       .dat_expected   (victim_dat_expected[victim]),
       .retire         (victim_retire[victim]),
       .done           (victim_done[victim]),
-      .line           (victim_line[victim])
+      .key            (victim_key[victim])
     );
   end
 
@@ -795,21 +853,22 @@ module hnsf_tt
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .move          (pick_move),
-    .move_line     (move_line),
+    .move_key      (move_key),
     .move_src      (move_stash ? move_tgt : move_src),
-    .move_txn      (move_stash ? (STASH_TXN_FLAG | {2'b00, pick_index}) : move_txn),
+    .move_txn      (move_stash ? (STASH_TXN_FLAG | {2'b00, pick_index}) : {1'b0, move_txn}),
     .move_skipped  (move_skipped),
+    .sweep_end     (sweep_end),
     .move_has_succ (move_has_succ),
-    .move_succ     (move_succ),
+    .move_succ_n   (~move_succ),
     .full          (tracker_full),
-    .req_line      (req_line),
-    .ins_line      (ins_line),
+    .req_key       (req_key),
+    .ins_key       (ins_key),
     .req_match     (tracker_req_match),
     .ins_match     (tracker_ins_match),
     .link          (link[TRACKER_BASE +: COMPACK_ENTRIES]),
-    .link_index    (alloc_index),
+    .link_index_n  (~alloc_index),
     .ins_pred      (ins_pred[TRACKER_BASE +: COMPACK_ENTRIES]),
-    .ins_index     (ins_index),
+    .ins_index_n   (~ins_index),
     .has_succ      (tracker_has_succ),
     .succ          (tracker_succ),
     .ack_valid     (ack_valid),

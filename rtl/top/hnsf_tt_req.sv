@@ -7,27 +7,28 @@ module hnsf_tt_req
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // allocation
+  // allocation, with the fields inverted
   input  logic        alloc,
   input  logic [2:0]  alloc_op,
-  input  logic [41:0] alloc_line,
-  input  logic [5:0]  alloc_src,
-  input  logic [7:0]  alloc_txn,
-  input  logic [5:0]  alloc_tgt,
+  input  logic [2:0]  alloc_op_n,
+  input  logic [41:0] alloc_line_n,
+  input  logic [4:0]  alloc_src_n,
+  input  logic [6:0]  alloc_txn_n,
+  input  logic [4:0]  alloc_tgt_n,
   input  logic        alloc_waiting,
 
-  // line compares, without PA[21:16], which the filter does not hold either
-  input  logic [41:0] req_line,
-  input  logic [41:0] ins_line,
+  // line compares on PA[47:22] and PA[15:6]
+  input  logic [35:0] req_key,
+  input  logic [35:0] ins_key,
   output logic        req_match,
   output logic        ins_match,
 
-  // chain
+  // chain, indices inverted
   input  logic        link,
-  input  logic [5:0]  link_index,
+  input  logic [5:0]  link_index_n,
   input  logic        ins_pred,
   input  logic        ins_ahead,
-  input  logic [5:0]  ins_index,
+  input  logic [5:0]  ins_index_n,
   input  logic        release_now,
   output logic        waiting_now,
   output logic        has_succ,
@@ -38,9 +39,11 @@ module hnsf_tt_req
   input  logic        dispatched,
   input  logic        job_hit,
   input  logic        job_skip,
-  input  logic [31:0] job_vector,
+  input  logic [31:0] job_vector_n,
   input  logic [5:0]  job_count,
+  input  logic        job_none,
   input  logic        job_share,
+  input  logic        sweep_end,
   output logic        pass_ready,
   output logic        may_allocate,
   output logic        second,
@@ -49,7 +52,7 @@ module hnsf_tt_req
 
   // snoops
   input  logic        snoop_load,
-  input  logic [31:0] snoop_vector,
+  input  logic [31:0] snoop_vector_n,
   input  logic        offer_sent,
   output logic        snoop_pending,
   output logic [31:0] vector,
@@ -58,23 +61,28 @@ module hnsf_tt_req
   // rsp out
   input  logic        rsp_sent,
   output logic        rsp_request,
-  output logic [3:0]  rsp_opcode,
-  output logic        read_shared_grant,
+  output logic [2:0]  rsp_opcode,
+  output logic        rsp_shared,
+  output logic        rsp_last,
 
   // line-buffer reads
-  input  logic        lb_loaded,
   input  logic        lb_done,
   output logic        lb_request,
-  output logic [3:0]  lb_opcode,
-  output logic        lb_beat,
+  output logic [1:0]  lb_opcode,
 
-  // inbound rsp and dat
+  // inbound messages, whose opcodes are decoded once for every entry
   input  logic        rsp_hit,
-  input  logic [3:0]  in_rsp_opcode,
-  input  logic [2:0]  in_rsp_resp,
   input  logic        dat_hit,
-  input  logic [3:0]  in_dat_opcode,
-  input  logic [2:0]  in_dat_resp,
+  input  logic        in_snoop_resp,
+  input  logic        in_shared,
+  input  logic        in_stash_accept,
+  input  logic        in_stash_decline,
+  input  logic        in_write_ack,
+  input  logic        in_snoop_data,
+  input  logic        in_copy_back,
+  input  logic        in_write_data,
+  input  logic        in_last_beat,
+  input  logic        in_dirty,
   output logic        rsp_expected,
   output logic        dat_expected,
 
@@ -82,7 +90,7 @@ module hnsf_tt_req
   input  logic        retire,
   input  logic        retire_keep,
   input  logic        ack_valid,
-  input  logic [5:0]  ack_src,
+  input  logic [4:0]  ack_src,
   input  logic [7:0]  ack_txn,
   input  logic        ack_older,
   output logic        ack_match,
@@ -95,9 +103,9 @@ module hnsf_tt_req
   output logic        valid,
   output logic [2:0]  op,
   output logic [41:0] line,
-  output logic [5:0]  src,
-  output logic [7:0]  txn,
-  output logic [5:0]  tgt,
+  output logic [4:0]  src,
+  output logic [6:0]  txn,
+  output logic [4:0]  tgt,
   output logic        skipped
 );
 
@@ -115,40 +123,48 @@ module hnsf_tt_req
   localparam logic [3:0] PH_DONE_TRACK = 4'd11;
   localparam logic [3:0] PH_COMP_ACK = 4'd12;
 
-  logic [3:0] phase;
+  // the binary code is kept, because one-hot recoding in synthesis adds nine flops to each
+  // entry
+  (* fsm_encoding = "none" *) logic [3:0] phase;
   logic       waiting;
-  logic       has_succ_next;
-  logic [5:0] succ_next;
   logic       need_pass;
   logic       dbid_need;
   logic       comp_need;
-  logic       half;
   logic       data_in;
   logic       write_valid;
   logic       snoop_data;
   logic       share;
   logic [5:0] count;
-  logic       lb_issued;
   logic       acked;
 
   logic is_read_shared;
-  logic is_read_unique;
+  logic is_read;
   logic is_evict;
   logic is_write_back;
   logic is_stash;
 
   assign is_read_shared = op == REQ_READ_SHARED[2:0];
-  assign is_read_unique = op == REQ_READ_UNIQUE[2:0];
+  assign is_read = op == REQ_READ_SHARED[2:0] || op == REQ_READ_UNIQUE[2:0];
   assign is_evict = op == REQ_EVICT[2:0];
   assign is_write_back = op == REQ_WRITE_BACK_FULL[2:0];
   assign is_stash = op == REQ_WRITE_UNIQUE_FULL_STASH[2:0];
 
   // line compares
-  assign req_match = valid && {line[41:16], line[9:0]} == {req_line[41:16], req_line[9:0]};
-  assign ins_match = valid && {line[41:16], line[9:0]} == {ins_line[41:16], ins_line[9:0]};
+  assign req_match = valid && {line[41:16], line[9:0]} == req_key;
+  assign ins_match = valid && {line[41:16], line[9:0]} == ins_key;
 
   // request fields are written once, on a clock that runs only at allocation
-  logic field_clk;
+  // Fields, the snoop vector and the successor are held inverted: the kit's flops have only
+  // an inverted output, and every one of these bits leaves the entry, which would otherwise
+  // cost an inverter per bit in each entry. The table inverts the shared inputs once.
+  logic        field_clk;
+  logic [2:0]  op_n;
+  logic [41:0] line_n;
+  logic [4:0]  src_n;
+  logic [6:0]  txn_n;
+  logic [4:0]  tgt_n;
+  logic [31:0] vector_n;
+  logic [5:0]  succ_n;
 
   hnsf_clk_gate u_field_gate (
     .clk         (clk),
@@ -158,12 +174,20 @@ module hnsf_tt_req
   );
 
   always_ff @(posedge field_clk) begin
-    op <= alloc_op;
-    line <= alloc_line;
-    src <= alloc_src;
-    txn <= alloc_txn;
-    tgt <= alloc_tgt;
+    op_n <= alloc_op_n;
+    line_n <= alloc_line_n;
+    src_n <= alloc_src_n;
+    txn_n <= alloc_txn_n;
+    tgt_n <= alloc_tgt_n;
   end
+
+  assign op = ~op_n;
+  assign line = ~line_n;
+  assign src = ~src_n;
+  assign txn = ~txn_n;
+  assign tgt = ~tgt_n;
+  assign vector = ~vector_n;
+  assign succ = ~succ_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,8 +202,6 @@ module hnsf_tt_req
   // chain
   // An entry knows its successor, and waits until its predecessor releases it.
   assign waiting_now = waiting && !release_now;
-  assign has_succ_next = has_succ || link || ins_pred;
-  assign succ_next = link ? link_index : (ins_pred ? ins_index : succ);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,13 +212,13 @@ module hnsf_tt_req
       has_succ <= 1'b0;
     end else begin
       waiting <= waiting_now || ins_ahead;
-      has_succ <= has_succ_next;
+      has_succ <= has_succ || link || ins_pred;
     end
   end
 
   always_ff @(posedge clk) begin
     if (link || ins_pred) begin
-      succ <= succ_next;
+      succ_n <= link ? link_index_n : ins_index_n;
     end
   end
 
@@ -212,20 +234,24 @@ module hnsf_tt_req
 
   assign active = valid && past && phase == PH_ACTIVE;
 
-  assign snoop_response = rsp_hit && in_rsp_opcode == RSP_SNP_RESP && active && count != '0;
-  assign stash_accept = rsp_hit && in_rsp_opcode == RSP_STASH_ACCEPT && valid && phase == PH_OFFER && !offer;
-  assign stash_decline = rsp_hit && in_rsp_opcode == RSP_STASH_DECLINE && valid && phase == PH_OFFER && !offer;
-  assign write_ack = rsp_hit && in_rsp_opcode == RSP_MEM_WRITE_ACK && valid && phase == PH_WRITE_ACK;
+  // the bank response of the pass that counts
+  logic job_load;
+
+  assign job_load = job_hit && !discard && !second;
+
+  assign snoop_response = rsp_hit && in_snoop_resp && active && count != '0;
+  assign stash_accept = rsp_hit && in_stash_accept && valid && phase == PH_OFFER && !offer;
+  assign stash_decline = rsp_hit && in_stash_decline && valid && phase == PH_OFFER && !offer;
+  assign write_ack = rsp_hit && in_write_ack && valid && phase == PH_WRITE_ACK;
   assign rsp_expected = snoop_response || stash_accept || stash_decline || write_ack;
 
-  assign snoop_response_data = dat_hit && in_dat_opcode == DAT_SNP_RESP_DATA && active && count != '0 && !is_stash;
+  assign snoop_response_data = dat_hit && in_snoop_data && active && count != '0 && !is_stash;
   assign write_data = dat_hit && valid && !dbid_need && !data_in
-                      && ((in_dat_opcode == DAT_COPY_BACK_WR_DATA && is_write_back)
-                          || (in_dat_opcode == DAT_NON_COPY_BACK_WR_DATA && is_stash));
+                      && ((in_copy_back && is_write_back) || (in_write_data && is_stash));
   assign dat_expected = snoop_response_data || write_data;
 
-  // two beats make a line, and the second one completes it
-  assign responses = 2'(snoop_response) + 2'(snoop_response_data && half);
+  // a line is two beats, and the second one completes a snoop response with data
+  assign responses = 2'(snoop_response) + 2'(snoop_response_data && in_last_beat);
 
   // bank pass
   assign pass_ready = valid && need_pass && !waiting && !in_flight;
@@ -240,49 +266,51 @@ module hnsf_tt_req
   logic want_comp;
   logic want_mem_write;
 
-  assign want_mem_read = phase == PH_MEM_READ;
+  // a read with nothing to snoop asks for its MemRead in the cycle of its bank response,
+  // which the rsp unit serves no earlier than the next cycle, in the MemRead phase
+  assign want_mem_read = phase == PH_MEM_READ || (phase == PH_ACTIVE && is_read && job_load && job_none);
   assign want_comp = phase == PH_EVICT_COMP || comp_need;
   assign want_mem_write = phase == PH_MEM_WRITE && !comp_need;
   assign rsp_request = valid && !waiting && (dbid_need || want_mem_read || want_comp || want_mem_write);
-  assign read_shared_grant = is_read_shared && share;
+  assign rsp_shared = is_read_shared && share;
+  assign rsp_last = want_mem_read || phase == PH_EVICT_COMP;
 
   always_comb begin
     if (dbid_need) begin
-      rsp_opcode = is_write_back ? RSP_COMP_DBID : RSP_DBID;
+      rsp_opcode = is_write_back ? RSP_COMP_DBID[2:0] : RSP_DBID[2:0];
     end else if (want_mem_read) begin
-      rsp_opcode = RSP_MEM_READ;
+      rsp_opcode = RSP_MEM_READ[2:0];
     end else if (want_comp) begin
-      rsp_opcode = RSP_COMP;
+      rsp_opcode = RSP_COMP[2:0];
     end else begin
-      rsp_opcode = RSP_MEM_WRITE;
+      rsp_opcode = RSP_MEM_WRITE[2:0];
     end
   end
 
-  // line-buffer reads
-  assign lb_request = valid && !waiting && !lb_issued
+  // line-buffer reads, both beats of a line in one request
+  assign lb_request = valid && !waiting
                       && (phase == PH_COMP_DATA || phase == PH_WRITE_DATA || (phase == PH_STASH_DATA && !comp_need));
 
   always_comb begin
     if (phase == PH_COMP_DATA) begin
-      lb_opcode = DAT_COMP_DATA;
+      lb_opcode = DAT_COMP_DATA[1:0];
     end else if (phase == PH_STASH_DATA) begin
-      lb_opcode = DAT_STASH_DATA;
+      lb_opcode = DAT_STASH_DATA[1:0];
     end else begin
-      lb_opcode = DAT_MEM_WR_DATA;
+      lb_opcode = DAT_MEM_WR_DATA[1:0];
     end
   end
 
-  // CompAck, which may come before the transaction completes
+  // CompAck, which a ReadShared may receive before its MemWriteAck
   logic       ack_ready;
-  logic [5:0] ack_expect_src;
+  logic [4:0] ack_expect_src;
   logic [7:0] ack_expect_txn;
 
   assign ack_ready = phase == PH_DONE_TRACK || phase == PH_COMP_ACK
                      || (is_read_shared && snoop_data
-                         && (phase == PH_MEM_WRITE || phase == PH_WRITE_DATA || phase == PH_WRITE_ACK))
-                     || (phase == PH_STASH_DATA && lb_issued);
+                         && (phase == PH_MEM_WRITE || phase == PH_WRITE_DATA || phase == PH_WRITE_ACK));
   assign ack_expect_src = is_stash ? tgt : src;
-  assign ack_expect_txn = is_stash ? (STASH_TXN_FLAG | 8'(INDEX)) : txn;
+  assign ack_expect_txn = is_stash ? (STASH_TXN_FLAG | 8'(INDEX)) : {1'b0, txn};
   assign ack_match = ack_valid && valid && ack_ready && !acked
                      && ack_expect_src == ack_src && ack_expect_txn == ack_txn;
   assign ack_hold = phase == PH_DONE_TRACK || phase == PH_COMP_ACK;
@@ -330,6 +358,11 @@ module hnsf_tt_req
         end
       end
 
+      // the sweep erased whatever this transaction recorded
+      if (sweep_end) begin
+        skipped <= 1'b1;
+      end
+
       // a victim that goes first makes this entry repeat its pass
       if (ins_ahead) begin
         need_pass <= 1'b1;
@@ -346,10 +379,7 @@ module hnsf_tt_req
   end
 
   // snoop vector, loaded by the job stage and then by the fan-out as targets are sent
-  logic job_load;
   logic vector_clk;
-
-  assign job_load = job_hit && !discard && !second;
 
   hnsf_clk_gate u_vector_gate (
     .clk         (clk),
@@ -359,7 +389,7 @@ module hnsf_tt_req
   );
 
   always_ff @(posedge vector_clk) begin
-    vector <= job_load ? job_vector : snoop_vector;
+    vector_n <= job_load ? job_vector_n : snoop_vector_n;
   end
 
   always_ff @(posedge clk) begin
@@ -383,31 +413,26 @@ module hnsf_tt_req
       if (job_load && job_share) begin
         share <= 1'b1;
       end
-      if (snoop_response && in_rsp_resp == RESP_SC) begin
+      if (snoop_response && in_shared) begin
         share <= 1'b1;
       end
-      if (snoop_response_data && half) begin
+      if (snoop_response_data && in_last_beat) begin
         snoop_data <= 1'b1;
       end
     end
   end
 
-  // inbound data beats
+  // write data; only a copy-back with Resp UD is written to memory
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half <= 1'b0;
       data_in <= 1'b0;
       write_valid <= 1'b0;
     end else if (alloc) begin
-      half <= 1'b0;
       data_in <= 1'b0;
       write_valid <= 1'b0;
-    end else if (snoop_response_data || write_data) begin
-      half <= !half;
-      if (write_data && half) begin
-        data_in <= 1'b1;
-        write_valid <= in_dat_resp != RESP_I;
-      end
+    end else if (write_data && in_last_beat) begin
+      data_in <= 1'b1;
+      write_valid <= in_dirty;
     end
   end
 
@@ -418,9 +443,9 @@ module hnsf_tt_req
     phase_next = phase;
     case (phase)
       PH_ACTIVE: begin
-        if ((is_read_shared || is_read_unique) && job_load && job_count == '0) begin
+        if (is_read && job_load && job_none) begin
           phase_next = PH_MEM_READ;
-        end else if ((is_read_shared || is_read_unique) && past && count == '0) begin
+        end else if (is_read && past && count == '0) begin
           phase_next = snoop_data ? PH_COMP_DATA : PH_MEM_READ;
         end else if (is_evict && past && !in_flight) begin
           phase_next = PH_EVICT_COMP;
@@ -521,21 +546,6 @@ module hnsf_tt_req
         if (offer_sent) begin
           offer <= 1'b0;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lb_issued <= 1'b0;
-      lb_beat <= 1'b0;
-    end else if (alloc || lb_done) begin
-      lb_issued <= 1'b0;
-      lb_beat <= 1'b0;
-    end else if (lb_loaded) begin
-      lb_beat <= 1'b1;
-      if (lb_beat) begin
-        lb_issued <= 1'b1;
       end
     end
   end

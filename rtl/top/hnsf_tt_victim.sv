@@ -9,27 +9,30 @@ module hnsf_tt_victim
   input  logic        reserve,
   input  logic        unreserve,
   input  logic        fill,
-  input  logic [41:0] fill_line,
-  input  logic [31:0] fill_vector,
+  input  logic [33:0] fill_key_n,
+  input  logic [31:0] fill_vector_n,
   input  logic [5:0]  fill_count,
   output logic        free,
   output logic        reserved,
 
-  // line compares
-  input  logic [41:0] req_line,
-  input  logic [41:0] ins_line,
+  // line compares on PA[47:22] and PA[15:8]; the bank is the entry's own and is compared
+  // once for the four entries of a bank
+  input  logic [33:0] req_key,
+  input  logic        req_bank,
+  input  logic [33:0] ins_key,
+  input  logic        ins_bank,
   output logic        req_match,
   output logic        ins_match,
 
-  // chain, set up in the cycle after the fill
+  // chain, set up in the cycle after the fill, indices inverted
   input  logic        inserted,
   input  logic        ins_waiting,
   input  logic        ins_has_succ,
-  input  logic [5:0]  ins_succ,
+  input  logic [5:0]  ins_succ_n,
   input  logic        link,
-  input  logic [5:0]  link_index,
+  input  logic [5:0]  link_index_n,
   input  logic        ins_pred,
-  input  logic [5:0]  ins_index,
+  input  logic [5:0]  ins_index_n,
   input  logic        release_now,
   output logic        waiting_now,
   output logic        has_succ,
@@ -37,30 +40,30 @@ module hnsf_tt_victim
 
   // snoops
   input  logic        snoop_load,
-  input  logic [31:0] snoop_vector,
+  input  logic [31:0] snoop_vector_n,
   output logic        snoop_pending,
   output logic [31:0] vector,
 
   // rsp out and line-buffer reads
   input  logic        rsp_sent,
   output logic        rsp_request,
-  input  logic        lb_loaded,
   input  logic        lb_done,
   output logic        lb_request,
-  output logic        lb_beat,
 
-  // inbound rsp and dat
+  // inbound messages, whose opcodes are decoded once for every entry
   input  logic        rsp_hit,
-  input  logic [3:0]  in_rsp_opcode,
   input  logic        dat_hit,
-  input  logic [3:0]  in_dat_opcode,
+  input  logic        in_snoop_resp,
+  input  logic        in_write_ack,
+  input  logic        in_snoop_data,
+  input  logic        in_last_beat,
   output logic        rsp_expected,
   output logic        dat_expected,
 
   // completion
   input  logic        retire,
   output logic        done,
-  output logic [41:0] line
+  output logic [33:0] key
 );
 
   localparam logic [2:0] ST_FREE = 3'd0;
@@ -74,13 +77,9 @@ module hnsf_tt_victim
 
   logic [2:0] state;
   logic       live;
-  logic       has_succ_next;
-  logic [5:0] succ_next;
   logic       waiting;
   logic [5:0] count;
-  logic       half;
   logic       snoop_data;
-  logic       lb_issued;
 
   assign free = state == ST_FREE;
   assign reserved = state == ST_RESERVED;
@@ -88,8 +87,8 @@ module hnsf_tt_victim
   assign done = state == ST_DONE;
 
   // the victim in its insertion cycle is compared by the bypass instead
-  assign req_match = live && {line[41:16], line[9:0]} == {req_line[41:16], req_line[9:0]};
-  assign ins_match = live && {line[41:16], line[9:0]} == {ins_line[41:16], ins_line[9:0]};
+  assign req_match = live && req_bank && key == req_key;
+  assign ins_match = live && ins_bank && key == ins_key;
 
   // inbound messages
   logic snooping;
@@ -99,17 +98,17 @@ module hnsf_tt_victim
   logic [1:0] responses;
 
   assign snooping = state == ST_SNOOP && count != '0;
-  assign snoop_response = rsp_hit && in_rsp_opcode == RSP_SNP_RESP && snooping;
-  assign write_ack = rsp_hit && in_rsp_opcode == RSP_MEM_WRITE_ACK && state == ST_WRITE_ACK;
+  assign snoop_response = rsp_hit && in_snoop_resp && snooping;
+  assign write_ack = rsp_hit && in_write_ack && state == ST_WRITE_ACK;
   assign rsp_expected = snoop_response || write_ack;
-  assign snoop_response_data = dat_hit && in_dat_opcode == DAT_SNP_RESP_DATA && snooping;
+  assign snoop_response_data = dat_hit && in_snoop_data && snooping;
   assign dat_expected = snoop_response_data;
-  assign responses = 2'(snoop_response) + 2'(snoop_response_data && half);
+  assign responses = 2'(snoop_response) + 2'(snoop_response_data && in_last_beat);
 
   // outbound requests
   assign snoop_pending = state == ST_SNOOP && !waiting && vector != '0;
   assign rsp_request = state == ST_MEM_WRITE;
-  assign lb_request = state == ST_WRITE_DATA && !lb_issued;
+  assign lb_request = state == ST_WRITE_DATA;
 
   // state
   always_ff @(posedge clk) begin
@@ -163,15 +162,24 @@ module hnsf_tt_victim
     end
   end
 
-  // line and vector clocks run only when they are written
-  logic line_clk;
-  logic vector_clk;
+  // key and vector clocks run only when they are written
+  // The key, the vector and the successor are held inverted, as in the request entries,
+  // because every bit of them leaves the entry.
+  logic        key_clk;
+  logic        vector_clk;
+  logic [33:0] key_n;
+  logic [31:0] vector_n;
+  logic [5:0]  succ_n;
 
-  hnsf_clk_gate u_line_gate (
+  assign key = ~key_n;
+  assign vector = ~vector_n;
+  assign succ = ~succ_n;
+
+  hnsf_clk_gate u_key_gate (
     .clk         (clk),
     .enable      (fill),
     .test_enable (scan_en),
-    .gated_clk   (line_clk)
+    .gated_clk   (key_clk)
   );
 
   hnsf_clk_gate u_vector_gate (
@@ -181,12 +189,12 @@ module hnsf_tt_victim
     .gated_clk   (vector_clk)
   );
 
-  always_ff @(posedge line_clk) begin
-    line <= fill_line;
+  always_ff @(posedge key_clk) begin
+    key_n <= fill_key_n;
   end
 
   always_ff @(posedge vector_clk) begin
-    vector <= fill ? fill_vector : snoop_vector;
+    vector_n <= fill ? fill_vector_n : snoop_vector_n;
   end
 
   always_ff @(posedge clk) begin
@@ -201,8 +209,6 @@ module hnsf_tt_victim
 
   // chain
   assign waiting_now = waiting && !release_now;
-  assign has_succ_next = inserted ? (ins_has_succ || link) : (has_succ || link || ins_pred);
-  assign succ_next = link ? link_index : (ins_pred ? ins_index : (inserted ? ins_succ : succ));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,47 +216,27 @@ module hnsf_tt_victim
       has_succ <= 1'b0;
     end else if (inserted) begin
       waiting <= ins_waiting && !release_now;
-      has_succ <= has_succ_next;
+      has_succ <= ins_has_succ || link;
     end else begin
       waiting <= waiting_now;
-      has_succ <= has_succ_next;
+      has_succ <= has_succ || link || ins_pred;
     end
   end
 
   always_ff @(posedge clk) begin
     if (inserted || link || ins_pred) begin
-      succ <= succ_next;
+      succ_n <= link ? link_index_n : (ins_pred ? ins_index_n : ins_succ_n);
     end
   end
 
-  // data and memory write
+  // dirty data goes to memory
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half <= 1'b0;
       snoop_data <= 1'b0;
     end else if (fill) begin
-      half <= 1'b0;
       snoop_data <= 1'b0;
-    end else if (snoop_response_data) begin
-      half <= !half;
-      if (half) begin
-        snoop_data <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lb_issued <= 1'b0;
-      lb_beat <= 1'b0;
-    end else if (fill) begin
-      lb_issued <= 1'b0;
-      lb_beat <= 1'b0;
-    end else if (lb_loaded) begin
-      lb_beat <= 1'b1;
-      if (lb_beat) begin
-        lb_issued <= 1'b1;
-      end
+    end else if (snoop_response_data && in_last_beat) begin
+      snoop_data <= 1'b1;
     end
   end
 
