@@ -11,3 +11,4 @@ top-03-region-check,hnsf_top,detail_place (failed DPL-0033),-466.8,-672884.9,,,,
 top-04-placed,hnsf_top,detail_place,-391.0,-861138.1,28.0,101972,,78818,77309
 bank-07-no-slvt,hnsf_bank,detail_place,20.6,0.0,18.0,0,,7676,13732
 top-05-real-rtl,hnsf_top,detail_place,-362.7,-190859.3,37.7,86399,,78170,71456
+top-06-lean-rtl,hnsf_top,detail_place,-69.1,-226.3,18.1,27999,,74834,45285
