@@ -25,13 +25,25 @@ add_power_state SS_BANKS -state OFF {-supply_expr {power == OFF && ground == FUL
 add_power_state SS_ALWAYS_ON -state ON {-supply_expr {power == FULL_ON && ground == FULL_ON}}
 
 # Isolation of every bank output is already in the RTL: the hnsf_bank_clamp
-# instances u_clamp0 to u_clamp3 AND each output with the inverted clamp
-# enable in the always-on domain, and scan_en also opens them for shift with
-# the banks powered. The strategy describes those clamps, and no tool is to
-# insert isolation cells for it.
-set_isolation ISO_BANKS -domain PD_BANKS -applies_to outputs \
+# instances u_clamp0 to u_clamp3, in the always-on domain, AND each output with
+# the inverted clamp enable that each wrapper holds in a flop of its own, and
+# scan_en also opens them for shift with the banks powered. The strategies
+# describe those clamps, and no tool is to insert isolation cells for them.
+set_isolation ISO_BANK0 -domain PD_BANKS -elements {u_bank0} -applies_to outputs \
   -isolation_supply SS_ALWAYS_ON -clamp_value 0 \
-  -isolation_signal u_pwr_seq/clamp_en -isolation_sense high \
+  -isolation_signal u_clamp0/clamp_en -isolation_sense high \
+  -location parent
+set_isolation ISO_BANK1 -domain PD_BANKS -elements {u_bank1} -applies_to outputs \
+  -isolation_supply SS_ALWAYS_ON -clamp_value 0 \
+  -isolation_signal u_clamp1/clamp_en -isolation_sense high \
+  -location parent
+set_isolation ISO_BANK2 -domain PD_BANKS -elements {u_bank2} -applies_to outputs \
+  -isolation_supply SS_ALWAYS_ON -clamp_value 0 \
+  -isolation_signal u_clamp2/clamp_en -isolation_sense high \
+  -location parent
+set_isolation ISO_BANK3 -domain PD_BANKS -elements {u_bank3} -applies_to outputs \
+  -isolation_supply SS_ALWAYS_ON -clamp_value 0 \
+  -isolation_signal u_clamp3/clamp_en -isolation_sense high \
   -location parent
 
 # Inputs of the banks need no isolation, since the always-on side drives them.

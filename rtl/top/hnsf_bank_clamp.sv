@@ -1,7 +1,9 @@
 // kept whole, so that the flow can place the clamps at the bank edge and check them
 (* keep_hierarchy *)
 module hnsf_bank_clamp (
-  input  logic        clamp_en,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clamp_next,
   input  logic        scan_en,
 
   // bank side, switched supply
@@ -39,7 +41,18 @@ module hnsf_bank_clamp (
   output logic [3:0]  clamped_scan_out
 );
 
+  logic clamp_en;
   logic pass;
+
+  // A copy of the sequencer's enable, placed with the clamps, so that the enable
+  // does not cross the die to every bank edge within the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_en <= 1'b1;
+    end else begin
+      clamp_en <= clamp_next;
+    end
+  end
 
   // open during shift, because the enable flop is itself on a scan chain
   assign pass = !clamp_en || scan_en;

@@ -22,6 +22,7 @@ module hnsf_pwr_seq
   // banks, through their clamps
   output logic                   bank_rst_n,
   output logic                   clamp_en,
+  output logic                   clamp_next,
   output logic                   clr_start,
   output logic                   bist_start,
   input  logic [BANKS-1:0]       bank_ready,
@@ -207,6 +208,9 @@ module hnsf_pwr_seq
     endcase
   end
 
+  // The clamps keep copies of the enable, each by its own bank, and load them from here.
+  assign clamp_next = state_next == SEQ_BANK_RESET || state_next == SEQ_OFF || state_next == SEQ_HOLD;
+
   // state and outputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,7 +234,7 @@ module hnsf_pwr_seq
       mode <= mode_next;
       pm_filtered <= mode_next == MODE_FILTERED;
       dispatch_enable <= state_next == SEQ_TRACK || state_next == SEQ_FILTER;
-      clamp_en <= state_next == SEQ_BANK_RESET || state_next == SEQ_OFF || state_next == SEQ_HOLD;
+      clamp_en <= clamp_next;
       if (state_next == SEQ_OFF || state_next == SEQ_HOLD) begin
         bank_rst_n <= 1'b0;
       end else if (state == SEQ_WAKE) begin

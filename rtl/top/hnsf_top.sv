@@ -132,6 +132,7 @@ module hnsf_top
   logic                          parity_broadcast;
   logic                          bank_rst_n;
   logic                          clamp_en;
+  logic                          clamp_next;
   logic                          clr_start;
   logic                          bist_start;
 
@@ -327,6 +328,7 @@ module hnsf_top
     .sweep_end        (sweep_end),
     .bank_rst_n       (bank_rst_n),
     .clamp_en         (clamp_en),
+    .clamp_next       (clamp_next),
     .clr_start        (clr_start),
     .bist_start       (bist_start),
     .bank_ready       (bank_req_ready),
@@ -451,7 +453,9 @@ module hnsf_top
   );
 
   hnsf_bank_clamp u_clamp0 (
-    .clamp_en                    (clamp_en),
+    .clk                         (clk),
+    .rst_n                       (core_rst_n),
+    .clamp_next                  (clamp_next),
     .scan_en                     (scan_en),
     .req_ready                   (raw_req_ready[0]),
     .rsp_valid                   (raw_rsp_valid[0]),
@@ -517,7 +521,9 @@ module hnsf_top
   );
 
   hnsf_bank_clamp u_clamp1 (
-    .clamp_en                    (clamp_en),
+    .clk                         (clk),
+    .rst_n                       (core_rst_n),
+    .clamp_next                  (clamp_next),
     .scan_en                     (scan_en),
     .req_ready                   (raw_req_ready[1]),
     .rsp_valid                   (raw_rsp_valid[1]),
@@ -583,7 +589,9 @@ module hnsf_top
   );
 
   hnsf_bank_clamp u_clamp2 (
-    .clamp_en                    (clamp_en),
+    .clk                         (clk),
+    .rst_n                       (core_rst_n),
+    .clamp_next                  (clamp_next),
     .scan_en                     (scan_en),
     .req_ready                   (raw_req_ready[2]),
     .rsp_valid                   (raw_rsp_valid[2]),
@@ -649,7 +657,9 @@ module hnsf_top
   );
 
   hnsf_bank_clamp u_clamp3 (
-    .clamp_en                    (clamp_en),
+    .clk                         (clk),
+    .rst_n                       (core_rst_n),
+    .clamp_next                  (clamp_next),
     .scan_en                     (scan_en),
     .req_ready                   (raw_req_ready[3]),
     .rsp_valid                   (raw_rsp_valid[3]),
