@@ -261,6 +261,14 @@ into a hit per entry, and the shared inputs of the entries are inverted once.
      - PA[47:22] and PA[15:6], expected SrcID (5 bits) and TxnID, successor
      - REQ line and victim line; CompAck
 
+The victim line is compared in the cycle in which the victim is filled, and each entry
+registers the result for the insertion in the next cycle. A request allocated in the
+fill cycle, and a line that moves into the CompAck tracker then, are compared with their
+incoming line. A request on the victim's line that is allocated in the insertion cycle
+links behind the tail of the line without waiting for the insertion. When the victim
+joins behind that same entry, the entry's successor becomes the victim and the request
+becomes the victim's successor.
+
 The kit's flops have only an inverted output, and synthesis keeps the hierarchy, so a
 flop that drives a module output costs an inverter. The fields, snoop vectors and
 successors of the entries, and the bank request registers, are therefore held
@@ -364,9 +372,8 @@ three stages:
      - round robin over the request entries and over the victim entries, the two
        groups taking turns
    * - serve
-     - the picked entry, and a copy of its snoop vector
-     - lowest target of the copy, target and transaction index encoded, line address
-       and opcode selected
+     - the picked entry, a copy of its snoop vector and the copy's lowest target
+     - target and transaction index encoded, line address and opcode selected
    * - output
      - the SNP flit
      - held until the mesh interface has a credit for it
@@ -374,6 +381,14 @@ three stages:
 The served entry's vector is written back without the target that was sent. When the
 same entry is picked in the next cycle, its vector in the table is still one target
 behind, so the serve stage takes its own copy instead. A job that ends while it is
-being picked again costs up to two empty cycles, which send nothing. No path from a flop to
-the output register runs through more than one 32-bit priority pick, one encoder and
-the opcode and target selection.
+being picked again costs up to two empty cycles, which send nothing. The lowest target
+is found while the copy is loaded, so no path from a flop to the output register runs
+through a 32-bit priority pick, only through one encoder and the opcode and target
+selection.
+
+The job stage looks for the first target only in a filtered snoop set. A broadcast set
+always starts at cluster 0, or at cluster 1 when cluster 0 is the requester of a read,
+and a response and a skipped pass are each worked out in full before the response
+selects between them. The job stage keeps only the strobe of a first snoop that the
+fan-out took, and reads the target back from the fan-out's register when it writes the
+remaining targets to the entry.

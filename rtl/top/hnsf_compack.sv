@@ -18,7 +18,7 @@ module hnsf_compack
 
   // line compares on PA[47:22] and PA[15:6]
   input  logic [35:0]                      req_key,
-  input  logic [35:0]                      ins_key,
+  input  logic [35:0]                      fill_key,
   output logic [COMPACK_ENTRIES-1:0]       req_match,
   output logic [COMPACK_ENTRIES-1:0]       ins_match,
 
@@ -55,6 +55,11 @@ module hnsf_compack
 
   assign full = !slot_any;
 
+  // victim line, compared in the fill cycle with the line held from the next cycle
+  logic move_fill_match;
+
+  assign move_fill_match = move_key == fill_key;
+
   for (genvar entry = 0; entry < COMPACK_ENTRIES; entry++) begin : g_entry
     logic        take;
     logic        field_clk;
@@ -62,10 +67,11 @@ module hnsf_compack
     logic [4:0]  src;
     logic [7:0]  txn;
     logic [5:0]  succ_n;
+    logic        ins_hit;
 
     assign take = move && slot_onehot[entry];
     assign req_match[entry] = valid[entry] && key == req_key;
-    assign ins_match[entry] = valid[entry] && key == ins_key;
+    assign ins_match[entry] = valid[entry] && ins_hit;
     assign ack_match[entry] = ack_valid && valid[entry] && src == ack_src && txn == ack_txn;
 
     hnsf_clk_gate u_field_gate (
@@ -82,21 +88,33 @@ module hnsf_compack
     end
 
     always_ff @(posedge clk) begin
+      ins_hit <= slot_onehot[entry] ? move_fill_match : key == fill_key;
+    end
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[entry] <= 1'b0;
         skipped[entry] <= 1'b0;
-        has_succ[entry] <= 1'b0;
       end else if (take) begin
         valid[entry] <= 1'b1;
         skipped[entry] <= move_skipped || sweep_end;
+      end else if (ack_free[entry]) begin
+        valid[entry] <= 1'b0;
+        skipped[entry] <= 1'b0;
+      end else if (sweep_end) begin
+        skipped[entry] <= 1'b1;
+      end
+    end
+
+    // The free slot loads the successor of every move candidate, so that the move decision
+    // stays off the successor path. A slot that is not taken stays invalid, and its
+    // successor is never read.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        has_succ[entry] <= 1'b0;
+      end else if (slot_onehot[entry]) begin
         has_succ[entry] <= move_has_succ;
       end else begin
-        if (ack_free[entry]) begin
-          valid[entry] <= 1'b0;
-          skipped[entry] <= 1'b0;
-        end else if (sweep_end) begin
-          skipped[entry] <= 1'b1;
-        end
         has_succ[entry] <= has_succ[entry] || link[entry] || ins_pred[entry];
       end
     end
@@ -104,10 +122,10 @@ module hnsf_compack
     // the successor is held inverted, as in the request entries, because it leaves the
     // tracker
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (slot_onehot[entry]) begin
         succ_n <= move_succ_n;
       end else if (link[entry] || ins_pred[entry]) begin
-        succ_n <= link[entry] ? link_index_n : ins_index_n;
+        succ_n <= ins_pred[entry] ? ins_index_n : link_index_n;
       end
     end
 

@@ -151,6 +151,7 @@ module hnsf_engine
   logic [31:0]                   first_target;
   logic [3:0]                    first_opcode;
   logic                          first_taken;
+  logic [31:0]                   taken_target;
 
   // error events
   logic                          req_error;
@@ -331,6 +332,7 @@ module hnsf_engine
     .first_target             (first_target),
     .first_opcode             (first_opcode),
     .first_taken              (first_taken),
+    .taken_target             (taken_target),
     .victim_reserved          (victim_reserved),
     .victim_unreserve         (victim_unreserve),
     .victim_fill              (victim_fill),
@@ -367,6 +369,7 @@ module hnsf_engine
     .first_target         (first_target),
     .first_opcode         (first_opcode),
     .first_taken          (first_taken),
+    .taken_target         (taken_target),
     .snp_out_valid        (snp_out_valid),
     .snp_out_flit         (snp_out_flit),
     .snp_out_ready        (snp_out_ready)

@@ -48,6 +48,7 @@ module hnsf_engine_job
   output logic [31:0]                   first_target,
   output logic [3:0]                    first_opcode,
   input  logic                          first_taken,
+  input  logic [31:0]                   taken_target,
 
   // victims
   input  logic [BANKS-1:0]              victim_reserved,
@@ -114,11 +115,14 @@ module hnsf_engine_job
   logic [31:0] response_victim_presence;
   logic [1:0]  response_parity;
 
+  // response has its own flop to keep the OR of the strobes off the job stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       captured_valid <= '0;
+      response <= 1'b0;
     end else begin
       captured_valid <= bank_rsp_valid;
+      response <= bank_rsp_valid != '0;
     end
   end
 
@@ -133,7 +137,6 @@ module hnsf_engine_job
   end
 
   assign response_seen = captured_valid;
-  assign response = captured_valid != '0;
 
   hnsf_engine_encode #(.N(BANKS), .W(2)) u_response_bank (
     .onehot (captured_valid),
@@ -142,80 +145,124 @@ module hnsf_engine_job
 
   // stage a
   // A skip is taken only in a cycle with neither a bank response nor a victim insertion.
+  // The response and the skip token are each worked out in full, and the response
+  // selects between them at the end, so that no decode waits for the choice.
   logic        job;
   logic [5:0]  job_index;
   logic [1:0]  job_class;
-  logic [4:0]  job_src;
   logic [TT_DEPTH-1:0] job_onehot;
+  logic [TT_DEPTH-1:0] response_onehot;
+  logic [TT_DEPTH-1:0] skip_onehot;
+  logic        response_expected;
+  logic        skip_expected;
+  logic        response_discard;
+  logic        skip_discard;
   logic        expected;
-  logic        sel_discard;
 
   assign skip_take = skip_valid && !response && !insert_busy;
   assign job = response || skip_take;
   assign job_index = response ? response_id : skip_index;
   assign job_class = response ? accept_class : skip_class;
-  assign job_src = response ? accept_src : skip_src;
 
   for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_job_decode
-    assign job_onehot[entry] = job && job_index == 6'(entry);
+    assign response_onehot[entry] = response_id == 6'(entry);
+    assign skip_onehot[entry] = skip_index == 6'(entry);
   end
 
+  assign job_onehot = response ? response_onehot : (skip_take ? skip_onehot : '0);
+
   always_comb begin
-    expected = 1'b0;
-    sel_discard = 1'b0;
+    response_expected = 1'b0;
+    skip_expected = 1'b0;
+    response_discard = 1'b0;
+    skip_discard = 1'b0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
-      expected = expected | (job_onehot[entry] & entry_valid[entry] & entry_in_flight[entry]);
-      sel_discard = sel_discard | (job_onehot[entry] & entry_discard[entry]);
+      response_expected = response_expected | (response_onehot[entry] & entry_valid[entry] & entry_in_flight[entry]);
+      skip_expected = skip_expected | (skip_onehot[entry] & entry_valid[entry] & entry_in_flight[entry]);
+      response_discard = response_discard | (response_onehot[entry] & entry_discard[entry]);
+      skip_discard = skip_discard | (skip_onehot[entry] & entry_discard[entry]);
     end
   end
+
+  assign expected = response ? response_expected : (skip_take && skip_expected);
 
   // snoop set, fixed by the mode now in force
   // A skipped pass takes the broadcast set, and so does a response with a tag- or state-slice
   // parity error, whose hit and presence cannot be trusted.
-  logic        trusted;
   logic        filtered;
   logic        owned;
-  logic [31:0] requester;
+  logic [31:0] response_requester;
+  logic [31:0] skip_requester;
   logic [31:0] others;
+  logic [31:0] filtered_vector;
+  logic [31:0] response_vector;
+  logic [31:0] skip_vector;
   logic [31:0] vector;
 
-  assign trusted = response && !response_parity[1];
-  assign filtered = mode == MODE_FILTERED && trusted;
+  assign filtered = mode == MODE_FILTERED && !response_parity[1];
   assign owned = response_state == ST_E || response_state == ST_M;
-  assign requester = 32'b1 << job_src;
-  assign others = response_presence & ~requester;
+  assign response_requester = 32'b1 << accept_src;
+  assign skip_requester = 32'b1 << skip_src;
+  assign others = response_presence & ~response_requester;
 
   always_comb begin
-    case (job_class)
-      CLASS_READ_SHARED: vector = filtered ? (owned ? others : '0) : ~requester;
-      CLASS_READ_UNIQUE: vector = filtered ? others : ~requester;
-      CLASS_STASH: vector = filtered ? response_presence : '1;
-      default: vector = '0;
+    case (accept_class)
+      CLASS_READ_SHARED: filtered_vector = owned ? others : '0;
+      CLASS_READ_UNIQUE: filtered_vector = others;
+      CLASS_STASH: filtered_vector = response_presence;
+      default: filtered_vector = '0;
     endcase
   end
 
+  always_comb begin
+    case (accept_class)
+      CLASS_READ_SHARED, CLASS_READ_UNIQUE: response_vector = filtered ? filtered_vector : ~response_requester;
+      CLASS_STASH: response_vector = filtered ? filtered_vector : '1;
+      default: response_vector = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (skip_class)
+      CLASS_READ_SHARED, CLASS_READ_UNIQUE: skip_vector = ~skip_requester;
+      CLASS_STASH: skip_vector = '1;
+      default: skip_vector = '0;
+    endcase
+  end
+
+  assign vector = response ? response_vector : skip_vector;
+
   // first target
-  logic [31:0] vector_first;
-  logic        vector_any;
-  logic [4:0]  first_index;
-  logic        live;
+  // Only a filtered set needs the priority search. Every broadcast set starts at cluster 0,
+  // or at cluster 1 when cluster 0 is the requester of a read.
+  logic [31:0] filtered_first;
+  logic        filtered_any;
+  logic [31:0] response_broadcast_first;
+  logic [31:0] skip_broadcast_first;
+  logic [31:0] response_first;
+  logic        response_any;
+  logic        skip_any;
+  logic        response_live;
+  logic        skip_live;
 
   hnsf_engine_first #(.N(32)) u_first (
-    .bits  (vector),
-    .first (vector_first),
+    .bits  (filtered_vector),
+    .first (filtered_first),
     .above (),
-    .any   (vector_any)
+    .any   (filtered_any)
   );
 
-  hnsf_engine_encode #(.N(32), .W(5)) u_first_index (
-    .onehot (vector_first),
-    .index  (first_index)
-  );
+  assign response_broadcast_first = (accept_class != CLASS_STASH && accept_src == '0) ? 32'd2 : 32'd1;
+  assign skip_broadcast_first = (skip_class != CLASS_STASH && skip_src == '0) ? 32'd2 : 32'd1;
+  assign response_first = filtered ? filtered_first : response_broadcast_first;
+  assign response_any = filtered ? filtered_any : accept_class != CLASS_NONE;
+  assign skip_any = skip_class != CLASS_NONE;
+  assign response_live = response_expected && !response_discard;
+  assign skip_live = skip_take && skip_expected && !skip_discard;
 
-  assign live = expected && !sel_discard;
-  assign first_valid = vector_any && live;
+  assign first_valid = response ? response_any && response_live : skip_any && skip_live;
   assign first_entry = job_onehot;
-  assign first_target = vector_first;
+  assign first_target = response ? response_first : skip_broadcast_first;
 
   always_comb begin
     case (job_class)
@@ -226,15 +273,14 @@ module hnsf_engine_job
   end
 
   // stage b, where the entry takes its snoop set
+  // The fan-out still holds the first target when it took one, so only the strobe is kept.
   logic        stage_valid;
   logic [5:0]  stage_index;
   logic [31:0] stage_vector;
-  logic [4:0]  stage_first;
   logic        stage_taken;
   logic        stage_skip;
   logic        stage_share;
   logic [TT_DEPTH-1:0] stage_onehot;
-  logic [31:0] taken_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,25 +293,19 @@ module hnsf_engine_job
   always_ff @(posedge clk) begin
     stage_index <= job_index;
     stage_vector <= vector;
-    stage_first <= first_index;
     stage_taken <= first_taken;
     stage_skip <= !response;
-    stage_share <= trusted && others != '0;
+    stage_share <= response && !response_parity[1] && others != '0;
   end
 
   for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_stage_decode
     assign stage_onehot[entry] = stage_valid && stage_index == 6'(entry);
   end
 
-  always_comb begin
-    taken_onehot = '0;
-    taken_onehot[stage_first] = stage_taken;
-  end
-
   assign job_hit = stage_onehot;
   assign job_skip = stage_skip;
   assign job_share = stage_share;
-  assign job_vector = stage_vector & ~taken_onehot;
+  assign job_vector = stage_taken ? stage_vector & ~taken_target : stage_vector;
 
   // nothing to snoop, known ahead of the count
   assign job_none = stage_vector == '0;
@@ -285,7 +325,7 @@ module hnsf_engine_job
   assign reserved_here = |(victim_reserved & captured_valid);
   assign victim_kept = response_victim && !response_parity[1];
   assign victim_fill = (victim_kept && reserved_here) ? captured_valid : '0;
-  assign victim_unreserve = (!victim_kept && expected && job_class != CLASS_NONE) ? captured_valid : '0;
+  assign victim_unreserve = (!victim_kept && response_expected && accept_class != CLASS_NONE) ? captured_valid : '0;
   assign fill_key = {response_victim_tag, accept_set};
   assign fill_vector = response_victim_presence;
 
@@ -297,7 +337,7 @@ module hnsf_engine_job
   // errors
   assign tag_parity = response && response_parity[1];
   assign presence_parity = response && response_parity[0];
-  assign bank_protocol = response && (!expected || !accept_valid || (response_victim && !reserved_here));
+  assign bank_protocol = response && (!response_expected || !accept_valid || (response_victim && !reserved_here));
   assign error_bank = response_bank;
   assign error_set = accept_set;
 

@@ -32,6 +32,7 @@ module hnsf_fanout
   input  logic [31:0]                   first_target,
   input  logic [3:0]                    first_opcode,
   output logic                          first_taken,
+  output logic [31:0]                   taken_target,
 
   // SNP out
   output logic                          snp_out_valid,
@@ -84,6 +85,8 @@ module hnsf_fanout
     fresh_opcode <= first_opcode;
   end
 
+  assign taken_target = fresh_target;
+
   // jobs in turn, one flit each, picked from flags a cycle old
   logic [N-1:0] pending;
   logic [N-1:0] next_pick;
@@ -131,7 +134,8 @@ module hnsf_fanout
 
   // serve stage, which holds its own copy of the targets left
   // When the entry being served is picked again, the table has not yet dropped the target
-  // sent in this cycle, so the copy takes the remaining targets instead.
+  // sent in this cycle, so the copy takes the remaining targets instead. The lowest target
+  // of the copy is found as it is loaded, to keep the search out of the serve cycle.
   logic [N-1:0] serve_entry;
   logic         serve_valid;
   logic [31:0]  serve_vector;
@@ -143,6 +147,9 @@ module hnsf_fanout
   logic         serve_any;
   logic         serve;
   logic         again;
+  logic [31:0]  next_vector;
+  logic [31:0]  next_first;
+  logic         next_vector_any;
 
   always_comb begin
     serve_offer = 1'b0;
@@ -157,16 +164,17 @@ module hnsf_fanout
 
   assign serve_victim = serve_entry[N-1:TT_DEPTH] != '0;
 
-  hnsf_engine_first #(.N(32)) u_serve_first (
-    .bits  (serve_vector),
-    .first (serve_first),
-    .above (),
-    .any   (serve_any)
-  );
-
   assign serve = advance && serve_valid && (serve_offer || serve_any);
   assign snoop_vector = serve_vector & ~serve_first;
   assign again = (pick & serve_entry) != '0;
+  assign next_vector = again ? snoop_vector : pick_vector;
+
+  hnsf_engine_first #(.N(32)) u_serve_first (
+    .bits  (next_vector),
+    .first (next_first),
+    .above (),
+    .any   (next_vector_any)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +195,9 @@ module hnsf_fanout
   always_ff @(posedge advance_clk) begin
     pick <= next_pick;
     serve_entry <= pick;
-    serve_vector <= again ? snoop_vector : pick_vector;
+    serve_vector <= next_vector;
+    serve_first <= next_first;
+    serve_any <= next_vector_any;
   end
 
   // entry updates

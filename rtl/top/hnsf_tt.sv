@@ -105,7 +105,7 @@ module hnsf_tt
   // request entry outputs
   logic [TT_DEPTH-1:0]           entry_req_match;
   logic [TT_DEPTH-1:0]           entry_ins_match;
-  logic [TT_DEPTH-1:0]           entry_waiting_now;
+  logic [TT_DEPTH-1:0]           entry_ins_head;
   logic [TT_DEPTH-1:0]           entry_has_succ;
   logic [TT_DEPTH-1:0][5:0]      entry_succ;
   logic [TT_DEPTH-1:0]           entry_past;
@@ -123,7 +123,7 @@ module hnsf_tt
   logic [VICTIMS-1:0]            victim_reserved_each;
   logic [VICTIMS-1:0]            victim_req_match;
   logic [VICTIMS-1:0]            victim_ins_match;
-  logic [VICTIMS-1:0]            victim_waiting_now;
+  logic [VICTIMS-1:0]            victim_ins_head;
   logic [VICTIMS-1:0]            victim_has_succ;
   logic [VICTIMS-1:0][5:0]       victim_succ;
   logic [VICTIMS-1:0]            victim_rsp_expected;
@@ -264,11 +264,13 @@ module hnsf_tt
   logic [35:0]        ins_key;
   logic [VICTIMS-1:0] ins_victim;
   logic [5:0]         ins_index;
+  logic [35:0]        fill_line_key;
+  logic               req_fill_match;
 
   // flat views over the index space
   logic [63:0]      all_req_match;
   logic [63:0]      all_ins_match;
-  logic [63:0]      all_waiting;
+  logic [63:0]      all_ins_head;
   logic [63:0]      all_has_succ;
   logic [63:0]      all_past;
   logic [63:0][5:0] all_succ;
@@ -276,24 +278,25 @@ module hnsf_tt
   always_comb begin
     all_req_match = '0;
     all_ins_match = '0;
-    all_waiting = '0;
+    all_ins_head = '0;
     all_has_succ = '0;
     all_past = '0;
     all_succ = '0;
     all_req_match[TT_DEPTH-1:0] = entry_req_match;
     all_ins_match[TT_DEPTH-1:0] = entry_ins_match;
-    all_waiting[TT_DEPTH-1:0] = entry_waiting_now;
+    all_ins_head[TT_DEPTH-1:0] = entry_ins_head;
     all_has_succ[TT_DEPTH-1:0] = entry_has_succ;
     all_past[TT_DEPTH-1:0] = entry_past;
     all_succ[TT_DEPTH-1:0] = entry_succ;
     all_req_match[VICTIM_BASE +: VICTIMS] = victim_req_match;
     all_ins_match[VICTIM_BASE +: VICTIMS] = victim_ins_match;
-    all_waiting[VICTIM_BASE +: VICTIMS] = victim_waiting_now;
+    all_ins_head[VICTIM_BASE +: VICTIMS] = victim_ins_head;
     all_has_succ[VICTIM_BASE +: VICTIMS] = victim_has_succ;
     all_past[VICTIM_BASE +: VICTIMS] = '1;
     all_succ[VICTIM_BASE +: VICTIMS] = victim_succ;
     all_req_match[TRACKER_BASE +: COMPACK_ENTRIES] = tracker_req_match;
     all_ins_match[TRACKER_BASE +: COMPACK_ENTRIES] = tracker_ins_match;
+    all_ins_head[TRACKER_BASE +: COMPACK_ENTRIES] = tracker_ins_match;
     all_has_succ[TRACKER_BASE +: COMPACK_ENTRIES] = tracker_has_succ;
     all_past[TRACKER_BASE +: COMPACK_ENTRIES] = '1;
     all_succ[TRACKER_BASE +: COMPACK_ENTRIES] = tracker_succ;
@@ -306,14 +309,14 @@ module hnsf_tt
   logic        head_has_succ;
   logic [5:0]  head_succ;
   logic [5:0]  head_index;
+  logic        head_link;
   logic [63:0] ins_pred;
   logic [63:0] ins_ahead;
   logic        ins_waiting;
   logic        ins_has_succ;
   logic [5:0]  ins_succ;
-  logic        ins_tail_is_victim;
 
-  assign head = all_ins_match & ~all_waiting;
+  assign head = all_ins_head;
   assign line_empty = all_ins_match == '0;
   assign head_past = |(head & all_past);
 
@@ -334,11 +337,9 @@ module hnsf_tt
   assign ins_pred = (ins_valid && head_past) ? head : '0;
   assign ins_ahead = (ins_valid && !head_past) ? head : '0;
   assign ins_waiting = !line_empty && head_past;
-  assign ins_has_succ = !line_empty && (!head_past || head_has_succ);
-  assign ins_succ = head_past ? head_succ : head_index;
-  assign ins_tail_is_victim = line_empty || (head_past && !head_has_succ);
 
-  // REQ link, behind the tail of its line or behind the victim joining in this cycle
+  // REQ link, behind the tail of its line or behind the victim joining an empty line in
+  // this cycle
   logic        req_bypass;
   logic [63:0] req_tail;
   logic [63:0] req_pred;
@@ -350,7 +351,7 @@ module hnsf_tt
 
   always_comb begin
     req_pred = req_tail;
-    if (req_bypass && ins_tail_is_victim) begin
+    if (req_bypass && line_empty) begin
       req_pred = '0;
       req_pred[VICTIM_BASE +: VICTIMS] = ins_victim;
     end
@@ -362,6 +363,13 @@ module hnsf_tt
   assign fresh_valid = alloc && !alloc_waiting;
   assign fresh_onehot = alloc_onehot;
   assign link = alloc ? req_pred : '0;
+
+  // A request that links behind the victim's head in the same cycle becomes the victim's
+  // successor, and the head's successor field takes the victim. The request link thus never
+  // waits for the insertion result.
+  assign head_link = |(head & link);
+  assign ins_has_succ = !line_empty && (!head_past || head_has_succ || head_link);
+  assign ins_succ = !head_past ? head_index : (head_link ? alloc_index : head_succ);
 
   // retire of request entries (port a), picked in one cycle and carried out in the next
   logic [TT_DEPTH-1:0] retire_request;
@@ -465,7 +473,7 @@ module hnsf_tt
   assign pick_link = |(link[TT_DEPTH-1:0] & pick);
   assign pick_insert = ins_valid && |(head[TT_DEPTH-1:0] & pick);
   assign move_has_succ = pick_had_succ || pick_link || pick_insert;
-  assign move_succ = pick_link ? alloc_index : (pick_insert ? ins_index : pick_succ);
+  assign move_succ = pick_insert ? ins_index : (pick_link ? alloc_index : pick_succ);
 
   // retire of victims (port b)
   logic [VICTIMS-1:0] victim_retire;
@@ -499,8 +507,8 @@ module hnsf_tt
   assign victim_retire_link = |(link[VICTIM_BASE +: VICTIMS] & victim_retire);
   assign victim_retire_insert = ins_valid && |(head[VICTIM_BASE +: VICTIMS] & victim_retire);
   assign victim_retire_has_succ = victim_retire_had_succ || victim_retire_link || victim_retire_insert;
-  assign victim_retire_succ = victim_retire_link ? alloc_index
-                              : (victim_retire_insert ? ins_index : victim_retire_old_succ);
+  assign victim_retire_succ = victim_retire_insert ? ins_index
+                              : (victim_retire_link ? alloc_index : victim_retire_old_succ);
 
   // CompAck (port c), from the tracker or from an entry held in the table
   // It is matched in one cycle and carried out in the next.
@@ -564,7 +572,7 @@ module hnsf_tt
   assign ack_link = |(link & ack_position);
   assign ack_insert = ins_valid && |(head & ack_position);
   assign ack_has_succ = ack_had_succ || ack_link || ack_insert;
-  assign ack_succ = ack_link ? alloc_index : (ack_insert ? ins_index : ack_old_succ);
+  assign ack_succ = ack_insert ? ins_index : (ack_link ? alloc_index : ack_old_succ);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -652,7 +660,8 @@ module hnsf_tt
       .alloc_tgt_n       (~req_tgt),
       .alloc_waiting     (alloc_waiting),
       .req_key           (req_key),
-      .ins_key           (ins_key),
+      .fill_key          (fill_line_key),
+      .alloc_fill_match  (req_fill_match),
       .req_match         (entry_req_match[entry]),
       .ins_match         (entry_ins_match[entry]),
       .link              (link[entry]),
@@ -661,7 +670,7 @@ module hnsf_tt
       .ins_ahead         (ins_ahead[entry]),
       .ins_index_n       (~ins_index),
       .release_now       (release_now[entry]),
-      .waiting_now       (entry_waiting_now[entry]),
+      .ins_head          (entry_ins_head[entry]),
       .has_succ          (entry_has_succ[entry]),
       .succ              (entry_succ[entry]),
       .past              (entry_past[entry]),
@@ -757,6 +766,7 @@ module hnsf_tt
   end
 
   logic [3:0] fill_index;
+  logic [1:0] fill_bank_index;
 
   hnsf_engine_encode #(.N(VICTIMS), .W(4)) u_fill_index (
     .onehot (fill_each),
@@ -774,19 +784,31 @@ module hnsf_tt
   end
 
   always_ff @(posedge clk) begin
-    ins_key <= {fill_key, fill_index[3:2]};
+    ins_key <= fill_line_key;
     ins_index <= 6'(VICTIM_BASE) | {2'b00, fill_index};
   end
 
   assign insert_busy = ins_valid;
 
+  // Every entry compares its line with the victim in the fill cycle and registers the
+  // result, so that the insertion cycle starts from a registered match. A request
+  // allocated in the fill cycle is compared here once for all entries. The bank is taken
+  // from the fill strobes, which only one bank raises in a cycle.
+  hnsf_engine_encode #(.N(BANKS), .W(2)) u_fill_bank (
+    .onehot (victim_fill),
+    .index  (fill_bank_index)
+  );
+
+  assign fill_line_key = {fill_key, fill_bank_index};
+  assign req_fill_match = req_key == fill_line_key;
+
   // a victim's PA[21:16] is the node's own ID, and its bank is that of its entry
   logic [BANKS-1:0] req_bank;
-  logic [BANKS-1:0] ins_bank;
+  logic [BANKS-1:0] fill_bank;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_match
     assign req_bank[bank] = req_line[1:0] == 2'(bank);
-    assign ins_bank[bank] = ins_key[1:0] == 2'(bank);
+    assign fill_bank[bank] = victim_fill[bank];
   end
 
   for (genvar victim = 0; victim < VICTIMS; victim++) begin : g_victim_line
@@ -809,8 +831,7 @@ module hnsf_tt
       .reserved       (victim_reserved_each[victim]),
       .req_key        (req_key[35:2]),
       .req_bank       (req_bank[victim / VICTIMS_PER_BANK]),
-      .ins_key        (ins_key[35:2]),
-      .ins_bank       (ins_bank[victim / VICTIMS_PER_BANK]),
+      .fill_bank      (fill_bank[victim / VICTIMS_PER_BANK]),
       .req_match      (victim_req_match[victim]),
       .ins_match      (victim_ins_match[victim]),
       .inserted       (ins_victim[victim]),
@@ -822,7 +843,7 @@ module hnsf_tt
       .ins_pred       (ins_pred[VICTIM_BASE+victim]),
       .ins_index_n    (~ins_index),
       .release_now    (release_now[VICTIM_BASE+victim]),
-      .waiting_now    (victim_waiting_now[victim]),
+      .ins_head       (victim_ins_head[victim]),
       .has_succ       (victim_has_succ[victim]),
       .succ           (victim_succ[victim]),
       .snoop_load     (victim_snoop_load[victim]),
@@ -862,7 +883,7 @@ module hnsf_tt
     .move_succ_n   (~move_succ),
     .full          (tracker_full),
     .req_key       (req_key),
-    .ins_key       (ins_key),
+    .fill_key      (fill_line_key),
     .req_match     (tracker_req_match),
     .ins_match     (tracker_ins_match),
     .link          (link[TRACKER_BASE +: COMPACK_ENTRIES]),

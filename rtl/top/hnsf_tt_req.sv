@@ -19,7 +19,8 @@ module hnsf_tt_req
 
   // line compares on PA[47:22] and PA[15:6]
   input  logic [35:0] req_key,
-  input  logic [35:0] ins_key,
+  input  logic [35:0] fill_key,
+  input  logic        alloc_fill_match,
   output logic        req_match,
   output logic        ins_match,
 
@@ -30,7 +31,7 @@ module hnsf_tt_req
   input  logic        ins_ahead,
   input  logic [5:0]  ins_index_n,
   input  logic        release_now,
-  output logic        waiting_now,
+  output logic        ins_head,
   output logic        has_succ,
   output logic [5:0]  succ,
   output logic        past,
@@ -151,7 +152,15 @@ module hnsf_tt_req
 
   // line compares
   assign req_match = valid && {line[41:16], line[9:0]} == req_key;
-  assign ins_match = valid && {line[41:16], line[9:0]} == ins_key;
+
+  // victim line, compared in the fill cycle with the line held from the next cycle
+  logic ins_hit;
+
+  always_ff @(posedge clk) begin
+    ins_hit <= alloc ? alloc_fill_match : {line[41:16], line[9:0]} == fill_key;
+  end
+
+  assign ins_match = valid && ins_hit;
 
   // request fields are written once, on a clock that runs only at allocation
   // Fields, the snoop vector and the successor are held inverted: the kit's flops have only
@@ -201,7 +210,10 @@ module hnsf_tt_req
 
   // chain
   // An entry knows its successor, and waits until its predecessor releases it.
+  logic waiting_now;
+
   assign waiting_now = waiting && !release_now;
+  assign ins_head = ins_match && !waiting_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,7 +230,7 @@ module hnsf_tt_req
 
   always_ff @(posedge clk) begin
     if (link || ins_pred) begin
-      succ_n <= link ? link_index_n : ins_index_n;
+      succ_n <= ins_pred ? ins_index_n : link_index_n;
     end
   end
 

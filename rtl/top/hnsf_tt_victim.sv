@@ -19,8 +19,7 @@ module hnsf_tt_victim
   // once for the four entries of a bank
   input  logic [33:0] req_key,
   input  logic        req_bank,
-  input  logic [33:0] ins_key,
-  input  logic        ins_bank,
+  input  logic        fill_bank,
   output logic        req_match,
   output logic        ins_match,
 
@@ -34,7 +33,7 @@ module hnsf_tt_victim
   input  logic        ins_pred,
   input  logic [5:0]  ins_index_n,
   input  logic        release_now,
-  output logic        waiting_now,
+  output logic        ins_head,
   output logic        has_succ,
   output logic [5:0]  succ,
 
@@ -88,7 +87,6 @@ module hnsf_tt_victim
 
   // the victim in its insertion cycle is compared by the bypass instead
   assign req_match = live && req_bank && key == req_key;
-  assign ins_match = live && ins_bank && key == ins_key;
 
   // inbound messages
   logic snooping;
@@ -193,6 +191,16 @@ module hnsf_tt_victim
     key_n <= fill_key_n;
   end
 
+  // victim line, compared in the fill cycle
+  // An entry filled in that cycle is the victim itself, which is not live in the next one.
+  logic ins_hit;
+
+  always_ff @(posedge clk) begin
+    ins_hit <= fill_bank && key_n == fill_key_n;
+  end
+
+  assign ins_match = live && ins_hit;
+
   always_ff @(posedge vector_clk) begin
     vector_n <= fill ? fill_vector_n : snoop_vector_n;
   end
@@ -208,7 +216,10 @@ module hnsf_tt_victim
   end
 
   // chain
+  logic waiting_now;
+
   assign waiting_now = waiting && !release_now;
+  assign ins_head = ins_match && !waiting_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,7 +236,7 @@ module hnsf_tt_victim
 
   always_ff @(posedge clk) begin
     if (inserted || link || ins_pred) begin
-      succ_n <= link ? link_index_n : (ins_pred ? ins_index_n : ins_succ_n);
+      succ_n <= ins_pred ? ins_index_n : (link ? link_index_n : ins_succ_n);
     end
   end
 
