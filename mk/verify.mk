@@ -20,7 +20,7 @@ function-bank:
 	signoff run signoff/hnsf_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/verify/function-bank
 
 function-top:
-	signoff run signoff/hnsf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/verify/function-top
+	signoff run signoff/hnsf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/verify/function-top
 
 ci-function: function-bank function-top
 

@@ -214,6 +214,7 @@ module hnsf_top_tb;
   function automatic void on_core_reset();
     lose_everything();
     abandon_all();
+    arbiter_reset();
     rx_ack_seen = 1'b0;
     rx_closing = 1'b0;
     tx_req_seen = 1'b0;
@@ -441,6 +442,140 @@ module hnsf_top_tb;
                (channel == "SNP") ? 288'(flit[59:18]) : (channel == "REQ") ? 288'(flit[71:18]) : (channel == "DAT" || channel == "dat") ? 288'(flit[21]) : 288'(flit[62:21]));
   endfunction
 
+  // RSP and DAT out each serve the request entries and the victim entries by round robin
+  // within each group. A grant may not pass over an entry that the bench knows to be
+  // waiting, and a victim's message waits no longer than one turn of all entries, with a
+  // few flits of slack for those already in the pipeline.
+  localparam int ARB_RSP = 0;
+  localparam int ARB_DAT = 1;
+  localparam int GROUP_REQUEST = 0;
+  localparam int GROUP_VICTIM = 1;
+
+  int arb_last[2][2];
+  bit arb_waiting[2][2][32];
+  int arb_skip[2];
+  int rsp_flits_out = 0;
+  int dat_lines_out = 0;
+  int victim_rsp_mark[VICTIMS];
+  int victim_dat_mark[VICTIMS];
+  int victim_entry_of[line_t];
+
+  function automatic void arbiter_reset();
+    for (int ch = 0; ch < 2; ch++) begin
+      arb_skip[ch] = 0;
+      for (int g = 0; g < 2; g++) begin
+        arb_last[ch][g] = -1;
+        for (int k = 0; k < 32; k++)
+          arb_waiting[ch][g][k] = 1'b0;
+      end
+    end
+    for (int v = 0; v < VICTIMS; v++) begin
+      victim_rsp_mark[v] = -1;
+      victim_dat_mark[v] = -1;
+    end
+  endfunction
+
+  function automatic string group_name(int group);
+    return (group == GROUP_VICTIM) ? "victim entry" : "request entry";
+  endfunction
+
+  function automatic void arbiter_grant(int ch, int group, int index);
+    int size;
+    int k;
+    size = (group == GROUP_VICTIM) ? VICTIMS : tt_depth;
+    if (arb_skip[ch] > 0) begin
+      arb_skip[ch]--;
+    end else if (index >= 0 && index < size && arb_last[ch][group] >= 0) begin
+      k = (arb_last[ch][group] + 1) % size;
+      for (int n = 0; n < size; n++) begin
+        if (arb_waiting[ch][group][k] && k != index) begin
+          fail($sformatf("%s out: %s %0d served after %s %0d while %s %0d waited", (ch == ARB_RSP) ? "RSP" : "DAT",
+                         group_name(group), index, group_name(group), arb_last[ch][group], group_name(group), k));
+        end
+        if (k == index)
+          break;
+        k = (k + 1) % size;
+      end
+    end
+    if (index >= 0 && index < 32)
+      arb_waiting[ch][group][index] = 1'b0;
+    arb_last[ch][group] = index;
+  endfunction
+
+  // a grant's group and entry, or -1 where the flit does not show the entry
+  function automatic int request_index(int source, int txnid);
+    if (source >= CLUSTERS || !by_source.exists(source_key(source, txnid)))
+      return -1;
+    return by_source[source_key(source, txnid)].index;
+  endfunction
+
+  function automatic void arbiter_rsp(logic [63:0] flit);
+    int txnid;
+    int group;
+    int index;
+    int waited;
+    txnid = int'(flit[11:4]);
+    group = GROUP_REQUEST;
+    case (flit[3:0])
+      RSP_MEM_WRITE: begin
+        index = txnid;
+        if (txnid >= 32) begin
+          group = GROUP_VICTIM;
+          index = txnid - 32;
+        end
+      end
+      RSP_COMP_DBID, RSP_DBID: index = int'(flit[28:21]);
+      default: index = request_index(int'(flit[17:12]), txnid);
+    endcase
+    arbiter_grant(ARB_RSP, group, index);
+    if (group == GROUP_VICTIM && index < VICTIMS) begin
+      waited = rsp_flits_out - victim_rsp_mark[index];
+      if (victim_rsp_mark[index] >= 0 && waited > tt_depth + VICTIMS + 6)
+        fail($sformatf("victim entry %0d sent its MemWrite %0d RSP flits after its last snoop answer", index, waited));
+      victim_rsp_mark[index] = -1;
+      victim_dat_mark[index] = dat_lines_out;
+    end
+    rsp_flits_out++;
+  endfunction
+
+  function automatic void arbiter_dat(logic [287:0] flit);
+    int txnid;
+    int group;
+    int index;
+    int waited;
+    if (flit[21])
+      return;
+    txnid = int'(flit[11:4]);
+    group = GROUP_REQUEST;
+    case (flit[3:0])
+      DAT_MEM_WR_DATA: begin
+        index = txnid;
+        if (txnid >= 32) begin
+          group = GROUP_VICTIM;
+          index = txnid - 32;
+        end
+      end
+      DAT_STASH_DATA: index = txnid & 8'h3F;
+      default: index = request_index(int'(flit[17:12]), txnid);
+    endcase
+    arbiter_grant(ARB_DAT, group, index);
+    if (group == GROUP_VICTIM && index < VICTIMS) begin
+      waited = dat_lines_out - victim_dat_mark[index];
+      if (victim_dat_mark[index] >= 0 && waited > tt_depth + VICTIMS + 3)
+        fail($sformatf("victim entry %0d sent its MemWrData %0d DAT lines after its MemWrite", index, waited));
+      victim_dat_mark[index] = -1;
+    end
+    dat_lines_out++;
+  endfunction
+
+  // a victim's MemWrite is due once its last snoop answer is in
+  function automatic void victim_answered(flit_in f);
+    if (f.owner == null || (f.kind != K_SNP_RESP && !(f.kind == K_SNP_DATA && f.beat == 1)))
+      return;
+    if (f.owner.victim && f.owner.index >= 32 && f.owner.index < 32 + VICTIMS)
+      victim_rsp_mark[f.owner.index - 32] = rsp_flits_out;
+  endfunction
+
   function automatic void observe_flits();
     if (mesh_txsnp_flitv)
       trace_flit("SNP", 288'(mesh_txsnp_flit));
@@ -450,14 +585,18 @@ module hnsf_top_tb;
       trace_flit("DAT", mesh_txdat_flit);
     if (mesh_txsnp_flitv) begin
       out_flit(0);
+      if (mesh_txsnp_flit[11:4] >= 32)
+        victim_entry_of[line_t'(mesh_txsnp_flit[59:18])] = int'(mesh_txsnp_flit[11:4]) - 32;
       node_snp(mesh_txsnp_flit);
     end
     if (mesh_txrsp_flitv) begin
       out_flit(1);
+      arbiter_rsp(mesh_txrsp_flit);
       node_rsp(mesh_txrsp_flit);
     end
     if (mesh_txdat_flitv) begin
       out_flit(2);
+      arbiter_dat(mesh_txdat_flit);
       node_dat(mesh_txdat_flit);
     end
   endfunction
@@ -529,6 +668,7 @@ module hnsf_top_tb;
         trace_flit("rsp", f.bits);
         if (f.kind != K_RAW)
           flit_sampled(f);
+        victim_answered(f);
       end
     end
     if (held[2] > 0) begin
@@ -541,6 +681,7 @@ module hnsf_top_tb;
         trace_flit("dat", f.bits);
         if (f.kind != K_RAW)
           flit_sampled(f);
+        victim_answered(f);
       end
     end
   endfunction
@@ -1472,6 +1613,21 @@ module hnsf_top_tb;
     service(S_BIST);
   endtask
 
+  // lines held dirty, each passed on by ReadUnique or stash in turn while peak_on is set
+  task automatic peak_setup(input int tag_base);
+    for (int k = 0; k < PEAK_LINES; k++) begin
+      peak_line[k] = make_line(k % 4, (k * 37 + 11) % 256, home_id, tag_base + k);
+      peak_holder[k] = k % CLUSTERS;
+      peak_stash_next[k] = 1'b1;
+      peak_txn[k] = request(peak_holder[k], REQ_READ_UNIQUE, peak_line[k], 0);
+    end
+    wait_quiet(4000);
+    for (int k = 0; k < PEAK_LINES; k++) begin
+      void'(cluster_write(peak_holder[k], peak_line[k]));
+      peak_txn[k] = null;
+    end
+  endtask
+
   task automatic test_workload();
     int figure;
     longint start_edge;
@@ -1516,17 +1672,7 @@ module hnsf_top_tb;
     ack_delay_min = 1;
     ack_delay_max = 2;
     force_answer = 1;
-    for (int k = 0; k < PEAK_LINES; k++) begin
-      peak_line[k] = make_line(k % 4, (k * 37 + 11) % 256, home_id, 400 + k);
-      peak_holder[k] = k % CLUSTERS;
-      peak_stash_next[k] = 1'b1;
-      peak_txn[k] = request(peak_holder[k], REQ_READ_UNIQUE, peak_line[k], 0);
-    end
-    wait_quiet(4000);
-    for (int k = 0; k < PEAK_LINES; k++) begin
-      void'(cluster_write(peak_holder[k], peak_line[k]));
-      peak_txn[k] = null;
-    end
+    peak_setup(400);
     peak_on = 1'b1;
     tick(400);
     start_ns = $realtime;
@@ -1798,6 +1944,85 @@ module hnsf_top_tb;
       @(posedge clk);
   endtask
 
+  // a remove-sharer miss touches no way of its full set, also while the bank idles after
+  // it: the clusters keep lines through a power cycle that the sweep erased, and in
+  // tracking mode their Evict misses in a set that the node has filled since. Four sets of
+  // each bank, spread over the set index, are filled a line a round.
+  function automatic int idle_set(int k);
+    return 60 + 56 * (k / BANKS);
+  endfunction
+
+  function automatic line_t idle_line(int k, int w);
+    return make_line(k % BANKS, idle_set(k), home_id, 9500 + k * 16 + w);
+  endfunction
+
+  task automatic power_idle_miss();
+    line_t victims[16];
+    line_t old_line;
+    txn t;
+    for (int k = 0; k < 16; k++)
+      obtain(8 + k, idle_line(k, 15), CS_SC);
+    wait_quiet(3000);
+    power_down();
+    power_up_start();
+    wait_off_ack(1'b0, 3000, "power-up before the idle misses");
+    fall_allowed = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int k = 0; k < 16; k++)
+        t = request((k + 3 * w) % 8, REQ_READ_SHARED, idle_line(k, w), 0);
+      wait_quiet(4000);
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (!next_victim((k % BANKS) * SETS + idle_set(k), victims[k]))
+        fail($sformatf("the model cannot name the next victim of bank %0d set %0d", k % BANKS, idle_set(k)));
+      old_line = idle_line(k, 15);
+      t = request(8 + k, (state_of(8 + k, old_line) == CS_UD) ? REQ_WRITE_BACK_FULL : REQ_EVICT, old_line, 0);
+    end
+    wait_quiet(2000);
+    for (int k = 0; k < 16; k++)
+      t = request(24 + k % 8, REQ_READ_SHARED, idle_line(k, 8), 0);
+    wait_quiet(4000);
+    for (int k = 0; k < 16; k++)
+      if (!victim_log.exists(victims[k]))
+        fail($sformatf("bank %0d set %0d: line %h, the pseudo-LRU way before the idle miss, was not evicted",
+                       k % BANKS, idle_set(k), victims[k]));
+    finish_flush(6000);
+  endtask
+
+  // a read whose CompAck is the last one due when a sweep ends, in each CompAck tracker slot
+  // in turn: reads of other lines fill the lower slots first and are acknowledged once the
+  // read is in, and pm_off_ack stays high until its CompAck
+  task automatic power_tracker_slots();
+    line_t line;
+    txn t;
+    for (int slot = 0; slot < COMPACK_ENTRIES; slot++) begin
+      slow_ack_cluster = 4;
+      slow_ack_delay = 100000;
+      for (int k = 0; k < slot; k++)
+        t = request(4, REQ_READ_SHARED, make_line(k % 4, 64 + slot, home_id, 9600 + slot * 16 + k), 0);
+      for (int i = 0; i < 2000 && requests_in_node + queue_req.size() != 0; i++)
+        tick(1);
+      line = make_line(slot % 4, 84 + slot, home_id, 9600 + slot * 16 + 15);
+      held_read_valid = 1'b1;
+      held_read_line = line;
+      held_read_delay = 450;
+      t = request(5, REQ_READ_SHARED, line, 0);
+      wait_txn_done(t, 2000);
+      tick(4);
+      foreach (queue_rsp[i])
+        if (queue_rsp[i].kind == K_COMP_ACK && queue_rsp[i].source == 4)
+          queue_rsp[i].t_ready = now;
+      slow_ack_cluster = -1;
+      power_down();
+      power_up_start();
+      wait_off_ack(1'b0, 3000, $sformatf("power-up with CompAck tracker slot %0d waiting", slot));
+      fall_allowed = 1'b0;
+      if (!t.finished)
+        fail($sformatf("pm_off_ack fell before the CompAck of the read in tracker slot %0d", slot));
+    end
+    finish_flush(6000);
+  endtask
+
   task automatic test_power();
     logic [15:0] status;
     line_t line;
@@ -1984,6 +2209,10 @@ module hnsf_top_tb;
     tick(1000);
     traffic_on = 1'b0;
     wait_quiet(6000);
+    power_idle_miss();
+    wait_quiet(4000);
+    power_tracker_slots();
+    wait_quiet(6000);
   endtask
 
   // the stashes of the second-pass case whose lines the model has evicted
@@ -2153,6 +2382,179 @@ module hnsf_top_tb;
     wait_quiet(4000);
   endtask
 
+  function automatic void arbiter_settled(string what);
+    for (int ch = 0; ch < 2; ch++)
+      for (int g = 0; g < 2; g++)
+        for (int k = 0; k < 32; k++)
+          if (arb_waiting[ch][g][k]) begin
+            fail($sformatf("%s: %s %0d never served on %s out", what, group_name(g), k, (ch == ARB_RSP) ? "RSP" : "DAT"));
+            arb_waiting[ch][g][k] = 1'b0;
+          end
+  endfunction
+
+  // one set for each victim entry, bank k % 4 and set 232 + k / 4
+  localparam int WIDE_SET = 232;
+  localparam int WIDE_TAG = 3000;
+
+  function automatic line_t wide_line(int k, int w);
+    return make_line(k % BANKS, WIDE_SET + k / BANKS, home_id, WIDE_TAG + k * 16 + w);
+  endfunction
+
+  function automatic line_t spare_line(int b);
+    return make_line(b, WIDE_SET + 4, home_id, WIDE_TAG + 400 + b);
+  endfunction
+
+  // every victim entry in use at once, each back-invalidation snooping all 32 clusters while
+  // the others snoop too, so that every entry's vector is read back from the table between
+  // two of its own snoops
+  task automatic evict_wide_victims();
+    txn t;
+    bit used[VICTIMS];
+
+    // way 0 of each set shared by every cluster, then ways 1 to 7 held dirty
+    memory_delay_min = 2;
+    memory_delay_max = 4;
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int k = 0; k < VICTIMS; k++)
+        t = request(c, REQ_READ_SHARED, wide_line(k, 0), 0);
+    wait_quiet(12000);
+    for (int w = 1; w < WAYS; w++)
+      for (int k = 0; k < VICTIMS; k++)
+        t = request((k + 5 * w) % CLUSTERS, REQ_READ_UNIQUE, wide_line(k, w), 0);
+    for (int b = 0; b < BANKS; b++)
+      t = request(b + 24, REQ_READ_UNIQUE, spare_line(b), 0);
+    wait_quiet(6000);
+    for (int w = 1; w < WAYS; w++)
+      for (int k = 0; k < VICTIMS; k++)
+        void'(cluster_write((k + 5 * w) % CLUSTERS, wide_line(k, w)));
+    for (int b = 0; b < BANKS; b++)
+      void'(cluster_write(b + 24, spare_line(b)));
+    partner_defaults();
+
+    // a miss in every set, with slow snoop answers
+    snoop_delay_min = 20;
+    snoop_delay_max = 40;
+    for (int k = 0; k < VICTIMS; k++)
+      t = request((k + 7) % CLUSTERS, REQ_READ_SHARED, wide_line(k, 8), 0);
+    wait_quiet(8000);
+    snoop_delay_min = 1;
+    snoop_delay_max = 6;
+    for (int v = 0; v < VICTIMS; v++)
+      used[v] = 1'b0;
+    for (int k = 0; k < VICTIMS; k++)
+      if (victim_entry_of.exists(wide_line(k, 0)))
+        used[victim_entry_of[wide_line(k, 0)]] = 1'b1;
+      else
+        fail($sformatf("line %h, shared by every cluster, was never back-invalidated", wide_line(k, 0)));
+    for (int v = 0; v < VICTIMS; v++)
+      if (!used[v])
+        fail($sformatf("victim entry %0d took none of the sixteen back-invalidations", v));
+  endtask
+
+  function automatic bit victim_write_due(int v);
+    txn t;
+    t = by_index[32 + v];
+    if (t == null)
+      return 1'b0;
+    return t.victim && !t.retired && t.snooped != 0 && t.answered == t.snooped && t.answer_data && !t.memwrite_seen;
+  endfunction
+
+  // the same sets evict dirty lines now, with RSP and then DAT out held until every victim
+  // entry waits for its memory write
+  task automatic evict_write_batch();
+    txn t;
+    int count;
+    longint start_edge;
+
+    // victim entry 0 alone, so that round robin starts from it
+    t = request(9, REQ_READ_SHARED, wide_line(0, 9), 0);
+    wait_quiet(4000);
+    if (arb_last[ARB_RSP][GROUP_VICTIM] != 0 || arb_last[ARB_DAT][GROUP_VICTIM] != 0)
+      fail("the dirty victim of bank 0 did not leave victim entry 0 as the last served");
+
+    // the last DAT out credits taken by four write-backs, and the last RSP out credits by
+    // eight reads
+    out_hold[2] = 1'b1;
+    for (int b = 0; b < BANKS; b++)
+      t = request(b + 24, REQ_WRITE_BACK_FULL, spare_line(b), 0);
+    wait_quiet(4000);
+    out_hold[1] = 1'b1;
+    for (int i = 0; i < 8; i++)
+      t = request(i + 10, REQ_READ_SHARED, make_line(i % BANKS, WIDE_SET + 5, home_id, WIDE_TAG + 410 + i), 0);
+    wait_quiet(4000);
+    if (out_given[1] != out_used[1] || out_given[2] != out_used[2])
+      fail("RSP or DAT out still held credits before the batch");
+
+    // a second miss in every set, and RSP out released once every victim waits
+    for (int k = 0; k < VICTIMS; k++)
+      t = request((k + 11) % CLUSTERS, REQ_READ_SHARED, wide_line(k, 10), 0);
+    start_edge = now;
+    count = 0;
+    while (count < VICTIMS && now - start_edge < 3000) begin
+      tick(1);
+      count = 0;
+      for (int v = 0; v < VICTIMS; v++)
+        if (victim_write_due(v))
+          count++;
+    end
+    if (count < VICTIMS)
+      fail($sformatf("%0d of 16 victim entries waited for their MemWrite", count));
+    tick(20);
+    for (int v = 0; v < VICTIMS; v++)
+      arb_waiting[ARB_RSP][GROUP_VICTIM][v] = victim_write_due(v);
+    arb_skip[ARB_RSP] = 2;
+    out_hold[1] = 1'b0;
+
+    // DAT out released once every MemWrite has left
+    start_edge = now;
+    count = 0;
+    while (count < VICTIMS && now - start_edge < 2000) begin
+      tick(1);
+      count = 0;
+      for (int v = 0; v < VICTIMS; v++)
+        if (writes_pending.exists(32 + v))
+          count++;
+    end
+    tick(20);
+    for (int v = 0; v < VICTIMS; v++)
+      if (writes_pending.exists(32 + v))
+        arb_waiting[ARB_DAT][GROUP_VICTIM][v] = writes_pending[32 + v].beats == 0;
+    arb_skip[ARB_DAT] = 2;
+    out_hold[2] = 1'b0;
+    wait_quiet(4000);
+    arbiter_settled("victim batch");
+  endtask
+
+  // the race of a read with the eviction of its line, the read in request entry 0: an
+  // Evict holds entry 0 while the miss takes entry 1, and the read comes once entry 0 is
+  // free again, before the miss's bank response
+  task automatic evict_race_first_entry();
+    line_t lines[8];
+    line_t victim;
+    line_t hold;
+    int index;
+    txn t;
+    for (int d = 0; d < 9; d++) begin
+      fill_set(d % 4, 192 + d, 3500 + d * 16, d + 2, lines);
+      index = (d % 4) * SETS + 192 + d;
+      if (!next_victim(index, victim)) begin
+        fail("the model cannot name the next victim");
+        continue;
+      end
+      hold = make_line((d + 1) % 4, 200 + d, home_id, 3700 + d);
+      obtain(31, hold, CS_SC);
+      wait_quiet(2000);
+      t = request(31, REQ_EVICT, hold, 0);
+      t = issue(29, REQ_READ_SHARED, make_line(d % 4, 192 + d, home_id, 3500 + d * 16 + 9), 0, now + 10 + d / 3);
+      t = issue(outsider(victim, 30), (d % 2 == 0) ? REQ_READ_UNIQUE : REQ_READ_SHARED, victim, 0, now + 15 + d / 3 + d % 3);
+      wait_quiet(4000);
+      if (!victim_log.exists(victim))
+        fail($sformatf("line %h, named by the model as the victim, was never back-invalidated", victim));
+    end
+  endtask
+
   task automatic test_evict();
     line_t lines[8];
     line_t victim;
@@ -2237,6 +2639,9 @@ module hnsf_top_tb;
         if (c != racer.source && state_of(c, victim) != CS_I && racer.opcode == REQ_READ_UNIQUE)
           fail($sformatf("cluster %0d kept line %h beside the ReadUnique that raced its eviction", c, victim));
     end
+    evict_race_first_entry();
+    // a stale bank response is dropped, and no response may find its entry gone
+    check_error_log(0, 0, 0, 0, "reads that raced the eviction of their line");
 
     // a read of the victim's line at every offset around the cycle in which the
     // back-invalidation retires, so that it may join behind it in that cycle
@@ -2374,10 +2779,171 @@ module hnsf_top_tb;
     wait_quiet(4000);
     slow_snoop_cluster = -1;
 
+    evict_wide_victims();
+    evict_write_batch();
+
     // back-to-back misses into full sets of every bank with random traffic on their lines
     make_pool(40, 2, 1600);
     run_traffic(2500);
     wait_quiet(6000);
+  endtask
+
+  // a write-back in every request entry at once, with RSP and DAT out held until all of
+  // them wait, so that round robin serves a full table on each; then a second copy of
+  // each one's data, which no entry expects while its MemWriteAck is held back
+  task automatic ordering_write_batch();
+    line_t lines[$];
+    txn writers[$];
+    txn t;
+    int count;
+    longint start_edge;
+    flit_in extra;
+
+    for (int i = 0; i < tt_depth + 4; i++) begin
+      lines.push_back(make_line(i % 4, 16 + i / 4, home_id, 2800 + i));
+      t = request(i % CLUSTERS, REQ_READ_UNIQUE, lines[i], 0);
+    end
+    wait_quiet(4000);
+    foreach (lines[i])
+      void'(cluster_write(i % CLUSTERS, lines[i]));
+    clear_error_log();
+
+    // the last DAT out credits taken by four reads of dirty lines, the last RSP out credits
+    // by eight plain reads
+    out_hold[2] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      t = request((tt_depth + i + 9) % CLUSTERS, REQ_READ_UNIQUE, lines[tt_depth + i], 0);
+    wait_quiet(4000);
+    out_hold[1] = 1'b1;
+    for (int i = 0; i < 8; i++)
+      t = request(i + 3, REQ_READ_SHARED, make_line(i % 4, 24, home_id, 2860 + i), 0);
+    wait_quiet(4000);
+    if (out_given[1] != out_used[1] || out_given[2] != out_used[2])
+      fail("RSP or DAT out still held credits before the write-backs");
+
+    write_ack_delay_min = 400;
+    write_ack_delay_max = 400;
+    for (int i = 0; i < tt_depth; i++)
+      writers.push_back(request(i % CLUSTERS, REQ_WRITE_BACK_FULL, lines[i], 0));
+    start_edge = now;
+    while (queue_req.size() != 0 && now - start_edge < 500)
+      tick(1);
+    tick(30);
+    for (int k = 0; k < tt_depth; k++)
+      arb_waiting[ARB_RSP][GROUP_REQUEST][k] = 1'b1;
+    foreach (writers[i])
+      if (writers[i].dbid_seen)
+        arb_waiting[ARB_RSP][GROUP_REQUEST][writers[i].index] = 1'b0;
+    arb_skip[ARB_RSP] = 2;
+    out_hold[1] = 1'b0;
+
+    // every MemWrite out, then DAT out released
+    start_edge = now;
+    count = 0;
+    while (count < tt_depth && now - start_edge < 2000) begin
+      tick(1);
+      count = 0;
+      foreach (writers[i])
+        if (writers[i].memwrite_seen)
+          count++;
+    end
+    if (count < tt_depth)
+      fail($sformatf("%0d of %0d write-backs sent their MemWrite", count, tt_depth));
+    tick(20);
+    foreach (writers[i])
+      if (write_data_waiting(writers[i]))
+        arb_waiting[ARB_DAT][GROUP_REQUEST][writers[i].index] = 1'b1;
+    arb_skip[ARB_DAT] = 2;
+    out_hold[2] = 1'b0;
+
+    // a second copy of the last data beat to every entry that waits for its MemWriteAck
+    start_edge = now;
+    while (writes_pending.size() != 0 && now - start_edge < 2000)
+      tick(1);
+    foreach (writers[i]) begin
+      if (writers[i].memwrite_acked)
+        fail("a MemWriteAck came before the second copies of the data");
+      extra = new();
+      extra.kind = K_RAW;
+      extra.bits = '0;
+      extra.bits[3:0] = DAT_COPY_BACK_WR_DATA;
+      extra.bits[11:4] = 8'(writers[i].index);
+      extra.bits[17:12] = 6'(writers[i].source);
+      extra.bits[20:18] = RESP_UD;
+      extra.bits[21] = 1'b1;
+      extra.bits[63:32] = rand32();
+      extra.t_ready = now;
+      queue_dat.push_back(extra);
+    end
+    wait_quiet(4000);
+    partner_defaults();
+    ack_delay_min = 6;
+    ack_delay_max = 30;
+    snoop_delay_min = 2;
+    snoop_delay_max = 12;
+    arbiter_settled("write-backs in every request entry");
+    check_error_log(int'(ERR_PROTOCOL), 0, 0, tt_depth, "a second copy of the data of every write-back");
+    clear_error_log();
+  endtask
+
+  function automatic bit write_data_waiting(txn t);
+    if (!writes_pending.exists(t.index))
+      return 1'b0;
+    return writes_pending[t.index].beats == 0;
+  endfunction
+
+  // victims' memory writes behind request-entry traffic that outruns the slowed credits of
+  // DAT out, and then of RSP out: a victim waits no longer than one turn of all entries
+  task automatic ordering_slow_credits();
+    int indices[$];
+    line_t victims[$];
+    line_t victim;
+    txn t;
+    for (int b = 0; b < BANKS; b++)
+      indices.push_back(b * SETS + 28);
+    for (int w = 0; w < WAYS; w++) begin
+      foreach (indices[i])
+        t = request((i * 7 + w * 3) % CLUSTERS, REQ_READ_UNIQUE, make_line(i, 28, home_id, 2900 + i * 16 + w), 0);
+      wait_quiet(3000);
+      foreach (indices[i])
+        void'(cluster_write((i * 7 + w * 3) % CLUSTERS, make_line(i, 28, home_id, 2900 + i * 16 + w)));
+    end
+    peak_setup(2980);
+    snoop_delay_min = 1;
+    snoop_delay_max = 1;
+    answer_delay_min = 1;
+    answer_delay_max = 1;
+    data_delay_min = 1;
+    data_delay_max = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    force_answer = 1;
+    // DAT out slowed first, then RSP out
+    for (int ch = 2; ch >= 1; ch--) begin
+      victims.delete();
+      foreach (indices[i])
+        if (next_victim(indices[i], victim))
+          victims.push_back(victim);
+      if (victims.size() != BANKS)
+        fail("the model cannot name the victims of the slow-credit case");
+      out_delay[ch] = 40;
+      peak_on = 1'b1;
+      tick(300);
+      foreach (indices[i])
+        t = request((i * 7 + 30) % CLUSTERS, REQ_READ_SHARED, make_line(i, 28, home_id, 2900 + i * 16 + 8 + ch), 0);
+      tick(900);
+      peak_on = 1'b0;
+      out_delay[ch] = 2;
+      wait_quiet(8000);
+      foreach (victims[i])
+        if (!victim_log.exists(victims[i]))
+          fail($sformatf("line %h, named by the model as the victim, was never back-invalidated", victims[i]));
+    end
+    partner_defaults();
+    ack_delay_min = 6;
+    ack_delay_max = 30;
+    snoop_delay_min = 2;
+    snoop_delay_max = 12;
   endtask
 
   task automatic test_ordering();
@@ -2553,6 +3119,8 @@ module hnsf_top_tb;
       out_hold[ch] = 1'b0;
       wait_quiet(4000);
     end
+    ordering_write_batch();
+    ordering_slow_credits();
   endtask
 
   task automatic do_bist_and_wait(input string what);
@@ -3034,6 +3602,7 @@ module hnsf_top_tb;
   initial begin
     int seed;
     model_init();
+    arbiter_reset();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     seed = 1;
