@@ -84,6 +84,50 @@ $(call at,report.sum): $(BUILD)/%/report.sum: $(BUILD)/%/detail.sum FORCE
 $(call at,timing.rpt): $(BUILD)/%/timing.rpt: $(BUILD)/%/report.sum | $(BUILD)/%/6_detail_place.odb
 	$(call stage,report)
 
+# Clock tree to the final database, at both corners, each stage on the
+# database of the one before. The final stage also writes the DEF, netlist,
+# SDC and parasitics that the GDS and the hand-off views are made from.
+CLOSURE_TCL := $(COMMON_TCL) flow/common/corners.tcl
+
+$(call at,cts.sum): $(BUILD)/%/cts.sum: $(BUILD)/%/detail.sum FORCE
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/cts.tcl)
+
+$(call at,7_cts.odb): $(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.sum | $(BUILD)/%/6_detail_place.odb
+	$(call stage,cts)
+
+$(call at,global_route.sum): $(BUILD)/%/global_route.sum: $(BUILD)/%/cts.sum FORCE
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/global_route.tcl)
+
+$(call at,8_global_route.odb): $(BUILD)/%/8_global_route.odb: $(BUILD)/%/global_route.sum | $(BUILD)/%/7_cts.odb
+	$(call stage,global_route)
+
+$(call at,route.sum): $(BUILD)/%/route.sum: $(BUILD)/%/global_route.sum FORCE
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/detail_route.tcl)
+
+$(call at,9_route.odb): $(BUILD)/%/9_route.odb: $(BUILD)/%/route.sum | $(BUILD)/%/8_global_route.odb
+	$(call stage,detail_route)
+
+$(call at,eco.sum): $(BUILD)/%/eco.sum: $(BUILD)/%/route.sum FORCE
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/eco.tcl)
+
+$(call at,10_eco.odb): $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.sum | $(BUILD)/%/9_route.odb
+	$(call stage,eco)
+
+$(call at,final.sum): $(BUILD)/%/final.sum: $(BUILD)/%/eco.sum FORCE
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/final.tcl)
+
+$(call at,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/final.sum | $(BUILD)/%/10_eco.odb
+	$(call stage,final)
+
+# GDS: the DEF with the kit's cell layouts merged in
+$(call at,final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
+	$(ORFS) print-GDS_FILES print-GDS_ALLOW_EMPTY | sed -nE "s/^([A-Z_]+): *(.*)$$/\1='\2'/p" >$(BUILD)/$*/stream.env
+	source $(BUILD)/$*/stream.env && export GDS_ALLOW_EMPTY && \
+	  klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def -rd in_files="$$GDS_FILES" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$*/final.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/stream.log
+	klayout -zz -rd def_file=$(BUILD)/$*/final.def -rd gds=$@ -rd tech=$(BUILD)/$*/final.lyt -r scripts/gds_vias.py
+
 # own checks, run on a placed database
 CHECK = openroad -exit -no_init -no_splash
 picture = mkdir -p $(@D) && LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -95,6 +139,13 @@ $(call at,picture.sum): $(BUILD)/%/picture.sum: $(BUILD)/%/detail.sum FORCE
 $(call at,placed.png): $(BUILD)/%/placed.png: $(BUILD)/%/picture.sum | $(BUILD)/%/6_detail_place.odb
 	$(picture)
 
+$(call at,routed_picture.sum): $(BUILD)/%/routed_picture.sum: $(BUILD)/%/final.sum FORCE
+	@$(call stamp,$< flow/common/routed_picture.tcl)
+
+$(call at,routed.png): $(BUILD)/%/routed.png: $(BUILD)/%/routed_picture.sum | $(BUILD)/%/final.odb
+	mkdir -p $(@D) && LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -log $(BUILD)/$*/logs/routed_picture.log flow/common/routed_picture.tcl
+
 .PHONY: cells test-checks
 cells:
 	@cat $(wildcard $(call at,synth_cells.txt))
@@ -104,6 +155,12 @@ test-checks:
 	! LAYOUT=tests/cases/slvt_heavy.def $(CHECK) scripts/slvt_share.tcl
 	! LAYOUT=tests/cases/utilization_overfull.def UTILIZATION_MIN=45 UTILIZATION_MAX=53 $(CHECK) scripts/utilization.tcl
 	! LAYOUT=tests/cases/floorplan_west_pins.def LEVEL=hnsf_bank $(CHECK) scripts/check_floorplan.tcl
+	mkdir -p $(BUILD)/checks
+	klayout -zz -rd design_name=gds_vias_lost -rd in_def=tests/cases/gds_vias_lost.def -rd in_files= -rd seal_file= \
+	  -rd layer_map= -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd out_file=$(BUILD)/checks/gds_vias_lost.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	! klayout -zz -rd def_file=tests/cases/gds_vias_lost.def -rd gds=$(BUILD)/checks/gds_vias_lost.gds \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r scripts/gds_vias.py
 	! python3 scripts/bump_map.py --check --settings tests/cases/bump_sparse_mesh.tcl
 	python3 scripts/bump_map.py --check
 
@@ -120,6 +177,15 @@ bank-pdn: $(BANK)/3_pdn.odb
 bank-place: $(BANK)/5_global_place.odb
 bank-detail: $(BANK)/6_detail_place.odb
 bank-picture: $(BANK)/placed.png
+
+.PHONY: bank-cts bank-global-route bank-route bank-eco bank-final bank-gds bank-routed-picture bank-handoff bank-signoff
+bank-cts: $(BANK)/7_cts.odb
+bank-global-route: $(BANK)/8_global_route.odb
+bank-route: $(BANK)/9_route.odb
+bank-eco: $(BANK)/10_eco.odb
+bank-final: $(BANK)/final.odb
+bank-gds: $(BANK)/final.gds
+bank-routed-picture: $(BANK)/routed.png
 BANK_VIEWS := $(BANK)/views/hnsf_bank.lef $(BANK)/views/hnsf_bank_stub.v \
   $(foreach corner,slow typical fast,$(BANK)/views/hnsf_bank_$(corner).lib)
 bank-views: $(BANK_VIEWS)
@@ -132,7 +198,8 @@ bank-early: $(BANK)/5_global_place.odb
 	signoff run signoff/hnsf_bank.toml --early $<
 
 # abstract and timing models for the top, one corner a session
-bank_view = mkdir -p $(BANK)/views && LEVEL=hnsf_bank BUILD_DIR=$(BANK) VIEW=$1 $(OPENROAD) -log $(BANK)/logs/view_$1.log flow/hnsf_bank/abstract.tcl
+bank_view = mkdir -p $(BANK)/views && LEVEL=hnsf_bank BUILD_DIR=$(BANK) VIEW=$1 VIEW_SOURCE=6_detail_place VIEW_DIR=$(BANK)/views \
+  $(OPENROAD) -log $(BANK)/logs/view_$1.log flow/hnsf_bank/abstract.tcl
 
 $(BANK)/views.sum: $(BANK)/detail.sum FORCE
 	@$(call stamp,$< $(COMMON_TCL) flow/hnsf_bank/abstract.tcl flow/hnsf_bank/func.sdc)
@@ -151,6 +218,29 @@ $(BANK)/views/hnsf_bank.lef: $(BANK)/views.sum | $(BANK)/6_detail_place.odb
 
 $(foreach corner,slow typical fast,$(BANK)/views/hnsf_bank_$(corner).lib): $(BANK)/views/hnsf_bank_%.lib: $(BANK)/views.sum | $(BANK)/6_detail_place.odb
 	$(call bank_view,$*)
+
+# Hand-off views of the routed bank, one corner a session. The top still
+# reads the placed views above: routed ones would route the bank inside every
+# CI run, because the top's early sign-off waits for its synthesis.
+HANDOFF := $(BANK)/handoff
+handoff_view = mkdir -p $(HANDOFF) && LEVEL=hnsf_bank BUILD_DIR=$(BANK) VIEW=$1 VIEW_SOURCE=final VIEW_DIR=$(HANDOFF) \
+  $(OPENROAD) -log $(BANK)/logs/handoff_$1.log flow/hnsf_bank/abstract.tcl
+HANDOFF_VIEWS := $(HANDOFF)/hnsf_bank.lef $(foreach corner,slow typical fast,$(HANDOFF)/hnsf_bank_$(corner).lib)
+
+$(BANK)/handoff.sum: $(BANK)/final.sum FORCE
+	@$(call stamp,$< $(COMMON_TCL) flow/hnsf_bank/abstract.tcl flow/hnsf_bank/func.sdc)
+
+$(HANDOFF)/hnsf_bank.lef: $(BANK)/handoff.sum | $(BANK)/final.odb
+	$(call handoff_view,lef)
+
+$(foreach corner,slow typical fast,$(HANDOFF)/hnsf_bank_$(corner).lib): $(HANDOFF)/hnsf_bank_%.lib: $(BANK)/handoff.sum | $(BANK)/final.odb
+	$(call handoff_view,$*)
+
+bank-handoff: $(HANDOFF_VIEWS) $(BANK)/final.gds
+
+# the whole sign-off of the routed bank
+bank-signoff: $(BANK)/final.gds
+	signoff run signoff/hnsf_bank.toml -j 4 --out $(BUILD)/signoff/bank-full
 
 # hnsf_top
 RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
@@ -183,3 +273,4 @@ top-early: $(TOP)/1_synth.v
 flow-ci: test-checks bank-check bank-early
 
 include mk/verify.mk
+include mk/netsim.mk

@@ -3,6 +3,8 @@ source $::env(PROJECT_DIR)/flow/common/setup.tcl
 # One corner a session, because a model written with several loaded takes the
 # slow clock-to-output at every corner and hides hold at the top.
 set view $::env(VIEW)
+set source $::env(VIEW_SOURCE)
+set views $::env(VIEW_DIR)
 switch $view {
   slow {
     set libs $kit(LIB_FILES)
@@ -20,18 +22,27 @@ switch $view {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $build/6_detail_place.odb
+read_db $build/$source.odb
 set block [ord::get_db_block]
 
+# The model is written as sign-off reads the constraints, with no port
+# drivers. The routed bank is timed on its extracted parasitics and its built
+# tree, the placed one on estimates with an ideal clock.
 if {$view ne "lef"} {
-  # the model is written as sign-off reads the constraints, with no port drivers
   unset ::flow_leaves_scan_free
   set ::timing_view 1
-  read_sdc $project/flow/$level/func.sdc
-  source $kit(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${level}_$view $build/views/${level}_$view.lib
+  if {$source eq "final"} {
+    read_spef $build/final_$view.spef
+    set ::clock_tree_built 1
+    read_sdc $project/flow/$level/func.sdc
+    set_propagated_clock [all_clocks]
+  } else {
+    read_sdc $project/flow/$level/func.sdc
+    source $kit(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set_clock_latency -source 0 [all_clocks]
+  }
+  write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
   exit
 }
 
@@ -47,7 +58,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set tracks [lsort -integer $tracks]
-write_abstract_lef -bloat_occupied_layers $build/views/$level.bloated.lef
+write_abstract_lef -bloat_occupied_layers $views/$level.bloated.lef
 
 set die [$block getDieArea]
 set clearance [expr {[$reserved getWidth] / 2 + [$reserved getSpacing]}]
@@ -60,14 +71,14 @@ foreach y [concat $tracks [list [expr {[$die yMax] + $clearance}]]] {
   }
   set bottom [expr {$y + $clearance}]
 }
-set source [open $build/views/$level.bloated.lef]
+set source [open $views/$level.bloated.lef]
 set text [read $source]
 close $source
 set pattern "(\n    LAYER $reserved_layer ;\n)     RECT  \[^\n\]*;\n"
 if {![regsub $pattern $text "\\1[join $bands \n]\n" text]} {
   utl::error FLW 8 "no $reserved_layer obstruction in the abstract"
 }
-set lef [open $build/views/$level.lef w]
+set lef [open $views/$level.lef w]
 puts -nonewline $lef $text
 close $lef
 puts "abstract: $reserved_layer open on [llength $tracks] tracks, blocked in [llength $bands] bands"

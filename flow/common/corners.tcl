@@ -1,0 +1,105 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project/flow/$level/closure.tcl
+
+# Slow and fast corners in one session. The macros have a typical view only,
+# so the same file stands in both, under the SDC's extra derate.
+proc read_corner_libs {} {
+  global kit
+  define_corners slow fast
+  foreach lib $kit(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $kit(BC_NLDM_LIB_FILES) $kit(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# After the tree the SDC is read again, so that the port delays count from
+# the registers' mean clock arrival at each corner.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc load_corner_stage {name} {
+  global build
+  read_corner_libs
+  read_db $build/$name.odb
+  read_tree_constraints
+}
+
+# worst setup and hold slack at each corner (ps)
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach {side delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+      dict set slacks $corner $side $slack
+    }
+  }
+  return $slacks
+}
+
+proc report_corners {what} {
+  dict for {corner sides} [corner_slacks] {
+    puts [format "%s: %s setup %s ps, hold %s ps" $what $corner [dict get $sides setup] [dict get $sides hold]]
+  }
+}
+
+# setup and hold reports of both corners, and the electrical violators
+proc write_timing_reports {prefix} {
+  global build
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 > $build/${prefix}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -digits 1 > $build/${prefix}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${prefix}_electrical.rpt
+}
+
+# Parasitics of the routed wires, written for each corner and read back into
+# that corner. Extraction straight into a session with two corners leaves the
+# corners without their wire parasitics.
+proc extract_corners {prefix} {
+  global kit
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  extract_parasitics -ext_model_file $kit(PLATFORM_DIR)/rcx_patterns.rules
+  foreach corner {slow typical fast} {
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Insertion delay and spread of the registers, and each way's clock. With
+# both corners loaded the latest arrival is the slow corner's and the
+# earliest the fast corner's.
+proc clock_figures {path} {
+  set figures [open $path w]
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} continue
+      lappend times [get_property $pin $property]
+    }
+    set times [lsort -real $times]
+    puts $figures [format "registers %s: %d, latency %.1f to %.1f ps, mean %.1f, spread %.1f" $corner [llength $times] \
+      [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::macro_master"] -filter "name == $::macro_clock_pin"] {
+    puts $figures [format "%s: slow %.1f ps, fast %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  close $figures
+}
+
+proc routing_layers {} {
+  global min_routing_layer max_routing_layer clock_min_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+}
