@@ -13,3 +13,4 @@ bank-07-no-slvt,hnsf_bank,detail_place,20.6,0.0,18.0,0,,7676,13732
 top-05-real-rtl,hnsf_top,detail_place,-362.7,-190859.3,37.7,86399,,78170,71456
 top-06-lean-rtl,hnsf_top,detail_place,-69.1,-226.3,18.1,27999,,74834,45285
 top-07-clamp-copies,hnsf_top,detail_place,-67.1,-5719.9,18.3,,,75156,47487
+top-08-engine-depth,hnsf_top,detail_place,-32.0,-43.5,18.2,,,75122,47093
