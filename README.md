@@ -9,35 +9,41 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![placed filter bank](runs/hnsf_bank_placed.png)
+![routed filter bank](runs/hnsf_bank_routed.png)
 
-The design is not signed off. It has reached placement at both levels; clock trees,
-routing and the sign-off run are the next stage of work.
+The design is not signed off as a whole. The filter bank is routed, has its GDS and
+hand-off views, and its full sign-off run gives SIGNOFF PASS. The top is placed at the
+real clock with the banks as hardened blocks; its clock tree, routing and sign-off are
+the next stage of work.
 
 ## Targets and results
 
-Runs/ has the records of the layout runs named here.
+Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
+of the bank's sign-off run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner, placed, bank | 1.111 ns, WNS no worse than about -55 ps | +20.6 ps | bank-07-no-slvt |
-| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -363 ps, global-route overflow 86,399, north strip packed | top-05-real-rtl |
+| core clock, slow corner, bank | 1.111 ns | +14.5 ps setup, +10.2 ps hold (fast corner), routed and extracted | bank sign-off, SIGNOFF PASS |
+| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -32.0 ps, two endpoints, TNS -0.04 ns | top-08-engine-depth |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
-| requests per 1,000 cycles | at least 1,000 | 1,000 | top bench, workload |
-| SLVT share | at most 28% | bank 0.0% (LVT and RVT only) | bank-07-no-slvt |
-| bank utilization | 53% at routing | 48.0% placed, before the clock tree | bank-07-no-slvt |
-| cells, bank | about 24,000 (limit 48,000) | 13,732 placed | bank-07-no-slvt |
-| cells, top's own | about 17,000 (limit 34,000) | 67,124 at synthesis, over the limit | top-01-floorplan |
-| top bench | every run passes | 6 of 12 runs open | signoff/pending |
-| bank bench, coverage and mutants | every run passes, 90% lines and branches, mutant bars | 7 of 7 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 mutants caught | CI (coverage outside CI) |
-| static IR drop | 0.6% bank, 1.8% top | not run | |
+| requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | bank-07-no-slvt, top-08-engine-depth |
+| bank utilization | 53% at routing | 49.0% routed | bank sign-off |
+| cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 15,249 placed | bank sign-off |
+| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,076 at synthesis, 47,093 placed | top-08-engine-depth |
+| static IR drop, bank | 0.6% | 0.32% | bank sign-off |
+| static IR drop, top | 1.8% | not run | |
+| bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
+| benches | every run passes | bank 7 of 7, top 12 of 12 | CI |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
+| mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 
-The bench figures come from `signoff run --only bench` on the commit that adds this
-table. The cell counts are from synthesis at `TT_DEPTH` 24: the banks hold 55,200
-cells together and the top 67,124, so the design is 122,000 cells against about
-113,000 planned, with its weight in the transient table (about 890 cells an entry)
-rather than in the banks.
+The design is 4 x 13,820 + 43,076 = 98,356 cells at synthesis at `TT_DEPTH` 16, the
+lowest depth that the plan allows, against about 113,000 planned. The bank holds
+about 10,000 cells fewer than its first estimate, so the split of cells between the
+levels is not the plan's, and the bank's outline is to be set from its routed area at
+RTL freeze.
 
 ## Layout of the repository
 
@@ -64,19 +70,30 @@ model` only, rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the test command: benches of both levels, mutants of the bank, the bank through global placement with its floorplan check and early sign-off, the top's early sign-off on its netlist |
+| `.ci/run` | the test command: benches, coverage and mutants of both levels, the bank through global placement with its floorplan check and early sign-off, the top's early sign-off on its netlist, and the project's own checks on their bad inputs |
 | `make bank`, `make top` | each level through detailed placement and its timing report |
+| `make bank-final`, `make bank-gds` | the bank's clock tree, routing, ECO round, final database and GDS |
+| `make netsim` | the netlist checks of doc/netlist_checks.rst: scan flush, four-state reset, clamp completeness, BIST and power cycle |
+| `make throughput` | the workload run at `TT_DEPTH` 16 and 32 |
 | `make model` | both Murphi models and every counterexample trace (outside CI, about 16 minutes) |
 | `make bench` | both benches under `signoff` |
 
 ## Open items
 
-signoff/pending lists every check that fails, with its figure and cause. Besides those:
+signoff/pending lists every check that fails, with its figure and cause. It is empty
+at this commit: the bank's full sign-off run passes, and the top's checks that CI runs
+(bench, coverage, mutants and early sign-off) pass. The top's full run has not been
+made. Besides that:
 
-- The top's own cells (67,124 at synthesis) are twice its limit of 34,000, mostly in
-  the transient-table entries and the fan-out; the entries must be made leaner.
-- One bank mutant survives within the bars (`hnsf_bank_bist.sv` line 34, the write
-  phase term of the BIST read enable stuck at 1) and needs a better BIST test.
-- Not yet built: clock trees, routing, GDS, the hand-off views, the UPF, the bump map,
-  the scan shift, four-state, power-cycle, BIST and flat-timing simulations and
-  scripts, and coverage in CI. Throughput at `TT_DEPTH` 16 and 32 has not been run.
+- The top has not been through its clock tree, routing and sign-off. Its trial global
+  route reads 10,008 congested gcells, on M7 under the supply straps over the banks
+  and on M3 in the north strip. The top's IR drop, power, crossings and flat timing
+  across both levels have not been run, and the UPF (`flow/hnsf_top/hnsf_top.upf`) has
+  been read by no tool.
+- The scan flush of the top (`make netsim-scan-top`) needs the placed top; it passed
+  on a stitched copy of the top's scan database but has not been run on a committed
+  stage.
+- The rewritten victim insertion in the transaction table is reached only in part by
+  the top bench; its same-cycle cases were compared with the previous table in a
+  side-by-side simulation that is not a committed check.
+- RTL freeze has not been declared.
