@@ -39,11 +39,13 @@ of the bank's sign-off run.
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 
-The design is 4 x 13,820 + 43,076 = 98,356 cells at synthesis at `TT_DEPTH` 16, the
-lowest depth that the plan allows, against about 113,000 planned. The bank holds
-about 10,000 cells fewer than its first estimate, so the split of cells between the
-levels is not the plan's, and the bank's outline is to be set from its routed area at
-RTL freeze.
+The design is 4 x 13,820 + 43,076 = 98,356 cells at synthesis at `TT_DEPTH` 16,
+against about 113,000 planned. A deeper table would bring the total nearer (about
+700 cells an entry, so 104,000 at a depth of 24), but only by growing the top, which
+is already 2.5 times its estimate of 17,000 while each bank is 10,000 below its 24,000.
+Depth 24 would also take the top to about 48,700 cells against its ceiling of 51,000.
+The request rate is 1,000 per 1,000 cycles at 16 as at 32, so the depth stays at 16,
+and the bank's outline is to be set from its routed area at RTL freeze.
 
 ## Layout of the repository
 
