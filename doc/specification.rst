@@ -100,7 +100,10 @@ states:
      - the line waits in the CompAck tracker for the requester's or target's CompAck
 
 The request entry and its REQ credit are free at Comp, so ``TT_DEPTH`` sets how many
-transactions are in flight and not the request rate.
+transactions are in flight and not the request rate. The default is 16. A request entry
+of a read with nothing to snoop turns over in 15 cycles, and the credit loop through the
+mesh partner adds little, so 16 entries sustain one request a cycle with one cycle to
+spare (1,000 requests per 1,000 cycles in the workload run at 16 and at 32).
 
 Bank pipeline
 -------------
