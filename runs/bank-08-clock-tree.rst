@@ -66,8 +66,9 @@ The tree has 308 buffers in five levels over 255 leaf clusters (``CTS-0018``,
 ``CTS-0017``), built from ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT with the
 clock wires estimated on M5. Placement estimates overstate the tree: on the
 extracted routed bank sign-off reads a latency of 177 ps at the slow corner, a
-skew of 37 ps and 11 ps between the port registers and their mean
-(bank-09-routed).
+skew of 38 ps and 11 ps between the port registers and their mean
+(bank-09-routed). The runs in the table repaired hold to a margin of 10 ps,
+which bank-09-routed later raised to 14 ps.
 
 The 600 hold buffers add about 50 um2, and the 205 dummy loads that the tree
 builder adds for balance about 30 um2. Not checked here: routing and

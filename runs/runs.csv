@@ -14,3 +14,7 @@ top-05-real-rtl,hnsf_top,detail_place,-362.7,-190859.3,37.7,86399,,78170,71456
 top-06-lean-rtl,hnsf_top,detail_place,-69.1,-226.3,18.1,27999,,74834,45285
 top-07-clamp-copies,hnsf_top,detail_place,-67.1,-5719.9,18.3,,,75156,47487
 top-08-engine-depth,hnsf_top,detail_place,-32.0,-43.5,18.2,,,75122,47093
+bank-08-clock-tree,hnsf_bank,cts,25.6,0.0,8.8,,,,
+bank-09-first-route,hnsf_bank,signoff (10_eco copied from 9_route),24.2,0.0,8.0,0,0,7756,14901
+bank-09-routed,hnsf_bank,signoff (final),14.5,0.0,10.2,0,0,7781,15249
+bank-10-eco,hnsf_bank,eco (forced round on a copy),29.4,0.0,12.8,,0,,
