@@ -53,7 +53,8 @@ First review
        shift.
      - serious
      - The clamps are held open while ``scan_en`` is high.
-     - scan shift simulation through every chain (not yet built)
+     - ``make netsim-scan-bank`` (4 chains pass on the placed bank); ``make
+       netsim-scan-top`` (21 chains, needs the placed top)
    * - 6
      - A core reset alone in mid-traffic clears the credit counters while the partner
        keeps its credits.
@@ -74,14 +75,15 @@ First review
        20.4 mW of SRAM power per bank.
      - serious
      - Every SRAM clock is gated by its access enable in the SRAM wrapper.
-     - sign-off power on ``bank:workload`` (not yet run)
+     - bank sign-off power on ``bank:workload``: 19.1 mW in all, 12.0 mW of it in the
+       eight SRAMs
    * - 9
      - The throughput stream loads each bank at a quarter of its rate and leaves the line
        buffer idle, half the peak load.
      - serious
      - The bank's workload runs at its full rate, and the top's workload has a peak
        window with the line buffer busy every cycle.
-     - ``bank:workload``, ``top:workload``; sign-off drop (not yet run)
+     - ``bank:workload``, ``top:workload``; bank sign-off drop 0.32% (top not yet run)
    * - 10
      - Entries held until CompAck make the request rate depend on the table depth.
      - moderate
@@ -91,7 +93,7 @@ First review
      - A reserved M6 band over the bank's north third starves its flop strip of supply.
      - moderate
      - Every third M6 track is kept free instead of a band.
-     - bank IR map (not yet run)
+     - bank sign-off drop 0.32% against 0.6% (the IR map picture is not yet committed)
    * - 12
      - The bank outline sized at synthesis area reaches 56 to 59% once scan, repair and
        hold buffers are in.
