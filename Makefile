@@ -146,6 +146,21 @@ $(call at,routed.png): $(BUILD)/%/routed.png: $(BUILD)/%/routed_picture.sum | $(
 	mkdir -p $(@D) && LEVEL=$* BUILD_DIR=$(BUILD)/$* PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -log $(BUILD)/$*/logs/routed_picture.log flow/common/routed_picture.tcl
 
+# IR-drop maps from a level's full sign-off run, at the kit's 0.7 V
+IR_MAP_NETS_hnsf_bank := VDD VSS
+IR_MAP_NETS_hnsf_top := VDD VDD_SW VSS
+IR_MAP_RUN_hnsf_bank := bank-full
+IR_MAP_RUN_hnsf_top := top-full
+.PHONY: ir-maps-bank ir-maps-top
+ir-maps-bank: ir-maps-hnsf_bank
+ir-maps-top: ir-maps-hnsf_top
+ir-maps-%:
+	for net in $(IR_MAP_NETS_$*); do \
+	  nominal=$$([ $$net = VSS ] && echo 0 || echo 0.7); \
+	  python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_MAP_RUN_$*)/ir/$$net.voltage.csv --nominal $$nominal --vdd 0.7 \
+	    --out runs/$*_ir_$$net.png || exit 1; \
+	done
+
 .PHONY: cells test-checks
 cells:
 	@cat $(wildcard $(call at,synth_cells.txt))
@@ -162,6 +177,7 @@ test-checks:
 	! klayout -zz -rd def_file=tests/cases/gds_vias_lost.def -rd gds=$(BUILD)/checks/gds_vias_lost.gds \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r scripts/gds_vias.py
 	! python3 scripts/bump_map.py --check --settings tests/cases/bump_sparse_mesh.tcl
+	! python3 scripts/ir_map.py tests/cases/ir_voltage_unparsed.csv --nominal 0.7 --vdd 0.7 --out $(BUILD)/checks/ir_unparsed.png
 	python3 scripts/bump_map.py --check
 
 # hnsf_bank
