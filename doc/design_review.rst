@@ -93,7 +93,8 @@ First review
      - A reserved M6 band over the bank's north third starves its flop strip of supply.
      - moderate
      - Every third M6 track is kept free instead of a band.
-     - bank sign-off drop 0.32% against 0.6% (the IR map picture is not yet committed)
+     - bank sign-off drop 0.32% against 0.6%; IR maps runs/hnsf_bank_ir_VDD.png and
+       runs/hnsf_bank_ir_VSS.png
    * - 12
      - The bank outline sized at synthesis area reaches 56 to 59% once scan, repair and
        hold buffers are in.
