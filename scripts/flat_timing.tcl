@@ -1,0 +1,61 @@
+# Flat timing of the top with its four banks as gates, one corner and one mode a
+# session: both levels' final netlists, the top's parasitics and each bank's by
+# read_spef -path. Inputs from the environment: CORNER (slow or fast), MODE (func
+# or shift), TOP_DIR and BANK_DIR (build folders with final.v and final_CORNER.spef),
+# REPORT (the output file).
+set project [file normalize [file dirname [info script]]/..]
+foreach name {CORNER MODE TOP_DIR BANK_DIR REPORT} {
+  if {![info exists ::env($name)]} {
+    error "flat timing: $name is not set"
+  }
+}
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set top_dir $::env(TOP_DIR)
+set bank_dir $::env(BANK_DIR)
+source $top_dir/kit.tcl
+
+# cells of the corner; the SRAMs have a typical view only
+switch $corner {
+  slow {set cell_libs $kit(LIB_FILES)}
+  fast {set cell_libs $kit(BC_NLDM_LIB_FILES)}
+  default {error "flat timing: corner $corner is neither slow nor fast"}
+}
+set inputs [list $top_dir/final.v $bank_dir/final.v $top_dir/final_$corner.spef $bank_dir/final_$corner.spef]
+foreach file $inputs {
+  if {![file exists $file]} {
+    error "flat timing: $file is missing"
+  }
+}
+foreach lib $cell_libs {
+  read_liberty $lib
+}
+read_liberty $kit(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+read_liberty $kit(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+read_verilog $bank_dir/final.v
+read_verilog $top_dir/final.v
+link_design hnsf_top
+
+read_spef $top_dir/final_$corner.spef
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  read_spef -path $bank $bank_dir/final_$corner.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $project/flow/hnsf_top/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The banks' ways carry the doubled derate of a typical-only view, as in the
+# bank's own constraints.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set report [open $::env(REPORT) w]
+puts $report "flat $mode $corner setup_ps [format %.1f $setup] hold_ps [format %.1f $hold]"
+close $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)
+puts "flat $mode $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
