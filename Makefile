@@ -90,7 +90,7 @@ $(call at,timing.rpt): $(BUILD)/%/timing.rpt: $(BUILD)/%/report.sum | $(BUILD)/%
 CLOSURE_TCL := $(COMMON_TCL) flow/common/corners.tcl
 
 $(call at,cts.sum): $(BUILD)/%/cts.sum: $(BUILD)/%/detail.sum FORCE
-	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/cts.tcl)
+	@$(call stamp,$< $(CLOSURE_INPUTS_$*) $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/cts.tcl)
 
 $(call at,7_cts.odb): $(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.sum | $(BUILD)/%/6_detail_place.odb
 	$(call stage,cts)
@@ -123,7 +123,7 @@ $(call at,final.odb): $(BUILD)/%/final.odb: $(BUILD)/%/final.sum | $(BUILD)/%/10
 $(call at,final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 	$(ORFS) print-GDS_FILES print-GDS_ALLOW_EMPTY | sed -nE "s/^([A-Z_]+): *(.*)$$/\1='\2'/p" >$(BUILD)/$*/stream.env
 	source $(BUILD)/$*/stream.env && export GDS_ALLOW_EMPTY && \
-	  klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def -rd in_files="$$GDS_FILES" \
+	  klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def -rd in_files="$$GDS_FILES $(STREAM_GDS_$*)" \
 	    -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/$*/final.lyt -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/stream.log
 	klayout -zz -rd def_file=$(BUILD)/$*/final.def -rd gds=$@ -rd tech=$(BUILD)/$*/final.lyt -r scripts/gds_vias.py
@@ -252,7 +252,11 @@ $(HANDOFF)/hnsf_bank.lef: $(BANK)/handoff.sum | $(BANK)/final.odb
 $(foreach corner,slow typical fast,$(HANDOFF)/hnsf_bank_$(corner).lib): $(HANDOFF)/hnsf_bank_%.lib: $(BANK)/handoff.sum | $(BANK)/final.odb
 	$(call handoff_view,$*)
 
-bank-handoff: $(HANDOFF_VIEWS) $(BANK)/final.gds
+$(HANDOFF)/hnsf_bank.gds: $(BANK)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+bank-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/hnsf_bank.gds
 
 # the whole sign-off of the routed bank
 bank-signoff: $(BANK)/final.gds
@@ -282,7 +286,30 @@ top-check: $(TOP)/5_global_place.odb
 	LAYOUT=$< $(CHECK) scripts/slvt_share.tcl
 
 top-early: $(TOP)/1_synth.v
-	signoff run signoff/hnsf_top.toml --early $<
+	signoff run signoff/hnsf_top.toml --early $< -D bank_views=$(BANK)/views
+
+# Clock tree to GDS on the routed bank's hand-off views. Placement keeps the
+# placed views, which CI builds. BANK_VIEW_DIR=$(BANK)/views closes the top on
+# the placed bank instead, whose Liberty has no clock tree in it.
+BANK_VIEW_DIR ?= $(HANDOFF)
+export BANK_VIEW_DIR
+CLOSURE_INPUTS_hnsf_top = $(foreach corner,slow fast,$(BANK_VIEW_DIR)/hnsf_bank_$(corner).lib)
+STREAM_GDS_hnsf_top = $(BANK_VIEW_DIR)/hnsf_bank.gds
+$(TOP)/cts.sum: $(CLOSURE_INPUTS_hnsf_top)
+$(TOP)/final.gds: $(STREAM_GDS_hnsf_top)
+
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-routed-picture top-signoff
+top-cts: $(TOP)/7_cts.odb
+top-global-route: $(TOP)/8_global_route.odb
+top-route: $(TOP)/9_route.odb
+top-eco: $(TOP)/10_eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-routed-picture: $(TOP)/routed.png
+
+# the whole sign-off of the routed top, on the same bank views
+top-signoff: $(TOP)/final.gds
+	signoff run signoff/hnsf_top.toml -j 6 --out $(BUILD)/signoff/top-full -D bank_views=$(BANK_VIEW_DIR)
 
 # continuous integration: the bank through global placement and its checks
 .PHONY: flow-ci

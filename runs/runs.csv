@@ -18,3 +18,5 @@ bank-08-clock-tree,hnsf_bank,cts,25.6,0.0,8.8,,,,
 bank-09-first-route,hnsf_bank,signoff (10_eco copied from 9_route),24.2,0.0,8.0,0,0,7756,14901
 bank-09-routed,hnsf_bank,signoff (final),14.5,0.0,10.2,0,0,7781,15249
 bank-10-eco,hnsf_bank,eco (forced round on a copy),29.4,0.0,12.8,,0,,
+top-09-clock-tree,hnsf_top,cts (timing repair stopped),-340.4,,-279.0,,,,
+top-10-global-route,hnsf_top,global_route (overflow allowed),-295.3,,-228.7,96078,,,

@@ -1,6 +1,11 @@
 include = ["signoff/hnsf_top.limits.toml", "signoff/hnsf_top.power.toml"]
 design = "design.json"
 
+# The routed top is judged on the routed bank's hand-off views. CI's early run
+# on the synthesis netlist gives the placed views (-D bank_views=...).
+[vars]
+bank_views = "build/hnsf_bank/handoff"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/hnsf_sram_fault_pkg.sv", "tb/models/fakeram7_64x256.v"]
@@ -11,9 +16,9 @@ model = ["tb/models/hnsf_sram_fault_pkg.sv", "tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "hnsf_bank"
-lef = "build/hnsf_bank/views/hnsf_bank.lef"
-gds = "build/hnsf_bank/views/hnsf_bank.gds"
-lib = { slow = "build/hnsf_bank/views/hnsf_bank_slow.lib", typical = "build/hnsf_bank/views/hnsf_bank_typical.lib", fast = "build/hnsf_bank/views/hnsf_bank_fast.lib" }
+lef = "$bank_views/hnsf_bank.lef"
+gds = "$bank_views/hnsf_bank.gds"
+lib = { slow = "$bank_views/hnsf_bank_slow.lib", typical = "$bank_views/hnsf_bank_typical.lib", fast = "$bank_views/hnsf_bank_fast.lib" }
 
 [files]
 synth = "build/hnsf_top/1_synth.v"

@@ -16,9 +16,10 @@ dict for {corner sides} [corner_slacks] {
 }
 
 # Extraction drops the router's patches from the session's database, so a
-# bank that meets timing passes on as it was routed.
-if {!$misses} {
-  puts "eco: no setup or hold miss at either corner"
+# bank that meets timing passes on as it was routed. A level whose settings
+# turn the round off passes on with its misses, which sign-off then reports.
+if {!$misses || ([info exists eco_repair] && !$eco_repair)} {
+  puts "eco: $misses corner sides miss, no repair round"
   file copy -force $build/9_route.odb $build/10_eco.odb
   exit
 }

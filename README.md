@@ -82,16 +82,22 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-signoff/pending lists every check that fails, with its figure and cause. It is empty
-at this commit: the bank's full sign-off run passes, and the top's checks that CI runs
-(bench, coverage, mutants and early sign-off) pass. The top's full run has not been
-made. Besides that:
+signoff/pending lists every check that fails, with its figure and cause. The bank's
+full sign-off run passes, and the top's checks that CI runs (bench, coverage, mutants
+and early sign-off) pass. The top's full run has not been made; its rows come from the
+flow's own reports at the clock tree and global route. Besides those:
 
-- The top has not been through its clock tree, routing and sign-off. Its trial global
-  route reads 10,008 congested gcells, on M7 under the supply straps over the banks
-  and on M3 in the north strip. The top's IR drop, power, crossings and flat timing
-  across both levels have not been run, and the UPF (`flow/hnsf_top/hnsf_top.upf`) has
-  been read by no tool.
+- The top is not routed. Its clock tree (top-09) spreads the registers' arrivals
+  from 181 to 694 ps, with the 100 clock gates clocked about 300 ps ahead of the
+  ungated registers, and its global route (top-10) ends with 96,078 overflow, 68,706
+  of it on M7 over the upper banks, where the router reads no capacity although the
+  bank's abstract has no M7 shape. signoff/pending lists these. The top's IR drop,
+  power, crossings and flat timing across both levels have not been run, and the UPF
+  (`flow/hnsf_top/hnsf_top.upf`) has been read by no tool.
+- The clock-tree stage (`flow/common/cts.tcl`) gained the top's handling of hardened
+  blocks and a stricter choice of leaf for the SRAMs' clock gates after the bank's
+  signed-off run, which used the version of commit f9d69ba. It has not been rerun on
+  the bank.
 - The scan flush of the top (`make netsim-scan-top`) needs the placed top; it passed
   on a stitched copy of the top's scan database but has not been run on a committed
   stage.
