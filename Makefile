@@ -90,16 +90,18 @@ $(call at,timing.rpt): $(BUILD)/%/timing.rpt: $(BUILD)/%/report.sum | $(BUILD)/%
 CLOSURE_TCL := $(COMMON_TCL) flow/common/corners.tcl
 
 $(call at,cts.sum): $(BUILD)/%/cts.sum: $(BUILD)/%/detail.sum FORCE
-	@$(call stamp,$< $(CLOSURE_INPUTS_$*) $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/cts.tcl)
+	@$(call stamp,$< $(CLOSURE_INPUTS_$*) $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/cts.tcl flow/common/check_stage.tcl)
 
 $(call at,7_cts.odb): $(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.sum | $(BUILD)/%/6_detail_place.odb
 	$(call stage,cts)
+	export STAGE=7_cts && $(call stage,check_stage)
 
 $(call at,global_route.sum): $(BUILD)/%/global_route.sum: $(BUILD)/%/cts.sum FORCE
-	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/global_route.tcl)
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/global_route.tcl flow/common/check_stage.tcl)
 
 $(call at,8_global_route.odb): $(BUILD)/%/8_global_route.odb: $(BUILD)/%/global_route.sum | $(BUILD)/%/7_cts.odb
 	$(call stage,global_route)
+	export STAGE=8_global_route && $(call stage,check_stage)
 
 $(call at,route.sum): $(BUILD)/%/route.sum: $(BUILD)/%/global_route.sum FORCE
 	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/detail_route.tcl)
@@ -178,6 +180,8 @@ test-checks:
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r scripts/gds_vias.py
 	! python3 scripts/bump_map.py --check --settings tests/cases/bump_sparse_mesh.tcl
 	! python3 scripts/ir_map.py tests/cases/ir_voltage_unparsed.csv --nominal 0.7 --vdd 0.7 --out $(BUILD)/checks/ir_unparsed.png
+	! python3 scripts/flat_verdict.py tests/cases/flat_timing_hold_miss.rpt
+	! python3 scripts/flat_verdict.py tests/cases/flat_timing_unread.rpt
 	python3 scripts/bump_map.py --check
 
 # hnsf_bank
@@ -317,3 +321,4 @@ flow-ci: test-checks bank-check bank-early
 
 include mk/verify.mk
 include mk/netsim.mk
+include mk/signoff.mk

@@ -203,6 +203,20 @@ and grant are not compared with a reference model. The banks' flops keep their s
 while the supply is off, because a simulation cannot drop it. Only their outputs and the
 SRAM contents are made unknown, and the bank reset holds the flops while off.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the top and its four banks as one netlist in OpenSTA
+(``sta``), one corner and one mode a session (``scripts/flat_timing.tcl``). It reads
+both levels' final netlists, the top's parasitics and each bank's by
+``read_spef -path``, and the top's constraints of the mode. The SRAMs carry the derate
+of a typical-only view, as in the bank's own constraints. Each report starts with the
+worst setup and hold slack. In functional mode it also gives the insertion delay and
+spread of the core clock at the top's own registers, at each bank's, at the top's
+registers next to its ports, and over all of them. ``scripts/flat_verdict.py`` reads
+the four reports and fails on a negative slack, a missing report or a line that it
+cannot read.
+
 Bad inputs
 ----------
 
@@ -235,6 +249,11 @@ fails for the reason that the input carries.
    * - power cycle
      - the real top netlist with the gate of ``u_bank1.rsp_valid`` removed, as above
      - an unknown value reaches the top's logic and its outputs
+   * - flat timing
+     - ``tests/cases/flat_timing_hold_miss.rpt`` (a hold miss) and
+       ``tests/cases/flat_timing_unread.rpt`` (a clock line in another form), in
+       ``make test-checks``
+     - a negative slack; an unread line
 
 Limits
 ------

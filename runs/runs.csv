@@ -20,3 +20,5 @@ bank-09-routed,hnsf_bank,signoff (final),14.5,0.0,10.2,0,0,7781,15249
 bank-10-eco,hnsf_bank,eco (forced round on a copy),29.4,0.0,12.8,,0,,
 top-09-clock-tree,hnsf_top,cts (timing repair stopped),-340.4,,-279.0,,,,
 top-10-global-route,hnsf_top,global_route (overflow allowed),-295.3,,-228.7,96078,,,
+top-10-open-blocks,hnsf_top,global_route trial on the placed top (bank obstructions as the top's),,,,212,,,
+top-10-adjustment,hnsf_top,global_route trial on the top-09 tree (bank obstructions as the top's; adjustment 0.1),,,,3,,,

@@ -80,8 +80,11 @@ global route stays.
 
 In the stage's own session the timer saw bank 3's clock pin as unclocked at
 the final check (88 unconstrained bank inputs), while a fresh session on the
-saved database reads it clocked and the check clean. The database was saved
-from a copy of the stage that writes it before the check, and the stage now
-moves a block's buffer only when its net changes. That change has not been
-run yet. Not done: a tree that clocks the gates with the registers, and
-timing repair.
+saved database reads it clocked and the check clean. ``7_cts.odb`` was saved
+from a copy of the stage that writes it before the check. Moving a block's
+buffer only when its net changes did not cure it. Rebuilding the timer's
+network dropped the clocks (6,986 unclocked pins), and reading the SDC again
+after that stopped on a port that already had an input delay with a reference
+pin. The stage therefore still fails its final check at the top, and ``make
+top-cts`` stops there. Not done: that fix, a tree that clocks the gates with
+the registers, and timing repair.

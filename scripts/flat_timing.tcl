@@ -51,10 +51,52 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# Insertion delay and spread of the core clock's registers, over the top's own
+# registers, each bank's, the top's registers at its ports, and all of them
+# together, at this corner (one corner a session, so the late arrival is the
+# corner's own). The SRAMs' clock pins are left out.
+proc clock_lines {} {
+  set groups [dict create]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    set group top
+    regexp {^(u_bank[0-9])/} $name -> group
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      error "flat timing: $name has no clock arrival"
+    }
+    dict lappend groups $group $arrival
+    dict lappend groups all $arrival
+    dict set arrivals $name $arrival
+  }
+  set ports {}
+  foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $arrivals $cell] && ![string match u_bank* $cell] && $cell ni $ports} {
+      lappend ports $cell
+      dict lappend groups top_ports [dict get $arrivals $cell]
+    }
+  }
+  set lines {}
+  foreach group [lsort [dict keys $groups]] {
+    set times [lsort -real [dict get $groups $group]]
+    lappend lines [format "clock %s registers %d latency_min_ps %.1f latency_max_ps %.1f mean_ps %.1f spread_ps %.1f" \
+      $group [llength $times] [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+  return $lines
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $::env(REPORT) w]
 puts $report "flat $mode $corner setup_ps [format %.1f $setup] hold_ps [format %.1f $hold]"
+if {$mode eq "func"} {
+  puts $report [join [clock_lines] "\n"]
+}
 close $report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT)

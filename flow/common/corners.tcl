@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
+set repair_options {}
 source $project/flow/$level/closure.tcl
 
 # Slow and fast corners in one session. The macros have a typical view only,

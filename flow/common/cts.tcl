@@ -5,6 +5,104 @@ read_db $build/6_detail_place.odb
 read_constraints
 set block [ord::get_db_block]
 
+# A clock gate that clocks registers spread over a wide area needs a deep
+# tree of its own, and the builder then clocks the gate far ahead of the
+# ungated registers, so that the gate's enable misses its setup check. Where
+# the level sets gate_sink_limit, each gate is split into copies with the same
+# clock, enable and test inputs, one copy for each group of at most that many
+# registers within gate_sink_span_um (width and height added), the groups
+# found by halving the registers' spread in turn along its longer side. Each
+# copy stands at its group's centre and is then clocked
+# near its registers, with a tree of one level below it.
+proc sink_groups {sinks limit span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$height > $width ? 2 : 1}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [sink_groups [lrange $sorted $half end] $limit $span]]
+}
+
+if {[info exists gate_sink_limit]} {
+  set copies 0
+  set split 0
+  set copy_master [[ord::get_db] findMaster $gate_copy_master]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]] || [$master getName] eq $macro_gate_master} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sinks {}
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {![llength $sinks]} continue
+    $inst swapMaster $copy_master
+    set master $copy_master
+    set groups [sink_groups $sinks $gate_sink_limit [um $gate_sink_span_um]]
+    if {[llength $groups] == 1} continue
+    incr split
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      incr number
+      set copy [odb::dbInst_create $block $master [$inst getName]_copy$number]
+      set net [odb::dbNet_create $block [$output getName]_copy$number]
+      $net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set input [$iterm getNet]
+        if {$input ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+        }
+      }
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    set sum_x 0
+    set sum_y 0
+    set group [lindex $groups 0]
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
+  puts "clock gates split at $gate_sink_limit registers and $gate_sink_span_um um: $split gates, $copies copies added"
+
+  # the enables now reach copies far apart, over wires that placement never
+  # buffered
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+  detailed_placement
+}
+
 # The SRAMs' clock gates leave the clock net before the tree is built. The
 # builder would put them on a macro tree of their own and clock the ways
 # ahead of the registers that feed them, so they join the register tree after.
@@ -42,7 +140,114 @@ if {[llength $blocks]} {
 }
 
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+if {![info exists tree_options]} {
+  set tree_options {}
+}
+
+# Where the registers lie in regions that one box around them fits badly, as
+# the top's strip and channels round the banks, the builder's H-tree puts its
+# branch points over the blocks and moves them into one channel, so that
+# leaf nets run 100 um and more. Each region given in clock_regions (name,
+# box and root location in um) gets a root buffer of its own, fed from the
+# clock port, and its own tree, and the regions are balanced after.
+set region_roots {}
+if {[info exists clock_regions]} {
+  set port_net [[$block findBTerm $clock_regions_port] getNet]
+  set root_master [[ord::get_db] findMaster $region_root_buffer]
+  set region_nets {}
+  foreach {name box location} $clock_regions {
+    set buffer [odb::dbInst_create $block $root_master clock_root_$name]
+    $buffer setLocation [um [lindex $location 0]] [um [lindex $location 1]]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_root_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set region_nets $name $net
+    lappend region_roots [list $name $buffer $net $box]
+  }
+  set moved [dict create]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set region ""
+    foreach entry $region_roots {
+      lassign $entry name buffer net box
+      lassign $box x0 y0 x1 y1
+      if {$x >= [um $x0] && $x <= [um $x1] && $y >= [um $y0] && $y <= [um $y1]} {
+        set region $name
+        break
+      }
+    }
+    if {$region eq ""} {
+      error "clock sink [[$iterm getInst] getName] lies in no clock region"
+    }
+    $iterm disconnect
+    $iterm connect [dict get $region_nets $region]
+    dict incr moved $region
+  }
+  foreach entry $region_roots {
+    lassign $entry name buffer net box
+    [$buffer findITerm A] connect $port_net
+    puts "clock region $name: [dict get $moved $name] sinks"
+  }
+
+  # every clock gate's output gets its tree too, since a listed tree leaves
+  # the nets behind gates alone, but a split gate drives its few registers
+  # directly
+  set tree_roots [dict values $region_nets]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} continue
+    if {[info exists gate_sink_limit] && [llength [$net getITerms]] <= $gate_sink_limit + 1} continue
+    lappend tree_roots $net
+  }
+  foreach clock $region_other_clocks {
+    lappend tree_roots [[$block findBTerm $clock] getNet]
+  }
+  set names {}
+  foreach net $tree_roots {
+    lappend names [$net getName]
+  }
+  # the builder splits the names at spaces and reads braces as part of a name
+  lappend tree_options -clk_nets [join $names " "]
+  puts "trees built: [llength $names] nets"
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets {*}$tree_options
+
+# A split gate reaches its registers one gate delay after the ungated ones.
+# Each moves one level up the tree, to the net ahead of its leaf buffer, so
+# that the two meet, and a leaf buffer left without loads is removed.
+if {[info exists gate_sink_limit]} {
+  set raised 0
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_copy_master} continue
+    set clock [$inst findITerm CLK]
+    set leaf [$clock getNet]
+    if {$leaf eq "NULL"} continue
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    $clock disconnect
+    $clock connect [[$driver findITerm A] getNet]
+    incr raised
+    if {[llength [$leaf getITerms]] == 1} {
+      lappend idle [list $driver $leaf]
+    }
+  }
+  foreach entry $idle {
+    lassign $entry driver leaf
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+  }
+  puts "clock gates moved one level up the tree: $raised, leaf buffers removed: [llength $idle]"
+}
 
 # nets of the buffered tree below a root net, each with its driving buffer;
 # the branches behind clock gates are left out
@@ -102,6 +307,71 @@ foreach gate $gates {
 
 read_tree_constraints
 estimate_parasitics -placement
+
+# Regions are balanced on the mean arrival of their ungated registers at the
+# slow corner: each early region's root gets delay buffers ahead of it until
+# it is within a buffer's delay of the latest.
+proc region_mean {net} {
+  set times {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend times [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+if {[llength $region_roots]} {
+  set delay_master [[ord::get_db] findMaster $region_delay_buffer]
+  for {set round 0} {$round < 12} {incr round} {
+    set means {}
+    foreach entry $region_roots {
+      lassign $entry name buffer net
+      set mean [region_mean $net]
+      if {$mean ne ""} {
+        lappend means [list $name $mean $buffer]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+    set changed 0
+    foreach entry $means {
+      lassign $entry name mean buffer
+      if {$latest - $mean <= $region_balance_ps} continue
+      set input [$buffer findITerm A]
+      set upstream [$input getNet]
+      set delay [odb::dbInst_create $block $delay_master clock_root_${name}_delay$round]
+      lassign [$buffer getLocation] x y
+      $delay setLocation $x [expr {$y + [[$buffer getMaster] getHeight]}]
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_root_${name}_delay$round]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      set changed 1
+    }
+    estimate_parasitics -placement
+    puts "region balance $round: [join [lmap entry $means {format {%s %.1f} [lindex $entry 0] [lindex $entry 1]}] {, }] ps"
+    if {!$changed} break
+  }
+}
 
 # A block's registers are clocked with the top's when its pin sees the top
 # registers' mean arrival less the block's own latency, the middle of the
@@ -215,8 +485,6 @@ if {[llength $blocks]} {
         set best [list $arrival $net]
       }
     }
-    # Reconnecting a pin to the net that it is on left the block's clock pin
-    # unclocked in the timer, so the buffer moves only to another net.
     lassign $best arrival net
     if {[[$buffer findITerm A] getNet] ne $net} {
       [$buffer findITerm A] disconnect
@@ -238,7 +506,7 @@ foreach corner {slow fast} {
 report_corners "after the tree"
 
 if {![info exists timing_repair] || $timing_repair} {
-  repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+  repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps {*}$repair_options
 }
 detailed_placement
 optimize_mirroring
@@ -254,7 +522,7 @@ if {[llength $block_lines]} {
 puts [read [open $build/clock_tree.txt]]
 write_timing_reports cts
 global_connect
-check_constraints
-check_supplies
 
+# constraints and supplies are checked on the saved database by
+# check_stage.tcl, in a fresh session
 save_stage 7_cts

@@ -19,10 +19,37 @@ set block_clock_pin clk
 set block_clock_buffer BUFx12_ASAP7_75t_L
 set block_clock_reach_um 80.0
 
-# The tree clocks the clock gates about 300 ps ahead of the ungated
-# registers, and repair after it did not finish one pass in 12 minutes, so
-# timing repair is off until the tree is rebuilt. Electrical repair stays.
-set timing_repair 0
+# The top's clock gates each clock 12 to 288 registers spread over up to
+# 185 um, and a tree built below each gate clocked the gates about 300 ps
+# ahead of the ungated registers (gating checks to -345.6 ps, runs/top-09).
+# Each gate is split into copies of at most 20 registers within 30 um, in a
+# size that drives them without a tree of its own.
+set gate_sink_limit 20
+set gate_sink_span_um 30
+set gate_copy_master ICGx4_ASAP7_75t_L
+
+# The registers lie in the north strip and the channels between the banks.
+# One H-tree over the die put its branch points in the vertical channel and
+# spread the registers' arrivals over 420 to 849 ps (runs/top-11), so each
+# region gets a tree of its own. The clock gates are clocked on the same
+# trees as the registers, not on a tree of their own ahead of them.
+set clock_regions_port clk
+set region_other_clocks {ring_clk}
+set region_root_buffer BUFx12_ASAP7_75t_L
+set region_delay_buffer BUFx4_ASAP7_75t_L
+set region_balance_ps 15
+set clock_regions {
+  strip {0 228 313.092 283.23} {152.0 278.0}
+  channel {0 108 313.092 120} {152.0 224.0}
+  column {150.66 0 162.432 228} {161.0 224.0}
+}
+set tree_options {-no_insertion_delay}
+
+# Timing repair after the split gates ran 15 minutes and more without
+# finishing its first step. Without gate cloning it repairs about ten paths
+# in 25 seconds (runs/top-11), and it is held to 400 of them a stage, so that
+# the top reaches its GDS and sign-off with its misses counted.
+set repair_options {-skip_gate_cloning -max_iterations 400}
 
 # Hold is repaired to 12 ps over the 8 ps uncertainty, as in the bank less
 # the margin that the bank keeps for flat timing.
@@ -30,19 +57,23 @@ set hold_margin_ps 12
 
 # routing
 set clock_min_layer M4
-set layer_adjustment 0.25
 
-# The global router reads no vertical capacity over the upper banks, where M7
-# is in fact free, and cannot clear that overflow. Its guides are taken as
-# they are after a bounded number of rounds, and the detailed router, which
-# sees the real tracks, decides.
-set global_route_options {-allow_congestion -congestion_iterations 3}
-set clock_rules 0
+# With the banks' obstructions given shape by shape, a trial route of the
+# top-09 clock tree database at an adjustment of 0.1 ended with an overflow of 3 in ten
+# rounds (runs/top-10), where 0.25 had not cleared in 20.
+set layer_adjustment 0.1
+
+# The global router models a block by the box around its obstructions on
+# each layer and leaves M6 and M7 over the banks without capacity, though the
+# bank keeps every third M6 track and all of M7 free. Global route reads the
+# bank's obstructions as the top's own routing obstructions instead.
+set open_blocks [list $bank_master]
 set slew_margin_pct 10
 set cap_margin_pct 10
 
 # eco on the routed top
-# A repair round routes the whole top again, so it is off for now and the
-# routed top goes to sign-off with whatever it misses.
+# A repair round removes every signal wire and routes the whole top again,
+# which does not fit the time of one run, so it is off and the routed top
+# goes to sign-off with whatever it misses.
 set eco_repair 0
 set eco_hold_margin_ps 5

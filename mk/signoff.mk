@@ -1,0 +1,31 @@
+# The whole sign-off: both levels' sign-off runs on their final databases,
+# then the project's own checks on the same databases and netlists. Each part
+# stops on a miss, so 'make -k signoff' runs every part and lists them all.
+
+FLAT := $(BUILD)/flat
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: signoff signoff-runs signoff-checks flat-timing layout-figures
+signoff:
+	$(MAKE) signoff-runs
+	$(MAKE) signoff-checks
+
+signoff-runs: bank-signoff top-signoff
+signoff-checks: netsim ir-maps-bank ir-maps-top flat-timing layout-figures
+
+# flat timing of the top with its four banks, one corner and mode a session
+$(FLAT)/%.rpt: $(TOP)/final.odb $(BANK)/final.odb scripts/flat_timing.tcl
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TOP_DIR=$(TOP) BANK_DIR=$(BANK) REPORT=$@.new \
+	  sta -no_init -exit scripts/flat_timing.tcl >$(FLAT)/$*.log 2>&1 || { tail -20 $(FLAT)/$*.log; exit 1; }
+	mv $@.new $@
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
+	python3 scripts/flat_verdict.py $^
+
+# SLVT share of both levels, and the bank's utilization against its 53% target
+layout-figures: $(BANK)/final.odb $(TOP)/final.odb
+	LAYOUT=$(BANK)/final.odb $(CHECK) scripts/slvt_share.tcl
+	LAYOUT=$(TOP)/final.odb $(CHECK) scripts/slvt_share.tcl
+	LAYOUT=$(BANK)/final.odb UTILIZATION_MIN=45 UTILIZATION_MAX=53 $(CHECK) scripts/utilization.tcl
+	LAYOUT=$(TOP)/final.odb UTILIZATION_MIN=0 UTILIZATION_MAX=100 $(CHECK) scripts/utilization.tcl
