@@ -22,3 +22,5 @@ top-09-clock-tree,hnsf_top,cts (timing repair stopped),-340.4,,-279.0,,,,
 top-10-global-route,hnsf_top,global_route (overflow allowed),-295.3,,-228.7,96078,,,
 top-10-open-blocks,hnsf_top,global_route trial on the placed top (bank obstructions as the top's),,,,212,,,
 top-10-adjustment,hnsf_top,global_route trial on the top-09 tree (bank obstructions as the top's; adjustment 0.1),,,,3,,,
+top-11-clock-regions,hnsf_top,cts (repair held to 400 per pass),-102.6,-3021.3,-68.3,,,,
+top-12-global-route,hnsf_top,global_route,-98.5,-2262.3,-74.6,0,,,

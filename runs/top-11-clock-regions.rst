@@ -115,3 +115,49 @@ minutes, in two runs. A trial on the saved tree with ``-skip_gate_cloning``
 reported every ten repairs about every 20 seconds and took the worst slack
 from -175.2 to -109.8 ps within 90 of them, so the top repairs without gate
 cloning.
+
+The stage itself, with repair held to 400 repairs a stage
+(``-max_iterations``, which the repair counts per endpoint pass), ended as
+follows. Hold repair stopped with misses left (``RSZ-0064``), on scan paths
+from ungated registers to gated ones whose copy hangs on a crowded net (fast
+corner, 217 against 333 ps):
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 1237 instances: 257 up, 0 up match, 0 down, 980 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+       final |       0 |    4820 |            0 |    +0.5% | -68.237 | -7895.215 | u_mesh_if/u_rx_req/stored[38]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   after repair: slow setup -102.558739 ps, hold -64.761589 ps
+   after repair: fast setup 162.467758 ps, hold -68.332642 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement estimates)
+     - top-09
+     - top-11 after the tree
+     - top-11 after repair
+   * - worst setup, slow
+     - -345.6 ps
+     - -176.1 ps
+     - -102.6 ps (246 endpoints, TNS -3.0 ns)
+   * - worst hold, slow and fast
+     - -281.2, -218.9 ps
+     - -115.8, -82.6 ps
+     - -64.8, -68.3 ps
+   * - core-clock registers, slow
+     - 180.8 to 694.2 ps
+     - 380.4 to 538.3 ps
+     - 126.2 to 533.6 ps (the ring clock's included), mean 443.9
+   * - hold buffers
+     -
+     -
+     - 4,820
+
+The banks' pins land within 20 ps of their target for banks 0 and 3, and 50
+and 77 ps late for banks 1 and 2, whose nearest tree nets within 80 um are
+all later than the target. Not done here: the crowded nets that the raised
+gates share, and the dispatch field gates' enables, whose cure is in the RTL
+(an enable registered near the lower banks).
+

@@ -1,6 +1,9 @@
 include = ["signoff/hnsf_top.limits.toml", "signoff/hnsf_top.power.toml"]
 design = "design.json"
 
+# the top with its four banks is about four times the bank, whose run takes about 25 minutes
+patience = 3
+
 # The routed top is judged on the routed bank's hand-off views. CI's early run
 # on the synthesis netlist gives the placed views (-D bank_views=...).
 [vars]

@@ -56,7 +56,10 @@ if {[info exists open_blocks]} {
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
-global_route -congestion_report_file $build/congestion_global_route.rpt -verbose
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
+global_route -congestion_report_file $build/congestion_global_route.rpt -verbose {*}$global_route_options
 estimate_parasitics -global_routing
 report_corners "global route"
 

@@ -63,6 +63,10 @@ set clock_min_layer M4
 # rounds (runs/top-10), where 0.25 had not cleared in 20.
 set layer_adjustment 0.1
 
+# The trial kept an overflow of 3 after ten rounds, so the last few are left
+# to the detailed router rather than stopping the stage after 50 rounds.
+set global_route_options {-allow_congestion}
+
 # The global router models a block by the box around its obstructions on
 # each layer and leaves M6 and M7 over the banks without capacity, though the
 # bank keeps every third M6 track and all of M7 free. Global route reads the

@@ -75,6 +75,8 @@ model` only, rumur (Debian package `rumur`).
 | `.ci/run` | the test command: benches, coverage and mutants of both levels, the bank through global placement with its floorplan check and early sign-off, the top's early sign-off on its netlist, and the project's own checks on their bad inputs |
 | `make bank`, `make top` | each level through detailed placement and its timing report |
 | `make bank-final`, `make bank-gds` | the bank's clock tree, routing, ECO round, final database and GDS |
+| `make top-final`, `make top-gds` | the same for the top, on the bank's routed hand-off views (`make bank-handoff`) |
+| `make signoff` | both levels' full sign-off runs, then the project's own checks on the final databases: the netlist checks, the IR maps, flat timing over both levels with the clock's insertion delay and spread, SLVT share and utilization (`make -k signoff` runs every part past a failure) |
 | `make netsim` | the netlist checks of doc/netlist_checks.rst: scan flush, four-state reset, clamp completeness, BIST and power cycle |
 | `make throughput` | the workload run at `TT_DEPTH` 16 and 32 |
 | `make model` | both Murphi models and every counterexample trace (outside CI, about 16 minutes) |
