@@ -10,8 +10,9 @@ SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ICG|fakeram)")
 INVERTING = re.compile(r"(INV|NAND|NOR|XNOR|AOI|OAI)")
 FOLLOWING = re.compile(r"(BUF|HB|AND|OR|AO|OA)")
 
-# a hop from one chain element to the next may pass this many buffers or gates
-DEPTH = 3
+# a hop from one chain element to the next may pass this many buffers or
+# gates, since hold repair puts chains of buffers between scan flops
+DEPTH = 16
 
 
 class Chains:
