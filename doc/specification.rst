@@ -228,9 +228,9 @@ pre-select. The final select, PLRU flops and port registers sit in a strip of ab
 whole bank is kept free of bank wiring, so that the top's buses can cross the banks
 anywhere.
 
-The top is about 322 x 290 um. The four banks form a 2x2 group of 322 x 234 um flush
-with the south, west and east edges, with 12 um channels, all at R0. A north strip of
-about 55 um holds the mesh interface, the transient table in the centre, the line
+The top is 313.1 x 283.2 um. The four banks form a 2x2 group of 313.1 x 228.0 um flush
+with the south, west and east edges, with a vertical channel of 11.8 um and a
+horizontal one of 12.0 um, all at R0. A north strip of 55.2 um holds the mesh interface, the transient table in the centre, the line
 buffer near the DAT pins, fan-out, stash converter, sequencer and ring at the west end
 by its ports. The upper banks' clamps sit at the south edge of the strip, the lower
 banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper

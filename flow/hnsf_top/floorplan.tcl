@@ -152,3 +152,18 @@ place_pins_along $west left $pin_layer_west [expr {$group_height + 2.0}] [expr {
 if {[llength $north] + [llength $west] != [llength [$block getBTerms]]} {
   error "[expr {[llength [$block getBTerms]] - [llength $north] - [llength $west]}] ports are missing from the pin order"
 }
+
+# The nets from the banks' outputs to their clamps take no buffer. A buffer
+# ahead of a clamp is an always-on cell whose input floats while the banks are
+# off, as netsim-clamp found on six nets buffered by placement's repair.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "bank output nets kept from repair: $kept"
