@@ -24,3 +24,5 @@ top-10-open-blocks,hnsf_top,global_route trial on the placed top (bank obstructi
 top-10-adjustment,hnsf_top,global_route trial on the top-09 tree (bank obstructions as the top's; adjustment 0.1),,,,3,,,
 top-11-clock-regions,hnsf_top,cts (repair held to 400 per pass),-102.6,-3021.3,-68.3,,,,
 top-12-global-route,hnsf_top,global_route,-98.5,-2262.3,-74.6,0,,,
+top-13-detail-route,hnsf_top,detail_route (first pass; stopped in the second),,,,,53045,,
+top-13-adjustments,hnsf_top,global_route trial on the top-11 tree (M2 0.5 M3 0.35 M4 0.25 above 0.1),,,,1203,,,

@@ -12,9 +12,9 @@ ring.
 ![routed filter bank](runs/hnsf_bank_routed.png)
 
 The design is not signed off as a whole. The filter bank is routed, has its GDS and
-hand-off views, and its full sign-off run gives SIGNOFF PASS. The top is placed at the
-real clock with the banks as hardened blocks; its clock tree, routing and sign-off are
-the next stage of work.
+hand-off views, and its full sign-off run gives SIGNOFF PASS. The top has its clock tree
+and a global route without overflow on the bank's routed views; its detailed route did
+not converge in its first run, so it has no GDS and no full sign-off run yet.
 
 ## Targets and results
 
@@ -25,13 +25,16 @@ of the bank's sign-off run.
 | --- | --- | --- | --- |
 | core clock, slow corner, bank | 1.111 ns | +14.5 ps setup, +10.2 ps hold (fast corner), routed and extracted | bank sign-off, SIGNOFF PASS |
 | core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -32.0 ps, two endpoints, TNS -0.04 ns | top-08-engine-depth |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -98.5 ps setup (169 endpoints), -74.6 ps hold at the fast corner | top-12-global-route |
+| top clock tree, core-clock registers | balanced to the banks' Liberty latency | 380 to 538 ps at the slow corner, banks 1 and 2 50 and 77 ps late | top-11-clock-regions |
+| top routing | no overflow, no router violations | global route 0 overflow; detailed route 53,045 violations after its first pass, stopped | top-12, top-13 |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | bank-07-no-slvt, top-08-engine-depth |
 | bank utilization | 53% at routing | 49.0% routed | bank sign-off |
 | cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 15,249 placed | bank sign-off |
-| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,076 at synthesis, 47,093 placed | top-08-engine-depth |
+| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,076 at synthesis, 47,093 placed, 55,788 at global route (4,609 hold buffers) | top-08-engine-depth, top-12 |
 | static IR drop, bank | 0.6% | 0.32% | bank sign-off |
 | static IR drop, top | 1.8% | not run | |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
@@ -85,25 +88,31 @@ model` only, rumur (Debian package `rumur`).
 ## Open items
 
 signoff/pending lists every check that fails, with its figure and cause. The bank's
-full sign-off run passes, and the top's checks that CI runs (bench, coverage, mutants
-and early sign-off) pass. The top's full run has not been made; its rows come from the
-flow's own reports at the clock tree and global route. Besides those:
+full sign-off run passes; it was last made with the flow scripts as they stand, after
+the clock-tree and route stages gained the top's handling, and gave the same figures as
+before. The top's checks that CI runs (bench, coverage, mutants and early sign-off)
+pass. The top's full run has not been made, since the top is not routed; its rows come
+from the flow's own reports. Besides those:
 
-- The top is not routed. Its clock tree (top-09) spreads the registers' arrivals
-  from 181 to 694 ps, with the 100 clock gates clocked about 300 ps ahead of the
-  ungated registers, and its global route (top-10) ends with 96,078 overflow, 68,706
-  of it on M7 over the upper banks, where the router reads no capacity although the
-  bank's abstract has no M7 shape. signoff/pending lists these. The top's IR drop,
-  power, crossings and flat timing across both levels have not been run, and the UPF
-  (`flow/hnsf_top/hnsf_top.upf`) has been read by no tool.
-- The clock-tree stage (`flow/common/cts.tcl`) gained the top's handling of hardened
-  blocks and a stricter choice of leaf for the SRAMs' clock gates after the bank's
-  signed-off run, which used the version of commit f9d69ba. It has not been rerun on
-  the bank.
-- The scan flush of the top (`make netsim-scan-top`) needs the placed top; it passed
-  on a stitched copy of the top's scan database but has not been run on a committed
-  stage.
+- The top's detailed route (top-13) ended its first pass with 53,045 violations, nearly
+  all on M2 to M4 in the strip, and was stopped. Its global route ran at a layer
+  adjustment of 0.1, which read M2 at half its capacity. A global-route trial with the
+  bank's adjustments on M2 to M4 left 1,203 overflow, with M6 taking the wires, so the
+  55 um strip needs more height or fewer cells (8,700 were added after placement, 4,609
+  of them hold buffers). The top's GDS, full sign-off, IR maps and flat timing across
+  both levels wait for the routed top.
+- The top's own netlist checks ran on its clock-tree database (top-11), not on a final
+  netlist: the scan flush (21 chains, 16,448 flops), the four-state reset, the three
+  BIST runs and the power cycle pass, and the clamp check fails on six bank outputs that placement's repair had buffered ahead
+  of their clamps. The floorplan now keeps those nets from repair, which takes effect
+  from the next placement of the top.
+- The top's timing at global route misses by -98.5 ps (169 endpoints). The worst are the
+  dispatch field gates of the lower banks, whose enables are computed in the strip and
+  cross about 200 um to the gates' copies at the banks' ports. That asks for an RTL
+  change (an enable registered near the lower banks). Hold repair stops at -74.6 ps on
+  scan paths into gated registers whose copy shares a crowded tree net.
+- RTL freeze has not been declared. The top is not routed, so it has no routed outline
+  or utilization, and the change above is still to be made.
 - The rewritten victim insertion in the transaction table is reached only in part by
   the top bench; its same-cycle cases were compared with the previous table in a
   side-by-side simulation that is not a committed check.
-- RTL freeze has not been declared.
