@@ -228,9 +228,9 @@ pre-select. The final select, PLRU flops and port registers sit in a strip of ab
 whole bank is kept free of bank wiring, so that the top's buses can cross the banks
 anywhere.
 
-The top is 313.1 x 283.2 um. The four banks form a 2x2 group of 313.1 x 228.0 um flush
+The top is 313.1 x 303.2 um. The four banks form a 2x2 group of 313.1 x 228.0 um flush
 with the south, west and east edges, with a vertical channel of 11.8 um and a
-horizontal one of 12.0 um, all at R0. A north strip of 55.2 um holds the mesh interface, the transient table in the centre, the line
+horizontal one of 12.0 um, all at R0. A north strip of 75.2 um holds the mesh interface, the transient table in the centre, the line
 buffer near the DAT pins, fan-out, stash converter, sequencer and ring at the west end
 by its ports. The upper banks' clamps sit at the south edge of the strip, the lower
 banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper
@@ -241,8 +241,8 @@ Power grid and IR drop
 
 Bumps lie on a 50 um grid, alternating supply and ground. Supply bumps over the bank
 group are ``VDD_SW`` and the rest ``VDD``; every ground bump is ``VSS``. On the top's
-die of 313.1 x 283.2 um the grid has six columns and five rows, centred, which gives 12
-``VDD_SW``, 3 ``VDD`` and 15 ``VSS`` bumps with pads of 16 um. The bump map
+die of 313.1 x 303.2 um the grid has six columns and six rows, centred, which gives 12
+``VDD_SW``, 6 ``VDD`` and 18 ``VSS`` bumps with pads of 16 um. The bump map
 (``flow/hnsf_top/bumps.csv``) is a hand-off file, and the points of the M9 straps under
 each pad are the supply sources of the top's sign-off. The top grid has M1 and M2 rails
 in the always-on rows, M5 and M6 straps in the strip and channels, M7 straps over

@@ -26,3 +26,5 @@ top-11-clock-regions,hnsf_top,cts (repair held to 400 per pass),-102.6,-3021.3,-
 top-12-global-route,hnsf_top,global_route,-98.5,-2262.3,-74.6,0,,,
 top-13-detail-route,hnsf_top,detail_route (first pass; stopped in the second),,,,,53045,,
 top-13-adjustments,hnsf_top,global_route trial on the top-11 tree (M2 0.5 M3 0.35 M4 0.25 above 0.1),,,,1203,,,
+top-14-taller-strip,hnsf_top,detail_place (75 um strip),-7.7,-7.7,,,,,47002
+top-14-route-trial,hnsf_top,global_route trial on the placed top (75 um strip; adjustment 0.25),,,,0,,,

@@ -39,7 +39,7 @@ set region_root_buffer BUFx12_ASAP7_75t_L
 set region_delay_buffer BUFx4_ASAP7_75t_L
 set region_balance_ps 15
 set clock_regions {
-  strip {0 228 313.092 283.23} {152.0 278.0}
+  strip {0 228 313.092 303.21} {152.0 298.0}
   channel {0 108 313.092 120} {152.0 224.0}
   column {150.66 0 162.432 228} {161.0 224.0}
 }
@@ -58,13 +58,13 @@ set hold_margin_ps 12
 # routing
 set clock_min_layer M4
 
-# With the banks' obstructions given shape by shape, a trial route of the
-# top-09 clock tree database at an adjustment of 0.1 ended with an overflow of 3 in ten
-# rounds (runs/top-10), where 0.25 had not cleared in 20.
-set layer_adjustment 0.1
+# At 0.1 the 55 um strip routed globally but not in detail (runs/top-13). The
+# 75 um strip's placement routes globally at the bank's 0.25 with no overflow
+# in ten rounds (runs/top-14).
+set layer_adjustment 0.25
 
-# The trial kept an overflow of 3 after ten rounds, so the last few are left
-# to the detailed router rather than stopping the stage after 50 rounds.
+# A few overflows left after the router's rounds go to the detailed router
+# rather than stopping the stage (top-10's trial kept 3 after ten rounds).
 set global_route_options {-allow_congestion}
 
 # The global router models a block by the box around its obstructions on

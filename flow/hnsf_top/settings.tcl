@@ -2,7 +2,8 @@
 set bank_master hnsf_bank
 set bank_slots {0 {0 1} 1 {1 1} 2 {0 0} 3 {1 0}}
 set bank_channel_um 12.0
-set north_strip_um 55.0
+# a 55 um strip did not route (runs/top-13)
+set north_strip_um 75.0
 set line_buffer_master fakeram7_64x256
 set line_buffer_channel_um 20.0
 set clamp_module hnsf_bank_clamp
@@ -31,7 +32,7 @@ set top_mesh_pitch_um 10.8
 
 # bumps: 50 um grid over the die, pads of 16 um; the die and the bank group's
 # height are the floorplan's, which checks them
-set die_um {313.092 283.23}
+set die_um {313.092 303.21}
 set bank_group_height_um 228.0
 set bump_pitch_um 50.0
 set bump_pad_um 16.0

@@ -17,7 +17,7 @@ set top_mesh_pitch_um 32.4
 
 # bumps: 50 um grid over the die, pads of 16 um; the die and the bank group's
 # height are the floorplan's, which checks them
-set die_um {313.092 283.23}
+set die_um {313.092 303.21}
 set bank_group_height_um 228.0
 set bump_pitch_um 50.0
 set bump_pad_um 16.0

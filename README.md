@@ -12,9 +12,10 @@ ring.
 ![routed filter bank](runs/hnsf_bank_routed.png)
 
 The design is not signed off as a whole. The filter bank is routed, has its GDS and
-hand-off views, and its full sign-off run gives SIGNOFF PASS. The top has its clock tree
-and a global route without overflow on the bank's routed views; its detailed route did
-not converge in its first run, so it has no GDS and no full sign-off run yet.
+hand-off views, and its full sign-off run gives SIGNOFF PASS. The top had its clock tree
+and a global route without overflow on the bank's routed views, but its detailed route
+did not converge in the 55 um north strip. The strip is now 75 um, and the top is placed
+again in it; its clock tree, routing, GDS and full sign-off are the next run.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ of the bank's sign-off run.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, slow corner, bank | 1.111 ns | +14.5 ps setup, +10.2 ps hold (fast corner), routed and extracted | bank sign-off, SIGNOFF PASS |
-| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -32.0 ps, two endpoints, TNS -0.04 ns | top-08-engine-depth |
+| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -7.7 ps, one endpoint (75 um strip; -32.0 ps in the 55 um strip) | top-14-taller-strip, top-08-engine-depth |
 | core clock, top, at global route | 1.111 ns setup, hold at both corners | -98.5 ps setup (169 endpoints), -74.6 ps hold at the fast corner | top-12-global-route |
 | top clock tree, core-clock registers | balanced to the banks' Liberty latency | 380 to 538 ps at the slow corner, banks 1 and 2 50 and 77 ps late | top-11-clock-regions |
 | top routing | no overflow, no router violations | global route 0 overflow; detailed route 53,045 violations after its first pass, stopped | top-12, top-13 |
@@ -34,7 +35,7 @@ of the bank's sign-off run.
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | bank-07-no-slvt, top-08-engine-depth |
 | bank utilization | 53% at routing | 49.0% routed | bank sign-off |
 | cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 15,249 placed | bank sign-off |
-| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,076 at synthesis, 47,093 placed, 55,788 at global route (4,609 hold buffers) | top-08-engine-depth, top-12 |
+| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,076 at synthesis, 47,002 placed (75 um strip); in the 55 um strip 55,788 at global route (4,609 hold buffers) | top-14, top-12 |
 | static IR drop, bank | 0.6% | 0.32% | bank sign-off |
 | static IR drop, top | 1.8% | not run | |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
@@ -98,14 +99,15 @@ from the flow's own reports. Besides those:
   all on M2 to M4 in the strip, and was stopped. Its global route ran at a layer
   adjustment of 0.1, which read M2 at half its capacity. A global-route trial with the
   bank's adjustments on M2 to M4 left 1,203 overflow, with M6 taking the wires, so the
-  55 um strip needs more height or fewer cells (8,700 were added after placement, 4,609
-  of them hold buffers). The top's GDS, full sign-off, IR maps and flat timing across
-  both levels wait for the routed top.
+  55 um strip needed more height or fewer cells (8,700 were added after placement, 4,609
+  of them hold buffers). The strip is now 75 um (die 313.1 x 303.2 um, 36 bumps), placed
+  at -7.7 ps (top-14). The top's GDS, full sign-off, IR maps and flat timing across both
+  levels wait for the routed top.
 - The top's own netlist checks ran on its clock-tree database (top-11), not on a final
   netlist: the scan flush (21 chains, 16,448 flops), the four-state reset, the three
   BIST runs and the power cycle pass, and the clamp check fails on six bank outputs that placement's repair had buffered ahead
-  of their clamps. The floorplan now keeps those nets from repair, which takes effect
-  from the next placement of the top.
+  of their clamps. The floorplan now keeps those nets from repair (top-14's placement),
+  and the clamp check has not been run on it yet.
 - The top's timing at global route misses by -98.5 ps (169 endpoints). The worst are the
   dispatch field gates of the lower banks, whose enables are computed in the strip and
   cross about 200 um to the gates' copies at the banks' ports. That asks for an RTL
