@@ -556,6 +556,7 @@ package hnsf_top_partner_pkg;
           if (writes_open.exists(line) && writes_open[line] > 0)
             fail($sformatf("MemRead of line %h overtook a MemWrite of it", line));
           read_outcome(t, 1'b0, resp);
+          note_fill(t);
           mark_done(t);
           memory_reads++;
           r = new();
@@ -726,6 +727,7 @@ package hnsf_top_partner_pkg;
         K_SNP_DATA: if (f.beat == 1) answer_sampled(t, f.source, 1'b1, f.resp, f.value);
         K_COMP_ACK: begin
           t.ack_seen = 1'b1;
+          t.t_ack = now;
           awaiting_ack.delete(key(f.source, t.line));
           if (!t.victim && t.opcode != REQ_WRITE_UNIQUE_FULL_STASH) begin
             if (by_source.exists(source_key(t.source, t.txnid)) && by_source[source_key(t.source, t.txnid)] == t)
@@ -774,6 +776,9 @@ package hnsf_top_partner_pkg;
         K_STASH_WDATA: t.data_beats++;
         default: ;
       endcase
+      if (t != null)
+        if (t.victim && t.t_finish == 0 && victim_finished(t))
+          t.t_finish = now;
     endfunction
 
     // memory answers a MemRead straight to the requester

@@ -155,6 +155,12 @@ package hnsf_top_ref_pkg;
     bit wb_shared;
     bit pass_repeated;
     longint t_snoop = -1;
+    longint t_apply = -1;
+    longint t_ack = -1;
+    bit forecast_valid;
+    line_t forecast = '0;
+    int ahead_open;
+    txn ahead;
   endclass
 
   int txn_count = 0;
@@ -167,6 +173,24 @@ package hnsf_top_ref_pkg;
 
   // the earliest edge at which a sweep can finish, before which the mode is surely broadcast
   longint broadcast_until = 0;
+
+  // Victim insertion cases of the ordering table, counted from the ports. The fill cycle of
+  // a victim is known when the read that evicted it ran uncontended, which its MemRead
+  // shows: the bank response is taken 7 edges after the REQ flit is registered, and the
+  // MemRead is sampled 11 edges after it.
+  localparam int FILL_AFTER_REQ = 7;
+  localparam int MEM_READ_AFTER_REQ = 11;
+  localparam int CASE_FILL_CYCLE = 0;
+  localparam int CASE_INSERT_CYCLE = 1;
+  localparam int CASE_SAME_TAIL = 2;
+  localparam int CASE_BEHIND_VICTIM = 3;
+  localparam int CASE_TRACKER = 4;
+  localparam int CASE_BEFORE_RESPONSE = 5;
+  localparam int CASES = 6;
+
+  int victim_cases[CASES];
+  longint fill_edge[line_t];
+  txn last_victim[line_t];
 
   // class methods are called rather than copied into every caller, so the bodies live in a class
   class ref_model;
@@ -488,6 +512,17 @@ package hnsf_top_ref_pkg;
         end
         return result;
       end
+      // The dropped first pass of a request that waits behind an earlier back-invalidation
+      // of the line allocated the line again, with the request's presence. The model keeps
+      // no record of such a pass, so the set is no longer exact.
+      if (line_queue.exists(line))
+        foreach (line_queue[line][i])
+          if (!line_queue[line][i].victim && line_queue[line][i].pass_repeated && !line_queue[line][i].applied) begin
+            s.loose = 1'b1;
+            result.presence = 32'd1 << ((line_queue[line][i].opcode == REQ_WRITE_UNIQUE_FULL_STASH)
+                                        ? line_queue[line][i].target : line_queue[line][i].source);
+            return result;
+          end
       result.known = 1'b0;
       if (!(ghost.exists(line) || s.loose || s.corrupt))
         fail($sformatf("back-invalidation of line %h, which the filter does not hold", line));
@@ -589,8 +624,27 @@ package hnsf_top_ref_pkg;
     endfunction
 
     static function void request_sampled(txn t);
+      int index;
+      line_t victim;
       t.sampled = 1'b1;
       t.t_req = now;
+      t.ahead_open = 0;
+      t.ahead = null;
+      if (line_queue.exists(t.line))
+        foreach (line_queue[t.line][i])
+          if (line_queue[t.line][i].victim ? !victim_finished(line_queue[t.line][i]) : !line_queue[t.line][i].finished) begin
+            t.ahead_open++;
+            t.ahead = line_queue[t.line][i];
+          end
+      // a read that misses in an exact full set with nothing else open in it evicts the
+      // pseudo-LRU way
+      index = set_index(t.line);
+      t.forecast_valid = 1'b0;
+      if ((t.opcode == REQ_READ_SHARED || t.opcode == REQ_READ_UNIQUE) && set_open[index] == 0
+          && find_way(sets[index], t.line) < 0 && next_victim(index, victim)) begin
+        t.forecast_valid = 1'b1;
+        t.forecast = victim;
+      end
       line_queue[t.line].push_back(t);
       open_txns.push_back(t);
       set_open[set_index(t.line)]++;
@@ -739,6 +793,7 @@ package hnsf_top_ref_pkg;
         return;
       start(t);
       t.applied = 1'b1;
+      t.t_apply = now;
       m = modes_between(t.t_window, now);
       t.modes = m;
       index = set_index(t.line);
@@ -831,6 +886,82 @@ package hnsf_top_ref_pkg;
       update_finished(t);
     endfunction
 
+    // a read's MemRead at its uncontended edge dates the fill of the victim it forecast
+    static function void note_fill(txn t);
+      if (t.forecast_valid && t.snooped == 0 && now == t.t_req + MEM_READ_AFTER_REQ)
+        fill_edge[t.forecast] = t.t_req + FILL_AFTER_REQ;
+    endfunction
+
+    // an entry that the victim found past its bank pass, and still there, at the insertion
+    static function bit past_at_insertion(txn e, longint fill);
+      if (e.victim)
+        return e.t_start <= fill && (e.t_finish == 0 || e.t_finish > fill + 1);
+      return e.applied && e.t_apply <= fill && (!e.finished || e.t_finish > fill + 1);
+    endfunction
+
+    // lines that waited for a CompAck at an edge, which a full tracker would keep in the table
+    static function int acks_due(longint moment);
+      int count;
+      count = 0;
+      foreach (open_txns[i])
+        if (!open_txns[i].victim && !open_txns[i].lost && open_txns[i].done && open_txns[i].ack_needed
+            && open_txns[i].t_done <= moment && (open_txns[i].t_ack < 0 || open_txns[i].t_ack > moment))
+          count++;
+      return count;
+    endfunction
+
+    // the cases that a back-invalidation meets, counted at its first snoop
+    static function void count_victim_cases(txn v);
+      txn prior;
+      txn r;
+      longint fill;
+      bit in_time;
+      bit prior_open;
+      prior = last_victim.exists(v.line) ? last_victim[v.line] : null;
+      last_victim[v.line] = v;
+
+      // An earlier back-invalidation of the line was still open when this one was reported,
+      // if every bank pass in the set that could have reported it had shown its result
+      // before the earlier one finished.
+      if (prior != null && prior != v && prior.t_finish != 0) begin
+        in_time = 1'b1;
+        foreach (open_txns[i]) begin
+          r = open_txns[i];
+          if (r.victim || r.lost || r.line == v.line || set_index(r.line) != set_index(v.line) || r.t_req >= v.t_start)
+            continue;
+          if (r.opcode == REQ_EVICT || r.opcode == REQ_WRITE_BACK_FULL)
+            continue;
+          if (!r.applied || r.t_apply >= prior.t_finish)
+            in_time = 1'b0;
+        end
+        if (in_time)
+          victim_cases[CASE_BEHIND_VICTIM]++;
+      end
+
+      if (!fill_edge.exists(v.line))
+        return;
+      fill = fill_edge[v.line];
+      fill_edge.delete(v.line);
+      prior_open = prior != null && prior != v && (prior.t_finish == 0 || prior.t_finish >= fill);
+      foreach (open_txns[i]) begin
+        r = open_txns[i];
+        if (r.victim || r.lost || r.line != v.line)
+          continue;
+        if (r.t_req == fill)
+          victim_cases[CASE_FILL_CYCLE]++;
+        if (r.t_req == fill + 1) begin
+          victim_cases[CASE_INSERT_CYCLE]++;
+          if (r.ahead_open == 1 && past_at_insertion(r.ahead, fill))
+            victim_cases[CASE_SAME_TAIL]++;
+        end
+        if (r.t_req < fill && r.pass_repeated && !r.applied && !prior_open)
+          victim_cases[CASE_BEFORE_RESPONSE]++;
+        if (r.done && r.ack_needed && r.t_done <= fill && (r.t_ack < 0 || r.t_ack > fill + 1)
+            && acks_due(r.t_done) < COMPACK_ENTRIES)
+          victim_cases[CASE_TRACKER]++;
+      end
+    endfunction
+
     // the transaction that a snoop belongs to
     static function txn snoop_seen(int index, int target, logic [3:0] opcode, line_t line);
       txn t;
@@ -867,6 +998,7 @@ package hnsf_top_ref_pkg;
           t.filtered_exact = v.known;
           t.expect_filtered = v.presence;
           t.expect_broadcast = v.presence;
+          count_victim_cases(t);
         end
         if (opcode != SNP_UNIQUE)
           fail($sformatf("%s sent snoop opcode %0d", describe(t), opcode));
@@ -1003,6 +1135,8 @@ package hnsf_top_ref_pkg;
       end
       open_txns.delete();
       line_queue.delete();
+      fill_edge.delete();
+      last_victim.delete();
       for (int i = 0; i < 64; i++)
         if (by_index[i] != null)
           if (by_index[i].finished || by_index[i].retired || by_index[i].index_free)
@@ -1016,6 +1150,8 @@ package hnsf_top_ref_pkg;
         open_txns[i].lost = 1'b1;
       open_txns.delete();
       line_queue.delete();
+      fill_edge.delete();
+      last_victim.delete();
       by_source.delete();
       for (int i = 0; i < 64; i++)
         by_index[i] = null;
@@ -1182,6 +1318,10 @@ package hnsf_top_ref_pkg;
 
   function automatic void request_sampled(txn t);
     ref_model::request_sampled(t);
+  endfunction
+
+  function automatic void note_fill(txn t);
+    ref_model::note_fill(t);
   endfunction
 
   function automatic bit victim_finished(txn t);

@@ -2555,6 +2555,165 @@ module hnsf_top_tb;
     end
   endtask
 
+  // answers that a directed case held back leave a few cycles from now
+  function automatic void release_held(int cluster);
+    foreach (queue_rsp[i])
+      if (queue_rsp[i].source == cluster && queue_rsp[i].t_ready > now + 16)
+        queue_rsp[i].t_ready = now + 16;
+    foreach (queue_dat[i])
+      if (queue_dat[i].source == cluster && queue_dat[i].t_ready > now + 16)
+        queue_dat[i].t_ready = now + 16;
+  endfunction
+
+  // the victim insertion cases of the ordering table, each timed from an evicting
+  // ReadShared of a new tag that runs uncontended, whose victim is filled 7 edges after its
+  // REQ flit
+  task automatic evict_same_cycle();
+    line_t lines[8];
+    line_t victim;
+    txn t;
+    txn racer;
+    txn evictor;
+    int index;
+    int holder;
+    int order[7];
+    int way_again;
+    int count;
+    set_model scratch;
+
+    // a request on the victim's line in the fill cycle, then in the insertion cycle
+    for (int k = 0; k < 2; k++) begin
+      fill_set(k, 210 + k, 4000 + k * 16, 3 + k, lines);
+      index = k * SETS + 210 + k;
+      if (!next_victim(index, victim)) begin
+        fail("the model cannot name the next victim");
+        continue;
+      end
+      evictor = issue(29, REQ_READ_SHARED, make_line(k, 210 + k, home_id, 4000 + k * 16 + 9), 0, now + 2);
+      racer = issue(outsider(victim, 30), (k == 0) ? REQ_READ_UNIQUE : REQ_READ_SHARED, victim, 0,
+                    now + 2 + FILL_AFTER_REQ + k);
+      wait_quiet(4000);
+    end
+
+    // a request in the insertion cycle on a line whose ReadUnique is past its bank pass and
+    // waits for a snoop answer, so that the request and the victim join behind it together
+    index = 2 * SETS + 212;
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(2, 212, home_id, 4040 + w);
+      obtain((w == 0) ? 3 : 4, lines[w], CS_UC);
+      wait_quiet(2000);
+    end
+    slow_snoop_cluster = 3;
+    slow_snoop_delay = 100000;
+    t = request(2, REQ_READ_UNIQUE, lines[0], 0);
+    for (int i = 0; i < 2000 && !t.applied; i++)
+      tick(1);
+    count = 0;
+    while (next_victim(index, victim) && victim != lines[0] && count < WAYS) begin
+      racer = request(1, REQ_READ_SHARED, make_line(2, 212, home_id, 4050 + count), 0);
+      wait_done(racer, 2000);
+      count++;
+    end
+    tick(40);
+    if (!next_victim(index, victim) || victim != lines[0])
+      fail("the line of the ReadUnique past its bank pass did not become the next victim");
+    evictor = issue(1, REQ_READ_SHARED, make_line(2, 212, home_id, 4050 + count), 0, now + 2);
+    racer = issue(5, REQ_READ_SHARED, lines[0], 0, now + 2 + FILL_AFTER_REQ + 1);
+    tick(30);
+    release_held(3);
+    slow_snoop_cluster = -1;
+    for (int i = 0; i < 3000 && (state_of(2, lines[0]) != CS_UC || is_busy(2, lines[0])); i++)
+      tick(1);
+    if (!cluster_write(2, lines[0]))
+      fail("cluster 2 could not write the line of its ReadUnique");
+    wait_quiet(4000);
+
+    // the same with the line in the CompAck tracker
+    index = 3 * SETS + 213;
+    for (int w = 0; w < WAYS - 1; w++) begin
+      lines[w] = make_line(3, 213, home_id, 4060 + w);
+      obtain(3, lines[w], CS_UC);
+      wait_quiet(2000);
+    end
+    lines[7] = make_line(3, 213, home_id, 4067);
+    slow_ack_cluster = 2;
+    slow_ack_delay = 100000;
+    t = request(2, REQ_READ_SHARED, lines[7], 0);
+    wait_txn_done(t, 2000);
+    order = '{6, 5, 4, 3, 2, 1, 0};
+    for (int i = 0; i < 7; i++) begin
+      racer = request(outsider(lines[order[i]], 20 + i), REQ_READ_SHARED, lines[order[i]], 0);
+      wait_txn_done(racer, 2000);
+    end
+    tick(40);
+    if (!next_victim(index, victim) || victim != lines[7])
+      fail("the line waiting for its CompAck did not become the next victim");
+    evictor = issue(27, REQ_READ_SHARED, make_line(3, 213, home_id, 4069), 0, now + 2);
+    racer = issue(6, REQ_READ_SHARED, lines[7], 0, now + 2 + FILL_AFTER_REQ + 1);
+    tick(30);
+    release_held(2);
+    slow_ack_cluster = -1;
+    wait_quiet(4000);
+
+    // A victim behind a back-invalidation of its own line. The ReadUnique's first pass
+    // follows the eviction in the bank, so it allocates the line again and is dropped. The
+    // reads that follow take the ways in pseudo-LRU order until they evict the line again,
+    // while its first back-invalidation waits for a held snoop answer. A ReadShared of the
+    // line in the second victim's insertion cycle links behind the ReadUnique meanwhile.
+    fill_set(0, 214, 4080, 9, lines);
+    index = 0 * SETS + 214;
+    if (!next_victim(index, victim)) begin
+      fail("the model cannot name the next victim");
+      return;
+    end
+    holder = -1;
+    for (int c = 0; c < CLUSTERS; c++)
+      if (state_of(c, victim) != CS_I && holder < 0)
+        holder = c;
+    scratch = new();
+    scratch.plru = sets[index].plru;
+    plru_touch(scratch, plru_victim(scratch));
+    way_again = plru_victim(scratch);
+    plru_touch(scratch, way_again);
+    count = 1;
+    while (plru_victim(scratch) != way_again && count < 2 * WAYS) begin
+      plru_touch(scratch, plru_victim(scratch));
+      count++;
+    end
+    slow_snoop_cluster = holder;
+    slow_snoop_delay = 100000;
+    evictor = issue(29, REQ_READ_SHARED, make_line(0, 214, home_id, 4089), 0, now + 2);
+    racer = issue(outsider(victim, 30), REQ_READ_UNIQUE, victim, 0, now + 2 + 4);
+    wait_done(evictor, 2000);
+    for (int i = 0; i < count; i++) begin
+      tick(20);
+      evictor = issue(1 + i, REQ_READ_SHARED, make_line(0, 214, home_id, 4090 + i), 0, now + 2);
+      if (i == count - 1)
+        t = issue(outsider(victim, 24), REQ_READ_SHARED, victim, 0, now + 2 + FILL_AFTER_REQ + 1);
+      wait_done(evictor, 2000);
+    end
+    tick(40);
+    release_held(holder);
+    slow_snoop_cluster = -1;
+    wait_quiet(4000);
+  endtask
+
+  // every case must have been met, so that a change of the stimulus that loses one is seen
+  function automatic void victim_case_check();
+    string names[CASES];
+    names[CASE_FILL_CYCLE] = "a request allocated in the victim's fill cycle";
+    names[CASE_INSERT_CYCLE] = "a request allocated in the victim's insertion cycle";
+    names[CASE_SAME_TAIL] = "a request and the victim joining behind one entry in one cycle";
+    names[CASE_BEHIND_VICTIM] = "a victim behind a back-invalidation of its line";
+    names[CASE_TRACKER] = "a victim of a line in the CompAck tracker";
+    names[CASE_BEFORE_RESPONSE] = "a victim ahead of a request without its bank response";
+    for (int k = 0; k < CASES; k++) begin
+      $display("victim case %0d: %0d times, %s", k, victim_cases[k], names[k]);
+      if (victim_cases[k] == 0)
+        fail($sformatf("victim case %0d not reached by the stimulus of the evict run: %s", k, names[k]));
+    end
+  endfunction
+
   task automatic test_evict();
     line_t lines[8];
     line_t victim;
@@ -2640,6 +2799,8 @@ module hnsf_top_tb;
           fail($sformatf("cluster %0d kept line %h beside the ReadUnique that raced its eviction", c, victim));
     end
     evict_race_first_entry();
+    if (!$test$plusargs("skip_victim_cases"))
+      evict_same_cycle();
     // a stale bank response is dropped, and no response may find its entry gone
     check_error_log(0, 0, 0, 0, "reads that raced the eviction of their line");
 
@@ -2786,6 +2947,7 @@ module hnsf_top_tb;
     make_pool(40, 2, 1600);
     run_traffic(2500);
     wait_quiet(6000);
+    victim_case_check();
   endtask
 
   // a write-back in every request entry at once, with RSP and DAT out held until all of
