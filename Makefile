@@ -110,10 +110,14 @@ $(call at,9_route.odb): $(BUILD)/%/9_route.odb: $(BUILD)/%/route.sum | $(BUILD)/
 	$(call stage,detail_route)
 
 $(call at,eco.sum): $(BUILD)/%/eco.sum: $(BUILD)/%/route.sum FORCE
-	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/eco.tcl)
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/extract.tcl flow/common/eco.tcl)
 
+# A level without a repair round passes on a copy of its routed database,
+# which keeps that database's date, so the copy is touched.
 $(call at,10_eco.odb): $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.sum | $(BUILD)/%/9_route.odb
+	$(call stage,extract)
 	$(call stage,eco)
+	touch $@
 
 $(call at,final.sum): $(BUILD)/%/final.sum: $(BUILD)/%/eco.sum FORCE
 	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/final.tcl)
@@ -264,7 +268,7 @@ bank-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/hnsf_bank.gds
 
 # the whole sign-off of the routed bank
 bank-signoff: $(BANK)/final.gds
-	signoff run signoff/hnsf_bank.toml -j 4 --out $(BUILD)/signoff/bank-full
+	signoff run signoff/hnsf_bank.toml -j 4 --record --out $(BUILD)/signoff/bank-full
 
 # hnsf_top
 RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
@@ -313,7 +317,7 @@ top-routed-picture: $(TOP)/routed.png
 
 # the whole sign-off of the routed top, on the same bank views
 top-signoff: $(TOP)/final.gds
-	signoff run signoff/hnsf_top.toml -j 6 --out $(BUILD)/signoff/top-full -D bank_views=$(BANK_VIEW_DIR)
+	signoff run signoff/hnsf_top.toml -j 6 --record --out $(BUILD)/signoff/top-full -D bank_views=$(BANK_VIEW_DIR)
 
 # continuous integration: the bank through global placement and its checks
 .PHONY: flow-ci

@@ -30,6 +30,19 @@ proc load_corner_stage {name} {
   read_tree_constraints
 }
 
+# Setup, then hold. A level that gives hold_repair_options repairs hold in a
+# call of its own, so that a cap on the setup repair's iterations does not
+# cut the hold repair short as well.
+proc repair_setup_hold {setup_margin hold_margin} {
+  global repair_options
+  if {[info exists ::hold_repair_options]} {
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  } else {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options
+  }
+}
+
 # worst setup and hold slack at each corner (ps)
 proc corner_slacks {} {
   set slacks {}

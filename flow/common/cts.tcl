@@ -373,6 +373,66 @@ if {[llength $region_roots]} {
   }
 }
 
+# With block_clock_feed set to port, the blocks are fed from the clock port
+# instead of tree nets, for blocks that no tree net of the right arrival comes
+# near: repeaters spaced block_clock_step_um apart run from the port to the
+# block's buffer, first along the port's column and then along the block's
+# edge.
+proc feed_block_from_port {name buffer port_net} {
+  global block block_clock_buffer block_clock_step_um
+  set bterm [lindex [$port_net getBTerms] 0]
+  set port_box [$bterm getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set repeater_master [[ord::get_db] findMaster $block_clock_buffer]
+  lassign [$buffer getLocation] end_x end_y
+  set down [expr {abs($port_y - $end_y)}]
+  set across [expr {abs($port_x - $end_x)}]
+  set length [expr {$down + $across}]
+  set count [expr {max(1, int(ceil(double($length) / [um $block_clock_step_um])))}]
+  set upstream $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$distance <= $down} {
+      set x $port_x
+      set y [expr {$port_y + ($end_y > $port_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$port_x + ($end_x > $port_x ? 1 : -1) * ($distance - $down)}]
+      set y $end_y
+    }
+    set y [expr {min($y, $port_y - [$repeater_master getHeight])}]
+    set repeater [odb::dbInst_create $block $repeater_master ${name}_clock_feed$index]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock_feed$index]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $upstream
+    [$repeater findITerm Y] connect $net
+    set upstream $net
+  }
+  [$buffer findITerm A] connect $upstream
+}
+
+# a delay buffer ahead of a clock input, on a net of its own
+proc delay_ahead {iterm name x y} {
+  global block region_delay_buffer
+  set master [[ord::get_db] findMaster $region_delay_buffer]
+  set upstream [$iterm getNet]
+  set delay [odb::dbInst_create $block $master $name]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+}
+
 # A block's registers are clocked with the top's when its pin sees the top
 # registers' mean arrival less the block's own latency, the middle of the
 # clock tree paths in its slow Liberty. Each pin gets a buffer of its own just
@@ -413,6 +473,7 @@ if {[llength $blocks]} {
   }
 
   set buffer_master [[ord::get_db] findMaster $block_clock_buffer]
+  set fed {}
   foreach entry $blocks {
     lassign $entry inst
     set name [$inst getName]
@@ -450,6 +511,11 @@ if {[llength $blocks]} {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
 
+    if {[info exists block_clock_feed] && $block_clock_feed eq "port"} {
+      feed_block_from_port $name $buffer $root
+      lappend fed [list $name $buffer $internal]
+      continue
+    }
     set estimate 20.0
     set best ""
     set tried {}
@@ -495,8 +561,52 @@ if {[llength $blocks]} {
       $name [$net getName] $arrival $target $internal [expr {$arrival + $internal}] $register_mean]
     puts [lindex $block_lines end]
   }
+
+  # A fed block that its repeaters cannot clock early enough delays the whole
+  # tree: delay buffers go ahead of every region's root until the latest
+  # block meets the registers' mean less its own latency. Every block then
+  # gets delay buffers ahead of its buffer until it is on time.
+  if {[llength $fed]} {
+    estimate_parasitics -placement
+    for {set round 0} {$round < 8} {incr round} {
+      set register_mean [mean_arrival $register_pins]
+      set late [tcl::mathfunc::max {*}[lmap entry $fed {
+        lassign $entry name buffer internal
+        expr {[get_property [get_pins $name/$block_clock_pin] arrival_max_rise] - ($register_mean - $internal)}
+      }]]
+      puts [format "fed blocks: the latest %.1f ps behind its target, registers at %.1f ps" $late $register_mean]
+      if {$late <= 10.0} break
+      foreach entry $region_roots {
+        lassign $entry region buffer
+        lassign [$buffer getLocation] x y
+        delay_ahead [$buffer findITerm A] clock_root_${region}_late$round $x [expr {$y - ($round + 1) * [[$buffer getMaster] getHeight]}]
+      }
+      estimate_parasitics -placement
+    }
+    foreach entry $fed {
+      lassign $entry name buffer internal
+      lassign [$buffer getLocation] x y
+      for {set index 0} {$index < 16} {incr index} {
+        set register_mean [mean_arrival $register_pins]
+        set target [expr {$register_mean - $internal}]
+        set arrival [get_property [get_pins $name/$block_clock_pin] arrival_max_rise]
+        if {$arrival >= $target - 10.0} break
+        delay_ahead [$buffer findITerm A] ${name}_clock_delay$index $x [expr {$y + ($index + 1) * [[$buffer getMaster] getHeight]}]
+        estimate_parasitics -placement
+      }
+      set net [[$buffer findITerm A] getNet]
+      lappend block_lines [format "%s on %s: pin %.1f ps against %.1f, own latency %.1f, so its registers at %.1f against the top's %.1f (slow)" \
+        $name [$net getName] $arrival $target $internal [expr {$arrival + $internal}] $register_mean]
+      puts [lindex $block_lines end]
+    }
+  }
 }
 detailed_placement
+# the port delays follow the registers' mean arrival, which the regions'
+# balance and the blocks' feeds have moved
+if {[llength $region_roots] || [llength $blocks]} {
+  read_tree_constraints
+}
 estimate_parasitics -placement
 
 foreach corner {slow fast} {
@@ -506,7 +616,7 @@ foreach corner {slow fast} {
 report_corners "after the tree"
 
 if {![info exists timing_repair] || $timing_repair} {
-  repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps {*}$repair_options
+  repair_setup_hold $setup_margin_ps $hold_margin_ps
 }
 detailed_placement
 optimize_mirroring

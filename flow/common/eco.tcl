@@ -1,9 +1,14 @@
 source $::env(PROJECT_DIR)/flow/common/corners.tcl
 
+# The routed parasitics come from the extraction stage's session: an
+# extraction in this one would drop the router's patches from the database
+# that the round routes again.
 load_corner_stage 9_route
 routing_layers
 set block [ord::get_db_block]
-extract_corners $build/routed
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed_$corner.spef
+}
 report_corners "routed"
 
 set misses 0
@@ -15,8 +20,7 @@ dict for {corner sides} [corner_slacks] {
   }
 }
 
-# Extraction drops the router's patches from the session's database, so a
-# bank that meets timing passes on as it was routed. A level whose settings
+# A level that meets timing passes on as it was routed. A level whose settings
 # turn the round off passes on with its misses, which sign-off then reports.
 if {!$misses || ([info exists eco_repair] && !$eco_repair)} {
   puts "eco: $misses corner sides miss, no repair round"
@@ -24,23 +28,256 @@ if {!$misses || ([info exists eco_repair] && !$eco_repair)} {
   exit
 }
 
-# One round of repair on the extracted parasitics. The router crashed on a
-# database that kept the untouched nets' wires, so every signal wire is
-# removed once the guides are updated, and the whole bank is routed again
-# along them.
-global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin_ps
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# The pins of each routed net, with their cells' masters, places and
+# orientations: a net whose list changes in the round has lost its wire's
+# end points and is routed again.
+proc routed_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend ends [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ends [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $ends]
+  }
+  return $pins
+}
+
+proc instance_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# signal nets on the given cells and on every cell within reach of them
+proc neighbour_nets {block insts reach_x reach_y} {
+  set bucket [um 5.0]
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend boxes "$i $j" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    for {set i [expr {[$box xMin] / $bucket}]} {!$near && $i <= [$box xMax] / $bucket} {incr i} {
+      for {set j [expr {[$box yMin] / $bucket}]} {!$near && $j <= [$box yMax] / $bucket} {incr j} {
+        if {![dict exists $boxes "$i $j"]} continue
+        foreach other [dict get $boxes "$i $j"] {
+          lassign $other x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# the value of a net that a tie cell drives through inverters and buffers
+proc constant_value {net} {
+  global kit
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $kit(TIEHI_CELL_AND_PORT) 0]} {
+      return 1
+    } elseif {$master eq [lindex $kit(TIELO_CELL_AND_PORT) 0]} {
+      return 0
+    } elseif {[regexp {^(INV|BUF)} $master -> kind] && [$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
+      set value [constant_value [[$inst findITerm A] getNet]]
+      if {$value eq ""} {
+        return ""
+      }
+      return [expr {$kind eq "INV" ? !$value : $value}]
+    }
+  }
+  return ""
+}
+
+# A constant net is left alone by repair_design, and one such net at the top
+# (a bank request id bit that the table's depth holds at zero) ran 1.2 ns of
+# slew to the four banks. Each load of a constant net longer than 50 um gets
+# a tie cell of its own instead.
+proc split_constant_nets {block} {
+  global kit
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [um 50.0]} continue
+    set value [constant_value $net]
+    if {$value eq ""} continue
+    lassign [expr {$value ? $kit(TIEHI_CELL_AND_PORT) : $kit(TIELO_CELL_AND_PORT)}] tie_cell tie_port
+    set tie_master [[ord::get_db] findMaster $tie_cell]
+    set index 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set name [$net getName]_tie$index
+      set tie [odb::dbInst_create $block $tie_master $name]
+      set box [$load getBBox]
+      $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block $name]
+      [$tie findITerm $tie_port] connect $tie_net
+      $load disconnect
+      $load connect $tie_net
+      incr index
+    }
+    remove_unloaded $net
+    incr split
+  }
+  puts "eco: $split constant nets longer than 50 um given a tie cell at each load"
+}
+
+# a net left with its driver alone goes, with the inverter, buffer or tie
+# cell that drives it, and so on up its input
+proc remove_unloaded {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]]} return
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^(INV|BUF|TIE)} [[$inst getMaster] getName]]} return
+  set input [$inst findITerm A]
+  set upstream [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$upstream ne "NULL"} {
+    remove_unloaded $upstream
   }
 }
 
-detailed_route \
-  -output_drc $build/eco_drc.rpt \
-  -verbose 1
+proc destroy_wires {block nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# One round of repair on the extracted parasitics. With eco_reroute set to
+# touched, the nets whose pins were added, removed, moved or resized lose
+# their wires, and so do the nets of the cells that abut a changed cell in
+# its row, whose pin access the router works out again. Otherwise every
+# signal wire is removed and the whole level is routed again along the
+# updated guides.
+set pins_before [routed_net_pins $block]
+set places_before [instance_places $block]
+global_route -start_incremental
+split_constant_nets $block
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_setup_hold 0 $eco_hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+set pins_after [routed_net_pins $block]
+set touched [dict create]
+set signal {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  lappend signal $net
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || ![dict exists $pins_after $name]
+      || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    dict set touched $name $net
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name]
+      ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+set row_height [[placement_site] getHeight]
+foreach net [neighbour_nets $block $changed [um 0.3] 0] {
+  dict set touched [$net getName] $net
+}
+if {![info exists eco_reroute] || $eco_reroute ne "touched"} {
+  set touched [dict create]
+  foreach net $signal {
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [llength $changed] cells added, moved or resized, [dict size $touched] of [llength $signal] signal nets routed again"
+destroy_wires $block [dict values $touched]
+
+# A detailed route on a routed database can still stop on a pin without an
+# access point on a net that kept its wire (DRT-1231). The nets of that pin's
+# cell and its neighbours then lose their wires too, up to three times, and
+# after that every signal wire.
+proc eco_detailed_route {} {
+  global build
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+set log_file [file join $build logs eco.log]
+for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
+  puts "eco: the detailed route stopped: $message"
+  set pins {}
+  if {[file exists $log_file]} {
+    set log [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+  }
+  set insts {}
+  foreach {-> pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+    }
+  }
+  if {$attempt >= 3 || ![llength $insts]} {
+    puts "eco: every signal wire removed, routing again"
+    destroy_wires $block $signal
+    eco_detailed_route
+    break
+  }
+  set nets [neighbour_nets $block $insts [um 2.0] $row_height]
+  puts "eco: [llength $nets] nets around [llength $insts] cells without pin access routed again"
+  destroy_wires $block $nets
+}
 puts "router violations: [drt::detailed_route_num_drvs]"
 if {![design_is_routed]} {
   utl::error FLW 22 "$level has unrouted nets after the eco"

@@ -72,7 +72,7 @@ estimate_parasitics -global_routing
 
 # setup and hold at both corners
 if {![info exists timing_repair] || $timing_repair} {
-  repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps {*}$repair_options
+  repair_setup_hold $setup_margin_ps $hold_margin_ps
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

@@ -17,7 +17,13 @@ set macro_clock_pin clk
 set macro_gate_master ICGx8DC_ASAP7_75t_L
 set block_clock_pin clk
 set block_clock_buffer BUFx12_ASAP7_75t_L
-set block_clock_reach_um 80.0
+# The banks' pins are fed from the clock port by repeaters of their own. With
+# the 75 um strip the tree nets near the lower banks' pins arrived late, and
+# those banks were clocked 60 and 110 ps after the top's registers. Repeaters
+# 60 um apart took about 55 ps a stage at the slow corner, which left the
+# lower banks 70 ps late, so they stand 100 um apart.
+set block_clock_feed port
+set block_clock_step_um 100.0
 
 # The top's clock gates each clock 12 to 288 registers spread over up to
 # 185 um, and a tree built below each gate clocked the gates about 300 ps
@@ -49,7 +55,12 @@ set tree_options {-no_insertion_delay}
 # finishing its first step. Without gate cloning it repairs about ten paths
 # in 25 seconds (runs/top-11), and it is held to 400 of them a stage, so that
 # the top reaches its GDS and sign-off with its misses counted.
-set repair_options {-skip_gate_cloning -max_iterations 400}
+# Pin swapping on a clamp tried to move its input off a bank output net,
+# which is kept from repair (ODB-0372), and stopped the stage.
+set repair_options {-skip_gate_cloning -skip_pin_swap -max_iterations 400}
+# Hold repair runs on its own without that cap: within it, it stopped with
+# misses of up to -62 ps left (RSZ-0064).
+set hold_repair_options {}
 
 # Hold is repaired to 12 ps over the 8 ps uncertainty, as in the bank less
 # the margin that the bank keeps for flat timing.
@@ -76,8 +87,8 @@ set slew_margin_pct 10
 set cap_margin_pct 10
 
 # eco on the routed top
-# A repair round removes every signal wire and routes the whole top again,
-# which does not fit the time of one run, so it is off and the routed top
-# goes to sign-off with whatever it misses.
-set eco_repair 0
+# One round of repair on the routed parasitics, after which only the nets
+# whose pins changed are routed again.
+set eco_repair 1
+set eco_reroute touched
 set eco_hold_margin_ps 5

@@ -1,0 +1,7 @@
+source $::env(PROJECT_DIR)/flow/common/corners.tcl
+
+# Parasitics of the routed level for the eco round, which reads them in a
+# session of its own.
+load_corner_stage 9_route
+extract_corners $build/routed
+report_corners "routed"
