@@ -236,6 +236,25 @@ by its ports. The upper banks' clamps sit at the south edge of the strip, the lo
 banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper
 banks and through the vertical channel.
 
+Clock distribution
+------------------
+
+The top's core clock has three trees, one for the north strip, one for the
+horizontal channel and one for the vertical channel, each with a root buffer
+fed from ``clk`` at the north edge. Each clock gate is split into copies that
+clock at most 20 registers within 30 um, and each copy hangs one level above
+the leaf buffers, so that gated and ungated registers are clocked together.
+The trees are balanced on the mean arrival of their registers by delay
+buffers ahead of the roots.
+
+A bank's registers are clocked with the top's when its ``clk`` pin sees the
+top registers' mean arrival less the bank's own latency, the middle of the
+clock-tree paths in its Liberty view (191 ps at the slow corner). Each bank
+pin has a buffer just outside the bank, fed from ``clk`` by repeaters about
+100 um apart. The lower banks lie about 290 um of wire from the port, so the
+top's trees are delayed until those banks can be clocked early enough, and
+the other banks get delay buffers to match.
+
 Power grid and IR drop
 ----------------------
 

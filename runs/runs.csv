@@ -28,3 +28,5 @@ top-13-detail-route,hnsf_top,detail_route (first pass; stopped in the second),,,
 top-13-adjustments,hnsf_top,global_route trial on the top-11 tree (M2 0.5 M3 0.35 M4 0.25 above 0.1),,,,1203,,,
 top-14-taller-strip,hnsf_top,detail_place (75 um strip),-7.7,-7.7,,,,,47002
 top-14-route-trial,hnsf_top,global_route trial on the placed top (75 um strip; adjustment 0.25),,,,0,,,
+top-15-bank-clock-feed,hnsf_top,cts (banks fed from the port; hold repaired on its own),-78.8,,5.0,,,,
+top-15-bank-clock-feed,hnsf_top,global_route (after repair),-111.4,,-23.8,0,,,

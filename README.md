@@ -12,10 +12,10 @@ ring.
 ![routed filter bank](runs/hnsf_bank_routed.png)
 
 The design is not signed off as a whole. The filter bank is routed, has its GDS and
-hand-off views, and its full sign-off run gives SIGNOFF PASS. The top had its clock tree
-and a global route without overflow on the bank's routed views, but its detailed route
-did not converge in the 55 um north strip. The strip is now 75 um, and the top is placed
-again in it; its clock tree, routing, GDS and full sign-off are the next run.
+hand-off views, and its full sign-off run gives SIGNOFF PASS. The top, placed in a 75 um
+north strip, has its clock tree with the banks fed from the clock port and a global route
+without overflow on the bank's routed views (top-15). Its detailed route, ECO round, GDS
+and full sign-off are the next steps.
 
 ## Targets and results
 
@@ -26,9 +26,9 @@ of the bank's sign-off run.
 | --- | --- | --- | --- |
 | core clock, slow corner, bank | 1.111 ns | +14.5 ps setup, +10.2 ps hold (fast corner), routed and extracted | bank sign-off, SIGNOFF PASS |
 | core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -7.7 ps, one endpoint (75 um strip; -32.0 ps in the 55 um strip) | top-14-taller-strip, top-08-engine-depth |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -98.5 ps setup (169 endpoints), -74.6 ps hold at the fast corner | top-12-global-route |
-| top clock tree, core-clock registers | balanced to the banks' Liberty latency | 380 to 538 ps at the slow corner, banks 1 and 2 50 and 77 ps late | top-11-clock-regions |
-| top routing | no overflow, no router violations | global route 0 overflow; detailed route 53,045 violations after its first pass, stopped | top-12, top-13 |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -111.4 ps setup (10 endpoints), -23.8 ps hold at the fast corner | top-15-bank-clock-feed |
+| top clock tree, core-clock registers | balanced to the banks' Liberty latency | mean 479.8 ps at the slow corner; the four banks' registers 6.2 ps early to 1.5 ps late against it | top-15-bank-clock-feed |
+| top routing | no overflow, no router violations | 75 um strip: global route without overflow, detailed route not finished; 55 um strip: 53,045 violations after the first pass, stopped | top-15, top-13 |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
@@ -89,32 +89,40 @@ model` only, rumur (Debian package `rumur`).
 ## Open items
 
 signoff/pending lists every check that fails, with its figure and cause. The bank's
-full sign-off run passes; it was last made with the flow scripts as they stand, after
-the clock-tree and route stages gained the top's handling, and gave the same figures as
-before. The top's checks that CI runs (bench, coverage, mutants and early sign-off)
+full sign-off run passes. It was made again after the clock-tree and ECO stages gained
+the top's bank feeds, split repair and partial reroute: the bank built with those
+scripts came out with the same databases, netlist and views byte for byte, and the same
+sign-off figures. The top's checks that CI runs (bench, coverage, mutants and early sign-off)
 pass. The top's full run has not been made, since the top is not routed; its rows come
 from the flow's own reports. Besides those:
 
-- The top's detailed route (top-13) ended its first pass with 53,045 violations, nearly
-  all on M2 to M4 in the strip, and was stopped. Its global route ran at a layer
-  adjustment of 0.1, which read M2 at half its capacity. A global-route trial with the
-  bank's adjustments on M2 to M4 left 1,203 overflow, with M6 taking the wires, so the
-  55 um strip needed more height or fewer cells (8,700 were added after placement, 4,609
-  of them hold buffers). The strip is now 75 um (die 313.1 x 303.2 um, 36 bumps), placed
-  at -7.7 ps (top-14). The top's GDS, full sign-off, IR maps and flat timing across both
-  levels wait for the routed top.
-- The top's own netlist checks ran on its clock-tree database (top-11), not on a final
-  netlist: the scan flush (21 chains, 16,448 flops), the four-state reset, the three
-  BIST runs and the power cycle pass, and the clamp check fails on six bank outputs that placement's repair had buffered ahead
-  of their clamps. The floorplan now keeps those nets from repair (top-14's placement),
-  and the clamp check has not been run on it yet.
-- The top's timing at global route misses by -98.5 ps (169 endpoints). The worst are the
-  dispatch field gates of the lower banks, whose enables are computed in the strip and
-  cross about 200 um to the gates' copies at the banks' ports. That asks for an RTL
-  change (an enable registered near the lower banks). Hold repair stops at -74.6 ps on
-  scan paths into gated registers whose copy shares a crowded tree net.
+- The top's detailed route on the 55 um strip (top-13) ended its first pass with 53,045
+  violations and was stopped, so the strip is now 75 um (die 313.1 x 303.2 um, 36 bumps,
+  top-14). On it the top's clock tree and global route are done (top-15). The top's
+  detailed route, GDS, full sign-off, IR maps and flat timing across both levels have not
+  been run on it yet.
+- The top's own netlist checks ran on the 55 um strip's clock-tree database (top-11),
+  not on a final netlist: the scan flush (21 chains, 16,448 flops), the four-state reset,
+  the three BIST runs and the power cycle pass. The clamp check passes on the top-15
+  clock-tree database (480 bank output bits, none unclamped).
+- The top's timing at global route misses by -111.4 ps on ten endpoints. The worst run
+  from mesh response registers through the table's CompAck match to the error log, and
+  about 100 ps of each is the spread of the strip's tree (launch at 518 ps, capture at
+  417 ps). The dispatch field gates of the lower banks, whose enables cross about 200 um
+  from the strip, were the worst before repair (-227.8 ps). Two RTL answers were tried
+  in trial syntheses and not taken: plain enable registers gained 5 ps (ideal clocks),
+  and a gate enable taken from the dispatch registers gained about 320 ps but changes
+  the request fields while no request is valid.
+- Bits 4 and 5 of the bank request id are constant at a table depth of 16, and their
+  two nets ran 1.2 ns of slew to the four banks, which the flow's electrical repair
+  leaves alone. The ECO round gives the loads of long constant nets tie cells of their
+  own; it has not run on the routed top yet.
 - RTL freeze has not been declared. The top is not routed, so it has no routed outline
-  or utilization, and the change above is still to be made.
-- The rewritten victim insertion in the transaction table is reached only in part by
-  the top bench; its same-cycle cases were compared with the previous table in a
-  side-by-side simulation that is not a committed check.
+  or utilization, and the dispatch change above is still to be decided.
+- The top bench's evict run counts, from the ports, each victim insertion case of the
+  ordering table and fails when one is not met; every case is met. Two are not reached:
+  a line that moves into the CompAck tracker in the victim's own fill cycle, and a new
+  back-invalidation on a line where back-invalidations already wait. For the second,
+  the table lets it only wait behind them, while the transaction table would link it
+  straight behind the line's head; the bench found no way to reach that order from the
+  ports, so it stands as a finding of reading, not a failing test.
