@@ -81,9 +81,23 @@ within 438.1 to 529.9 ps.
 
 The worst setup after the tree is a dispatch field gate of a lower bank
 (``u_engine/u_dispatch/g_bank[2].u_field_gate/u_icg/ENA``), as in top-11;
-after repair it is ``u_engine/u_err/pending[8]``. The clamp check passes on
-the saved database (``480 bank output bits of 4 instances checked, 0 unused,
-0 unclamped``).
+after repair it is ``u_engine/u_err/pending[8]``.
+
+The netlist checks ran on the saved database, with its nets renamed as the
+final stage does (``make -k netsim-top`` with ``NETSIM_TOP_DB`` set to that
+copy): all pass.
+
+.. code-block:: text
+
+   480 bank output bits of 4 instances checked, 0 unused, 0 unclamped
+   PASS netsim-clamp
+   chain 20: 134 flops, 1704 bits compared, 0 wrong
+   PASS netsim-scan-top (164 s)
+   PASS netsim-reset-top-netlist (68 s)
+   PASS netsim-bist-top-clean (191 s)
+   PASS netsim-bist-top-bank (180 s)
+   PASS netsim-bist-top-linebuf (188 s)
+   PASS netsim-power (128 s)
 
 The bank was built again from its clock tree with the changed scripts in a
 copy of the build folder: its databases, DEF, netlist, LEF and Liberty views

@@ -101,10 +101,10 @@ from the flow's own reports. Besides those:
   top-14). On it the top's clock tree and global route are done (top-15). The top's
   detailed route, GDS, full sign-off, IR maps and flat timing across both levels have not
   been run on it yet.
-- The top's own netlist checks ran on the 55 um strip's clock-tree database (top-11),
-  not on a final netlist: the scan flush (21 chains, 16,448 flops), the four-state reset,
-  the three BIST runs and the power cycle pass. The clamp check passes on the top-15
-  clock-tree database (480 bank output bits, none unclamped).
+- The top's own netlist checks ran on the top-15 clock-tree database (nets renamed as
+  the final stage does), not on a final netlist: the clamp check (480 bank output bits,
+  none unclamped), the scan flush (21 chains, 16,448 flops), the four-state reset, the
+  three BIST runs and the power cycle pass.
 - The top's timing at global route misses by -111.4 ps on ten endpoints. The worst run
   from mesh response registers through the table's CompAck match to the error log, and
   about 100 ps of each is the spread of the strip's tree (launch at 518 ps, capture at
