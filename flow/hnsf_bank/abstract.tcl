@@ -74,8 +74,16 @@ foreach y [concat $tracks [list [expr {[$die yMax] + $clearance}]]] {
 set source [open $views/$level.bloated.lef]
 set text [read $source]
 close $source
-set pattern "(\n    LAYER $reserved_layer ;\n)     RECT  \[^\n\]*;\n"
-if {![regsub $pattern $text "\\1[join $bands \n]\n" text]} {
+# A band spans two blocked tracks and the spacing between them, so its own
+# width (0.096 um on M6) would call for the wide-metal spacing (0.072 um) at
+# the free track beside it. What stands under a band is the bank's wiring at
+# the layer's width, routed at the layer's spacing from the reserved track, so
+# the bands are checked at that width: DESIGNRULEWIDTH, which the router
+# honours on obstructions.
+set rule_width [dbu_um [$reserved getWidth]]
+set pattern "\n    LAYER $reserved_layer ;\n     RECT  \[^\n\]*;\n"
+set bands_text "\n    LAYER $reserved_layer DESIGNRULEWIDTH $rule_width ;\n[join $bands \n]\n"
+if {![regsub $pattern $text $bands_text text]} {
   utl::error FLW 8 "no $reserved_layer obstruction in the abstract"
 }
 set lef [open $views/$level.lef w]

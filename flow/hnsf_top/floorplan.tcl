@@ -138,7 +138,71 @@ set north [ports_in_order $mesh_order]
 set north_end [expr {$ram_west_x - 2.0}]
 set middle [expr {round(($die_width / 2 - 2.0) / ($north_end - 2.0) * ([llength $north] + 2))}]
 set north [linsert $north $middle clk rst_n]
-place_pins_along $north top $pin_layer_north 2.0 $north_end
+
+# Pins go on the pin layer's tracks, evenly over the tracks that are free.
+# On the north edge the M5 supply straps run up to the die edge (the VDD ones
+# into the M6 rail along it), so the tracks under a strap pair and within the
+# wide-metal spacing and a pitch of it are left out: a pin there has no way
+# down.
+proc strap_keepouts {layer from to} {
+  global strap_offset_um strap_width_um strap_spacing_um strap_pitch_um
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set clearance [dbu_um [expr {[$tech_layer getSpacing [um $strap_width_um] [um 1.0]] \
+    + [$tech_layer getWidth] / 2 + [$tech_layer getPitch]}]]
+  set keepouts {}
+  set first [expr {$strap_offset_um - $strap_width_um / 2 - $clearance}]
+  set span [expr {2 * $strap_width_um + $strap_spacing_um + 2 * $clearance}]
+  for {set low [expr {$first + floor(($from - $first) / $strap_pitch_um - 1) * $strap_pitch_um}]} \
+      {$low < $to} {set low [expr {$low + $strap_pitch_um}]} {
+    lappend keepouts [list $low [expr {$low + $span}]]
+  }
+  return $keepouts
+}
+proc place_pins_clear {names edge layer from to keepouts} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [dbu_um [$tech_layer getWidth]]
+  set length [expr {8 * $width}]
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [expr {$edge eq "top" ? [$grid getGridX] : [$grid getGridY]}]
+  set slots {}
+  foreach track $tracks {
+    set at [dbu_um $track]
+    if {$at < $from || $at > $to} continue
+    set free 1
+    foreach keepout $keepouts {
+      if {$at > [lindex $keepout 0] && $at < [lindex $keepout 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend slots $at
+    }
+  }
+  if {[llength $slots] < [llength $names]} {
+    error "[llength $names] pins on the $edge edge, [llength $slots] free $layer tracks"
+  }
+  set index 0
+  foreach name $names {
+    set at [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / [llength $names])}]]
+    switch $edge {
+      top {
+        set location [list $at [expr {[dbu_um [$die yMax]] - $length / 2}]]
+        set size [list $width $length]
+      }
+      left {
+        set location [list [expr {$length / 2}] $at]
+        set size [list $length $width]
+      }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+  puts "$edge edge: [llength $names] pins on [llength $slots] free $layer tracks"
+}
+place_pins_clear $north top $pin_layer_north 2.0 $north_end [strap_keepouts $pin_layer_north 2.0 $north_end]
 
 # ring, power manager and scan on the west edge of the strip, ring northmost
 set west [ports_in_order {
@@ -147,7 +211,7 @@ set west [ports_in_order {
   scan_en scan_in scan_out
 }]
 set west [lreverse $west]
-place_pins_along $west left $pin_layer_west [expr {$group_height + 2.0}] [expr {$die_height - 2.0}]
+place_pins_clear $west left $pin_layer_west [expr {$group_height + 2.0}] [expr {$die_height - 2.0}] {}
 
 if {[llength $north] + [llength $west] != [llength [$block getBTerms]]} {
   error "[expr {[llength [$block getBTerms]] - [llength $north] - [llength $west]}] ports are missing from the pin order"

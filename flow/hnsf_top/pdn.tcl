@@ -22,7 +22,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name top -voltage_domains CORE -pins $top_mesh_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer $strap_layer -width 0.12 -spacing 0.072 -pitch $strap_pitch_um -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer $strap_layer -width $strap_width_um -spacing $strap_spacing_um -pitch $strap_pitch_um \
+  -offset $strap_offset_um -nets {VDD VSS}
 add_pdn_stripe -grid top -layer $pin_strap_layer -width 0.288 -spacing 0.096 -pitch $pin_strap_pitch_um -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer $bank_strap_layer -width 0.544 -spacing 0.128 -pitch $bank_strap_pitch_um -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer $mesh_layer -width 1.6 -spacing 0.4 -pitch $mesh_pitch_um -offset 2.0 -nets {VDD VDD_SW VSS}

@@ -14,9 +14,13 @@ set pin_layer_west M4
 set min_routing_layer M2
 set max_routing_layer M7
 
-# power grid
+# power grid; the first M5 straps stand 2.6 um in from the west edge, which
+# leaves the west pins' M4 tracks free of the straps' via stacks there
 set strap_layer M5
 set strap_pitch_um 5.4
+set strap_offset_um 2.7
+set strap_width_um 0.12
+set strap_spacing_um 0.072
 set pin_strap_layer M6
 set pin_strap_pitch_um 5.4
 set bank_strap_layer M7
