@@ -268,10 +268,11 @@ module hnsf_dispatch
   // bank request registers
   // The fields are held inverted, because the kit's flops have only an inverted output and
   // every bit goes to a bank port; the inversion of the candidate is shared by the banks.
+  // They hold through a load enable, not a clock gate, because load_bank settles late at the
+  // lower banks' ports and a gate's enable is checked a tree level ahead of its registers.
   logic [BANKS-1:0][1:0] bank_class;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic        field_clk;
     logic [2:0]  op_n;
     logic [5:0]  id_n;
     logic [7:0]  set_n;
@@ -281,13 +282,6 @@ module hnsf_dispatch
     logic [1:0]  class_q;
     logic [1:0]  in_bank;
 
-    hnsf_clk_gate u_field_gate (
-      .clk         (clk),
-      .enable      (load_bank[bank]),
-      .test_enable (scan_en),
-      .gated_clk   (field_clk)
-    );
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_req_valid[bank] <= 1'b0;
@@ -296,14 +290,16 @@ module hnsf_dispatch
       end
     end
 
-    always_ff @(posedge field_clk) begin
-      op_n <= ~cand_bank_op;
-      id_n <= ~cand_index;
-      set_n <= ~cand_line[9:2];
-      tag_n <= ~cand_line[41:16];
-      src_n <= ~cand_src;
-      mask_n <= ~cand_mask;
-      class_q <= cand_class;
+    always_ff @(posedge clk) begin
+      if (load_bank[bank]) begin
+        op_n <= ~cand_bank_op;
+        id_n <= ~cand_index;
+        set_n <= ~cand_line[9:2];
+        tag_n <= ~cand_line[41:16];
+        src_n <= ~cand_src;
+        mask_n <= ~cand_mask;
+        class_q <= cand_class;
+      end
     end
 
     assign bank_req_op[bank] = ~op_n;
