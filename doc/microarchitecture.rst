@@ -278,6 +278,9 @@ phase keeps its binary code, since synthesis would otherwise recode it one-hot.
 The dispatch stage registers only the position of its candidate, whether a waiting entry
 chosen by round robin or a request allocated in the previous cycle with nothing ahead
 of it, and reads the candidate's fields from its entry into the bank request register.
+A bank request register holds its fields through a load enable, not a clock gate: the
+enable settles late at the lower banks, and a gate's enable is checked one tree level
+ahead of the registers that it clocks.
 The job stage takes one bank response per cycle (stage a) and loads the entry's snoop
 vector one cycle later (stage b). The rsp unit picks among the entries' live requests by
 round robin, leaving out its current pick, and serves the pick in the next cycle; the

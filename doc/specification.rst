@@ -236,6 +236,13 @@ by its ports. The upper banks' clamps sit at the south edge of the strip, the lo
 banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper
 banks and through the vertical channel.
 
+The top's ports stand on the north edge on M5 (the mesh port, with ``clk`` and
+``rst_n`` at its centre) and on the west edge of the strip on M4 (ring, power manager
+and scan), one to a track, spread evenly over the free tracks. On the north edge the
+tracks under each pair of M5 supply straps, and within the wide-metal spacing and a
+pitch of them, take no pin; the M5 straps start 2.6 um in from the west edge, so that
+the west pins' tracks are free of their via stacks.
+
 Clock distribution
 ------------------
 
