@@ -30,3 +30,7 @@ top-14-taller-strip,hnsf_top,detail_place (75 um strip),-7.7,-7.7,,,,,47002
 top-14-route-trial,hnsf_top,global_route trial on the placed top (75 um strip; adjustment 0.25),,,,0,,,
 top-15-bank-clock-feed,hnsf_top,cts (banks fed from the port; hold repaired on its own),-78.8,,5.0,,,,
 top-15-bank-clock-feed,hnsf_top,global_route (after repair),-111.4,,-23.8,0,,,
+top-16-routed,hnsf_top,detail_place (pins clear of the grid; dispatch load enable),12.8,0.0,,,,,
+top-16-routed,hnsf_top,cts (after repair; 4464 hold buffers),-62.0,,1.5,,,,
+top-16-routed,hnsf_top,global_route (after repair),-59.9,,9.4,0,,,
+top-16-routed,hnsf_top,detail_route (routed parasitics before the ECO round),-81.5,,-17.0,0,0,,

@@ -1,0 +1,168 @@
+top-16: pins clear of the grid, the bank abstract's free tracks, and the routed top
+====================================================================================
+
+The detailed route on the top-15 global route
+---------------------------------------------
+
+The router ran on the top-15 global route (no overflow) with eight threads.
+Its violations by iteration (``DRT-0199``):
+
+.. code-block:: text
+
+   iteration   0      1      2     3     4     5 ...    13    14    15    16    17
+   violations  23381  4990   4126  354   243   226 ...  123   121   115   110   234
+
+It was stopped at the end of the session in its 18th iteration. The report
+of the 15th iteration (``route_drc.rpt-15.rpt``) has 115 violations of two
+kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+     - cause
+   * - port wires against supply shapes, M5 (north) and M4 (west): metal
+       spacing 36, end-of-line spacing 16, end-of-line keep-out 8, shorts 11
+     - 71
+     - The north pins were spread every 0.24 um with no regard to the grid:
+       a pin standing in line with, or within the spacing of, an M5 strap
+       pair had no way down, since the VDD strap runs up to 302.946 um, 0.072
+       um under the pin (``srcs: net:VDD net:mesh_rxdat_flit[272]``). The
+       first M5 straps stood 0.24 um from the west edge, and their via stacks
+       to the rails put M4 pads at every rail across the west pins' tracks.
+   * - metal spacing on M6 over the upper east bank
+       (``srcs: inst:u_bank1 net:net5928``)
+     - 44
+     - The bank's abstract blocks M6 in bands 0.096 um high between its free
+       tracks. At that width the layer's spacing table asks 0.072 um, and a
+       wire on the free track stands 0.032 um from each band, so every free
+       track over a bank was illegal to the router; the dispatch nets that
+       cross bank 1 towards bank 3 had to use them.
+
+Fixes, each read from these reports:
+
+- The north pins take only M5 tracks away from each strap pair, by the
+  layer's wide-metal spacing, half a wire and a pitch (946 pins on 4,133 free
+  tracks of 0.048 um pitch). The M5 straps start at 2.7 um (their centre)
+  instead of 0.3 um, 2.6 um in from the west edge, which leaves the west pins'
+  M4 tracks free of via stacks (83 pins on 1,483 tracks).
+- A new check, ``scripts/check_pin_clearance.tcl``, asks of every port pin
+  that its track, 0.2 um inward from the pin, keeps the layer's spacing from
+  every supply shape on its layer. On the top-15 grid it fails with 62 of
+  1,029 pins, on ``tests/cases/pin_on_strap.def`` with one of two; on the
+  bank's placed database and on the new top grid it passes.
+- The bank abstract's M6 bands carry ``DESIGNRULEWIDTH 0.032``, so the router
+  checks the free track against them at the layer's own spacing. What stands
+  under a band is the bank's wiring, which its own router kept at the layer's
+  spacing from an obstruction of the wire's width on the free track.
+
+The RTL change
+--------------
+
+The dispatch field gates were the worst setup endpoints after the top's tree
+in top-09, top-11 and top-15 (``u_engine/u_dispatch/g_bank[2].u_field_gate/
+u_icg/ENA``, -227.8 ps in top-15 before repair): the gate's enable is
+checked one tree level ahead of the registers, and ``load_bank`` reaches the
+lower banks' gates late. The bank request registers now hold their fields
+through a load enable. The top's bench, coverage and mutants pass on it
+(``make function-top``: coverage 99.55% of lines and 99.04% of branches,
+mutants 30 of 30 and 20 of 20); the top is 43,813 cells at synthesis (43,076
+before).
+
+Placement, clock tree and global route
+--------------------------------------
+
+``make top-gds`` ran from synthesis with eight threads on these scripts. The
+placed top has 946 north pins on 4,133 free M5 tracks and 83 west pins on
+1,483 free M4 tracks; the pin check passes on the grid (``pdn``) and on the
+placement, as does the floorplan check. Figures from the stages' own logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-15
+     - top-16
+   * - detailed placement, worst setup (ideal clock)
+     - -7.7 ps
+     - +12.8 ps
+   * - after the tree, slow setup / hold
+     - -227.8 / -68 ps
+     - -118.8 / -110.0 ps
+   * - after the tree's repair, slow setup; hold slow / fast
+     - -78.8 ps; +5.0 ps (fast)
+     - -62.0 ps; +10.9 / +1.5 ps (4,464 hold buffers)
+   * - global route before repair, slow setup
+     - -98.8 ps
+     - -98.1 ps
+   * - global route after repair, slow setup; hold slow / fast
+     - -111.4 ps; -23.8 ps (fast)
+     - -59.9 ps; +18.9 / +9.4 ps
+   * - global route overflow
+     - 0
+     - 0
+
+The worst path after the tree is now clock skew, not logic depth:
+
+.. code-block:: text
+
+   Startpoint: u_mesh_if/u_rx_req/stored[45]$_DFF_P_
+   Endpoint: u_engine/u_tt/g_victim[3].u_victim/succ_n[5]$_DFFE_PP_
+                         565.4  565.4   clock network delay (propagated)
+                         406.9 1517.9   clock network delay (propagated)
+                         -30.0 1487.9   clock uncertainty
+                          33.1 1521.1   clock reconvergence pessimism
+                               -62.0   slack (VIOLATED)
+
+The registers' arrivals at the slow corner on the tree's database (placement
+parasitics), by the cell that drives their clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - 10th percentile
+     - median
+     - 90th percentile
+   * - strip, behind a clock-gate copy
+     - 4,401
+     - 493.9 ps
+     - 519.1 ps
+     - 548.7 ps
+   * - strip, on a leaf buffer
+     - 2,220
+     - 470.2 ps
+     - 488.8 ps
+     - 504.9 ps
+   * - horizontal channel
+     - 66
+     - 483.0 ps
+     - 484.2 ps
+     - 485.2 ps
+
+Gated registers in the strip are clocked about 30 ps after the ungated ones
+(45 ps in its west 40 um), so the gate copies, hung one level above the leaf
+buffers, do not make up the gate's own delay; and the capture side loses the
+on-chip variation of a 400 to 500 ps tree below the region's root. These are
+the next levers for setup at the top: not the RTL.
+
+Detailed route
+--------------
+
+The detailed route ran on this global route with eight threads and ended
+clean in 1 h 54 min (``DRT-0267``: elapsed 01:53:30, peak 23.2 GB), with no
+antenna violations (``ANT-0002 Found 0 net violations``):
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4   5   6
+   violations  22896  4350  3718  100  4   4   0
+
+On the extracted parasitics of the routed top, before the ECO round (the
+ECO stage's own report): slow setup -81.5 ps, hold -17.0 ps at the slow
+corner and -10.6 ps at the fast one. The ECO round then gave five constant
+nets longer than 50 um a tie cell at each load, added, moved or resized 639
+cells (104 buffers for electrical limits, 5 hold buffers) and routed 3,181 of
+57,251 signal nets again.

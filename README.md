@@ -13,9 +13,9 @@ ring.
 
 The design is not signed off as a whole. The filter bank is routed, has its GDS and
 hand-off views, and its full sign-off run gives SIGNOFF PASS. The top, placed in a 75 um
-north strip, has its clock tree with the banks fed from the clock port and a global route
-without overflow on the bank's routed views (top-15). Its detailed route, ECO round, GDS
-and full sign-off are the next steps.
+north strip, is routed without router violations (top-16): its pins stand on tracks clear
+of the supply grid, and its clock tree feeds the banks from the clock port. Its timing
+after routing misses setup by tens of picoseconds, mostly the spread of its clock tree.
 
 ## Targets and results
 
@@ -25,17 +25,18 @@ of the bank's sign-off run.
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, slow corner, bank | 1.111 ns | +14.5 ps setup, +10.2 ps hold (fast corner), routed and extracted | bank sign-off, SIGNOFF PASS |
-| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | -7.7 ps, one endpoint (75 um strip; -32.0 ps in the 55 um strip) | top-14-taller-strip, top-08-engine-depth |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -111.4 ps setup (10 endpoints), -23.8 ps hold at the fast corner | top-15-bank-clock-feed |
-| top clock tree, core-clock registers | balanced to the banks' Liberty latency | mean 479.8 ps at the slow corner; the four banks' registers 6.2 ps early to 1.5 ps late against it | top-15-bank-clock-feed |
-| top routing | no overflow, no router violations | 75 um strip: global route without overflow, detailed route not finished; 55 um strip: 53,045 violations after the first pass, stopped | top-15, top-13 |
+| core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | +12.8 ps (ideal clock; -7.7 ps before the dispatch change) | top-16-routed, top-14-taller-strip |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -59.9 ps setup, hold +18.9 ps (slow) and +9.4 ps (fast) | top-16-routed |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -81.5 ps setup, -17.0 ps hold (slow), -10.6 ps hold (fast), on the routed parasitics before the ECO round | top-16-routed |
+| top clock tree, core-clock registers | balanced to the banks' Liberty latency | mean 514.1 ps at the slow corner; the four banks' registers 6.8 ps early to 0.8 ps late against it | top-16-routed |
+| top routing | no overflow, no router violations | no overflow, 0 violations after 7 passes of the detailed router (22,896 after the first) | top-16-routed |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | bank-07-no-slvt, top-08-engine-depth |
 | bank utilization | 53% at routing | 49.0% routed | bank sign-off |
 | cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 15,249 placed | bank sign-off |
-| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,076 at synthesis, 47,002 placed (75 um strip); in the 55 um strip 55,788 at global route (4,609 hold buffers) | top-14, top-12 |
+| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,813 at synthesis; 55,765 instances at global route with taps and 4,625 hold buffers | top-16-routed |
 | static IR drop, bank | 0.6% | 0.32% | bank sign-off |
 | static IR drop, top | 1.8% | not run | |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
@@ -43,11 +44,11 @@ of the bank's sign-off run.
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 
-The design is 4 x 13,820 + 43,076 = 98,356 cells at synthesis at `TT_DEPTH` 16,
+The design is 4 x 13,820 + 43,813 = 99,093 cells at synthesis at `TT_DEPTH` 16,
 against about 113,000 planned. A deeper table would bring the total nearer (about
 700 cells an entry, so 104,000 at a depth of 24), but only by growing the top, which
 is already 2.5 times its estimate of 17,000 while each bank is 10,000 below its 24,000.
-Depth 24 would also take the top to about 48,700 cells against its ceiling of 51,000.
+Depth 24 would also take the top to about 49,400 cells against its ceiling of 51,000.
 The request rate is 1,000 per 1,000 cycles at 16 as at 32, so the depth stays at 16,
 and the bank's outline is to be set from its routed area at RTL freeze.
 
@@ -93,32 +94,28 @@ full sign-off run passes. It was made again after the clock-tree and ECO stages 
 the top's bank feeds, split repair and partial reroute: the bank built with those
 scripts came out with the same databases, netlist and views byte for byte, and the same
 sign-off figures. The top's checks that CI runs (bench, coverage, mutants and early sign-off)
-pass. The top's full run has not been made, since the top is not routed; its rows come
-from the flow's own reports. Besides those:
+pass. The top's full sign-off run has not been made; its rows come from the flow's own
+reports. Besides those:
 
-- The top's detailed route on the 55 um strip (top-13) ended its first pass with 53,045
-  violations and was stopped, so the strip is now 75 um (die 313.1 x 303.2 um, 36 bumps,
-  top-14). On it the top's clock tree and global route are done (top-15). The top's
-  detailed route, GDS, full sign-off, IR maps and flat timing across both levels have not
-  been run on it yet.
-- The top's own netlist checks ran on the top-15 clock-tree database (nets renamed as
-  the final stage does), not on a final netlist: the clamp check (480 bank output bits,
-  none unclamped), the scan flush (21 chains, 16,448 flops), the four-state reset, the
-  three BIST runs and the power cycle pass.
-- The top's timing at global route misses by -111.4 ps on ten endpoints. The worst run
-  from mesh response registers through the table's CompAck match to the error log, and
-  about 100 ps of each is the spread of the strip's tree (launch at 518 ps, capture at
-  417 ps). The dispatch field gates of the lower banks, whose enables cross about 200 um
-  from the strip, were the worst before repair (-227.8 ps). Two RTL answers were tried
-  in trial syntheses and not taken: plain enable registers gained 5 ps (ideal clocks),
-  and a gate enable taken from the dispatch registers gained about 320 ps but changes
-  the request fields while no request is valid.
-- Bits 4 and 5 of the bank request id are constant at a table depth of 16, and their
-  two nets ran 1.2 ns of slew to the four banks, which the flow's electrical repair
-  leaves alone. The ECO round gives the loads of long constant nets tie cells of their
-  own; it has not run on the routed top yet.
-- RTL freeze has not been declared. The top is not routed, so it has no routed outline
-  or utilization, and the dispatch change above is still to be decided.
+- The top routes without router violations on the 75 um strip (top-16), after two
+  fixes read from the stopped detailed route of top-15 (115 violations left): the
+  north pins now take only M5 tracks clear of the supply straps, and the M5 straps
+  start 2.6 um in from the west edge; and the bank abstract's M6 bands carry the
+  layer's width as their design-rule width, so the free tracks over the banks are
+  usable. `scripts/check_pin_clearance.tcl` checks the pins against the grid.
+- The top's timing after routing misses setup (-81.5 ps before the ECO round). The
+  worst paths run from late-clocked registers to early ones: in the strip, registers
+  behind a clock-gate copy are clocked about 30 ps after the ungated ones, and the
+  capture side loses the on-chip variation of a 400 to 500 ps tree. The tree, not the
+  RTL, is the next lever.
+- The dispatch field gates, the worst endpoints after the tree in top-09, top-11 and
+  top-15, are now plain enable registers (RTL change with its report lines in
+  runs/top-16-routed.rst; bench, coverage and mutants pass on it).
+- Some of the top's clock nets carry the name of the buffer that drives them, and
+  the ECO session reads their extracted nodes as pins that do not exist (STA-1652,
+  over 1,000 warnings, where the tool stops printing them); the final stage renames
+  such nets before it writes its parasitics, the extraction stage does not yet. The ECO round's timing of the bank clock feeds is therefore read on
+  incomplete parasitics.
 - The top bench's evict run counts, from the ports, each victim insertion case of the
   ordering table and fails when one is not met; every case is met. Two are not reached:
   a line that moves into the CompAck tracker in the victim's own fill cycle, and a new
