@@ -243,6 +243,29 @@ tracks under each pair of M5 supply straps, and within the wide-metal spacing an
 pitch of them, take no pin; the M5 straps start 2.6 um in from the west edge, so that
 the west pins' tracks are free of their via stacks.
 
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen. From here an RTL change needs a reason from a report, a review
+finding or a failing test, named with the change. The outlines are those of the routed
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - utilization, routed
+   * - ``hnsf_bank``
+     - 150.66 x 108.00 um
+     - inset 0.54 um on every side (149.58 x 106.92 um)
+     - 49.0% (bank sign-off run)
+   * - ``hnsf_top``
+     - 313.092 x 303.21 um
+     - the die
+     - 80.1%, the banks and line-buffer SRAMs included (top-16, routed database)
+
 Clock distribution
 ------------------
 

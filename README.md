@@ -50,7 +50,18 @@ against about 113,000 planned. A deeper table would bring the total nearer (abou
 is already 2.5 times its estimate of 17,000 while each bank is 10,000 below its 24,000.
 Depth 24 would also take the top to about 49,400 cells against its ceiling of 51,000.
 The request rate is 1,000 per 1,000 cycles at 16 as at 32, so the depth stays at 16,
-and the bank's outline is to be set from its routed area at RTL freeze.
+and the outlines stand as routed (below).
+
+## RTL freeze
+
+The RTL is frozen at commit 354542b, whose change (the dispatch stage's bank request
+registers on a load enable in place of a clock gate) was the last that the layout runs
+asked for (runs/top-16-routed.rst). The outlines are those of the routed layouts: the
+bank's die is 150.66 x 108.00 um with its core 0.54 um in from every edge, at 49.0%
+utilization; the top's die is 313.092 x 303.21 um with the core on the die, at 80.1%
+with the banks and line-buffer SRAMs counted (top-16, routed database). From here an
+RTL change needs a reason from a report, a review finding or a failing test, named
+with the change. Coverage runs in CI at both levels against 90% of lines and branches.
 
 ## Layout of the repository
 
