@@ -34,3 +34,5 @@ top-16-routed,hnsf_top,detail_place (pins clear of the grid; dispatch load enabl
 top-16-routed,hnsf_top,cts (after repair; 4464 hold buffers),-62.0,,1.5,,,,
 top-16-routed,hnsf_top,global_route (after repair),-59.9,,9.4,0,,,
 top-16-routed,hnsf_top,detail_route (routed parasitics before the ECO round),-81.5,,-17.0,0,0,,
+top-16-routed,hnsf_top,eco (reroute of 3181 nets),-108.2,,-6.5,0,0,,
+top-16-routed,hnsf_top,final,-108.2,,-6.3,0,0,,

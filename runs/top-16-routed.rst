@@ -166,3 +166,117 @@ corner and -10.6 ps at the fast one. The ECO round then gave five constant
 nets longer than 50 um a tie cell at each load, added, moved or resized 639
 cells (104 buffers for electrical limits, 5 hold buffers) and routed 3,181 of
 57,251 signal nets again.
+
+ECO round and final database
+----------------------------
+
+The ECO round's reroute took 1 h 26 min (``DRT-0267``) and ended clean:
+
+.. code-block:: text
+
+   iteration   0      1    2    3   4
+   violations  14596  810  495  16  0
+
+It did not gain: setup went from -81.5 to -108.2 ps at the slow corner, and
+hold from -17.0 to +16.3 ps at the slow corner and from -10.6 to -6.3 ps at
+the fast one. The session read the clock feeds' parasitics short (the
+STA-1652 warnings of nets named after their buffers), and the 3,181 rerouted
+nets came back longer. The final stage (nets renamed apart from
+instances: 249) reports the same figures on its own extraction:
+
+.. code-block:: text
+
+   final: slow setup -108.163925 ps, hold 16.644686 ps
+   final: fast setup 196.509918 ps, hold -6.316031 ps
+
+The worst setup path of the final database: 108 ps of clock skew on a
+path of 1,094 ps of logic, eight OR4 and OR5 levels of the CompAck match in
+``u_ack_first``:
+
+.. code-block:: text
+
+   Startpoint: u_mesh_if/u_rx_rsp/stored[11]$_DFF_P_
+   Endpoint: u_engine/u_err/pending[8]$_SDFFE_PN0P_
+                         520.8  520.8   clock network delay (propagated)
+      ...  u_engine/u_tt/u_ack_first/_069_/Y (OR4x1_ASAP7_75t_L)
+      ...  u_engine/u_tt/_5160_/Y (OR5x1_ASAP7_75t_L)
+                         413.2 1524.2   clock network delay (propagated)
+                                -108.2   slack (VIOLATED)
+
+The worst fast-corner hold misses are victim-entry vector registers
+(``u_engine/u_tt/g_victim[5].u_victim/vector_n[11]``, -6.3 ps). The GDS
+streams with every via cut of the DEF (the stage's via count per layer).
+The routed picture is ``runs/hnsf_top_routed.png``.
+
+Flat timing across both levels
+------------------------------
+
+``scripts/flat_timing.tcl`` ran for the first time on final netlists here,
+and failed twice before it gave figures: ``invalid command name
+"all_fanout"`` (the standalone timer has ``get_fanout`` and ``get_fanin``),
+and, once past that, the kit's list of slow cells named the bank's own
+Liberty view, which then stood in for the bank's netlist: the endpoint read
+``u_bank1 (hnsf_bank)`` with a library hold time, and each bank's parasitics
+went unread (``Warning 1648 ... instance ... not found``, 28 MB of them). The
+script now leaves the bank's views out of the cell lists; the four runs then
+read both netlists and all five parasitics files with no such warning:
+
+.. code-block:: text
+
+   flat func slow: setup -108.2 ps, hold 15.4 ps
+   flat func fast: setup 211.1 ps, hold -6.3 ps
+   flat shift slow: setup 4460.8 ps, hold 15.4 ps
+   flat shift fast: setup 4651.9 ps, hold -4.8 ps
+
+Insertion delay of the core clock's registers (``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slow, min / mean / max
+     - fast, min / mean / max
+   * - top (6,840)
+     - 401.4 / 493.8 / 560.7 ps
+     - 238.1 / 283.7 / 329.9 ps
+   * - top, at the ports (810)
+     - 407.6 / 503.0 / 544.5 ps
+     - 242.9 / 290.0 / 320.1 ps
+   * - bank 0 (2,370)
+     - 469.9 / 482.4 / 511.3 ps
+     - 274.5 / 283.4 / 305.5 ps
+   * - bank 1
+     - 475.5 / 488.1 / 517.0 ps
+     - 272.3 / 281.2 / 303.3 ps
+   * - bank 2
+     - 411.7 / 424.3 / 453.2 ps
+     - 245.9 / 254.8 / 276.9 ps
+   * - bank 3
+     - 472.3 / 484.8 / 513.7 ps
+     - 287.2 / 296.1 / 318.2 ps
+
+Bank 2 (south-west) is clocked 70 ps before the top's mean at the slow
+corner on the routed parasitics, where the tree stage's estimate put it 6.8
+ps early: its feed, the longest (about 290 um from the port), came out faster
+routed than on the placement's wire estimate. The flat verdict
+(``scripts/flat_verdict.py``) fails on the func runs and on shift at the fast
+corner.
+
+Netlist checks on the final netlists
+------------------------------------
+
+``make netsim-top`` on the top's final database (written out as a netlist
+with the bank's final one): all pass. The scan flush shifts through the 21
+chains and their 16,448 flops.
+
+.. code-block:: text
+
+   480 bank output bits of 4 instances checked, 0 unused, 0 unclamped
+   PASS netsim-clamp
+   PASS netsim-reset-top-rtl (9 s)
+   PASS netsim-reset-top-netlist (78 s)
+   PASS netsim-scan-top (213 s)
+   PASS netsim-bist-top-clean (226 s)
+   PASS netsim-bist-top-bank (226 s)
+   PASS netsim-bist-top-linebuf (216 s)
+   PASS netsim-power (173 s)

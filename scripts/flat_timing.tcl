@@ -15,12 +15,15 @@ set top_dir $::env(TOP_DIR)
 set bank_dir $::env(BANK_DIR)
 source $top_dir/kit.tcl
 
-# cells of the corner; the SRAMs have a typical view only
+# cells of the corner; the SRAMs have a typical view only. The kit's lists
+# also name the bank's own Liberty view, which would stand in for the bank's
+# netlist: it is left out, so that the banks are timed as gates.
 switch $corner {
   slow {set cell_libs $kit(LIB_FILES)}
   fast {set cell_libs $kit(BC_NLDM_LIB_FILES)}
   default {error "flat timing: corner $corner is neither slow nor fast"}
 }
+set cell_libs [lsearch -all -inline -not -glob $cell_libs */hnsf_bank_*.lib]
 set inputs [list $top_dir/final.v $bank_dir/final.v $top_dir/final_$corner.spef $bank_dir/final_$corner.spef]
 foreach file $inputs {
   if {![file exists $file]} {
@@ -73,7 +76,7 @@ proc clock_lines {} {
     dict set arrivals $name $arrival
   }
   set ports {}
-  foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {[dict exists $arrivals $cell] && ![string match u_bank* $cell] && $cell ni $ports} {
       lappend ports $cell

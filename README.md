@@ -13,9 +13,11 @@ ring.
 
 The design is not signed off as a whole. The filter bank is routed, has its GDS and
 hand-off views, and its full sign-off run gives SIGNOFF PASS. The top, placed in a 75 um
-north strip, is routed without router violations (top-16): its pins stand on tracks clear
-of the supply grid, and its clock tree feeds the banks from the clock port. Its timing
-after routing misses setup by tens of picoseconds, mostly the spread of its clock tree.
+north strip, is routed without router violations and has its GDS (top-16): its pins
+stand on tracks clear of the supply grid, and its clock tree feeds the banks from the
+clock port. Its final database misses setup by 108.2 ps at the slow corner and hold by
+6.3 ps at the fast corner, mostly the spread of its clock tree. Its netlist checks pass
+on the final netlists.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ of the bank's sign-off run.
 | core clock, slow corner, bank | 1.111 ns | +14.5 ps setup, +10.2 ps hold (fast corner), routed and extracted | bank sign-off, SIGNOFF PASS |
 | core clock, slow corner, placed, top | 1.111 ns, WNS no worse than about -55 ps | +12.8 ps (ideal clock; -7.7 ps before the dispatch change) | top-16-routed, top-14-taller-strip |
 | core clock, top, at global route | 1.111 ns setup, hold at both corners | -59.9 ps setup, hold +18.9 ps (slow) and +9.4 ps (fast) | top-16-routed |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -81.5 ps setup, -17.0 ps hold (slow), -10.6 ps hold (fast), on the routed parasitics before the ECO round | top-16-routed |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | final database: -108.2 ps setup (slow), -6.3 ps hold (fast); the same in flat timing over both levels; -81.5 ps before the ECO round | top-16-routed |
 | top clock tree, core-clock registers | balanced to the banks' Liberty latency | mean 514.1 ps at the slow corner; the four banks' registers 6.8 ps early to 0.8 ps late against it | top-16-routed |
 | top routing | no overflow, no router violations | no overflow, 0 violations after 7 passes of the detailed router (22,896 after the first) | top-16-routed |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
@@ -114,7 +116,13 @@ reports. Besides those:
   start 2.6 um in from the west edge; and the bank abstract's M6 bands carry the
   layer's width as their design-rule width, so the free tracks over the banks are
   usable. `scripts/check_pin_clearance.tcl` checks the pins against the grid.
-- The top's timing after routing misses setup (-81.5 ps before the ECO round). The
+- The top's netlist checks pass on the final netlists of both levels: clamp (480 bank
+  output bits, none unclamped), scan flush (21 chains, 16,448 flops), four-state reset,
+  the three BIST runs and the power cycle. Flat timing across both levels ran for the
+  first time on them, after two fixes to its script (runs/top-16-routed.rst); it puts
+  bank 2's registers 70 ps before the top's mean at the slow corner.
+- The top's timing after routing misses setup (-108.2 ps on the final database; the ECO
+  round lost 27 ps on the nets that it routed again). The
   worst paths run from late-clocked registers to early ones: in the strip, registers
   behind a clock-gate copy are clocked about 30 ps after the ungated ones, and the
   capture side loses the on-chip variation of a 400 to 500 ps tree. The tree, not the
