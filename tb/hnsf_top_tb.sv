@@ -287,8 +287,10 @@ module hnsf_top_tb;
       fail("an unknown bit in a RSP flit");
     if (mesh_txdat_flitv === 1'b1 && $isunknown(mesh_txdat_flit))
       fail("an unknown bit in a DAT flit");
-    if (scan_out !== '0)
-      fail($sformatf("scan_out is %h with scan_en low", scan_out));
+    // The interface names scan_out the chain outputs and gives them no value with scan_en
+    // low: the RTL ties them low, the laid-out chains drive them from their last flops.
+    if ($isunknown(scan_out))
+      fail($sformatf("an unknown bit on scan_out (%h)", scan_out));
   endfunction
 
   function automatic void observe_pm();

@@ -17,7 +17,11 @@ north strip, is routed without router violations and has its GDS (top-16): its p
 stand on tracks clear of the supply grid, and its clock tree feeds the banks from the
 clock port. Its final database misses setup by 108.2 ps at the slow corner and hold by
 6.3 ps at the fast corner, mostly the spread of its clock tree. Its netlist checks pass
-on the final netlists.
+on the final netlists. Its full sign-off run (top-16) passes LVS, equivalence, routing,
+the constraint checks and, after the bench's scan-out check was brought to the interface,
+the gate-level benches and power; it fails on IR drop, the scan enable's slew, a
+register-by-register comparison with the RTL and timing, and its DRC is still to be
+judged.
 
 ## Targets and results
 
@@ -40,8 +44,9 @@ of the bank's sign-off run.
 | cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 15,249 placed | bank sign-off |
 | cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,813 at synthesis; 55,765 instances at global route with taps and 4,625 hold buffers | top-16-routed |
 | static IR drop, bank | 0.6% | 0.32% | bank sign-off |
-| static IR drop, top | 1.8% | not run | |
+| static IR drop, top | 1.8% | VDD 2.37%, VDD_SW 2.80%, VSS 8.34% (the strip's lowest rows) | top-16-routed, sign-off run with --only gatesim,power,ir |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
+| top power | | 98.5 mW in the top bench's workload window, the banks at 19.05 mW each | top-16-routed, sign-off run with --only gatesim,power,ir |
 | benches | every run passes | bank 7 of 7, top 12 of 12 | CI |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
@@ -107,8 +112,9 @@ full sign-off run passes. It was made again after the clock-tree and ECO stages 
 the top's bank feeds, split repair and partial reroute: the bank built with those
 scripts came out with the same databases, netlist and views byte for byte, and the same
 sign-off figures. The top's checks that CI runs (bench, coverage, mutants and early sign-off)
-pass. The top's full sign-off run has not been made; its rows come from the flow's own
-reports. Besides those:
+pass. The top's full sign-off run (top-16) had not ended its DRC and the checks after it
+when its rows were written; the rest of its rows come from that run, from runs of
+single checks, and from the flow's own reports. Besides those:
 
 - The top routes without router violations on the 75 um strip (top-16), after two
   fixes read from the stopped detailed route of top-15 (115 violations left): the
@@ -135,6 +141,16 @@ reports. Besides those:
   over 1,000 warnings, where the tool stops printing them); the final stage renames
   such nets before it writes its parasitics, the extraction stage does not yet. The ECO round's timing of the bank clock feeds is therefore read on
   incomplete parasitics.
+- The top bench required `scan_out` to be zero with `scan_en` low, which the interface
+  does not ask (it names `scan_out` the chain outputs): it failed every gate-level run and
+  stopped the power and IR checks. It now requires only that `scan_out` is never unknown;
+  the RTL's tie to zero is no longer checked by the bench.
+- The top's configuration now lists the unread inputs and constant outputs that the
+  interface allows, and the clock and reset crossings, each with its reason; with them
+  the structure and crossings checks pass.
+- The top is not signed off: see signoff/pending for IR drop (VSS 8.34% on the strip's
+  lowest rows), the scan enable's slew, six registers that differ from the RTL, timing,
+  and the DRC still to be judged.
 - The top bench's evict run counts, from the ports, each victim insertion case of the
   ordering table and fails when one is not met; every case is met. Two are not reached:
   a line that moves into the CompAck tracker in the victim's own fill cycle, and a new
