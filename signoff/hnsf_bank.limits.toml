@@ -30,3 +30,10 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 5
+
+# Outline at 53% utilization: about 7,840 um2 of placed ways and cells (routed bank
+# at RTL freeze) on a 1.4:1 core 0.54 um inside the die. The bounds are 52% to 54%.
+[[goal]]
+figure = "die_area_um2"
+min = 14700
+max = 15350

@@ -76,3 +76,9 @@ min = 1000
 [[goal]]
 figure = "bench_snp_latency_max"
 max = 11
+
+# Outline no larger than at RTL freeze (313.092 x 303.21 um): the banks as a 2x2
+# group along the south edge, channels of at most 12 um, and the north strip.
+[[goal]]
+figure = "die_area_um2"
+max = 95000
