@@ -174,7 +174,8 @@ cells:
 # each check must fail on its bad case
 test-checks:
 	! LAYOUT=tests/cases/slvt_heavy.def $(CHECK) scripts/slvt_share.tcl
-	! LAYOUT=tests/cases/utilization_overfull.def UTILIZATION_MIN=45 UTILIZATION_MAX=53 $(CHECK) scripts/utilization.tcl
+	! LAYOUT=tests/cases/utilization_overfull.def UTILIZATION_MIN=52 UTILIZATION_MAX=54 $(CHECK) scripts/utilization.tcl
+	! LAYOUT=tests/cases/utilization_sparse.def UTILIZATION_MIN=52 UTILIZATION_MAX=54 $(CHECK) scripts/utilization.tcl
 	! LAYOUT=tests/cases/floorplan_west_pins.def LEVEL=hnsf_bank $(CHECK) scripts/check_floorplan.tcl
 	! LAYOUT=tests/cases/pin_on_strap.def $(CHECK) scripts/check_pin_clearance.tcl
 	! LAYOUT=tests/cases/rail_without_vias.def $(CHECK) scripts/check_rail_vias.tcl

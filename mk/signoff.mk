@@ -27,5 +27,5 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).rpt)
 layout-figures: $(BANK)/final.odb $(TOP)/final.odb
 	LAYOUT=$(BANK)/final.odb $(CHECK) scripts/slvt_share.tcl
 	LAYOUT=$(TOP)/final.odb $(CHECK) scripts/slvt_share.tcl
-	LAYOUT=$(BANK)/final.odb UTILIZATION_MIN=45 UTILIZATION_MAX=53 $(CHECK) scripts/utilization.tcl
+	LAYOUT=$(BANK)/final.odb UTILIZATION_MIN=52 UTILIZATION_MAX=54 $(CHECK) scripts/utilization.tcl
 	LAYOUT=$(TOP)/final.odb UTILIZATION_MIN=0 UTILIZATION_MAX=100 $(CHECK) scripts/utilization.tcl

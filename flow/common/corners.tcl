@@ -23,12 +23,9 @@ proc read_tree_constraints {} {
   set_propagated_clock [all_clocks]
 
   # The constraints source the platform's RC script, which puts the clock
-  # wires back at 51 ohm/um. The regions' balance and the block feeds are
-  # worked out on this estimate, so a level with clock regions gets its tree's
-  # layer again (M5, 19 ohm/um, as the routed feeds measure).
-  if {[info exists ::clock_regions]} {
-    set_wire_rc -clock -layer $::clock_wire_layer
-  }
+  # wires back at 51 ohm/um. The tree is built and balanced on its own layer
+  # (M5, 19 ohm/um, as the routed trees measure), so that layer is set again.
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 # A net that has the name of an instance, as the clock tree stage gives its

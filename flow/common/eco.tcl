@@ -12,10 +12,13 @@ foreach corner {slow fast} {
 }
 report_corners "routed"
 
+# A corner side misses when its setup slack is negative or its hold slack is
+# under the round's hold margin.
 set misses 0
 dict for {corner sides} [corner_slacks] {
   dict for {side slack} $sides {
-    if {$slack < 0} {
+    set floor [expr {$side eq "hold" ? $eco_hold_margin_ps : 0.0}]
+    if {$slack < $floor} {
       incr misses
     }
   }

@@ -20,4 +20,7 @@ set slew_margin_pct 10
 set cap_margin_pct 10
 
 # eco on the routed bank
-set eco_hold_margin_ps 5
+# A round runs when hold is under 8 ps at either corner: flat timing reads
+# the bank's hold 4 to 6 ps worse inside the top, and a reroute moves it by
+# about 2 ps.
+set eco_hold_margin_ps 8
