@@ -525,6 +525,50 @@ Ordering on one address
      - the later transaction waits for the MemWriteAck, so memory never sees a read
        overtake a write of the same line
 
+Sharing of RSP and DAT out
+--------------------------
+
+Every transaction in the node competes for RSP out and for DAT out. The requesters fall
+in two groups: the ``TT_DEPTH`` request entries (DBIDResp, CompDBIDResp, Comp, MemRead
+and MemWrite on RSP, CompData, StashData and MemWrData on DAT) and the 16 victim entries
+(MemWrite and MemWrData). Each channel is granted by round robin within each group, and
+the two groups take turns whenever both have a flit ready. A grant on RSP out sends one
+flit. A grant on DAT out reads both beats of a line from the line buffer in turn, and the
+next grant is made while the second beat is read.
+
+A requester with a flit ready is therefore granted after at most 2N - 1 grants to others,
+where N is the size of its own group. Counted in the cycles in which the channel's output
+stage can take a flit (link active and a credit held, and on DAT out no line-buffer write
+to the same SRAM), the wait is bounded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - bound
+     - request entry, ``TT_DEPTH`` 16
+     - request entry, ``TT_DEPTH`` 32
+     - victim entry
+   * - RSP out
+     - 2N cycles to the flit's grant
+     - 32
+     - 64
+     - 32
+   * - DAT out
+     - 4N cycles to the read of the first beat
+     - 64
+     - 128
+     - 64
+
+At the port a message is due from the inbound flit that makes it ready: the last snoop
+answer of a back-invalidation (for its MemWrite) or of a read without data (for its
+MemRead), and the MemWrite on RSP out (for the MemWrData that follows it). Between that
+flit and the message, at most 2N + 3 RSP flits of other transactions leave on RSP out,
+and at most 2N + 4 lines of other transactions (twice as many beats) on DAT out. The
+extra grants are those made before the message reaches the arbiter, and the flits
+already in the output registers then. Cycles without a credit add no flit, so these
+counts hold whatever the credits do.
+
 Bank ports
 ----------
 

@@ -3795,6 +3795,130 @@ module hnsf_top_tb;
     finish_run();
   end
 
+  // arbiter fairness on RSP and DAT out
+  // A message is timed from the inbound flit that makes it due, which the port shows: the
+  // last snoop answer of a back-invalidation or of a read, and the MemWrite ahead of its
+  // MemWrData. Flits of other transactions that leave in between are counted, so cycles
+  // without a credit do not count. +fairness_bound=N replaces every bound by N, and
+  // +fairness_report prints the largest counts at the end.
+  int fair_snoops[64];
+  bit fair_data[64];
+  logic [41:0] fair_line[64];
+  longint fair_due[64];
+  longint fair_write[64];
+  longint fair_rsp_count = 0;
+  longint fair_dat_count = 0;
+  int fair_bound_forced = 0;
+  int fair_worst[2];
+
+  initial begin
+    void'($value$plusargs("fairness_bound=%d", fair_bound_forced));
+    for (int i = 0; i < 64; i++) begin
+      fair_snoops[i] = 0;
+      fair_data[i] = 1'b0;
+      fair_due[i] = -1;
+      fair_write[i] = -1;
+    end
+    for (int k = 0; k < 2; k++)
+      fair_worst[k] = 0;
+  end
+
+  function automatic int fair_group(int index);
+    if (index >= 32)
+      return VICTIMS;
+    return (tt_depth == 0) ? TT_DEPTH_MAX : tt_depth;
+  endfunction
+
+  function automatic void fair_check(int kind, int index, longint others, longint bound, string what);
+    if (fair_bound_forced != 0)
+      bound = fair_bound_forced;
+    if (others > fair_worst[kind])
+      fair_worst[kind] = int'(others);
+    if (others > bound)
+      fail($sformatf("%s of transaction %0d left after %0d flits of others, more than the bound of %0d",
+                     what, index, others, bound));
+  endfunction
+
+  always @(posedge clk) begin
+    logic [3:0] opcode;
+    int index;
+    if (!rst_n) begin
+      for (int i = 0; i < 64; i++) begin
+        fair_snoops[i] = 0;
+        fair_data[i] = 1'b0;
+        fair_due[i] = -1;
+        fair_write[i] = -1;
+      end
+    end else begin
+      // outbound flits first, since a flit of the trigger's own cycle is not after it
+      if (mesh_txrsp_flitv) begin
+        opcode = mesh_txrsp_flit[RSP_OPCODE_LSB +: 4];
+        index = int'(mesh_txrsp_flit[RSP_TXN_LSB +: 6]);
+        if (opcode == RSP_MEM_WRITE) begin
+          if (index >= 32 && fair_due[index] >= 0 && fair_data[index])
+            fair_check(0, index, fair_rsp_count - fair_due[index], 2 * VICTIMS + 3, "MemWrite");
+          if (index >= 32) begin
+            fair_due[index] = -1;
+            fair_data[index] = 1'b0;
+          end
+          fair_write[index] = fair_dat_count;
+        end else if (opcode == RSP_MEM_READ) begin
+          for (int i = 0; i < 32; i++)
+            if (fair_due[i] >= 0 && !fair_data[i] && fair_line[i] == mesh_txrsp_flit[RSP_ADDR_LSB +: 42]) begin
+              fair_check(0, i, fair_rsp_count - fair_due[i], 2 * fair_group(i) + 3, "MemRead");
+              fair_due[i] = -1;
+            end
+        end
+        fair_rsp_count++;
+      end
+      if (mesh_txdat_flitv) begin
+        index = int'(mesh_txdat_flit[DAT_TXN_LSB +: 6]);
+        if (mesh_txdat_flit[DAT_OPCODE_LSB +: 4] == DAT_MEM_WR_DATA && !mesh_txdat_flit[DAT_BEAT_LSB]
+            && fair_write[index] >= 0) begin
+          fair_check(1, index, fair_dat_count - fair_write[index], 2 * (2 * fair_group(index) + 4), "MemWrData");
+          fair_write[index] = -1;
+        end
+        fair_dat_count++;
+      end
+
+      // snoops out and their answers
+      if (mesh_txsnp_flitv) begin
+        opcode = mesh_txsnp_flit[SNP_OPCODE_LSB +: 4];
+        index = int'(mesh_txsnp_flit[SNP_TXN_LSB +: 6]);
+        if (opcode == SNP_SHARED || opcode == SNP_UNIQUE) begin
+          if (fair_snoops[index] == 0 && fair_due[index] < 0)
+            fair_data[index] = 1'b0;
+          fair_snoops[index]++;
+          fair_line[index] = mesh_txsnp_flit[SNP_ADDR_LSB +: 42];
+          fair_due[index] = -1;
+        end
+      end
+      if (mesh_rxrsp_flitv && mesh_rxrsp_flit[RSP_OPCODE_LSB +: 4] == RSP_SNP_RESP) begin
+        index = int'(mesh_rxrsp_flit[RSP_TXN_LSB +: 6]);
+        if (fair_snoops[index] > 0) begin
+          fair_snoops[index]--;
+          if (fair_snoops[index] == 0)
+            fair_due[index] = fair_rsp_count;
+        end
+      end
+      if (mesh_rxdat_flitv && mesh_rxdat_flit[DAT_OPCODE_LSB +: 4] == DAT_SNP_RESP_DATA
+          && mesh_rxdat_flit[DAT_BEAT_LSB]) begin
+        index = int'(mesh_rxdat_flit[DAT_TXN_LSB +: 6]);
+        if (fair_snoops[index] > 0) begin
+          fair_snoops[index]--;
+          fair_data[index] = 1'b1;
+          if (fair_snoops[index] == 0)
+            fair_due[index] = fair_rsp_count;
+        end
+      end
+    end
+  end
+
+  final
+    if ($test$plusargs("fairness_report"))
+      $display("fairness: at most %0d RSP flits and %0d DAT beats of others ahead of a due message",
+               fair_worst[0], fair_worst[1]);
+
   // watchdog
   initial begin
     #200000;
