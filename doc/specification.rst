@@ -324,3 +324,13 @@ Two self-checking benches, each with a transaction-level reference model as its
 scoreboard, test ``hnsf_bank`` alone and the top. They are written from this
 specification and :doc:`interface`, not from the RTL. Every review finding in
 :doc:`design_review` names the run that covers it.
+
+A third bench drives the transaction table (``hnsf_tt``) at its own ports, in place of
+dispatch, the banks, the fan-out, the rsp unit and the clusters, so that it can time a
+victim's fill against every other event on its line to the cycle. It holds each line's
+order as the ordering table gives it, lets only the head of a line act, and counts each
+case of the victim insertion that it meets, same-cycle variants included. A case that
+is never met fails the run (``make bench-engine``). The victim orders that the top bench
+cannot reach from its ports are among them: a line that moves into the CompAck tracker
+in the victim's fill cycle, and a victim of a line on which back-invalidations already
+wait.
