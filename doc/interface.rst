@@ -550,12 +550,12 @@ to the same SRAM), the wait is bounded as follows.
      - request entry, ``TT_DEPTH`` 32
      - victim entry
    * - RSP out
-     - 2N cycles to the flit's grant
+     - 2N cycles until the flit is taken into the output register
      - 32
      - 64
      - 32
    * - DAT out
-     - 4N cycles to the read of the first beat
+     - 4N cycles until the first beat is read
      - 64
      - 128
      - 64
