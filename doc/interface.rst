@@ -382,7 +382,9 @@ on the filter bank of the line, described under Bank operations. A transaction t
 ready for its bank pass skips it while the mode is broadcast, also when the mode turns
 to broadcast while it waits for dispatch. The snoop set is fixed by the mode in force
 when the bank response arrives, or when the pass is skipped. Snoops are sent only after
-the bank response, in tracking mode too.
+the bank response, in tracking mode too. After a bank response with a tag- or
+state-slice parity error the broadcast set is taken in every mode (see Untrusted bank
+responses).
 
 .. list-table:: Bank pass and snoops by request
    :header-rows: 1
@@ -479,6 +481,14 @@ then in broadcast mode until a clear sweep and the flush, which leave no copy
 untracked. A response that a victim made stale is dropped as described under Ordering
 on one address, but its parity errors are still logged and still put the node in
 broadcast mode.
+
+The bad read may also have allocated over a valid entry that it took for an invalid
+way, so the filter is no longer trusted from that response on. Every bank response
+after it takes the broadcast snoop set, whatever the mode, until the next clear sweep.
+This holds from the cycle after the untrusted response and while a power-down
+drains the banks, where the mode stays filtered until the drain has ended. A ReadShared
+that takes the broadcast set this way is granted SC when its own response showed
+another cluster present or a snoop answered SC or with data, as in tracking mode.
 
 Ordering on one address
 -----------------------

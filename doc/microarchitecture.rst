@@ -204,6 +204,12 @@ otherwise it waits for ``dispatch_enable``. The snoop set is fixed by the mode i
 when the bank response arrives, or when the pass is skipped. A second bank pass (stash
 decline, or a repeat after a victim) is skipped in broadcast mode.
 
+The job stage keeps its own flag of a tag- or state-slice parity error, set in the cycle
+after the response that reported it and cleared by ``sweep_end``. While it is set every
+response takes the broadcast set. The sequencer's broadcast mode comes two cycles after
+the error, with no cycle to spare before the next response of the same bank, and it
+does not come at all while a power-down drains the banks in filtered mode.
+
 ``skipped_busy`` is registered, and the marks of ``sweep_end`` reach it two cycles after
 the sweep ends, so the sequencer reads it from the third cycle of tracking mode on. Its
 flush permission (``STATUS`` bit 8) then lowers ``pm_off_ack`` at the next edge, and

@@ -266,9 +266,16 @@ layouts:
      - the die
      - 80.1%, the banks and line-buffer SRAMs included (top-16, routed database)
 
-One change came after the freeze: the transaction table registers its error event for
-a response that matches nothing, because that match missed the period at zero skew on
-the routed top (top-16 sign-off run).
+These changes came after the freeze:
+
+- The transaction table registers its error event for a response that matches
+  nothing, because that match missed the period at zero skew on the routed top (top-16
+  sign-off run).
+- The job stage keeps a flag of any tag- or state-slice parity error until the next
+  sweep, and every bank response takes the broadcast snoop set while it is set. Without
+  it a ReadUnique that followed an untrusted response on the same bank during a
+  power-down drain was granted UC from memory while another cluster held the line
+  dirty, because the drain keeps the filtered mode.
 
 Clock distribution
 ------------------

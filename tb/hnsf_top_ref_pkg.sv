@@ -158,6 +158,7 @@ package hnsf_top_ref_pkg;
     longint t_apply = -1;
     longint t_ack = -1;
     bit forecast_valid;
+    bit forced_broadcast;
     line_t forecast = '0;
     int ahead_open;
     txn ahead;
@@ -173,6 +174,12 @@ package hnsf_top_ref_pkg;
 
   // the earliest edge at which a sweep can finish, before which the mode is surely broadcast
   longint broadcast_until = 0;
+
+  // A pass that surely read a set with a tag or state fault leaves the filter untrusted
+  // until the next sweep. The first result of such a pass dates it, and a transaction whose
+  // window opens later, and no later than the next wipe, must take the broadcast set.
+  longint untrusted_from = -1;
+  longint untrusted_wipe = -1;
 
   // Victim insertion cases of the ordering table, counted from the ports. The fill cycle of
   // a victim is known when the read that evicted it ran uncontended, which its MemRead
@@ -322,6 +329,8 @@ package hnsf_top_ref_pkg;
       end
       line_inexact.delete();
       last_wipe = now;
+      if (untrusted_from >= 0 && untrusted_wipe < 0)
+        untrusted_wipe = now;
     endfunction
 
     static function int find_way(set_model s, line_t line);
@@ -813,9 +822,19 @@ package hnsf_top_ref_pkg;
       endcase
       t.allow_broadcast = (m & (MODE_B | MODE_T)) != 0;
       t.allow_filtered = (m & MODE_F) != 0;
+      t.forced_broadcast = untrusted_from >= 0 && t.t_window > untrusted_from
+                           && (untrusted_wipe < 0 || t.t_window <= untrusted_wipe);
+      if (t.forced_broadcast) begin
+        t.allow_broadcast = 1'b1;
+        t.allow_filtered = 1'b0;
+      end
       t.expect_filtered = '0;
       t.filtered_exact = 1'b1;
       exact = !line_inexact.exists(t.line) && !sets[index].corrupt;
+      if (sets[index].corrupt && (m & MODE_B) == 0 && (untrusted_from < 0 || untrusted_wipe >= 0)) begin
+        untrusted_from = now;
+        untrusted_wipe = -1;
+      end
       if ((m & (MODE_T | MODE_F)) != 0 && !((m & MODE_B) != 0 && t.t_window < last_wipe)) begin
         if (set_open[index] > 1 || t.t_window <= sets[index].last_apply)
           sets[index].known = 1'b0;
@@ -1095,7 +1114,7 @@ package hnsf_top_ref_pkg;
           may_unique = 1'b1;
       end
       // in tracking mode the pass records S beside any other presence bit, so UC needs an empty vector too
-      if ((t.modes & MODE_T) != 0) begin
+      if ((t.modes & MODE_T) != 0 || t.forced_broadcast) begin
         if (t.answer_shared || (t.filtered_exact && !t.filtered_unique))
           may_shared = 1'b1;
         else if (!t.filtered_exact)

@@ -340,6 +340,7 @@ module hnsf_engine
     .fill_vector              (fill_vector),
     .fill_count               (fill_count),
     .mode                     (mode),
+    .sweep_end                (sweep_end),
     .tag_parity               (tag_parity),
     .presence_parity          (presence_parity),
     .bank_protocol            (bank_protocol),

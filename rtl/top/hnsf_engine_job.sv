@@ -60,6 +60,7 @@ module hnsf_engine_job
 
   // mode and errors
   input  logic [1:0]                    mode,
+  input  logic                          sweep_end,
   output logic                          tag_parity,
   output logic                          presence_parity,
   output logic                          bank_protocol,
@@ -186,6 +187,22 @@ module hnsf_engine_job
 
   assign expected = response ? response_expected : (skip_take && skip_expected);
 
+  // untrusted since the last sweep
+  // The sequencer reaches broadcast mode two cycles after a tag- or state-slice error, and
+  // not at all while it drains for a power-down, so the error is kept here and every later
+  // response takes the broadcast set until the sweep has erased what the bad read wrote.
+  logic untrusted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      untrusted <= 1'b0;
+    end else if (sweep_end) begin
+      untrusted <= 1'b0;
+    end else if (response && response_parity[1]) begin
+      untrusted <= 1'b1;
+    end
+  end
+
   // snoop set, fixed by the mode now in force
   // A skipped pass takes the broadcast set, and so does a response with a tag- or state-slice
   // parity error, whose hit and presence cannot be trusted.
@@ -199,7 +216,7 @@ module hnsf_engine_job
   logic [31:0] skip_vector;
   logic [31:0] vector;
 
-  assign filtered = mode == MODE_FILTERED && !response_parity[1];
+  assign filtered = mode == MODE_FILTERED && !response_parity[1] && !untrusted;
   assign owned = response_state == ST_E || response_state == ST_M;
   assign response_requester = 32'b1 << accept_src;
   assign skip_requester = 32'b1 << skip_src;
