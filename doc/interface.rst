@@ -132,12 +132,18 @@ request is processed as usual.
 
 Two requests are on the same line when their PA[47:22] and PA[15:6] are equal. PA[21:16]
 takes no part in this, as the filter holds no such field, so a request with a foreign
-PA[21:16] is ordered with the node's own line of the same tag, set and bank. The snoops,
-MemRead and MemWrite of a request carry its own PA[47:6]. A back-invalidation carries
+PA[21:16] is ordered with the node's own line of the same tag, set and bank. The snoops
+and MemWrite of a request carry its own PA[47:6]. A back-invalidation carries
 ``NODE_ID`` in PA[21:16], as it reads when the flit is sent.
 
+A MemRead carries the requester's node ID in place of PA[21:16], because memory answers
+the node named there. Every line that the node homes has PA[21:16] equal to
+``NODE_ID``, and memory takes that field of the line from the flit's source node, so
+the field is free. A MemRead of a request with a foreign PA[21:16] therefore reads the
+node's own line of the same tag and set.
+
 Mesh node IDs are six bits. Clusters are 0 to 31 and the memory controller is 32
-(``6'h20``). Cluster TxnIDs are 0 to 127; TxnID bit 7 is set only on stash data and
+(``6'h20``). The mesh routes every outgoing RSP and DAT flit by its TgtID. Cluster TxnIDs are 0 to 127; TxnID bit 7 is set only on stash data and
 its CompAck. The node's own TxnIDs (on snoops, DBIDs and memory writes) are its
 transaction index: request entries 0 to ``TT_DEPTH``-1, victim entries 32 to 47.
 
@@ -196,8 +202,9 @@ on receipt.
    * - 20:18
      - Resp
    * - 62:21
-     - line address PA[47:6] on MemRead and MemWrite; bits 28:21 are the DBID on
-       CompDBIDResp and DBIDResp; zero otherwise
+     - line address PA[47:6] on MemWrite; on MemRead the same with bits 36:31 (PA[21:16])
+       holding the requester's node ID; bits 28:21 are the DBID on CompDBIDResp and
+       DBIDResp; zero otherwise
    * - 63
      - reserved
 
@@ -222,8 +229,8 @@ on receipt.
      - data
 
 Resp codes: 0 I, 1 SC (shared clean), 2 UC (unique clean), 3 UD (unique dirty).
-MemWrite and MemWrData carry TgtID 0x20, MemWrData carries Resp UD, and MemWrData never
-precedes its MemWrite.
+MemRead, MemWrite and MemWrData carry TgtID 0x20, MemWrData carries Resp UD, and
+MemWrData never precedes its MemWrite.
 StashAccept and StashDecline carry the StashOffer's TxnID, and MemWriteAck carries
 SrcID 0x20 and the MemWrite's TxnID. NonCopyBackWrData is sent with Resp I.
 Every line moves as two DAT flits, beat 0 first, not necessarily in consecutive
@@ -287,7 +294,8 @@ cycles. The node may interleave beats of different lines on DAT out.
    * - RSP out
      - 4
      - MemRead
-     - memory reads the line and sends CompData to TgtID with TxnID and Resp of this flit
+     - memory reads the line and sends CompData to the node in bits 36:31, with TxnID and
+       Resp of this flit
    * - RSP out
      - 5
      - MemWrite
@@ -431,8 +439,9 @@ filtered mode, but the snoop set is the broadcast one.
 ReadShared and ReadUnique. After the snoop responses, if one carried data
 (SnpRespData), the node sends CompData from the line buffer: for ReadShared with Resp SC,
 followed by a MemWrite of the same data; for ReadUnique with Resp UD and no memory
-write. Otherwise the node sends MemRead with TgtID the requester, TxnID the
-requester's and Resp the grant, and memory sends the data. A ReadShared is granted SC
+write. Otherwise the node sends MemRead to memory (TgtID 0x20) with the requester's
+TxnID, the grant in Resp and the requester's node ID in the PA[21:16] position of the
+address, and memory sends CompData to the requester with that TxnID and Resp. A ReadShared is granted SC
 when another cluster was present in the bank response or a snoop answered SC or with
 data, else UC. A ReadUnique is granted UC. A CompAck that arrives before the
 MemWriteAck is kept by the transaction, which then needs no tracker entry. The transaction is complete

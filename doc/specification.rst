@@ -276,6 +276,9 @@ These changes came after the freeze:
   it a ReadUnique that followed an untrusted response on the same bank during a
   power-down drain was granted UC from memory while another cluster held the line
   dirty, because the drain keeps the filtered mode.
+- MemRead carries TgtID 0x20 and the requester's node ID in the PA[21:16] position of
+  its address, because the mesh routes every outgoing RSP flit by its TgtID and the
+  requester's ID in that field had sent the command to the cluster instead of memory.
 
 Clock distribution
 ------------------

@@ -131,11 +131,12 @@ module hnsf_engine_rsp
         flit[RSP_ID_LSB +: 6] = MEMORY_ID;
         flit[RSP_ADDR_LSB +: 42] = line;
       end
+      // the requester's ID rides in PA[21:16], which memory restores from the flit's source
       RSP_MEM_READ: begin
         flit[RSP_TXN_LSB +: 8] = {1'b0, txn};
-        flit[RSP_ID_LSB +: 6] = {1'b0, src};
+        flit[RSP_ID_LSB +: 6] = MEMORY_ID;
         flit[RSP_RESP_LSB +: 3] = shared ? RESP_SC : RESP_UC;
-        flit[RSP_ADDR_LSB +: 42] = line;
+        flit[RSP_ADDR_LSB +: 42] = {line[41:16], 1'b0, src, line[9:0]};
       end
       RSP_COMP_DBID,
       RSP_DBID: begin
