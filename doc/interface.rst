@@ -356,8 +356,9 @@ credit per pulse and per channel.
 
 Inbound link (REQ, RSP and DAT in). The partner raises ``mesh_rxlinkactivereq``. The
 node raises ``mesh_rxlinkactiveack`` in return once it is out of reset, and only then
-issues credits. REQ credits are issued only against free request entries of the
-transient table, so the number of REQ credits held by the partner plus requests in the
+issues credits. After a core reset the first REQ credit also waits until the core's
+copy of ``NODE_ID`` has been loaded (see Resets). REQ credits are issued only against
+free request entries of the transient table, so the number of REQ credits held by the partner plus requests in the
 node never exceeds ``TT_DEPTH``. A request is in the node from its REQ flit until it is
 complete (see Flows); where a flit completes it (MemRead, the last CompData or StashData
 beat, the Comp of an Evict), that flit must have left on the port. A REQ flit with an
@@ -915,7 +916,8 @@ Resets
      - every core transaction, credit and line-buffer content is lost; links inactive
        while asserted; the node leaves reset in broadcast mode and then follows the
        power-up sequence when ``pm_off_req`` is low. Ring registers keep their values
-       and are copied to the core again within 16 ``ring_clk`` cycles. The error log
+       and are copied to the core again within 16 ``ring_clk`` cycles, and no REQ
+       credit is given before that copy has arrived. The error log
        and BIST results are cleared. A BIST start or log clear written while the core
        was in reset is dropped, neither run nor refused.
    * - ``ring_rst_n`` alone
@@ -927,6 +929,17 @@ Resets
      - as the core reset, with ring registers at their reset values
 
 No port accepts a transfer while the logic behind it is in reset.
+
+After a core reset the core's copy of ``NODE_ID`` is zero until the first transfer from
+the ring arrives, and the inbound link gives no REQ credit before that transfer, so
+that no request is checked against, and no back-invalidation carries, a node ID that
+was not loaded. RSP and DAT credits are not held back. The first REQ credit is given
+within 6 ``ring_clk`` cycles of the release of ``rst_n``, or of ``ring_rst_n`` when
+that is released later, if the inbound link is active by then. While
+``ring_rst_n`` is held the node gives no REQ credit after a core reset. When
+``NODE_ID`` has not been written since the ring reset, the core keeps its reset value
+and uses node ID 0 once the transfer has arrived, which is also what the register
+reads.
 
 Throughput stream
 -----------------

@@ -230,6 +230,10 @@ Errors and ring
    * - ``node_id[5:0]``
      - ring_cdc
      - ``NODE_ID`` on ``clk``
+   * - ``node_id_loaded``
+     - ring_cdc
+     - the first transfer since the core reset has arrived; the inbound link gives no
+       REQ credit while it is low
    * - ``bcast_req``, ``bist_start_cmd``, ``err_clear``
      - ring_cdc
      - ``CTRL`` on ``clk``: a level and two strobes

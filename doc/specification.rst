@@ -279,6 +279,10 @@ These changes came after the freeze:
 - MemRead carries TgtID 0x20 and the requester's node ID in the PA[21:16] position of
   its address, because the mesh routes every outgoing RSP flit by its TgtID and the
   requester's ID in that field had sent the command to the cluster instead of memory.
+- After a core reset the inbound link gives no REQ credit until the first transfer
+  from the ring has loaded the core's copy of ``NODE_ID``. Before it, a request for one
+  of the node's own lines was checked against the reset value 0 and logged as a
+  home-node mismatch.
 
 Clock distribution
 ------------------

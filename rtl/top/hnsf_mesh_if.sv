@@ -26,6 +26,7 @@ module hnsf_mesh_if (
   output logic         mesh_rxlinkactiveack,
   output logic         mesh_txlinkactivereq,
   input  logic         mesh_txlinkactiveack,
+  input  logic         node_id_loaded,
 
   // engine
   output logic         req_in_valid,
@@ -66,6 +67,7 @@ module hnsf_mesh_if (
     .rst_n            (rst_n),
     .linkactivereq    (mesh_rxlinkactivereq),
     .linkactiveack    (mesh_rxlinkactiveack),
+    .node_id_loaded   (node_id_loaded),
     .req_entries_free (req_entries_free),
     .req_pending      (req_in_valid),
     .req_received     (req_received),

@@ -3,6 +3,7 @@ module hnsf_mesh_rx_link (
   input  logic       rst_n,
   input  logic       linkactivereq,
   output logic       linkactiveack,
+  input  logic       node_id_loaded,
   input  logic [5:0] req_entries_free,
   input  logic       req_pending,
   input  logic       req_received,
@@ -30,9 +31,10 @@ module hnsf_mesh_rx_link (
   assign run = linkactiveack && request;
   assign settled = req_held == '0 && rsp_held == '0 && dat_held == '0;
 
-  // a REQ credit needs a request entry that no held credit or unseen flit has claimed
+  // a REQ credit needs a request entry that no held credit or unseen flit has claimed, and
+  // waits after a core reset until requests can be checked against the node's own ID
   assign req_committed = {1'b0, req_held} + {6'd0, req_pending};
-  assign req_issue = run && req_committed < {1'b0, req_entries_free};
+  assign req_issue = run && node_id_loaded && req_committed < {1'b0, req_entries_free};
   assign rsp_issue = run && rsp_held < RSP_CREDITS;
   assign dat_issue = run && dat_held < DAT_CREDITS;
 

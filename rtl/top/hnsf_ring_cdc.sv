@@ -20,6 +20,7 @@ module hnsf_ring_cdc (
 
   // core side
   output logic [5:0]  node_id,
+  output logic        node_id_loaded,
   output logic        bcast_req,
   output logic        ctrl_write,
   output logic        bist_start_cmd,
@@ -126,5 +127,9 @@ module hnsf_ring_cdc (
   );
 
   assign {ring_status, ring_bist_result, ring_err_first, ring_err_count} = status_dst;
+
+  // node_id holds the register's value once the first transfer has arrived, also when
+  // NODE_ID was never written and both read the reset value
+  assign node_id_loaded = refreshed;
 
 endmodule

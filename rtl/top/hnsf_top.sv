@@ -144,6 +144,7 @@ module hnsf_top
   logic [15:0]                   err_first;
   logic [15:0]                   err_count;
   logic [5:0]                    node_id;
+  logic                          node_id_loaded;
   logic                          bcast_req;
   logic                          ctrl_write;
   logic                          bist_start_cmd;
@@ -206,6 +207,7 @@ module hnsf_top
     .mesh_rxlinkactiveack (mesh_rxlinkactiveack),
     .mesh_txlinkactivereq (mesh_txlinkactivereq),
     .mesh_txlinkactiveack (mesh_txlinkactiveack),
+    .node_id_loaded       (node_id_loaded),
     .req_in_valid         (req_in_valid),
     .req_in_flit          (req_in_flit),
     .rsp_in_valid         (rsp_in_valid),
@@ -410,6 +412,7 @@ module hnsf_top
     .ring_err_first       (ring_err_first),
     .ring_err_count       (ring_err_count),
     .node_id              (node_id),
+    .node_id_loaded       (node_id_loaded),
     .bcast_req            (bcast_req),
     .ctrl_write           (ctrl_write),
     .bist_start_cmd       (bist_start_cmd),
