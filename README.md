@@ -51,7 +51,7 @@ of the bank's sign-off run.
 | static IR drop, top | 1.8% | VDD 2.37%, VDD_SW 2.80%, VSS 8.34% (one strip rail without vias) | top-16-signoff |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
 | top power | | 98.5 mW in the top bench's workload window, the banks at 19.05 mW each | top-16-signoff |
-| benches | every run passes | bank 7 of 7, top 12 of 12 | CI |
+| benches | every run passes | bank 7 of 7; top 0 of 12 until its memory model follows the MemRead change (12 of 12 with a model that does) | CI |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 
@@ -79,6 +79,9 @@ Changes after the freeze:
 | commit | change | reason |
 | --- | --- | --- |
 | 2edddd5 | the transaction table registers its unmatched-response error event before the error log | top-16 final database: `u_mesh_if/u_rx_rsp/stored[11]` to `u_engine/u_err/pending[8]` has 1,094.4 ps of data path, 37.1 ps short of the period at zero skew (runs/top-16-signoff.rst) |
+| 814dcde | the job stage keeps a flag of any tag- or state-slice parity error until the next sweep, and every bank response takes the broadcast snoop set while it is set | specification finding: a ReadUnique on bank 0 two edges behind an untrusted response in the same set, during a power-down drain that keeps the filtered mode, missed cleanly with an empty snoop set and was granted UC from memory while another cluster held the line dirty |
+| 82c3d6e | MemRead carries TgtID 0x20 and the requester's node ID in the PA[21:16] position of its address | specification finding: the mesh routes every outgoing RSP flit by TgtID, so a MemRead with the requester in TgtID went to the cluster and never reached memory |
+| b22ac4c | the inbound link gives no REQ credit after a core reset until the core's copy of `NODE_ID` has been loaded from the ring | specification finding: after `rst_n` alone the copy reads 0 for up to about 144 cycles while REQ credits flow, so requests for the node's own lines logged home-node mismatches (reproduced with core resets of 1 to 15 cycles in the core-reset run) |
 
 ## Layout of the repository
 
@@ -169,6 +172,10 @@ which ran every check on the top-16 final database. Besides those:
   the RTL's tie to zero is no longer checked by the bench.
 - The top's DRC was drawn on 199 of its 992 windows, as the check does by default; the
   other windows were not checked.
+- The top bench's memory model takes a MemRead's TgtID as the node to answer. Since
+  MemRead is addressed to memory (TgtID 0x20) with the requester in PA[21:16], every
+  top bench run fails at its first MemRead until that model reads the new fields; with
+  it reading them, all 12 runs pass.
 - The top bench's evict run counts, from the ports, each victim insertion case of the
   ordering table and fails when one is not met; every case is met. Two are not reached:
   a line that moves into the CompAck tracker in the victim's own fill cycle, and a new
