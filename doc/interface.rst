@@ -132,12 +132,18 @@ request is processed as usual.
 
 Two requests are on the same line when their PA[47:22] and PA[15:6] are equal. PA[21:16]
 takes no part in this, as the filter holds no such field, so a request with a foreign
-PA[21:16] is ordered with the node's own line of the same tag, set and bank. The snoops,
-MemRead and MemWrite of a request carry its own PA[47:6]. A back-invalidation carries
+PA[21:16] is ordered with the node's own line of the same tag, set and bank. The snoops
+and MemWrite of a request carry its own PA[47:6]. A back-invalidation carries
 ``NODE_ID`` in PA[21:16], as it reads when the flit is sent.
 
+A MemRead carries the requester's node ID in place of PA[21:16], because memory answers
+the node named there. Every line that the node homes has PA[21:16] equal to
+``NODE_ID``, and memory takes that field of the line from the flit's source node, so
+the field is free. A MemRead of a request with a foreign PA[21:16] therefore reads the
+node's own line of the same tag and set.
+
 Mesh node IDs are six bits. Clusters are 0 to 31 and the memory controller is 32
-(``6'h20``). Cluster TxnIDs are 0 to 127; TxnID bit 7 is set only on stash data and
+(``6'h20``). The mesh routes every outgoing RSP and DAT flit by its TgtID. Cluster TxnIDs are 0 to 127; TxnID bit 7 is set only on stash data and
 its CompAck. The node's own TxnIDs (on snoops, DBIDs and memory writes) are its
 transaction index: request entries 0 to ``TT_DEPTH``-1, victim entries 32 to 47.
 
@@ -196,8 +202,9 @@ on receipt.
    * - 20:18
      - Resp
    * - 62:21
-     - line address PA[47:6] on MemRead and MemWrite; bits 28:21 are the DBID on
-       CompDBIDResp and DBIDResp; zero otherwise
+     - line address PA[47:6] on MemWrite; on MemRead the same with bits 36:31 (PA[21:16])
+       holding the requester's node ID; bits 28:21 are the DBID on CompDBIDResp and
+       DBIDResp; zero otherwise
    * - 63
      - reserved
 
@@ -222,8 +229,8 @@ on receipt.
      - data
 
 Resp codes: 0 I, 1 SC (shared clean), 2 UC (unique clean), 3 UD (unique dirty).
-MemWrite and MemWrData carry TgtID 0x20, MemWrData carries Resp UD, and MemWrData never
-precedes its MemWrite.
+MemRead, MemWrite and MemWrData carry TgtID 0x20, MemWrData carries Resp UD, and
+MemWrData never precedes its MemWrite.
 StashAccept and StashDecline carry the StashOffer's TxnID, and MemWriteAck carries
 SrcID 0x20 and the MemWrite's TxnID. NonCopyBackWrData is sent with Resp I.
 Every line moves as two DAT flits, beat 0 first, not necessarily in consecutive
@@ -287,7 +294,8 @@ cycles. The node may interleave beats of different lines on DAT out.
    * - RSP out
      - 4
      - MemRead
-     - memory reads the line and sends CompData to TgtID with TxnID and Resp of this flit
+     - memory reads the line and sends CompData to the node in bits 36:31, with TxnID and
+       Resp of this flit
    * - RSP out
      - 5
      - MemWrite
@@ -348,8 +356,9 @@ credit per pulse and per channel.
 
 Inbound link (REQ, RSP and DAT in). The partner raises ``mesh_rxlinkactivereq``. The
 node raises ``mesh_rxlinkactiveack`` in return once it is out of reset, and only then
-issues credits. REQ credits are issued only against free request entries of the
-transient table, so the number of REQ credits held by the partner plus requests in the
+issues credits. After a core reset the first REQ credit also waits until the core's
+copy of ``NODE_ID`` has been loaded (see Resets). REQ credits are issued only against
+free request entries of the transient table, so the number of REQ credits held by the partner plus requests in the
 node never exceeds ``TT_DEPTH``. A request is in the node from its REQ flit until it is
 complete (see Flows); where a flit completes it (MemRead, the last CompData or StashData
 beat, the Comp of an Evict), that flit must have left on the port. A REQ flit with an
@@ -382,7 +391,9 @@ on the filter bank of the line, described under Bank operations. A transaction t
 ready for its bank pass skips it while the mode is broadcast, also when the mode turns
 to broadcast while it waits for dispatch. The snoop set is fixed by the mode in force
 when the bank response arrives, or when the pass is skipped. Snoops are sent only after
-the bank response, in tracking mode too.
+the bank response, in tracking mode too. After a bank response with a tag- or
+state-slice parity error the broadcast set is taken in every mode (see Untrusted bank
+responses).
 
 .. list-table:: Bank pass and snoops by request
    :header-rows: 1
@@ -429,8 +440,9 @@ filtered mode, but the snoop set is the broadcast one.
 ReadShared and ReadUnique. After the snoop responses, if one carried data
 (SnpRespData), the node sends CompData from the line buffer: for ReadShared with Resp SC,
 followed by a MemWrite of the same data; for ReadUnique with Resp UD and no memory
-write. Otherwise the node sends MemRead with TgtID the requester, TxnID the
-requester's and Resp the grant, and memory sends the data. A ReadShared is granted SC
+write. Otherwise the node sends MemRead to memory (TgtID 0x20) with the requester's
+TxnID, the grant in Resp and the requester's node ID in the PA[21:16] position of the
+address, and memory sends CompData to the requester with that TxnID and Resp. A ReadShared is granted SC
 when another cluster was present in the bank response or a snoop answered SC or with
 data, else UC. A ReadUnique is granted UC. A CompAck that arrives before the
 MemWriteAck is kept by the transaction, which then needs no tracker entry. The transaction is complete
@@ -479,6 +491,14 @@ then in broadcast mode until a clear sweep and the flush, which leave no copy
 untracked. A response that a victim made stale is dropped as described under Ordering
 on one address, but its parity errors are still logged and still put the node in
 broadcast mode.
+
+The bad read may also have allocated over a valid entry that it took for an invalid
+way, so the filter is no longer trusted from that response on. Every bank response
+after it takes the broadcast snoop set, whatever the mode, until the next clear sweep.
+This holds from the cycle after the untrusted response and while a power-down
+drains the banks, where the mode stays filtered until the drain has ended. A ReadShared
+that takes the broadcast set this way is granted SC when its own response showed
+another cluster present or a snoop answered SC or with data, as in tracking mode.
 
 Ordering on one address
 -----------------------
@@ -940,7 +960,8 @@ Resets
      - every core transaction, credit and line-buffer content is lost; links inactive
        while asserted; the node leaves reset in broadcast mode and then follows the
        power-up sequence when ``pm_off_req`` is low. Ring registers keep their values
-       and are copied to the core again within 16 ``ring_clk`` cycles. The error log
+       and are copied to the core again within 16 ``ring_clk`` cycles, and no REQ
+       credit is given before that copy has arrived. The error log
        and BIST results are cleared. A BIST start or log clear written while the core
        was in reset is dropped, neither run nor refused.
    * - ``ring_rst_n`` alone
@@ -952,6 +973,17 @@ Resets
      - as the core reset, with ring registers at their reset values
 
 No port accepts a transfer while the logic behind it is in reset.
+
+After a core reset the core's copy of ``NODE_ID`` is zero until the first transfer from
+the ring arrives, and the inbound link gives no REQ credit before that transfer, so
+that no request is checked against, and no back-invalidation carries, a node ID that
+was not loaded. RSP and DAT credits are not held back. The first REQ credit is given
+within 6 ``ring_clk`` cycles of the release of ``rst_n``, or of ``ring_rst_n`` when
+that is released later, if the inbound link is active by then. While
+``ring_rst_n`` is held the node gives no REQ credit after a core reset. When
+``NODE_ID`` has not been written since the ring reset, the core keeps its reset value
+and uses node ID 0 once the transfer has arrived, which is also what the register
+reads.
 
 Throughput stream
 -----------------
