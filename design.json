@@ -96,6 +96,7 @@
       "+test=ordering",
       "+test=bist",
       "+test=parity",
+      "+test=untrusted",
       "+test=ring",
       "+test=random"
     ]

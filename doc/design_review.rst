@@ -174,3 +174,29 @@ Second review
      - serious
      - A presence-slice error in the victim way reports an all-ones victim presence.
      - ``bank:parity``, ``top:parity``
+
+Cases after RTL freeze
+----------------------
+
+The cases below were worked through the specification after RTL freeze. Each has a
+directed case in the top bench, described in ``tests/cases``, which fails on the RTL until
+its fix is in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 22
+     - An upset turns line X's state from E to I while its only holder has written it.
+       A ReadShared of the set allocates X's way without a victim and its response is
+       untrusted, but ``pm_off_req`` has started a drain, which holds the filtered mode.
+       A ReadUnique of X two edges behind it misses cleanly in the drain, snoops nobody
+       and is granted UC from memory while the holder keeps UD.
+     - serious
+     - see the RTL change
+     - ``top:untrusted`` (``untrusted_response_drain.rst``)

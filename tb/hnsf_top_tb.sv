@@ -3559,6 +3559,114 @@ module hnsf_top_tb;
     wait_quiet(4000);
   endtask
 
+  // An upset turns the state of line X, held E by one cluster that has written it, into
+  // I. A ReadShared of another line of the set allocates X's way without a victim, and its
+  // untrusted response puts the node in broadcast mode. A ReadUnique of X follows two edges
+  // behind it and misses cleanly. With drain_edge above zero, pm_off_req is sampled that
+  // many edges after the ReadUnique's REQ flit, inside the window from its dispatch to
+  // the parity strobe, so that the sequencer drains with the mode still filtered.
+  task automatic untrusted_case(input int number, input int drain_edge);
+    line_t line;
+    line_t other;
+    int set;
+    int owner;
+    int reader;
+    int writer;
+    longint off_edge;
+    txn first;
+    txn second;
+    set = 100 + number;
+    owner = (3 + 5 * number) % CLUSTERS;
+    reader = (owner + 7) % CLUSTERS;
+    writer = (owner + 13) % CLUSTERS;
+    line = make_line(0, set, home_id, 7000 + number * 16);
+    other = make_line(0, set, home_id, 7000 + number * 16 + 1);
+
+    // X in way 0, state E, written by its owner
+    obtain(owner, line, CS_UC);
+    wait_quiet(2000);
+    if (!cluster_write(owner, line))
+      fail($sformatf("untrusted case %0d: cluster %0d could not write line %h", number, owner, line));
+    if (way_of(line) != 0)
+      fail($sformatf("untrusted case %0d: line %h is not in way 0 of bank 0 set %0d", number, line, set));
+
+    // state bit 59 flipped, E to I with the slice parity broken
+    flip_path = way_path(0, 0);
+    flip_addr = set;
+    flip_mask = '0;
+    flip_mask[ENT_STATE_LSB + 1] = 1'b1;
+    flip_request = 1'b1;
+    plant_tag_fault(set);
+    prime_bank(0, 7000 + number * 16 + 12);
+    check_error_log(0, 0, 0, 0, $sformatf("untrusted case %0d before its requests", number));
+
+    fall_allowed = 1'b1;
+    first = issue(reader, REQ_READ_SHARED, other, 0, now + 2);
+    second = issue(writer, REQ_READ_UNIQUE, line, 0, now + 4);
+    wait_sampled(second);
+    if (!first.sampled || second.t_req != first.t_req + 2)
+      fail($sformatf("untrusted case %0d not set up: ReadUnique sampled at edge %0d, ReadShared at %0d", number,
+                     second.t_req, first.t_req));
+
+    if (drain_edge > 0) begin
+      @(negedge clk);
+      while (cycle + 1 < second.t_req + drain_edge)
+        @(negedge clk);
+      off_edge = cycle + 1;
+      if (off_edge != second.t_req + drain_edge)
+        fail($sformatf("untrusted case %0d not set up: pm_off_req sampled at edge %0d, %0d after the ReadUnique",
+                       number, off_edge, off_edge - second.t_req));
+      if (!pm_filtered)
+        fail($sformatf("untrusted case %0d not set up: pm_filtered low when pm_off_req rose", number));
+      pm_off_req = 1'b1;
+      wait_off_ack(1'b1, 3000, $sformatf("power-down in untrusted case %0d", number));
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+    end
+
+    wait_done(first, 3000);
+    wait_done(second, 3000);
+    if (first.snooped != all_but(reader))
+      fail($sformatf("untrusted case %0d not set up: the allocating ReadShared snooped %h, so its response was trusted",
+                     number, first.snooped));
+    if (!second.snooped[owner])
+      fail($sformatf("untrusted case %0d: %s snooped %h, not cluster %0d, which holds the line dirty", number,
+                     describe(second), second.snooped, owner));
+    else if (!second.answer_data)
+      fail($sformatf("untrusted case %0d: %s was served without the dirty data of cluster %0d", number,
+                     describe(second), owner));
+    check_error_log(int'(ERR_TAG_PARITY), 0, set, 1, $sformatf("untrusted case %0d", number));
+
+    // back to filtered mode
+    if (drain_edge > 0) begin
+      power_up_start();
+      wait_off_ack(1'b0, 4000, $sformatf("power-up after untrusted case %0d", number));
+      fall_allowed = 1'b0;
+      finish_flush(6000);
+    end else begin
+      wait_filtered(1'b0, 400, "untrusted response");
+      wait_status(16'h0200, 16'h0200, 20, "broadcast after an untrusted response");
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      wait_quiet(4000);
+      ring_write(8'h02, 16'h0001);
+      ring_pause(20);
+      leave_broadcast(6000);
+      wait_status(16'h0200, 16'h0000, 20, "parity broadcast cleared");
+      fall_allowed = 1'b0;
+    end
+    wait_quiet(4000);
+    clear_error_log();
+  endtask
+
+  task automatic test_untrusted();
+    partner_defaults();
+    bring_up(1'b0);
+    untrusted_case(0, 0);
+    for (int k = 1; k <= 6; k++)
+      untrusted_case(k, k);
+  endtask
+
   task automatic test_ring();
     logic [15:0] status;
     logic [15:0] first;
@@ -3786,6 +3894,7 @@ module hnsf_top_tb;
       "ordering": test_ordering();
       "bist": test_bist();
       "parity": test_parity();
+      "untrusted": test_untrusted();
       "ring": test_ring();
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
