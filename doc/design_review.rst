@@ -179,8 +179,7 @@ Cases after RTL freeze
 ----------------------
 
 The cases below were worked through the specification after RTL freeze. Each has a
-directed case in the top bench, described in ``tests/cases``, which fails on the RTL until
-its fix is in.
+directed case in the top bench, which fails on the RTL until its fix is in.
 
 .. list-table::
    :header-rows: 1
@@ -199,4 +198,4 @@ its fix is in.
        and is granted UC from memory while the holder keeps UD.
      - serious
      - see the RTL change
-     - ``top:untrusted`` (``untrusted_response_drain.rst``)
+     - ``top:untrusted``
