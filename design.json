@@ -89,6 +89,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reset_core",
+      "+test=reset_node_id",
       "+test=reset_ring",
       "+test=power",
       "+test=stash",

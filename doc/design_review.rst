@@ -199,3 +199,12 @@ directed case in the top bench, which fails on the RTL until its fix is in.
      - serious
      - see the RTL change
      - ``top:untrusted``
+   * - 23
+     - After ``rst_n`` alone the core's copy of ``NODE_ID`` is 0 until the ring handshake
+       loads it again, while the inbound link is already active and returns REQ credits
+       6 edges after the release. With ``NODE_ID`` 5, requests on the node's own lines
+       sent from the first credit after a reset of 4 to 12 edges log error kind 3 and
+       set ``ERR_FIRST``.
+     - minor
+     - see the RTL change
+     - ``top:reset_node_id``

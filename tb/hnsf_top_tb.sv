@@ -153,6 +153,7 @@ module hnsf_top_tb;
   int req_over = 0;
   int credit_returns = 0;
   longint req_credit_last = -1;
+  longint req_credit_first = -1;
   longint last_activity = 0;
 
   // outbound link, the mesh side
@@ -217,6 +218,7 @@ module hnsf_top_tb;
     arbiter_reset();
     rx_ack_seen = 1'b0;
     rx_closing = 1'b0;
+    req_credit_first = -1;
     tx_req_seen = 1'b0;
     tx_ack_drive = 1'b0;
     tx_ack_due = -1;
@@ -380,6 +382,8 @@ module hnsf_top_tb;
         held[ch] = 0;
     end
     credit_now[0] = mesh_rxreq_lcrdv;
+    if (credit_now[0] != 0 && req_credit_first < 0)
+      req_credit_first = now;
     credit_now[1] = mesh_rxrsp_lcrdv;
     credit_now[2] = mesh_rxdat_lcrdv;
     for (int ch = 0; ch < 3; ch++) begin
@@ -1838,6 +1842,83 @@ module hnsf_top_tb;
     tick(30);
     finish_flush(4000);
     run_traffic(500);
+    wait_quiet(4000);
+  endtask
+
+  // NODE_ID written as 5, then rst_n alone, and requests on the node's own lines queued
+  // during the reset so that they go out from the first REQ credit after it. The core's
+  // copy of NODE_ID comes back through a handshake that runs on both clocks, so the
+  // reset is repeated with its length and start moved against that handshake.
+  task automatic test_reset_node_id();
+    txn issued[$];
+    txn t;
+    longint release_edge;
+    logic [15:0] value;
+    line_t line;
+    int length;
+    partner_defaults();
+    bring_up(1'b0);
+    ring_write(8'h01, 16'h0005);
+    ring_pause(18);
+    home_id = 5;
+
+    // the core compares with 5: its own lines log nothing, a line of node 0 logs kind 3
+    for (int k = 0; k < 4; k++) begin
+      t = request(k, REQ_READ_SHARED, make_line(k, 8'h30 + k, home_id, 7400 + k), 0);
+      wait_done(t, 2000);
+    end
+    wait_quiet(4000);
+    check_error_log(0, 0, 0, 0, "node ID 5 before the core reset");
+    line = make_line(1, 8'h38, 0, 7408);
+    t = request(4, REQ_READ_SHARED, line, 0);
+    wait_done(t, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 1, 8'h38, 1, "a line of node 0 before the core reset");
+    void'(cluster_drop(4, line));
+    clear_error_log();
+
+    fall_allowed = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      wait_quiet(4000);
+      tick(round * 5);
+      length = 4 + round % 9;
+
+      // rst_n alone, the ring left running
+      #0.37;
+      rst_n = 1'b0;
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(length - 1);
+      issued.delete();
+      for (int k = 0; k < 8; k++) begin
+        line = make_line(k % 4, 8'h40 + round * 8 + k, home_id, 7500 + round * 8 + k);
+        issued.push_back(request((round + 3 * k) % CLUSTERS, (k % 3 == 1) ? REQ_READ_UNIQUE : REQ_READ_SHARED, line, 0));
+      end
+      @(posedge clk);
+      #0.21;
+      rst_n = 1'b1;
+      @(negedge clk);
+      release_edge = now;
+      if (ring_rst_n !== 1'b1 || ring_reset_edges != 0)
+        fail($sformatf("reset_node_id round %0d not set up: the ring was reset with the core", round));
+      foreach (issued[i])
+        wait_done(issued[i], 4000);
+      if (req_credit_first < 0 || issued[0].t_req != req_credit_first + 1)
+        fail($sformatf("reset_node_id round %0d not set up: first request sampled at edge %0d, first REQ credit at edge %0d",
+                       round, issued[0].t_req, req_credit_first));
+      note($sformatf("round %0d: reset of %0d edges, first REQ credit %0d edges after the release", round, length,
+                     req_credit_first - release_edge));
+      wait_quiet(4000);
+
+      // nothing logged, since every line is the node's own
+      check_error_log(0, 0, 0, 0, $sformatf("requests from the first REQ credit after core reset %0d", round));
+    end
+
+    ring_read(8'h01, value);
+    if (value != 16'h0005)
+      fail($sformatf("NODE_ID reads %h after the core resets", value));
+    wait_off_ack(1'b0, 4000, "power-up after the core resets");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
     wait_quiet(4000);
   endtask
 
@@ -3887,6 +3968,7 @@ module hnsf_top_tb;
       "workload": test_workload();
       "latency": test_latency();
       "reset_core": test_reset_core();
+      "reset_node_id": test_reset_node_id();
       "reset_ring": test_reset_ring();
       "power": test_power();
       "stash": test_stash();
