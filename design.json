@@ -99,6 +99,7 @@
       "+test=parity",
       "+test=untrusted",
       "+test=ring",
+      "+test=memory_route",
       "+test=random"
     ]
   },

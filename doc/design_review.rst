@@ -208,3 +208,13 @@ directed case in the top bench, which fails on the RTL until its fix is in.
      - minor
      - see the RTL change
      - ``top:reset_node_id``
+   * - 24
+     - MemRead carries TgtID equal to the requester, MemWrite carries 0x20. A mesh that
+       routes by TgtID, as it does every other flit, delivers the MemRead of a read of
+       an unheld line to the requesting cluster, and the read never gets its data.
+     - serious
+     - Both memory commands carry TgtID 0x20. A MemRead carries the requester's TxnID
+       and the grant, and its return target in the PA[21:16] position of the address
+       field (RSP bits 36:31). Memory takes PA[21:16] of the line from the source node,
+       whose own lines all carry ``NODE_ID`` there.
+     - ``top:memory_route``; every top run routes by TgtID

@@ -79,6 +79,14 @@ package hnsf_top_partner_pkg;
   bit awaiting_ack[longint];
   bit [127:0] txnid_used[CLUSTERS];
 
+  // The node's own mesh ID, which every line that it homes carries in PA[21:16]. The
+  // mesh names it as the source of the node's flits, and memory takes PA[21:16] from it.
+  int home_id = 0;
+
+  // MemRead delivered to memory whatever its TgtID, with the return target in TgtID, as
+  // RTL before the routing by TgtID sends it (+mem_read_to_requester)
+  bit mem_read_to_requester = 1'b0;
+
   // memory
   data_t memory_data[line_t];
   int writes_open[line_t];
@@ -147,10 +155,14 @@ package hnsf_top_partner_pkg;
       return pending.exists(k) || incoming.exists(k) || awaiting_ack.exists(k);
     endfunction
 
+    static function line_t memory_line(line_t line);
+      return {line[41:16], 6'(home_id), line[9:0]};
+    endfunction
+
     static function data_t memory_value(line_t line);
-      if (memory_data.exists(line))
-        return memory_data[line];
-      return make_data(0, line);
+      if (memory_data.exists(memory_line(line)))
+        return memory_data[memory_line(line)];
+      return make_data(0, memory_line(line));
     endfunction
 
     static function longint after(int low, int high);
@@ -465,25 +477,30 @@ package hnsf_top_partner_pkg;
       cluster_snoop(target, line, opcode, index, t);
     endfunction
 
-    // node messages on RSP out
+    // node messages on RSP out, delivered by TgtID: 0x20 is the memory, 0 to 31 a cluster
     static function void node_rsp(logic [63:0] flit);
-      logic [3:0] opcode;
-      int txnid;
       int target;
-      logic [2:0] resp;
-      line_t line;
-      int dbid;
-      txn t;
-      memory_read r;
-      memory_write w;
-      opcode = flit[3:0];
-      txnid = int'(flit[11:4]);
       target = int'(flit[17:12]);
-      resp = flit[20:18];
-      line = flit[62:21];
-      dbid = int'(flit[28:21]);
       if (flit[63])
         fail("RSP flit with reserved bit 63 set");
+      if (flit[3:0] == RSP_MEM_READ && mem_read_to_requester)
+        memory_rsp(flit);
+      else if (target == int'(MEMORY_ID))
+        memory_rsp(flit);
+      else if (target < CLUSTERS)
+        cluster_rsp(target, flit);
+      else
+        fail($sformatf("RSP flit with opcode %0d to node %0d, neither a cluster nor the memory", flit[3:0], target));
+    endfunction
+
+    static function void cluster_rsp(int target, logic [63:0] flit);
+      logic [3:0] opcode;
+      int txnid;
+      int dbid;
+      txn t;
+      opcode = flit[3:0];
+      txnid = int'(flit[11:4]);
+      dbid = int'(flit[28:21]);
       case (opcode)
         RSP_COMP, RSP_COMP_DBID, RSP_DBID: begin
           if (opcode == RSP_COMP && flit[62:21] != 0)
@@ -543,30 +560,71 @@ package hnsf_top_partner_pkg;
             push_dat(K_STASH_WDATA, DAT_NON_COPY_BACK_WR_DATA, dbid, t.source, RESP_I, t.value, t, after(data_delay_min, data_delay_max));
           end
         end
+        // the node counts a read complete once its MemRead has left, so the model does too
         RSP_MEM_READ: begin
+          fail($sformatf("cluster %0d received MemRead TxnID %0d of line %h, which only the memory takes", target, txnid,
+                         line_t'(flit[62:21])));
+          if (by_source.exists(source_key(target, txnid)))
+            mark_done(by_source[source_key(target, txnid)]);
+        end
+        RSP_MEM_WRITE:
+          fail($sformatf("cluster %0d received MemWrite TxnID %0d of line %h, which only the memory takes", target, txnid,
+                         line_t'(flit[62:21])));
+        default: fail($sformatf("RSP flit with opcode %0d to cluster %0d", opcode, target));
+      endcase
+    endfunction
+
+    // Memory takes PA[21:16] of a command's line from the flit's source node, this node,
+    // and a MemRead names its return target in that field instead.
+    static function void memory_rsp(logic [63:0] flit);
+      logic [3:0] opcode;
+      int txnid;
+      int target;
+      logic [2:0] resp;
+      line_t line;
+      line_t request_line;
+      txn t;
+      memory_read r;
+      memory_write w;
+      opcode = flit[3:0];
+      txnid = int'(flit[11:4]);
+      resp = flit[20:18];
+      line = flit[62:21];
+      case (opcode)
+        RSP_MEM_READ: begin
+          if (mem_read_to_requester) begin
+            target = int'(flit[17:12]);
+          end else begin
+            target = int'(flit[36:31]);
+            line = memory_line(line);
+          end
           if (target >= CLUSTERS || !by_source.exists(source_key(target, txnid))) begin
             fail($sformatf("MemRead for %0d TxnID %0d matches no request", target, txnid));
             return;
           end
           t = by_source[source_key(target, txnid)];
-          if (t.opcode != REQ_READ_SHARED && t.opcode != REQ_READ_UNIQUE || t.line != line || t.compdata_beats != 0) begin
+          request_line = mem_read_to_requester ? t.line : memory_line(t.line);
+          if (t.opcode != REQ_READ_SHARED && t.opcode != REQ_READ_UNIQUE || request_line != line || t.compdata_beats != 0) begin
             fail($sformatf("%s: unexpected MemRead of line %h", describe(t), line));
             return;
           end
-          if (writes_open.exists(line) && writes_open[line] > 0)
+          if (writes_open.exists(memory_line(line)) && writes_open[memory_line(line)] > 0)
             fail($sformatf("MemRead of line %h overtook a MemWrite of it", line));
           read_outcome(t, 1'b0, resp);
           note_fill(t);
           mark_done(t);
           memory_reads++;
           r = new();
-          r.line = line;
+          r.line = t.line;
           r.target = target;
           r.txnid = txnid;
           r.resp = resp;
           r.value = memory_value(line);
+          // a foreign PA[21:16] reads the node's own line of that tag and set
+          if (memory_line(t.line) != t.line)
+            latest_data[t.line] = r.value;
           r.t_beat = after(memory_delay_min, memory_delay_max);
-          if (held_read_valid && line == held_read_line) begin
+          if (held_read_valid && t.line == held_read_line) begin
             r.t_beat = now + held_read_delay;
             held_read_valid = 1'b0;
           end
@@ -574,8 +632,6 @@ package hnsf_top_partner_pkg;
           reads_pending.push_back(r);
         end
         RSP_MEM_WRITE: begin
-          if (target != int'(MEMORY_ID))
-            fail($sformatf("MemWrite to node %0d, not the memory", target));
           t = (txnid < 64) ? by_index[txnid] : null;
           if (t == null) begin
             fail($sformatf("MemWrite TxnID %0d line %h matches no transaction", txnid, line));
@@ -598,12 +654,12 @@ package hnsf_top_partner_pkg;
           w.line = line;
           w.owner = t;
           writes_pending[txnid] = w;
-          if (writes_open.exists(line))
-            writes_open[line]++;
+          if (writes_open.exists(memory_line(line)))
+            writes_open[memory_line(line)]++;
           else
-            writes_open[line] = 1;
+            writes_open[memory_line(line)] = 1;
         end
-        default: fail($sformatf("RSP flit with opcode %0d", opcode));
+        default: fail($sformatf("memory received RSP opcode %0d", opcode));
       endcase
     endfunction
 
@@ -615,24 +671,32 @@ package hnsf_top_partner_pkg;
       push_rsp(K_COMP_ACK, RSP_COMP_ACK, 8'h80 | t.index, target, RESP_I, t, ack_time(target));
     endfunction
 
-    // node messages on DAT out
+    // node messages on DAT out, delivered by TgtID as on RSP out
     static function void node_dat(logic [287:0] flit);
+      int target;
+      target = int'(flit[17:12]);
+      if (flit[31:22] != 0)
+        fail($sformatf("DAT flit with reserved bits %h", flit[31:22]));
+      if (target == int'(MEMORY_ID))
+        memory_dat(flit);
+      else if (target < CLUSTERS)
+        cluster_dat(target, flit);
+      else
+        fail($sformatf("DAT flit with opcode %0d to node %0d, neither a cluster nor the memory", flit[3:0], target));
+    endfunction
+
+    static function void cluster_dat(int target, logic [287:0] flit);
       logic [3:0] opcode;
       int txnid;
-      int target;
       logic [2:0] resp;
       int beat;
       logic [255:0] value;
       txn t;
-      memory_write w;
       opcode = flit[3:0];
       txnid = int'(flit[11:4]);
-      target = int'(flit[17:12]);
       resp = flit[20:18];
       beat = int'(flit[21]);
       value = flit[287:32];
-      if (flit[31:22] != 0)
-        fail($sformatf("DAT flit with reserved bits %h", flit[31:22]));
       case (opcode)
         DAT_COMP_DATA: begin
           if (target >= CLUSTERS || !by_source.exists(source_key(target, txnid))) begin
@@ -685,9 +749,23 @@ package hnsf_top_partner_pkg;
           if (t.stashdata_beats == 2)
             complete_stash_data(t, target);
         end
+        DAT_MEM_WR_DATA: fail($sformatf("cluster %0d received MemWrData TxnID %0d, which only the memory takes", target, txnid));
+        default: fail($sformatf("DAT flit with opcode %0d to cluster %0d", opcode, target));
+      endcase
+    endfunction
+
+    static function void memory_dat(logic [287:0] flit);
+      logic [3:0] opcode;
+      int txnid;
+      int beat;
+      logic [255:0] value;
+      memory_write w;
+      opcode = flit[3:0];
+      txnid = int'(flit[11:4]);
+      beat = int'(flit[21]);
+      value = flit[287:32];
+      case (opcode)
         DAT_MEM_WR_DATA: begin
-          if (target != int'(MEMORY_ID))
-            fail($sformatf("MemWrData to node %0d, not the memory", target));
           if (!writes_pending.exists(txnid)) begin
             fail($sformatf("MemWrData TxnID %0d without its MemWrite", txnid));
             return;
@@ -702,7 +780,7 @@ package hnsf_top_partner_pkg;
           if (w.beats == 2) begin
             if (w.value != latest(w.line))
               fail($sformatf("%s: memory written with a value that is not the latest", describe(w.owner)));
-            memory_data[w.line] = w.value;
+            memory_data[memory_line(w.line)] = w.value;
             memory_writes++;
             writes_pending.delete(txnid);
             if (held_write_valid && w.line == held_write_line) begin
@@ -713,7 +791,7 @@ package hnsf_top_partner_pkg;
             end
           end
         end
-        default: fail($sformatf("DAT flit with opcode %0d", opcode));
+        default: fail($sformatf("memory received DAT opcode %0d", opcode));
       endcase
     endfunction
 
@@ -748,10 +826,10 @@ package hnsf_top_partner_pkg;
         end
         K_MEM_ACK: begin
           t.memwrite_acked = 1'b1;
-          if (writes_open.exists(t.line)) begin
-            writes_open[t.line]--;
-            if (writes_open[t.line] == 0)
-              writes_open.delete(t.line);
+          if (writes_open.exists(memory_line(t.line))) begin
+            writes_open[memory_line(t.line)]--;
+            if (writes_open[memory_line(t.line)] == 0)
+              writes_open.delete(memory_line(t.line));
           end
           if (t.victim) begin
           end else if (t.opcode == REQ_READ_SHARED) begin
@@ -873,6 +951,10 @@ package hnsf_top_partner_pkg;
 
   function automatic bit is_busy(int cluster, line_t line);
     return partner_model::is_busy(cluster, line);
+  endfunction
+
+  function automatic line_t memory_line(line_t line);
+    return partner_model::memory_line(line);
   endfunction
 
   function automatic data_t memory_value(line_t line);

@@ -178,7 +178,6 @@ module hnsf_top_tb;
   int traffic_open_max = 20;
   int traffic_stash_percent = 15;
   line_t pool[$];
-  int home_id = 0;
   int strays_left = 0;
   bit stream_on = 1'b0;
   int stream_index = 0;
@@ -1920,6 +1919,43 @@ module hnsf_top_tb;
     fall_allowed = 1'b0;
     finish_flush(4000);
     wait_quiet(4000);
+  endtask
+
+  // reads of unheld lines, whose MemRead the mesh delivers by TgtID, so that memory finds
+  // the requester in PA[21:16] and sends CompData there; a second read of each line needs
+  // the CompAck to have released the first
+  task automatic test_memory_route();
+    int readers[4] = '{9, 0, 31, 20};
+    logic [3:0] opcodes[4] = '{REQ_READ_SHARED, REQ_READ_SHARED, REQ_READ_UNIQUE, REQ_READ_SHARED};
+    line_t line;
+    txn t;
+    txn next;
+    int reads_before;
+    partner_defaults();
+    bring_up(1'b0);
+    ring_write(8'h01, 16'h0015);
+    ring_pause(18);
+    home_id = 8'h15;
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(k, 8'h66 + k, home_id, 7600 + k);
+      reads_before = memory_reads;
+      t = request(readers[k], opcodes[k], line, 0);
+      wait_done(t, 2000);
+      wait_quiet(2000);
+      if (t.snooped != 0)
+        fail($sformatf("memory_route not set up: %s snooped %h", describe(t), t.snooped));
+      if (memory_reads != reads_before + 1)
+        fail($sformatf("%s: memory took %0d MemReads, expected 1", describe(t), memory_reads - reads_before));
+      if (!t.ack_seen)
+        fail($sformatf("%s: no CompAck reached the node", describe(t)));
+      if (state_of(readers[k], line) != CS_UC)
+        fail($sformatf("%s: cluster %0d holds the line in state %0d, not UC from memory", describe(t), readers[k],
+                       state_of(readers[k], line)));
+      next = request((readers[k] + 5) % CLUSTERS, REQ_READ_SHARED, line, 0);
+      wait_done(next, 2000);
+      wait_quiet(2000);
+    end
+    check_error_log(0, 0, 0, 0, "reads served by memory");
   endtask
 
   task automatic test_reset_ring();
@@ -3961,6 +3997,7 @@ module hnsf_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    mem_read_to_requester = $test$plusargs("mem_read_to_requester");
     trace_on = trace;
     seed_random(seed);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -3978,6 +4015,7 @@ module hnsf_top_tb;
       "parity": test_parity();
       "untrusted": test_untrusted();
       "ring": test_ring();
+      "memory_route": test_memory_route();
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
