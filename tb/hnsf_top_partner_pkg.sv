@@ -83,8 +83,8 @@ package hnsf_top_partner_pkg;
   // mesh names it as the source of the node's flits, and memory takes PA[21:16] from it.
   int home_id = 0;
 
-  // MemRead delivered to memory whatever its TgtID, with the return target in TgtID, as
-  // RTL before the routing by TgtID sends it (+mem_read_to_requester)
+  // MemRead delivered to memory whatever its TgtID, with the return target in TgtID, for
+  // a design whose MemRead still names the requester as TgtID (+mem_read_to_requester)
   bit mem_read_to_requester = 1'b0;
 
   // memory
