@@ -89,7 +89,6 @@
       "+test=workload",
       "+test=latency",
       "+test=reset_core",
-      "+test=reset_node_id",
       "+test=reset_ring",
       "+test=power",
       "+test=stash",
@@ -97,9 +96,7 @@
       "+test=ordering",
       "+test=bist",
       "+test=parity",
-      "+test=untrusted",
       "+test=ring",
-      "+test=memory_route",
       "+test=random"
     ]
   },

@@ -198,7 +198,7 @@ directed case in the top bench, which fails on the RTL until its fix is in.
        and is granted UC from memory while the holder keeps UD.
      - serious
      - see the RTL change
-     - ``top:untrusted``
+     - ``top:parity``
    * - 23
      - After ``rst_n`` alone the core's copy of ``NODE_ID`` is 0 until the ring handshake
        loads it again, while the inbound link is already active and returns REQ credits
@@ -207,7 +207,7 @@ directed case in the top bench, which fails on the RTL until its fix is in.
        set ``ERR_FIRST``.
      - minor
      - see the RTL change
-     - ``top:reset_node_id``
+     - ``top:reset_core``
    * - 24
      - MemRead carries TgtID equal to the requester, MemWrite carries 0x20. A mesh that
        routes by TgtID, as it does every other flit, delivers the MemRead of a read of
@@ -217,4 +217,4 @@ directed case in the top bench, which fails on the RTL until its fix is in.
        and the grant, and its return target in the PA[21:16] position of the address
        field (RSP bits 36:31). Memory takes PA[21:16] of the line from the source node,
        whose own lines all carry ``NODE_ID`` there.
-     - ``top:memory_route``; every top run routes by TgtID
+     - ``top:ring``; every top run routes by TgtID

@@ -1842,21 +1842,21 @@ module hnsf_top_tb;
     finish_flush(4000);
     run_traffic(500);
     wait_quiet(4000);
+    reset_node_id();
   endtask
 
   // NODE_ID written as 5, then rst_n alone, and requests on the node's own lines queued
   // during the reset so that they go out from the first REQ credit after it. The core's
   // copy of NODE_ID comes back through a handshake that runs on both clocks, so the
   // reset is repeated with its length and start moved against that handshake.
-  task automatic test_reset_node_id();
+  task automatic reset_node_id();
     txn issued[$];
     txn t;
     longint release_edge;
     logic [15:0] value;
     line_t line;
     int length;
-    partner_defaults();
-    bring_up(1'b0);
+    clear_error_log();
     ring_write(8'h01, 16'h0005);
     ring_pause(18);
     home_id = 5;
@@ -1898,11 +1898,11 @@ module hnsf_top_tb;
       @(negedge clk);
       release_edge = now;
       if (ring_rst_n !== 1'b1 || ring_reset_edges != 0)
-        fail($sformatf("reset_node_id round %0d not set up: the ring was reset with the core", round));
+        fail($sformatf("node ID round %0d not set up: the ring was reset with the core", round));
       foreach (issued[i])
         wait_done(issued[i], 4000);
       if (req_credit_first < 0 || issued[0].t_req != req_credit_first + 1)
-        fail($sformatf("reset_node_id round %0d not set up: first request sampled at edge %0d, first REQ credit at edge %0d",
+        fail($sformatf("node ID round %0d not set up: first request sampled at edge %0d, first REQ credit at edge %0d",
                        round, issued[0].t_req, req_credit_first));
       note($sformatf("round %0d: reset of %0d edges, first REQ credit %0d edges after the release", round, length,
                      req_credit_first - release_edge));
@@ -1924,15 +1924,14 @@ module hnsf_top_tb;
   // reads of unheld lines, whose MemRead the mesh delivers by TgtID, so that memory finds
   // the requester in PA[21:16] and sends CompData there; a second read of each line needs
   // the CompAck to have released the first
-  task automatic test_memory_route();
+  task automatic memory_route();
     int readers[4] = '{9, 0, 31, 20};
     logic [3:0] opcodes[4] = '{REQ_READ_SHARED, REQ_READ_SHARED, REQ_READ_UNIQUE, REQ_READ_SHARED};
     line_t line;
     txn t;
     txn next;
     int reads_before;
-    partner_defaults();
-    bring_up(1'b0);
+    clear_error_log();
     ring_write(8'h01, 16'h0015);
     ring_pause(18);
     home_id = 8'h15;
@@ -1943,7 +1942,7 @@ module hnsf_top_tb;
       wait_done(t, 2000);
       wait_quiet(2000);
       if (t.snooped != 0)
-        fail($sformatf("memory_route not set up: %s snooped %h", describe(t), t.snooped));
+        fail($sformatf("memory routing not set up: %s snooped %h", describe(t), t.snooped));
       if (memory_reads != reads_before + 1)
         fail($sformatf("%s: memory took %0d MemReads, expected 1", describe(t), memory_reads - reads_before));
       if (!t.ack_seen)
@@ -3674,6 +3673,11 @@ module hnsf_top_tb;
     // traffic after the faults
     run_traffic(600);
     wait_quiet(4000);
+
+    // an untrusted response ahead of a ReadUnique, without and then with a power-down drain
+    untrusted_case(0, 0);
+    for (int k = 1; k <= 6; k++)
+      untrusted_case(k, k);
   endtask
 
   // An upset turns the state of line X, held E by one cluster that has written it, into
@@ -3774,14 +3778,6 @@ module hnsf_top_tb;
     end
     wait_quiet(4000);
     clear_error_log();
-  endtask
-
-  task automatic test_untrusted();
-    partner_defaults();
-    bring_up(1'b0);
-    untrusted_case(0, 0);
-    for (int k = 1; k <= 6; k++)
-      untrusted_case(k, k);
   endtask
 
   task automatic test_ring();
@@ -3970,6 +3966,7 @@ module hnsf_top_tb;
     tick(400);
     traffic_on = 1'b0;
     wait_quiet(4000);
+    memory_route();
   endtask
 
   task automatic test_random();
@@ -4005,7 +4002,6 @@ module hnsf_top_tb;
       "workload": test_workload();
       "latency": test_latency();
       "reset_core": test_reset_core();
-      "reset_node_id": test_reset_node_id();
       "reset_ring": test_reset_ring();
       "power": test_power();
       "stash": test_stash();
@@ -4013,9 +4009,7 @@ module hnsf_top_tb;
       "ordering": test_ordering();
       "bist": test_bist();
       "parity": test_parity();
-      "untrusted": test_untrusted();
       "ring": test_ring();
-      "memory_route": test_memory_route();
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
