@@ -174,3 +174,47 @@ Second review
      - serious
      - A presence-slice error in the victim way reports an all-ones victim presence.
      - ``bank:parity``, ``top:parity``
+
+Cases after RTL freeze
+----------------------
+
+The cases below were worked through the specification after RTL freeze. Each has a
+directed case in the top bench, which fails on the RTL until its fix is in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 22
+     - An upset turns line X's state from E to I while its only holder has written it.
+       A ReadShared of the set allocates X's way without a victim and its response is
+       untrusted, but ``pm_off_req`` has started a drain, which holds the filtered mode.
+       A ReadUnique of X two edges behind it misses cleanly in the drain, snoops nobody
+       and is granted UC from memory while the holder keeps UD.
+     - serious
+     - see the RTL change
+     - ``top:parity``
+   * - 23
+     - After ``rst_n`` alone the core's copy of ``NODE_ID`` is 0 until the ring handshake
+       loads it again, while the inbound link is already active and returns REQ credits
+       6 edges after the release. With ``NODE_ID`` 5, requests on the node's own lines
+       sent from the first credit after a reset of 4 to 12 edges log error kind 3 and
+       set ``ERR_FIRST``.
+     - minor
+     - see the RTL change
+     - ``top:reset_core``
+   * - 24
+     - MemRead carries TgtID equal to the requester, MemWrite carries 0x20. A mesh that
+       routes by TgtID, as it does every other flit, delivers the MemRead of a read of
+       an unheld line to the requesting cluster, and the read never gets its data.
+     - serious
+     - Both memory commands carry TgtID 0x20. A MemRead carries the requester's TxnID
+       and the grant, and its return target in the PA[21:16] position of the address
+       field (RSP bits 36:31). Memory takes PA[21:16] of the line from the source node,
+       whose own lines all carry ``NODE_ID`` there.
+     - ``top:ring``; every top run routes by TgtID

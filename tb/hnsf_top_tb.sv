@@ -153,6 +153,7 @@ module hnsf_top_tb;
   int req_over = 0;
   int credit_returns = 0;
   longint req_credit_last = -1;
+  longint req_credit_first = -1;
   longint last_activity = 0;
 
   // outbound link, the mesh side
@@ -177,7 +178,6 @@ module hnsf_top_tb;
   int traffic_open_max = 20;
   int traffic_stash_percent = 15;
   line_t pool[$];
-  int home_id = 0;
   int strays_left = 0;
   bit stream_on = 1'b0;
   int stream_index = 0;
@@ -217,6 +217,7 @@ module hnsf_top_tb;
     arbiter_reset();
     rx_ack_seen = 1'b0;
     rx_closing = 1'b0;
+    req_credit_first = -1;
     tx_req_seen = 1'b0;
     tx_ack_drive = 1'b0;
     tx_ack_due = -1;
@@ -380,6 +381,8 @@ module hnsf_top_tb;
         held[ch] = 0;
     end
     credit_now[0] = mesh_rxreq_lcrdv;
+    if (credit_now[0] != 0 && req_credit_first < 0)
+      req_credit_first = now;
     credit_now[1] = mesh_rxrsp_lcrdv;
     credit_now[2] = mesh_rxdat_lcrdv;
     for (int ch = 0; ch < 3; ch++) begin
@@ -1839,6 +1842,119 @@ module hnsf_top_tb;
     finish_flush(4000);
     run_traffic(500);
     wait_quiet(4000);
+    reset_node_id();
+  endtask
+
+  // NODE_ID written as 5, then rst_n alone, and requests on the node's own lines queued
+  // during the reset so that they go out from the first REQ credit after it. The core's
+  // copy of NODE_ID comes back through a handshake that runs on both clocks, so the
+  // reset is repeated with its length and start moved against that handshake.
+  task automatic reset_node_id();
+    txn issued[$];
+    txn t;
+    longint release_edge;
+    logic [15:0] value;
+    line_t line;
+    int length;
+    clear_error_log();
+    ring_write(8'h01, 16'h0005);
+    ring_pause(18);
+    home_id = 5;
+
+    // the core compares with 5: its own lines log nothing, a line of node 0 logs kind 3
+    for (int k = 0; k < 4; k++) begin
+      t = request(k, REQ_READ_SHARED, make_line(k, 8'h30 + k, home_id, 7400 + k), 0);
+      wait_done(t, 2000);
+    end
+    wait_quiet(4000);
+    check_error_log(0, 0, 0, 0, "node ID 5 before the core reset");
+    line = make_line(1, 8'h38, 0, 7408);
+    t = request(4, REQ_READ_SHARED, line, 0);
+    wait_done(t, 2000);
+    check_error_log(int'(ERR_HOME_MISMATCH), 1, 8'h38, 1, "a line of node 0 before the core reset");
+    void'(cluster_drop(4, line));
+    clear_error_log();
+
+    fall_allowed = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      wait_quiet(4000);
+      tick(round * 5);
+      length = 4 + round % 9;
+
+      // rst_n alone, the ring left running
+      #0.37;
+      rst_n = 1'b0;
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(length - 1);
+      issued.delete();
+      for (int k = 0; k < 8; k++) begin
+        line = make_line(k % 4, 8'h40 + round * 8 + k, home_id, 7500 + round * 8 + k);
+        issued.push_back(request((round + 3 * k) % CLUSTERS, (k % 3 == 1) ? REQ_READ_UNIQUE : REQ_READ_SHARED, line, 0));
+      end
+      @(posedge clk);
+      #0.21;
+      rst_n = 1'b1;
+      @(negedge clk);
+      release_edge = now;
+      if (ring_rst_n !== 1'b1 || ring_reset_edges != 0)
+        fail($sformatf("node ID round %0d not set up: the ring was reset with the core", round));
+      foreach (issued[i])
+        wait_done(issued[i], 4000);
+      if (req_credit_first < 0 || issued[0].t_req != req_credit_first + 1)
+        fail($sformatf("node ID round %0d not set up: first request sampled at edge %0d, first REQ credit at edge %0d",
+                       round, issued[0].t_req, req_credit_first));
+      note($sformatf("round %0d: reset of %0d edges, first REQ credit %0d edges after the release", round, length,
+                     req_credit_first - release_edge));
+      wait_quiet(4000);
+
+      // nothing logged, since every line is the node's own
+      check_error_log(0, 0, 0, 0, $sformatf("requests from the first REQ credit after core reset %0d", round));
+    end
+
+    ring_read(8'h01, value);
+    if (value != 16'h0005)
+      fail($sformatf("NODE_ID reads %h after the core resets", value));
+    wait_off_ack(1'b0, 4000, "power-up after the core resets");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
+    wait_quiet(4000);
+  endtask
+
+  // reads of unheld lines, whose MemRead the mesh delivers by TgtID, so that memory finds
+  // the requester in PA[21:16] and sends CompData there; a second read of each line needs
+  // the CompAck to have released the first
+  task automatic memory_route();
+    int readers[4] = '{9, 0, 31, 20};
+    logic [3:0] opcodes[4] = '{REQ_READ_SHARED, REQ_READ_SHARED, REQ_READ_UNIQUE, REQ_READ_SHARED};
+    line_t line;
+    txn t;
+    txn next;
+    int reads_before;
+    clear_error_log();
+    ring_write(8'h01, 16'h0015);
+    ring_pause(18);
+    home_id = 8'h15;
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(k, 8'h66 + k, home_id, 7600 + k);
+      reads_before = memory_reads;
+      t = request(readers[k], opcodes[k], line, 0);
+      wait_done(t, 2000);
+      wait_quiet(2000);
+      if (t.snooped != 0)
+        fail($sformatf("memory routing not set up: %s snooped %h", describe(t), t.snooped));
+      if (memory_reads != reads_before + 1)
+        fail($sformatf("%s: memory took %0d MemReads, expected 1", describe(t), memory_reads - reads_before));
+      if (!t.ack_seen)
+        fail($sformatf("%s: no CompAck reached the node", describe(t)));
+      if (state_of(readers[k], line) != CS_UC)
+        fail($sformatf("%s: cluster %0d holds the line in state %0d, not UC from memory", describe(t), readers[k],
+                       state_of(readers[k], line)));
+      next = request((readers[k] + 5) % CLUSTERS, REQ_READ_SHARED, line, 0);
+      wait_done(next, 2000);
+      wait_quiet(2000);
+    end
+    check_error_log(0, 0, 0, 0, "reads served by memory");
   endtask
 
   task automatic test_reset_ring();
@@ -3557,6 +3673,111 @@ module hnsf_top_tb;
     // traffic after the faults
     run_traffic(600);
     wait_quiet(4000);
+
+    // an untrusted response ahead of a ReadUnique, without and then with a power-down drain
+    untrusted_case(0, 0);
+    for (int k = 1; k <= 6; k++)
+      untrusted_case(k, k);
+  endtask
+
+  // An upset turns the state of line X, held E by one cluster that has written it, into
+  // I. A ReadShared of another line of the set allocates X's way without a victim, and its
+  // untrusted response puts the node in broadcast mode. A ReadUnique of X follows two edges
+  // behind it and misses cleanly. With drain_edge above zero, pm_off_req is sampled that
+  // many edges after the ReadUnique's REQ flit, inside the window from its dispatch to
+  // the parity strobe, so that the sequencer drains with the mode still filtered.
+  task automatic untrusted_case(input int number, input int drain_edge);
+    line_t line;
+    line_t other;
+    int set;
+    int owner;
+    int reader;
+    int writer;
+    longint off_edge;
+    txn first;
+    txn second;
+    set = 100 + number;
+    owner = (3 + 5 * number) % CLUSTERS;
+    reader = (owner + 7) % CLUSTERS;
+    writer = (owner + 13) % CLUSTERS;
+    line = make_line(0, set, home_id, 7000 + number * 16);
+    other = make_line(0, set, home_id, 7000 + number * 16 + 1);
+
+    // X in way 0, state E, written by its owner
+    obtain(owner, line, CS_UC);
+    wait_quiet(2000);
+    if (!cluster_write(owner, line))
+      fail($sformatf("untrusted case %0d: cluster %0d could not write line %h", number, owner, line));
+    if (way_of(line) != 0)
+      fail($sformatf("untrusted case %0d: line %h is not in way 0 of bank 0 set %0d", number, line, set));
+
+    // state bit 59 flipped, E to I with the slice parity broken
+    flip_path = way_path(0, 0);
+    flip_addr = set;
+    flip_mask = '0;
+    flip_mask[ENT_STATE_LSB + 1] = 1'b1;
+    flip_request = 1'b1;
+    plant_tag_fault(set);
+    prime_bank(0, 7000 + number * 16 + 12);
+    check_error_log(0, 0, 0, 0, $sformatf("untrusted case %0d before its requests", number));
+
+    fall_allowed = 1'b1;
+    first = issue(reader, REQ_READ_SHARED, other, 0, now + 2);
+    second = issue(writer, REQ_READ_UNIQUE, line, 0, now + 4);
+    wait_sampled(second);
+    if (!first.sampled || second.t_req != first.t_req + 2)
+      fail($sformatf("untrusted case %0d not set up: ReadUnique sampled at edge %0d, ReadShared at %0d", number,
+                     second.t_req, first.t_req));
+
+    if (drain_edge > 0) begin
+      @(negedge clk);
+      while (cycle + 1 < second.t_req + drain_edge)
+        @(negedge clk);
+      off_edge = cycle + 1;
+      if (off_edge != second.t_req + drain_edge)
+        fail($sformatf("untrusted case %0d not set up: pm_off_req sampled at edge %0d, %0d after the ReadUnique",
+                       number, off_edge, off_edge - second.t_req));
+      if (!pm_filtered)
+        fail($sformatf("untrusted case %0d not set up: pm_filtered low when pm_off_req rose", number));
+      pm_off_req = 1'b1;
+      wait_off_ack(1'b1, 3000, $sformatf("power-down in untrusted case %0d", number));
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+    end
+
+    wait_done(first, 3000);
+    wait_done(second, 3000);
+    if (first.snooped != all_but(reader))
+      fail($sformatf("untrusted case %0d not set up: the allocating ReadShared snooped %h, so its response was trusted",
+                     number, first.snooped));
+    if (!second.snooped[owner])
+      fail($sformatf("untrusted case %0d: %s snooped %h, not cluster %0d, which holds the line dirty", number,
+                     describe(second), second.snooped, owner));
+    else if (!second.answer_data)
+      fail($sformatf("untrusted case %0d: %s was served without the dirty data of cluster %0d", number,
+                     describe(second), owner));
+    check_error_log(int'(ERR_TAG_PARITY), 0, set, 1, $sformatf("untrusted case %0d", number));
+
+    // back to filtered mode
+    if (drain_edge > 0) begin
+      power_up_start();
+      wait_off_ack(1'b0, 4000, $sformatf("power-up after untrusted case %0d", number));
+      fall_allowed = 1'b0;
+      finish_flush(6000);
+    end else begin
+      wait_filtered(1'b0, 400, "untrusted response");
+      wait_status(16'h0200, 16'h0200, 20, "broadcast after an untrusted response");
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      wait_quiet(4000);
+      ring_write(8'h02, 16'h0001);
+      ring_pause(20);
+      leave_broadcast(6000);
+      wait_status(16'h0200, 16'h0000, 20, "parity broadcast cleared");
+      fall_allowed = 1'b0;
+    end
+    wait_quiet(4000);
+    clear_error_log();
   endtask
 
   task automatic test_ring();
@@ -3745,6 +3966,7 @@ module hnsf_top_tb;
     tick(400);
     traffic_on = 1'b0;
     wait_quiet(4000);
+    memory_route();
   endtask
 
   task automatic test_random();
@@ -3772,6 +3994,7 @@ module hnsf_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    mem_read_to_requester = $test$plusargs("mem_read_to_requester");
     trace_on = trace;
     seed_random(seed);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
