@@ -302,14 +302,17 @@ module hnsf_tt
     all_succ[TRACKER_BASE +: COMPACK_ENTRIES] = tracker_succ;
   end
 
-  // victim insertion, behind a head that is past its bank pass and else ahead of it
+  // victim insertion, behind the victims that wait behind a head past its bank pass, and
+  // else ahead of the head
   logic [63:0] head;
   logic        line_empty;
   logic        head_past;
-  logic        head_has_succ;
-  logic [5:0]  head_succ;
   logic [5:0]  head_index;
-  logic        head_link;
+  logic [63:0] succ_victim;
+  logic [63:0] point;
+  logic        point_has_succ;
+  logic [5:0]  point_succ;
+  logic        point_link;
   logic [63:0] ins_pred;
   logic [63:0] ins_ahead;
   logic        ins_waiting;
@@ -325,16 +328,31 @@ module hnsf_tt
     .index  (head_index)
   );
 
+  // The victims waiting on a line form a run right behind its head. Of the past head and
+  // the line's victims, only one has no victim as its successor, and the new victim joins
+  // behind it. This takes registered state only, with no priority chain along the line.
+  for (genvar position = 0; position < 64; position++) begin : g_succ_victim
+    assign succ_victim[position] = all_has_succ[position]
+                                   && all_succ[position] >= 6'(VICTIM_BASE)
+                                   && all_succ[position] < 6'(VICTIM_BASE + VICTIMS);
+  end
+
   always_comb begin
-    head_has_succ = 1'b0;
-    head_succ = '0;
+    point = head & all_past;
+    point[VICTIM_BASE +: VICTIMS] = victim_ins_match;
+    point = point & ~succ_victim;
+  end
+
+  always_comb begin
+    point_has_succ = 1'b0;
+    point_succ = '0;
     for (int position = 0; position < 64; position++) begin
-      head_has_succ = head_has_succ | (head[position] & all_has_succ[position]);
-      head_succ = head_succ | ({6{head[position]}} & all_succ[position]);
+      point_has_succ = point_has_succ | (point[position] & all_has_succ[position]);
+      point_succ = point_succ | ({6{point[position]}} & all_succ[position]);
     end
   end
 
-  assign ins_pred = (ins_valid && head_past) ? head : '0;
+  assign ins_pred = (ins_valid && head_past) ? point : '0;
   assign ins_ahead = (ins_valid && !head_past) ? head : '0;
   assign ins_waiting = !line_empty && head_past;
 
@@ -364,12 +382,12 @@ module hnsf_tt
   assign fresh_onehot = alloc_onehot;
   assign link = alloc ? req_pred : '0;
 
-  // A request that links behind the victim's head in the same cycle becomes the victim's
-  // successor, and the head's successor field takes the victim. The request link thus never
-  // waits for the insertion result.
-  assign head_link = |(head & link);
-  assign ins_has_succ = !line_empty && (!head_past || head_has_succ || head_link);
-  assign ins_succ = !head_past ? head_index : (head_link ? alloc_index : head_succ);
+  // A request that links in the same cycle behind the entry that the victim joins becomes
+  // the victim's successor, and that entry's successor field takes the victim. The request
+  // link thus never waits for the insertion result.
+  assign point_link = |(point & link);
+  assign ins_has_succ = !line_empty && (!head_past || point_has_succ || point_link);
+  assign ins_succ = !head_past ? head_index : (point_link ? alloc_index : point_succ);
 
   // retire of request entries (port a), picked in one cycle and carried out in the next
   logic [TT_DEPTH-1:0] retire_request;
@@ -467,11 +485,10 @@ module hnsf_tt
     end
   end
 
-  // an entry that retires is past its bank pass, so a victim that finds it as the head of
-  // its line joins behind it, and the head match alone decides that without waiting for the
-  // rest of the insertion logic
+  // an entry that retires is past its bank pass, so its own bit of the insertion point
+  // decides whether the victim joins behind it, without waiting for the line's head_past
   assign pick_link = |(link[TT_DEPTH-1:0] & pick);
-  assign pick_insert = ins_valid && |(head[TT_DEPTH-1:0] & pick);
+  assign pick_insert = ins_valid && |(point[TT_DEPTH-1:0] & pick);
   assign move_has_succ = pick_had_succ || pick_link || pick_insert;
   assign move_succ = pick_insert ? ins_index : (pick_link ? alloc_index : pick_succ);
 
@@ -505,7 +522,7 @@ module hnsf_tt
   end
 
   assign victim_retire_link = |(link[VICTIM_BASE +: VICTIMS] & victim_retire);
-  assign victim_retire_insert = ins_valid && |(head[VICTIM_BASE +: VICTIMS] & victim_retire);
+  assign victim_retire_insert = ins_valid && |(point[VICTIM_BASE +: VICTIMS] & victim_retire);
   assign victim_retire_has_succ = victim_retire_had_succ || victim_retire_link || victim_retire_insert;
   assign victim_retire_succ = victim_retire_insert ? ins_index
                               : (victim_retire_link ? alloc_index : victim_retire_old_succ);
@@ -570,7 +587,7 @@ module hnsf_tt
   end
 
   assign ack_link = |(link & ack_position);
-  assign ack_insert = ins_valid && |(head & ack_position);
+  assign ack_insert = ins_valid && |(point & ack_position);
   assign ack_has_succ = ack_had_succ || ack_link || ack_insert;
   assign ack_succ = ack_insert ? ins_index : (ack_link ? alloc_index : ack_old_succ);
 
