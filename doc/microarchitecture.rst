@@ -266,8 +266,14 @@ into a hit per entry, and the shared inputs of the entries are inverted once.
      - REQ line and victim line; CompAck
 
 The victim line is compared in the cycle in which the victim is filled, and each entry
-registers the result for the insertion in the next cycle. A request allocated in the
-fill cycle, and a line that moves into the CompAck tracker then, are compared with their
+registers the result for the insertion in the next cycle. A victim whose line has a head
+past its bank pass joins behind the last victim that already waits behind that head, or
+behind the head when none waits. That entry is the only one among the head and the
+line's victims without a victim as its successor, so it is found from the registered
+successor fields. Inserted right behind the head, as the table first did, a new
+back-invalidation went ahead of waiting ones against the ordering table (a change after
+the RTL freeze, found by the transaction table bench). A request allocated in the fill
+cycle, and a line that moves into the CompAck tracker then, are compared with their
 incoming line. A request on the victim's line that is allocated in the insertion cycle
 links behind the tail of the line without waiting for the insertion. When the victim
 joins behind that same entry, the entry's successor becomes the victim and the request

@@ -266,9 +266,12 @@ layouts:
      - the die
      - 80.1%, the banks and line-buffer SRAMs included (top-16, routed database)
 
-One change came after the freeze: the transaction table registers its error event for
+Two changes came after the freeze. The transaction table registers its error event for
 a response that matches nothing, because that match missed the period at zero skew on
-the routed top (top-16 sign-off run).
+the routed top (top-16 sign-off run). A new victim on a line whose head is past its bank
+pass is inserted behind the victims that already wait behind that head, and no longer
+right behind the head, because the transaction table bench found the second victim of a
+line snooping ahead of the first.
 
 Clock distribution
 ------------------

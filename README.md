@@ -79,6 +79,7 @@ Changes after the freeze:
 | commit | change | reason |
 | --- | --- | --- |
 | 2edddd5 | the transaction table registers its unmatched-response error event before the error log | top-16 final database: `u_mesh_if/u_rx_rsp/stored[11]` to `u_engine/u_err/pending[8]` has 1,094.4 ps of data path, 37.1 ps short of the period at zero skew (runs/top-16-signoff.rst) |
+| f137a96 | the transaction table inserts a new victim behind the last victim that already waits behind a head past its bank pass, no longer right behind the head | the transaction table bench (`make bench-engine`): a second victim of a line snooped ahead of a first one waiting behind the same head, against Interface, "Ordering on one address" (160 errors in 32 insertions, tests/cases/victim_behind_waiting_victim.rst) |
 
 ## Layout of the repository
 
