@@ -51,8 +51,8 @@ of the bank's sign-off run.
 | static IR drop, top | 1.8% | VDD 2.37%, VDD_SW 2.80%, VSS 8.34% (one strip rail without vias) | top-16-signoff |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
 | top power | | 98.5 mW in the top bench's workload window, the banks at 19.05 mW each | top-16-signoff |
-| benches | every run passes | bank 7 of 7, top 12 of 12 | CI |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
+| benches | every run passes | bank 7 of 7, top 16 of 16 | CI |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.0% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 
 The design is 4 x 13,820 + 43,813 = 99,093 cells at synthesis at `TT_DEPTH` 16,
