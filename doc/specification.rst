@@ -283,6 +283,10 @@ These changes came after the freeze:
   from the ring has loaded the core's copy of ``NODE_ID``. Before it, a request for one
   of the node's own lines was checked against the reset value 0 and logged as a
   home-node mismatch.
+- A new victim on a line whose head is past its bank pass is inserted behind the
+  victims that already wait behind that head, and no longer right behind the head,
+  because the transaction table bench found the second victim of a line snooping ahead
+  of the first.
 
 Clock distribution
 ------------------

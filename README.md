@@ -51,8 +51,8 @@ of the bank's sign-off run.
 | static IR drop, top | 1.8% | VDD 2.37%, VDD_SW 2.80%, VSS 8.34% (one strip rail without vias) | top-16-signoff |
 | bank power | | 19.1 mW in the bank bench's power window | bank sign-off |
 | top power | | 98.5 mW in the top bench's workload window, the banks at 19.05 mW each | top-16-signoff |
-| benches | every run passes | bank 7 of 7; top 0 of 12 until its memory model follows the MemRead change (12 of 12 with a model that does) | CI |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.8% | CI |
+| benches | every run passes | bank 7 of 7, top 16 of 16 | CI |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 99.0% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 
 The design is 4 x 13,820 + 43,813 = 99,093 cells at synthesis at `TT_DEPTH` 16,
@@ -82,6 +82,7 @@ Changes after the freeze:
 | 814dcde | the job stage keeps a flag of any tag- or state-slice parity error until the next sweep, and every bank response takes the broadcast snoop set while it is set | specification finding: a ReadUnique on bank 0 two edges behind an untrusted response in the same set, during a power-down drain that keeps the filtered mode, missed cleanly with an empty snoop set and was granted UC from memory while another cluster held the line dirty |
 | 82c3d6e | MemRead carries TgtID 0x20 and the requester's node ID in the PA[21:16] position of its address | specification finding: the mesh routes every outgoing RSP flit by TgtID, so a MemRead with the requester in TgtID went to the cluster and never reached memory |
 | b22ac4c | the inbound link gives no REQ credit after a core reset until the core's copy of `NODE_ID` has been loaded from the ring | specification finding: after `rst_n` alone the copy reads 0 for up to about 144 cycles while REQ credits flow, so requests for the node's own lines logged home-node mismatches (reproduced with core resets of 1 to 15 cycles in the core-reset run) |
+| f137a96 | the transaction table inserts a new victim behind the last victim that already waits behind a head past its bank pass, no longer right behind the head | the transaction table bench (`make bench-engine`): a second victim of a line snooped ahead of a first one waiting behind the same head, against Interface, "Ordering on one address" (160 errors in 32 insertions, tests/cases/victim_behind_waiting_victim.rst) |
 
 ## Layout of the repository
 
