@@ -114,14 +114,14 @@ proc extract_corners {prefix} {
   }
 }
 
-# Insertion delay and spread of the registers, and each way's clock. With
-# both corners loaded the latest arrival is the slow corner's and the
-# earliest the fast corner's.
+# Insertion delay and spread of the core clock's registers, and each way's
+# clock. With both corners loaded the latest arrival is the slow corner's and
+# the earliest the fast corner's.
 proc clock_figures {path} {
   set figures [open $path w]
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     set times {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
       if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} continue
       lappend times [get_property $pin $property]
     }

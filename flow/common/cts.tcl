@@ -147,11 +147,13 @@ if {![info exists tree_options]} {
 # Where the registers lie in regions that one box around them fits badly, as
 # the top's strip and channels round the banks, the builder's H-tree puts its
 # branch points over the blocks and moves them into one channel, so that
-# leaf nets run 100 um and more. Each region given in clock_regions (name,
-# box and root location in um) gets a root buffer of its own, fed from the
-# clock port, and its own tree, and the regions are balanced after.
+# leaf nets run 100 um and more. Each region that the level's
+# find_clock_regions gives (name, box and root location in um) gets a root
+# buffer of its own, fed from the clock port, and its own tree, and the
+# regions are balanced after.
 set region_roots {}
-if {[info exists clock_regions]} {
+if {[llength [info procs find_clock_regions]]} {
+  set clock_regions [find_clock_regions $block]
   set port_net [[$block findBTerm $clock_regions_port] getNet]
   set root_master [[ord::get_db] findMaster $region_root_buffer]
   set region_nets {}

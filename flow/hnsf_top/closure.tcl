@@ -39,17 +39,39 @@ set raised_gate_limit 8
 # The registers lie in the north strip and the channels between the banks.
 # One H-tree over the die put its branch points in the vertical channel and
 # spread the registers' arrivals over 420 to 849 ps (runs/top-11), so each
-# region gets a tree of its own. The clock gates are clocked on the same
-# trees as the registers, not on a tree of their own ahead of them.
+# region gets a tree of its own: the strip above the bank group, the
+# horizontal channel and the vertical one, found from the banks' places. The
+# roots stand near the clock port, at the strip's centre, and the channels'
+# roots at the foot of the strip over the vertical channel. The clock gates
+# are clocked on the same trees as the registers, not on a tree of their own
+# ahead of them.
 set clock_regions_port clk
 set region_other_clocks {ring_clk}
 set region_root_buffer BUFx12_ASAP7_75t_L
 set region_delay_buffer BUFx4_ASAP7_75t_L
 set region_balance_ps 15
-set clock_regions {
-  strip {0 228 313.092 303.21} {152.0 298.0}
-  channel {0 108 313.092 120} {152.0 224.0}
-  column {150.66 0 162.432 228} {161.0 224.0}
+proc find_clock_regions {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::bank_master} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set die [$block getDieArea]
+  set group_top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set lower_top [tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]]
+  set upper_bottom [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]
+  set west_right [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]
+  set east_left [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]
+  set width [dbu_um [$die xMax]]
+  set height [dbu_um [$die yMax]]
+  set top [dbu_um $group_top]
+  set middle [dbu_um [expr {($west_right + $east_left) / 2}]]
+  set foot [expr {$top - 4.0}]
+  return [list \
+    strip [list 0 $top $width $height] [list [expr {$middle - 4.5}] [expr {$height - 5.2}]] \
+    channel [list 0 [dbu_um $lower_top] $width [dbu_um $upper_bottom]] [list [expr {$middle - 4.5}] $foot] \
+    column [list [dbu_um $west_right] 0 [dbu_um $east_left] $top] [list [expr {$middle + 4.5}] $foot]]
 }
 set tree_options {-no_insertion_delay}
 

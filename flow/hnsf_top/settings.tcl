@@ -2,8 +2,13 @@
 set bank_master hnsf_bank
 set bank_slots {0 {0 1} 1 {1 1} 2 {0 0} 3 {1 0}}
 set bank_channel_um 12.0
-# a 55 um strip did not route (runs/top-13)
-set north_strip_um 75.0
+# The strip holds 9,800 um2 of cells and line-buffer SRAMs at placement
+# (top-17), 42% of the 313 um wide 75 um strip that routed; a 55 um strip
+# did not route (runs/top-13). Over the 300.8 um of the 53% banks the same
+# share needs 78.2 um, which leaves the die under 300 um and five bump rows,
+# with three VDD bumps for the strip. At 80.9 um the die holds six rows and
+# six VDD bumps.
+set north_strip_um 80.9
 set line_buffer_master fakeram7_64x256
 set line_buffer_channel_um 20.0
 set clamp_module hnsf_bank_clamp
@@ -45,8 +50,8 @@ set top_mesh_pitch_um 9.0
 
 # bumps: 50 um grid over the die, pads of 16 um; the die and the bank group's
 # height are the floorplan's, which checks them
-set die_um {313.092 303.21}
-set bank_group_height_um 228.0
+set die_um {300.834 300.24}
+set bank_group_height_um 219.328
 set bump_pitch_um 50.0
 set bump_pad_um 16.0
 
@@ -57,4 +62,11 @@ set scan_band_um 2.16
 
 # placement
 set place_density 0.62
+# The top's 8,000 scan enable loads: BUFx4f cells for at most 24 loads within
+# 30 um, then BUFx12f cells for at most 16 of those within 90 um. Left to
+# repair, the enable had nets of up to 308 um and 352 ps (runs/top-16-signoff).
+set scan_enable_levels {
+  {30.0 24 BUFx4f_ASAP7_75t_R}
+  {90.0 16 BUFx12f_ASAP7_75t_R}
+}
 set setup_margin_ps 20
