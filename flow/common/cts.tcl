@@ -653,6 +653,142 @@ if {[llength $blocks]} {
     }
   }
 }
+# Scan chains again, now that the registers have their clock nets. A link
+# between two registers on one clock net needs no hold buffer, but one between
+# leaves of the tree did in four cases of ten (top-17: 1,698 of its 2,850 hold
+# buffers were on scan links). Each chain keeps its registers and its ends and
+# takes them one clock net at a time, the nets in the order in which they first
+# come along the chain, and a buffer left driving nothing is removed.
+if {[info exists restitch_by_clock] && $restitch_by_clock} {
+  # the next scan input reached from a net, through buffers, and the buffers passed
+  proc scan_reach {net} {
+    set nets [list $net]
+    set passed {}
+    while {[llength $nets]} {
+      set current [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list $iterm $passed]
+        }
+        if {[string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL" && [lsearch -exact $passed $inst] < 0} {
+            lappend passed $inst
+            lappend nets $output
+          }
+        }
+      }
+    }
+    return [list "" $passed]
+  }
+
+  set stale_buffers {}
+  set ports {}
+  dict for {clock chain_ports} $scan_chains {
+    lappend ports {*}$chain_ports
+  }
+  foreach port $ports {
+    set head [[$block findBTerm "scan_in\[$port\]"] getNet]
+    lassign [scan_reach $head] si passed
+    if {$si eq ""} continue
+    lappend stale_buffers {*}$passed
+    set head [$si getNet]
+    set chain {}
+    while {$si ne ""} {
+      set inst [$si getInst]
+      lappend chain $inst
+      lassign [scan_reach [[$inst findITerm QN] getNet]] si passed
+      if {$si ne ""} {
+        lappend stale_buffers {*}$passed
+      }
+    }
+
+    # the load on the last register's output that leads to scan_out
+    set tail [[[lindex $chain end] findITerm QN] getNet]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set exit ""
+    if {[$scan_out getNet] eq $tail} {
+      set exit $scan_out
+    } else {
+      foreach iterm [$tail getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set nets [list [[[$iterm getInst] findITerm Y] getNet]]
+        set depth 0
+        while {[llength $nets] && $depth < 8} {
+          set current [lindex $nets 0]
+          set nets [lrange $nets 1 end]
+          if {$current eq [$scan_out getNet]} {
+            set exit $iterm
+            break
+          }
+          foreach load [$current getITerms] {
+            if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+              lappend nets [[[$load getInst] findITerm Y] getNet]
+            }
+          }
+          incr depth
+        }
+        if {$exit ne ""} break
+      }
+    }
+    if {$exit eq ""} {
+      error "chain $port: no path from [[lindex $chain end] getName] to scan_out"
+    }
+
+    # registers grouped by clock net, in order of first appearance
+    set groups [dict create]
+    set crossings_before 0
+    set last_net ""
+    foreach inst $chain {
+      set net [[$inst findITerm CLK] getNet]
+      dict lappend groups [$net getName] $inst
+      if {$last_net ne "" && $net ne $last_net} {
+        incr crossings_before
+      }
+      set last_net $net
+    }
+    set order {}
+    dict for {name members} $groups {
+      lappend order {*}$members
+    }
+
+    foreach inst $order {
+      [$inst findITerm SI] disconnect
+    }
+    set previous $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $exit disconnect
+    $exit connect $previous
+    puts "chain $port: [llength $order] registers on [dict size $groups] clock nets, $crossings_before links between clock nets before"
+  }
+
+  # buffers of the old links that now drive nothing
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [lsort -unique $stale_buffers] {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set stale_buffers [lsearch -all -inline -not -exact $stale_buffers $inst]
+      incr removed
+      set changed 1
+    }
+  }
+  puts "scan link buffers removed: $removed"
+}
+
 detailed_placement
 # the port delays follow the registers' mean arrival, which the regions'
 # balance and the blocks' feeds have moved

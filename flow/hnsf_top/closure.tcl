@@ -35,6 +35,8 @@ set gate_sink_span_um 30
 set gate_copy_master ICGx4_ASAP7_75t_L
 # the gates raised onto one tree net, beyond which the net's buffer is copied
 set raised_gate_limit 8
+# scan links taken one clock net at a time once the tree is built
+set restitch_by_clock 1
 
 # The registers lie in the north strip and the channels between the banks.
 # One H-tree over the die put its branch points in the vertical channel and
