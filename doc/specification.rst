@@ -184,6 +184,15 @@ Clock gates are ``ICG`` cells behind ``hnsf_clk_gate``, with the test enable on
 ``scan_en``. Memory BIST runs March C- on all 34 SRAMs and is started and read through
 the ring.
 
+The chains are stitched by place after global placement, in bands that run south and
+back north so that each chain starts and ends near its ports. In the top they are
+stitched again once the clock tree is built: each chain keeps its flops and ends and
+takes them one clock net at a time, because a link between two flops on one clock net
+needs no hold buffer while a link between two leaves of the tree often does. The top's
+scan enable is distributed at detailed placement: one buffer for every 24 loads within
+30 um, and one for every 16 of those within 90 um, so that no enable net is longer than
+its region allows.
+
 Timing budgets
 --------------
 
@@ -228,11 +237,17 @@ pre-select. The final select, PLRU flops and port registers sit in a strip of ab
 whole bank is kept free of bank wiring, so that the top's buses can cross the banks
 anywhere.
 
-The top is 313.1 x 303.2 um. The four banks form a 2x2 group of 313.1 x 228.0 um flush
-with the south, west and east edges, with a vertical channel of 11.8 um and a
-horizontal one of 12.0 um, all at R0. A north strip of 75.2 um holds the mesh interface, the transient table in the centre, the line
-buffer near the DAT pins, fan-out, stash converter, sequencer and ring at the west end
-by its ports. The upper banks' clamps sit at the south edge of the strip, the lower
+The top is 300.8 x 300.2 um (90,322 um2). The four banks form a 2x2 group of 300.8 x
+219.3 um flush with the south, west and east edges, with a vertical channel of 11.9 um
+and a horizontal one of 12.0 um, all at R0; the east banks start on a common multiple of
+the M5 pitch and the site, the upper ones on the M6 pitch. A north strip of 80.9 um
+holds the mesh interface, the transient table in the centre, the line buffer near the
+DAT pins, fan-out, stash converter, sequencer and ring at the west end by its ports.
+The strip's size follows from its content: about 9,800 um2 of cells and line-buffer
+SRAMs at placement, which at the 42% of the strip that routed on a 313 um die (a 55 um
+strip did not) needs 78 um over the 300.8 um width. The strip is taken to 80.9 um so
+that the die is over 300 um high and holds six rows of bumps.
+The upper banks' clamps sit at the south edge of the strip, the lower
 banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper
 banks and through the vertical channel.
 
@@ -247,8 +262,9 @@ RTL freeze and outlines
 -----------------------
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a review
-finding or a failing test, named with the change. The outlines are those of the routed
-layouts:
+finding or a failing test, named with the change. The outlines
+are goals in the limits: the bank's die from 14,700 to 15,350 um2 (53% utilization, 52%
+to 54%), the top's at most 95,000 um2. The layouts hold them as follows:
 
 .. list-table::
    :header-rows: 1
@@ -256,15 +272,15 @@ layouts:
    * - level
      - die
      - core
-     - utilization, routed
+     - utilization
    * - ``hnsf_bank``
-     - 150.66 x 108.00 um
-     - inset 0.54 um on every side (149.58 x 106.92 um)
-     - 49.0% (bank sign-off run)
+     - 144.45 x 103.68 um (14,977 um2)
+     - inset 0.54 um on every side (143.37 x 102.60 um)
+     - 53% planned, held to 52% to 54% on the final database
    * - ``hnsf_top``
-     - 313.092 x 303.21 um
+     - 300.834 x 300.24 um (90,322 um2)
      - the die
-     - 80.1%, the banks and line-buffer SRAMs included (top-16, routed database)
+     - the banks and line-buffer SRAMs included
 
 These changes came after the freeze:
 
@@ -313,7 +329,7 @@ Power grid and IR drop
 
 Bumps lie on a 50 um grid, alternating supply and ground. Supply bumps over the bank
 group are ``VDD_SW`` and the rest ``VDD``; every ground bump is ``VSS``. On the top's
-die of 313.1 x 303.2 um the grid has six columns and six rows, centred, which gives 12
+die of 300.8 x 300.2 um the grid has six columns and six rows, centred, which gives 12
 ``VDD_SW``, 6 ``VDD`` and 18 ``VSS`` bumps with pads of 16 um. The bump map
 (``flow/hnsf_top/bumps.csv``) is a hand-off file, and the points of the M9 straps under
 each pad are the supply sources of the top's sign-off. The top grid has M1 and M2 rails
