@@ -4,7 +4,7 @@ module hnsf_tt_tb;
 
   localparam int DEPTH = 16;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
-  localparam int MAX_TXNS = 4096;
+  localparam int MAX_TXNS = 16384;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -206,6 +206,7 @@ module hnsf_tt_tb;
 
   txn_t txns[MAX_TXNS];
   int txn_count = 0;
+  int settled = 0;
   int entry_tid[DEPTH];
   int victim_tid[VICTIMS];
   int victim_mirror[VICTIMS];
@@ -254,6 +255,11 @@ module hnsf_tt_tb;
 
   function automatic int new_txn(kind_t kind, logic [41:0] line);
     int tid;
+    if (txn_count == MAX_TXNS) begin
+      fail($sformatf("more than %0d transactions", MAX_TXNS));
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
     tid = txn_count++;
     txns[tid].kind = kind;
     txns[tid].line = line;
@@ -870,7 +876,7 @@ module hnsf_tt_tb;
   endfunction
 
   function automatic void release_all();
-    for (int tid = 0; tid < txn_count; tid++) begin
+    for (int tid = settled; tid < txn_count; tid++) begin
       if (txns[tid].dispatch_at > now)
         txns[tid].dispatch_at = now;
       if (txns[tid].rsp_at > now)
@@ -893,7 +899,7 @@ module hnsf_tt_tb;
       cycles(1);
       waited++;
       open = req_queue.size() != 0 || answers.size() != 0 || responses.size() != 0 || !engine_idle;
-      for (int tid = 0; tid < txn_count; tid++)
+      for (int tid = settled; tid < txn_count && !open; tid++)
         if (!txns[tid].complete)
           open = 1'b1;
     end while (open && waited < 600);
@@ -905,6 +911,7 @@ module hnsf_tt_tb;
       $display("BENCH FAIL: %0d errors", errors);
       $finish;
     end
+    settled = txn_count;
   endtask
 
   logic [31:0] two_clusters = 32'h0000_0088;
