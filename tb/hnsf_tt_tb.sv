@@ -331,6 +331,16 @@ module hnsf_tt_tb;
     CASE_VICTIM_RUNNING,
     CASE_VICTIMS_WAITING,
     CASE_VICTIM_DONE_INSERT,
+    CASE_WAITING_MANY,
+    CASE_WAITING_TRACKER,
+    CASE_WAITING_REQ_BEHIND,
+    CASE_WAITING_REQ_INSERT,
+    CASE_WAITING_MOVE_FILL,
+    CASE_WAITING_MOVE_INSERT,
+    CASE_WAITING_FREE_INSERT,
+    CASE_WAITING_VICTIM_DONE_INSERT,
+    CASE_WAITING_ACK_FILL,
+    CASE_WAITING_ACK_INSERT,
     CASE_FREE_REQ_FILL,
     CASE_FREE_REQ_INSERT,
     CASE_AHEAD_REQ_INSERT,
@@ -357,6 +367,16 @@ module hnsf_tt_tb;
     case_names[CASE_VICTIM_RUNNING] = "victim behind a running back-invalidation of its line";
     case_names[CASE_VICTIMS_WAITING] = "victim on a line where back-invalidations already wait";
     case_names[CASE_VICTIM_DONE_INSERT] = "  the back-invalidation ahead leaving in the insertion cycle";
+    case_names[CASE_WAITING_MANY] = "  two or more of them waiting";
+    case_names[CASE_WAITING_TRACKER] = "  behind a line in the CompAck tracker";
+    case_names[CASE_WAITING_REQ_BEHIND] = "  with a request waiting behind the last of them";
+    case_names[CASE_WAITING_REQ_INSERT] = "  with a request linking behind the last of them in the insertion cycle";
+    case_names[CASE_WAITING_MOVE_FILL] = "  with the head moving into the CompAck tracker in the fill cycle";
+    case_names[CASE_WAITING_MOVE_INSERT] = "  with the head moving into the CompAck tracker in the insertion cycle";
+    case_names[CASE_WAITING_FREE_INSERT] = "  with the head, an Evict, leaving the table in the insertion cycle";
+    case_names[CASE_WAITING_VICTIM_DONE_INSERT] = "  with the head, a back-invalidation, leaving in the insertion cycle";
+    case_names[CASE_WAITING_ACK_FILL] = "  with the head's CompAck in the fill cycle";
+    case_names[CASE_WAITING_ACK_INSERT] = "  with the head's CompAck in the insertion cycle";
     case_names[CASE_FREE_REQ_FILL] = "REQ flit in the fill cycle on a free line";
     case_names[CASE_FREE_REQ_INSERT] = "REQ flit in the insertion cycle on a free line";
     case_names[CASE_AHEAD_REQ_INSERT] = "REQ flit in the insertion cycle behind a transaction the victim goes ahead of";
@@ -376,11 +396,14 @@ module hnsf_tt_tb;
     note($sformatf("case: %s", case_names[which]));
   endfunction
 
-  // insertion in progress: the victim, its head, the fill cycle
+  // insertion in progress: the victim, its head, the fill cycle, and whether it joins
+  // behind a waiting back-invalidation that is the tail of its line
   int     ins_tid = -1;
   int     ins_head = -1;
   longint ins_fill = -1;
   bit     ins_head_in_table = 1'b0;
+  bit     ins_point_victim = 1'b0;
+  bit     ins_point_tail = 1'b0;
   bit     ins_pending = 1'b0;
   int     displaced = -1;
 
@@ -390,6 +413,7 @@ module hnsf_tt_tb;
     int head;
     int position;
     bit waiting_victim;
+    int waiting_count;
     key = key_of(txns[vid].line);
     if (!order.exists(key))
       order[key] = {};
@@ -399,11 +423,19 @@ module hnsf_tt_tb;
     ins_fill = now - 1;
     ins_pending = 1'b1;
     ins_head_in_table = head >= 0 && txns[head].kind != KIND_VICTIM && !txns[head].moved;
+    ins_point_victim = 1'b0;
+    ins_point_tail = 1'b0;
 
-    if (last_ack.exists(key) && last_ack[key] == now - 1)
+    if (last_ack.exists(key) && last_ack[key] == now - 1) begin
       hit(CASE_TRACKER_ACK_FILL);
-    if (last_victim_done.exists(key) && last_victim_done[key] == now - 2)
+      if (head >= 0 && txns[head].kind == KIND_VICTIM && txns[head].answers_due == 0)
+        hit(CASE_WAITING_ACK_FILL);
+    end
+    if (last_victim_done.exists(key) && last_victim_done[key] == now - 2) begin
       hit(CASE_VICTIM_DONE_INSERT);
+      if (head >= 0 && txns[head].kind == KIND_VICTIM && txns[head].answers_due == 0)
+        hit(CASE_WAITING_VICTIM_DONE_INSERT);
+    end
 
     if (head < 0) begin
       order[key].push_back(vid);
@@ -414,15 +446,29 @@ module hnsf_tt_tb;
     for (int i = 1; i < order[key].size(); i++)
       if (txns[order[key][i]].kind == KIND_VICTIM)
         waiting_victim = 1'b1;
+    waiting_count = 0;
+    while (waiting_count + 1 < order[key].size() && txns[order[key][waiting_count + 1]].kind == KIND_VICTIM)
+      waiting_count++;
 
     if (txns[head].kind == KIND_VICTIM || txns[head].past) begin
       // behind the head and every back-invalidation queued after it
       position = 1;
       while (position < order[key].size() && txns[order[key][position]].kind == KIND_VICTIM)
         position++;
+      ins_point_victim = position > 1;
+      ins_point_tail = position == order[key].size();
       order[key].insert(position, vid);
       if (waiting_victim)
         hit(CASE_VICTIMS_WAITING);
+      if (waiting_count >= 2)
+        hit(CASE_WAITING_MANY);
+      if (ins_point_victim && !ins_point_tail)
+        hit(CASE_WAITING_REQ_BEHIND);
+      if (ins_point_victim && txns[head].kind != KIND_VICTIM && txns[head].moved) begin
+        hit(CASE_WAITING_TRACKER);
+        if (txns[head].moved_cycle == now - 1)
+          hit(CASE_WAITING_MOVE_FILL);
+      end
       if (txns[head].kind == KIND_VICTIM)
         hit(CASE_VICTIM_RUNNING);
       else if (txns[head].moved) begin
@@ -459,6 +505,15 @@ module hnsf_tt_tb;
       hit(CASE_PAST_LEAVES_INSERT);
     if (ins_head >= 0 && txns[ins_head].moved && txns[ins_head].ack_cycle == ins_fill + 1)
       hit(CASE_TRACKER_ACK_INSERT);
+    if (ins_point_victim && ins_head >= 0 && ins_head_in_table && txns[ins_head].past) begin
+      if (txns[ins_head].moved_cycle == ins_fill + 1)
+        hit(CASE_WAITING_MOVE_INSERT);
+      if (txns[ins_head].kind == KIND_EVICT && txns[ins_head].done_cycle == ins_fill + 1)
+        hit(CASE_WAITING_FREE_INSERT);
+    end
+    if (ins_point_victim && ins_head >= 0 && txns[ins_head].kind != KIND_VICTIM && txns[ins_head].moved
+        && txns[ins_head].ack_cycle == ins_fill + 1)
+      hit(CASE_WAITING_ACK_INSERT);
   endfunction
 
   // bench-side units: REQ source, dispatch, bank, fan-out, rsp unit and the clusters
@@ -616,6 +671,8 @@ module hnsf_tt_tb;
               hit(CASE_PAST_REQ_INSERT);
             else if (txns[ins_head].kind != KIND_VICTIM)
               hit(CASE_AHEAD_REQ_INSERT);
+            if (ins_point_victim && ins_point_tail)
+              hit(CASE_WAITING_REQ_INSERT);
           end
           if (victim_fill != '0 && fill_tid >= 0 && key_of(txns[fill_tid].line) == key && order[key].size() == 0)
             hit(CASE_FREE_REQ_FILL);
@@ -1027,6 +1084,56 @@ module hnsf_tt_tb;
     settle("victims");
   endtask
 
+  // back-invalidations already waiting behind the head of their line when it is evicted
+  // once more at fill; the head is a ReadShared with its MemRead held, a ReadShared in the
+  // CompAck tracker, an Evict with its Comp held or a running back-invalidation. It leaves
+  // at fill + move (for a back-invalidation, its answer comes then), gets its CompAck at
+  // fill + ack, and a request arrives at fill + request
+  typedef enum int {HEAD_READ, HEAD_TRACKER, HEAD_EVICT, HEAD_VICTIM} head_t;
+
+  task automatic scenario_waiting(int waiting, head_t kind, int request, int move, int ack, int bank);
+    logic [41:0] line;
+    int head;
+    int sent;
+    longint first_fill;
+    longint fill;
+    line = make_line(next_tag++, 100 + bank, bank);
+    head = -1;
+    sent = 0;
+    if (kind == HEAD_VICTIM) begin
+      first_fill = now + 14;
+      fill = first_fill + 6 * (waiting + 1);
+      void'(evict_line(line, first_fill, 32'h0000_0100, (move == 99) ? NEVER : fill + move, now + 1));
+      first_fill += 6;
+      sent = 1;
+    end else begin
+      head = (kind == HEAD_EVICT) ? evict_at(line, now + 1) : read_at(line, now + 1);
+      if (kind == HEAD_TRACKER)
+        txns[head].ack_at = NEVER;
+      else
+        txns[head].rsp_at = NEVER;
+      cycles(16);
+      first_fill = now + 14;
+      fill = first_fill + 6 * waiting;
+    end
+
+    for (int i = 0; i < waiting; i++)
+      void'(evict_line(line, first_fill + 6 * i, 32'h1 << i, 0, now + 1 + sent + i));
+    void'(evict_line(line, fill, two_clusters, 0, now + 1 + sent + waiting));
+
+    if (request != 99)
+      void'(read_at(line, fill + request));
+    if (move != 99 && head >= 0)
+      txns[head].rsp_at = fill + move - 1;
+    if (ack != 99 && head >= 0)
+      foreach (answers[i])
+        if (answers[i].tid == head)
+          answers[i].at = fill + ack;
+    cycles(int'(fill - now) + 10);
+    release_all();
+    settle("waiting");
+  endtask
+
   // two requests on one free line in consecutive cycles
   task automatic scenario_back_to_back(int bank);
     logic [41:0] line;
@@ -1064,6 +1171,21 @@ module hnsf_tt_tb;
         scenario_victims(1'b0, done, 99, bank);
         scenario_victims(1'b1, done, 2, bank);
       end
+      for (int waiting = 1; waiting <= 3; waiting++) begin
+        for (int request = -3; request <= 3; request++)
+          for (int move = -2; move <= 3; move++)
+            scenario_waiting(waiting, HEAD_READ, request, move, 99, bank);
+        scenario_waiting(waiting, HEAD_READ, 99, 99, 99, bank);
+        for (int request = -3; request <= 3; request++)
+          for (int ack = -2; ack <= 3; ack++)
+            scenario_waiting(waiting, HEAD_TRACKER, request, 99, ack, bank);
+        for (int move = -2; move <= 3; move++)
+          scenario_waiting(waiting, HEAD_EVICT, 99, move, 99, bank);
+      end
+      // the victim entries of a bank hold the running head and at most three more
+      for (int waiting = 1; waiting <= 2; waiting++)
+        for (int done = -4; done <= 3; done++)
+          scenario_waiting(waiting, HEAD_VICTIM, 99, done, 99, bank);
       scenario_back_to_back(bank);
     end
 
