@@ -4022,8 +4022,9 @@ module hnsf_top_tb;
   // A message is timed from the inbound flit that makes it due, which the port shows: the
   // last snoop answer of a back-invalidation or of a read, and the MemWrite ahead of its
   // MemWrData. Flits of other transactions that leave in between are counted, so cycles
-  // without a credit do not count. +fairness_bound=N replaces every bound by N, and
-  // +fairness_report prints the largest counts at the end.
+  // without a credit do not count. A MemRead is matched to its read by the line without
+  // PA[21:16], where it carries the requester's node ID. +fairness_bound=N replaces every
+  // bound by N, and +fairness_report prints the largest counts at the end.
   int fair_snoops[64];
   bit fair_data[64];
   logic [41:0] fair_line[64];
@@ -4033,6 +4034,7 @@ module hnsf_top_tb;
   longint fair_dat_count = 0;
   int fair_bound_forced = 0;
   int fair_worst[2];
+  int fair_checked[string];
 
   initial begin
     void'($value$plusargs("fairness_bound=%d", fair_bound_forced));
@@ -4052,11 +4054,19 @@ module hnsf_top_tb;
     return (tt_depth == 0) ? TT_DEPTH_MAX : tt_depth;
   endfunction
 
+  function automatic bit fair_same_line(logic [41:0] first, logic [41:0] second);
+    return {first[41:16], first[9:0]} == {second[41:16], second[9:0]};
+  endfunction
+
   function automatic void fair_check(int kind, int index, longint others, longint bound, string what);
     if (fair_bound_forced != 0)
       bound = fair_bound_forced;
     if (others > fair_worst[kind])
       fair_worst[kind] = int'(others);
+    if (fair_checked.exists(what))
+      fair_checked[what]++;
+    else
+      fair_checked[what] = 1;
     if (others > bound)
       fail($sformatf("%s of transaction %0d left after %0d flits of others, more than the bound of %0d",
                      what, index, others, bound));
@@ -4064,6 +4074,7 @@ module hnsf_top_tb;
 
   always @(posedge clk) begin
     logic [3:0] opcode;
+    logic [41:0] line;
     int index;
     if (!rst_n) begin
       for (int i = 0; i < 64; i++) begin
@@ -4087,7 +4098,7 @@ module hnsf_top_tb;
           fair_write[index] = fair_dat_count;
         end else if (opcode == RSP_MEM_READ) begin
           for (int i = 0; i < 32; i++)
-            if (fair_due[i] >= 0 && !fair_data[i] && fair_line[i] == mesh_txrsp_flit[RSP_ADDR_LSB +: 42]) begin
+            if (fair_due[i] >= 0 && !fair_data[i] && fair_same_line(fair_line[i], mesh_txrsp_flit[RSP_ADDR_LSB +: 42])) begin
               fair_check(0, i, fair_rsp_count - fair_due[i], 2 * fair_group(i) + 3, "MemRead");
               fair_due[i] = -1;
             end
@@ -4109,10 +4120,20 @@ module hnsf_top_tb;
         opcode = mesh_txsnp_flit[SNP_OPCODE_LSB +: 4];
         index = int'(mesh_txsnp_flit[SNP_TXN_LSB +: 6]);
         if (opcode == SNP_SHARED || opcode == SNP_UNIQUE) begin
-          if (fair_snoops[index] == 0 && fair_due[index] < 0)
+          line = mesh_txsnp_flit[SNP_ADDR_LSB +: 42];
+
+          // A snoop of another line starts a new transaction on the index, so the read
+          // before it must have sent its MemRead. The same line can be either.
+          if (fair_due[index] >= 0 && !fair_same_line(fair_line[index], line)) begin
+            if (index < 32 && !fair_data[index])
+              fail($sformatf("transaction %0d snoops line %h before the MemRead of its read of line %h", index, line,
+                             fair_line[index]));
             fair_data[index] = 1'b0;
+          end else if (fair_snoops[index] == 0 && fair_due[index] < 0) begin
+            fair_data[index] = 1'b0;
+          end
           fair_snoops[index]++;
-          fair_line[index] = mesh_txsnp_flit[SNP_ADDR_LSB +: 42];
+          fair_line[index] = line;
           fair_due[index] = -1;
         end
       end
@@ -4138,9 +4159,12 @@ module hnsf_top_tb;
   end
 
   final
-    if ($test$plusargs("fairness_report"))
+    if ($test$plusargs("fairness_report")) begin
       $display("fairness: at most %0d RSP flits and %0d DAT beats of others ahead of a due message",
                fair_worst[0], fair_worst[1]);
+      foreach (fair_checked[what])
+        $display("fairness: %0d of %s checked", fair_checked[what], what);
+    end
 
   // watchdog
   initial begin
