@@ -83,10 +83,6 @@ package hnsf_top_partner_pkg;
   // mesh names it as the source of the node's flits, and memory takes PA[21:16] from it.
   int home_id = 0;
 
-  // MemRead delivered to memory whatever its TgtID, with the return target in TgtID, for
-  // a design whose MemRead still names the requester as TgtID (+mem_read_to_requester)
-  bit mem_read_to_requester = 1'b0;
-
   // memory
   data_t memory_data[line_t];
   int writes_open[line_t];
@@ -483,9 +479,7 @@ package hnsf_top_partner_pkg;
       target = int'(flit[17:12]);
       if (flit[63])
         fail("RSP flit with reserved bit 63 set");
-      if (flit[3:0] == RSP_MEM_READ && mem_read_to_requester)
-        memory_rsp(flit);
-      else if (target == int'(MEMORY_ID))
+      if (target == int'(MEMORY_ID))
         memory_rsp(flit);
       else if (target < CLUSTERS)
         cluster_rsp(target, flit);
@@ -592,18 +586,14 @@ package hnsf_top_partner_pkg;
       line = flit[62:21];
       case (opcode)
         RSP_MEM_READ: begin
-          if (mem_read_to_requester) begin
-            target = int'(flit[17:12]);
-          end else begin
-            target = int'(flit[36:31]);
-            line = memory_line(line);
-          end
+          target = int'(flit[36:31]);
+          line = memory_line(line);
           if (target >= CLUSTERS || !by_source.exists(source_key(target, txnid))) begin
             fail($sformatf("MemRead for %0d TxnID %0d matches no request", target, txnid));
             return;
           end
           t = by_source[source_key(target, txnid)];
-          request_line = mem_read_to_requester ? t.line : memory_line(t.line);
+          request_line = memory_line(t.line);
           if (t.opcode != REQ_READ_SHARED && t.opcode != REQ_READ_UNIQUE || request_line != line || t.compdata_beats != 0) begin
             fail($sformatf("%s: unexpected MemRead of line %h", describe(t), line));
             return;

@@ -3994,7 +3994,6 @@ module hnsf_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    mem_read_to_requester = $test$plusargs("mem_read_to_requester");
     trace_on = trace;
     seed_random(seed);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
