@@ -1790,10 +1790,10 @@ module hnsf_top_tb;
       fail($sformatf("pm_off_ack fell %0d edges after reset, before the bank reset and sweep", now - release_edge));
     traffic_on = 1'b0;
     ring_read(8'h07, value);
-    if (value[15] && !(value[14:12] == 3'(ERR_HOME_MISMATCH) && value[7:0] == set_of(pool[5])))
-      fail($sformatf("ERR_FIRST %h after a core reset: the old entry survived", value));
+    if (value[15])
+      fail($sformatf("ERR_FIRST %h after a core reset: the old entry survived or a new one was logged", value));
     ring_read(8'h08, value);
-    if (value > 1)
+    if (value != 0)
       fail($sformatf("ERR_COUNT %0d after a core reset", value));
     clear_error_log();
     traffic_on = 1'b1;
