@@ -88,6 +88,7 @@ module hnsf_top_tb;
 
   string test_name = "workload";
   real period_ns = 1.111;
+  real ring_period_ns = 10.0;
   longint cycle = 0;
   bit running = 1'b0;
 
@@ -111,9 +112,9 @@ module hnsf_top_tb;
     #2.37;
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(ring_period_ns / 2.0);
     end
   end
 
@@ -154,6 +155,7 @@ module hnsf_top_tb;
   int credit_returns = 0;
   longint req_credit_last = -1;
   longint req_credit_first = -1;
+  realtime req_credit_first_time = 0;
   longint last_activity = 0;
 
   // outbound link, the mesh side
@@ -381,8 +383,11 @@ module hnsf_top_tb;
         held[ch] = 0;
     end
     credit_now[0] = mesh_rxreq_lcrdv;
-    if (credit_now[0] != 0 && req_credit_first < 0)
+    // the credit is seen at the falling edge after the one that drove it
+    if (credit_now[0] != 0 && req_credit_first < 0) begin
       req_credit_first = now;
+      req_credit_first_time = $realtime - period_ns / 2.0;
+    end
     credit_now[1] = mesh_rxrsp_lcrdv;
     credit_now[2] = mesh_rxdat_lcrdv;
     for (int ch = 0; ch < 3; ch++) begin
@@ -2023,6 +2028,95 @@ module hnsf_top_tb;
     traffic_on = 1'b1;
     tick(400);
     traffic_on = 1'b0;
+    wait_quiet(4000);
+    reset_ring_last();
+  endtask
+
+  // Both resets, with ring_rst_n released after rst_n. The core's copy of NODE_ID cannot
+  // load while the ring is held, so no REQ credit may come before the ring's release, and
+  // the first must come within 6 ring_clk cycles of it.
+  task automatic reset_ring_last();
+    txn issued[$];
+    realtime released;
+    realtime waited;
+    logic [15:0] value;
+    line_t line;
+    int hold;
+    fall_allowed = 1'b1;
+    home_id = 0;
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet(4000);
+      hold = 4 + 6 * round;
+
+      // both resets, in either order
+      if (round % 2 == 0) begin
+        #0.37;
+        rst_n = 1'b0;
+        tick(3);
+        #0.29;
+        ring_rst_n = 1'b0;
+      end else begin
+        #0.29;
+        ring_rst_n = 1'b0;
+        tick(3);
+        #0.37;
+        rst_n = 1'b0;
+      end
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(12);
+
+      // requests queued for the first REQ credit, on lines of node 0, the register's reset value
+      issued.delete();
+      for (int k = 0; k < 4; k++) begin
+        line = make_line(k, 8'h90 + round * 4 + k, home_id, 7700 + round * 4 + k);
+        issued.push_back(request((round + 5 * k) % CLUSTERS, (k % 2 == 1) ? REQ_READ_UNIQUE : REQ_READ_SHARED, line, 0));
+      end
+      @(posedge clk);
+      #0.21;
+      rst_n = 1'b1;
+
+      // the ring held while the link comes up
+      repeat (hold) @(posedge ring_clk);
+      #(1.3 + 2.1 * round);
+      if (!rx_ack_seen || held[1] == 0 || held[2] == 0)
+        fail($sformatf("ring-last round %0d not set up: link active %0d, %0d RSP and %0d DAT credits at the ring's release",
+                       round, rx_ack_seen, held[1], held[2]));
+      ring_rst_n = 1'b1;
+      released = $realtime;
+
+      // first REQ credit against the ring's release
+      while (req_credit_first < 0 && $realtime - released <= 6 * ring_period_ns + period_ns)
+        @(posedge clk);
+      waited = req_credit_first_time - released;
+      if (req_credit_first < 0) begin
+        fail($sformatf("ring-last round %0d: no REQ credit within 6 ring_clk cycles of the ring's release", round));
+      end else begin
+        note($sformatf("ring-last round %0d: ring held %0d ring_clk cycles after rst_n, first REQ credit at %0.1f ns from its release",
+                       round, hold, waited));
+        if (waited < 0)
+          fail($sformatf("ring-last round %0d: a REQ credit at edge %0d, %0.1f ns before the ring's release, while the core's copy of NODE_ID could not load",
+                         round, req_credit_first, -waited));
+        else if (waited > 6 * ring_period_ns)
+          fail($sformatf("ring-last round %0d: first REQ credit %0.1f ns after the ring's release, more than 6 ring_clk cycles",
+                         round, waited));
+      end
+
+      foreach (issued[i])
+        wait_done(issued[i], 4000);
+      if (issued[0].t_req != req_credit_first + 1)
+        fail($sformatf("ring-last round %0d not set up: first request sampled at edge %0d, first REQ credit at edge %0d",
+                       round, issued[0].t_req, req_credit_first));
+      wait_quiet(4000);
+      check_error_log(0, 0, 0, 0, $sformatf("requests after ring-last round %0d", round));
+    end
+
+    ring_read(8'h01, value);
+    if (value != 16'h0000)
+      fail($sformatf("NODE_ID reads %h after the ring resets", value));
+    wait_off_ack(1'b0, 4000, "power-up after the ring-last resets");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
     wait_quiet(4000);
   endtask
 
