@@ -197,7 +197,8 @@ directed case in the top bench, which fails on the RTL until its fix is in.
        A ReadUnique of X two edges behind it misses cleanly in the drain, snoops nobody
        and is granted UC from memory while the holder keeps UD.
      - serious
-     - see the RTL change
+     - A tag- or state-slice parity error sets a flag, kept until the next sweep, under
+       which every bank response takes the broadcast snoop set.
      - ``top:parity``
    * - 23
      - After ``rst_n`` alone the core's copy of ``NODE_ID`` is 0 until the ring handshake
@@ -206,15 +207,14 @@ directed case in the top bench, which fails on the RTL until its fix is in.
        sent from the first credit after a reset of 4 to 12 edges log error kind 3 and
        set ``ERR_FIRST``.
      - minor
-     - see the RTL change
+     - After a core reset the inbound link gives no REQ credit until the first transfer
+       from the ring has loaded the copy.
      - ``top:reset_core``
    * - 24
      - MemRead carries TgtID equal to the requester, MemWrite carries 0x20. A mesh that
        routes by TgtID, as it does every other flit, delivers the MemRead of a read of
        an unheld line to the requesting cluster, and the read never gets its data.
      - serious
-     - Both memory commands carry TgtID 0x20. A MemRead carries the requester's TxnID
-       and the grant, and its return target in the PA[21:16] position of the address
-       field (RSP bits 36:31). Memory takes PA[21:16] of the line from the source node,
-       whose own lines all carry ``NODE_ID`` there.
+     - Both memory commands carry TgtID 0x20. A MemRead carries its return target, the
+       requester's node ID, in the PA[21:16] position of the address (RSP bits 36:31).
      - ``top:ring``; every top run routes by TgtID
