@@ -587,7 +587,9 @@ flit and the message, at most 2N + 3 RSP flits of other transactions leave on RS
 and at most 2N + 4 lines of other transactions (twice as many beats) on DAT out. The
 extra grants are those made before the message reaches the arbiter, and the flits
 already in the output registers then. Cycles without a credit add no flit, so these
-counts hold whatever the credits do.
+counts hold whatever the credits do. A MemRead carries the requester's TxnID instead of
+the transaction index, so it is matched to its read by the line address without
+PA[21:16]. Only one read of a line is past its snoops at a time.
 
 Bank ports
 ----------
