@@ -88,6 +88,7 @@ module hnsf_top_tb;
 
   string test_name = "workload";
   real period_ns = 1.111;
+  real ring_period_ns = 10.0;
   longint cycle = 0;
   bit running = 1'b0;
 
@@ -111,9 +112,9 @@ module hnsf_top_tb;
     #2.37;
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(ring_period_ns / 2.0);
     end
   end
 
@@ -154,6 +155,7 @@ module hnsf_top_tb;
   int credit_returns = 0;
   longint req_credit_last = -1;
   longint req_credit_first = -1;
+  realtime req_credit_first_time = 0;
   longint last_activity = 0;
 
   // outbound link, the mesh side
@@ -381,8 +383,11 @@ module hnsf_top_tb;
         held[ch] = 0;
     end
     credit_now[0] = mesh_rxreq_lcrdv;
-    if (credit_now[0] != 0 && req_credit_first < 0)
+    // the credit is seen at the falling edge after the one that drove it
+    if (credit_now[0] != 0 && req_credit_first < 0) begin
       req_credit_first = now;
+      req_credit_first_time = $realtime - period_ns / 2.0;
+    end
     credit_now[1] = mesh_rxrsp_lcrdv;
     credit_now[2] = mesh_rxdat_lcrdv;
     for (int ch = 0; ch < 3; ch++) begin
@@ -1790,10 +1795,10 @@ module hnsf_top_tb;
       fail($sformatf("pm_off_ack fell %0d edges after reset, before the bank reset and sweep", now - release_edge));
     traffic_on = 1'b0;
     ring_read(8'h07, value);
-    if (value[15] && !(value[14:12] == 3'(ERR_HOME_MISMATCH) && value[7:0] == set_of(pool[5])))
-      fail($sformatf("ERR_FIRST %h after a core reset: the old entry survived", value));
+    if (value[15])
+      fail($sformatf("ERR_FIRST %h after a core reset: the old entry survived or a new one was logged", value));
     ring_read(8'h08, value);
-    if (value > 1)
+    if (value != 0)
       fail($sformatf("ERR_COUNT %0d after a core reset", value));
     clear_error_log();
     traffic_on = 1'b1;
@@ -2023,6 +2028,95 @@ module hnsf_top_tb;
     traffic_on = 1'b1;
     tick(400);
     traffic_on = 1'b0;
+    wait_quiet(4000);
+    reset_ring_last();
+  endtask
+
+  // Both resets, with ring_rst_n released after rst_n. The core's copy of NODE_ID cannot
+  // load while the ring is held, so no REQ credit may come before the ring's release, and
+  // the first must come within 6 ring_clk cycles of it.
+  task automatic reset_ring_last();
+    txn issued[$];
+    realtime released;
+    realtime waited;
+    logic [15:0] value;
+    line_t line;
+    int hold;
+    fall_allowed = 1'b1;
+    home_id = 0;
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet(4000);
+      hold = 4 + 6 * round;
+
+      // both resets, in either order
+      if (round % 2 == 0) begin
+        #0.37;
+        rst_n = 1'b0;
+        tick(3);
+        #0.29;
+        ring_rst_n = 1'b0;
+      end else begin
+        #0.29;
+        ring_rst_n = 1'b0;
+        tick(3);
+        #0.37;
+        rst_n = 1'b0;
+      end
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(12);
+
+      // requests queued for the first REQ credit, on lines of node 0, the register's reset value
+      issued.delete();
+      for (int k = 0; k < 4; k++) begin
+        line = make_line(k, 8'h90 + round * 4 + k, home_id, 7700 + round * 4 + k);
+        issued.push_back(request((round + 5 * k) % CLUSTERS, (k % 2 == 1) ? REQ_READ_UNIQUE : REQ_READ_SHARED, line, 0));
+      end
+      @(posedge clk);
+      #0.21;
+      rst_n = 1'b1;
+
+      // the ring held while the link comes up
+      repeat (hold) @(posedge ring_clk);
+      #(1.3 + 2.1 * round);
+      if (!rx_ack_seen || held[1] == 0 || held[2] == 0)
+        fail($sformatf("ring-last round %0d not set up: link active %0d, %0d RSP and %0d DAT credits at the ring's release",
+                       round, rx_ack_seen, held[1], held[2]));
+      ring_rst_n = 1'b1;
+      released = $realtime;
+
+      // first REQ credit against the ring's release
+      while (req_credit_first < 0 && $realtime - released <= 6 * ring_period_ns + period_ns)
+        @(posedge clk);
+      waited = req_credit_first_time - released;
+      if (req_credit_first < 0) begin
+        fail($sformatf("ring-last round %0d: no REQ credit within 6 ring_clk cycles of the ring's release", round));
+      end else begin
+        note($sformatf("ring-last round %0d: ring held %0d ring_clk cycles after rst_n, first REQ credit at %0.1f ns from its release",
+                       round, hold, waited));
+        if (waited < 0)
+          fail($sformatf("ring-last round %0d: a REQ credit at edge %0d, %0.1f ns before the ring's release, while the core's copy of NODE_ID could not load",
+                         round, req_credit_first, -waited));
+        else if (waited > 6 * ring_period_ns)
+          fail($sformatf("ring-last round %0d: first REQ credit %0.1f ns after the ring's release, more than 6 ring_clk cycles",
+                         round, waited));
+      end
+
+      foreach (issued[i])
+        wait_done(issued[i], 4000);
+      if (issued[0].t_req != req_credit_first + 1)
+        fail($sformatf("ring-last round %0d not set up: first request sampled at edge %0d, first REQ credit at edge %0d",
+                       round, issued[0].t_req, req_credit_first));
+      wait_quiet(4000);
+      check_error_log(0, 0, 0, 0, $sformatf("requests after ring-last round %0d", round));
+    end
+
+    ring_read(8'h01, value);
+    if (value != 16'h0000)
+      fail($sformatf("NODE_ID reads %h after the ring resets", value));
+    wait_off_ack(1'b0, 4000, "power-up after the ring-last resets");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
     wait_quiet(4000);
   endtask
 
@@ -3994,7 +4088,6 @@ module hnsf_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    mem_read_to_requester = $test$plusargs("mem_read_to_requester");
     trace_on = trace;
     seed_random(seed);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -4022,8 +4115,9 @@ module hnsf_top_tb;
   // A message is timed from the inbound flit that makes it due, which the port shows: the
   // last snoop answer of a back-invalidation or of a read, and the MemWrite ahead of its
   // MemWrData. Flits of other transactions that leave in between are counted, so cycles
-  // without a credit do not count. +fairness_bound=N replaces every bound by N, and
-  // +fairness_report prints the largest counts at the end.
+  // without a credit do not count. A MemRead is matched to its read by the line without
+  // PA[21:16], where it carries the requester's node ID. +fairness_bound=N replaces every
+  // bound by N, and +fairness_report prints the largest counts at the end.
   int fair_snoops[64];
   bit fair_data[64];
   logic [41:0] fair_line[64];
@@ -4033,6 +4127,7 @@ module hnsf_top_tb;
   longint fair_dat_count = 0;
   int fair_bound_forced = 0;
   int fair_worst[2];
+  int fair_checked[string];
 
   initial begin
     void'($value$plusargs("fairness_bound=%d", fair_bound_forced));
@@ -4052,11 +4147,19 @@ module hnsf_top_tb;
     return (tt_depth == 0) ? TT_DEPTH_MAX : tt_depth;
   endfunction
 
+  function automatic bit fair_same_line(logic [41:0] first, logic [41:0] second);
+    return {first[41:16], first[9:0]} == {second[41:16], second[9:0]};
+  endfunction
+
   function automatic void fair_check(int kind, int index, longint others, longint bound, string what);
     if (fair_bound_forced != 0)
       bound = fair_bound_forced;
     if (others > fair_worst[kind])
       fair_worst[kind] = int'(others);
+    if (fair_checked.exists(what))
+      fair_checked[what]++;
+    else
+      fair_checked[what] = 1;
     if (others > bound)
       fail($sformatf("%s of transaction %0d left after %0d flits of others, more than the bound of %0d",
                      what, index, others, bound));
@@ -4064,6 +4167,7 @@ module hnsf_top_tb;
 
   always @(posedge clk) begin
     logic [3:0] opcode;
+    logic [41:0] line;
     int index;
     if (!rst_n) begin
       for (int i = 0; i < 64; i++) begin
@@ -4087,7 +4191,7 @@ module hnsf_top_tb;
           fair_write[index] = fair_dat_count;
         end else if (opcode == RSP_MEM_READ) begin
           for (int i = 0; i < 32; i++)
-            if (fair_due[i] >= 0 && !fair_data[i] && fair_line[i] == mesh_txrsp_flit[RSP_ADDR_LSB +: 42]) begin
+            if (fair_due[i] >= 0 && !fair_data[i] && fair_same_line(fair_line[i], mesh_txrsp_flit[RSP_ADDR_LSB +: 42])) begin
               fair_check(0, i, fair_rsp_count - fair_due[i], 2 * fair_group(i) + 3, "MemRead");
               fair_due[i] = -1;
             end
@@ -4109,10 +4213,20 @@ module hnsf_top_tb;
         opcode = mesh_txsnp_flit[SNP_OPCODE_LSB +: 4];
         index = int'(mesh_txsnp_flit[SNP_TXN_LSB +: 6]);
         if (opcode == SNP_SHARED || opcode == SNP_UNIQUE) begin
-          if (fair_snoops[index] == 0 && fair_due[index] < 0)
+          line = mesh_txsnp_flit[SNP_ADDR_LSB +: 42];
+
+          // A snoop of another line starts a new transaction on the index, so the read
+          // before it must have sent its MemRead. The same line can be either.
+          if (fair_due[index] >= 0 && !fair_same_line(fair_line[index], line)) begin
+            if (index < 32 && !fair_data[index])
+              fail($sformatf("transaction %0d snoops line %h before the MemRead of its read of line %h", index, line,
+                             fair_line[index]));
             fair_data[index] = 1'b0;
+          end else if (fair_snoops[index] == 0 && fair_due[index] < 0) begin
+            fair_data[index] = 1'b0;
+          end
           fair_snoops[index]++;
-          fair_line[index] = mesh_txsnp_flit[SNP_ADDR_LSB +: 42];
+          fair_line[index] = line;
           fair_due[index] = -1;
         end
       end
@@ -4138,9 +4252,12 @@ module hnsf_top_tb;
   end
 
   final
-    if ($test$plusargs("fairness_report"))
+    if ($test$plusargs("fairness_report")) begin
       $display("fairness: at most %0d RSP flits and %0d DAT beats of others ahead of a due message",
                fair_worst[0], fair_worst[1]);
+      foreach (fair_checked[what])
+        $display("fairness: %0d of %s checked", fair_checked[what], what);
+    end
 
   // watchdog
   initial begin
