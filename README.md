@@ -173,14 +173,11 @@ which ran every check on the top-16 final database. Besides those:
   the RTL's tie to zero is no longer checked by the bench.
 - The top's DRC was drawn on 199 of its 992 windows, as the check does by default; the
   other windows were not checked.
-- The top bench's memory model takes a MemRead's TgtID as the node to answer. Since
-  MemRead is addressed to memory (TgtID 0x20) with the requester in PA[21:16], every
-  top bench run fails at its first MemRead until that model reads the new fields; with
-  it reading them, all 12 runs pass.
 - The top bench's evict run counts, from the ports, each victim insertion case of the
-  ordering table and fails when one is not met; every case is met. Two are not reached:
-  a line that moves into the CompAck tracker in the victim's own fill cycle, and a new
-  back-invalidation on a line where back-invalidations already wait. For the second,
-  the table lets it only wait behind them, while the transaction table would link it
-  straight behind the line's head; the bench found no way to reach that order from the
-  ports, so it stands as a finding of reading, not a failing test.
+  ordering table and fails when one is not met. Two orders cannot be reached from the
+  ports: a line that moves into the CompAck tracker in the victim's own fill cycle, and
+  a new back-invalidation on a line where back-invalidations already wait. The table
+  bench (`make bench-engine`) drives the transaction table at its own ports and reaches
+  both, with their same-cycle forms (29 cases); it found the table linking the second
+  back-invalidation straight behind the line's head, which the RTL change f137a96
+  corrected.
