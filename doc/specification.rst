@@ -224,18 +224,24 @@ longest path, at about 650 ps before wire.
 Floorplan
 ---------
 
-The bank's size follows from its routed area. At about 24,000 cells of 0.11 um2 with
-scan, the logic is 2,900 um2, and scan, repair and hold buffers add about 15% plus
-170 um2 of taps and clock tree, so about 3,500 um2. Eight SRAMs of 16.72 x 42 um add
-5,620 um2. At 53% utilization the core is about 17,200 um2, or 155 x 111 um at 1.4:1.
-The SRAMs stand in four columns of two. From west to east: column A mirrored (pins
-east), logic channel 1 of about 38 um, column B (pins west), column C mirrored and back
-to back with B, logic channel 2, and column D (pins west). Ways 0 to 3 face channel 1
-and ways 4 to 7 channel 2, and each channel holds its four ways' compare and 4:1
-pre-select. The final select, PLRU flops and port registers sit in a strip of about
-20 um above the SRAM stacks, under the north-edge ports. Every third M6 track over the
-whole bank is kept free of bank wiring, so that the top's buses can cross the banks
-anywhere.
+The bank's size follows from its routed area. Synthesis gives 14,053 cells of
+1,807 um2, and scan, repair, the clock tree, taps and hold buffers bring the routed bank
+to about 2,160 um2 (15% more and 85 um2). Eight SRAMs of 16.72 x 42 um add 5,618 um2, so
+at 53% utilization the core is 143.37 x 102.60 um (1.4:1), 0.54 um inside a die of
+144.45 x 103.68 um (14,977 um2). The SRAMs stand in four columns of two. From west to
+east: column A mirrored (pins east), logic channel 1, column B (pins west), column C
+mirrored and back to back with B, logic channel 2, and column D (pins west). Ways 0 to 3
+face channel 1 and ways 4 to 7 channel 2, and each channel holds its four ways' compare
+and 4:1 pre-select. The final select, PLRU flops and port registers sit in a strip above
+the SRAM stacks, under the north-edge ports. Every third M6 track over the whole bank is
+kept free of bank wiring, so that the top's buses can cross the banks anywhere.
+
+The channels and the strip take what the SRAM columns leave of the core: 38.2 um each
+and 15.8 um. Each has a lower bound from what it holds in a routed bank at 49%
+utilization. Channel 1 held 1,044 um2 of cells beside 85 um of SRAMs, which needs 30 um
+at 40% local density. The strip held 910 um2 (port registers, final select and part of
+the PLRU flops), which needs 13 um at 50% over the core's width with one row for pin
+access. The floorplan raises the core, at 1.4:1, where either bound is not met.
 
 The top is 300.8 x 300.2 um (90,322 um2). The four banks form a 2x2 group of 300.8 x
 219.3 um flush with the south, west and east edges, with a vertical channel of 11.9 um
