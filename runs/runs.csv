@@ -41,3 +41,9 @@ top-17-tree,hnsf_top,detail_place (registered error event; new M8 and M9 grid),2
 top-17-tree,hnsf_top,cts (after repair; 2850 hold buffers),6.7,,9.5,,,,
 top-17-tree,hnsf_top,global_route (before repair; stopped by STA-0100),-48.8,,-19.1,0,,,
 top-17-tree,hnsf_top,global_route (after repair; second run),-16.2,,11.6,0,,,
+bank-11-outline,hnsf_bank,cts (after repair; 53% outline),17.4,,13.3,,,,
+bank-11-outline,hnsf_bank,global_route (after repair),7.0,,14.0,0,,,
+bank-11-outline,hnsf_bank,detail_route (flow's extraction; eco round not needed),19.5,0.0,10.3,0,0,,
+bank-11-outline,hnsf_bank,signoff (without --record; all checks but record pass),19.2,0.0,10.3,0,0,7840,13665
+top-17-tree,hnsf_top,eco (stopped in its detailed route: 4261 nets routed again; 19542 violations after the first pass),,,,,19542,,
+top-18-trial,hnsf_top,detail_place (300.8 x 300.2 um die; scan enable planned; placed bank views),22.7,0.0,,,,,
