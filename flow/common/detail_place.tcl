@@ -96,7 +96,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # setup repair, then legal again
-repair_timing -setup -setup_margin $setup_margin_ps
+if {![info exists place_repair_options]} {
+  set place_repair_options {}
+}
+repair_timing -setup -setup_margin $setup_margin_ps {*}$place_repair_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

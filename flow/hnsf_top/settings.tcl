@@ -62,6 +62,9 @@ set scan_band_um 2.16
 
 # placement
 set place_density 0.62
+# Gate cloning and pin swapping would connect a copied clamp input to a bank
+# output net, which is kept from repair (ODB-0373 stopped the stage).
+set place_repair_options {-skip_gate_cloning -skip_pin_swap}
 # The top's 8,000 scan enable loads: BUFx4f cells for at most 24 loads within
 # 30 um, then BUFx12f cells for at most 16 of those within 90 um. Left to
 # repair, the enable had nets of up to 308 um and 352 ps (runs/top-16-signoff).
