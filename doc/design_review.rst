@@ -209,7 +209,7 @@ directed case in the top bench, which fails on the RTL until its fix is in.
      - minor
      - After a core reset the inbound link gives no REQ credit until the first transfer
        from the ring has loaded the copy.
-     - ``top:reset_core``
+     - ``top:reset_core``, ``top:reset_ring``
    * - 24
      - MemRead carries TgtID equal to the requester, MemWrite carries 0x20. A mesh that
        routes by TgtID, as it does every other flit, delivers the MemRead of a read of
