@@ -91,7 +91,7 @@ Changes after the freeze:
 | rtl/ | SystemVerilog: common wrappers, the bank, the top |
 | tb/ | testbenches, reference models, SRAM models with fault hooks |
 | model/ | Murphi models of the protocol and the bank pipeline |
-| doc/ | specification, interface, microarchitecture, protocol models, design review |
+| doc/ | specification, interface, microarchitecture, protocol models, design review, integration notes |
 | flow/ | synthesis settings, constraints and the Tcl stages of each level |
 | scripts/ | the project's own checks (floorplan, utilization, SLVT share) |
 | signoff/ | sign-off configurations, locked limits and the open items |
