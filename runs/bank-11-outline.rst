@@ -71,7 +71,28 @@ resources, and the detailed router ended clean after five iterations in 39 minut
 
 A sign-off run without ``--record`` on this database passed every check but
 ``record``, whose figures were those of the 49% bank (die 16,271 against 14,977 um2,
-core 15,993 against 14,710 um2); setup +19.2 ps, hold +10.3 ps, 19.1 mW. The same
-database was not signed off with ``--record``, because the scripts changed after it
-for the top (scan enable plan, scan chains after the tree, regions found by query);
-the bank is built again with them before its recorded sign-off.
+core 15,993 against 14,710 um2).
+
+The scripts then changed for the top (the scan enable planned at detailed placement,
+the chains stitched again after the tree, the clock regions found by query, a level's
+own repair options at placement), all in code that the bank does not take. The bank
+was built again from detailed placement with them, on 8 threads, and every stage gave
+the same figures as before, to the picosecond:
+
+.. code-block:: text
+
+   after repair: slow setup 17.413181 ps, hold 34.823978 ps
+   routed: fast setup 97.784889 ps, hold 10.333248 ps
+   eco: 0 corner sides miss, no repair round
+
+Its full sign-off, with ``--record``, passed:
+
+.. code-block:: text
+
+   figures: ... die_area_um2=14977 core_area_um2=14710 cell_area_um2=2170 ... power_mw=19.108 period_ns=1.111 setup_slack_ns=0.019199 hold_slack_ns=0.010333
+   SIGNOFF PASS hnsf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the same database pass: utilization 53.3% (52% to 54%)
+and the floorplan check, die 14,977 um2 against the goal of 14,700 to 15,350 um2. The
+IR maps drawn from that run's voltages (``make ir-maps-bank``) give 0.29% on ``VDD``
+and 0.39% on ``VSS`` against the bank's 0.6% share.
