@@ -48,3 +48,6 @@ bank-11-outline,hnsf_bank,signoff (without --record; all checks but record pass)
 top-17-tree,hnsf_top,eco (stopped in its detailed route: 4261 nets routed again; 19542 violations after the first pass),,,,,19542,,
 top-18-trial,hnsf_top,detail_place (300.8 x 300.2 um die; scan enable planned; placed bank views),22.7,0.0,,,,,
 bank-11-outline,hnsf_bank,signoff (rebuilt with the top's scripts; --record),19.2,0.0,10.3,0,0,7840,13665
+top-18-outline,hnsf_top,detail_place (53% banks; 300.8 x 300.2 um die),19.9,0.0,,,,,
+top-18-outline,hnsf_top,cts (after repair; 1386 hold buffers; chains stitched by clock net),-5.6,,11.7,,,,
+top-18-outline,hnsf_top,global_route (after repair),-23.8,,7.9,0,,,
