@@ -96,3 +96,22 @@ The project's own checks on the same database pass: utilization 53.3% (52% to 54
 and the floorplan check, die 14,977 um2 against the goal of 14,700 to 15,350 um2. The
 IR maps drawn from that run's voltages (``make ir-maps-bank``) give 0.29% on ``VDD``
 and 0.39% on ``VSS`` against the bank's 0.6% share.
+
+Since the routed bank needs no eco round, the round was run once end to end on a copy
+of its routed database, from a scratch checkout whose bank settings asked for 14 ps of
+hold margin in place of 8 ps, on 4 threads. Every step of the round ran: the constant
+nets (none over 50 um), repair of slew and capacitance, the scan-enable step (no net
+over 270 ps), setup and hold repair, and the detailed route of every signal net along
+the updated guides:
+
+.. code-block:: text
+
+   scan-enable nets buffered: 0
+   [INFO RSZ-0032] Inserted 51 hold buffers.
+   eco: 67 cells added, moved or resized, 15831 of 15831 signal nets routed again
+   router violations: 0
+   after the eco: slow setup 21.763924 ps, hold 35.499035 ps
+   after the eco: fast setup 99.292351 ps, hold 13.66858 ps
+
+The router ended clean after six iterations in 48 minutes (5,641 violations after the
+first). That copy was not signed off and is not the hand-off database.

@@ -136,8 +136,9 @@ Besides those:
   registers (its minimum, 226.7 ps at the slow corner, is a bank pin's).
 - The eco round has not yet run end to end on a routed top: top-17's was stopped in its
   detailed route (4,261 nets routed again, 19,542 violations after the first pass).
-  On the bank it was run once on a copy with a hold margin of 14 ps in place of 8, since
-  the routed bank needed no round (see runs/bank-11-outline.rst).
+  On the bank it ran end to end once on a copy with a hold margin of 14 ps in place of
+  8 ps, since the routed bank needs no round: 51 hold buffers, every net routed again
+  with no violation, hold +13.7 ps (runs/bank-11-outline.rst).
 - The top's IR drop: the new M8 and M9 grid (2.0 um straps 1.0 um apart, M8's switched
   straps over the banks only) is not yet through sign-off; an own static-drop model put
   it at about 1.5%, 1.3% and 1.4% on VDD, VDD_SW and VSS on the previous outline.
