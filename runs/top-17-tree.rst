@@ -148,3 +148,19 @@ No layer overflows (M2 44.3%, M3 36.5% of capacity), and no antenna violation is
 found. Setup is 43.7 ps better than top-16's after the same stage (-59.9 ps), hold as
 good at both corners. The detailed route started on this database; its result, the ECO
 round and the sign-off run are not part of this record.
+
+The eco round on top-17's routed database (the session's first run of the round's new
+steps on a routed top) read the routed parasitics without an STA-1652 warning, split
+four constant nets of over 50 um, sized for setup, buffered the far loads of the
+scan-enable nets that read 270 to 330 ps, and inserted 121 hold buffers:
+
+.. code-block:: text
+
+   eco: 4 constant nets longer than 50 um given a tie cell at each load
+   scan enable net13388: 327.2 ps at its far pins, 12 of 24 loads behind a buffer at (193.5, 245.8)
+   [INFO RSZ-0032] Inserted 121 hold buffers.
+   eco: 1012 cells added, moved or resized, 4261 of 55222 signal nets routed again
+
+Its detailed route of the 4,261 nets ended its first pass with 19,542 violations and
+was stopped in its second pass after more than an hour, to give the machine to the
+top on the new bank (top-18). The round's timing after routing is not known.
