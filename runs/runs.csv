@@ -52,3 +52,5 @@ top-18-outline,hnsf_top,detail_place (53% banks; 300.8 x 300.2 um die),19.9,0.0,
 top-18-outline,hnsf_top,cts (after repair; 1386 hold buffers; chains stitched by clock net),-5.6,,11.7,,,,
 top-18-outline,hnsf_top,global_route (after repair),-23.8,,7.9,0,,,
 bank-11-outline,hnsf_bank,eco (forced round on a copy; hold margin 14 ps; 51 hold buffers; full reroute),21.8,0.0,13.7,0,0,,
+top-18-trial-feed,hnsf_top,global_route (after repair; raised-gate copies fed from a copy of the buffer ahead; not taken),-25.7,,7.2,0,,,
+top-18-outline,hnsf_top,detail_route (first pass; running),,,,,21655,,

@@ -107,5 +107,41 @@ one net: a tie cell in the transaction table that drives 79 entry and victim inp
 about 100 um. The eco round gives each load of a long constant net a tie cell of its
 own; that is not yet done before routing.
 
-Not done in this run: detailed routing (started after this record), the eco round,
-sign-off, flat timing and the IR drop of the new grid through sign-off.
+A diagnosis of the tree on the global-route database found that the arrivals above
+counted the 730 clock-gate copies as registers. Without them, the strip's ungated
+registers come at 415 to 467 ps and the gated ones at 411 to 479 ps, a spread of 68 ps.
+The largest term on the failing path (24 of its 38 ps of skew) is on the west side of
+the strip, where the step that copies tree buffers for raised gates fed the copies from
+the net ahead and left its buffer driving 15 and 16 loads where the builder had put 4
+to 6. Upsizing those eleven buffers in memory gave -16.4 ps at global route. A trial
+of the tree stage from the same placement, with each group of copies fed from a copy of
+the buffer ahead instead, was judged at global route and not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-18
+     - trial: copies on a copy of the buffer ahead
+   * - after the tree's repair, setup (slow), hold (fast)
+     - -5.6 ps, +11.7 ps
+     - -8.5 ps, +11.4 ps
+   * - hold buffers of the tree's repair
+     - 1,386
+     - 1,556
+   * - global route after repair, setup (slow), hold (fast)
+     - -23.8 ps, +7.9 ps
+     - -25.7 ps, +7.2 ps
+   * - worst path's launch and capture clock (slow)
+     - 454.6 ps, 363.6 ps
+     - 455.6 ps, 375.6 ps
+
+The capture came 12 ps later, but the launch, a REQ flit register behind a gate copy
+that drives 17 registers, stayed 30 ps after the mean, and the data path came out
+longer. The gate copies' own delay (33 ps at up to 8 registers, 44 to 52 ps at 16 to
+20) and the level at which each gate is hung are the terms left.
+
+The detailed route of top-18 was started after global route; its first pass ended with
+21,655 violations (top-17: 22,767). Not done in this run: the rest of the detailed
+route, the eco round, sign-off, flat timing and the IR drop of the new grid through
+sign-off.
