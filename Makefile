@@ -26,8 +26,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)
 stamp = mkdir -p $(@D) && { sha256sum $1; echo '$2'; } | sha256sum >$@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The top's stages from the clock tree on run once the bank is routed, with
+# nothing beside them, at a thread count of their own. A stage repeats
+# exactly only at the same count.
+TOP_CLOSURE_THREADS := 12
+CLOSURE_STAGES := cts check_stage global_route detail_route extract eco final
+stage_threads = $(if $(and $(filter hnsf_top,$*),$(filter $1,$(CLOSURE_STAGES))),$(TOP_CLOSURE_THREADS),$(THREADS))
 stage = mkdir -p $(BUILD)/$*/logs && LEVEL=$* BUILD_DIR=$(BUILD)/$* \
-  $(OPENROAD) -log $(BUILD)/$*/logs/$1.log flow/common/$1.tcl
+  openroad -exit -no_init -no_splash -threads $(call stage_threads,$1) -log $(BUILD)/$*/logs/$1.log flow/common/$1.tcl
 
 COMMON_TCL := flow/common/setup.tcl
 LEVELS := hnsf_bank hnsf_top
@@ -325,6 +331,45 @@ top-routed-picture: $(TOP)/routed.png
 # the whole sign-off of the routed top, on the same bank views
 top-signoff: $(TOP)/final.gds
 	signoff run signoff/hnsf_top.toml -j 6 --record --out $(BUILD)/signoff/top-full -D bank_views=$(BANK_VIEW_DIR)
+
+# Every view that chip integration takes, for both levels, from the final
+# databases: GDS, LEF, netlist, SPEF at each corner and SDC for each mode; the
+# bank's Liberty at each corner; the top's UPF and bump map. The IR maps of
+# both levels are drawn from the sign-off runs (make ir-maps-bank ir-maps-top).
+RELEASE := $(BUILD)/release
+MODES := func shift
+SPEF_CORNERS := slow typical fast
+handoff_sdc = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 VIEW=$2 HANDOFF_DIR=$(RELEASE)/$1 \
+  $(OPENROAD) -log $(BUILD)/$1/logs/release_$2.log flow/common/handoff.tcl
+
+define release_level
+$(RELEASE)/$1/$1.gds: $(BUILD)/$1/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+$(RELEASE)/$1/$1.v: $(BUILD)/$1/final.odb
+	mkdir -p $$(@D) && cp $(BUILD)/$1/final.v $$@
+$(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef): $(RELEASE)/$1/$1_%.spef: $(BUILD)/$1/final.odb
+	mkdir -p $$(@D) && cp $(BUILD)/$1/final_$$*.spef $$@
+$(foreach mode,$(MODES),$(RELEASE)/$1/$1_$(mode).sdc): $(RELEASE)/$1/$1_%.sdc: $(BUILD)/$1/final.odb flow/common/handoff.tcl flow/$1/$$*.sdc
+	$$(call handoff_sdc,$1,$$*)
+RELEASE_FILES += $(RELEASE)/$1/$1.gds $(RELEASE)/$1/$1.v \
+  $(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef) $(foreach mode,$(MODES),$(RELEASE)/$1/$1_$(mode).sdc)
+endef
+$(foreach level,$(LEVELS),$(eval $(call release_level,$(level))))
+
+# the bank's abstract and Liberty are its routed hand-off views, which the top closes on
+$(RELEASE)/hnsf_bank/%: $(HANDOFF)/%
+	mkdir -p $(@D) && cp $< $@
+$(RELEASE)/hnsf_top/hnsf_top.lef: $(TOP)/final.odb flow/common/handoff.tcl
+	$(call handoff_sdc,hnsf_top,lef)
+$(RELEASE)/hnsf_top/%: flow/hnsf_top/%
+	mkdir -p $(@D) && cp $< $@
+RELEASE_FILES += $(RELEASE)/hnsf_bank/hnsf_bank.lef $(foreach corner,slow typical fast,$(RELEASE)/hnsf_bank/hnsf_bank_$(corner).lib) \
+  $(RELEASE)/hnsf_top/hnsf_top.lef $(RELEASE)/hnsf_top/hnsf_top.upf $(RELEASE)/hnsf_top/bumps.csv
+
+.PHONY: handoff
+handoff: $(RELEASE_FILES)
+	cd $(RELEASE) && find . -type f | sort | xargs sha256sum >MANIFEST
+	@echo "hand-off views in $(RELEASE):" && cat $(RELEASE)/MANIFEST
 
 # continuous integration: the bank through global placement and its checks
 .PHONY: flow-ci

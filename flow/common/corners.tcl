@@ -116,13 +116,16 @@ proc extract_corners {prefix} {
 
 # Insertion delay and spread of the core clock's registers, and each way's
 # clock. With both corners loaded the latest arrival is the slow corner's and
-# the earliest the fast corner's.
+# the earliest the fast corner's. The banks' clock pins are left out of the
+# registers' figures: their feeds are timed against the bank views' own
+# latency and listed apart.
 proc clock_figures {path} {
   set figures [open $path w]
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     set times {}
     foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} continue
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {$master eq $::macro_master || ([info exists ::bank_master] && $master eq $::bank_master)} continue
       lappend times [get_property $pin $property]
     }
     set times [lsort -real $times]
@@ -138,4 +141,88 @@ proc clock_figures {path} {
 proc routing_layers {} {
   global min_routing_layer max_routing_layer clock_min_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+}
+
+# the value of a net that a tie cell drives through inverters and buffers
+proc constant_value {net} {
+  global kit
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $kit(TIEHI_CELL_AND_PORT) 0]} {
+      return 1
+    } elseif {$master eq [lindex $kit(TIELO_CELL_AND_PORT) 0]} {
+      return 0
+    } elseif {[regexp {^(INV|BUF)} $master -> kind] && [$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
+      set value [constant_value [[$inst findITerm A] getNet]]
+      if {$value eq ""} {
+        return ""
+      }
+      return [expr {$kind eq "INV" ? !$value : $value}]
+    }
+  }
+  return ""
+}
+
+# A constant net is left alone by repair_design, and one such net at the top
+# (a bank request id bit that the table's depth holds at zero) ran 1.2 ns of
+# slew to the four banks. Each load of a constant net longer than 50 um gets
+# a tie cell of its own instead.
+proc split_constant_nets {block} {
+  global kit
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [um 50.0]} continue
+    set value [constant_value $net]
+    if {$value eq ""} continue
+    lassign [expr {$value ? $kit(TIEHI_CELL_AND_PORT) : $kit(TIELO_CELL_AND_PORT)}] tie_cell tie_port
+    set tie_master [[ord::get_db] findMaster $tie_cell]
+    set index 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set name [$net getName]_tie$index
+      set tie [odb::dbInst_create $block $tie_master $name]
+      set box [$load getBBox]
+      $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block $name]
+      [$tie findITerm $tie_port] connect $tie_net
+      $load disconnect
+      $load connect $tie_net
+      incr index
+    }
+    remove_unloaded $net
+    incr split
+  }
+  puts "$split constant nets longer than 50 um given a tie cell at each load"
+}
+
+# a net left with its driver alone goes, with the inverter, buffer or tie
+# cell that drives it, and so on up its input
+proc remove_unloaded {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]]} return
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^(INV|BUF|TIE)} [[$inst getMaster] getName]]} return
+  set input [$inst findITerm A]
+  set upstream [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$upstream ne "NULL"} {
+    remove_unloaded $upstream
+  }
 }

@@ -789,6 +789,12 @@ if {[info exists restitch_by_clock] && $restitch_by_clock} {
   puts "scan link buffers removed: $removed"
 }
 
+# Constant nets split before routing, where a level asks for it: repair
+# leaves them alone, and top-18's table had a tie cell driving 79 loads with
+# 483 ps of slew at global route.
+if {[info exists split_constants_at_tree] && $split_constants_at_tree} {
+  split_constant_nets $block
+}
 detailed_placement
 # the port delays follow the registers' mean arrival, which the regions'
 # balance and the blocks' feeds have moved

@@ -30,13 +30,19 @@ set block_clock_step_um 100.0
 # ahead of the ungated registers (gating checks to -345.6 ps, runs/top-09).
 # Each gate is split into copies of at most 20 registers within 30 um, in a
 # size that drives them without a tree of its own.
-set gate_sink_limit 20
+# At 20 registers an ICGx4 copy took 44 to 52 ps at the slow corner, against
+# 33 ps at 8 or fewer, and the copies at the far end of the spread set the
+# worst setup path of top-18 (-23.8 ps at global route). At 12 the tree's
+# repair ended at +13.5 ps on the same placement (runs/top-19).
+set gate_sink_limit 12
 set gate_sink_span_um 30
 set gate_copy_master ICGx4_ASAP7_75t_L
 # the gates raised onto one tree net, beyond which the net's buffer is copied
 set raised_gate_limit 8
 # scan links taken one clock net at a time once the tree is built
 set restitch_by_clock 1
+# constant nets given a tie cell at each far load before routing
+set split_constants_at_tree 1
 
 # The registers lie in the north strip and the channels between the banks.
 # One H-tree over the die put its branch points in the vertical channel and
