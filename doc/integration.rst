@@ -8,10 +8,13 @@ sequencer, the isolation clamps and the register ring stand in a strip along the
 edge on the always-on supply ``VDD``. The mesh router of the tile connects on the north
 edge, and the register ring, the power manager and scan connect on the west edge. What
 is seen at the ports is defined in :doc:`interface`, and the floorplan and grid are
-derived in :doc:`specification`.
+derived in :doc:`specification`. Layout figures below name the run that made them, and
+the records of those runs are in ``runs/``.
 
 Outline
 -------
+
+The outline is that of top-18, the top floorplanned on the 53% bank.
 
 .. list-table::
    :header-rows: 1
@@ -19,13 +22,13 @@ Outline
    * - item
      - value
    * - die
-     - 300.834 x 300.24 um, with the core on the die
+     - 300.834 x 300.24 um (90,322 um2), with the core on the die
    * - bank group
      - 2x2, all at R0, flush with the south, west and east edges, 219.328 um high
    * - channels between the banks
      - 11.934 um (vertical) and 11.968 um (horizontal)
    * - north strip
-     - 80.9 um, the rest of the die above the bank group
+     - 80.912 um, the rest of the die above the bank group
    * - routing
      - M1 to M7 for signals, M8 and M9 for the supply grid alone
 
@@ -53,32 +56,36 @@ Outline
      - lower east
      - 156.384, 0
 
-The east banks start on a common multiple of the M5 pitch and the placement site, and
-the upper banks on a multiple of the M6 pitch, so that the banks' pins and free tracks
-fall on the top's tracks. The two line-buffer SRAMs (``fakeram7_64x256``) stand at the
-east end of the strip under the DAT pins. Each bank's clamps are placed in a 6.48 um
-band above its north edge, which is the south edge of the strip for the upper banks and
-the horizontal channel for the lower ones.
+The east banks start on a common multiple of the M5 pitch and the placement site
+(0.432 um), and the upper banks on a multiple of the M6 pitch (0.064 um), so that the
+banks' pins and free tracks fall on the top's tracks. The two line-buffer SRAMs
+(``fakeram7_64x256``) stand at the east end of the strip under the DAT pins. Each bank's
+clamps are placed in a 6.48 um band above its north edge, which is the south edge of the
+strip for the upper banks and the horizontal channel for the lower ones.
 
-The nets between a bank output and its clamp carry no buffer and are marked do-not-touch
-in the database. A chip-level repair or ECO must leave them so, because a buffer there
-is an always-on cell whose input floats while the banks are off.
+The 480 nets between the bank outputs and their clamps carry no buffer and are marked
+do-not-touch in the database. A chip-level repair or ECO must leave them so, because a
+buffer there is an always-on cell whose input floats while the banks are off.
 
 Bank abstract
 -------------
 
-The bank is 144.45 x 103.68 um with its core 0.54 um inside the die. It uses M1 to M6
-and holds eight ``fakeram_256x64`` in four columns of two. All of its signal pins stand
-on the north edge on M5, from west to east in data-flow order: the request, then clock,
-reset, scan, clear sweep and BIST, then the response.
+The bank, as built in bank-11, is 144.45 x 103.68 um with its core 0.54 um inside the
+die. It uses M1 to M6 and holds eight ``fakeram_256x64`` in four columns of two. All 210
+of its signal pins stand on the north edge on M5, from west to east in data-flow order:
+the request, then clock, reset, scan, clear sweep and BIST, then the response. The
+abstract (``hnsf_bank.lef``) is written by ``flow/hnsf_bank/abstract.tcl``.
 
-Every third M6 track over the whole bank is kept free of bank wiring, except where one
-of the bank's own M6 supply straps stands on it. The abstract blocks every layer that
-the bank uses, but M6 only in bands between the free tracks, so the top's buses can
-cross the banks east to west on those tracks. The bands carry the M6 wire width as their
-design-rule width (``DESIGNRULEWIDTH``), so the router keeps the plain M6 spacing to
-them. The lower banks' buses run north on M7 over the upper banks and through the
-vertical channel.
+M6 runs east to west in the bank. Every third M6 track (one every 0.192 um) over the
+whole bank is kept free of bank wiring (``reserved_track_period`` in
+``flow/hnsf_bank/settings.tcl``), except where one of the bank's own M6 supply straps
+stands on it. The abstract blocks every layer that the bank uses, but M6 only in bands
+between the free tracks, so the top's buses can cross the banks east to west on those
+tracks. The bands carry the M6 wire width as their design-rule width
+(``DESIGNRULEWIDTH``), so the router keeps the plain M6 spacing to them and not the
+wide-metal spacing. The bank does not use M7. Over the banks the top's M7 carries its
+supply straps and the lower banks' buses, which run north over the upper banks and
+through the vertical channel.
 
 The bank's supply pins are its M6 straps of ``VDD`` and ``VSS`` (0.288 um wide, 5.4 um
 pitch). The top's M7 straps land ``VDD_SW`` and ``VSS`` on them, and the bank's ``VDD``
@@ -107,8 +114,8 @@ Pins
 
 Pins stand one to a track, spread evenly over the free tracks. On the north edge the
 tracks under each pair of M5 supply straps, and within the wide-metal spacing and one
-pitch of them, take no pin. The north pins stop short of the line-buffer SRAMs, which
-leave no rows for port buffers under them.
+pitch of them, take no pin. The north pins stop 2 um short of the line-buffer SRAMs,
+which leave no rows for port buffers under them.
 
 Supplies and bumps
 ------------------
@@ -129,10 +136,15 @@ Supplies and bumps
      - both
      - always present
 
-The bumps stand on a 50 um grid, six columns by six rows centred on the die, with pads
-of 16 um. Supply and ground alternate along every row and column. A supply bump whose
-pad lies wholly over the bank group is ``VDD_SW``, and the others are ``VDD``. The bump
-map (``flow/hnsf_top/bumps.csv``) gives the name, net, centre and pad of every bump.
+The bumps stand on a 50 um grid with pads of 16 um, as many columns and rows as the die
+holds (six by six), centred on the die. Supply and ground alternate along every row and
+column. A supply bump whose pad lies wholly over the bank group is ``VDD_SW``, and the
+others are ``VDD``. The bump map ``flow/hnsf_top/bumps.csv`` gives the name, net, centre
+and pad of every bump. It is generated by ``scripts/bump_map.py`` from the outline in
+``flow/hnsf_top/settings.tcl``, together with the sign-off supply sources in
+``signoff/hnsf_top.power.toml``, and ``--check`` compares both files with what the
+script would write. The floorplan stops when the die differs from the one that the map
+was drawn for.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +209,12 @@ The strategies ``ISO_BANK0`` to ``ISO_BANK3`` describe the isolation of the bank
 outputs, clamped to 0 in the parent on the always-on supply, with
 ``u_clamp<k>/clamp_en`` active high. That isolation is already in the RTL and the
 netlist. Each ``hnsf_bank_clamp`` places an AND gate with the inverted clamp enable on
-every output bit of its bank, 480 bits in all, and holds its enable in a flop of its
-own, which the power sequencer drives. No tool is to insert isolation cells for these
-strategies. Bank inputs need no isolation, because the always-on side drives them, and
-the banks are held in reset by the sequencer while they are off.
+every output bit of its bank (120 bits, 480 in all), and holds its enable in a flop of
+its own, loaded from the power sequencer at the same edge as the sequencer's copy. No
+tool is to insert isolation cells for these strategies. Bank inputs need no isolation,
+because the always-on side drives them, and the banks are held in reset by the sequencer
+while they are off. ``netsim-clamp`` (:doc:`netlist_checks`) shows on the netlist that
+every bank output reaches only clamp cells.
 
 The UPF has no switch cell, retention or level-shifter strategy, and both levels are
 timed at the same corners, so ``VDD_SW`` must be at the voltage of ``VDD`` when it is
@@ -234,8 +248,8 @@ handshake", with the chip's side added.
        ``pm_filtered`` low
    * - power-up
      - brings ``VDD_SW`` up, then lowers ``pm_off_req`` and holds ``pm_flush_done`` low
-     - holds the bank reset for 16 cycles, opens the clamps, clears every bank (256
-       cycles, the four banks together) and enters tracking mode
+     - holds the bank reset for 16 cycles, opens the clamps, releases the bank reset,
+       clears every bank (the four banks together) and enters tracking mode
    * - flush permission
      -
      - lowers ``pm_off_ack`` (and raises ``STATUS`` bit 8) no earlier than the third
@@ -254,6 +268,53 @@ handshake", with the chip's side added.
    * - off
      - removes ``VDD_SW``
      - broadcast mode
+
+The power sequencer (``hnsf_pwr_seq``) gives the edge counts below. Edge 0 is the edge
+that samples the change of ``pm_off_req``, with no bank operation in flight and, for
+the power-up, no transaction that skipped its bank pass. A bank operation in flight
+delays the power-down until its response is back, and a skipped transaction delays the
+fall of ``pm_off_ack`` until it is complete.
+
+.. list-table:: Power-up, from the edge that samples ``pm_off_req`` low
+   :header-rows: 1
+
+   * - edge
+     - node
+   * - 1
+     - hold begins: bank reset asserted, clamps closed
+   * - 17
+     - clamps open, after 16 cycles of hold
+   * - 18
+     - bank reset released
+   * - 20
+     - clear sweep started in all four banks
+   * - 277
+     - clear sweep done (256 edges after the banks sample the start)
+   * - 279
+     - tracking mode, dispatch enabled
+   * - 282
+     - ``STATUS`` bit 8 (flush may start)
+   * - 283
+     - ``pm_off_ack`` falls
+   * - F + 1
+     - filtered mode and ``pm_filtered`` high, where F is the edge that samples
+       ``pm_flush_done`` high after it has been seen low
+
+.. list-table:: Power-down, from the edge that samples ``pm_off_req`` high
+   :header-rows: 1
+
+   * - edge
+     - node
+   * - 1
+     - dispatch stops, and operations already dispatched complete in their banks
+   * - 4
+     - broadcast mode, ``pm_filtered`` low
+   * - 5
+     - clamps closed
+   * - 6
+     - bank reset asserted
+   * - 7
+     - ``pm_off_ack`` high, after which ``VDD_SW`` may be removed
 
 ``pm_off_req`` may change again only after ``pm_off_ack`` has followed it. When
 ``pm_off_req`` is high at reset, the node stays off in broadcast mode. A power-down
@@ -286,17 +347,20 @@ Clocks and resets
      - 10 ns (100 MHz)
      - register ring, asynchronous to ``clk``
    * - both, in scan shift
-     - as ``ring_clk``
+     - 10 ns
      - every chain
 
 Setup is timed at SS, 0.63 V and 100 C, and hold also at FF, with 5% OCV on cells and
 nets and an uncertainty of 30 ps for setup and 8 ps for hold on both clocks. The block
-builds its own clock trees from the ``clk`` port and clocks the banks from them. Its
-insertion delay from the port to its registers is a figure of the top's sign-off run
-(the clock latency) and of flat timing over both levels. The chip's clock tree must
-balance the mesh partner's registers against it, because the port budgets count from the
-clock at the block's registers. Every crossing between ``clk`` and ``ring_clk`` inside
-the block uses two-flop synchronizers behind request and acknowledge handshakes.
+builds its own clock trees from the ``clk`` port: one for the north strip, one for each
+channel between the banks, and a repeater chain from the port to each bank's clock pin
+(:doc:`specification`, "Clock distribution"). Its insertion delay from the port to its
+registers is a figure of the top's sign-off run (the clock latency) and of flat timing
+over both levels. The routed top's figures are in the README's targets table. The chip's
+clock tree must balance the mesh partner's registers against that delay, because the
+port budgets count from the clock at the block's registers. Every crossing between
+``clk`` and ``ring_clk`` inside the block uses two-flop synchronizers behind request and
+acknowledge handshakes, bounded to 1.111 ns in the constraints (10 ns in shift).
 
 ``rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released through a
 two-flop synchronizer each. No port accepts a transfer while the logic behind it is in
@@ -331,12 +395,12 @@ requests. The full rules are in :doc:`interface`, "Resets".
 Port timing
 -----------
 
-Each budget below is the share of the path outside the block. It counts from the mean
-clock arrival at the block's registers on the port's clock, at each corner. Before the
-clock tree is built that is the ideal edge, and after it the arrival at the register
-nearest the mean. The same figure applies to inputs and outputs, and the minimum delay
-is 0 for hold. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R``, and outputs drive
-10 fF.
+Each budget below is the share of the path outside the block, from
+``flow/hnsf_top/func.sdc`` and ``shift.sdc``. It counts from the mean clock arrival at
+the block's registers on the port's clock, at each corner. Before the clock tree is
+built that is the ideal edge, and after it the arrival at the register nearest the mean.
+The same figure applies to inputs and outputs, and the minimum delay is 0 for hold.
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R``, and outputs drive 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +423,8 @@ is 0 for hold. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R``, and output
      - 5 ns
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous
-     - release within one ``clk`` period of the synchronizers, no hold check
+     - release within one ``clk`` period of the synchronizers (one shift period in
+       shift), no hold check
    * - ``scan_en``
      - none
      - constant in each mode (low in functional mode, high in scan shift)
@@ -458,7 +523,7 @@ count decremented.
 Field positions and reset values are in :doc:`interface`, "Register ring". A write
 takes effect in the core within 16 ``ring_clk`` cycles, and ``STATUS`` and the error log
 follow the core within the same bound. ``NODE_ID`` must be written with the tile's mesh
-node ID after the ring reset.
+node ID after the ring reset and before traffic starts.
 
 Memory BIST runs March C- on all 34 SRAMs and is started and read through the ring:
 
@@ -471,91 +536,96 @@ Memory BIST runs March C- on all 34 SRAMs and is started and read through the ri
    ``BIST_FAIL2``.
 
 The banks and the line buffer start together. A bank's test takes 2,561 cycles, and
-the line buffer's 1,282 cycles when the engine writes no line meanwhile. An accepted
-BIST uses up the broadcast request, and the node then leaves broadcast mode as
-described under the handshake.
+the line buffer's 1,282 cycles when the engine writes no line meanwhile. Requests that
+arrive during the test are served in broadcast mode, and their reads from the line
+buffer wait for its test to end. An accepted BIST uses up the broadcast request, and
+the node then leaves broadcast mode through a clear sweep (256 cycles) and tracking
+mode, as under the handshake.
 
 IR-drop budget
 --------------
 
 The specification's static drop limit of 3% at 1.25 times the peak load is 2.4% at the
 peak workload, since static drop is linear in load. The drops of the two levels add on
-``VDD_SW`` and ``VSS``, so the limit is shared between them.
+``VDD_SW`` and ``VSS``, so the limit is shared between them, and each level's sign-off
+limit (``ir_drop_pct`` in ``signoff/<level>.limits.toml``) is its share.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - nets
-     - static drop at the peak workload
+     - share, static drop at the peak workload
+     - measured
    * - ``hnsf_bank``
-     - ``VDD``, ``VSS``
+     - ``VDD`` (the top's ``VDD_SW``), ``VSS``
      - 0.6%
+     - 0.29% and 0.39% (bank-11 sign-off run)
    * - ``hnsf_top``
      - ``VDD``, ``VDD_SW``, ``VSS``
      - 1.8%
+     - the routed top's figures are in the README's targets table
 
 The peak workload is back-to-back stash and snoop traffic, with every bank updating on
 alternate cycles and the line buffer busy every cycle. The top's sign-off takes it from
 the peak phase of the top bench's workload run. Each SRAM is counted at about 2.5 mW at
-one access per cycle (estimate). The measured drops are those of each level's sign-off
-run, and the IR maps are drawn from it against the kit's nominal 0.7 V.
+one access per cycle (estimate). The IR maps are drawn from each level's sign-off run
+against the kit's nominal 0.7 V (``make ir-maps-bank``, ``make ir-maps-top``).
 
 Hand-off views
 --------------
 
-The views are built by make from the checkout. The top's layout stages read the
-routed bank's hand-off views, and the bank's placed views serve the top's synthesis,
-placement and CI.
+``make handoff`` writes every view that chip integration takes from the two levels'
+final databases into ``build/release``, one folder a level, with a ``MANIFEST`` of
+SHA-256 sums over the whole tree.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - files
-     - target
-   * - bank abstract
-     - ``build/hnsf_bank/handoff/hnsf_bank.lef``
-     - ``make bank-handoff``
-   * - bank Liberty
-     - ``build/hnsf_bank/handoff/hnsf_bank_{slow,typical,fast}.lib``
-     - ``make bank-handoff``
-   * - bank GDS
-     - ``build/hnsf_bank/final.gds``, copied to ``build/hnsf_bank/handoff/``
-     - ``make bank-gds``, ``make bank-handoff``
-   * - bank netlist, DEF, SDC, SPEF
-     - ``build/hnsf_bank/final.v``, ``final.def``, ``final.sdc``,
-       ``final_{slow,typical,fast}.spef``
-     - ``make bank-final``
-   * - bank placed views
-     - ``build/hnsf_bank/views/`` (LEF, Liberty, port list ``hnsf_bank_stub.v``)
-     - ``make bank-views``
-   * - top GDS
-     - ``build/hnsf_top/final.gds``, with the bank's GDS merged in
-     - ``make top-gds``
-   * - top netlist, DEF, SDC, SPEF
-     - ``build/hnsf_top/final.v``, ``final.def``, ``final.sdc``,
-       ``final_{slow,typical,fast}.spef``
-     - ``make top-final``
-   * - UPF
-     - ``flow/hnsf_top/hnsf_top.upf``
-     - source file
-   * - bump map
-     - ``flow/hnsf_top/bumps.csv``, with the sign-off supply sources in
-       ``signoff/hnsf_top.power.toml``
-     - ``python3 scripts/bump_map.py`` (``--check`` compares)
-   * - IR maps
-     - ``runs/hnsf_bank_ir_<net>.png``, ``runs/hnsf_top_ir_<net>.png``
-     - ``make ir-maps-bank``, ``make ir-maps-top`` after ``make bank-signoff`` and
-       ``make top-signoff``
+     - ``build/release/hnsf_bank/``
+     - ``build/release/hnsf_top/``
+   * - GDS
+     - ``hnsf_bank.gds``
+     - ``hnsf_top.gds``, with the bank's GDS merged in
+   * - LEF
+     - ``hnsf_bank.lef``, the abstract with the free M6 tracks
+     - ``hnsf_top.lef``
+   * - netlist
+     - ``hnsf_bank.v``
+     - ``hnsf_top.v``, the banks as instances of ``hnsf_bank``
+   * - SPEF
+     - ``hnsf_bank_{slow,typical,fast}.spef``
+     - ``hnsf_top_{slow,typical,fast}.spef``
+   * - SDC
+     - ``hnsf_bank_{func,shift}.sdc``
+     - ``hnsf_top_{func,shift}.sdc``
+   * - Liberty
+     - ``hnsf_bank_{slow,typical,fast}.lib``
+     -
+   * - power intent
+     -
+     - ``hnsf_top.upf``
+   * - bumps
+     -
+     - ``bumps.csv``
 
-The bank's Liberty views are written one corner a session, because a model written with
-several corners loaded takes the slow clock-to-output at every corner and hides hold at
-the top. They are written without port drivers, since the top counts its own, from the
-routed bank's extracted parasitics and built clock tree. The netlists leave out taps
-and fillers. ASAP7 has one set of extraction rules, so the three SPEF files hold the
-same parasitics. The Makefile builds no abstract or Liberty view of the top, so the
-chip times the block from its netlist, SPEF and SDC together with the bank's views.
+The bank's LEF and Liberty are its routed hand-off views (``make bank-handoff``), on
+which the top's layout from the clock tree on is closed. They are written one corner a
+session, because a model written with several corners loaded takes the slow
+clock-to-output at every corner and hides hold at the top, and without port drivers,
+since the top counts its own, from the routed bank's extracted parasitics and built
+clock tree. The SDC of each mode is written from the level's constraints with the clock
+tree propagated and ``scan_en`` held by the mode, as sign-off reads them. The netlists
+leave out taps and fillers. ASAP7 has one set of extraction rules, so the three SPEF
+files of a level hold the same parasitics. The top has no Liberty view, so the chip
+times the block from its netlist, SPEF and SDC together with the bank's views.
 
-The top is not signed off yet. Its open items are listed in the README under "Open
-items".
+The IR maps are not part of the release. They are the pictures committed in ``runs/``,
+drawn from the sign-off runs: ``hnsf_bank_ir_VDD.png`` and ``hnsf_bank_ir_VSS.png`` from
+the bank-11 sign-off run, and ``hnsf_top_ir_VDD.png``, ``hnsf_top_ir_VDD_SW.png`` and
+``hnsf_top_ir_VSS.png`` from the top-16 sign-off run, on the 49% bank and the earlier
+grid, until the routed top on the 53% bank is signed off.
+
+The top is not signed off yet, and no release has been built from a routed top on the
+53% bank. Its open items are listed in the README under "Open items".

@@ -529,9 +529,31 @@ Ordering on one address
      - the victim goes first; the request waits behind it
    * - a REQ flit on a line allocated one cycle earlier
      - the request waits behind it (no second cycle is needed to see it)
+   * - a cluster's request and a snoop of the same line to that cluster from another
+       transaction (request and snoop crossing)
+     - the cluster answers the snoop from the copy that it holds, without waiting for
+       its request. The request waits behind the snooping transaction and then runs in
+       full, bank pass included. An Evict then removes a presence bit that may already
+       be clear
    * - a WriteBackFull behind a snoop of its own line
      - the writer answers the snoop from its copy and later sends CopyBackWrData with
        Resp I
+   * - a CompAck still due from a cluster and a later transaction on the line
+     - no snoop or StashOffer of the line reaches that cluster before the CompAck has
+       arrived
+   * - a stash and a read of one line from another cluster
+     - the one sampled first runs first. A read behind an accepted stash snoops the
+       target once the target's CompAck has arrived, and a read behind a declined stash
+       misses and reads memory, after the stash's MemWriteAck
+   * - a request of the stash target on the stash's line
+     - the request waits behind the stash, the target must decline the offer, and the
+       request then reads the line from memory
+   * - a victim and a stash that waits for StashAccept or StashDecline
+     - the back-invalidation waits behind the stash. After a decline the stash's second
+       pass misses and changes nothing
+   * - a CompAck that matches both a line in the CompAck tracker and an entry still in
+       the table (same cluster and TxnID)
+     - the tracker's line, which is the older, takes it
    * - two requests on different lines of one bank
      - order of bank passes is free; responses to the bank's operations come back in
        the order of dispatch
@@ -559,7 +581,7 @@ next grant is made while the second beat is read.
 A requester with a flit ready is therefore granted after at most 2N - 1 grants to others,
 where N is the size of its own group. Counted in the cycles in which the channel's output
 stage can take a flit (link active and a credit held, and on DAT out no line-buffer write
-to the same SRAM), the wait is bounded as follows.
+to the same SRAM and no line-buffer test), the wait is bounded as follows.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +612,92 @@ already in the output registers then. Cycles without a credit add no flit, so th
 counts hold whatever the credits do. A MemRead carries the requester's TxnID instead of
 the transaction index, so it is matched to its read by the line address without
 PA[21:16]. Only one read of a line is past its snoops at a time.
+
+Concurrent events
+-----------------
+
+Besides the ordering on one address, these events can meet on a shared resource or in
+one cycle. Each is listed with what the node does, or with the statement that the order
+is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events meeting
+     - outcome
+   * - an operation that may allocate, and no free victim entry in its bank
+     - it waits for dispatch until an entry of its bank is free. Operations that cannot
+       allocate, and operations of other banks, go ahead of it
+   * - bank responses and skipped passes of different transactions
+     - order free
+   * - snoops and StashOffers of different transactions on SNP out
+     - order free. Each transaction sends one flit a turn, request entries and victim
+       entries take turns, and the first snoop of a transaction goes ahead of those in
+       turn
+   * - messages of different transactions on RSP out and DAT out
+     - as under Sharing of RSP and DAT out
+   * - messages of one transaction on RSP out and DAT out
+     - MemWrData leaves after its MemWrite, and StashData after the stash's Comp. Other
+       messages of one transaction on different channels leave in no fixed order
+   * - a line-buffer test and DAT out
+     - reads of the line buffer wait until the test of both SRAMs has ended. Lines
+       written during the test are kept
+   * - an inbound DAT flit that no transaction expects
+     - logged (kind 4), and no transaction acts on it. Its data is still written into
+       the line buffer at TxnID[5:0], over what that index holds
+   * - a REQ flit with no request entry free (a flit beyond the credits given)
+     - dropped and logged (kind 4)
+   * - an inbound flit while ``mesh_rxlinkactiveack`` is low
+     - ignored, and it counts against no credit
+   * - the partner lowers ``mesh_txlinkactiveack`` while flits wait
+     - the node's outbound credits are cleared. SNP and RSP flits wait in their output
+       registers, and a DAT beat already read from the line buffer waits in the node,
+       until the link is active again and a credit arrives
+   * - several error events in one cycle
+     - each is counted, in the order tag- or state-slice parity, presence parity, REQ,
+       bank response, RSP in, DAT in, and ``ERR_FIRST`` takes the first of them. Each of
+       these six sources holds up to three events that the log has not yet counted, and
+       an event beyond that is not counted
+   * - an error event and a clear of the log
+     - an event that reaches the log in the clear's own cycle is the first of the new
+       log. Which events fall before the clear is free within the 16 ``ring_clk``
+       cycles that the write takes to reach the core
+   * - ring reads during traffic
+     - no effect on the core. ``STATUS``, ``BIST_FAIL0`` to ``BIST_FAIL2`` and the log
+       show the core as it was up to 16 ``ring_clk`` cycles earlier
+   * - a ``NODE_ID`` write during traffic
+     - each REQ flit is checked against the copy in force when the engine takes it, so
+       flits near the write are checked against either value. A back-invalidation and a
+       victim's MemWrite carry the value in force when each flit is sent. ``NODE_ID`` is
+       meant to be written before traffic starts
+   * - two ``CTRL`` writes carried to the core by one transfer
+     - the core takes the last value of bit 0, and bits 1 and 2 of both writes as one
+       command. A broadcast request that is set and cleared within one transfer may
+       never take effect
+   * - a change to or from broadcast mode and transactions in flight
+     - each transaction takes the snoop set of the mode at its bank response, or at its
+       skipped pass (Flows)
+   * - a BIST start during traffic
+     - refused (``STATUS`` bit 6) unless the node is in broadcast mode by the request,
+       with the banks powered and no bank operation or transaction in flight. Requests
+       that arrive after an accepted start are served in broadcast mode
+   * - ``pm_off_req`` rising during traffic
+     - dispatch stops one edge after the edge that samples it. Operations already
+       dispatched complete in their banks, and transactions waiting for dispatch skip
+       their pass once broadcast mode is entered, 4 edges after that sample when the
+       banks are idle. Traffic goes on in broadcast mode
+   * - ``pm_off_req`` rising during a clear sweep or BIST
+     - the power-down waits for the sweep or BIST to end. A BIST start is refused while
+       ``pm_off_req`` is high
+   * - ``pm_off_req`` changed again before ``pm_off_ack`` has followed it
+     - not allowed. The node completes the step under way. A power-up runs on until
+       ``pm_off_ack`` falls (at once when it ends in broadcast mode), and the power-down
+       starts at the next edge. A power-down runs on until ``pm_off_ack`` rises, and
+       the power-up then starts at once
+   * - ``rst_n`` or ``ring_rst_n`` during traffic
+     - as under Resets
+   * - ``clr_start`` or ``bist_start`` and requests at a bank port
+     - as under Bank timing and Bank operations
 
 Bank ports
 ----------
@@ -895,7 +1003,8 @@ written, also for a read-only register. While the ring domain is in reset,
      - zero
 
 Error kinds: 1 tag- or state-slice parity, 2 presence-slice parity, 3 home-node
-mismatch, 4 protocol (a message that no transaction expects, which is dropped). Each
+mismatch, 4 protocol (a message that no transaction expects, on which no transaction
+acts). Each
 event counts once in ``ERR_COUNT``, and a bank response may give one event of kind 1,
 one of kind 2 and one of kind 4. ``ERR_FIRST`` takes its bank and set fields as follows.
 
@@ -912,7 +1021,8 @@ one of kind 2 and one of kind 4. ``ERR_FIRST`` takes its bank and set fields as 
      - a REQ flit whose PA[21:16] differs from ``NODE_ID``
      - PA[7:6] and PA[15:8]
    * - 4
-     - a REQ flit with an unknown opcode (not also logged as kind 3)
+     - a REQ flit with an unknown opcode, or one that finds no request entry free (not
+       also logged as kind 3)
      - PA[7:6] and PA[15:8]
    * - 4
      - a bank response that matches no operation in flight, or reports a victim with no

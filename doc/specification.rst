@@ -224,38 +224,78 @@ longest path, at about 650 ps before wire.
 Floorplan
 ---------
 
-The bank's size follows from its routed area. Synthesis gives 14,053 cells of
-1,807 um2, and scan, repair, the clock tree, taps and hold buffers bring the routed bank
-to about 2,160 um2 (15% more and 85 um2). Eight SRAMs of 16.72 x 42 um add 5,618 um2, so
-at 53% utilization the core is 143.37 x 102.60 um (1.4:1), 0.54 um inside a die of
-144.45 x 103.68 um (14,977 um2). The SRAMs stand in four columns of two. From west to
-east: column A mirrored (pins east), logic channel 1, column B (pins west), column C
-mirrored and back to back with B, logic channel 2, and column D (pins west). Ways 0 to 3
-face channel 1 and ways 4 to 7 channel 2, and each channel holds its four ways' compare
-and 4:1 pre-select. The final select, PLRU flops and port registers sit in a strip above
-the SRAM stacks, under the north-edge ports. Every third M6 track over the whole bank is
-kept free of bank wiring, so that the top's buses can cross the banks anywhere.
+The bank's size follows from its routed area. Synthesis of bank-11 gives 1,807 um2 of
+cells, and scan, repair, the clock tree, taps and hold buffers add 15% and 85 um2 in the
+routed bank (2,163 um2 planned, 2,170 um2 in the bank-11 sign-off run). Eight SRAMs of
+16.72 x 42 um add 5,618 um2. At 53% utilization that is 14,681 um2 of core, which at
+1.4:1 is 143.37 um wide and, rounded up to whole rows of 0.27 um, 102.60 um high. The
+core stands 0.54 um (two rows) inside a die of 144.45 x 103.68 um (14,977 um2). The
+SRAMs stand in four columns of two. From west to east: column A mirrored (pins east),
+logic channel 1, column B (pins west), column C mirrored and back to back with B, logic
+channel 2, and column D (pins west). Ways 0 to 3 face channel 1 and ways 4 to 7 channel
+2, and each channel holds its four ways' compare and 4:1 pre-select. The final select,
+PLRU flops and port registers sit in a strip above the SRAM stacks, under the
+north-edge ports. Every third M6 track over the whole bank is kept free of bank wiring,
+so that the top's buses can cross the banks anywhere.
 
-The channels and the strip take what the SRAM columns leave of the core: 38.2 um each
-and 15.8 um. Each has a lower bound from what it holds in a routed bank at 49%
+The channels and the strip take what the SRAM columns leave of the core. Each channel is
+(143.37 - 4 x 16.72) / 2 = 38.2 um wide. The lower ways start at 2.16 um and the upper
+ones at 45.36 um, the first heights on both the row grid and the M4 track grid, so the
+upper ways end at 87.36 um and the strip up to the core edge at 103.14 um is 15.8 um.
+Each has a lower bound from what it held in the routed bank of bank-09, at 49%
 utilization. Channel 1 held 1,044 um2 of cells beside 85 um of SRAMs, which needs 30 um
 at 40% local density. The strip held 910 um2 (port registers, final select and part of
 the PLRU flops), which needs 13 um at 50% over the core's width with one row for pin
-access. The floorplan raises the core, at 1.4:1, where either bound is not met.
+access. The floorplan raises the core, at 1.4:1, where either bound is not met. At 53%
+both are met with room to spare: the strip asks for a core 99.8 um high and the channels
+for one 126.9 um wide. The final database of bank-11 is at 53.3% by the utilization
+check.
 
-The top is 300.8 x 300.2 um (90,322 um2). The four banks form a 2x2 group of 300.8 x
-219.3 um flush with the south, west and east edges, with a vertical channel of 11.9 um
-and a horizontal one of 12.0 um, all at R0; the east banks start on a common multiple of
-the M5 pitch and the site, the upper ones on the M6 pitch. A north strip of 80.9 um
-holds the mesh interface, the transient table in the centre, the line buffer near the
-DAT pins, fan-out, stash converter, sequencer and ring at the west end by its ports.
-The strip's size follows from its content: about 9,800 um2 of cells and line-buffer
-SRAMs at placement, which at the 42% of the strip that routed on a 313 um die (a 55 um
-strip did not) needs 78 um over the 300.8 um width. The strip is taken to 80.9 um so
-that the die is over 300 um high and holds six rows of bumps.
-The upper banks' clamps sit at the south edge of the strip, the lower
-banks' in the horizontal channel. The lower banks' buses run north on M7 over the upper
-banks and through the vertical channel.
+The top's outline is built from the bank and the channel limit of 12 um. The east banks
+start at the last multiple of 0.432 um (the common step of the M5 pitch and the site) at
+or below 144.45 + 12 um, which is 156.384 um, and the upper banks at the last multiple
+of the 0.064 um M6 pitch at or below 103.68 + 12 um, which is 115.648 um. The four
+banks, all at R0, thus form a 2x2 group of 300.834 x 219.328 um flush with the south,
+west and east edges, with a vertical channel of 11.934 um and a horizontal one of
+11.968 um.
+
+The north strip holds the mesh interface, the transient table in the centre, the line
+buffer near the DAT pins, fan-out, stash converter, sequencer and ring at the west end
+by their ports. Its size follows from its content: about 9,800 um2 of cells and
+line-buffer SRAMs at placement (top-17), 42% of the 75 um strip that routed on a 313
+um die, while a 55 um strip did not route (top-13). The same share needs 78 um over
+the 300.8 um width, which leaves the die under 300 um high and holds only five rows of
+bumps, with three ``VDD`` bumps for the whole strip. The strip is therefore set to
+80.9 um. The group's 219.328 um plus 80.9 um, rounded up to whole rows, gives a die of
+300.834 x 300.24 um (90,322 um2), with a strip of 80.912 um and six rows of bumps
+(top-18). The upper banks' clamps sit in a 6.48 um band at the south edge of the
+strip, the lower banks' in the horizontal channel. The lower banks' buses run north on
+M7 over the upper banks and through the vertical channel.
+
+.. list-table:: Main sizes as built
+   :header-rows: 1
+
+   * - item
+     - size
+     - run
+   * - bank die, core
+     - 144.45 x 103.68 um, 143.37 x 102.60 um
+     - bank-11
+   * - bank channels, port strip
+     - 38.2 um each, 15.8 um
+     - bank-11
+   * - bank utilization
+     - 53.3%
+     - bank-11
+   * - top die
+     - 300.834 x 300.24 um
+     - top-18
+   * - bank group, north strip
+     - 300.834 x 219.328 um, 80.9 um
+     - top-18
+   * - channels between the banks
+     - 11.934 um (vertical), 11.968 um (horizontal)
+     - top-18
 
 The top's ports stand on the north edge on M5 (the mesh port, with ``clk`` and
 ``rst_n`` at its centre) and on the west edge of the strip on M4 (ring, power manager
@@ -313,22 +353,41 @@ These changes came after the freeze:
 Clock distribution
 ------------------
 
-The top's core clock has three trees, one for the north strip, one for the
-horizontal channel and one for the vertical channel, each with a root buffer
-fed from ``clk`` at the north edge. Each clock gate is split into copies that
-clock at most 20 registers within 30 um, and each copy hangs one level above
-the leaf buffers, so that gated and ungated registers are clocked together.
-A tree net that takes more than eight such copies gets copies of its own buffer,
-each driving eight of them. The trees are balanced on the mean arrival of all
-their registers, gated ones included, by delay buffers ahead of the roots.
+The top's core clock has three trees, found from the banks' places by
+``find_clock_regions`` in ``flow/hnsf_top/closure.tcl``: the north strip above the
+bank group, the horizontal channel between the rows of banks and the vertical channel
+between the columns. Each region has a ``BUFx12`` root fed from ``clk``. The strip's
+root stands near the clock port, 4.5 um west of the vertical channel's centre line and
+5.2 um below the north edge. The channels' roots stand 4 um below the top of the bank
+group, 4.5 um either side of that line, at the foot of the strip over the vertical
+channel. One H-tree over the whole die had put its branch points in the vertical
+channel and spread the registers' arrivals over 420 to 849 ps (top-11), which is why
+each region has a tree of its own.
 
-A bank's registers are clocked with the top's when its ``clk`` pin sees the
-top registers' mean arrival less the bank's own latency, the middle of the
-clock-tree paths in its Liberty view (191 ps at the slow corner). Each bank
-pin has a buffer just outside the bank, fed from ``clk`` by repeaters about
-100 um apart. The lower banks lie about 290 um of wire from the port, so the
-top's trees are delayed until those banks can be clocked early enough, and
-the other banks get delay buffers to match.
+Each clock gate is split into copies that clock at most 12 registers within 30 um (width
+and height added), in an ``ICGx4`` that drives them without a tree of its own. A copy
+took 33 ps at up to 8 registers and 44 to 52 ps at 16 to 20 at the slow corner, and
+copies of 16 to 20 registers clocked the latest registers of top-18 and its worst setup
+path, so the limit is now 12 (it was 20 in top-18). Each copy hangs one level above the
+leaf buffers, so that gated and ungated registers are clocked together. A tree net that
+takes more than eight such copies gets copies of its own buffer, each driving eight of
+them. The regions are balanced on the mean arrival of all their registers, gated ones
+included, by ``BUFx4`` delay buffers ahead of the early roots, until each is within 15
+ps of the latest.
+
+A bank's registers are clocked with the top's when its ``clk`` pin sees the top
+registers' mean arrival less the bank's own latency, the middle of the clock-tree paths
+in its slow Liberty view. Each bank pin has a ``BUFx12`` just outside the bank, fed from
+the clock port by repeaters of the same size 100 um apart, first along the port's column
+and then along the bank's north edge. The clock port stands at the centre of the north
+edge and each bank's clock pin 61.2 um from the bank's west edge (bank abstract), so the
+lower banks' pins lie about 265 um (east) and 285 um (west) of wire from the port, three
+repeaters each. Repeaters 60 um apart took about 55 ps a stage at the slow corner and
+left the lower banks 70 ps late, hence the 100 um step. Where a bank still comes late,
+delay buffers go ahead of every region's root until the latest bank is within 10 ps of
+its target, and the other banks then get delay buffers ahead of their own until each is
+within 10 ps. In top-18 the four banks' registers came 1.8 ps early to 13.5 ps late
+against the top registers' mean of 423.1 ps (slow corner, global route).
 
 Power grid and IR drop
 ----------------------
