@@ -342,6 +342,11 @@ SPEF_CORNERS := slow typical fast
 handoff_sdc = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 VIEW=$2 HANDOFF_DIR=$(RELEASE)/$1 \
   $(OPENROAD) -log $(BUILD)/$1/logs/release_$2.log flow/common/handoff.tcl
 
+define release_sdc
+$(RELEASE)/$1/$1_$2.sdc: $(BUILD)/$1/final.odb flow/common/handoff.tcl flow/$1/$2.sdc
+	$$(call handoff_sdc,$1,$2)
+endef
+
 define release_level
 $(RELEASE)/$1/$1.gds: $(BUILD)/$1/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
@@ -349,8 +354,7 @@ $(RELEASE)/$1/$1.v: $(BUILD)/$1/final.odb
 	mkdir -p $$(@D) && cp $(BUILD)/$1/final.v $$@
 $(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef): $(RELEASE)/$1/$1_%.spef: $(BUILD)/$1/final.odb
 	mkdir -p $$(@D) && cp $(BUILD)/$1/final_$$*.spef $$@
-$(foreach mode,$(MODES),$(RELEASE)/$1/$1_$(mode).sdc): $(RELEASE)/$1/$1_%.sdc: $(BUILD)/$1/final.odb flow/common/handoff.tcl flow/$1/$$*.sdc
-	$$(call handoff_sdc,$1,$$*)
+$(foreach mode,$(MODES),$(eval $(call release_sdc,$1,$(mode))))
 RELEASE_FILES += $(RELEASE)/$1/$1.gds $(RELEASE)/$1/$1.v \
   $(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef) $(foreach mode,$(MODES),$(RELEASE)/$1/$1_$(mode).sdc)
 endef

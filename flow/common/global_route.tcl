@@ -72,7 +72,10 @@ estimate_parasitics -global_routing
 
 # setup and hold at both corners
 if {![info exists timing_repair] || $timing_repair} {
-  repair_setup_hold $setup_margin_ps $hold_margin_ps
+  if {![info exists global_route_hold_margin_ps]} {
+    set global_route_hold_margin_ps $hold_margin_ps
+  }
+  repair_setup_hold $setup_margin_ps $global_route_hold_margin_ps
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

@@ -97,6 +97,12 @@ set hold_repair_options {}
 # Hold is repaired to 12 ps over the 8 ps uncertainty, as in the bank less
 # the margin that the bank keeps for flat timing.
 set hold_margin_ps 12
+# At global route the margin is 4 ps. At 12 ps, top-19's repair there added 64
+# hold buffers at the line buffer's SRAM inputs, in the packed strip beside the
+# SRAMs, where legalization put one of a chain of three 47 um away; the write
+# data then missed setup by 300.7 ps, against -24.1 ps before the hold repair.
+# The tree stage's repair has left hold at +11.0 ps at the fast corner.
+set global_route_hold_margin_ps 4
 
 # routing
 set clock_min_layer M4
