@@ -53,4 +53,7 @@ top-18-outline,hnsf_top,cts (after repair; 1386 hold buffers; chains stitched by
 top-18-outline,hnsf_top,global_route (after repair),-23.8,,7.9,0,,,
 bank-11-outline,hnsf_bank,eco (forced round on a copy; hold margin 14 ps; 51 hold buffers; full reroute),21.8,0.0,13.7,0,0,,
 top-18-trial-feed,hnsf_top,global_route (after repair; raised-gate copies fed from a copy of the buffer ahead; not taken),-25.7,,7.2,0,,,
-top-18-outline,hnsf_top,detail_route (first pass; running),,,,,21655,,
+top-18-outline,hnsf_top,detail_route (first pass; the run ended with the machine),,,,,21655,,
+top-19-gates,hnsf_top,cts (after repair; gate copies of 12 registers; 1937 hold buffers),13.5,,11.0,,,,
+top-19-gates,hnsf_top,global_route (after repair; hold margin 12 ps),-300.7,,-52.4,0,,,
+top-19-gates,hnsf_top,global_route (after repair; hold margin 4 ps; not taken),-244.0,,-59.1,0,,,

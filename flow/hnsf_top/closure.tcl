@@ -30,11 +30,12 @@ set block_clock_step_um 100.0
 # ahead of the ungated registers (gating checks to -345.6 ps, runs/top-09).
 # Each gate is split into copies of at most 20 registers within 30 um, in a
 # size that drives them without a tree of its own.
-# At 20 registers an ICGx4 copy took 44 to 52 ps at the slow corner, against
-# 33 ps at 8 or fewer, and the copies at the far end of the spread set the
-# worst setup path of top-18 (-23.8 ps at global route). At 12 the tree's
-# repair ended at +13.5 ps on the same placement (runs/top-19).
-set gate_sink_limit 12
+# At 12 registers a copy is faster (33 ps against 44 to 52 ps at 20) and the
+# tree's repair ended at +13.5 ps in top-19, but the tx_dat flit gate's copies
+# then crowded the line buffer's SRAM clock pins at the north edge, and after
+# global route's repair the SRAMs were clocked about 130 ps late at the fast
+# corner (-244 ps setup, -59 ps hold at their pins). The limit stays at 20.
+set gate_sink_limit 20
 set gate_sink_span_um 30
 set gate_copy_master ICGx4_ASAP7_75t_L
 # the gates raised onto one tree net, beyond which the net's buffer is copied
