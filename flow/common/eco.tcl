@@ -166,6 +166,39 @@ proc buffer_enable_loads {limit_ps master} {
   puts "scan-enable nets buffered: $count"
 }
 
+# Useful skew on a routed level: the clock pins of the registers that a level
+# names in eco_delay_registers, each leaf net's share, are moved behind a chain
+# of the buffers in eco_delay_buffers, placed at their centre. The tree stage
+# balances every register alike; this is for captures that its balance leaves
+# early on paths that the logic cannot shorten.
+proc delay_clock_pins {patterns buffers} {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  foreach inst [get_cells -hierarchical $patterns] {
+    set pin [get_pins -of_objects $inst -filter "name == CLK"]
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {name pins} $by_net {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [dbu_um [expr {$sum_x / [llength $pins]}]] [dbu_um [expr {$sum_y / [llength $pins]}]]]
+    foreach master $buffers {
+      set net [get_nets -of_objects [lindex $pins 0]]
+      insert_buffer -net $net -load_pins $pins -buffer_cell $master -location $location \
+        -buffer_name clock_delay_eco -net_name clock_delay_eco_net
+      [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+    }
+    incr count [llength $pins]
+  }
+  puts "clock pins delayed: $count on [dict size $by_net] leaf nets, behind [llength $buffers] buffers each"
+}
+
 # One round of repair on the extracted parasitics. With eco_reroute set to
 # touched, the nets whose pins were added, removed, moved or resized lose
 # their wires, and so do the nets of the cells that abut a changed cell in
@@ -176,6 +209,9 @@ set pins_before [routed_net_pins $block]
 set places_before [instance_places $block]
 global_route -start_incremental
 split_constant_nets $block
+if {[info exists eco_delay_registers]} {
+  delay_clock_pins $eco_delay_registers $eco_delay_buffers
+}
 
 # The round's new nets have no parasitics until they are routed (EST-0027),
 # so a level may keep small buffers out of the round and give its setup

@@ -138,3 +138,10 @@ set eco_repair_options {-skip_gate_cloning -skip_pin_swap -skip_buffering -max_i
 set eco_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # Hold misses of the top-16 round moved by up to 12 ps in its reroute.
 set eco_hold_margin_ps 12
+# Routed top-20 missed setup on 84 endpoints of the victim entries' successor
+# fields (-41.8 ps), all captured about 60 ps before the registers' mean, while
+# every path that those registers launch had 270 ps to spare and their data
+# inputs 55 ps of hold. Two BUFx4 delay their clock by about 50 ps at the slow
+# corner and 25 ps at the fast one; their scan inputs' hold is then repaired.
+set eco_delay_registers {u_engine/u_tt/g_victim*.u_victim/succ_n*}
+set eco_delay_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
