@@ -143,5 +143,8 @@ set eco_hold_margin_ps 12
 # every path that those registers launch had 270 ps to spare and their data
 # inputs 55 ps of hold. Two BUFx4 delay their clock by about 50 ps at the slow
 # corner and 25 ps at the fast one; their scan inputs' hold is then repaired.
-set eco_delay_registers {u_engine/u_tt/g_victim*.u_victim/succ_n*}
+# The round with that delay left the line buffer's two BIST fail registers at
+# -7.6 ps, captured 70 ps before the mean from its read-beat select, and they
+# are delayed alike.
+set eco_delay_registers {u_engine/u_tt/g_victim*.u_victim/succ_n* u_linebuf/u_bist/fail*}
 set eco_delay_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
