@@ -27,7 +27,8 @@ models in ``tb/models``. They run with zero delay.
      - every bank output reaches only cells of a clamp
    * - ``netsim-bist-bank``, ``netsim-bist-top``
      - bank, top
-     - March C- passes on every SRAM and sets the fail bit of a faulty one
+     - March C- passes on every SRAM, and a stuck bit in any one SRAM sets that SRAM's
+       fail bit and no other
    * - ``netsim-power``
      - top
      - banks off with unknown outputs, snoops in broadcast correct, no top output unknown
@@ -39,7 +40,9 @@ models in ``tb/models``. They run with zero delay.
      - every check fails on its bad input
 
 The top's simulations take three to four minutes each, so ``make -j3 netsim`` is the
-usual form. The bank's checks take under a minute.
+usual form. ``netsim-bist-top-each`` is the exception: it runs BIST 35 times and took
+52 minutes on the top's placed netlist with the routed bank. The bank's checks take
+under a minute.
 
 Netlists
 --------
@@ -130,16 +133,35 @@ placed and routed ones. The top has 480 bank output bits.
 Memory BIST
 -----------
 
-The bank's run starts BIST with its own ``bist_start`` three times: with clean SRAMs,
-with bit 13 of way 5 stuck at 1 and with bit 62 of way 0 stuck at 0. It expects
-``bist_done`` within 10,240 edges (2,561 in the design) and ``bist_fail`` of 0x00,
-0x20 and 0x01. The faults use the ``stuck_*`` hooks of ``hnsf_sram_fault_pkg``, and the
-faulty model is found in ``model_paths`` by its instance name.
+The bank's run resets the bank once and starts BIST with its own ``bist_start`` nine
+times: with clean SRAMs, then with one stuck bit in each way alone, way w having bit
+63 - 9w stuck at w mod 2. Each run must end with ``bist_done`` within 10,240 edges
+(2,561 in the design) and a ``bist_fail`` of 0x00 when clean and of the way's own bit
+alone otherwise, held for four edges. The faults use the ``stuck_*`` hooks of
+``hnsf_sram_fault_pkg``, and the faulty model is found in ``model_paths`` by its
+instance name. March C- writes and reads every bit as 0 and as 1, so any stuck bit
+must be found. The bit and its value are varied only to spread the faults over the
+word.
 
 The top's runs go through the register ring as :doc:`interface` defines it. After
-reset and the power-up they write ``CTRL`` = 0x0001, wait until ``STATUS`` shows
-broadcast mode with the banks powered, write ``CTRL`` = 0x0003, wait for ``STATUS``
-bit 5 and read the result. All 34 SRAM models must be present.
+reset and the power-up, every BIST is run from tracking mode in the same way. The
+bench writes ``CTRL`` = 0x0001, waits until ``STATUS`` shows broadcast mode with the
+banks powered and neither sweep nor BIST busy, writes ``CTRL`` = 0x0003, waits for
+``STATUS`` bit 5 and reads the three fail registers. The refused bit must be clear, the
+pass bit must be set exactly when no fault is injected, and the 48 bits of
+``BIST_FAIL0`` to ``BIST_FAIL2`` must equal the expected ones. The bench then waits for
+the tracking mode that follows the clear sweep after every BIST. All 34 SRAM models
+must be present.
+
+BIST is restarted without a reset. An accepted start clears the done and pass bits and
+the fail registers, and it uses up the broadcast request, which each further run
+therefore writes again. ``netsim-bist-top-each`` brings the node up once and then runs
+BIST 35 times: clean, then with a stuck bit in each SRAM alone, in the order of the fail
+bits. Every model in ``model_paths`` must match exactly one fail bit by its instance
+name (``u_bank<b>`` and ``g_way[<w>]``, or ``u_linebuf`` and ``g_sram[<s>]``). Counting
+the fail registers as one 48-bit word with ``BIST_FAIL0`` lowest, bank b way w reports
+on bit n = 8b + w and line-buffer SRAM s on bit n = 32 + s. The SRAM on fail bit n has
+data bit 7n mod 64 (bank) or 7n mod 256 (line buffer) stuck at n mod 2.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +182,10 @@ bit 5 and read the result. All 34 SRAM models must be present.
      - line-buffer SRAM 1, bit 200 stuck at 0
      - 0
      - 0x0000, 0x0000, 0x0002
+   * - ``netsim-bist-top-each``
+     - none, then each of the 34 SRAMs alone
+     - 1, then 0
+     - zero, then the SRAM's own fail bit alone
 
 Power cycle
 -----------
@@ -244,8 +270,9 @@ fails for the reason that the input carries.
      - the output reaches a cell outside the clamp
    * - memory BIST
      - the real bank netlist with ``bist_fail[5]`` tied low by
-       ``tests/cases/netsim_bist_tied.py``
-     - way 5's fault not reported
+       ``tests/cases/netsim_bist_tied.py``; and with ``bist_fail[2]`` and ``[3]``
+       swapped by the same script
+     - way 5's fault not reported; way 2's fault reported on way 3's bit
    * - power cycle
      - the real top netlist with the gate of ``u_bank1.rsp_valid`` removed, as above
      - an unknown value reaches the top's logic and its outputs
@@ -265,6 +292,8 @@ cells or more can make a run fail falsely. The bank's tree after CTS has every f
 five buffers from ``clk``. Verilator is not used, because it shifts two of the bank's four
 chains wrongly with the kit's flop models, which Icarus shifts correctly.
 
-The top's scan run needs about 2,500 edges with every flop of the node clocked and is
-the slowest check, at about four minutes. ``NETSIM_TIMEOUT`` (1,200 s) bounds every
-run.
+The top's scan run needs about 2,500 edges with every flop of the node clocked and
+takes about four minutes. ``NETSIM_TIMEOUT`` (1,200 s) bounds every run except
+``netsim-bist-top-each``, which is bounded by ``NETSIM_EACH_TIMEOUT`` (14,400 s). That
+is over four times its run on the placed top, to leave room for the routed netlist's
+clock tree and repair buffers.

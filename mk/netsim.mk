@@ -75,7 +75,7 @@ netsim_chains = python3 scripts/sim/scan_chains.py $3 --top $1 --chains $2 $(NET
 .PHONY: netsim netsim-bank netsim-top netsim-selftest
 .PHONY: netsim-scan-bank netsim-reset-bank netsim-bist-bank
 .PHONY: netsim-clamp netsim-scan-top netsim-reset-top netsim-bist-top netsim-power
-.PHONY: netsim-bist-top-clean netsim-bist-top-bank netsim-bist-top-linebuf
+.PHONY: netsim-bist-top-clean netsim-bist-top-bank netsim-bist-top-linebuf netsim-bist-top-each
 
 netsim: netsim-bank netsim-top
 netsim-bank: netsim-scan-bank netsim-reset-bank netsim-bist-bank
@@ -109,7 +109,7 @@ netsim-clamp: $(NETSIM_TOP_NETLIST) $(NETSIM_BANK_PORTS)
 netsim-bist-bank: $(NETSIM)/hnsf_bank/netlist.vvp
 	scripts/sim/run.sh $@ $(NETSIM)/hnsf_bank/bist.log $< +test=bist
 
-netsim-bist-top: netsim-bist-top-clean netsim-bist-top-bank netsim-bist-top-linebuf
+netsim-bist-top: netsim-bist-top-clean netsim-bist-top-bank netsim-bist-top-linebuf netsim-bist-top-each
 
 netsim-bist-top-clean: $(NETSIM)/hnsf_top/netlist.vvp
 	scripts/sim/run.sh $@ $(NETSIM)/hnsf_top/bist_clean.log $< +test=bist +fault=none
@@ -119,6 +119,12 @@ netsim-bist-top-bank: $(NETSIM)/hnsf_top/netlist.vvp
 
 netsim-bist-top-linebuf: $(NETSIM)/hnsf_top/netlist.vvp
 	scripts/sim/run.sh $@ $(NETSIM)/hnsf_top/bist_linebuf.log $< +test=bist +fault=linebuf
+
+# 35 BIST runs after one bring-up, which take far longer than one run
+NETSIM_EACH_TIMEOUT ?= 14400
+
+netsim-bist-top-each: $(NETSIM)/hnsf_top/netlist.vvp
+	NETSIM_TIMEOUT=$(NETSIM_EACH_TIMEOUT) scripts/sim/run.sh $@ $(NETSIM)/hnsf_top/bist_each.log $< +test=bist +fault=each
 
 # power cycle with the bank outputs unknown while off
 netsim-power: $(NETSIM)/hnsf_top/netlist.vvp
@@ -139,6 +145,12 @@ $(SELFTEST)/bist_tied.v: $(NETSIM)/hnsf_bank/netlist_sim.v tests/cases/netsim_bi
 $(SELFTEST)/bist_bank.vvp: scripts/sim/bank_tb.sv $(SELFTEST)/bist_tied.v
 	$(call netsim_compile,netsim_bank_tb,$<,$(word 2,$^),-DNETLIST)
 
+$(SELFTEST)/bist_swapped.v: $(NETSIM)/hnsf_bank/netlist_sim.v tests/cases/netsim_bist_tied.py
+	python3 tests/cases/netsim_bist_tied.py $< $@ --bit 2 --swap 3
+
+$(SELFTEST)/bist_swapped.vvp: scripts/sim/bank_tb.sv $(SELFTEST)/bist_swapped.v
+	$(call netsim_compile,netsim_bank_tb,$<,$(word 2,$^),-DNETLIST)
+
 $(SELFTEST)/clamp_cut.v: $(NETSIM_TOP_NETLIST) $(NETSIM_BANK_PORTS) tests/cases/netsim_clamp_cut.py
 	mkdir -p $(@D)
 	python3 tests/cases/netsim_clamp_cut.py $(NETSIM_TOP_NETLIST) $(NETSIM_BANK_PORTS) $@ $(NETSIM_MODEL_OPTIONS)
@@ -154,7 +166,7 @@ expect_failure = status=0; $1 || status=$$?; test $$status -eq 1 && grep -q '$2'
   { echo "FAIL $@: the $4 check did not fail as its bad input should make it"; exit 1; }
 
 netsim-selftest: $(SELFTEST)/scan_bank.vvp $(SELFTEST)/reset_bank.vvp $(SELFTEST)/bist_bank.vvp \
-  $(SELFTEST)/clamp_cut.v $(SELFTEST)/power_top.vvp
+  $(SELFTEST)/clamp_cut.v $(SELFTEST)/power_top.vvp $(SELFTEST)/bist_swapped.vvp
 	$(call netsim_chains,hnsf_bank,4,tests/cases/netsim_scan_bank.v,$(SELFTEST)/chains.args) || \
 	  { echo "FAIL $@: chain trace of the scan case"; exit 1; }
 	$(call expect_failure,scripts/sim/run.sh selftest-scan $(SELFTEST)/scan.log $< +test=scan \
@@ -163,6 +175,8 @@ netsim-selftest: $(SELFTEST)/scan_bank.vvp $(SELFTEST)/reset_bank.vvp $(SELFTEST
 	  unknown control output,$(SELFTEST)/reset.log,reset)
 	$(call expect_failure,scripts/sim/run.sh selftest-bist $(SELFTEST)/bist.log $(word 3,$^) +test=bist,\
 	  bist_fail 00000000. expected 00100000,$(SELFTEST)/bist.log,BIST)
+	$(call expect_failure,scripts/sim/run.sh selftest-bist-swapped $(SELFTEST)/bist_swapped.log $(word 6,$^) \
+	  +test=bist,way 2 .*bist_fail 00001000. expected 00000100,$(SELFTEST)/bist_swapped.log,BIST fail-bit)
 	$(call expect_failure,python3 scripts/sim/clamp_check.py tests/cases/netsim_clamp_missing.v \
 	  $(NETSIM_MODEL_OPTIONS) >$(SELFTEST)/clamp_missing.log,rsp_hit reaches .* outside the clamp,\
 	  $(SELFTEST)/clamp_missing.log,clamp)

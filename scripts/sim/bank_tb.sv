@@ -184,7 +184,7 @@ module netsim_bank_tb;
       fail($sformatf("%0d responses to 7 requests", responses));
   endtask
 
-  // memory BIST from the bank's own ports, clean and with a stuck bit in one way
+  // memory BIST from the bank's own ports, clean and with a stuck bit in each way alone
   function automatic string way_model(int way);
     foreach (model_paths[i])
       if (contains(model_paths[i], $sformatf("g_way[%0d]", way)))
@@ -216,23 +216,22 @@ module netsim_bank_tb;
       fail($sformatf("%s: bist_fail %b not held", what, bist_fail));
   endtask
 
+  // March C- reads every bit as 0 and as 1, so any bit and value must fail; both are
+  // varied to cover the word
   task automatic test_bist();
     reset_bank();
     if (model_paths.size() != WAYS)
       fail($sformatf("%0d SRAM models, expected %0d", model_paths.size(), WAYS));
     run_bist(8'h00, "clean");
 
-    stuck_path = way_model(5);
-    stuck_bit = 13;
-    stuck_value = 1'b1;
-    stuck_enable = 1'b1;
-    run_bist(8'h20, "way 5 bit 13 stuck at 1");
-
-    stuck_path = way_model(0);
-    stuck_bit = 62;
-    stuck_value = 1'b0;
-    run_bist(8'h01, "way 0 bit 62 stuck at 0");
-    stuck_enable = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      stuck_path = way_model(way);
+      stuck_bit = 63 - 9 * way;
+      stuck_value = 1'(way);
+      stuck_enable = 1'b1;
+      run_bist(8'd1 << way, $sformatf("way %0d bit %0d stuck at %0d", way, stuck_bit, stuck_value));
+      stuck_enable = 1'b0;
+    end
   endtask
 
   // scan shift: each scan_out is its scan_in delayed by the chain length, inverted once per inversion

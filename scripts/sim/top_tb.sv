@@ -550,8 +550,8 @@ module netsim_top_tb;
     ring_access(1'b0, address, 16'h0000, value);
   endtask
 
-  task automatic wait_status(input logic [15:0] mask, input logic [15:0] value, input int reads, input string what);
-    logic [15:0] status;
+  task automatic wait_status(input logic [15:0] mask, input logic [15:0] value, input int reads, input string what,
+                             output logic [15:0] status);
     for (int i = 0; i < reads; i++) begin
       ring_read(REG_STATUS, status);
       if ((status & mask) === value)
@@ -748,7 +748,7 @@ module netsim_top_tb;
       fail($sformatf("only %0d requests were judged while the banks were off", judged_off));
   endtask
 
-  // memory BIST through the ring, clean or with one stuck bit
+  // memory BIST through the ring, clean or with stuck bits
   function automatic string model_with(string first, string second);
     foreach (model_paths[i])
       if (contains(model_paths[i], first) && contains(model_paths[i], second))
@@ -757,52 +757,132 @@ module netsim_top_tb;
     return "";
   endfunction
 
-  task automatic test_bist();
-    string fault;
-    logic [15:0] expected [3];
+  // fail bits as BIST_FAIL2, BIST_FAIL1 and BIST_FAIL0 read together: bank b way w on
+  // bit 8b + w, line-buffer SRAM s on bit 32 + s. The loop is flat because Icarus 13
+  // crashes on a return from nested loops in a function.
+  function automatic int fail_bit(string path);
+    int result;
+    bit found;
+    result = -1;
+    for (int index = 0; index < SRAMS; index++) begin
+      if (index < 32)
+        found = contains(path, $sformatf("u_bank%0d", index / 8)) && contains(path, $sformatf("g_way[%0d]", index % 8));
+      else
+        found = contains(path, "u_linebuf") && contains(path, $sformatf("g_sram[%0d]", index - 32));
+      if (found && result < 0)
+        result = index;
+    end
+    return result;
+  endfunction
+
+  function automatic string sram_name(int index);
+    if (index < 32)
+      return $sformatf("bank %0d way %0d", index / 8, index % 8);
+    if (index < SRAMS)
+      return $sformatf("line-buffer SRAM %0d", index - 32);
+    return $sformatf("unused bit %0d", index);
+  endfunction
+
+  function automatic string fail_names(logic [47:0] fails);
+    string names;
+    names = "";
+    for (int i = 0; i < 48; i++) begin
+      if (fails[i] === 1'b0)
+        continue;
+      if (names != "")
+        names = {names, ", "};
+      names = {names, sram_name(i)};
+      if (fails[i] !== 1'b1)
+        names = {names, " (unknown)"};
+    end
+    if (names == "")
+      return "no SRAM";
+    return names;
+  endfunction
+
+  // one BIST from tracking mode, as software runs it, back to tracking after the clear sweep
+  task automatic run_bist(input logic [47:0] expected, input string what);
     logic [15:0] status;
     logic [15:0] value;
+    logic [47:0] result;
+    ring_write(REG_CTRL, 16'h0001);
+    wait_status(16'h001F, 16'h0004, 40, "broadcast mode with the banks powered and idle", status);
+    stuck_enable = expected != '0;
+    ring_write(REG_CTRL, 16'h0003);
+    tick(BIST_EDGES);
+    wait_status(16'h0020, 16'h0020, 200, "BIST done", status);
+    stuck_enable = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      ring_read(REG_BIST_FAIL0 + 8'(i), value);
+      result[16 * i +: 16] = value;
+    end
+    $display("bist %s: STATUS %h, BIST_FAIL0 %h, BIST_FAIL1 %h, BIST_FAIL2 %h", what, status, result[15:0],
+             result[31:16], result[47:32]);
+    if (status[6] !== 1'b0)
+      fail($sformatf("%s: BIST refused, STATUS %h", what, status));
+    if (status[7] !== (expected == '0))
+      fail($sformatf("%s: STATUS %h, BIST pass bit %b", what, status, status[7]));
+    if (result !== expected)
+      fail($sformatf("%s: fail reported for %s, expected for %s (BIST_FAIL2..0 %h, expected %h)", what,
+                     fail_names(result), fail_names(expected), result, expected));
+    wait_status(16'h001F, 16'h0005, 40, "tracking mode after the clear sweep", status);
+  endtask
+
+  // a stuck bit in each SRAM alone, after a clean run. March C- reads every bit as 0
+  // and as 1, so any bit and value must fail; both are varied to cover the word.
+  task automatic bist_each();
+    string paths [SRAMS];
+    int index;
+    for (int i = 0; i < SRAMS; i++)
+      paths[i] = "";
+    foreach (model_paths[i]) begin
+      index = fail_bit(model_paths[i]);
+      if (index < 0)
+        fail($sformatf("SRAM model %s belongs to no fail bit", model_paths[i]));
+      else if (paths[index] != "")
+        fail($sformatf("SRAM models %s and %s share the fail bit of %s", paths[index], model_paths[i],
+                       sram_name(index)));
+      else
+        paths[index] = model_paths[i];
+    end
+
+    run_bist('0, "clean");
+    for (int i = 0; i < SRAMS; i++) begin
+      if (paths[i] == "") begin
+        fail($sformatf("no SRAM model of %s", sram_name(i)));
+        continue;
+      end
+      stuck_path = paths[i];
+      stuck_bit = (7 * i) % (i < 32 ? 64 : 256);
+      stuck_value = 1'(i);
+      run_bist(48'd1 << i, $sformatf("%s bit %0d stuck at %0d", sram_name(i), stuck_bit, stuck_value));
+    end
+  endtask
+
+  task automatic test_bist();
+    string fault;
     fault = "none";
     void'($value$plusargs("fault=%s", fault));
-    for (int i = 0; i < 3; i++)
-      expected[i] = '0;
     if (model_paths.size() != SRAMS)
       fail($sformatf("%0d SRAM models, expected %0d", model_paths.size(), SRAMS));
-    if (fault == "bank") begin
+    bring_up();
+
+    if (fault == "none") begin
+      run_bist('0, "clean");
+    end else if (fault == "bank") begin
       stuck_path = model_with("u_bank2", "g_way[5]");
       stuck_bit = 13;
       stuck_value = 1'b1;
-      expected[1] = 16'h0020;
+      run_bist(48'h0000_0020_0000, "bank 2 way 5 bit 13 stuck at 1");
     end else if (fault == "linebuf") begin
       stuck_path = model_with("linebuf", "g_sram[1]");
       stuck_bit = 200;
       stuck_value = 1'b0;
-      expected[2] = 16'h0002;
-    end else if (fault != "none") begin
+      run_bist(48'h0002_0000_0000, "line-buffer SRAM 1 bit 200 stuck at 0");
+    end else if (fault == "each") begin
+      bist_each();
+    end else begin
       fail($sformatf("no fault %s", fault));
-    end
-    bring_up();
-
-    ring_write(REG_CTRL, 16'h0001);
-    wait_status(16'h0007, 16'h0004, 40, "broadcast mode with the banks powered");
-    stuck_enable = fault != "none";
-    ring_write(REG_CTRL, 16'h0003);
-    repeat (40) @(negedge ring_clk);
-    ring_read(REG_STATUS, status);
-    if (status[6] !== 1'b0)
-      fail($sformatf("BIST refused, STATUS %h", status));
-    tick(BIST_EDGES);
-    wait_status(16'h0020, 16'h0020, 200, "BIST done");
-    ring_read(REG_STATUS, status);
-    stuck_enable = 1'b0;
-    $display("bist %s: STATUS %h", fault, status);
-    if (status[7] !== (fault == "none"))
-      fail($sformatf("STATUS %h: BIST pass bit %b with fault %s", status, status[7], fault));
-    for (int i = 0; i < 3; i++) begin
-      ring_read(REG_BIST_FAIL0 + 8'(i), value);
-      $display("bist %s: BIST_FAIL%0d %h", fault, i, value);
-      if (value !== expected[i])
-        fail($sformatf("BIST_FAIL%0d %h, expected %h with fault %s", i, value, expected[i], fault));
     end
   endtask
 
