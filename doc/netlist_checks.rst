@@ -39,10 +39,10 @@ models in ``tb/models``. They run with zero delay.
      -
      - every check fails on its bad input
 
-The top's simulations take three to four minutes each, so ``make -j3 netsim`` is the
-usual form. ``netsim-bist-top-each`` is the exception: it runs BIST 35 times and took
-52 minutes on the top's placed netlist with the routed bank. The bank's checks take
-under a minute.
+The top's simulations take three to four minutes each, so ``make -j4 netsim`` is the
+usual form. The four parts of ``netsim-bist-top-each`` take longest. On the top's placed
+netlist with the routed bank they took 12 to 16 minutes each when ``make -j4`` ran them
+side by side. The bank's checks take under a minute.
 
 Netlists
 --------
@@ -155,13 +155,41 @@ must be present.
 
 BIST is restarted without a reset. An accepted start clears the done and pass bits and
 the fail registers, and it uses up the broadcast request, which each further run
-therefore writes again. ``netsim-bist-top-each`` brings the node up once and then runs
-BIST 35 times: clean, then with a stuck bit in each SRAM alone, in the order of the fail
-bits. Every model in ``model_paths`` must match exactly one fail bit by its instance
-name (``u_bank<b>`` and ``g_way[<w>]``, or ``u_linebuf`` and ``g_sram[<s>]``). Counting
-the fail registers as one 48-bit word with ``BIST_FAIL0`` lowest, bank b way w reports
-on bit n = 8b + w and line-buffer SRAM s on bit n = 32 + s. The SRAM on fail bit n has
-data bit 7n mod 64 (bank) or 7n mod 256 (line buffer) stuck at n mod 2.
+therefore writes again. ``netsim-bist-top-each`` injects a stuck bit in each SRAM alone.
+It is split by fail bit into four targets of about equal length. Each brings the node up
+once and then runs BIST for every fail bit of its range in turn (the testbench's
+``+first`` and ``+last``), and the part from bit 0 runs BIST clean before its faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fail bits
+     - SRAMs
+     - BIST runs
+   * - ``netsim-bist-top-each-0-7``
+     - 0 to 7
+     - bank 0, after a clean run
+     - 9
+   * - ``netsim-bist-top-each-8-15``
+     - 8 to 15
+     - bank 1
+     - 8
+   * - ``netsim-bist-top-each-16-23``
+     - 16 to 23
+     - bank 2
+     - 8
+   * - ``netsim-bist-top-each-24-33``
+     - 24 to 33
+     - bank 3 and the line buffer
+     - 10
+
+Every part checks that all 34 models are in ``model_paths`` and that each matches
+exactly one fail bit by its instance name (``u_bank<b>`` and ``g_way[<w>]``, or
+``u_linebuf`` and ``g_sram[<s>]``). Counting the fail registers as one 48-bit word with
+``BIST_FAIL0`` lowest, bank b way w reports on bit n = 8b + w and line-buffer SRAM s on
+bit n = 32 + s. The SRAM on fail bit n has data bit 7n mod 64 (bank) or 7n mod 256
+(line buffer) stuck at n mod 2.
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +210,10 @@ data bit 7n mod 64 (bank) or 7n mod 256 (line buffer) stuck at n mod 2.
      - line-buffer SRAM 1, bit 200 stuck at 0
      - 0
      - 0x0000, 0x0000, 0x0002
-   * - ``netsim-bist-top-each``
-     - none, then each of the 34 SRAMs alone
-     - 1, then 0
-     - zero, then the SRAM's own fail bit alone
+   * - ``netsim-bist-top-each-<first>-<last>``
+     - none first in the part from bit 0, then each SRAM of the range alone
+     - 1 when clean, else 0
+     - zero when clean, else the SRAM's own fail bit alone
 
 Power cycle
 -----------
@@ -193,8 +221,13 @@ Power cycle
 The top's testbench acts as the mesh, the clusters, memory and the power manager. It
 activates both links, counts credits, and sends ReadShared and ReadUnique requests from
 random clusters to 48 lines, one request per line at a time. Every line has a set of
-its own, so no bank evicts. Each cluster answers a snoop with SnpResp I, and the
-requester answers MemRead or the last CompData beat with CompAck.
+its own, so no bank evicts. Each cluster answers a snoop with SnpResp I. RSP flits from
+the node are delivered by TgtID, and these requests call only for MemRead and MemWrite,
+so a flit to any node but memory (0x20) fails. Memory takes PA[21:16] of a MemRead's
+line from the node's ID (``NODE_ID``, left at its reset value of 0) and sends the data
+to the cluster named in that field. The data itself is not modelled, and that cluster
+answers with CompAck one to four edges later. A MemWrite is answered with MemWriteAck,
+and the last beat of CompData from the node also draws the requester's CompAck.
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +257,11 @@ and every request must complete within 4,000 edges. ``pm_filtered`` may rise onl
 ``pm_flush_done`` has been seen low after ``pm_off_ack`` fell, and then high, and only
 after every bank has pulsed ``clr_done`` since the power-up began.
 
-The run checks what is seen at the top's ports, and not the grants, so MemRead's target
-and grant are not compared with a reference model. The banks' flops keep their state
-while the supply is off, because a simulation cannot drop it. Only their outputs and the
-SRAM contents are made unknown, and the bank reset holds the flops while off.
+A MemRead must be for an open request and carry its requester's node ID and TxnID, and
+its grant must be UC, or SC on a ReadShared. The grant is not compared with a reference
+model. The banks' flops keep their state while the supply is off, because a simulation
+cannot drop it. Only their outputs and the SRAM contents are made unknown, and the bank
+reset holds the flops while off.
 
 Flat timing
 -----------
@@ -293,7 +327,7 @@ five buffers from ``clk``. Verilator is not used, because it shifts two of the b
 chains wrongly with the kit's flop models, which Icarus shifts correctly.
 
 The top's scan run needs about 2,500 edges with every flop of the node clocked and
-takes about four minutes. ``NETSIM_TIMEOUT`` (1,200 s) bounds every run except
-``netsim-bist-top-each``, which is bounded by ``NETSIM_EACH_TIMEOUT`` (14,400 s). That
-is over four times its run on the placed top, to leave room for the routed netlist's
-clock tree and repair buffers.
+takes about four minutes. ``NETSIM_TIMEOUT`` (1,200 s) bounds every run except the
+parts of ``netsim-bist-top-each``, which are bounded by ``NETSIM_EACH_TIMEOUT``
+(4,800 s). That is about five times the longest part on the placed top (976 s), to
+leave room for the routed netlist's clock tree and repair buffers.

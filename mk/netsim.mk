@@ -120,11 +120,17 @@ netsim-bist-top-bank: $(NETSIM)/hnsf_top/netlist.vvp
 netsim-bist-top-linebuf: $(NETSIM)/hnsf_top/netlist.vvp
 	scripts/sim/run.sh $@ $(NETSIM)/hnsf_top/bist_linebuf.log $< +test=bist +fault=linebuf
 
-# 35 BIST runs after one bring-up, which take far longer than one run
-NETSIM_EACH_TIMEOUT ?= 14400
+# a stuck bit in each SRAM alone, in four parts by fail bit that make -j4 runs side by
+# side. A part brings the node up and runs BIST eight to ten times, far longer than one run.
+NETSIM_EACH := $(addprefix netsim-bist-top-each-,0-7 8-15 16-23 24-33)
+NETSIM_EACH_TIMEOUT ?= 4800
+.PHONY: $(NETSIM_EACH)
 
-netsim-bist-top-each: $(NETSIM)/hnsf_top/netlist.vvp
-	NETSIM_TIMEOUT=$(NETSIM_EACH_TIMEOUT) scripts/sim/run.sh $@ $(NETSIM)/hnsf_top/bist_each.log $< +test=bist +fault=each
+netsim-bist-top-each: $(NETSIM_EACH)
+
+$(NETSIM_EACH): netsim-bist-top-each-%: $(NETSIM)/hnsf_top/netlist.vvp
+	NETSIM_TIMEOUT=$(NETSIM_EACH_TIMEOUT) scripts/sim/run.sh $@ $(NETSIM)/hnsf_top/bist_each_$*.log $< +test=bist \
+	  +fault=each +first=$(firstword $(subst -, ,$*)) +last=$(lastword $(subst -, ,$*))
 
 # power cycle with the bank outputs unknown while off
 netsim-power: $(NETSIM)/hnsf_top/netlist.vvp

@@ -15,6 +15,9 @@ module netsim_top_tb;
   localparam int MARGIN = 128;
   localparam int ERROR_LIMIT = 200;
 
+  // NODE_ID is never written, so the node homes lines with PA[21:16] at its reset value
+  localparam logic [5:0] HOME_ID = 6'd0;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h02;
   localparam logic [7:0] REG_STATUS = 8'h03;
@@ -257,7 +260,7 @@ module netsim_top_tb;
     tag = 26'h2A0 + 26'(slot);
     set = 8'((slot / 4) * 21);
     bank = 2'(slot % 4);
-    return {tag, 6'd0, set, bank};
+    return {tag, HOME_ID, set, bank};
   endfunction
 
   function automatic int slot_of(logic [41:0] line);
@@ -351,16 +354,36 @@ module netsim_top_tb;
     queue_rsp(RSP_COMP_ACK, 8'(line_txn[slot]), 6'(line_cluster[slot]), urange(1, 4), slot);
   endfunction
 
+  // memory fills PA[21:16] of a MemRead's line from the source node, this one, and
+  // sends CompData to the cluster named in that field, whose CompAck follows
   function automatic void take_response(logic [63:0] flit);
     int slot;
+    int requester;
+    logic [41:0] line;
+    logic [2:0] grant;
+    if (flit[17:12] != MEMORY_ID) begin
+      fail($sformatf("RSP opcode %0d to node %0d instead of memory", flit[3:0], flit[17:12]));
+      return;
+    end
     if (flit[3:0] == RSP_MEM_READ) begin
-      slot = slot_of(flit[62:21]);
-      if (slot >= 0 && !line_done[slot])
-        finish_request(slot);
+      requester = int'(flit[36:31]);
+      line = {flit[62:37], HOME_ID, flit[30:21]};
+      grant = flit[20:18];
+      slot = slot_of(line);
+      if (slot < 0 || line_done[slot])
+        fail($sformatf("MemRead for cluster %0d of line %h, which has no open request", requester, line));
+      else if (requester != line_cluster[slot] || int'(flit[11:4]) != line_txn[slot])
+        fail($sformatf("MemRead of line %h for cluster %0d TxnID %0d, requested by cluster %0d TxnID %0d", line,
+                       requester, flit[11:4], line_cluster[slot], line_txn[slot]));
+      else if (grant != RESP_UC && !(grant == RESP_SC && line_opcode[slot] == REQ_READ_SHARED))
+        fail($sformatf("MemRead of line %h grants Resp %0d to a request with opcode %0d", line, grant,
+                       line_opcode[slot]));
       else
-        $display("note edge %0d: MemRead for line %h, which has no open request", now, flit[62:21]);
+        finish_request(slot);
     end else if (flit[3:0] == RSP_MEM_WRITE) begin
       queue_rsp(RSP_MEM_WRITE_ACK, flit[11:4], MEMORY_ID, urange(2, 6), -1);
+    end else begin
+      fail($sformatf("memory received RSP opcode %0d", flit[3:0]));
     end
   endfunction
 
@@ -828,11 +851,24 @@ module netsim_top_tb;
     wait_status(16'h001F, 16'h0005, 40, "tracking mode after the clear sweep", status);
   endtask
 
-  // a stuck bit in each SRAM alone, after a clean run. March C- reads every bit as 0
+  // A stuck bit in each SRAM alone, for the fail bits from +first to +last, and a clean
+  // run ahead of them in the part that starts at bit 0. March C- reads every bit as 0
   // and as 1, so any bit and value must fail; both are varied to cover the word.
   task automatic bist_each();
     string paths [SRAMS];
     int index;
+    int first;
+    int last;
+    first = 0;
+    last = SRAMS - 1;
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("last=%d", last));
+    if (first < 0 || last >= SRAMS || first > last) begin
+      fail($sformatf("fail bits %0d to %0d are no range of the %0d SRAMs", first, last, SRAMS));
+      return;
+    end
+
+    // every model on a fail bit of its own
     for (int i = 0; i < SRAMS; i++)
       paths[i] = "";
     foreach (model_paths[i]) begin
@@ -845,13 +881,15 @@ module netsim_top_tb;
       else
         paths[index] = model_paths[i];
     end
-
-    run_bist('0, "clean");
-    for (int i = 0; i < SRAMS; i++) begin
-      if (paths[i] == "") begin
+    for (int i = 0; i < SRAMS; i++)
+      if (paths[i] == "")
         fail($sformatf("no SRAM model of %s", sram_name(i)));
+
+    if (first == 0)
+      run_bist('0, "clean");
+    for (int i = first; i <= last; i++) begin
+      if (paths[i] == "")
         continue;
-      end
       stuck_path = paths[i];
       stuck_bit = (7 * i) % (i < 32 ? 64 : 256);
       stuck_value = 1'(i);
