@@ -83,3 +83,66 @@ The hold misses are the scan inputs of those registers, which the round's hold r
 covers. The delay is now a step of the repair round (`eco_delay_registers` in the
 top's settings), ahead of its sizing and hold repair, and the round was run again from
 the routed database with it.
+
+The round with the successor fields delayed ran end to end in 28 minutes on 12
+threads: sizing took setup to +2.4 ps on the routed parasitics of the untouched nets,
+103 hold buffers brought hold to 12 ps, and 1,729 of 52,696 signal nets were routed
+again (6,111 violations after the first pass, none after the last):
+
+.. code-block:: text
+
+   clock pins delayed: 96 on 22 leaf nets, behind 2 buffers each
+   eco: 446 cells added, moved or resized, 1729 of 52696 signal nets routed again
+   router violations: 0
+   after the eco: slow setup -7.577161 ps, hold 17.232327 ps
+   after the eco: fast setup 185.914062 ps, hold 4.877016 ps
+
+Two endpoints missed, the line buffer's BIST fail registers, from its read-beat select
+through a BUFx24 with 55 loads and the BIST compare (1,015 ps of data path), captured
+at 350.8 ps against a launch at 437.9 ps. They were added to the delayed registers and
+the round was run again from the routed database.
+
+That second round ran end to end too and gave -13.3 ps, now on one endpoint, a
+dispatch tag register of bank 3, captured 60 ps early; the final database read
+-13.3 ps and +6.6 ps hold (fast). Its full sign-off run (top-full, run on the final
+database while a third round was tried on a copy) matched the flow's setup figure
+exactly, and passed the electrical check that top-16 had failed:
+
+.. code-block:: text
+
+   PASS  grid         9 of 9 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row hnsf_top:electrical: remove the row
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.013269 ns (at least 0), u_engine/u_dispatch/grant_valid$_SDFF_PN0_/QN
+           to u_engine/u_dispatch/g_bank[3].tag_n[7]$_DFFE_PP_/D; 1 of 15546 endpoints miss
+   FAIL  equiv        5 of 6 items passed
+           fail outputs: 2 of 475 outputs differ from the synthesised netlist: mesh_txlinkactivereq, mesh_txdat_flit[202]
+   ERROR power        0 of 1 items passed
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL: 4 errors,
+           after: ERROR edge 10910: no quiet point within 6000 cycles
+
+The final netlist had lost its function. Traced from the port, `mesh_txlinkactivereq`
+is driven through the tx link's inverter and a slew buffer from a mesh DAT input
+register:
+
+.. code-block:: text
+
+   output12168 (BUFx2_ASAP7_75t_R) -> mesh_txlinkactivereq <- A=net12167
+     u_mesh_if/u_tx_link/_4_ (INVx2_ASAP7_75t_L) -> net12167 <- A=net12401
+       load_slew12408 (BUFx12_ASAP7_75t_R) -> net12401 <- A=u_mesh_if/u_rx_dat/_272_
+         u_mesh_if/u_rx_dat/stored\[6\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) -> u_mesh_if/u_rx_dat/_272_
+
+The cause is the tree stage's restitching of the scan chains by clock net (top-18).
+It moved the load on the last register's output that leads to `scan_out` onto the
+new last register. Where that load is a buffer that also drives logic, as here (the
+tx link's state register, last in its chain, reaches both the inverter and `scan_out`
+through one slew buffer), the logic was moved with it. The stage now keeps each
+chain's last register in its place, so that the scan-out connection is never moved.
+Since the tree stage changed, the top is run again from the tree (top-21) with that
+fix and with the dispatch's tag registers delayed in the repair round as well; its
+sign-off did not fit in this session.
+
+The netlist checks that would have caught this on a routed top (four-state reset and
+the power cycle, on the final netlist) were not run on top-18 or top-20: top-18 was
+never routed, and top-20's netlist checks were to follow its sign-off run.

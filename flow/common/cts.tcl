@@ -756,6 +756,13 @@ if {[info exists restitch_by_clock] && $restitch_by_clock} {
       lappend order {*}$members
     }
 
+    # The last register keeps its place. Its output can reach scan_out through
+    # a buffer that also drives logic, and moving that buffer onto another
+    # register's output changed the function: top-20's final netlist drove
+    # mesh_txlinkactivereq and a DAT flit bit from mesh input registers.
+    set tail [lindex $chain end]
+    set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
+
     foreach inst $order {
       [$inst findITerm SI] disconnect
     }

@@ -146,5 +146,8 @@ set eco_hold_margin_ps 12
 # The round with that delay left the line buffer's two BIST fail registers at
 # -7.6 ps, captured 70 ps before the mean from its read-beat select, and they
 # are delayed alike.
-set eco_delay_registers {u_engine/u_tt/g_victim*.u_victim/succ_n* u_linebuf/u_bist/fail*}
+# With both delayed, the dispatch's bank 3 tag register bit 7 read -13.3 ps,
+# captured 60 ps early, while the dispatch's tag registers launch with 640 ps
+# to spare and have 30 ps of hold at their data inputs.
+set eco_delay_registers {u_engine/u_tt/g_victim*.u_victim/succ_n* u_linebuf/u_bist/fail* u_engine/u_dispatch/g_bank*.tag_n*}
 set eco_delay_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
