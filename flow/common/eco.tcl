@@ -212,6 +212,18 @@ split_constant_nets $block
 if {[info exists eco_delay_registers]} {
   delay_clock_pins $eco_delay_registers $eco_delay_buffers
 }
+# cells that a level names with a master of their own, such as a tree buffer
+# whose far loads come late
+if {[info exists eco_resize_cells]} {
+  foreach {name master} $eco_resize_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 23 "no cell $name to resize"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "$name resized to $master"
+  }
+}
 
 # The round's new nets have no parasitics until they are routed (EST-0027),
 # so a level may keep small buffers out of the round and give its setup

@@ -151,3 +151,9 @@ set eco_hold_margin_ps 12
 # to spare and have 30 ps of hold at their data inputs.
 set eco_delay_registers {u_engine/u_tt/g_victim*.u_victim/succ_n* u_linebuf/u_bist/fail* u_engine/u_dispatch/g_bank*.tag_n*}
 set eco_delay_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Top-20's sign-off missed port skew by 6.3 ps (61.9 ps at the slow corner):
+# 54 tx_dat flit registers behind three gate copies at the far end of one
+# level-6 tree net, whose far loads come 50 ps after its near ones. Its BUFx8
+# as a BUFx12f brought those gates' outputs 17 ps earlier on top-20's final
+# parasitics, with setup and hold unchanged.
+set eco_resize_cells {clkbuf_6_59__f_clock_root_strip BUFx12f_ASAP7_75t_L}

@@ -9,33 +9,34 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![routed filter bank](runs/hnsf_bank_routed.png)
+![routed top, top-20](runs/hnsf_top_routed.png)
 
-The design is not signed off as a whole. The filter bank is laid out at the
-specification's 53% utilization (144.45 x 103.68 um), routed, has its GDS and hand-off
-views, and its full sign-off run gives SIGNOFF PASS (runs/bank-11-outline.rst). The top
-has been floorplanned again on that bank, as a 300.8 x 300.2 um die with the banks as a
-2x2 group along the south edge and an 80.9 um north strip (top-18). Its scan enable is
-planned at placement and its scan chains are stitched again once the clock tree is
-built, which halved the tree's hold buffers. Top-18 is not yet routed; the last routed
-top (top-16, on the 49% bank) gave SIGNOFF OPEN, missing timing, the clock's port
-skew, the scan enable's slew and IR drop (runs/top-16-signoff.rst), and signoff/pending
-keeps those rows until the new top is signed off.
+The design is not signed off as a whole, and release 1.0 has not been made. The filter
+bank is signed off: its full sign-off run gives SIGNOFF PASS at the specification's 53%
+utilization (runs/bank-11-outline.rst, run again on this machine with the same
+figures). The top is floorplanned on that bank as a 300.8 x 300.2 um die and was routed
+as top-20 (the picture above) with 0 router violations and one setup miss of 13.3 ps,
+but its sign-off run found the final netlist's function changed at two outputs: the
+scan chains' restitching after the clock tree had moved a buffer that leads to
+`scan_out` and also drives logic (runs/top-20-routed.rst). The tree stage is fixed and
+the top is being run again from the tree (top-21); until it signs off, signoff/pending
+keeps the top's open rows.
 
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the bank's sign-off run.
+of the last recorded sign-off run of each level (the top's are top-20's).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, SIGNOFF PASS |
-| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18 |
-| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -5.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers; top-17: +6.7 ps, 2,850 | top-18, top-17-tree |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | top-17: -16.2 ps setup, hold +22.9 ps (slow) and +11.6 ps (fast), no overflow | top-17-tree |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | top-16 final database: -108.2 ps setup (slow, 146 endpoints), -6.3 ps hold (fast, 14 endpoints); top-17 routed: -33.4 ps before its ECO round | top-16-signoff, top-17-tree |
-| top clock tree, core-clock registers | balanced to the banks' Liberty latency | top-18: the four banks' registers 1.8 ps early to 13.5 ps late against the top's mean of 423.1 ps (slow) | top-18 |
-| top routing | no overflow, no router violations | top-16: no overflow, 0 violations after 7 passes of the detailed router | top-16-routed |
+| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-20 |
+| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers | top-20 |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -35.6 ps setup, hold +19.6 ps (slow) and +4.5 ps (fast), no overflow | top-20 |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -41.8 ps before the repair round, -13.3 ps after two rounds (1 of 15,546 endpoints); hold +6.6 ps (fast); sign-off's extraction read the same -13.3 ps | top-20 |
+| top clock tree, core-clock registers | balanced to the banks' Liberty latency | the four banks' registers 1.8 ps early to 13.5 ps late against the top's mean of 423.1 ps (slow); the top's own registers 396.7 to 454.2 ps after the tree | top-20 |
+| top routing | no overflow, no router violations | no overflow, 0 violations after detailed routing and after each repair round | top-20 |
+| top function | the final netlist equals the RTL | 2 of 475 outputs differ (scan restitching), fixed in the tree stage, not yet run again | top-20 |
 | top DRC | no marker beyond the rules that stock blocks break | top-16: 0 on 199 of 992 windows | top-16-signoff |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
@@ -46,12 +47,12 @@ of the bank's sign-off run.
 | cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 13,665 placed (taps and fill aside) | bank-11-outline |
 | cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,938 at synthesis | top-18 |
 | static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.39% | bank-11-outline |
-| static IR drop, top | 1.8% | top-16: VDD 2.37%, VDD_SW 2.80%, VSS 8.34% (one strip rail without vias); the new grid not yet through sign-off | top-16-signoff |
+| static IR drop, top | 1.8% | not measured on the new grid: the power workload needs the final netlist to work | top-20 |
 | bank power | | 19.1 mW in the bank bench's power window | bank-11-outline |
-| top power | | top-16: 98.5 mW in the top bench's workload window, the banks at 19.05 mW each | top-16-signoff |
 | benches | every run passes | bank 7 of 7, top 16 of 16, transaction table 29 of 29 cases | CI |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.55% and 99.05% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
+| netlist checks, bank | scan, reset, BIST with a fault in each way | pass on the final bank netlist | bank-11-outline, built again |
 
 The design is 4 x 13,820 + 43,938 = 99,218 cells at synthesis at `TT_DEPTH` 16,
 against about 113,000 planned. A deeper table would bring the total nearer (about
@@ -110,59 +111,40 @@ model` only, rumur (Debian package `rumur`).
 | `make bank-final`, `make bank-gds` | the bank's clock tree, routing, ECO round, final database and GDS |
 | `make top-final`, `make top-gds` | the same for the top, on the bank's routed hand-off views (`make bank-handoff`) |
 | `make signoff` | both levels' full sign-off runs, then the project's own checks on the final databases: the netlist checks, the IR maps, flat timing over both levels with the clock's insertion delay and spread, SLVT share and utilization (`make -k signoff` runs every part past a failure) |
-| `make netsim` | the netlist checks of doc/netlist_checks.rst: scan flush, four-state reset, clamp completeness, BIST and power cycle |
+| `make netsim` | the netlist checks of doc/netlist_checks.rst: scan flush, four-state reset, clamp completeness, BIST and power cycle (`make -j4 netsim` runs the four BIST parts of the top side by side) |
+| `make handoff` | every view that chip integration takes, for both levels, under build/release (doc/integration.rst) |
 | `make throughput` | the workload run at `TT_DEPTH` 16 and 32 |
 | `make model` | both Murphi models and every counterexample trace (outside CI, about 16 minutes) |
 | `make bench` | both benches under `signoff` |
 
 ## Open items
 
-signoff/pending lists every check that fails, with its figure and cause. The bank's
-full sign-off run passes on the 53% bank (runs/bank-11-outline.rst); the bank built
-again with the scripts that the top needed gave the same figures at every stage. The
-top's checks that CI runs (bench, coverage, mutants and early sign-off) pass. The top's
-rows still come from its last full sign-off run (runs/top-16-signoff.rst, on the 49%
-bank); the top on the new bank (top-18) has reached global route and is not yet routed.
-Besides those:
+signoff/pending lists every check that fails, with its figure and cause.
 
-- Top-18 misses setup by 23.8 ps at global route, on REQ flit registers into the victim
-  entries' successor fields: the launch is clocked 30 ps after the top's mean and the
-  capture 60 ps before it, and the path would pass at zero skew. The top's registers
-  spread from 384 to 479 ps at the slow corner; the gate copies and the level-6 tree
-  nets that cause it are being traced (runs/top-18-outline.rst).
-- A constant net of the transaction table, a tie cell driving 79 inputs, reads up to
-  483 ps of slew at global route; only the eco round splits such nets today.
-- The tree stage's clock figure counts the four banks' clock pins with the top's
-  registers (its minimum, 226.7 ps at the slow corner, is a bank pin's).
-- The eco round has not yet run end to end on a routed top: top-17's was stopped in its
-  detailed route (4,261 nets routed again, 19,542 violations after the first pass).
-  On the bank it ran end to end once on a copy with a hold margin of 14 ps in place of
-  8 ps, since the routed bank needs no round: 51 hold buffers, every net routed again
-  with no violation, hold +13.7 ps (runs/bank-11-outline.rst).
-- The top's IR drop: the new M8 and M9 grid (2.0 um straps 1.0 um apart, M8's switched
-  straps over the banks only) is not yet through sign-off; an own static-drop model put
-  it at about 1.5%, 1.3% and 1.4% on VDD, VDD_SW and VSS on the previous outline.
-- Hold at the mesh input registers: about 1,100 of top-17's hold buffers sat on the
-  port inputs, whose registers are clocked after the mean that the port delays count
-  from; they stay as long as those registers are late.
+- The top is not signed off. Top-20's final netlist drove `mesh_txlinkactivereq` and a
+  DAT flit bit from mesh input registers, which sign-off's equivalence check and its
+  power workload on the final netlist found. The tree stage now keeps each chain's last
+  register in place; the top must be run again from the tree and through sign-off.
+- Top-20 missed setup by 13.3 ps on one endpoint after two repair rounds that delayed
+  the clock of early captures (the victim entries' successor fields, the line buffer's
+  BIST fail bits). The dispatch's tag registers are now delayed too; the run with that
+  change (top-21) has not finished.
+- The top's IR drop on the new M8 and M9 grid, its power, its clock check and its DRC
+  have not been judged on a working final netlist.
+- The top's netlist checks (clamp, scan, reset, BIST with a fault in each of the 34
+  SRAMs, power cycle) ran on the RTL and on the placed top, not on a routed top.
+- The hand-off target (`make handoff`) was run for the bank's constraints only.
 - The RTL comparison passes once the seven RTL registers that synthesis removes
   (constant-loaded error kinds and a header bit, and an unread state bit) are listed
   under `[[retimed]]`. The line buffer's count of completing beats, which reads one of
   them, never changed in the check's random cycles, so it rests on the benches alone.
-- The top's netlist checks passed on top-16's final netlists (clamp, scan flush of 21
-  chains, four-state reset, BIST, power cycle); they have not run on a top with the
-  new bank.
 - The top bench requires only that `scan_out` is never unknown; the RTL's tie to zero
   is not checked by the bench.
-- The top's DRC was drawn on 199 of its 992 windows (top-16), as the check does by
-  default; the other windows were not checked.
-- The top bench's evict run counts, from the ports, each victim insertion case of the
-  ordering table and fails when one is not met. Two orders cannot be reached from the
-  ports: a line that moves into the CompAck tracker in the victim's own fill cycle, and
-  a new back-invalidation on a line where back-invalidations already wait. The table
-  bench (`make bench-engine`) drives the transaction table at its own ports and reaches
-  both, with their same-cycle forms (29 cases); it found the table linking the second
-  back-invalidation straight behind the line's head, which the RTL change f137a96
-  corrected.
+- Two victim insertion orders cannot be reached from the top's ports; the transaction
+  table bench (`make bench-engine`) reaches both, with their same-cycle forms.
 - The fairness check of RSP and DAT out times MemRead, MemWrite and MemWrData at the
-  ports; stash flows, CompData and DBID responses are not checked against the bound.
+  ports; stash flows, CompData and DBID responses are not checked against the bound,
+  and SNP out has no bound (doc/interface.rst, "Concurrent events").
+- Inbound DAT data that the error log rejects is still written into the line buffer,
+  and each error source counts at most three events between reads of `ERR_COUNT`
+  (doc/interface.rst, "Concurrent events").
