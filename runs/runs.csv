@@ -57,3 +57,10 @@ top-18-outline,hnsf_top,detail_route (first pass; the run ended with the machine
 top-19-gates,hnsf_top,cts (after repair; gate copies of 12 registers; 1937 hold buffers),13.5,,11.0,,,,
 top-19-gates,hnsf_top,global_route (after repair; hold margin 12 ps),-300.7,,-52.4,0,,,
 top-19-gates,hnsf_top,global_route (after repair; hold margin 4 ps; not taken),-244.0,,-59.1,0,,,
+top-20-routed,hnsf_top,cts (after repair; gate copies of 20 registers; constant nets split),-3.6,,11.7,,,,
+top-20-routed,hnsf_top,global_route (after repair; hold margin 4 ps),-35.6,,4.5,0,,,
+top-20-routed,hnsf_top,detail_route (extracted),-41.8,,1.9,,0,,
+top-20-routed,hnsf_top,eco (successor fields delayed; 103 hold buffers; 1729 nets routed again),-7.6,,4.9,,0,,
+top-20-routed,hnsf_top,final (BIST fail bits delayed too; function changed by the scan restitching),-13.3,,6.6,,0,,
+top-21-restitch,hnsf_top,cts (after repair; chains keep their last register),-3.6,,11.7,,,,
+top-21-restitch,hnsf_top,global_route (after repair),-20.0,,6.2,0,,,

@@ -146,3 +146,25 @@ sign-off did not fit in this session.
 The netlist checks that would have caught this on a routed top (four-state reset and
 the power cycle, on the final netlist) were not run on top-18 or top-20: top-18 was
 never routed, and top-20's netlist checks were to follow its sign-off run.
+
+The same run's clock check missed port skew by 6.3 ps:
+
+.. code-block:: text
+
+   OPEN  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk: 0.061898 ns (at most 0.05555), u_mesh_if/u_tx_dat/flit[216]$_DFF_P_/CLK
+           at 0.4523, mean 0.3904; 54 of 806 port registers over
+           fail port_skew/func/TT/clk: 0.056185 ns (at most 0.05555); 6 of 806 port registers over
+
+All 54 are tx_dat flit registers behind three copies of the flit gate (`u_icg_copy15`,
+`17` and `18`, 18 registers each). The three hang on the far end of the level-6 tree
+net `clknet_6_59__leaf_clock_root_strip`, whose near loads are clocked at 376 to 385 ps
+and its far ones at 429 ps (slow), on a BUFx8. In a session on the final database and
+its parasitics, that buffer as a BUFx12f brought the copies' outputs from 485.2 ps to
+468.4 ps, and setup and hold stayed as they were; larger gate copies made them later
+(ICGx8DC: 500.9 ps), from their larger clock pins. The repair round now sizes that
+buffer up (`eco_resize_cells`), which the round after the tree fix applies.
+
+Top-21, the top run again from the tree with the restitching fixed, gave the same
+figures as top-20 after the tree's repair and -20.0 ps (slow) and +6.2 ps hold (fast)
+at global route, and went on to detailed routing in this session.
