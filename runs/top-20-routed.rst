@@ -182,6 +182,6 @@ Top-20's full sign-off run (top-full, recorded in runs/signoff.csv) ended:
    PASS  routing      6 of 6 items passed
 
 The electrical check failed only on its pending row, which the design no longer
-needed. Hold passed (+2.4 ps, the run's worst), and the run took 52 minutes on six
+needed. Hold passed (+2.4 ps, the run's worst), and the run took about 40 minutes on six
 jobs beside the next run of the flow. Gatesim, equiv, rtl, power and ir all fail from
 the one change of function; none of them was judged on a working netlist.
