@@ -306,9 +306,12 @@ for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
     eco_detailed_route
     break
   }
+  # The stopped route leaves the round's nets part-done, and routed again
+  # around them it stalled at 214 violations for 60 iterations (top-21), so
+  # they lose their wires too.
   set nets [neighbour_nets $block $insts [um 2.0] $row_height]
-  puts "eco: [llength $nets] nets around [llength $insts] cells without pin access routed again"
-  destroy_wires $block $nets
+  puts "eco: [llength $nets] nets around [llength $insts] cells without pin access routed again, with the round's [dict size $touched]"
+  destroy_wires $block [concat $nets [dict values $touched]]
 }
 puts "router violations: [drt::detailed_route_num_drvs]"
 if {![design_is_routed]} {
