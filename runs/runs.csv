@@ -64,3 +64,6 @@ top-20-routed,hnsf_top,eco (successor fields delayed; 103 hold buffers; 1729 net
 top-20-routed,hnsf_top,final (BIST fail bits delayed too; function changed by the scan restitching),-13.3,,6.6,,0,,
 top-21-restitch,hnsf_top,cts (after repair; chains keep their last register),-3.6,,11.7,,,,
 top-21-restitch,hnsf_top,global_route (after repair),-20.0,,6.2,0,,,
+top-21-restitch,hnsf_top,detail_route (extracted),-20.9,,-0.7,,0,,
+top-21-restitch,hnsf_top,eco (202 clock pins delayed; tree buffer sized up; 127 hold buffers; second route),15.8,,1.1,,214,,
+top-21-restitch,hnsf_top,sign-off (setup and hold of the sign-off run),12.1,,-1.7,,214,,

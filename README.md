@@ -9,35 +9,35 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![routed top, top-20](runs/hnsf_top_routed.png)
+![routed top, top-21](runs/hnsf_top_routed.png)
 
 The design is not signed off as a whole, and release 1.0 has not been made. The filter
-bank is signed off: its full sign-off run gives SIGNOFF PASS at the specification's 53%
-utilization (runs/bank-11-outline.rst, run again on this machine with the same
-figures). The top is floorplanned on that bank as a 300.8 x 300.2 um die and was routed
-as top-20 (the picture above) with 0 router violations and one setup miss of 13.3 ps,
-but its sign-off run found the final netlist's function changed at two outputs: the
-scan chains' restitching after the clock tree had moved a buffer that leads to
-`scan_out` and also drives logic (runs/top-20-routed.rst). The tree stage is fixed and
-the top is being run again from the tree (top-21); until it signs off, signoff/pending
-keeps the top's open rows.
+bank is signed off: its full sign-off run and its release run give SIGNOFF PASS at the
+specification's 53% utilization (runs/bank-11-outline.rst, runs/bank-release.rst). The
+top, a 300.8 x 300.2 um die with the banks as a 2x2 group along its south edge, was
+routed as top-21 (the picture above). Its full sign-off run passes every check but
+one: a mesh DAT input misses hold by 1.7 ps at the fast corner. Its final layout also
+carries 214 router violations (50 shorts) from the repair round's second detailed
+route, which the run's sampled DRC windows did not meet (runs/top-21-restitch.rst).
+The project's netlist checks and flat timing pass on top-21's final netlists.
 
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the last recorded sign-off run of each level (the top's are top-20's).
+of the last recorded sign-off run of each level (the top's are top-21's).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, SIGNOFF PASS |
-| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-20 |
-| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers | top-20 |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -35.6 ps setup, hold +19.6 ps (slow) and +4.5 ps (fast), no overflow | top-20 |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -41.8 ps before the repair round, -13.3 ps after two rounds (1 of 15,546 endpoints); hold +6.6 ps (fast); sign-off's extraction read the same -13.3 ps | top-20 |
-| top clock tree, core-clock registers | balanced to the banks' Liberty latency | the four banks' registers 1.8 ps early to 13.5 ps late against the top's mean of 423.1 ps (slow); the top's own registers 396.7 to 454.2 ps after the tree | top-20 |
-| top routing | no overflow, no router violations | no overflow, 0 violations after detailed routing and after each repair round | top-20 |
-| top function | the final netlist equals the RTL | 2 of 475 outputs differ (scan restitching), fixed in the tree stage, not yet run again | top-20 |
-| top DRC | no marker beyond the rules that stock blocks break | top-16: 0 on 199 of 992 windows | top-16-signoff |
+| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-21 |
+| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers | top-21 |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -20.0 ps setup, hold +22.6 ps (slow) and +6.2 ps (fast), no overflow | top-21 |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -20.9 ps before the repair round; sign-off: +12.1 ps setup, -1.7 ps hold (fast, 1 of 15,542 endpoints) | top-21, sign-off run |
+| top clock tree, port registers | within 55.6 ps of the registers' mean | passes (top-20: 61.9 ps, before the late tree buffer was sized up) | top-21, sign-off run |
+| flat timing over both levels | setup and hold in both modes at both corners | func +15.8 ps setup, hold +14.9 ps (slow) and +7.5 ps (fast); shift hold +22.8 ps (slow) and +7.5 ps (fast) | top-21 |
+| top routing | no overflow, no router violations | no overflow; 214 router violations (50 shorts) after the repair round's second route | top-21 |
+| top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | top-21, sign-off run |
+| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | top-21, sign-off run |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
@@ -47,12 +47,14 @@ of the last recorded sign-off run of each level (the top's are top-20's).
 | cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 13,665 placed (taps and fill aside) | bank-11-outline |
 | cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,938 at synthesis | top-18 |
 | static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.39% | bank-11-outline |
-| static IR drop, top | 1.8% | not measured on the new grid: the power workload needs the final netlist to work | top-20 |
+| static IR drop, top | 1.8% | VDD 1.10%, VDD_SW 1.65%, VSS 1.71% | top-21, sign-off run |
+| top power | | 99.1 mW in the top bench's workload window, the banks at 19.1 mW each | top-21, sign-off run |
 | bank power | | 19.1 mW in the bank bench's power window | bank-11-outline |
 | benches | every run passes | bank 7 of 7, top 16 of 16, transaction table 29 of 29 cases | CI |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.55% and 99.05% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 | netlist checks, bank | scan, reset, BIST with a fault in each way | pass on the final bank netlist | bank-11-outline, built again |
+| netlist checks, top | clamps, scan through 21 chains, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on top-21's final netlist with the final bank netlists | top-21 |
 
 The design is 4 x 13,820 + 43,938 = 99,218 cells at synthesis at `TT_DEPTH` 16,
 against about 113,000 planned. A deeper table would bring the total nearer (about
@@ -121,19 +123,17 @@ model` only, rumur (Debian package `rumur`).
 
 signoff/pending lists every check that fails, with its figure and cause.
 
-- The top is not signed off. Top-20's final netlist drove `mesh_txlinkactivereq` and a
-  DAT flit bit from mesh input registers, which sign-off's equivalence check and its
-  power workload on the final netlist found. The tree stage now keeps each chain's last
-  register in place; the top must be run again from the tree and through sign-off.
-- Top-20 missed setup by 13.3 ps on one endpoint after two repair rounds that delayed
-  the clock of early captures (the victim entries' successor fields, the line buffer's
-  BIST fail bits). The dispatch's tag registers are now delayed too; the run with that
-  change (top-21) has not finished.
-- The top's IR drop on the new M8 and M9 grid, its power, its clock check and its DRC
-  have not been judged on a working final netlist.
-- The top's netlist checks (clamp, scan, reset, BIST with a fault in each of the 34
-  SRAMs, power cycle) ran on the RTL and on the placed top, not on a routed top.
-- The hand-off target (`make handoff`) was run for the bank's constraints only.
+- The top is not signed off: one mesh DAT input (`mesh_rxdat_flit[96]`) misses hold by
+  1.7 ps at the fast corner on top-21, and its layout carries 214 router violations
+  from the repair round's second detailed route, which sign-off's sampled DRC windows
+  did not meet. The round now removes its part-done nets before that second route; it
+  has not been run again.
+- Release 1.0 and its tag wait for the top. The bank's release run passes.
+- The top-level stages' stamps were refreshed by hand in this run of the flow where a
+  script change could not alter a stage's output (a setting that only a later stage
+  reads); a clean `make` builds every stage from the committed scripts.
+- The hand-off target (`make handoff`) has run its bank part and, by hand, the top's
+  LEF and constraints; not the whole target on one database.
 - The RTL comparison passes once the seven RTL registers that synthesis removes
   (constant-loaded error kinds and a header bit, and an unread state bit) are listed
   under `[[retimed]]`. The line buffer's count of completing beats, which reads one of
@@ -148,3 +148,5 @@ signoff/pending lists every check that fails, with its figure and cause.
 - Inbound DAT data that the error log rejects is still written into the line buffer,
   and each error source counts at most three events between reads of `ERR_COUNT`
   (doc/interface.rst, "Concurrent events").
+- The top's VDD_SW map has four points only, as sign-off reads the switched supply at
+  the bank straps.
