@@ -45,10 +45,20 @@ proc rename_nets_apart {} {
   puts "nets renamed apart from instances: $renamed"
 }
 
-proc load_corner_stage {name} {
+# The SDC's port budgets take as reference the register nearest the mean
+# clock arrival, chosen once, when the SDC is read. Sign-off reads the routed
+# parasitics first and chooses at each corner. A stage chosen without
+# parasitics took a register 3 ps ahead of the mean at the fast corner on
+# top-21's final database, and the choice moved between sessions, so the
+# stages that time routed parasitics give them here, as a script run before
+# the constraints are read.
+proc load_corner_stage {name {parasitics {}}} {
   global build
   read_corner_libs
   read_db $build/$name.odb
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
   read_tree_constraints
 }
 

@@ -3,13 +3,14 @@ source $::env(PROJECT_DIR)/flow/common/corners.tcl
 # The routed parasitics come from the extraction stage's session: an
 # extraction in this one would drop the router's patches from the database
 # that the round routes again.
-load_corner_stage 9_route
-rename_nets_apart
+load_corner_stage 9_route {
+  rename_nets_apart
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/routed_$corner.spef
+  }
+}
 routing_layers
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/routed_$corner.spef
-}
 report_corners "routed"
 
 # A corner side misses when its setup slack is negative or its hold slack is
@@ -199,29 +200,25 @@ proc delay_clock_pins {patterns buffers} {
   puts "clock pins delayed: $count on [dict size $by_net] leaf nets, behind [llength $buffers] buffers each"
 }
 
-# One round of repair on the extracted parasitics. With eco_reroute set to
-# touched, the nets whose pins were added, removed, moved or resized lose
-# their wires, and so do the nets of the cells that abut a changed cell in
-# its row, whose pin access the router works out again. Otherwise every
-# signal wire is removed and the whole level is routed again along the
-# updated guides.
-set pins_before [routed_net_pins $block]
-set places_before [instance_places $block]
-global_route -start_incremental
-split_constant_nets $block
-if {[info exists eco_delay_registers]} {
-  delay_clock_pins $eco_delay_registers $eco_delay_buffers
-}
-# cells that a level names with a master of their own, such as a tree buffer
-# whose far loads come late
-if {[info exists eco_resize_cells]} {
-  foreach {name master} $eco_resize_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 23 "no cell $name to resize"
+# The edits that a level names for the routed database, made once, in the
+# first round.
+proc level_edits {block} {
+  global eco_delay_registers eco_delay_buffers eco_resize_cells
+  split_constant_nets $block
+  if {[info exists eco_delay_registers]} {
+    delay_clock_pins $eco_delay_registers $eco_delay_buffers
+  }
+  # cells that a level names with a master of their own, such as a tree
+  # buffer whose far loads come late
+  if {[info exists eco_resize_cells]} {
+    foreach {name master} $eco_resize_cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 23 "no cell $name to resize"
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      puts "$name resized to $master"
     }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    puts "$name resized to $master"
   }
 }
 
@@ -234,94 +231,141 @@ if {[info exists eco_dont_use]} {
 if {[info exists eco_repair_options]} {
   set repair_options $eco_repair_options
 }
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-# the scan enable's far pins, 50 ps under the kit's 320 ps limit for the reroute
-buffer_enable_loads 270 BUFx12f_ASAP7_75t_R
-repair_setup_hold 0 $eco_hold_margin_ps
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-
-set pins_after [routed_net_pins $block]
-set touched [dict create]
-set signal {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  lappend signal $net
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || ![dict exists $pins_after $name]
-      || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-    dict set touched $name $net
-  }
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places_before $name] || [dict get $places_before $name]
-      ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend changed $inst
-  }
-}
-set row_height [[placement_site] getHeight]
-foreach net [neighbour_nets $block $changed [um 0.3] 0] {
-  dict set touched [$net getName] $net
-}
-if {![info exists eco_reroute] || $eco_reroute ne "touched"} {
-  set touched [dict create]
-  foreach net $signal {
-    dict set touched [$net getName] $net
-  }
-}
-puts "eco: [llength $changed] cells added, moved or resized, [dict size $touched] of [llength $signal] signal nets routed again"
-destroy_wires $block [dict values $touched]
 
 # A detailed route on a routed database can still stop on a pin without an
 # access point on a net that kept its wire (DRT-1231). The nets of that pin's
 # cell and its neighbours then lose their wires too, up to three times, and
 # after that every signal wire.
+# The route's messages are kept in eco_route_output, since the log file may
+# not hold the last of them yet when the route stops: top-22's first try
+# found no pin there and routed every signal wire again.
 proc eco_detailed_route {} {
   global build
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-}
-set log_file [file join $build logs eco.log]
-for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
-  puts "eco: the detailed route stopped: $message"
-  set pins {}
-  if {[file exists $log_file]} {
-    set log [open $log_file]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+  set ::eco_route_output [utl::teeStringEnd]
+  if {$failed} {
+    error $message
   }
-  set insts {}
-  foreach {-> pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst ne "NULL"} {
-      lappend insts $inst
+}
+
+# One round of repair on the extracted parasitics. With eco_reroute set to
+# touched, the nets whose pins were added, removed, moved or resized lose
+# their wires, and so do the nets of the cells that abut a changed cell in
+# its row, whose pin access the router works out again. Otherwise every
+# signal wire is removed and the whole level is routed again along the
+# updated guides.
+proc eco_round {round} {
+  global build level slew_margin_pct cap_margin_pct eco_hold_margin_ps eco_reroute
+  set block [ord::get_db_block]
+  set pins_before [routed_net_pins $block]
+  set places_before [instance_places $block]
+  global_route -start_incremental
+  if {$round == 1} {
+    level_edits $block
+    repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+    # the scan enable's far pins, 50 ps under the kit's 320 ps limit for the
+    # reroute
+    buffer_enable_loads 270 BUFx12f_ASAP7_75t_R
+  }
+  repair_setup_hold 0 $eco_hold_margin_ps
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/congestion_eco_$round.rpt
+
+  set pins_after [routed_net_pins $block]
+  set touched [dict create]
+  set signal {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    lappend signal $net
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || ![dict exists $pins_after $name]
+        || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+      dict set touched $name $net
     }
   }
-  if {$attempt >= 3 || ![llength $insts]} {
-    puts "eco: every signal wire removed, routing again"
-    destroy_wires $block $signal
-    eco_detailed_route
-    break
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name]
+        ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+    }
   }
-  # The stopped route leaves the round's nets part-done, and routed again
-  # around them it stalled at 214 violations for 60 iterations (top-21), so
-  # they lose their wires too.
-  set nets [neighbour_nets $block $insts [um 2.0] $row_height]
-  puts "eco: [llength $nets] nets around [llength $insts] cells without pin access routed again, with the round's [dict size $touched]"
-  destroy_wires $block [concat $nets [dict values $touched]]
-}
-puts "router violations: [drt::detailed_route_num_drvs]"
-if {![design_is_routed]} {
-  utl::error FLW 22 "$level has unrouted nets after the eco"
-}
-check_placement -verbose
-global_connect
-check_supplies
-rename_nets_apart
-save_stage 10_eco
+  set row_height [[placement_site] getHeight]
+  foreach net [neighbour_nets $block $changed [um 0.3] 0] {
+    dict set touched [$net getName] $net
+  }
+  if {![info exists eco_reroute] || $eco_reroute ne "touched"} {
+    set touched [dict create]
+    foreach net $signal {
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco round $round: [llength $changed] cells added, moved or resized, [dict size $touched] of [llength $signal] signal nets routed again"
+  destroy_wires $block [dict values $touched]
 
+  for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
+    puts "eco: the detailed route stopped: $message"
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output]
+    set insts {}
+    foreach {-> pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst ne "NULL"} {
+        lappend insts $inst
+      }
+    }
+    if {$attempt >= 3 || ![llength $insts]} {
+      puts "eco: every signal wire removed, routing again"
+      destroy_wires $block $signal
+      eco_detailed_route
+      break
+    }
+    # The stopped route leaves the round's nets part-done, and routed again
+    # around them it stalled at 214 violations for 60 iterations (top-21), so
+    # they lose their wires too.
+    set nets [neighbour_nets $block $insts [um 2.0] $row_height]
+    puts "eco: [llength $nets] nets around [llength $insts] cells without pin access routed again, with the round's [dict size $touched]"
+    destroy_wires $block [concat $nets [dict values $touched]]
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco round $round: router violations: $violations"
+  if {![design_is_routed]} {
+    utl::error FLW 22 "$level has unrouted nets after the eco"
+  }
+  check_placement -verbose
+  global_connect
+  check_supplies
+  rename_nets_apart
+  return $violations
+}
+
+# A side still missing after the round, or whose hold has fallen under the
+# level's floor in the reroute, is repaired once more on the round's own
+# extraction, with only its changes routed again. Top-21's round left the
+# fast corner's hold at +1.1 ps from the 12 ps that it repaired to, and the
+# final database missed by 1.7 ps at sign-off.
+if {![info exists eco_settle_floor_ps]} {
+  set eco_settle_floor_ps 0.0
+}
+set violations [eco_round 1]
+save_stage 10_eco
 extract_corners $build/eco
 report_corners "after the eco"
+set settle 0
+dict for {corner sides} [corner_slacks] {
+  if {[dict get $sides setup] < 0.0 || [dict get $sides hold] < $eco_settle_floor_ps} {
+    set settle 1
+  }
+}
+if {$settle} {
+  set violations [eco_round 2]
+  save_stage 10_eco
+  extract_corners $build/eco
+  report_corners "after the settling round"
+}
+if {$violations} {
+  utl::error FLW 24 "$level has $violations router violations after the eco"
+}

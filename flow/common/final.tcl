@@ -1,32 +1,32 @@
 source $::env(PROJECT_DIR)/flow/common/corners.tcl
 
-load_corner_stage 10_eco
-set block [ord::get_db_block]
-
-filler_placement $kit(FILL_CELLS)
-check_placement -verbose
-global_connect
-check_supplies
-
-rename_nets_apart
-
-# Database and DEF come before extraction, which drops the router's patches.
-save_stage final
-write_def $build/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-      lappend physical [$master getName]
+# The fill, the database, its DEF and netlist, and the extraction come before
+# the constraints, so that their port budgets count from the register nearest
+# the mean on the final parasitics, as sign-off's do. The database and DEF
+# come before extraction, which drops the router's patches.
+load_corner_stage 10_eco {
+  set block [ord::get_db_block]
+  filler_placement $kit(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  check_supplies
+  rename_nets_apart
+  save_stage final
+  write_def $build/final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        lappend physical [$master getName]
+      }
     }
   }
+  write_verilog -remove_cells $physical $build/final.v
+  # ASAP7 has one set of extraction rules, so every corner's file holds the
+  # same parasitics.
+  extract_corners $build/final
 }
-write_verilog -remove_cells $physical $build/final.v
 write_sdc -no_timestamp $build/final.sdc
-
-# ASAP7 has one set of extraction rules, so every corner's file holds the
-# same parasitics.
-extract_corners $build/final
 report_corners "final"
 write_timing_reports final
 clock_figures $build/clock_tree_routed.txt
