@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common/corners.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
 
 # The routed parasitics come from the extraction stage's session: an
 # extraction in this one would drop the router's patches from the database
@@ -62,57 +63,6 @@ proc instance_places {block} {
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $places
-}
-
-# signal nets on the given cells and on every cell within reach of them
-proc neighbour_nets {block insts reach_x reach_y} {
-  set bucket [um 5.0]
-  set boxes [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-        dict lappend boxes "$i $j" [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    for {set i [expr {[$box xMin] / $bucket}]} {!$near && $i <= [$box xMax] / $bucket} {incr i} {
-      for {set j [expr {[$box yMin] / $bucket}]} {!$near && $j <= [$box yMax] / $bucket} {incr j} {
-        if {![dict exists $boxes "$i $j"]} continue
-        foreach other [dict get $boxes "$i $j"] {
-          lassign $other x0 y0 x1 y1
-          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-proc destroy_wires {block nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
 }
 
 # A scan-enable net whose far pins are over limit_ps on the routed parasitics
@@ -232,23 +182,6 @@ if {[info exists eco_repair_options]} {
   set repair_options $eco_repair_options
 }
 
-# A detailed route on a routed database can still stop on a pin without an
-# access point on a net that kept its wire (DRT-1231). The nets of that pin's
-# cell and its neighbours then lose their wires too, up to three times, and
-# after that every signal wire.
-# The route's messages are kept in eco_route_output, since the log file may
-# not hold the last of them yet when the route stops: top-22's first try
-# found no pin there and routed every signal wire again.
-proc eco_detailed_route {} {
-  global build
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
-  set ::eco_route_output [utl::teeStringEnd]
-  if {$failed} {
-    error $message
-  }
-}
-
 # One round of repair on the extracted parasitics. With eco_reroute set to
 # touched, the nets whose pins were added, removed, moved or resized lose
 # their wires, and so do the nets of the cells that abut a changed cell in
@@ -294,7 +227,6 @@ proc eco_round {round} {
       lappend changed $inst
     }
   }
-  set row_height [[placement_site] getHeight]
   foreach net [neighbour_nets $block $changed [um 0.3] 0] {
     dict set touched [$net getName] $net
   }
@@ -305,32 +237,7 @@ proc eco_round {round} {
     }
   }
   puts "eco round $round: [llength $changed] cells added, moved or resized, [dict size $touched] of [llength $signal] signal nets routed again"
-  destroy_wires $block [dict values $touched]
-
-  for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
-    puts "eco: the detailed route stopped: $message"
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output]
-    set insts {}
-    foreach {-> pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst ne "NULL"} {
-        lappend insts $inst
-      }
-    }
-    if {$attempt >= 3 || ![llength $insts]} {
-      puts "eco: every signal wire removed, routing again"
-      destroy_wires $block $signal
-      eco_detailed_route
-      break
-    }
-    # The stopped route leaves the round's nets part-done, and routed again
-    # around them it stalled at 214 violations for 60 iterations (top-21), so
-    # they lose their wires too.
-    set nets [neighbour_nets $block $insts [um 2.0] $row_height]
-    puts "eco: [llength $nets] nets around [llength $insts] cells without pin access routed again, with the round's [dict size $touched]"
-    destroy_wires $block [concat $nets [dict values $touched]]
-  }
-  set violations [drt::detailed_route_num_drvs]
+  set violations [route_again $block [dict values $touched]]
   puts "eco round $round: router violations: $violations"
   if {![design_is_routed]} {
     utl::error FLW 22 "$level has unrouted nets after the eco"
@@ -342,6 +249,23 @@ proc eco_round {round} {
   return $violations
 }
 
+# Router violations that a round's route leaves are routed again from the
+# nets that they name (eco_route.tcl), and the round's database is saved and
+# extracted.
+proc finish_round {round what} {
+  global build level violations
+  set block [ord::get_db_block]
+  if {$violations} {
+    set violations [clean_up_violations $block]
+    if {![design_is_routed]} {
+      utl::error FLW 22 "$level has unrouted nets after the clean-up"
+    }
+  }
+  save_stage 10_eco
+  extract_corners $build/eco
+  report_corners $what
+}
+
 # A side still missing after the round, or whose hold has fallen under the
 # level's floor in the reroute, is repaired once more on the round's own
 # extraction, with only its changes routed again. Top-21's round left the
@@ -351,9 +275,7 @@ if {![info exists eco_settle_floor_ps]} {
   set eco_settle_floor_ps 0.0
 }
 set violations [eco_round 1]
-save_stage 10_eco
-extract_corners $build/eco
-report_corners "after the eco"
+finish_round 1 "after the eco"
 set settle 0
 dict for {corner sides} [corner_slacks] {
   if {[dict get $sides setup] < 0.0 || [dict get $sides hold] < $eco_settle_floor_ps} {
@@ -362,9 +284,7 @@ dict for {corner sides} [corner_slacks] {
 }
 if {$settle} {
   set violations [eco_round 2]
-  save_stage 10_eco
-  extract_corners $build/eco
-  report_corners "after the settling round"
+  finish_round 2 "after the settling round"
 }
 if {$violations} {
   utl::error FLW 24 "$level has $violations router violations after the eco"

@@ -139,8 +139,11 @@ set eco_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # Hold misses of the top-16 round moved by up to 12 ps in its reroute.
 set eco_hold_margin_ps 12
 # Top-21's round repaired hold to 12 ps and its reroute left +1.1 ps at the
-# fast corner; a side under 4 ps after the round is repaired once more.
-set eco_settle_floor_ps 4
+# fast corner; a side under 2 ps after the round and its clean-up is
+# repaired once more. The routed stages now choose the port budgets'
+# reference register as sign-off does, so the flow's hold and sign-off's
+# differ by the extraction alone.
+set eco_settle_floor_ps 2
 # Routed top-20 missed setup on 84 endpoints of the victim entries' successor
 # fields (-41.8 ps), all captured about 60 ps before the registers' mean, while
 # every path that those registers launch had 270 ps to spare and their data

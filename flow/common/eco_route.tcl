@@ -1,0 +1,166 @@
+# Routing on a routed database, for the repair round (eco.tcl): nets lose
+# their wires and are routed again along their guides, with the router's
+# violations routed again from the nets that they name.
+
+# signal nets on the given cells and on every cell within reach of them
+proc neighbour_nets {block insts reach_x reach_y} {
+  set bucket [um 5.0]
+  set boxes [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend boxes "$i $j" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    for {set i [expr {[$box xMin] / $bucket}]} {!$near && $i <= [$box xMax] / $bucket} {incr i} {
+      for {set j [expr {[$box yMin] / $bucket}]} {!$near && $j <= [$box yMax] / $bucket} {incr j} {
+        if {![dict exists $boxes "$i $j"]} continue
+        foreach other [dict get $boxes "$i $j"] {
+          lassign $other x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {block nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The route's messages are kept in eco_route_output, since the log file may
+# not hold the last of them yet when the route stops: top-22's first try
+# found no pin there and routed every signal wire again.
+proc eco_detailed_route {} {
+  global build
+  file delete -force $build/eco_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+  set ::eco_route_output [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+}
+
+# The given nets lose their wires and are routed again; the result is the
+# number of router violations left. A detailed route on a routed database
+# can stop on a pin without an access point on a net that kept its wire
+# (DRT-1231). The nets of that pin's cell and its neighbours then lose their
+# wires too, with the given nets, since the stopped route leaves those
+# part-done; up to three times, and after that every signal wire.
+proc route_again {block nets} {
+  destroy_wires $block $nets
+  set row_height [[placement_site] getHeight]
+  for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
+    puts "eco: the detailed route stopped: $message"
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output]
+    set insts {}
+    foreach {-> pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst ne "NULL"} {
+        lappend insts $inst
+      }
+    }
+    if {$attempt >= 3 || ![llength $insts]} {
+      puts "eco: every signal wire removed, routing again"
+      destroy_wires $block [signal_nets $block]
+      eco_detailed_route
+      break
+    }
+    set around [neighbour_nets $block $insts [um 2.0] $row_height]
+    puts "eco: [llength $around] nets around [llength $insts] cells without pin access routed again, with [llength $nets] others"
+    destroy_wires $block [concat $around $nets]
+  }
+  return [report_violations]
+}
+
+# the number of violations in the last route's report
+proc report_violations {} {
+  global build
+  if {![file exists $build/eco_drc.rpt]} {
+    utl::error FLW 26 "the detailed route wrote no violation report"
+  }
+  set report [open $build/eco_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# the signal nets that the last route's violations name
+proc violation_nets {block} {
+  global build
+  set report [open $build/eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set nets [dict create]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    # a net renamed apart from an instance after the route
+    if {$net eq "NULL"} {
+      set net [$block findNet ${name}_net]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 25 "router violation on a net $name that the database does not hold"
+    }
+    if {![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Top-21's and top-22's rounds routed their nets again and stalled at 214
+# and 211 violations for 60 iterations, scattered over the die, half of them
+# between a round's net and a supply or a net that kept its wire. The nets
+# that the violations name lose their wires and are routed again, twice at
+# most, and after that every signal wire, along the guides that the round's
+# global route left.
+proc clean_up_violations {block} {
+  set violations [report_violations]
+  for {set pass 1} {$violations && $pass <= 2} {incr pass} {
+    set nets [violation_nets $block]
+    puts "eco clean-up $pass: $violations router violations, [llength $nets] nets routed again"
+    set violations [route_again $block $nets]
+  }
+  if {$violations} {
+    puts "eco clean-up: $violations router violations, every signal wire routed again"
+    set violations [route_again $block [signal_nets $block]]
+  }
+  puts "eco clean-up: router violations: $violations"
+  return $violations
+}
