@@ -116,7 +116,7 @@ $(call at,9_route.odb): $(BUILD)/%/9_route.odb: $(BUILD)/%/route.sum | $(BUILD)/
 	$(call stage,detail_route)
 
 $(call at,eco.sum): $(BUILD)/%/eco.sum: $(BUILD)/%/route.sum FORCE
-	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/extract.tcl flow/common/eco.tcl)
+	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl)
 
 # A level without a repair round passes on a copy of its routed database,
 # which keeps that database's date, so the copy is touched.
