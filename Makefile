@@ -372,7 +372,7 @@ RELEASE_FILES += $(RELEASE)/hnsf_bank/hnsf_bank.lef $(foreach corner,slow typica
 
 .PHONY: handoff
 handoff: $(RELEASE_FILES)
-	cd $(RELEASE) && find . -type f | sort | xargs sha256sum >MANIFEST
+	cd $(RELEASE) && find . -type f ! -name MANIFEST | sort | xargs sha256sum >MANIFEST
 	@echo "hand-off views in $(RELEASE):" && cat $(RELEASE)/MANIFEST
 
 # continuous integration: the bank through global placement and its checks

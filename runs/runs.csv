@@ -67,3 +67,6 @@ top-21-restitch,hnsf_top,global_route (after repair),-20.0,,6.2,0,,,
 top-21-restitch,hnsf_top,detail_route (extracted),-20.9,,-0.7,,0,,
 top-21-restitch,hnsf_top,eco (202 clock pins delayed; tree buffer sized up; 127 hold buffers; second route),15.8,,1.1,,214,,
 top-21-restitch,hnsf_top,sign-off (setup and hold of the sign-off run),12.1,,-1.7,,214,,
+top-22-clean-route,hnsf_top,eco (202 clock pins delayed; tree buffer sized up; 142 hold buffers; route stalled),11.8,,3.5,,211,,
+top-22-clean-route,hnsf_top,eco clean-up (173 named nets routed again),11.5,,7.1,,0,,
+top-22-clean-route,hnsf_top,sign-off (setup and hold of the sign-off run),12.4,,7.3,,0,,

@@ -9,59 +9,58 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![routed top, top-21](runs/hnsf_top_routed.png)
+![routed top, top-22](runs/hnsf_top_routed.png)
 
-The design is not signed off as a whole, and release 1.0 has not been made. The filter
-bank is signed off: its full sign-off run and its release run give SIGNOFF PASS at the
-specification's 53% utilization (runs/bank-11-outline.rst, runs/bank-release.rst). The
-top, a 300.8 x 300.2 um die with the banks as a 2x2 group along its south edge, was
-routed as top-21 (the picture above). Its full sign-off run passes every check but
-one: a mesh DAT input misses hold by 1.7 ps at the fast corner. Its final layout also
-carries 214 router violations (50 shorts) from the repair round's second detailed
-route, which the run's sampled DRC windows did not meet (runs/top-21-restitch.rst).
-The project's netlist checks and flat timing pass on top-21's final netlists.
+Release 1.0 (tag `v1.0`) signs off both levels. The filter bank's release run gives
+SIGNOFF PASS at the specification's 53% utilization (runs/bank-release.rst). The top, a
+300.8 x 300.2 um die with the banks as a 2x2 group along its south edge, routed as
+top-22 (the picture above), gives SIGNOFF PASS in its full run and in its release run
+(runs/top-22-clean-route.rst, runs/release-1.0.rst). The project's netlist checks,
+flat timing over both levels, SLVT share and utilization pass on the same final
+databases. Those databases were built by the release commit's scripts on this machine
+with some stages kept from earlier runs where a script change could not alter them; a
+`make signoff` from a clean checkout was not run for the release (runs/release-1.0.rst).
 
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the last recorded sign-off run of each level (the top's are top-21's).
+of the last recorded sign-off run of each level (the top's are top-22's).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, SIGNOFF PASS |
+| core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, bank-release, SIGNOFF PASS |
 | core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-21 |
-| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers | top-21 |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -20.0 ps setup, hold +22.6 ps (slow) and +6.2 ps (fast), no overflow | top-21 |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -20.9 ps before the repair round; sign-off: +12.1 ps setup, -1.7 ps hold (fast, 1 of 15,542 endpoints) | top-21, sign-off run |
-| top clock tree, port registers | within 55.6 ps of the registers' mean | passes (top-20: 61.9 ps, before the late tree buffer was sized up) | top-21, sign-off run |
-| flat timing over both levels | setup and hold in both modes at both corners | func +15.8 ps setup, hold +14.9 ps (slow) and +7.5 ps (fast); shift hold +22.8 ps (slow) and +7.5 ps (fast) | top-21 |
-| top routing | no overflow, no router violations | no overflow; 214 router violations (50 shorts) after the repair round's second route | top-21 |
-| top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | top-21, sign-off run |
-| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | top-21, sign-off run |
+| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers | top-21 (top-22 keeps its tree) |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -20.0 ps setup, hold +22.6 ps (slow) and +6.2 ps (fast), no overflow | top-21 (top-22 keeps its global route) |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -20.9 ps and -0.9 ps hold before the repair round; sign-off: +12.4 ps setup, +7.3 ps hold (fast corner) | top-22, sign-off run |
+| top clock tree, port registers | within 55.6 ps of the registers' mean | 28.8 ps at the slow corner, 0 of 807 port registers over | top-22, sign-off run |
+| flat timing over both levels | setup and hold in both modes at both corners | func +16.0 ps setup, hold +22.9 ps (slow) and +7.5 ps (fast); shift hold +22.9 ps (slow) and +7.5 ps (fast) | top-22 |
+| top routing | no overflow, no router violations | no overflow; no router violation after the repair round's clean-up | top-22 |
+| top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | top-22, sign-off run |
+| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | top-22, sign-off run |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | bank-07-no-slvt, top-08-engine-depth |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | top-22 and bank-11 final databases |
 | bank utilization | 53% (52% to 54%) | 53.3% on the final database | bank-11-outline |
 | outlines | bank 14,700 to 15,350 um2, top at most 95,000 um2 | bank 14,977 um2, top 90,322 um2 (300.834 x 300.24 um) | bank-11-outline, top-18 |
-| cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,820 at synthesis, 13,665 placed (taps and fill aside) | bank-11-outline |
-| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,938 at synthesis | top-18 |
+| cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,812 at synthesis; 15,374 logic cells placed in the final database (1,881 taps, 1 tie cell and 32,186 fill cells apart) | bank-11-outline |
+| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,932 at synthesis; 51,436 logic cells placed in the final database (4,154 taps, 191 tie cells and 106,241 fill cells apart) | top-22 |
 | static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.39% | bank-11-outline |
-| static IR drop, top | 1.8% | VDD 1.10%, VDD_SW 1.65%, VSS 1.71% | top-21, sign-off run |
-| top power | | 99.1 mW in the top bench's workload window, the banks at 19.1 mW each | top-21, sign-off run |
+| static IR drop, top | 1.8% | VDD 1.11%, VDD_SW 1.65%, VSS 1.71% | top-22, sign-off run |
+| top power | | 99.1 mW in the top bench's workload window, the banks at 19.1 mW each | top-22, sign-off run |
 | bank power | | 19.1 mW in the bank bench's power window | bank-11-outline |
 | benches | every run passes | bank 7 of 7, top 16 of 16, transaction table 29 of 29 cases | CI |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.55% and 99.05% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
 | netlist checks, bank | scan, reset, BIST with a fault in each way | pass on the final bank netlist | bank-11-outline, built again |
-| netlist checks, top | clamps, scan through 21 chains, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on top-21's final netlist with the final bank netlists | top-21 |
+| netlist checks, top | clamps, scan through 21 chains, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on top-22's final netlist with the final bank netlists | top-22 |
 
-The design is 4 x 13,820 + 43,938 = 99,218 cells at synthesis at `TT_DEPTH` 16,
-against about 113,000 planned. A deeper table would bring the total nearer (about
-700 cells an entry, so 104,000 at a depth of 24), but only by growing the top, which
-is already 2.5 times its estimate of 17,000 while each bank is 10,000 below its 24,000.
-Depth 24 would also take the top to about 49,500 cells against its ceiling of 51,000.
-The request rate is 1,000 per 1,000 cycles at 16 as at 32, so the depth stays at 16.
+As placed in the final databases, the design is 4 x 15,374 + 51,436 = 112,932 logic
+cells, against about 113,000 planned (at synthesis 4 x 13,812 + 43,932 = 99,180). The
+top is three times its estimate of 17,000 and each bank 8,600 under its 24,000. A deeper
+transaction table would add about 700 cells an entry to the top alone, and the request
+rate is 1,000 per 1,000 cycles at a `TT_DEPTH` of 16 as at 32, so the depth stays at 16.
 
 ## RTL freeze
 
@@ -121,19 +120,18 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-signoff/pending lists every check that fails, with its figure and cause.
+signoff/pending is empty: both levels' sign-off runs pass every check.
 
-- The top is not signed off: one mesh DAT input (`mesh_rxdat_flit[96]`) misses hold by
-  1.7 ps at the fast corner on top-21, and its layout carries 214 router violations
-  from the repair round's second detailed route, which sign-off's sampled DRC windows
-  did not meet. The round now removes its part-done nets before that second route; it
-  has not been run again.
-- Release 1.0 and its tag wait for the top. The bank's release run passes.
-- The top-level stages' stamps were refreshed by hand in this run of the flow where a
-  script change could not alter a stage's output (a setting that only a later stage
-  reads); a clean `make` builds every stage from the committed scripts.
-- The hand-off target (`make handoff`) has run its bank part and, by hand, the top's
-  LEF and constraints; not the whole target on one database.
+- No `make signoff` from a clean checkout has been run on the release commit. The top's
+  tree, global route and detailed route come from top-21's run of the same scripts (the
+  stage stamps were refreshed by hand where a later change could not alter them), and
+  top-22's repair round ran its first round and its router clean-up in two sessions,
+  where the committed script runs them in one (runs/top-22-clean-route.rst).
+- Sign-off's DRC deck reads 193 of the top's 961 windows and 36 of the bank's 165; the
+  other windows were not checked by the deck. The router reports no violation on
+  either final database.
+- The settling floor of the top's repair round (2 ps of hold) was set after the round
+  had left +3.5 ps, so that the committed script matches the run that was made.
 - The RTL comparison passes once the seven RTL registers that synthesis removes
   (constant-loaded error kinds and a header bit, and an unread state bit) are listed
   under `[[retimed]]`. The line buffer's count of completing beats, which reads one of
