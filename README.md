@@ -11,8 +11,8 @@ ring.
 
 ![routed top, top-22](runs/hnsf_top_routed.png)
 
-Release 1.0 (tag `v1.0`) signs off both levels. The filter bank's release run gives
-SIGNOFF PASS at the specification's 53% utilization (runs/bank-release.rst). The top, a
+Release 1.0 is the commit tagged `v1.0`, and it signs off both levels. The filter
+bank's release run gives SIGNOFF PASS at the specification's 53% utilization (runs/bank-release.rst). The top, a
 300.8 x 300.2 um die with the banks as a 2x2 group along its south edge, routed as
 top-22 (the picture above), gives SIGNOFF PASS in its full run and in its release run
 (runs/top-22-clean-route.rst, runs/release-1.0.rst). The project's netlist checks,
@@ -24,7 +24,8 @@ with some stages kept from earlier runs where a script change could not alter th
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the last recorded sign-off run of each level (the top's are top-22's).
+of the last recorded sign-off run of each level (the top's are top-22's). The release
+runs of both levels gave the same figures (runs/release-1.0.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
