@@ -83,7 +83,9 @@ First review
      - serious
      - The bank's workload runs at its full rate, and the top's workload has a peak
        window with the line buffer busy every cycle.
-     - ``bank:workload``, ``top:workload``; bank sign-off drop 0.32% (top not yet run)
+     - ``bank:workload``, ``top:workload``; sign-off drop: bank 0.29% (VDD) and 0.39% (VSS)
+       against 0.6% (bank-11), top 1.12%, 1.65% and 1.71% (VDD, VDD_SW, VSS) against 1.8%
+       (release-1.0-clean)
    * - 10
      - Entries held until CompAck make the request rate depend on the table depth.
      - moderate
@@ -93,7 +95,7 @@ First review
      - A reserved M6 band over the bank's north third starves its flop strip of supply.
      - moderate
      - Every third M6 track is kept free instead of a band.
-     - bank sign-off drop 0.32% against 0.6%; IR maps runs/hnsf_bank_ir_VDD.png and
+     - bank sign-off drop 0.29% (VDD) and 0.39% (VSS) against 0.6% (bank-11); IR maps runs/hnsf_bank_ir_VDD.png and
        runs/hnsf_bank_ir_VSS.png
    * - 12
      - The bank outline sized at synthesis area reaches 56 to 59% once scan, repair and

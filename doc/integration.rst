@@ -564,7 +564,7 @@ limit (``ir_drop_pct`` in ``signoff/<level>.limits.toml``) is its share.
    * - ``hnsf_top``
      - ``VDD``, ``VDD_SW``, ``VSS``
      - 1.8%
-     - the routed top's figures are in the README's targets table
+     - 1.12%, 1.65% and 1.71% (release-1.0-clean sign-off run)
 
 The peak workload is back-to-back stash and snoop traffic, with every bank updating on
 alternate cycles and the line buffer busy every cycle. The top's sign-off takes it from
@@ -624,8 +624,11 @@ times the block from its netlist, SPEF and SDC together with the bank's views.
 The IR maps are not part of the release. They are the pictures committed in ``runs/``,
 drawn from the sign-off runs: ``hnsf_bank_ir_VDD.png`` and ``hnsf_bank_ir_VSS.png`` from
 the bank-11 sign-off run, and ``hnsf_top_ir_VDD.png``, ``hnsf_top_ir_VDD_SW.png`` and
-``hnsf_top_ir_VSS.png`` from the top-16 sign-off run, on the 49% bank and the earlier
-grid, until the routed top on the 53% bank is signed off.
+``hnsf_top_ir_VSS.png`` from the top's full sign-off run of release-1.0-clean, the clean
+build of release 1.0.
 
-The top is not signed off yet, and no release has been built from a routed top on the
-53% bank. Its open items are listed in the README under "Open items".
+Release 1.0 (the commit tagged ``v1.0``) signs off both levels: its ``make signoff``
+from a clean checkout gives SIGNOFF PASS for ``hnsf_bank`` and ``hnsf_top``, and
+``make handoff`` on that build wrote the views listed above
+(runs/release-1.0-clean.rst). What stays open is listed in the README under "Open
+items".

@@ -49,7 +49,9 @@ both levels) and the bank's utilization (53.3%). The hand-off target (`make hand
 ran whole on these databases and wrote its 21 views and their manifest under
 build/release.
 
-Not run: `make signoff` from a clean checkout of the release commit. The databases were
+Not run at the time of these release runs: `make signoff` from a clean checkout of the
+release commit. It was run later, with both levels giving SIGNOFF PASS, and is recorded
+in runs/release-1.0-clean.rst. The databases were
 built by make with the release commit's scripts on this machine, but the top's tree,
 global route and detailed route were kept from top-21 (their stamps refreshed by hand,
 as the later changes to the stages' constraint reading cannot alter them), and top-22's

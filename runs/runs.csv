@@ -70,3 +70,10 @@ top-21-restitch,hnsf_top,sign-off (setup and hold of the sign-off run),12.1,,-1.
 top-22-clean-route,hnsf_top,eco (202 clock pins delayed; tree buffer sized up; 142 hold buffers; route stalled),11.8,,3.5,,211,,
 top-22-clean-route,hnsf_top,eco clean-up (173 named nets routed again),11.5,,7.1,,0,,
 top-22-clean-route,hnsf_top,sign-off (setup and hold of the sign-off run),12.4,,7.3,,0,,
+release-1.0-clean,hnsf_top,cts (after repair),-3.6,,11.7,,,,
+release-1.0-clean,hnsf_top,global_route (after repair),-22.9,,3.9,0,,,
+release-1.0-clean,hnsf_top,detail_route,-32.9,,-12.2,,0,,
+release-1.0-clean,hnsf_top,eco round 1 (142 hold buffers),1.3,,-1.7,,0,,
+release-1.0-clean,hnsf_top,eco settling round,4.8,,4.2,,0,,
+release-1.0-clean,hnsf_top,sign-off (setup and hold of the sign-off run),4.8,,4.5,,0,,51526
+release-1.0-clean,hnsf_bank,sign-off (setup and hold of the sign-off run),19.2,,10.3,,0,,15374

@@ -9,55 +9,56 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![routed top, top-22](runs/hnsf_top_routed.png)
+![routed top, release-1.0-clean](runs/hnsf_top_routed.png)
 
-Release 1.0 is the commit tagged `v1.0`, and it signs off both levels. The filter
-bank's release run gives SIGNOFF PASS at the specification's 53% utilization (runs/bank-release.rst). The top, a
-300.8 x 300.2 um die with the banks as a 2x2 group along its south edge, routed as
-top-22 (the picture above), gives SIGNOFF PASS in its full run and in its release run
-(runs/top-22-clean-route.rst, runs/release-1.0.rst). The project's netlist checks,
-flat timing over both levels, SLVT share and utilization pass on the same final
-databases. Those databases were built by the release commit's scripts on this machine
-with some stages kept from earlier runs where a script change could not alter them; a
-`make signoff` from a clean checkout was not run for the release (runs/release-1.0.rst).
+Release 1.0 is the commit tagged `v1.0` (204cd0b), and it signs off both levels. A
+`make signoff` from a clean checkout of that commit, built from an empty folder in 178
+minutes, gives SIGNOFF PASS for `hnsf_bank` and `hnsf_top`; the project's own checks
+pass on the same databases, and the release runs of both levels on that build give
+SIGNOFF PASS against the commit's record (runs/release-1.0-clean.rst). The filter bank
+is laid out at the specification's 53% utilization. The top is a 300.8 x 300.2 um die
+with the banks as a 2x2 group along its south edge; the picture above is that build's
+routed top.
 
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the last recorded sign-off run of each level (the top's are top-22's). The release
-runs of both levels gave the same figures (runs/release-1.0.rst).
+of the last recorded sign-off run of each level: the full runs of release-1.0-clean,
+the clean build of the release commit. Rows that name an earlier run give figures that
+the clean build did not remeasure, or repeated exactly (the bank's stages, the top's
+synthesis and placement).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, bank-release, SIGNOFF PASS |
-| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-21 |
-| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,386 hold buffers | top-21 (top-22 keeps its tree) |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -20.0 ps setup, hold +22.6 ps (slow) and +6.2 ps (fast), no overflow | top-21 (top-22 keeps its global route) |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -20.9 ps and -0.9 ps hold before the repair round; sign-off: +12.4 ps setup, +7.3 ps hold (fast corner) | top-22, sign-off run |
-| top clock tree, port registers | within 55.6 ps of the registers' mean | 28.8 ps at the slow corner, 0 of 807 port registers over | top-22, sign-off run |
-| flat timing over both levels | setup and hold in both modes at both corners | func +16.0 ps setup, hold +22.9 ps (slow) and +7.5 ps (fast); shift hold +22.9 ps (slow) and +7.5 ps (fast) | top-22 |
-| top routing | no overflow, no router violations | no overflow; no router violation after the repair round's clean-up | top-22 |
-| top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | top-22, sign-off run |
-| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | top-22, sign-off run |
+| core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, repeated exactly by release-1.0-clean, SIGNOFF PASS |
+| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-21, release-1.0-clean |
+| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,388 hold buffers | release-1.0-clean |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -22.9 ps setup, hold +17.2 ps (slow) and +3.9 ps (fast), no overflow | release-1.0-clean |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -32.9 ps setup and -12.2 ps hold (fast) before the repair round; +4.8 ps setup and +4.2 ps hold (fast) after its two rounds; sign-off: +4.8 ps setup, +4.5 ps hold (fast corner) | release-1.0-clean, sign-off run |
+| top clock tree, port registers | within 55.6 ps of the registers' mean | 42.7 ps at the slow corner, 0 of 807 port registers over | release-1.0-clean, sign-off run |
+| flat timing over both levels | setup and hold in both modes at both corners | func +4.8 ps setup, hold +25.8 ps (slow) and +10.3 ps (fast); shift hold +25.8 ps (slow) and +8.7 ps (fast) | release-1.0-clean |
+| top routing | no overflow, no router violations | no overflow; no router violation after either repair round | release-1.0-clean |
+| top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | release-1.0-clean, sign-off run |
+| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | release-1.0-clean, sign-off run |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | top-22 and bank-11 final databases |
-| bank utilization | 53% (52% to 54%) | 53.3% on the final database | bank-11-outline |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | release-1.0-clean final databases |
+| bank utilization | 53% (52% to 54%) | 53.3% on the final database | bank-11-outline, release-1.0-clean |
 | outlines | bank 14,700 to 15,350 um2, top at most 95,000 um2 | bank 14,977 um2, top 90,322 um2 (300.834 x 300.24 um) | bank-11-outline, top-18 |
-| cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,812 at synthesis; 15,374 logic cells placed in the final database (1,881 taps, 1 tie cell and 32,186 fill cells apart) | bank-11-outline |
-| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,932 at synthesis; 51,436 logic cells placed in the final database (4,154 taps, 191 tie cells and 106,241 fill cells apart) | top-22 |
-| static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.39% | bank-11-outline |
-| static IR drop, top | 1.8% | VDD 1.11%, VDD_SW 1.65%, VSS 1.71% | top-22, sign-off run |
-| top power | | 99.1 mW in the top bench's workload window, the banks at 19.1 mW each | top-22, sign-off run |
-| bank power | | 19.1 mW in the bank bench's power window | bank-11-outline |
+| cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,812 at synthesis; 15,374 logic cells placed in the final database (1,881 taps, 1 tie cell and 32,186 fill cells apart) | bank-11-outline, repeated exactly by release-1.0-clean |
+| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,932 at synthesis; 51,526 logic cells placed in the final database (4,154 taps, 191 tie cells and 106,217 fill cells apart) | release-1.0-clean |
+| static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.39% | bank-11-outline, repeated exactly by release-1.0-clean |
+| static IR drop, top | 1.8% | VDD 1.12%, VDD_SW 1.65%, VSS 1.71% | release-1.0-clean, sign-off run |
+| top power | | 99.1 mW in the top bench's workload window, the banks at 19.1 mW each | release-1.0-clean, sign-off run |
+| bank power | | 19.1 mW in the bank bench's power window | bank-11-outline, repeated exactly by release-1.0-clean |
 | benches | every run passes | bank 7 of 7, top 16 of 16, transaction table 29 of 29 cases | CI |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.55% and 99.05% | CI |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
-| netlist checks, bank | scan, reset, BIST with a fault in each way | pass on the final bank netlist | bank-11-outline, built again |
-| netlist checks, top | clamps, scan through 21 chains, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on top-22's final netlist with the final bank netlists | top-22 |
+| netlist checks, bank | scan, reset, BIST with a fault in each way | pass on the final bank netlist | release-1.0-clean |
+| netlist checks, top | clamps, scan through 21 chains, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on the final top netlist with the final bank netlists | release-1.0-clean |
 
-As placed in the final databases, the design is 4 x 15,374 + 51,436 = 112,932 logic
+As placed in the final databases, the design is 4 x 15,374 + 51,526 = 113,022 logic
 cells, against about 113,000 planned (at synthesis 4 x 13,812 + 43,932 = 99,180). The
 top is three times its estimate of 17,000 and each bank 8,600 under its 24,000. A deeper
 transaction table would add about 700 cells an entry to the top alone, and the request
@@ -123,16 +124,24 @@ model` only, rumur (Debian package `rumur`).
 
 signoff/pending is empty: both levels' sign-off runs pass every check.
 
-- No `make signoff` from a clean checkout has been run on the release commit. The top's
-  tree, global route and detailed route come from top-21's run of the same scripts (the
-  stage stamps were refreshed by hand where a later change could not alter them), and
-  top-22's repair round ran its first round and its router clean-up in two sessions,
-  where the committed script runs them in one (runs/top-22-clean-route.rst).
+- The clean build of the release ran on this machine only. Its top closes with less
+  margin than top-22, the run that the release was first judged on (setup +4.8 against
+  +12.4 ps, hold +4.5 against +7.3 ps, port skew 42.7 against 28.8 ps); the differences
+  were not traced path by path (runs/release-1.0-clean.rst).
+- Flat timing is looser than sign-off on the top's port paths. Its worst fast-corner
+  hold is +10.3 ps, inside a bank; sign-off's is +4.5 ps at the input
+  `mesh_rxdat_flit[61]`, which flat timing puts at +16.7 ps. A probe of the flat session
+  showed why: the port budgets' reference register there has a clock arrival of 233.1
+  ps, near the earliest of the top's registers (232.6 ps) rather than their mean (253.7
+  ps). The port budgets are judged by sign-off, and flat timing was left as it is
+  (runs/release-1.0-clean.rst).
 - Sign-off's DRC deck reads 193 of the top's 961 windows and 36 of the bank's 165; the
   other windows were not checked by the deck. The router reports no violation on
   either final database.
 - The settling floor of the top's repair round (2 ps of hold) was set after the round
-  had left +3.5 ps, so that the committed script matches the run that was made.
+  had left +3.5 ps, so that the committed script matches the run that was made. In the
+  clean build the first round left -1.7 ps of fast-corner hold, and the settling round
+  took it to +4.2 ps.
 - The RTL comparison passes once the seven RTL registers that synthesis removes
   (constant-loaded error kinds and a header bit, and an unread state bit) are listed
   under `[[retimed]]`. The line buffer's count of completing beats, which reads one of
