@@ -152,6 +152,25 @@ All ran inside `make -j5 signoff` on the same final databases and netlists, and 
    pass  slvt_share   0.0% of 15375 cells (bank), 0.0% of 51717 cells (top)
    pass  utilization  53.3% (52 to 54%) (bank)
 
+After the release runs, the floorplan checks ran on the same build's placed databases
+(`make bank-check top-check`, the checks that the flow's placement stages are judged
+by) and passed:
+
+.. code-block:: text
+
+   pass  utilization              placed 52.0%, planned 53.0% (52 to 54%)              (bank)
+   pass  die_area                 144.4 x 103.7 um, 14977 um2 (14700 to 15350 um2)
+   pass  aspect_ratio             core 143.4 x 102.6 um is 1.397:1, settings 1.40, target 1.40
+   pass  reserved_tracks          464 of 1620 M6 tracks blocked, 0 open that should be reserved, 0 reserved off the pattern
+   pass  scan_chains              4 stitched (target 4) 0:592 1:593 2:592 3:593
+   pass  die_area                 300.8 x 300.2 um, 90322 um2 (0.0 to 95000 um2)     (top)
+   pass  bank_group               4 banks, flush south, west and east: yes, channels 11.934 and 11.968 um (at most 12)
+   pass  clamps                   496 clamp gates, 0 beyond 7.48 um of their bank's port edge
+   pass  scan_chains              5 stitched (target 5) 16:1709 17:1709 18:1709 19:1709 20:134
+
+with pin sides, pin layers, macro orientation, pin clearance and rail vias passing at
+both levels.
+
 Flat timing's worst fast-corner hold is +10.3 ps, inside u_bank0 (the bank's own +10.3
 ps), where the sign-off run's is +4.5 ps at the input `mesh_rxdat_flit[61]`. A probe of
 the flat session at the fast corner (scripts/flat_timing.tcl up to its reports, then
