@@ -11,7 +11,9 @@ scripts are the release commit's, unchanged. Commands, from the clone's root:
    make -j5 signoff                     (160 minutes: the top from its clock tree to its GDS, both
                                          levels' full sign-off runs with --record, then the project's
                                          own checks)
-   make handoff                         (1 minute on that build; 21 views and their manifest)
+   make handoff                         (1 minute: 21 views and their manifest; the bank's abstract and
+                                         Liberty had been written by bank-handoff, the rest copied or
+                                         written here)
    signoff run signoff/hnsf_bank.toml --release -j 4 --out build/signoff/bank-release     (7 minutes)
    signoff run signoff/hnsf_top.toml --release -j 12 --out build/signoff/top-release
      -D bank_views=build/hnsf_bank/handoff                                                (23 minutes)
