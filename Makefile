@@ -22,8 +22,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)
 
 # A stage reruns when the hash of its inputs changes. Each stamp holds the hash of
 # its own scripts and of the stamp before it, and is rewritten only when that
-# hash moves, so dates alone never start a stage.
-stamp = mkdir -p $(@D) && { sha256sum $1; echo '$2'; } | sha256sum >$@.new && \
+# hash moves, so dates alone never start a stage. Only the files' contents
+# count, in their order, not their paths.
+stamp = mkdir -p $(@D) && { sha256sum $1 | cut -c1-64; echo '$2'; } | sha256sum >$@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The top's stages from the clock tree on run once the bank is routed, with
@@ -43,9 +44,12 @@ at = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$1)
 $(call at,synth.sum): $(BUILD)/%/synth.sum: FORCE
 	@$(call stamp,$(SYNTH_RTL_$*) flow/common/asap7.mk flow/$*/config.mk flow/$*/func.sdc,$(DONT_USE) $(KIT_VARIABLES))
 
+# ORFS makes 1_2_yosys.v and 1_2_yosys.sdc in one rule with two targets, which a
+# parallel make runs twice at once (both write the same mem.json). Its synthesis
+# therefore always runs as a serial make, whatever -j the project's make has.
 $(call at,1_synth.v): $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sum
 	rm -rf $(BUILD)/$*/orfs
-	$(ORFS) synth
+	$(ORFS) -j1 synth
 	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
 	cp $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/synth_stat.txt
 	awk '/design hierarchy/ {tree = 1} tree && $$NF == "$*" {print "$* cells after synthesis:", $$1; exit}' \
@@ -283,7 +287,13 @@ bank-signoff: $(BANK)/final.gds
 
 # hnsf_top
 RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
-SYNTH_RTL_hnsf_top = $(filter-out rtl/bank/%,$(RTL_hnsf_top)) $(BANK)/views/hnsf_bank_stub.v
+# The top's flow up to its final database builds release 1.0, the base of
+# release 1.1's functional ECO: each RTL file changed since release 1.0 is
+# taken from rtl/release-1.0/, which holds the release's copy under the same
+# path below rtl/. The ECO stage synthesises the current RTL (mk/eco.mk).
+BASE_RTL_DIR := rtl/release-1.0
+base_rtl = $(foreach f,$1,$(if $(wildcard $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$f)),$(patsubst rtl/%,$(BASE_RTL_DIR)/%,$f),$f))
+SYNTH_RTL_hnsf_top = $(call base_rtl,$(filter-out rtl/bank/%,$(RTL_hnsf_top))) $(BANK)/views/hnsf_bank_stub.v
 FLOORPLAN_INPUTS_hnsf_top = $(BANK_VIEWS)
 TOP := $(BUILD)/hnsf_top
 
