@@ -200,6 +200,16 @@ test-checks:
 	! python3 scripts/flat_verdict.py tests/cases/flat_timing_hold_miss.rpt
 	! python3 scripts/flat_verdict.py tests/cases/flat_timing_unread.rpt
 	python3 scripts/bump_map.py --check
+	! python3 scripts/eco_cones.py --base tests/cases/eco_base.dump --new tests/cases/eco_new.dump \
+	  --database tests/cases/eco_database_differs.dump --liberty $(ECO_FUNCTIONS) \
+	  --patch $(BUILD)/checks/eco_patch.tcl --report $(BUILD)/checks/eco_cones.txt
+	! python3 scripts/eco_cones.py --base tests/cases/eco_base.dump --new tests/cases/eco_base.dump \
+	  --database tests/cases/eco_base.dump --liberty $(ECO_FUNCTIONS) \
+	  --patch $(BUILD)/checks/eco_patch.tcl --report $(BUILD)/checks/eco_cones.txt
+	python3 scripts/eco_cones.py --base tests/cases/eco_base.dump --new tests/cases/eco_new.dump \
+	  --database tests/cases/eco_base.dump --liberty $(ECO_FUNCTIONS) \
+	  --patch $(BUILD)/checks/eco_patch.tcl --report $(BUILD)/checks/eco_cones.txt
+	grep -q 'eco_cell_0 OR2x2_ASAP7_75t_R' $(BUILD)/checks/eco_patch.tcl
 
 # hnsf_bank
 RTL_hnsf_bank = $(shell jq -r '.files[]' designs/hnsf_bank.json)
@@ -287,13 +297,7 @@ bank-signoff: $(BANK)/final.gds
 
 # hnsf_top
 RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
-# The top's flow up to its final database builds release 1.0, the base of
-# release 1.1's functional ECO: each RTL file changed since release 1.0 is
-# taken from rtl/release-1.0/, which holds the release's copy under the same
-# path below rtl/. The ECO stage synthesises the current RTL (mk/eco.mk).
-BASE_RTL_DIR := rtl/release-1.0
-base_rtl = $(foreach f,$1,$(if $(wildcard $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$f)),$(patsubst rtl/%,$(BASE_RTL_DIR)/%,$f),$f))
-SYNTH_RTL_hnsf_top = $(call base_rtl,$(filter-out rtl/bank/%,$(RTL_hnsf_top))) $(BANK)/views/hnsf_bank_stub.v
+SYNTH_RTL_hnsf_top = $(filter-out rtl/bank/%,$(RTL_hnsf_top)) $(BANK)/views/hnsf_bank_stub.v
 FLOORPLAN_INPUTS_hnsf_top = $(BANK_VIEWS)
 TOP := $(BUILD)/hnsf_top
 
@@ -316,7 +320,7 @@ top-check: $(TOP)/5_global_place.odb
 	LAYOUT=$< $(CHECK) scripts/check_rail_vias.tcl
 	LAYOUT=$< $(CHECK) scripts/slvt_share.tcl
 
-top-early: $(TOP)/1_synth.v
+top-early: $(ECO)/1_synth.v
 	signoff run signoff/hnsf_top.toml --early $< -D bank_views=$(BANK)/views
 
 # Clock tree to GDS on the routed bank's hand-off views. Placement keeps the
@@ -336,10 +340,13 @@ top-route: $(TOP)/9_route.odb
 top-eco: $(TOP)/10_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-routed-picture: $(TOP)/routed.png
+top-routed-picture: $(ECO)/routed.png
 
-# the whole sign-off of the routed top, on the same bank views
-top-signoff: $(TOP)/final.gds
+include mk/eco.mk
+
+# the whole sign-off of release 1.1's routed top, on the same bank views,
+# which sign-off reads at every corner
+top-signoff: $(ECO)/final.gds $(BANK_VIEW_DIR)/hnsf_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEW_DIR)/hnsf_bank_$(corner).lib)
 	signoff run signoff/hnsf_top.toml -j 6 --record --out $(BUILD)/signoff/top-full -D bank_views=$(BANK_VIEW_DIR)
 
 # Every view that chip integration takes, for both levels, from the final
@@ -349,21 +356,23 @@ top-signoff: $(TOP)/final.gds
 RELEASE := $(BUILD)/release
 MODES := func shift
 SPEF_CORNERS := slow typical fast
-handoff_sdc = LEVEL=$1 BUILD_DIR=$(BUILD)/$1 VIEW=$2 HANDOFF_DIR=$(RELEASE)/$1 \
+FINAL_hnsf_bank = $(BANK)
+FINAL_hnsf_top = $(ECO)
+handoff_sdc = LEVEL=$1 BUILD_DIR=$(FINAL_$1) VIEW=$2 HANDOFF_DIR=$(RELEASE)/$1 \
   $(OPENROAD) -log $(BUILD)/$1/logs/release_$2.log flow/common/handoff.tcl
 
 define release_sdc
-$(RELEASE)/$1/$1_$2.sdc: $(BUILD)/$1/final.odb flow/common/handoff.tcl flow/$1/$2.sdc
+$(RELEASE)/$1/$1_$2.sdc: $(FINAL_$1)/final.odb flow/common/handoff.tcl flow/$1/$2.sdc
 	$$(call handoff_sdc,$1,$2)
 endef
 
 define release_level
-$(RELEASE)/$1/$1.gds: $(BUILD)/$1/final.gds
+$(RELEASE)/$1/$1.gds: $(FINAL_$1)/final.gds
 	mkdir -p $$(@D) && cp $$< $$@
-$(RELEASE)/$1/$1.v: $(BUILD)/$1/final.odb
-	mkdir -p $$(@D) && cp $(BUILD)/$1/final.v $$@
-$(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef): $(RELEASE)/$1/$1_%.spef: $(BUILD)/$1/final.odb
-	mkdir -p $$(@D) && cp $(BUILD)/$1/final_$$*.spef $$@
+$(RELEASE)/$1/$1.v: $(FINAL_$1)/final.odb
+	mkdir -p $$(@D) && cp $(FINAL_$1)/final.v $$@
+$(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef): $(RELEASE)/$1/$1_%.spef: $(FINAL_$1)/final.odb
+	mkdir -p $$(@D) && cp $(FINAL_$1)/final_$$*.spef $$@
 $(foreach mode,$(MODES),$(eval $(call release_sdc,$1,$(mode))))
 RELEASE_FILES += $(RELEASE)/$1/$1.gds $(RELEASE)/$1/$1.v \
   $(foreach corner,$(SPEF_CORNERS),$(RELEASE)/$1/$1_$(corner).spef) $(foreach mode,$(MODES),$(RELEASE)/$1/$1_$(mode).sdc)
@@ -373,7 +382,7 @@ $(foreach level,$(LEVELS),$(eval $(call release_level,$(level))))
 # the bank's abstract and Liberty are its routed hand-off views, which the top closes on
 $(RELEASE)/hnsf_bank/%: $(HANDOFF)/%
 	mkdir -p $(@D) && cp $< $@
-$(RELEASE)/hnsf_top/hnsf_top.lef: $(TOP)/final.odb flow/common/handoff.tcl
+$(RELEASE)/hnsf_top/hnsf_top.lef: $(ECO)/final.odb flow/common/handoff.tcl
 	$(call handoff_sdc,hnsf_top,lef)
 $(RELEASE)/hnsf_top/%: flow/hnsf_top/%
 	mkdir -p $(@D) && cp $< $@

@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the plan.
-Each finding below was worked as a concrete case, and the specification now carries the
+The first and second reviews read the requirements and the plan only. The cases after
+RTL freeze and after release 1.0 were worked through the specification and the RTL.
+Each finding below is a concrete failing case, and the specification now carries its
 fix. Bench runs are named as ``level:run`` (the ``+test=`` name of ``hnsf_bank_tb`` or
 ``hnsf_top_tb``); the protocol models are described in :doc:`protocol_models`.
 
@@ -220,3 +221,33 @@ directed case in the top bench, which fails on the RTL until its fix is in.
      - Both memory commands carry TgtID 0x20. A MemRead carries its return target, the
        requester's node ID, in the PA[21:16] position of the address (RSP bits 36:31).
      - ``top:ring``; every top run routes by TgtID
+
+Cases after release 1.0
+-----------------------
+
+The case below was worked through the specification and the RTL of release 1.0. Release
+1.1 fixes it by a functional ECO on the routed top; its bench case fails on the RTL of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 25
+     - A stash's line waits in the line buffer at index k for its StashData. A DAT flit
+       whose TxnID is stale or corrupted, with TxnID[5:0] equal to k, arrives. The node
+       logs one kind-4 event and writes the flit's beat over the waiting line, which then
+       leaves with the stray data and no error against its own transaction. MemWrData
+       and CompData that wait in the buffer are hit alike.
+     - serious
+     - The data of a DAT flit that no transaction expects is dropped. The flit still takes
+       the buffer's write port for its cycle, but each SRAM's write enable also needs the
+       engine's match, the same one that logs kind 4. The match stays in front of the two
+       write enables only, not the SRAMs' clock-gate enables, addresses or data.
+     - ``top:ring`` (its stray DAT cases, tests/cases/stray_dat_flit.rst; they fail on
+       release 1.0 with 6 errors); release-1.1's gate-level benches and equivalence

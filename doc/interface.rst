@@ -643,8 +643,16 @@ is free.
      - reads of the line buffer wait until the test of both SRAMs has ended. Lines
        written during the test are kept
    * - an inbound DAT flit that no transaction expects
-     - logged (kind 4), and no transaction acts on it. Its data is still written into
-       the line buffer at TxnID[5:0], over what that index holds
+     - logged (kind 4), and no transaction acts on it. Its data is dropped: the line
+       buffer's index TxnID[5:0] keeps what it holds, whether a line waits there or the
+       index is free. The flit still takes the line buffer's write port for its cycle, so a
+       read of the same beat's SRAM waits a cycle, and during a line-buffer test it pauses
+       the test and leaves that index out of the rest of it, as a written line would be.
+       A flit is expected when its whole TxnID names a transaction that waits for data
+       with its opcode: SnpRespData while the transaction's snoops are being answered,
+       CopyBackWrData or NonCopyBackWrData after its DBIDResp until both beats are in.
+       SrcID and the beat number are not checked, so a repeated beat of an expected line
+       is written over the first
    * - a REQ flit with no request entry free (a flit beyond the credits given)
      - dropped and logged (kind 4)
    * - an inbound flit while ``mesh_rxlinkactiveack`` is low

@@ -1,5 +1,6 @@
 include = ["signoff/hnsf_top.limits.toml", "signoff/hnsf_top.power.toml"]
-design = "design.json"
+# Release 1.1's RTL and bench: the sources with the ECO's patch applied (make eco-source)
+design = "build/eco/src/design.json"
 
 # the top with its four banks is about four times the bank, whose run takes about 25 minutes
 patience = 3
@@ -23,10 +24,17 @@ lef = "$bank_views/hnsf_bank.lef"
 gds = "$bank_views/hnsf_bank.gds"
 lib = { slow = "$bank_views/hnsf_bank_slow.lib", typical = "$bank_views/hnsf_bank_typical.lib", fast = "$bank_views/hnsf_bank_fast.lib" }
 
+# Release 1.1 is a functional ECO on release 1.0's final database: the
+# synthesis netlist is the patched RTL's, and the layout the ECO's.
 [files]
-synth = "build/hnsf_top/1_synth.v"
-odb = "build/hnsf_top/final.odb"
-gds = "build/hnsf_top/final.gds"
+synth = "build/hnsf_top/eco/1_synth.v"
+odb = "build/hnsf_top/eco/final.odb"
+gds = "build/hnsf_top/eco/final.gds"
+
+[frozen]
+start = "build/hnsf_top/final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 changes release 1.0's routed top by a functional ECO, which adds no register"
 
 [[mode]]
 name = "func"
