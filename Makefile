@@ -300,6 +300,7 @@ RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
 SYNTH_RTL_hnsf_top = $(filter-out rtl/bank/%,$(RTL_hnsf_top)) $(BANK)/views/hnsf_bank_stub.v
 FLOORPLAN_INPUTS_hnsf_top = $(BANK_VIEWS)
 TOP := $(BUILD)/hnsf_top
+ECO := $(TOP)/eco
 
 # the bank's views come before the top's stages that read them
 $(TOP)/synth.sum: $(BANK_VIEWS)

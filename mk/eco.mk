@@ -9,7 +9,6 @@
 
 ECO_PATCH := eco/release-1.1.patch
 ECO_SRC := $(BUILD)/eco/src
-ECO := $(TOP)/eco
 ECO_THREADS := $(TOP_CLOSURE_THREADS)
 # the logic cells' functions, which are the same in every flavour and corner
 ECO_FUNCTIONS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_TT_nldm_*.lib.gz \

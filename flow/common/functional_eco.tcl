@@ -240,6 +240,32 @@ proc legalize_new_cells {block places} {
 
 settle_new_cells $block $added
 
+# The new cells' nets are routed after the start's, and get no parasitics
+# before they are, so repair cannot size them for their wires. Each new cell
+# therefore takes the LVT flavour and the next drive up. The first ECO run,
+# with synthesis's own sizes, left the match 34.3 ps short at a line-buffer
+# write enable, its AO32x1 (RVT) taking 127 ps on 11.5 fF.
+proc stronger_master {db name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_L faster
+  foreach {from to} {BUFx2_ BUFx4f_ x1_ x2_ x2_ x3_} {
+    if {[string first $from $faster] >= 0} {
+      set candidate [string map [list $from $to] $faster]
+      if {[$db findMaster $candidate] ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return $faster
+}
+
+foreach inst $added {
+  set master [stronger_master $db [[$inst getMaster] getName]]
+  if {$master ne [[$inst getMaster] getName]} {
+    puts "eco: [$inst getName] [[$inst getMaster] getName] taken as $master"
+    $inst swapMaster [$db findMaster $master]
+  }
+}
+
 # A start net that now also runs to new cells far from its driver feeds them
 # through a buffer of their own beside the driver, so that the new wire does
 # not load the start paths through that driver.
