@@ -627,7 +627,7 @@ the bank-11 sign-off run, and ``hnsf_top_ir_VDD.png``, ``hnsf_top_ir_VDD_SW.png`
 ``hnsf_top_ir_VSS.png`` from the top's full sign-off run of release-1.0-clean, the clean
 build of release 1.0.
 
-Release 1.0 (the commit tagged ``v1.0``) signs off both levels: its ``make signoff``
+Release 1.0 (commit 204cd0b) signs off both levels: its ``make signoff``
 from a clean checkout gives SIGNOFF PASS for ``hnsf_bank`` and ``hnsf_top``, and
 ``make handoff`` on that build wrote the views listed above
 (runs/release-1.0-clean.rst). What stays open is listed in the README under "Open

@@ -1,7 +1,7 @@
 release-1.0-clean: `make signoff` from a clean checkout of the release commit
 ===========================================================================
 
-The commit tagged `v1.0` (204cd0b) was cloned into an empty folder on this machine and
+Release 1.0, commit 204cd0b, was cloned into an empty folder on this machine and
 built from nothing: no build folder, no stamps and no database from an earlier run. The
 scripts are the release commit's, unchanged. Commands, from the clone's root:
 
@@ -23,7 +23,7 @@ Both make commands exited 0. Elapsed from the empty folder to the end of `make s
 178 minutes.
 
 The release runs were made on the clone as checked out, with the record of the release
-commit (runs/signoff.csv as committed in `v1.0`, whose top figures are top-22's): the
+commit (runs/signoff.csv as committed in 204cd0b, whose top figures are top-22's): the
 full runs' --record had rewritten that file, and the clone was set back to the commit
 before the release runs. Each release run's record check compared against the
 committed record and passed (a slack within 2% of the period). The full runs' figures

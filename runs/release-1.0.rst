@@ -1,7 +1,7 @@
 release-1.0: the release runs of both levels
 ============================================
 
-Release 1.0 is the commit tagged `v1.0`. Its scripts are those of commit 3d503d0 with
+Release 1.0 is commit 204cd0b. Its scripts are those of commit 3d503d0 with
 the hand-off manifest's fix; the commits after it hold records, the README and the
 empty signoff/pending. The release runs were made on that working tree, before the
 records were committed, on these final databases:

@@ -77,3 +77,9 @@ release-1.0-clean,hnsf_top,eco round 1 (142 hold buffers),1.3,,-1.7,,0,,
 release-1.0-clean,hnsf_top,eco settling round,4.8,,4.2,,0,,
 release-1.0-clean,hnsf_top,sign-off (setup and hold of the sign-off run),4.8,,4.5,,0,,51526
 release-1.0-clean,hnsf_bank,sign-off (setup and hold of the sign-off run),19.2,,10.3,,0,,15374
+release-1.1-base,hnsf_top,final (release 1.0 built from an empty folder by make -j5 signoff),9.6,,7.7,0,0,,51636
+release-1.1-base,hnsf_top,sign-off (setup and hold of the sign-off run),10.2,,7.7,,0,,51636
+release-1.1-base,hnsf_bank,sign-off (setup and hold of the sign-off run),19.8,,10.2,,0,,15375
+release-1.1-eco-1,hnsf_top,functional ECO final (match taken from the error log's inverter),-193.7,,7.7,,0,,
+release-1.1-eco-2,hnsf_top,functional ECO final (match taken where first there; synthesis's sizes),-34.3,,7.7,,0,,
+release-1.1-eco-3,hnsf_top,functional ECO final (new cells LVT at the next drive),9.5,,7.7,,0,,

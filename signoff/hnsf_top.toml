@@ -34,7 +34,8 @@ gds = "build/hnsf_top/eco/final.gds"
 [frozen]
 start = "build/hnsf_top/final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.1 changes release 1.0's routed top by a functional ECO, which adds no register"
+except = ["u_linebuf._1495_", "u_linebuf._1501_", "u_linebuf.g_sram[0].u_sram.place5769", "u_linebuf.g_sram[1].u_sram.place5767"]
+reason = "release 1.1 changes release 1.0's routed top by a functional ECO, which adds no register; the four cells under except drove the line buffer's two SRAM write enables alone (a gate and a buffer each), lost their loads to the ECO's new cones and were swept"
 
 [[mode]]
 name = "func"

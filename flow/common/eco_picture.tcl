@@ -1,7 +1,8 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 
-# The routed level after a functional ECO, with the cells that the ECO added
-# highlighted: the whole die, and the area around them.
+# The level after a functional ECO, cells and macros without their wires, with
+# the cells that the ECO added highlighted: the whole die, and the area around
+# them.
 read_db $build/final.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -11,8 +12,6 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
@@ -40,7 +39,7 @@ if {$x1 == 0} {
 }
 
 save_image -width 1000 -area [list 0 0 [dbu_um [$die xMax]] [dbu_um [$die yMax]]] $::env(PICTURE)
-set margin [um 15.0]
+set margin [um 25.0]
 save_image -width 1000 -area [list [dbu_um [expr {$x0 - $margin}]] [dbu_um [expr {$y0 - $margin}]] \
   [dbu_um [expr {$x1 + $margin}]] [dbu_um [expr {$y1 + $margin}]]] [file rootname $::env(PICTURE)]_zoom.png
 exit

@@ -11,14 +11,24 @@ ring.
 
 ![routed top, release-1.0-clean](runs/hnsf_top_routed.png)
 
-Release 1.0 is the commit tagged `v1.0` (204cd0b), and it signs off both levels. A
-`make signoff` from a clean checkout of that commit, built from an empty folder in 178
-minutes, gives SIGNOFF PASS for `hnsf_bank` and `hnsf_top`; the project's own checks
-pass on the same databases, and the release runs of both levels on that build give
-SIGNOFF PASS against the commit's record (runs/release-1.0-clean.rst). The filter bank
-is laid out at the specification's 53% utilization. The top is a 300.8 x 300.2 um die
-with the banks as a 2x2 group along its south edge; the picture above is that build's
-routed top.
+Release 1.1 is release 1.0 with one functional change, made as an ECO on release 1.0's
+routed top: the data of an inbound DAT flit that no transaction expects is dropped, where
+release 1.0 wrote it over the line waiting at that line-buffer index (doc/design_review.rst,
+case 25). Release 1.0's RTL and scripts stay as they are, so `make` still builds its final
+top database, the ECO's start; the RTL and bench change is eco/release-1.1.patch, and the
+ECO stage (mk/eco.mk) synthesises the patched RTL, copies the two changed write-enable
+cones into the start, places and routes them locally and keeps every start cell where it
+is. The bank is unchanged. runs/release-1.1.rst records the ECO, its three runs and the
+builds it rests on; its sign-off status is given under "Open items".
+
+Release 1.0 is commit 204cd0b, and it signs off both levels. A `make signoff` from a
+clean checkout of that commit, built from an empty folder in 178 minutes, gives SIGNOFF
+PASS for `hnsf_bank` and `hnsf_top`; the project's own checks pass on the same databases,
+and the release runs of both levels on that build give SIGNOFF PASS against the commit's
+record (runs/release-1.0-clean.rst). The filter bank is laid out at the specification's
+53% utilization. The top is a 300.8 x 300.2 um die with the banks as a 2x2 group along
+its south edge; the picture above is that build's routed top, and
+runs/hnsf_top_eco_added.png marks the cells that release 1.1's ECO added.
 
 ## Targets and results
 
@@ -83,6 +93,7 @@ Changes after the freeze:
 | 82c3d6e | MemRead carries TgtID 0x20 and the requester's node ID in the PA[21:16] position of its address | specification finding: the mesh routes every outgoing RSP flit by TgtID, so a MemRead with the requester in TgtID went to the cluster and never reached memory |
 | b22ac4c | the inbound link gives no REQ credit after a core reset until the core's copy of `NODE_ID` has been loaded from the ring | specification finding: after `rst_n` alone the copy reads 0 for up to about 144 cycles while REQ credits flow, so requests for the node's own lines logged home-node mismatches (reproduced with core resets of 1 to 15 cycles in the core-reset run) |
 | f137a96 | the transaction table inserts a new victim behind the last victim that already waits behind a head past its bank pass, no longer right behind the head | the transaction table bench (`make bench-engine`): a second victim of a line snooped ahead of a first one waiting behind the same head, against Interface, "Ordering on one address" (160 errors in 32 insertions, tests/cases/victim_behind_waiting_victim.rst) |
+| release 1.1 (eco/release-1.1.patch) | the line buffer's SRAM write enables also need the engine's kind-4 match, so that the data of a DAT flit that no transaction expects is dropped | specification finding after release 1.0: a stray DAT flit whose TxnID[5:0] names a waiting line's index overwrote one of its beats, and the line left with the stray data and no error against its own transaction (top bench, ring run: 6 errors on release 1.0, tests/cases/stray_dat_flit.rst) |
 
 ## Layout of the repository
 
@@ -97,6 +108,7 @@ Changes after the freeze:
 | signoff/ | sign-off configurations, locked limits and the open items |
 | runs/ | run table, run records and layout pictures |
 | tests/cases/ | directed cases and inputs of the project's own checks |
+| eco/ | release 1.1's RTL and bench change, a patch that make applies to a copy of the sources |
 
 ## Tools
 
@@ -113,7 +125,8 @@ model` only, rumur (Debian package `rumur`).
 | `make bank`, `make top` | each level through detailed placement and its timing report |
 | `make bank-final`, `make bank-gds` | the bank's clock tree, routing, ECO round, final database and GDS |
 | `make top-final`, `make top-gds` | the same for the top, on the bank's routed hand-off views (`make bank-handoff`) |
-| `make signoff` | both levels' full sign-off runs, then the project's own checks on the final databases: the netlist checks, the IR maps, flat timing over both levels with the clock's insertion delay and spread, SLVT share and utilization (`make -k signoff` runs every part past a failure) |
+| `make eco-source`, `make eco-final` | release 1.1's patched sources under build/eco/src, and the ECO on release 1.0's final top database to its final stage (build/hnsf_top/eco) |
+| `make -j5 signoff` | every level from a clean checkout, the ECO included, then both levels' full sign-off runs and the project's own checks on the final databases: the netlist checks, the IR maps, flat timing over both levels with the clock's insertion delay and spread, SLVT share and utilization, and the md5 of each stage's result (`make -k signoff` runs every part past a failure). Any -j is safe; ORFS's synthesis always runs as a serial make |
 | `make netsim` | the netlist checks of doc/netlist_checks.rst: scan flush, four-state reset, clamp completeness, BIST and power cycle (`make -j4 netsim` runs the four BIST parts of the top side by side) |
 | `make handoff` | every view that chip integration takes, for both levels, under build/release (doc/integration.rst) |
 | `make throughput` | the workload run at `TT_DEPTH` 16 and 32 |
@@ -122,26 +135,35 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-signoff/pending is empty: both levels' sign-off runs pass every check.
+Release 1.1's top sign-off and the project's own checks on its final databases run in
+`make -j5 signoff` on the ECO's build (runs/release-1.1.rst); until its result is
+recorded here, release 1.1 is not signed off. signoff/pending is empty. The bank's full
+sign-off run on the same build gives SIGNOFF PASS (28 checks).
 
-- The clean build of the release ran on this machine only. Its top closes with less
-  margin than top-22, the run that the release was first judged on (setup +4.8 against
-  +12.4 ps, hold +4.5 against +7.3 ps, port skew 42.7 against 28.8 ps); the differences
-  were not traced path by path (runs/release-1.0-clean.rst).
-- Flat timing is looser than sign-off on the top's port paths. Its worst fast-corner
-  hold is +10.3 ps, inside a bank; sign-off's is +4.5 ps at the input
-  `mesh_rxdat_flit[61]`, which flat timing puts at +16.7 ps. A probe of the flat session
-  showed why: the port budgets' reference register there has a clock arrival of 233.1
-  ps, near the earliest of the top's registers (232.6 ps) rather than their mean (253.7
-  ps). The port budgets are judged by sign-off, and flat timing was left as it is
-  (runs/release-1.0-clean.rst).
+- Builds of the same commit on different machines part: this machine's top matched
+  release-1.0-clean through the tree's repair and parted at global route, another
+  machine's at detailed route, and the bank's final database here differs in its bytes
+  from release-1.0-clean's. Every stage that was run twice on this machine repeated byte
+  for byte, so the cause lies with the host, and which of its properties was not found.
+  Two builds' sign-off figures of release 1.0 differ by up to 5.4 ps of setup, 3.2 ps of
+  hold and 13.2 ps of port skew. `make signoff` now writes the md5 of each stage's result
+  (build/stage_hashes.txt) for the next comparison.
+- The fix drops stray DAT data with the engine's match in front of the line buffer's two
+  write enables. A view registered a cycle earlier was not built, since it adds
+  registers to the frozen tree and chains. The ECO's new cells are LVT at the next drive
+  up, because their wires get no parasitics before they are routed.
+- A flit is expected on its whole TxnID and opcode: SrcID and the beat number are not
+  checked, so a repeated beat of an expected line is written over the first (now stated
+  in doc/interface.rst). A stray flit during a line-buffer test, and the one-cycle wait of
+  a read of the same SRAM, are specified but not driven by the bench; the three-event
+  limit per error source is not stressed by the stray cases, and only victim indices 36
+  and 40 are hit while a line waits.
 - Sign-off's DRC deck reads 193 of the top's 961 windows and 36 of the bank's 165; the
   other windows were not checked by the deck. The router reports no violation on
   either final database.
 - The settling floor of the top's repair round (2 ps of hold) was set after the round
-  had left +3.5 ps, so that the committed script matches the run that was made. In the
-  clean build the first round left -1.7 ps of fast-corner hold, and the settling round
-  took it to +4.2 ps.
+  had left +3.5 ps, so that the committed script matches the run that was made. The
+  base build here needed no settling round.
 - The RTL comparison passes once the seven RTL registers that synthesis removes
   (constant-loaded error kinds and a header bit, and an unread state bit) are listed
   under `[[retimed]]`. The line buffer's count of completing beats, which reads one of
@@ -153,8 +175,7 @@ signoff/pending is empty: both levels' sign-off runs pass every check.
 - The fairness check of RSP and DAT out times MemRead, MemWrite and MemWrData at the
   ports; stash flows, CompData and DBID responses are not checked against the bound,
   and SNP out has no bound (doc/interface.rst, "Concurrent events").
-- Inbound DAT data that the error log rejects is still written into the line buffer,
-  and each error source counts at most three events between reads of `ERR_COUNT`
+- Each error source counts at most three events between reads of `ERR_COUNT`
   (doc/interface.rst, "Concurrent events").
 - The top's VDD_SW map has four points only, as sign-off reads the switched supply at
   the bank straps.
