@@ -18,13 +18,18 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_
   WORK_HOME=$(PROJECT_DIR)/$(ECO)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 # The copy is made afresh and replaces the last one only where it differs, so
-# that its dates move only with its content.
+# that its dates move only with its content. Its design.json names the copy of
+# each file that the patch changes and the original of every other, so that the
+# bank's sign-off run is of the same RTL files as the top's.
 $(ECO_SRC)/design.json: $(ECO_PATCH) FORCE
 	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
 	cp -r --parents $(ECO_COPIED) $(ECO_SRC).new/
 	patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch <$(ECO_PATCH)
-	jq --arg root '$(ECO_SRC)/' '.files |= map($$root + .) | .bench.files |= map($$root + .) | .model = $$root + .model' \
-	  $(ECO_SRC).new/design.json >$(ECO_SRC).new/design.json.rooted
+	changed=$$(for file in $$(jq -r '.files[], .bench.files[], .model' design.json); do \
+	  cmp -s $$file $(ECO_SRC).new/$$file || echo $$file; done | jq -R . | jq -s .) && \
+	  jq --arg root '$(ECO_SRC)/' --argjson changed "$$changed" \
+	    'def patched: if IN($$changed[]) then $$root + . else . end; .files |= map(patched) | .bench.files |= map(patched) | .model |= patched' \
+	    $(ECO_SRC).new/design.json >$(ECO_SRC).new/design.json.rooted
 	mv $(ECO_SRC).new/design.json.rooted $(ECO_SRC).new/design.json
 	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new >/dev/null; then rm -rf $(ECO_SRC).new; \
 	  else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi

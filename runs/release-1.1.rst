@@ -145,6 +145,18 @@ same build (build/hnsf_bank), which the ECO reads and never writes. They are rel
 bank as built on this machine. Their bytes differ from release-1.0-clean's (final
 database md5 df92352b... here, 03053f60... there), and the bank's full sign-off run here
 passes with setup +19.8 ps and hold +10.2 ps against +19.2 and +10.3 ps there.
+Within this build the bank's files were written once, before the ECO (the typical view
+and the LEF of the hand-off, which the first top sign-off missed, were written later from
+the same final database), and the ECO and release 1.1's sign-off read them unchanged:
+
+.. code-block:: text
+
+   df92352b...  final.odb                      (written 13:02, before the ECO)
+   ca27a93a...  final.gds, handoff/hnsf_bank.gds
+   fe417827...  handoff/hnsf_bank.lef
+   233205b2...  handoff/hnsf_bank_slow.lib
+   0bcd59dc...  handoff/hnsf_bank_typical.lib
+   8d604e4b...  handoff/hnsf_bank_fast.lib
 
 Builds on different machines
 ----------------------------
@@ -230,3 +242,22 @@ session and +21.1 ps with the top alone, against +32.5 ps with the old flat scri
 kit's clock gates are read without the condition on one falling arc, as sign-off reads
 them, since with it no rising edge passes a gate that scan shift holds open and the
 shift-mode mean would change.
+
+Sign-off
+--------
+
+`make -j5 signoff` on this build (the base's stages up to date, the ECO built by
+`make eco-final`) ran both levels' full sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS hnsf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL hnsf_top (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+           fail hnsf_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  frozen       6 of 6 items passed
+           note: placement: frozen.except allows 4 changes
+
+The top's design.json, in the patched copy, named a copy of every RTL file, the bank's
+too, so the bank's own run was not of the same RTL files. The copy's design.json now
+names the copy only of the files that the patch changes; the top's run was started
+again on the same databases.
