@@ -261,3 +261,36 @@ The top's design.json, in the patched copy, named a copy of every RTL file, the 
 too, so the bank's own run was not of the same RTL files. The copy's design.json now
 names the copy only of the files that the patch changes; the top's run was started
 again on the same databases.
+
+The top's run, again on the same databases (`make top-signoff`), and the project's own
+checks (`make -k -j4 signoff-checks`, then `make ir-maps-top` once the top's run had
+written its drop):
+
+.. code-block:: text
+
+   SIGNOFF PASS hnsf_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.008883 hold_slack_ns=0.007732 port_skew_ns=0.0296 clock_slew_ps=38.5
+            power_mw=99.091 ir_drop_pct=1.71 synth_cells=43990 placed_cells=51644
+            cells_added=12 cells_removed=4 cells_resized=0 cells_moved=0 nets_rerouted=59
+   pass  flat func slow: setup 13.9 ps, hold 21.9 ps
+   pass  flat func fast: setup 190.4 ps, hold 7.7 ps
+   pass  flat shift slow: setup 4479.4 ps, hold 21.9 ps
+   pass  flat shift fast: setup 4634.4 ps, hold 7.7 ps
+   PASS netsim-clamp, netsim-reset-top-rtl, netsim-reset-top-netlist, netsim-scan-top,
+        netsim-bist-top-clean, -linebuf, -bank, -each-0-7, -8-15, -16-23, -24-33, netsim-power
+   PASS netsim-reset-bank-rtl, netsim-reset-bank-netlist, netsim-scan-bank, netsim-bist-bank
+   pass  slvt_share 0.0% of 51644 cells; utilization (bank) 53.3%
+   ir_map: VDD 1.104%, VDD_SW 1.648%, VSS 1.710% of 0.7 V
+
+Sign-off counts 59 nets routed differently from the start, where the stage routed 23
+again: the router also moved wires of neighbouring nets. The gate-level benches include
+the ring run with the stray DAT cases on the patched netlist.
+
+Fast-corner hold at the input `mesh_rxdat_flit[61]`: both sign-off and flat timing take
+`u_ring_cdc/u_status/payload[67]` as the clock's reference register at the fast corner.
+Flat timing gives +21.14 ps; sign-off's own fast-corner session, run again with one
+`report_checks` from that port added (its facts file written elsewhere), gives +21.11 ps.
+
+Not run: a `make signoff` of release 1.1 from an empty folder (the base's stages came
+from the earlier `make -j5 signoff` of 0758af3 in the same folder), the release runs
+(`--release`) of release 1.1, and `make handoff` on its databases.

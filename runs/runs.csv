@@ -83,3 +83,5 @@ release-1.1-base,hnsf_bank,sign-off (setup and hold of the sign-off run),19.8,,1
 release-1.1-eco-1,hnsf_top,functional ECO final (match taken from the error log's inverter),-193.7,,7.7,,0,,
 release-1.1-eco-2,hnsf_top,functional ECO final (match taken where first there; synthesis's sizes),-34.3,,7.7,,0,,
 release-1.1-eco-3,hnsf_top,functional ECO final (new cells LVT at the next drive),9.5,,7.7,,0,,
+release-1.1,hnsf_top,sign-off (setup and hold of the sign-off run),8.9,,7.7,,0,,51644
+release-1.1,hnsf_bank,sign-off (setup and hold of the sign-off run),19.8,,10.2,,0,,15375

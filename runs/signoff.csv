@@ -24,7 +24,7 @@ hnsf_top,exceptions,14
 hnsf_top,hold_slack_ns,0.007732
 hnsf_top,max_delays_ns,11.111
 hnsf_top,period_ns,1.111
-hnsf_top,power_mw,22.6494
+hnsf_top,power_mw,99.0907
 hnsf_top,setup_slack_ns,0.008883
 hnsf_top,synth_cells,43990
 hnsf_top,timed_endpoints,32008

@@ -18,8 +18,8 @@ case 25). Release 1.0's RTL and scripts stay as they are, so `make` still builds
 top database, the ECO's start; the RTL and bench change is eco/release-1.1.patch, and the
 ECO stage (mk/eco.mk) synthesises the patched RTL, copies the two changed write-enable
 cones into the start, places and routes them locally and keeps every start cell where it
-is. The bank is unchanged. runs/release-1.1.rst records the ECO, its three runs and the
-builds it rests on; its sign-off status is given under "Open items".
+is. The bank is unchanged. runs/release-1.1.rst records the ECO, its three runs, the builds it
+rests on and its sign-off, which passes at both levels.
 
 Release 1.0 is commit 204cd0b, and it signs off both levels. A `make signoff` from a
 clean checkout of that commit, built from an empty folder in 178 minutes, gives SIGNOFF
@@ -29,6 +29,26 @@ record (runs/release-1.0-clean.rst). The filter bank is laid out at the specific
 53% utilization. The top is a 300.8 x 300.2 um die with the banks as a 2x2 group along
 its south edge; the picture above is that build's routed top, and
 runs/hnsf_top_eco_added.png marks the cells that release 1.1's ECO added.
+
+## Release 1.1
+
+`make -j5 signoff` on the ECO's build gives SIGNOFF PASS at both levels (runs/release-1.1.rst):
+`hnsf_bank` 28 checks, `hnsf_top` 30 checks with `frozen` and `levels`. The project's own
+checks pass on the same databases. Figures of that run:
+
+| target | limit | measured, release 1.1 |
+| --- | --- | --- |
+| core clock, top | 1.111 ns setup, hold at both corners | +8.9 ps setup (slow), +7.7 ps hold (fast); the ECO's write-enable paths were +9.5 ps in the flow's final report |
+| top clock tree, port registers | within 55.6 ps of the mean | 29.6 ps |
+| frozen layout | start cells kept in place, no register added | 12 cells added, 4 removed (listed), 0 resized, 0 moved; pins, pin order, outline and clock tree unchanged; 59 nets routed differently by sign-off's count (23 by the stage's) |
+| function | the patched netlist equals the patched RTL | equiv, rtl and the gate-level benches (with the stray DAT cases) pass |
+| static IR drop, top | 1.8% | VDD 1.10%, VDD_SW 1.65%, VSS 1.71% |
+| top power | | 99.09 mW in the workload window |
+| flat timing | setup and hold, both modes and corners | func +13.9 ps setup, hold +21.9 ps (slow) and +7.7 ps (fast); fast hold at `mesh_rxdat_flit[61]` +21.1 ps, as in sign-off's own session (+21.1 ps) |
+| netlist checks | clamps, scan, reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on the patched top netlist |
+| bank | unchanged | the same final database and views as the start's build (md5 df92352b...), SIGNOFF PASS, setup +19.8 ps, hold +10.2 ps |
+
+The table below gives release 1.0's figures.
 
 ## Targets and results
 
@@ -135,10 +155,12 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-Release 1.1's top sign-off and the project's own checks on its final databases run in
-`make -j5 signoff` on the ECO's build (runs/release-1.1.rst); until its result is
-recorded here, release 1.1 is not signed off. signoff/pending is empty. The bank's full
-sign-off run on the same build gives SIGNOFF PASS (28 checks).
+signoff/pending is empty: release 1.1's `make -j5 signoff` gives SIGNOFF PASS at both
+levels, and the project's own checks pass on the same databases. That run was made on a
+build folder whose release 1.0 stages a `make -j5 signoff` of commit 0758af3 had built
+from an empty folder; the stages' stamps were unchanged, so none was run again. A
+parallel `make signoff` of release 1.1 from an empty folder, base and ECO in one run, was
+not made.
 
 - Builds of the same commit on different machines part: this machine's top matched
   release-1.0-clean through the tree's repair and parted at global route, another
