@@ -291,6 +291,16 @@ Fast-corner hold at the input `mesh_rxdat_flit[61]`: both sign-off and flat timi
 Flat timing gives +21.14 ps; sign-off's own fast-corner session, run again with one
 `report_checks` from that port added (its facts file written elsewhere), gives +21.11 ps.
 
-Not run: a `make signoff` of release 1.1 from an empty folder (the base's stages came
-from the earlier `make -j5 signoff` of 0758af3 in the same folder), the release runs
-(`--release`) of release 1.1, and `make handoff` on its databases.
+Release 1.1 is commit cc98a51, which holds the record of these runs. The release runs
+on the same databases, against that record:
+
+.. code-block:: text
+
+   signoff run signoff/hnsf_top.toml --release -j 8 --out build/signoff/top-release -D bank_views=build/hnsf_bank/handoff
+   SIGNOFF PASS hnsf_top: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff run signoff/hnsf_bank.toml --release -j 4 --out build/signoff/bank-release
+   SIGNOFF PASS hnsf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: a `make signoff` of release 1.1 from an empty folder in one run (the base's
+stages came from the earlier `make -j5 signoff` of 0758af3 in the same folder), and
+`make handoff` on release 1.1's databases.

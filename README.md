@@ -11,7 +11,7 @@ ring.
 
 ![routed top, release-1.0-clean](runs/hnsf_top_routed.png)
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on release 1.0's
+Release 1.1 is commit cc98a51: release 1.0 with one functional change, made as an ECO on release 1.0's
 routed top: the data of an inbound DAT flit that no transaction expects is dropped, where
 release 1.0 wrote it over the line waiting at that line-buffer index (doc/design_review.rst,
 case 25). Release 1.0's RTL and scripts stay as they are, so `make` still builds its final
@@ -33,7 +33,8 @@ runs/hnsf_top_eco_added.png marks the cells that release 1.1's ECO added.
 ## Release 1.1
 
 `make -j5 signoff` on the ECO's build gives SIGNOFF PASS at both levels (runs/release-1.1.rst):
-`hnsf_bank` 28 checks, `hnsf_top` 30 checks with `frozen` and `levels`. The project's own
+`hnsf_bank` 28 checks, `hnsf_top` 30 checks with `frozen` and `levels`; the release runs
+against commit cc98a51's record pass too (29 and 31 checks). The project's own
 checks pass on the same databases. Figures of that run:
 
 | target | limit | measured, release 1.1 |
