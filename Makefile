@@ -200,16 +200,6 @@ test-checks:
 	! python3 scripts/flat_verdict.py tests/cases/flat_timing_hold_miss.rpt
 	! python3 scripts/flat_verdict.py tests/cases/flat_timing_unread.rpt
 	python3 scripts/bump_map.py --check
-	! python3 scripts/eco_cones.py --base tests/cases/eco_base.dump --new tests/cases/eco_new.dump \
-	  --database tests/cases/eco_database_differs.dump --liberty $(ECO_FUNCTIONS) \
-	  --patch $(BUILD)/checks/eco_patch.tcl --report $(BUILD)/checks/eco_cones.txt
-	! python3 scripts/eco_cones.py --base tests/cases/eco_base.dump --new tests/cases/eco_base.dump \
-	  --database tests/cases/eco_base.dump --liberty $(ECO_FUNCTIONS) \
-	  --patch $(BUILD)/checks/eco_patch.tcl --report $(BUILD)/checks/eco_cones.txt
-	python3 scripts/eco_cones.py --base tests/cases/eco_base.dump --new tests/cases/eco_new.dump \
-	  --database tests/cases/eco_base.dump --liberty $(ECO_FUNCTIONS) \
-	  --patch $(BUILD)/checks/eco_patch.tcl --report $(BUILD)/checks/eco_cones.txt
-	grep -q 'eco_cell_0 OR2x2_ASAP7_75t_R' $(BUILD)/checks/eco_patch.tcl
 
 # hnsf_bank
 RTL_hnsf_bank = $(shell jq -r '.files[]' designs/hnsf_bank.json)
@@ -300,7 +290,6 @@ RTL_hnsf_top = $(shell jq -r '.files[]' design.json)
 SYNTH_RTL_hnsf_top = $(filter-out rtl/bank/%,$(RTL_hnsf_top)) $(BANK)/views/hnsf_bank_stub.v
 FLOORPLAN_INPUTS_hnsf_top = $(BANK_VIEWS)
 TOP := $(BUILD)/hnsf_top
-ECO := $(TOP)/eco
 
 # the bank's views come before the top's stages that read them
 $(TOP)/synth.sum: $(BANK_VIEWS)
@@ -321,7 +310,7 @@ top-check: $(TOP)/5_global_place.odb
 	LAYOUT=$< $(CHECK) scripts/check_rail_vias.tcl
 	LAYOUT=$< $(CHECK) scripts/slvt_share.tcl
 
-top-early: $(ECO)/1_synth.v
+top-early: $(TOP)/1_synth.v
 	signoff run signoff/hnsf_top.toml --early $< -D bank_views=$(BANK)/views
 
 # Clock tree to GDS on the routed bank's hand-off views. Placement keeps the
@@ -341,13 +330,11 @@ top-route: $(TOP)/9_route.odb
 top-eco: $(TOP)/10_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-routed-picture: $(ECO)/routed.png
+top-routed-picture: $(TOP)/routed.png
 
-include mk/eco.mk
-
-# the whole sign-off of release 1.1's routed top, on the same bank views,
-# which sign-off reads at every corner
-top-signoff: $(ECO)/final.gds $(BANK_VIEW_DIR)/hnsf_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEW_DIR)/hnsf_bank_$(corner).lib)
+# the whole sign-off of the routed top, on the same bank views, which
+# sign-off reads at every corner
+top-signoff: $(TOP)/final.gds $(BANK_VIEW_DIR)/hnsf_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEW_DIR)/hnsf_bank_$(corner).lib)
 	signoff run signoff/hnsf_top.toml -j 6 --record --out $(BUILD)/signoff/top-full -D bank_views=$(BANK_VIEW_DIR)
 
 # Every view that chip integration takes, for both levels, from the final
@@ -358,7 +345,7 @@ RELEASE := $(BUILD)/release
 MODES := func shift
 SPEF_CORNERS := slow typical fast
 FINAL_hnsf_bank = $(BANK)
-FINAL_hnsf_top = $(ECO)
+FINAL_hnsf_top = $(TOP)
 handoff_sdc = LEVEL=$1 BUILD_DIR=$(FINAL_$1) VIEW=$2 HANDOFF_DIR=$(RELEASE)/$1 \
   $(OPENROAD) -log $(BUILD)/$1/logs/release_$2.log flow/common/handoff.tcl
 
@@ -383,7 +370,7 @@ $(foreach level,$(LEVELS),$(eval $(call release_level,$(level))))
 # the bank's abstract and Liberty are its routed hand-off views, which the top closes on
 $(RELEASE)/hnsf_bank/%: $(HANDOFF)/%
 	mkdir -p $(@D) && cp $< $@
-$(RELEASE)/hnsf_top/hnsf_top.lef: $(ECO)/final.odb flow/common/handoff.tcl
+$(RELEASE)/hnsf_top/hnsf_top.lef: $(TOP)/final.odb flow/common/handoff.tcl
 	$(call handoff_sdc,hnsf_top,lef)
 $(RELEASE)/hnsf_top/%: flow/hnsf_top/%
 	mkdir -p $(@D) && cp $< $@

@@ -14,7 +14,7 @@ NETSIM_MODEL_OPTIONS := --cells $(NETSIM_CELLS) --models $(NETSIM_MODELS)
 # the routed database once it exists, else the placed one; the top falls back
 # to its synthesis netlist, with the bank a black box, until it is placed
 NETSIM_BANK_DB ?= $(firstword $(wildcard $(BUILD)/hnsf_bank/final.odb) $(BUILD)/hnsf_bank/6_detail_place.odb)
-NETSIM_TOP_DB ?= $(firstword $(wildcard $(BUILD)/hnsf_top/eco/final.odb $(BUILD)/hnsf_top/6_detail_place.odb))
+NETSIM_TOP_DB ?= $(firstword $(wildcard $(BUILD)/hnsf_top/final.odb $(BUILD)/hnsf_top/6_detail_place.odb))
 NETSIM_TOP_NETLIST ?= $(if $(NETSIM_TOP_DB),$(NETSIM)/hnsf_top/netlist.v,$(BUILD)/hnsf_top/1_synth.v)
 NETSIM_BANK_NETLIST := $(NETSIM)/hnsf_bank/netlist.v
 NETSIM_BANK_PORTS := $(BANK)/views/hnsf_bank_stub.v
@@ -50,8 +50,8 @@ netsim_elaborate = mkdir -p $(@D) && yosys -q -l $(@D)/elaborate.log -p \
 $(NETSIM)/hnsf_bank/rtl.v: $(RTL_hnsf_bank)
 	$(call netsim_elaborate,hnsf_bank,$^)
 
-$(NETSIM)/hnsf_top/rtl.v: $(ECO_SRC)/design.json
-	$(call netsim_elaborate,hnsf_top,$(addprefix $(ECO_SRC)/,$(RTL_hnsf_top)))
+$(NETSIM)/hnsf_top/rtl.v: $(RTL_hnsf_top)
+	$(call netsim_elaborate,hnsf_top,$^)
 
 # testbench module, testbench file, design files, defines
 netsim_compile = mkdir -p $(@D) && iverilog -g2012 $4 -o $@ -s $1 $(NETSIM_PACKAGES) $2 $(NETSIM_MODELS) \

@@ -13,14 +13,14 @@ bench: bench-bank bench-top
 bench-bank:
 	signoff run signoff/hnsf_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/verify/bench-bank
 
-bench-top: eco-source
+bench-top:
 	signoff run signoff/hnsf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/verify/bench-top
 
 # mutants run once a level's bench passes, and coverage once it is complete
 function-bank:
 	signoff run signoff/hnsf_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/verify/function-bank
 
-function-top: eco-source
+function-top:
 	signoff run signoff/hnsf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/verify/function-top
 
 ci-function: function-bank function-top bench-engine-selftest bench-engine
@@ -35,7 +35,7 @@ ci: ci-function ci-flow
 THROUGHPUT_DEPTHS := 16 32
 THROUGHPUT_JOBS ?= 3
 THROUGHPUT := $(BUILD)/throughput
-TOP_FILES = $(addprefix $(ECO_SRC)/,$(shell jq -r '.files[]' design.json) $(shell jq -r '.bench.files[]' design.json)) tb/models/clock_gate_cell.sv
+TOP_FILES = $(shell jq -r '.files[]' design.json) $(shell jq -r '.bench.files[]' design.json) tb/models/clock_gate_cell.sv
 BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
   --top-module hnsf_top_tb -o bench --x-initial unique --x-assign unique --output-groups 3 \
@@ -46,12 +46,12 @@ workload_verdict = figure=$$(sed -n 's/^FIGURE req_per_kcycle //p' $1); \
   echo "$2FIGURE req_per_kcycle $${figure:-missing}"; \
   [ -n "$$figure" ] && grep -q '^BENCH PASS$$' $1
 
-$(THROUGHPUT)/tt%/bench: $(ECO_SRC)/design.json mk/verify.mk
+$(THROUGHPUT)/tt%/bench: $(TOP_FILES) mk/verify.mk
 	mkdir -p $(@D)
-	sed -E 's/(parameter int TT_DEPTH = )[0-9]+/\1$*/' $(ECO_SRC)/rtl/top/hnsf_top.sv >$(@D)/hnsf_top.sv
+	sed -E 's/(parameter int TT_DEPTH = )[0-9]+/\1$*/' rtl/top/hnsf_top.sv >$(@D)/hnsf_top.sv
 	grep -q 'parameter int TT_DEPTH = $*$$' $(@D)/hnsf_top.sv
 	$(BENCH_VERILATOR) --Mdir $(@D)/obj $(filter %_pkg.sv,$(TOP_FILES)) \
-	  $(patsubst $(ECO_SRC)/rtl/top/hnsf_top.sv,$(@D)/hnsf_top.sv,$(filter-out %_pkg.sv,$(TOP_FILES))) >$(@D)/build.log 2>&1
+	  $(patsubst rtl/top/hnsf_top.sv,$(@D)/hnsf_top.sv,$(filter-out %_pkg.sv,$(TOP_FILES))) >$(@D)/build.log 2>&1
 	$(MAKE) -s -C $(@D)/obj -f Vbench.mk -j $(THROUGHPUT_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >>$(@D)/build.log 2>&1
 	cp $(@D)/obj/bench $@
 

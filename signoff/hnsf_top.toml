@@ -1,6 +1,5 @@
 include = ["signoff/hnsf_top.limits.toml", "signoff/hnsf_top.power.toml"]
-# Release 1.1's RTL and bench: the sources with the ECO's patch applied (make eco-source)
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # the top with its four banks is about four times the bank, whose run takes about 25 minutes
 patience = 3
@@ -24,18 +23,10 @@ lef = "$bank_views/hnsf_bank.lef"
 gds = "$bank_views/hnsf_bank.gds"
 lib = { slow = "$bank_views/hnsf_bank_slow.lib", typical = "$bank_views/hnsf_bank_typical.lib", fast = "$bank_views/hnsf_bank_fast.lib" }
 
-# Release 1.1 is a functional ECO on release 1.0's final database: the
-# synthesis netlist is the patched RTL's, and the layout the ECO's.
 [files]
-synth = "build/hnsf_top/eco/1_synth.v"
-odb = "build/hnsf_top/eco/final.odb"
-gds = "build/hnsf_top/eco/final.gds"
-
-[frozen]
-start = "build/hnsf_top/final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_linebuf._1495_", "u_linebuf._1501_", "u_linebuf.g_sram[0].u_sram.place5769", "u_linebuf.g_sram[1].u_sram.place5767"]
-reason = "release 1.1 changes release 1.0's routed top by a functional ECO, which adds no register; the four cells under except drove the line buffer's two SRAM write enables alone (a gate and a buffer each), lost their loads to the ECO's new cones and were swept"
+synth = "build/hnsf_top/1_synth.v"
+odb = "build/hnsf_top/final.odb"
+gds = "build/hnsf_top/final.gds"
 
 [[mode]]
 name = "func"

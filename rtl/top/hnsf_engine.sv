@@ -27,6 +27,7 @@ module hnsf_engine
   output logic [5:0]            lb_wr_index,
   output logic                  lb_wr_beat,
   output logic [255:0]          lb_wr_data,
+  output logic                  lb_wr_expected,
   output logic                  lb_rd_valid,
   output logic [5:0]            lb_rd_index,
   output logic                  lb_rd_beat,
@@ -173,11 +174,16 @@ module hnsf_engine
     assign fanout_tgt[entry] = {1'b0, entry_tgt[entry]};
   end
 
-  // inbound data goes to the line buffer at its transaction index
+  // Inbound data goes to the line buffer at its transaction index. Every flit takes the
+  // buffer's write port for its cycle, but only a flit that some transaction expects is
+  // written: the data of one that is logged as unexpected (kind 4) is dropped, and the
+  // index keeps what it holds. The same match decides both, so the log and the buffer
+  // always agree.
   assign lb_wr_valid = dat_in_valid;
   assign lb_wr_index = dat_in_flit[DAT_TXN_LSB +: 6];
   assign lb_wr_beat = dat_in_flit[DAT_BEAT_LSB];
   assign lb_wr_data = dat_in_flit[DAT_DATA_LSB +: 256];
+  assign lb_wr_expected = !dat_error;
 
   hnsf_tt #(.TT_DEPTH(TT_DEPTH)) u_tt (
     .clk                  (clk),

@@ -8,6 +8,7 @@ module hnsf_linebuf (
   input  logic [5:0]   lb_wr_index,
   input  logic         lb_wr_beat,
   input  logic [255:0] lb_wr_data,
+  input  logic         lb_wr_expected,
   input  logic         lb_rd_valid,
   input  logic [5:0]   lb_rd_index,
   input  logic         lb_rd_beat,
@@ -43,7 +44,10 @@ module hnsf_linebuf (
   logic [20:0]       read_header;
   logic [255:0]      read_data;
 
-  // write first, so a read waits while a write takes its sram
+  // Write first, so a read waits while a write takes its sram. An inbound flit that no
+  // transaction expects still takes the write port and its sram for the cycle, with the
+  // write enable low, so that its data is dropped: only the write enable waits for the
+  // engine's match, while the sram's clock-gate enable, address and data do not.
   assign write_sram[0] = lb_wr_valid && !lb_wr_beat;
   assign write_sram[1] = lb_wr_valid && lb_wr_beat;
   assign lb_rd_ready = dat_out_room && !bist_busy && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
@@ -63,7 +67,7 @@ module hnsf_linebuf (
 
     assign bist_here = bist_ce && bist_sram == 1'(b);
     assign ce = write_sram[b] || read_sram[b] || bist_here;
-    assign we = write_sram[b] || (bist_here && bist_we);
+    assign we = (write_sram[b] && lb_wr_expected) || (bist_here && bist_we);
     assign addr = write_sram[b] ? lb_wr_index : (read_sram[b] ? lb_rd_index : bist_addr);
 
     hnsf_sram_64x256 u_sram (

@@ -73,6 +73,7 @@ module hnsf_top
   logic [5:0]                    lb_wr_index;
   logic                          lb_wr_beat;
   logic [255:0]                  lb_wr_data;
+  logic                          lb_wr_expected;
   logic                          lb_rd_valid;
   logic [5:0]                    lb_rd_index;
   logic                          lb_rd_beat;
@@ -251,6 +252,7 @@ module hnsf_top
     .lb_wr_index              (lb_wr_index),
     .lb_wr_beat               (lb_wr_beat),
     .lb_wr_data               (lb_wr_data),
+    .lb_wr_expected           (lb_wr_expected),
     .lb_rd_valid              (lb_rd_valid),
     .lb_rd_index              (lb_rd_index),
     .lb_rd_beat               (lb_rd_beat),
@@ -300,6 +302,7 @@ module hnsf_top
     .lb_wr_index   (lb_wr_index),
     .lb_wr_beat    (lb_wr_beat),
     .lb_wr_data    (lb_wr_data),
+    .lb_wr_expected (lb_wr_expected),
     .lb_rd_valid   (lb_rd_valid),
     .lb_rd_index   (lb_rd_index),
     .lb_rd_beat    (lb_rd_beat),
