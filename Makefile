@@ -190,6 +190,8 @@ test-checks:
 	! LAYOUT=tests/cases/pin_on_strap.def $(CHECK) scripts/check_pin_clearance.tcl
 	! LAYOUT=tests/cases/rail_without_vias.def $(CHECK) scripts/check_rail_vias.tcl
 	mkdir -p $(BUILD)/checks
+	! LAYOUT=tests/cases/reserved_tracks_short.def LEVEL=hnsf_bank $(CHECK) scripts/check_floorplan.tcl >$(BUILD)/checks/reserved_tracks.log
+	grep -q '^FAIL *reserved_tracks .*a third is' $(BUILD)/checks/reserved_tracks.log
 	klayout -zz -rd design_name=gds_vias_lost -rd in_def=tests/cases/gds_vias_lost.def -rd in_files= -rd seal_file= \
 	  -rd layer_map= -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd out_file=$(BUILD)/checks/gds_vias_lost.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py

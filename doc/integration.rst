@@ -76,10 +76,11 @@ of its signal pins stand on the north edge on M5, from west to east in data-flow
 the request, then clock, reset, scan, clear sweep and BIST, then the response. The
 abstract (``hnsf_bank.lef``) is written by ``flow/hnsf_bank/abstract.tcl``.
 
-M6 runs east to west in the bank. Every third M6 track (one every 0.192 um) over the
-whole bank is kept free of bank wiring (``reserved_track_period`` in
-``flow/hnsf_bank/settings.tcl``), except where one of the bank's own M6 supply straps
-stands on it. The abstract blocks every layer that the bank uses, but M6 only in bands
+M6 runs east to west in the bank. A third of its M6 tracks (540 of 1,620) is kept free
+of bank wiring over the whole bank: every third track (one every 0.192 um,
+``reserved_track_period`` in ``flow/hnsf_bank/settings.tcl``), and where that track lies
+within a wire's clearance of one of the bank's M6 supply straps, the next free tracks
+above the strap pair in its place. The abstract blocks every layer that the bank uses, but M6 only in bands
 between the free tracks, so the top's buses can cross the banks east to west on those
 tracks. The bands carry the M6 wire width as their design-rule width
 (``DESIGNRULEWIDTH``), so the router keeps the plain M6 spacing to them and not the

@@ -235,8 +235,8 @@ logic channel 1, column B (pins west), column C mirrored and back to back with B
 channel 2, and column D (pins west). Ways 0 to 3 face channel 1 and ways 4 to 7 channel
 2, and each channel holds its four ways' compare and 4:1 pre-select. The final select,
 PLRU flops and port registers sit in a strip above the SRAM stacks, under the
-north-edge ports. Every third M6 track over the whole bank is kept free of bank wiring,
-so that the top's buses can cross the banks anywhere.
+north-edge ports. A third of the M6 tracks over the whole bank (540 of 1,620) is kept free
+of bank wiring, so that the top's buses can cross the banks anywhere.
 
 The channels and the strip take what the SRAM columns leave of the core. Each channel is
 (143.37 - 4 x 16.72) / 2 = 38.2 um wide. The lower ways start at 2.16 um and the upper

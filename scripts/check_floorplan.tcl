@@ -120,9 +120,11 @@ foreach inst [$block getInsts] {
 verdict macro_orientation [expr {[dict size $found] == [dict size $orientations] && ![llength $wrong]}] \
   "[dict size $found] of [dict size $orientations] $master placed as planned [lrange $wrong 0 2]"
 
-# keep-outs: every third M6 track of the bank blocked to its own wiring, except under its supply straps
+# keep-outs: a third of the bank's M6 tracks blocked to its own wiring, none
+# of them within a wire's clearance of a supply strap
 if {$level eq "hnsf_bank"} {
   set reserved [$tech findLayer $reserved_layer]
+  set clearance [expr {[$reserved getWidth] / 2 + [$reserved getSpacing]}]
   set blocked {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -141,29 +143,31 @@ if {$level eq "hnsf_bank"} {
       }
     }
   }
-  set missing 0
-  set extra 0
-  set index 0
   set grid [$block findTrackGrid $reserved]
   set ys [expr {$grid eq "NULL" ? {} : [$grid getGridY]}]
-  foreach y $ys {
-    set under_strap 0
+  set free 0
+  set off_track 0
+  set under_strap 0
+  dict for {y unused} $blocked {
+    if {[lsearch -exact -integer $ys $y] < 0} {
+      incr off_track
+      continue
+    }
+    set clear 1
     foreach strap $straps {
-      if {$y >= [lindex $strap 0] - [$reserved getPitch] && $y <= [lindex $strap 1] + [$reserved getPitch]} {
-        set under_strap 1
+      if {$y + $clearance > [lindex $strap 0] && $y - $clearance < [lindex $strap 1]} {
+        set clear 0
       }
     }
-    set is_blocked [dict exists $blocked $y]
-    if {$index % 3 == 0 && !$is_blocked && !$under_strap} {
-      incr missing
+    if {$clear} {
+      incr free
+    } else {
+      incr under_strap
     }
-    if {$index % 3 != 0 && $is_blocked} {
-      incr extra
-    }
-    incr index
   }
-  verdict reserved_tracks [expr {$reserved_track_period == 3 && $missing == 0 && $extra == 0 && [dict size $blocked] > 0}] \
-    "[dict size $blocked] of $index $reserved_layer tracks blocked, $missing open that should be reserved, $extra reserved off the pattern"
+  set required [expr {([llength $ys] + 2) / 3}]
+  verdict reserved_tracks [expr {[llength $ys] > 0 && $free >= $required && $off_track == 0 && $under_strap == 0}] \
+    "$free of [llength $ys] $reserved_layer tracks reserved and free of straps (a third is $required), $under_strap under a strap, $off_track off the tracks"
 }
 
 # the top's bank group, and the clamp gates at each bank's port edge (repair buffers aside)

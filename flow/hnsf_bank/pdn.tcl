@@ -20,9 +20,10 @@ add_pdn_connect -grid ways -layers [list M4 $strap_layer]
 
 pdngen
 
-# Every third M6 track over the whole bank is left to the top's buses. The
-# obstructions come after the grid, which would otherwise lose its M6 straps,
-# and they stay out of the abstract, so the top sees those tracks free.
+# A third of the M6 tracks is left to the top's buses: every third track,
+# and where that one lies under a supply strap, the next free tracks above
+# it. The obstructions come after the grid, which would otherwise lose its M6
+# straps, and they stay out of the abstract, so the top sees those tracks free.
 set block [ord::get_db_block]
 set reserved [[ord::get_db_tech] findLayer $reserved_layer]
 set half_width [expr {[$reserved getWidth] / 2 + [$reserved getSpacing]}]
@@ -40,18 +41,17 @@ set die [$block getDieArea]
 set tracks 0
 set kept 0
 foreach y [[$block findTrackGrid $reserved] getGridY] {
-  if {$tracks % $reserved_track_period == 0} {
-    set free 1
-    foreach strap $straps {
-      if {$y + $half_width > [lindex $strap 0] && $y - $half_width < [lindex $strap 1]} {
-        set free 0
-      }
+  set due [expr {$tracks / $reserved_track_period + 1}]
+  set free 1
+  foreach strap $straps {
+    if {$y + $half_width > [lindex $strap 0] && $y - $half_width < [lindex $strap 1]} {
+      set free 0
     }
-    if {$free} {
-      odb::dbObstruction_create $block $reserved [$die xMin] [expr {$y - [$reserved getWidth] / 2}] [$die xMax] [expr {$y + [$reserved getWidth] / 2}]
-      incr kept
-    }
+  }
+  if {$free && $kept < $due} {
+    odb::dbObstruction_create $block $reserved [$die xMin] [expr {$y - [$reserved getWidth] / 2}] [$die xMax] [expr {$y + [$reserved getWidth] / 2}]
+    incr kept
   }
   incr tracks
 }
-puts "reserved $kept of $tracks $reserved_layer tracks, the rest of every third one under supply straps"
+puts "reserved $kept of $tracks $reserved_layer tracks"

@@ -119,7 +119,7 @@ set global_route_options {-allow_congestion}
 
 # The global router models a block by the box around its obstructions on
 # each layer and leaves M6 and M7 over the banks without capacity, though the
-# bank keeps every third M6 track and all of M7 free. Global route reads the
+# bank keeps a third of its M6 tracks and all of M7 free. Global route reads the
 # bank's obstructions as the top's own routing obstructions instead.
 set open_blocks [list $bank_master]
 set slew_margin_pct 10
