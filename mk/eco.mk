@@ -1,11 +1,13 @@
 # Release 1.1: a functional ECO on release 1.0's routed top
 #
-# Release 1.0's RTL, scripts and flow stay as they are, so that make builds
-# its final top database, the start. The RTL and bench changes of release 1.1
-# are a patch, applied to a copy of the sources. The ECO synthesises that copy
-# with the release's settings, copies the changed endpoints' cones into the
-# start database, places and routes them locally, and gives the final stage's
-# outputs in $(ECO).
+# The Makefile no longer includes this file: release 1.2 and later are built by
+# the flow from their RTL, which holds release 1.1's change. It runs as part of
+# the Makefile at commit 8d2a65e, where release 1.0's RTL, scripts and flow
+# build the ECO's start database and the RTL and bench change of release 1.1
+# is eco/release-1.1.patch, applied to a copy of the sources. The ECO
+# synthesises that copy with the release's settings, copies the changed
+# endpoints' cones into the start database, places and routes them locally,
+# and gives the final stage's outputs in $(ECO).
 
 ECO_PATCH := eco/release-1.1.patch
 ECO_SRC := $(BUILD)/eco/src
