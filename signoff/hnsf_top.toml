@@ -107,6 +107,11 @@ from = ["u_ring_cdc.u_config.acknowledge", "u_ring_cdc.u_config.request", "u_rin
 reason = "request and acknowledge of the ring's two handshakes, each through a two-flop synchronizer (specification, Clocks and resets)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.rst_out_n", "u_ring_rst_sync.rst_out_n"]
+reason = "each domain's synchronized reset, seen from the other clock through a two-flop synchronizer, holds the far side of the ring's handshakes in reset with it (specification, Clocks and resets)"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.meta", "u_ring_rst_sync.rst_out_n"]

@@ -34,6 +34,8 @@ module hnsf_ring_cdc (
   localparam int CONFIG_WIDTH = 12;
   localparam int STATUS_WIDTH = 76;
 
+  logic                    ring_running;
+  logic                    core_running;
   logic                    ctrl_pending;
   logic                    bist_pending;
   logic                    clear_pending;
@@ -43,6 +45,19 @@ module hnsf_ring_cdc (
   logic                    config_valid;
   logic                    refreshed;
   logic [STATUS_WIDTH-1:0] status_dst;
+
+  // each domain's reset seen from the other clock
+  hnsf_sync2 u_ring_running_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_running)
+  );
+
+  hnsf_sync2 u_core_running_sync (
+    .clk (ring_clk),
+    .d   (rst_n),
+    .q   (core_running)
+  );
 
   // commands written since the last load ride on the next transfer
   assign config_src = {
@@ -71,6 +86,8 @@ module hnsf_ring_cdc (
     end
   end
 
+  // each destination is held in reset with its source, so that it never takes a request
+  // that the source's synchronous reset has yet to remove
   hnsf_ring_xfer #(
     .WIDTH (CONFIG_WIDTH)
   ) u_config (
@@ -80,7 +97,7 @@ module hnsf_ring_cdc (
     .src_data  (config_src),
     .src_load  (config_load),
     .dst_clk   (clk),
-    .dst_rst_n (rst_n),
+    .dst_rst_n (rst_n && ring_running),
     .dst_data  (config_dst),
     .dst_valid (config_valid)
   );
@@ -121,7 +138,7 @@ module hnsf_ring_cdc (
     .src_data  ({status, bist_result, err_first, err_count}),
     .src_load  (),
     .dst_clk   (ring_clk),
-    .dst_rst_n (ring_rst_n),
+    .dst_rst_n (ring_rst_n && core_running),
     .dst_data  (status_dst),
     .dst_valid ()
   );
