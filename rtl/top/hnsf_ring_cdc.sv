@@ -70,8 +70,9 @@ module hnsf_ring_cdc (
     ring_node_id
   };
 
+  // commands written while the core is in reset are dropped
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !core_running) begin
       ctrl_pending <= 1'b0;
       bist_pending <= 1'b0;
       clear_pending <= 1'b0;
@@ -103,7 +104,7 @@ module hnsf_ring_cdc (
   );
 
   // the first transfer after a core reset only refreshes the copies, because its
-  // commands may already have run before the reset
+  // commands may have run before the reset or been written during it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_id <= '0;
