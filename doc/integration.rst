@@ -359,8 +359,9 @@ registers is a figure of the top's sign-off run (the clock latency) and of flat 
 over both levels. The routed top's figures are in the README's targets table. The chip's
 clock tree must balance the mesh partner's registers against that delay, because the
 port budgets count from the clock at the block's registers. Every crossing between
-``clk`` and ``ring_clk`` inside the block uses two-flop synchronizers behind request and
-acknowledge handshakes, bounded to 1.111 ns in the constraints (10 ns in shift).
+``clk`` and ``ring_clk`` inside the block uses two-flop synchronizers, on the request and
+acknowledge of two handshakes and on each domain's reset as seen from the other clock,
+bounded to 1.111 ns in the constraints (10 ns in shift).
 
 ``rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released through a
 two-flop synchronizer each. No port accepts a transfer while the logic behind it is in

@@ -242,6 +242,13 @@ Errors and ring
      - ``STATUS``, ``BIST_FAIL*``, ``ERR_FIRST``, ``ERR_COUNT`` in ``clk``, moved to
        ``ring_clk`` by a continuous handshake
 
+Each domain's reset is also synchronized into the other clock. The receiving side of each
+handshake is held in reset while the sending domain is, so that it never takes a request
+that the sender's synchronous reset has yet to remove. While the core is in reset, the
+ring side clears the ``CTRL`` strobes that wait for the next transfer, and the first
+transfer after a core reset updates only the copies of ``NODE_ID`` and the broadcast
+request, so that a BIST start or log clear written during the reset is dropped.
+
 A response flit that matches no entry, no victim and no CompAck is logged as a protocol
 error one cycle after it is presented: its match against every entry and the tracker
 takes the whole cycle, so the error event is registered before the log counts it.

@@ -172,8 +172,8 @@ In scan shift both clocks run at 10 ns. ``rst_n`` and ``ring_rst_n`` are asserte
 asynchronously and released through a two-flop synchronizer each; every other flop
 resets synchronously, because the ASAP7 scan flops have no asynchronous reset. The
 banks get their reset as a synchronous input from the power sequencer. Every crossing
-between ``clk`` and ``ring_clk`` uses two-flop synchronizers behind request and
-acknowledge handshakes.
+between ``clk`` and ``ring_clk`` uses two-flop synchronizers, on the request and
+acknowledge of two handshakes and on each domain's reset as seen from the other clock.
 
 Test
 ----
