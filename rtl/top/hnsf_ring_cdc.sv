@@ -34,6 +34,8 @@ module hnsf_ring_cdc (
   localparam int CONFIG_WIDTH = 12;
   localparam int STATUS_WIDTH = 76;
 
+  logic                    ring_running;
+  logic                    core_running;
   logic                    ctrl_pending;
   logic                    bist_pending;
   logic                    clear_pending;
@@ -43,6 +45,19 @@ module hnsf_ring_cdc (
   logic                    config_valid;
   logic                    refreshed;
   logic [STATUS_WIDTH-1:0] status_dst;
+
+  // each domain's reset seen from the other clock
+  hnsf_sync2 u_ring_running_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_running)
+  );
+
+  hnsf_sync2 u_core_running_sync (
+    .clk (ring_clk),
+    .d   (rst_n),
+    .q   (core_running)
+  );
 
   // commands written since the last load ride on the next transfer
   assign config_src = {
@@ -55,8 +70,9 @@ module hnsf_ring_cdc (
     ring_node_id
   };
 
+  // commands written while the core is in reset are dropped
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !core_running) begin
       ctrl_pending <= 1'b0;
       bist_pending <= 1'b0;
       clear_pending <= 1'b0;
@@ -71,6 +87,8 @@ module hnsf_ring_cdc (
     end
   end
 
+  // each destination is held in reset with its source, so that it never takes a request
+  // that the source's synchronous reset has yet to remove
   hnsf_ring_xfer #(
     .WIDTH (CONFIG_WIDTH)
   ) u_config (
@@ -80,13 +98,13 @@ module hnsf_ring_cdc (
     .src_data  (config_src),
     .src_load  (config_load),
     .dst_clk   (clk),
-    .dst_rst_n (rst_n),
+    .dst_rst_n (rst_n && ring_running),
     .dst_data  (config_dst),
     .dst_valid (config_valid)
   );
 
   // the first transfer after a core reset only refreshes the copies, because its
-  // commands may already have run before the reset
+  // commands may have run before the reset or been written during it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_id <= '0;
@@ -121,7 +139,7 @@ module hnsf_ring_cdc (
     .src_data  ({status, bist_result, err_first, err_count}),
     .src_load  (),
     .dst_clk   (ring_clk),
-    .dst_rst_n (ring_rst_n),
+    .dst_rst_n (ring_rst_n && core_running),
     .dst_data  (status_dst),
     .dst_valid ()
   );
