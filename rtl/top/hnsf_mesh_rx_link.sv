@@ -27,6 +27,9 @@ module hnsf_mesh_rx_link (
   logic       req_issue;
   logic       rsp_issue;
   logic       dat_issue;
+  logic       req_used;
+  logic       rsp_used;
+  logic       dat_used;
 
   assign run = linkactiveack && request;
   assign settled = req_held == '0 && rsp_held == '0 && dat_held == '0;
@@ -37,6 +40,11 @@ module hnsf_mesh_rx_link (
   assign req_issue = run && node_id_loaded && req_committed < {1'b0, req_entries_free};
   assign rsp_issue = run && rsp_held < RSP_CREDITS;
   assign dat_issue = run && dat_held < DAT_CREDITS;
+
+  // a flit beyond the credits held is left out of the count, which would otherwise wrap
+  assign req_used = req_received && req_held != '0;
+  assign rsp_used = rsp_received && rsp_held != '0;
+  assign dat_used = dat_received && dat_held != '0;
 
   // activation
   always_ff @(posedge clk) begin
@@ -66,9 +74,9 @@ module hnsf_mesh_rx_link (
       req_lcrdv <= req_issue;
       rsp_lcrdv <= rsp_issue;
       dat_lcrdv <= dat_issue;
-      req_held <= req_held + {5'd0, req_issue} - {5'd0, req_received};
-      rsp_held <= rsp_held + {3'd0, rsp_issue} - {3'd0, rsp_received};
-      dat_held <= dat_held + {3'd0, dat_issue} - {3'd0, dat_received};
+      req_held <= req_held + {5'd0, req_issue} - {5'd0, req_used};
+      rsp_held <= rsp_held + {3'd0, rsp_issue} - {3'd0, rsp_used};
+      dat_held <= dat_held + {3'd0, dat_issue} - {3'd0, dat_used};
     end
   end
 
