@@ -547,8 +547,9 @@ module hnsf_tt
   assign ack_src = rsp_in_flit[RSP_ID_LSB +: 5];
   assign ack_txn = rsp_in_flit[RSP_TXN_LSB +: 8];
   // the tracker holds the older of two transactions that expect the same CompAck, as when an
-  // entry index returns for a new stash to the same target, so the tracker goes first
-  assign ack_older = tracker_ack_match != '0;
+  // entry index returns for a new stash to the same target, so the tracker goes first; the
+  // line that the previous CompAck picked is free in this cycle and takes no other
+  assign ack_older = (tracker_ack_match & ~tracker_ack_free) != '0;
   assign ack_candidates = {entry_ack_match & entry_ack_hold, tracker_ack_match} & ~ack_pick;
 
   hnsf_engine_first #(.N(TT_DEPTH + COMPACK_ENTRIES)) u_ack_first (
@@ -663,8 +664,8 @@ module hnsf_tt
   // every entry and the tracker takes the whole cycle.
   logic rsp_unmatched;
 
-  assign rsp_unmatched = rsp_in_valid && !ack_any && !(|entry_ack_match) && !(|entry_rsp_expected)
-                         && !(|victim_rsp_expected);
+  assign rsp_unmatched = rsp_in_valid && !ack_any && !(|(entry_ack_match & ~entry_ack_free))
+                         && !(|entry_rsp_expected) && !(|victim_rsp_expected);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
