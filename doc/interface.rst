@@ -554,6 +554,8 @@ Ordering on one address
    * - a CompAck that matches both a line in the CompAck tracker and an entry still in
        the table (same cluster and TxnID)
      - the tracker's line, which is the older, takes it
+   * - a stash on the transaction index of an earlier stash whose CompAck is still due
+     - a StashData TxnID is not sent again to a target that still owes its CompAck
    * - two requests on different lines of one bank
      - order of bank passes is free; responses to the bank's operations come back in
        the order of dispatch

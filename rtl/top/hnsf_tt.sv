@@ -117,6 +117,7 @@ module hnsf_tt
   logic [TT_DEPTH-1:0]           entry_done_track;
   logic [TT_DEPTH-1:0]           entry_skipped;
   logic [TT_DEPTH-1:0]           entry_ack_free;
+  logic [TT_DEPTH-1:0]           entry_lb_request;
 
   // victim entry outputs
   logic [VICTIMS-1:0]            victim_free_each;
@@ -546,12 +547,16 @@ module hnsf_tt
                      && !rsp_in_flit[RSP_ID_LSB + 5];
   assign ack_src = rsp_in_flit[RSP_ID_LSB +: 5];
   assign ack_txn = rsp_in_flit[RSP_TXN_LSB +: 8];
-  // the tracker holds the older of two transactions that expect the same CompAck, as when an
-  // entry index returns for a new stash to the same target, so the tracker goes first; the
-  // line that the previous CompAck picked is free in this cycle and takes no other
+
+  // A tracker line is older than a table entry that expects the same CompAck, as when a
+  // cluster reuses a read's TxnID before it sends the CompAck, so the tracker goes first. The
+  // line that the previous CompAck picked is free in this cycle and takes no other.
   assign ack_older = (tracker_ack_match & ~tracker_ack_free) != '0;
   assign ack_candidates = {entry_ack_match & entry_ack_hold, tracker_ack_match} & ~ack_pick;
 
+  // Tracker lines come first, then table entries, each from the lowest slot. No two stash
+  // lines in the tracker share a TxnID, because StashData waits while its index still has a
+  // line there (stash_owed).
   hnsf_engine_first #(.N(TT_DEPTH + COMPACK_ENTRIES)) u_ack_first (
     .bits  (ack_candidates),
     .first (ack_first),
@@ -569,6 +574,32 @@ module hnsf_tt
 
   assign tracker_ack_free = ack_pick[COMPACK_ENTRIES-1:0];
   assign entry_ack_free = ack_pick[COMPACK_ENTRIES +: TT_DEPTH];
+
+  // StashData held back
+  // A stash that moves to the tracker marks its index until a CompAck frees its line there.
+  // A later stash on that index sends no StashData meanwhile, since the same target could
+  // otherwise owe two CompAcks with one TxnID.
+  logic [7:0]          ack_pick_txn;
+  logic [TT_DEPTH-1:0] stash_owed;
+
+  always_ff @(posedge clk) begin
+    ack_pick_txn <= ack_txn;
+  end
+
+  for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_stash_owed
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stash_owed[entry] <= 1'b0;
+      end else if (pick_move && move_stash && pick[entry]) begin
+        stash_owed[entry] <= 1'b1;
+      end else if (tracker_ack_free != '0 && ack_pick_txn == (STASH_TXN_FLAG | 8'(entry))) begin
+        stash_owed[entry] <= 1'b0;
+      end
+    end
+
+    assign lb_request[entry] = entry_lb_request[entry]
+                               && !(stash_owed[entry] && lb_opcode[entry] == DAT_STASH_DATA[1:0]);
+  end
 
   logic [63:0] ack_position;
   logic        ack_had_succ;
@@ -731,7 +762,7 @@ module hnsf_tt
       .rsp_shared        (read_shared_grant[entry]),
       .rsp_last          (rsp_last[entry]),
       .lb_done           (lb_done[entry]),
-      .lb_request        (lb_request[entry]),
+      .lb_request        (entry_lb_request[entry]),
       .lb_opcode         (lb_opcode[entry]),
       .rsp_hit           (rsp_hit[entry]),
       .dat_hit           (dat_hit[entry]),
