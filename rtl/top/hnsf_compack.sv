@@ -72,7 +72,8 @@ module hnsf_compack
     assign take = move && slot_onehot[entry];
     assign req_match[entry] = valid[entry] && key == req_key;
     assign ins_match[entry] = valid[entry] && ins_hit;
-    assign ack_match[entry] = ack_valid && valid[entry] && src == ack_src && txn == ack_txn;
+    assign ack_match[entry] = ack_valid && valid[entry] && !ack_free[entry]
+                              && src == ack_src && txn == ack_txn;
 
     hnsf_clk_gate u_field_gate (
       .clk         (clk),

@@ -548,21 +548,24 @@ module hnsf_tt
   assign ack_src = rsp_in_flit[RSP_ID_LSB +: 5];
   assign ack_txn = rsp_in_flit[RSP_TXN_LSB +: 8];
 
-  // A tracker line is older than a table entry that expects the same CompAck, as when a
-  // cluster reuses a read's TxnID before it sends the CompAck, so the tracker goes first. The
-  // line that the previous CompAck picked is free in this cycle and takes no other.
-  assign ack_older = (tracker_ack_match & ~tracker_ack_free) != '0;
-  assign ack_candidates = {entry_ack_match & entry_ack_hold, tracker_ack_match} & ~ack_pick;
+  // A line that waits only for its CompAck, in the tracker or held in the table, is older
+  // than an entry that expects the same CompAck before its MemWriteAck, so the line takes
+  // it. This happens when a cluster reuses a read's TxnID before its CompAck. A line or entry
+  // that the previous CompAck picked is freed in this cycle and no longer matches.
+  assign ack_candidates = {entry_ack_match & entry_ack_hold, tracker_ack_match};
 
   // Tracker lines come first, then table entries, each from the lowest slot. No two stash
-  // lines in the tracker share a TxnID, because StashData waits while its index still has a
-  // line there (stash_owed).
+  // lines in the tracker share a TxnID, since StashData waits while its index still has a
+  // line there (stash_owed). Two read lines can, when a cluster reuses a TxnID, and the
+  // lowest slot then takes the CompAck.
   hnsf_engine_first #(.N(TT_DEPTH + COMPACK_ENTRIES)) u_ack_first (
     .bits  (ack_candidates),
     .first (ack_first),
     .above (),
     .any   (ack_any)
   );
+
+  assign ack_older = ack_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -695,8 +698,8 @@ module hnsf_tt
   // every entry and the tracker takes the whole cycle.
   logic rsp_unmatched;
 
-  assign rsp_unmatched = rsp_in_valid && !ack_any && !(|(entry_ack_match & ~entry_ack_free))
-                         && !(|entry_rsp_expected) && !(|victim_rsp_expected);
+  assign rsp_unmatched = rsp_in_valid && !ack_any && !(|entry_ack_match) && !(|entry_rsp_expected)
+                         && !(|victim_rsp_expected);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -323,7 +323,7 @@ module hnsf_tt_req
                          && (phase == PH_MEM_WRITE || phase == PH_WRITE_DATA || phase == PH_WRITE_ACK));
   assign ack_expect_src = is_stash ? tgt : src;
   assign ack_expect_txn = is_stash ? (STASH_TXN_FLAG | 8'(INDEX)) : {1'b0, txn};
-  assign ack_match = ack_valid && valid && ack_ready && !acked
+  assign ack_match = ack_valid && valid && !ack_free && ack_ready && !acked
                      && ack_expect_src == ack_src && ack_expect_txn == ack_txn;
   assign ack_hold = phase == PH_DONE_TRACK || phase == PH_COMP_ACK;
   assign done_free = valid && (phase == PH_DONE_FREE || (phase == PH_DONE_TRACK && acked));
