@@ -383,8 +383,8 @@ reset.
        cleared.
    * - ``ring_rst_n`` alone
      - the ring registers return to their reset values, ``ring_out_valid`` is low and
-       input words are dropped while it is asserted. The core keeps its mode, node ID
-       and transactions until ``NODE_ID`` or ``CTRL`` is written again.
+       input words are dropped while it is asserted. What the core keeps is given in
+       Interface, "Resets".
    * - both
      - as ``rst_n`` alone, with the ring registers at their reset values
    * - bank reset

@@ -3,7 +3,8 @@ Interface
 
 This page defines what is seen at the ports of ``hnsf_top`` and ``hnsf_bank`` and at
 the register ring. Cycle counts are rising edges of ``clk`` unless a ring clock is
-named. Field positions and code points are also in ``rtl/common/hnsf_pkg.sv``, and the two
+named. An edge count names the edge at which an output changes, and the partner samples
+the change at the next edge. Field positions and code points are also in ``rtl/common/hnsf_pkg.sv``, and the two
 agree.
 
 Top ports
@@ -364,7 +365,8 @@ complete (see Flows); where a flit completes it (MemRead, the last CompData or S
 beat, the Comp of an Evict), that flit must have left on the port. A REQ flit with an
 opcode other than 1 to 5 is dropped and logged (error kind 4), and takes no entry. RSP
 and DAT in take 8 credits each. When the partner
-lowers ``mesh_rxlinkactivereq`` the node stops issuing credits, the partner returns
+lowers ``mesh_rxlinkactivereq`` the node stops issuing credits after the edge that
+samples it low, the partner returns
 every unused credit with a credit-return flit (opcode 0), and the node lowers
 ``mesh_rxlinkactiveack`` once every credit it issued has come back as a flit.
 
@@ -449,15 +451,17 @@ MemWriteAck is kept by the transaction, which then needs no tracker entry. The t
 at Comp, which is the last CompData beat or the MemRead flit, once any MemWriteAck has
 come back. Its line then waits for the requester's CompAck in the CompAck tracker, and
 its request entry and REQ credit are free. With the tracker full the entry stays in the
-table until the CompAck.
+table until the CompAck. A tracker entry that a CompAck frees in the cycle in which a
+transaction completes may take that transaction.
 
 Evict. The node sends Comp after the bank pass (at once in broadcast mode).
 
 WriteBackFull. The node sends CompDBIDResp with DBID equal to the transaction index
 when the transaction becomes active, and makes its bank pass. Valid data
 (CopyBackWrData with Resp UD) is written to memory by MemWrite, and the transaction
-completes at MemWriteAck. Data with Resp I or SC completes it at once: the copy was
-lost to a snoop, or a SnpShared already wrote it to memory.
+completes at MemWriteAck. Data with Resp I or SC completes it without a memory write
+once its bank pass is done. Such a copy was lost to a snoop, or a SnpShared already
+wrote it to memory.
 
 WriteUniqueFullStash. The node sends DBIDResp when the transaction becomes active,
 makes its bank pass (presence set to the target, state M, allocating on a miss) and
@@ -467,11 +471,13 @@ response have arrived, it sends Comp to the requester and StashOffer to the targ
 Comp leaves on the port before the first StashData beat or the MemWrite. On
 StashAccept it sends the two StashData beats, and the target answers CompAck with the
 StashData's TxnID; the CompAck tracker holds the line until then. On StashDecline it
-writes the line to memory (MemWrite, MemWriteAck) and makes a second bank pass, set
-presence with an empty mask, which removes the entry and never allocates. Because the
+writes the line to memory (MemWrite, MemWriteAck) and makes a second bank pass when the
+StashDecline arrives, without waiting for the MemWriteAck, set presence with an empty mask, which removes the entry and never allocates. Because the
 target is recorded by the first pass, an accepted stash needs no second pass. A cluster
 must decline a StashOffer while it has a request of its own outstanding on the line,
-because that request is queued behind the stash and would otherwise read memory.
+because that request is queued behind the stash and would otherwise read memory, and it
+sends no request for the line after StashAccept until both StashData beats have
+arrived.
 
 Back-invalidation. A bank pass that allocates into a full set evicts the PLRU way and
 reports it as a victim, which the node turns into a back-invalidation in one of 16
@@ -510,7 +516,9 @@ Ordering on one address
      - outcome
    * - two requests on one line
      - the later waits until the earlier is complete and its CompAck (if any) has
-       arrived, then runs in full, bank pass included
+       arrived, then runs in full, bank pass included. An Evict counts as complete here
+       once its Comp waits to leave, so the later request's snoops may leave before that
+       Comp
    * - a request and a line in the CompAck tracker
      - the request waits for the CompAck
    * - a victim and an active transaction on its line that has received its bank
@@ -667,7 +675,8 @@ is free.
      - each is counted, in the order tag- or state-slice parity, presence parity, REQ,
        bank response, RSP in, DAT in, and ``ERR_FIRST`` takes the first of them. Each of
        these six sources holds up to three events that the log has not yet counted, and
-       an event beyond that is not counted
+       an event beyond that is not counted. The log counts one event a cycle, in that
+       order
    * - an error event and a clear of the log
      - an event that reaches the log in the clear's own cycle is the first of the new
        log. Which events fall before the clear is free within the 16 ``ring_clk``
@@ -984,7 +993,9 @@ written, also for a read-only register. While the ring domain is in reset,
    * - 0x03
      - ``STATUS``
      - RO
-     - 1:0 mode (0 broadcast, 1 tracking, 2 filtered); 2 banks powered; 3 sweep busy;
+     - 1:0 mode (0 broadcast, 1 tracking, 2 filtered); 2 banks powered (bank reset
+       released and clamps open, from edge 18 of a power-up to edge 5 of a power-down);
+       3 sweep busy;
        4 BIST busy; 5 BIST done; 6 BIST refused; 7 BIST pass; 8 flush may start;
        9 broadcast after a parity error
    * - 0x04
@@ -1011,6 +1022,8 @@ written, also for a read-only register. While the ring domain is in reset,
      -
      - RO
      - zero
+
+Bits that the table does not list read 0 and ignore writes.
 
 Error kinds: 1 tag- or state-slice parity, 2 presence-slice parity, 3 home-node
 mismatch, 4 protocol (a message that no transaction expects, on which no transaction
@@ -1088,9 +1101,11 @@ Resets
        was in reset is dropped, neither run nor refused.
    * - ``ring_rst_n`` alone
      - ring registers return to their reset values, ``ring_out_valid`` is low and input
-       words are dropped while asserted, and the first word after it is a header. The
-       core keeps its mode, node ID and transactions until ``NODE_ID`` or ``CTRL`` is
-       written again; a ring reset never starts BIST or changes the mode.
+       words are dropped while asserted, and the first word after it is a header. Words
+       are taken from the third ``ring_clk`` edge after ``ring_rst_n`` is released. The
+       core keeps its transactions, its node ID until ``NODE_ID`` is written again, and
+       its broadcast request until ``CTRL`` is written again. A ring reset never starts
+       BIST or changes the mode.
    * - both
      - as the core reset, with ring registers at their reset values
 

@@ -377,10 +377,8 @@ Latency of the first snoop
      - first target registered by the fan-out
    * - 9
      - SNP flit registered in the fan-out's output register, which drives the port
-   * - 10
-     - SNP flit sampled by the partner
 
-This is one edge inside the limit of 11.
+This is two edges inside the limit of 11.
 
 Snoop fan-out
 -------------

@@ -72,7 +72,7 @@ synthesis and placement).
 | top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | release-1.0-clean, sign-off run |
 | top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | release-1.0-clean, sign-off run |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
-| mesh REQ to first SNP | at most 11 cycles | 10 | top bench, latency |
+| mesh REQ to first SNP | at most 11 edges | 9 (the latency run prints 10, the edge at which the partner samples the flit) | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
 | SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | release-1.0-clean final databases |
 | bank utilization | 53% (52% to 54%) | 53.3% on the final database | bank-11-outline, release-1.0-clean |
@@ -198,7 +198,8 @@ not made.
 - The fairness check of RSP and DAT out times MemRead, MemWrite and MemWrData at the
   ports; stash flows, CompData and DBID responses are not checked against the bound,
   and SNP out has no bound (doc/interface.rst, "Concurrent events").
-- Each error source counts at most three events between reads of `ERR_COUNT`
-  (doc/interface.rst, "Concurrent events").
+- Each error source holds up to three events that the log has not yet counted, and the
+  log counts one event a cycle, so an event that finds its source already holding three
+  is not counted (doc/interface.rst, "Concurrent events").
 - The top's VDD_SW map has four points only, as sign-off reads the switched supply at
   the bank straps.
