@@ -392,6 +392,9 @@ package hnsf_top_partner_pkg;
       bit accept;
       k = key(cluster, line);
       stash_offers++;
+      if (awaiting_ack.exists(k))
+        fail($sformatf("StashOffer of line %h to cluster %0d before its CompAck for the line was sampled (Interface, Ordering on one address)",
+                       line, cluster));
       if (state_of(cluster, line) != CS_I)
         fail($sformatf("StashOffer of line %h to cluster %0d, which still holds it", line, cluster));
       accept = chance(accept_percent);
