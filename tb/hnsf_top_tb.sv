@@ -826,6 +826,29 @@ module hnsf_top_tb;
       fail($sformatf("%0d REQ credits held with %0d requests in the node", held[0], requests_in_node));
   endfunction
 
+  // every credit back with the mesh once no transaction is left
+  function automatic bit transactions_over();
+    if (queued() != 0 || pending.size() != 0 || incoming.size() != 0 || awaiting_ack.size() != 0)
+      return 1'b0;
+    foreach (open_txns[i])
+      if (!open_txns[i].lost && (open_txns[i].victim ? !victim_finished(open_txns[i]) : !open_txns[i].finished))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void idle_credit_check(string what);
+    if (!rx_ack_seen || rx_closing || tt_depth == 0) begin
+      fail($sformatf("%s: credits not checked, the inbound link is not active", what));
+      return;
+    end
+    if (held[0] != tt_depth)
+      fail($sformatf("%s: the mesh holds %0d REQ credits with every transaction complete, expected %0d, one for each request entry (Interface, Link layer)",
+                     what, held[0], tt_depth));
+    if (held[1] != IN_CREDITS || held[2] != IN_CREDITS)
+      fail($sformatf("%s: the mesh holds %0d RSP and %0d DAT credits with every transaction complete, expected %0d each (Interface, Link layer)",
+                     what, held[1], held[2], IN_CREDITS));
+  endfunction
+
   // workload streams
   function automatic void stream_count();
     if (!stream_on)
@@ -1249,6 +1272,8 @@ module hnsf_top_tb;
         idle = 0;
       if (now - start_edge > limit) begin
         fail($sformatf("no quiet point within %0d cycles", limit));
+        if (transactions_over() && rx_ack_seen && !rx_closing)
+          idle_credit_check("no quiet point");
         report_open();
         return;
       end
@@ -4673,6 +4698,10 @@ module hnsf_top_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     tick(20);
+    if (!transactions_over())
+      fail("credits not checked at the end of the run: transactions still open");
+    else
+      idle_credit_check("end of the run");
     running = 1'b0;
     finish_run();
   end
