@@ -300,6 +300,31 @@ package hnsf_top_partner_pkg;
       txnid_used[t.source][t.txnid] = 1'b0;
     endfunction
 
+    // A request with the TxnID of an earlier one whose data the cluster has received but
+    // whose CompAck it still holds. The earlier transaction keeps its own flits, so that
+    // each CompAck names the transaction that it belongs to.
+    static function txn issue_reusing(int cluster, logic [3:0] opcode, line_t line, txn earlier, longint t_ready);
+      txn t;
+      flit_in f;
+      if (is_busy(cluster, line) || earlier.source != cluster || !earlier.done || earlier.ack_seen) begin
+        fail($sformatf("bench reused TxnID %0d of cluster %0d for line %h, which it may not", earlier.txnid, cluster, line));
+        return null;
+      end
+      t = new_request(cluster, earlier.txnid, opcode, line, 0);
+      pending[key(cluster, line)] = t;
+      f = new();
+      f.kind = K_REQ;
+      f.bits = '0;
+      f.bits[3:0] = opcode;
+      f.bits[11:4] = earlier.txnid[7:0];
+      f.bits[17:12] = cluster[5:0];
+      f.bits[65:18] = {line, 6'd0};
+      f.owner = t;
+      f.t_ready = t_ready;
+      queue_req.push_back(f);
+      return t;
+    endfunction
+
     // silent actions of a cluster
     static function bit cluster_write(int cluster, line_t line);
       byte state;
@@ -988,6 +1013,10 @@ package hnsf_top_partner_pkg;
 
   function automatic void release_request(txn t);
     partner_model::release_request(t);
+  endfunction
+
+  function automatic txn issue_reusing(int cluster, logic [3:0] opcode, line_t line, txn earlier, longint t_ready);
+    return partner_model::issue_reusing(cluster, opcode, line, earlier, t_ready);
   endfunction
 
   function automatic bit cluster_write(int cluster, line_t line);
