@@ -2678,6 +2678,7 @@ module hnsf_top_tb;
     run_traffic(800);
     traffic_stash_percent = 15;
     wait_quiet(4000);
+    stash_ack_reused_index();
   endtask
 
   function automatic void arbiter_settled(string what);
@@ -4751,6 +4752,82 @@ module hnsf_top_tb;
       wait_quiet(4000);
     end
     check_error_log(0, 0, 0, 0, "CompAcks with one SrcID and TxnID for a tracker line and a table entry");
+  endtask
+
+  // Two stashes to cluster 9 in turn, the second once the first's StashData has left and
+  // while its CompAck is still due. A read whose CompAck is held fills the first tracker
+  // slot while the first stash moves in and leaves before the second, so that the second
+  // takes the lower slot. Cluster 9 answers each StashData 400 cycles late, and a read of
+  // each stash's line follows the second.
+  task automatic stash_ack_reused_index();
+    line_t held_line;
+    line_t first_line;
+    line_t second_line;
+    txn reader;
+    txn first;
+    txn second;
+    txn first_next;
+    txn second_next;
+    flit_in held_ack;
+    longint start_edge;
+    int target;
+    target = 9;
+    held_line = make_line(0, 44, home_id, 1100);
+    first_line = make_line(1, 45, home_id, 1101);
+    second_line = make_line(2, 46, home_id, 1102);
+    wait_quiet(3000);
+
+    // a line held in the first tracker slot
+    slow_ack_cluster = 2;
+    slow_ack_delay = 100000;
+    reader = request(2, REQ_READ_SHARED, held_line, 0);
+    wait_txn_done(reader, 2000);
+    start_edge = now;
+    held_ack = queued_ack(reader);
+    while (held_ack == null && now - start_edge < 200) begin
+      tick(1);
+      held_ack = queued_ack(reader);
+    end
+    if (held_ack == null) begin
+      fail("stash CompAck case not set up: the held read's CompAck never queued");
+      return;
+    end
+
+    // the first stash, then the slot freed, then the second stash
+    force_answer = 1;
+    slow_ack_cluster = target;
+    slow_ack_delay = 400;
+    first = request(4, REQ_WRITE_UNIQUE_FULL_STASH, first_line, target);
+    wait_txn_done(first, 2000);
+    held_ack.t_ready = now;
+    start_edge = now;
+    while (!reader.ack_seen && now - start_edge < 200)
+      tick(1);
+    tick(60);
+    second = request(5, REQ_WRITE_UNIQUE_FULL_STASH, second_line, target);
+    wait_txn_done(second, 2000);
+    if (!first.accepted || !second.accepted || !reader.ack_seen || first.ack_seen)
+      fail($sformatf("stash CompAck case not set up: accepted %0d %0d, held read acknowledged %0d, first stash acknowledged %0d",
+                     first.accepted, second.accepted, reader.ack_seen, first.ack_seen));
+    note($sformatf("stashes to cluster %0d in request entries %0d and %0d", target, first.index, second.index));
+
+    // a read of each line, which may snoop the target only after its own CompAck
+    first_next = request(11, REQ_READ_SHARED, first_line, 0);
+    second_next = request(12, REQ_READ_SHARED, second_line, 0);
+    wait_done(first_next, 3000);
+    wait_done(second_next, 3000);
+    if (first_next.t_snoop < 0 || second_next.t_snoop < 0 || !second.ack_seen)
+      fail($sformatf("stash CompAck case not set up: reads snooped at edges %0d and %0d, second stash acknowledged %0d",
+                     first_next.t_snoop, second_next.t_snoop, second.ack_seen));
+    else if (first_next.t_snoop > second.t_ack)
+      fail($sformatf("%s snooped cluster %0d at edge %0d, after the CompAck of the later stash at edge %0d: the CompAck of the first StashData at edge %0d must free its line (Interface, Ordering on one address)",
+                     describe(first_next), target, first_next.t_snoop, second.t_ack, first.t_ack));
+    if (second_next.t_snoop >= 0 && second.ack_seen && second_next.t_snoop <= second.t_ack)
+      fail($sformatf("%s snooped cluster %0d at edge %0d, before its CompAck for the stash at edge %0d (Interface, Ordering on one address)",
+                     describe(second_next), target, second_next.t_snoop, second.t_ack));
+    slow_ack_cluster = -1;
+    force_answer = -1;
+    wait_quiet(3000);
   endtask
 
   initial begin
