@@ -1934,6 +1934,7 @@ module hnsf_top_tb;
     run_traffic(500);
     wait_quiet(4000);
     reset_node_id();
+    req_beyond_credits();
   endtask
 
   // NODE_ID written as 5, then rst_n alone, and requests on the node's own lines queued
@@ -4828,6 +4829,54 @@ module hnsf_top_tb;
     slow_ack_cluster = -1;
     force_answer = -1;
     wait_quiet(3000);
+  endtask
+
+  // Every request entry holds a stash whose StashOffer answer is held, so the mesh holds no
+  // REQ credit, and a ReadShared is sent without one.
+  task automatic req_beyond_credits();
+    txn stashes[$];
+    logic [127:0] flit;
+    logic [15:0] first;
+    line_t line;
+    longint start_edge;
+    wait_quiet(4000);
+    clear_error_log();
+    held_offer_cluster = 30;
+    for (int i = 0; i < tt_depth; i++)
+      stashes.push_back(request(i % 30, REQ_WRITE_UNIQUE_FULL_STASH, make_line(i % 4, 8'hD0 + i / 4, home_id, 7900 + i), 30));
+    wait_quiet_offers(tt_depth);
+    tick(20);
+    if (held[0] != 0 || requests_in_node != tt_depth)
+      fail($sformatf("REQ beyond the credits not set up: the mesh holds %0d REQ credits with %0d requests in the node",
+                     held[0], requests_in_node));
+
+    // the flit goes straight to the port, between the partner's steps
+    line = make_line(2, 8'hDA, home_id, 7950);
+    flit = '0;
+    flit[3:0] = REQ_READ_SHARED;
+    flit[11:4] = 8'd5;
+    flit[17:12] = 6'd7;
+    flit[65:18] = {line, 6'd0};
+    @(negedge clk);
+    #0.1;
+    mesh_rxreq_flitv = 1'b1;
+    mesh_rxreq_flit = flit;
+    check_error_log(int'(ERR_PROTOCOL), 2, 8'hDA, 1, "a REQ flit beyond the credits given (Interface, Concurrent events)");
+    ring_read(8'h07, first);
+    if (first[11:10] != 2'd2 || first[7:0] != 8'hDA)
+      fail($sformatf("a REQ flit beyond the credits given: ERR_FIRST %h, expected bank 2 and set DA (Interface, Register ring)", first));
+
+    // the stashes complete, and every REQ credit comes back
+    release_answers();
+    foreach (stashes[i])
+      wait_done(stashes[i], 3000);
+    start_edge = now;
+    while ((held[0] != tt_depth || held[1] != IN_CREDITS || held[2] != IN_CREDITS) && now - start_edge < 200)
+      tick(1);
+    idle_credit_check("a REQ flit beyond the credits dropped, and every request entry free since");
+    if (held[0] == tt_depth)
+      wait_quiet(4000);
+    clear_error_log();
   endtask
 
   initial begin
