@@ -1934,6 +1934,7 @@ module hnsf_top_tb;
     run_traffic(500);
     wait_quiet(4000);
     reset_node_id();
+    reset_core_ctrl_write();
     req_beyond_credits();
   endtask
 
@@ -4877,6 +4878,71 @@ module hnsf_top_tb;
     if (held[0] == tt_depth)
       wait_quiet(4000);
     clear_error_log();
+  endtask
+
+  // CTRL written with bit 1, bit 2 and bits 0 to 2 during a core reset that goes on for
+  // another 20 ring_clk cycles. With bit 2 a stray CompAck goes at the first RSP credit
+  // after the reset, which the dropped clear must leave in the log.
+  task automatic reset_core_ctrl_write();
+    logic [15:0] values[3];
+    logic [15:0] status;
+    logic [15:0] first;
+    logic [15:0] count;
+    flit_in stray;
+    values = '{16'h0002, 16'h0004, 16'h0007};
+    fall_allowed = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      wait_quiet(4000);
+      #0.37;
+      rst_n = 1'b0;
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(24);
+      ring_write(8'h02, values[k]);
+      ring_pause(20);
+      if (values[k][2]) begin
+        stray = new();
+        stray.kind = K_RAW;
+        stray.bits = '0;
+        stray.bits[3:0] = RSP_COMP_ACK;
+        stray.bits[11:4] = 8'd99;
+        stray.bits[17:12] = 6'd7;
+        stray.t_ready = now;
+        queue_rsp.push_back(stray);
+      end
+      @(posedge clk);
+      #0.21;
+      rst_n = 1'b1;
+
+      // the broadcast request of bit 0 holds the node in broadcast mode after the power-up
+      if (values[k][0]) begin
+        @(negedge clk);
+        #0.1;
+        broadcast_until = NEVER;
+        power_up_broadcast = 1'b1;
+      end
+      wait_off_ack(1'b0, 4000, $sformatf("power-up after CTRL %h written in a core reset", values[k]));
+      power_up_broadcast = 1'b0;
+      ring_pause(20);
+      read_status(status);
+      if (status[7:4] != 0)
+        fail($sformatf("STATUS %h after a core reset in which CTRL was written with %h: a BIST start written while the core was in reset must be neither run nor refused (Interface, Resets)",
+                       status, values[k]));
+      if (values[k][2]) begin
+        ring_read(8'h07, first);
+        ring_read(8'h08, count);
+        if (count != 1 || !first[15] || first[14:12] != 3'(ERR_PROTOCOL))
+          fail($sformatf("ERR_FIRST %h and ERR_COUNT %0d after a stray CompAck that followed a core reset in which CTRL was written with %h, expected its kind-4 event alone: the log clear must be dropped (Interface, Resets)",
+                         first, count, values[k]));
+      end
+      clear_error_log();
+      if (values[k][0])
+        leave_broadcast(4000);
+      else
+        finish_flush(4000);
+    end
+    fall_allowed = 1'b0;
+    wait_quiet(4000);
   endtask
 
   initial begin
