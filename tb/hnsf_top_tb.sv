@@ -2118,6 +2118,7 @@ module hnsf_top_tb;
     traffic_on = 1'b0;
     wait_quiet(4000);
     reset_ring_last();
+    reset_ring_held_short();
   endtask
 
   // Both resets, with ring_rst_n released after rst_n. The core's copy of NODE_ID cannot
@@ -4942,6 +4943,51 @@ module hnsf_top_tb;
         finish_flush(4000);
     end
     fall_allowed = 1'b0;
+    wait_quiet(4000);
+  endtask
+
+  // ring_rst_n asserted 0 to 64 edges after rst_n, and rst_n released two edges after it,
+  // so that the ring's reset meets the configuration handshake in each of its phases; the
+  // ring is held another 4 ring_clk cycles
+  task automatic reset_ring_held_short();
+    realtime core_released;
+    realtime released;
+    fall_allowed = 1'b1;
+    home_id = 0;
+    for (int delay = 0; delay <= 64; delay++) begin
+      wait_quiet(4000);
+      @(posedge ring_clk);
+      @(negedge clk);
+      #0.37;
+      rst_n = 1'b0;
+      tick(delay);
+      #0.29;
+      ring_rst_n = 1'b0;
+      tick(2);
+      #0.21;
+      rst_n = 1'b1;
+      core_released = $realtime;
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #1.3;
+      if (!rx_ack_seen || held[1] == 0 || held[2] == 0)
+        fail($sformatf("ring held after the core, delay %0d, not set up: link active %0d, %0d RSP and %0d DAT credits at the ring's release",
+                       delay, rx_ack_seen, held[1], held[2]));
+      ring_rst_n = 1'b1;
+      released = $realtime;
+      if (req_credit_first >= 0)
+        fail($sformatf("ring_rst_n asserted %0d edges after rst_n and held: a REQ credit at edge %0d, %0.1f ns after the core's release and %0.1f ns before the ring's (Interface, Resets)",
+                       delay, req_credit_first, req_credit_first_time - core_released, released - req_credit_first_time));
+      while (req_credit_first < 0 && $realtime - released <= 6 * ring_period_ns + period_ns)
+        @(posedge clk);
+      if (req_credit_first < 0)
+        fail($sformatf("ring_rst_n asserted %0d edges after rst_n: no REQ credit within 6 ring_clk cycles of its release (Interface, Resets)",
+                       delay));
+    end
+    wait_off_ack(1'b0, 4000, "power-up after the ring held past the core");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
     wait_quiet(4000);
   endtask
 
