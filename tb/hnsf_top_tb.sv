@@ -4760,8 +4760,8 @@ module hnsf_top_tb;
   // Two stashes to cluster 9 in turn, the second once the first's StashData has left and
   // while its CompAck is still due. A read whose CompAck is held fills the first tracker
   // slot while the first stash moves in and leaves before the second, so that the second
-  // takes the lower slot. Cluster 9 answers each StashData 400 cycles late, and a read of
-  // each stash's line follows the second.
+  // can take the lower slot. Cluster 9 answers each StashData 400 cycles late, and a read
+  // of each stash's line follows the second stash's REQ flit.
   task automatic stash_ack_reused_index();
     line_t held_line;
     line_t first_line;
@@ -4808,15 +4808,18 @@ module hnsf_top_tb;
       tick(1);
     tick(60);
     second = request(5, REQ_WRITE_UNIQUE_FULL_STASH, second_line, target);
-    wait_txn_done(second, 2000);
-    if (!first.accepted || !second.accepted || !reader.ack_seen || first.ack_seen)
-      fail($sformatf("stash CompAck case not set up: accepted %0d %0d, held read acknowledged %0d, first stash acknowledged %0d",
-                     first.accepted, second.accepted, reader.ack_seen, first.ack_seen));
-    note($sformatf("stashes to cluster %0d in request entries %0d and %0d", target, first.index, second.index));
+    wait_sampled(second);
+    if (!first.accepted || !reader.ack_seen || first.ack_seen)
+      fail($sformatf("stash CompAck case not set up: first stash accepted %0d, held read acknowledged %0d, first stash acknowledged %0d at the second stash's REQ flit",
+                     first.accepted, reader.ack_seen, first.ack_seen));
 
     // a read of each line, which may snoop the target only after its own CompAck
     first_next = request(11, REQ_READ_SHARED, first_line, 0);
     second_next = request(12, REQ_READ_SHARED, second_line, 0);
+    wait_txn_done(second, 2000);
+    if (!second.accepted)
+      fail("stash CompAck case not set up: the second stash was declined");
+    note($sformatf("stashes to cluster %0d in request entries %0d and %0d", target, first.index, second.index));
     wait_done(first_next, 3000);
     wait_done(second_next, 3000);
     if (first_next.t_snoop < 0 || second_next.t_snoop < 0 || !second.ack_seen)
