@@ -4683,78 +4683,94 @@ module hnsf_top_tb;
   endfunction
 
   // Cluster 9 reads line A from memory and holds its CompAck, so that A waits in the
-  // CompAck tracker. It then reads line B with the same TxnID, and B is served from
-  // cluster 14's dirty copy with its MemWriteAck held, so that B stays in the table. The
-  // CompAck of A and then that of B arrive 3, 2 and 1 cycles apart.
+  // CompAck tracker, or in the table when 16 more reads of cluster 9 fill the tracker. It
+  // then reads line B with the same TxnID, and B is served from cluster 14's dirty copy
+  // with its MemWriteAck held, so that B stays in the table. A ReadUnique of each line
+  // follows, and the CompAck of A and then that of B arrive 3, 2 and 1 cycles apart.
   task automatic ordering_ack_same_txnid();
     line_t first_line;
     line_t second_line;
+    txn fillers[$];
     txn first;
     txn second;
     txn first_next;
     txn second_next;
     flit_in first_ack;
     flit_in second_ack;
+    flit_in held_ack;
     longint start_edge;
     int reader;
     int holder;
+    string where;
     reader = 9;
     holder = 14;
-    wait_quiet(4000);
-    clear_error_log();
-    for (int spacing = 3; spacing >= 1; spacing--) begin
-      first_line = make_line(0, 140 + spacing, home_id, 3200 + spacing);
-      second_line = make_line(1, 140 + spacing, home_id, 3210 + spacing);
-      obtain(holder, second_line, CS_UD);
-      wait_quiet(2000);
+    for (int full = 0; full < 2; full++)
+      for (int spacing = 3; spacing >= 1; spacing--) begin
+        where = full ? "in the table with the tracker full" : "in the CompAck tracker";
+        first_line = make_line(0, 140 + 4 * full + spacing, home_id, 3200 + 4 * full + spacing);
+        second_line = make_line(1, 140 + 4 * full + spacing, home_id, 3210 + 4 * full + spacing);
+        obtain(holder, second_line, CS_UD);
+        wait_quiet(2000);
+        clear_error_log();
 
-      // A in the tracker, B in the table
-      slow_ack_cluster = reader;
-      slow_ack_delay = 100000;
-      first = request(reader, REQ_READ_SHARED, first_line, 0);
-      wait_txn_done(first, 2000);
-      held_write_valid = 1'b1;
-      held_write_line = second_line;
-      held_write_delay = 300;
-      second = issue_reusing(reader, REQ_READ_SHARED, second_line, first, now);
-      start_edge = now;
-      while (second.compdata_beats < 2 && now - start_edge < 2000)
-        tick(1);
-      tick(4);
-      slow_ack_cluster = -1;
+        // A held, B in the table
+        slow_ack_cluster = reader;
+        slow_ack_delay = 100000;
+        fillers.delete();
+        for (int i = 0; i < COMPACK_ENTRIES * full; i++)
+          fillers.push_back(request(reader, REQ_READ_SHARED, make_line(i % 4, 150 + i, home_id, 3240 + 16 * spacing + i), 0));
+        foreach (fillers[i])
+          wait_txn_done(fillers[i], 2000);
+        first = request(reader, REQ_READ_SHARED, first_line, 0);
+        wait_txn_done(first, 2000);
+        held_write_valid = 1'b1;
+        held_write_line = second_line;
+        held_write_delay = 300;
+        second = issue_reusing(reader, REQ_READ_SHARED, second_line, first, now);
+        start_edge = now;
+        while (second.compdata_beats < 2 && now - start_edge < 2000)
+          tick(1);
+        first_next = request(outsider(first_line, 20), REQ_READ_UNIQUE, first_line, 0);
+        second_next = request(outsider(second_line, 24), REQ_READ_UNIQUE, second_line, 0);
+        tick(4);
+        slow_ack_cluster = -1;
 
-      // the two CompAcks, spacing cycles apart
-      first_ack = queued_ack(first);
-      second_ack = queued_ack(second);
-      if (first_ack == null || second_ack == null || !second.answer_data || second.memwrite_acked) begin
-        fail($sformatf("CompAck spacing %0d not set up: CompAcks queued %0d %0d, B served from the snoop %0d, B's MemWriteAck in %0d",
-                       spacing, first_ack != null, second_ack != null, second.answer_data, second.memwrite_acked));
-        return;
+        // the two CompAcks, spacing cycles apart
+        first_ack = queued_ack(first);
+        second_ack = queued_ack(second);
+        if (first_ack == null || second_ack == null || !second.answer_data || second.memwrite_acked) begin
+          fail($sformatf("CompAck spacing %0d, A %s, not set up: CompAcks queued %0d %0d, B served from the snoop %0d, B's MemWriteAck in %0d",
+                         spacing, where, first_ack != null, second_ack != null, second.answer_data, second.memwrite_acked));
+          return;
+        end
+        first_ack.t_ready = now + 2;
+        second_ack.t_ready = now + 2 + spacing;
+        start_edge = now;
+        while (!second.ack_seen && now - start_edge < 200)
+          tick(1);
+        if (!first.ack_seen || !second.ack_seen || second.t_ack != first.t_ack + spacing || second.memwrite_acked)
+          fail($sformatf("CompAck spacing %0d, A %s, not set up: CompAcks sampled at edges %0d and %0d, B's MemWriteAck in %0d",
+                         spacing, where, first.t_ack, second.t_ack, second.memwrite_acked));
+
+        // the first CompAck frees A at once, and the second is kept by B until its MemWriteAck
+        start_edge = now;
+        while (!(first_next.finished && second_next.finished) && now - start_edge < 1500)
+          tick(1);
+        if (!first_next.finished)
+          fail($sformatf("%s never completed: the CompAck at edge %0d, the first of two with one SrcID and TxnID, must free line A %s (Interface, Ordering on one address)",
+                         describe(first_next), first.t_ack, where));
+        if (!second_next.finished)
+          fail($sformatf("%s never completed: the CompAck at edge %0d, which follows one with the same SrcID and TxnID at edge %0d for line A %s, must be kept by the ReadShared that waits for its MemWriteAck (Interface, Flows)",
+                         describe(second_next), second.t_ack, first.t_ack, where));
+        foreach (fillers[i]) begin
+          held_ack = queued_ack(fillers[i]);
+          if (held_ack != null)
+            held_ack.t_ready = now;
+        end
+        wait_quiet(4000);
+        check_error_log(0, 0, 0, 0, $sformatf("CompAcks with one SrcID and TxnID at spacing %0d, for line A %s and a ReadShared in the table",
+                                              spacing, where));
       end
-      first_ack.t_ready = now + 2;
-      second_ack.t_ready = now + 2 + spacing;
-      start_edge = now;
-      while (!second.ack_seen && now - start_edge < 200)
-        tick(1);
-      if (!first.ack_seen || !second.ack_seen || second.t_ack != first.t_ack + spacing || second.memwrite_acked)
-        fail($sformatf("CompAck spacing %0d not set up: CompAcks sampled at edges %0d and %0d, B's MemWriteAck in %0d",
-                       spacing, first.t_ack, second.t_ack, second.memwrite_acked));
-
-      // the first CompAck frees A at once, and the second is kept by B until its MemWriteAck
-      first_next = request(outsider(first_line, 20), REQ_READ_UNIQUE, first_line, 0);
-      second_next = request(outsider(second_line, 24), REQ_READ_UNIQUE, second_line, 0);
-      start_edge = now;
-      while (!(first_next.finished && second_next.finished) && now - start_edge < 1500)
-        tick(1);
-      if (!first_next.finished)
-        fail($sformatf("%s never completed: the CompAck at edge %0d, the first of two with one SrcID and TxnID, must free the line in the CompAck tracker (Interface, Ordering on one address)",
-                       describe(first_next), first.t_ack));
-      if (!second_next.finished)
-        fail($sformatf("%s never completed: the CompAck at edge %0d, which follows one with the same SrcID and TxnID at edge %0d, must be kept by the ReadShared that waits for its MemWriteAck (Interface, Flows)",
-                       describe(second_next), second.t_ack, first.t_ack));
-      wait_quiet(4000);
-    end
-    check_error_log(0, 0, 0, 0, "CompAcks with one SrcID and TxnID for a tracker line and a table entry");
   endtask
 
   // Two stashes to cluster 9 in turn, the second once the first's StashData has left and
