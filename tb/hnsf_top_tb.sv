@@ -5000,7 +5000,7 @@ module hnsf_top_tb;
                        delay, req_credit_first, req_credit_first_time - core_released, released - req_credit_first_time));
       while (req_credit_first < 0 && $realtime - released <= 6 * ring_period_ns + period_ns)
         @(posedge clk);
-      if (req_credit_first < 0)
+      if (req_credit_first < 0 || req_credit_first_time - released > 6 * ring_period_ns)
         fail($sformatf("ring_rst_n asserted %0d edges after rst_n: no REQ credit within 6 ring_clk cycles of its release (Interface, Resets)",
                        delay));
     end
