@@ -826,6 +826,29 @@ module hnsf_top_tb;
       fail($sformatf("%0d REQ credits held with %0d requests in the node", held[0], requests_in_node));
   endfunction
 
+  // every credit back with the mesh once no transaction is left
+  function automatic bit transactions_over();
+    if (queued() != 0 || pending.size() != 0 || incoming.size() != 0 || awaiting_ack.size() != 0)
+      return 1'b0;
+    foreach (open_txns[i])
+      if (!open_txns[i].lost && (open_txns[i].victim ? !victim_finished(open_txns[i]) : !open_txns[i].finished))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void idle_credit_check(string what);
+    if (!rx_ack_seen || rx_closing || tt_depth == 0) begin
+      fail($sformatf("%s: credits not checked, the inbound link is not active", what));
+      return;
+    end
+    if (held[0] != tt_depth)
+      fail($sformatf("%s: the mesh holds %0d REQ credits with every transaction complete, expected %0d, one for each request entry (Interface, Link layer)",
+                     what, held[0], tt_depth));
+    if (held[1] != IN_CREDITS || held[2] != IN_CREDITS)
+      fail($sformatf("%s: the mesh holds %0d RSP and %0d DAT credits with every transaction complete, expected %0d each (Interface, Link layer)",
+                     what, held[1], held[2], IN_CREDITS));
+  endfunction
+
   // workload streams
   function automatic void stream_count();
     if (!stream_on)
@@ -1249,6 +1272,8 @@ module hnsf_top_tb;
         idle = 0;
       if (now - start_edge > limit) begin
         fail($sformatf("no quiet point within %0d cycles", limit));
+        if (transactions_over() && rx_ack_seen && !rx_closing)
+          idle_credit_check("no quiet point");
         report_open();
         return;
       end
@@ -1909,6 +1934,8 @@ module hnsf_top_tb;
     run_traffic(500);
     wait_quiet(4000);
     reset_node_id();
+    reset_core_ctrl_write();
+    req_beyond_credits();
   endtask
 
   // NODE_ID written as 5, then rst_n alone, and requests on the node's own lines queued
@@ -2091,6 +2118,7 @@ module hnsf_top_tb;
     traffic_on = 1'b0;
     wait_quiet(4000);
     reset_ring_last();
+    reset_ring_held_short();
   endtask
 
   // Both resets, with ring_rst_n released after rst_n. The core's copy of NODE_ID cannot
@@ -2653,6 +2681,7 @@ module hnsf_top_tb;
     run_traffic(800);
     traffic_stash_percent = 15;
     wait_quiet(4000);
+    stash_ack_reused_index();
   endtask
 
   function automatic void arbiter_settled(string what);
@@ -3556,6 +3585,7 @@ module hnsf_top_tb;
     end
     ordering_write_batch();
     ordering_slow_credits();
+    ordering_ack_same_txnid();
   endtask
 
   task automatic do_bist_and_wait(input string what);
@@ -4644,6 +4674,342 @@ module hnsf_top_tb;
     stray_dat_cases();
   endtask
 
+  // the CompAck of a request entry's line, held back in the partner's queue
+  function automatic flit_in queued_ack(txn t);
+    foreach (queue_rsp[i])
+      if (queue_rsp[i].kind == K_COMP_ACK && queue_rsp[i].owner == t)
+        return queue_rsp[i];
+    return null;
+  endfunction
+
+  // Cluster 9 reads line A from memory and holds its CompAck, so that A waits in the
+  // CompAck tracker, or in the table when 16 more reads of cluster 9 fill the tracker. It
+  // then reads line B with the same TxnID, and B is served from cluster 14's dirty copy
+  // with its MemWriteAck held, so that B stays in the table. A ReadUnique of each line
+  // follows, and the CompAck of A and then that of B arrive 3, 2 and 1 cycles apart.
+  task automatic ordering_ack_same_txnid();
+    line_t first_line;
+    line_t second_line;
+    txn fillers[$];
+    txn first;
+    txn second;
+    txn first_next;
+    txn second_next;
+    flit_in first_ack;
+    flit_in second_ack;
+    flit_in held_ack;
+    longint start_edge;
+    int reader;
+    int holder;
+    string where;
+    reader = 9;
+    holder = 14;
+    for (int full = 0; full < 2; full++)
+      for (int spacing = 3; spacing >= 1; spacing--) begin
+        where = full ? "in the table with the tracker full" : "in the CompAck tracker";
+        first_line = make_line(0, 140 + 4 * full + spacing, home_id, 3200 + 4 * full + spacing);
+        second_line = make_line(1, 140 + 4 * full + spacing, home_id, 3210 + 4 * full + spacing);
+        obtain(holder, second_line, CS_UD);
+        wait_quiet(2000);
+        clear_error_log();
+
+        // A held, B in the table
+        slow_ack_cluster = reader;
+        slow_ack_delay = 100000;
+        fillers.delete();
+        for (int i = 0; i < COMPACK_ENTRIES * full; i++)
+          fillers.push_back(request(reader, REQ_READ_SHARED, make_line(i % 4, 150 + i, home_id, 3240 + 16 * spacing + i), 0));
+        foreach (fillers[i])
+          wait_txn_done(fillers[i], 2000);
+        first = request(reader, REQ_READ_SHARED, first_line, 0);
+        wait_txn_done(first, 2000);
+        held_write_valid = 1'b1;
+        held_write_line = second_line;
+        held_write_delay = 300;
+        second = issue_reusing(reader, REQ_READ_SHARED, second_line, first, now);
+        start_edge = now;
+        while (second.compdata_beats < 2 && now - start_edge < 2000)
+          tick(1);
+        first_next = request(outsider(first_line, 20), REQ_READ_UNIQUE, first_line, 0);
+        second_next = request(outsider(second_line, 24), REQ_READ_UNIQUE, second_line, 0);
+        tick(4);
+        slow_ack_cluster = -1;
+
+        // the two CompAcks, spacing cycles apart
+        first_ack = queued_ack(first);
+        second_ack = queued_ack(second);
+        if (first_ack == null || second_ack == null || !second.answer_data || second.memwrite_acked) begin
+          fail($sformatf("CompAck spacing %0d, A %s, not set up: CompAcks queued %0d %0d, B served from the snoop %0d, B's MemWriteAck in %0d",
+                         spacing, where, first_ack != null, second_ack != null, second.answer_data, second.memwrite_acked));
+          return;
+        end
+        first_ack.t_ready = now + 2;
+        second_ack.t_ready = now + 2 + spacing;
+        start_edge = now;
+        while (!second.ack_seen && now - start_edge < 200)
+          tick(1);
+        if (!first.ack_seen || !second.ack_seen || second.t_ack != first.t_ack + spacing || second.memwrite_acked)
+          fail($sformatf("CompAck spacing %0d, A %s, not set up: CompAcks sampled at edges %0d and %0d, B's MemWriteAck in %0d",
+                         spacing, where, first.t_ack, second.t_ack, second.memwrite_acked));
+
+        // the first CompAck frees A at once, and the second is kept by B until its MemWriteAck
+        start_edge = now;
+        while (!(first_next.finished && second_next.finished) && now - start_edge < 1500)
+          tick(1);
+        if (!first_next.finished)
+          fail($sformatf("%s never completed: the CompAck at edge %0d, the first of two with one SrcID and TxnID, must free line A %s (Interface, Ordering on one address)",
+                         describe(first_next), first.t_ack, where));
+        if (!second_next.finished)
+          fail($sformatf("%s never completed: the CompAck at edge %0d, which follows one with the same SrcID and TxnID at edge %0d for line A %s, must be kept by the ReadShared that waits for its MemWriteAck (Interface, Flows)",
+                         describe(second_next), second.t_ack, first.t_ack, where));
+        foreach (fillers[i]) begin
+          held_ack = queued_ack(fillers[i]);
+          if (held_ack != null)
+            held_ack.t_ready = now;
+        end
+        wait_quiet(4000);
+        check_error_log(0, 0, 0, 0, $sformatf("CompAcks with one SrcID and TxnID at spacing %0d, for line A %s and a ReadShared in the table",
+                                              spacing, where));
+      end
+  endtask
+
+  // Two stashes to cluster 9 in turn, the second once the first's StashData has left and
+  // while its CompAck is still due. A read whose CompAck is held fills the first tracker
+  // slot while the first stash moves in and leaves before the second, so that the second
+  // can take the lower slot. Cluster 9 answers each StashData 400 cycles late, and a read
+  // of each stash's line follows the second stash's REQ flit.
+  task automatic stash_ack_reused_index();
+    line_t held_line;
+    line_t first_line;
+    line_t second_line;
+    txn reader;
+    txn first;
+    txn second;
+    txn first_next;
+    txn second_next;
+    flit_in held_ack;
+    longint start_edge;
+    int target;
+    target = 9;
+    held_line = make_line(0, 44, home_id, 1100);
+    first_line = make_line(1, 45, home_id, 1101);
+    second_line = make_line(2, 46, home_id, 1102);
+    wait_quiet(3000);
+
+    // a line held in the first tracker slot
+    slow_ack_cluster = 2;
+    slow_ack_delay = 100000;
+    reader = request(2, REQ_READ_SHARED, held_line, 0);
+    wait_txn_done(reader, 2000);
+    start_edge = now;
+    held_ack = queued_ack(reader);
+    while (held_ack == null && now - start_edge < 200) begin
+      tick(1);
+      held_ack = queued_ack(reader);
+    end
+    if (held_ack == null) begin
+      fail("stash CompAck case not set up: the held read's CompAck never queued");
+      return;
+    end
+
+    // the first stash, then the slot freed, then the second stash
+    force_answer = 1;
+    slow_ack_cluster = target;
+    slow_ack_delay = 400;
+    first = request(4, REQ_WRITE_UNIQUE_FULL_STASH, first_line, target);
+    wait_txn_done(first, 2000);
+    held_ack.t_ready = now;
+    start_edge = now;
+    while (!reader.ack_seen && now - start_edge < 200)
+      tick(1);
+    tick(60);
+    second = request(5, REQ_WRITE_UNIQUE_FULL_STASH, second_line, target);
+    wait_sampled(second);
+    if (!first.accepted || !reader.ack_seen || first.ack_seen)
+      fail($sformatf("stash CompAck case not set up: first stash accepted %0d, held read acknowledged %0d, first stash acknowledged %0d at the second stash's REQ flit",
+                     first.accepted, reader.ack_seen, first.ack_seen));
+
+    // a read of each line, which may snoop the target only after its own CompAck
+    first_next = request(11, REQ_READ_SHARED, first_line, 0);
+    second_next = request(12, REQ_READ_SHARED, second_line, 0);
+    wait_txn_done(second, 2000);
+    if (!second.accepted)
+      fail("stash CompAck case not set up: the second stash was declined");
+    note($sformatf("stashes to cluster %0d in request entries %0d and %0d", target, first.index, second.index));
+    wait_done(first_next, 3000);
+    wait_done(second_next, 3000);
+    if (first_next.t_snoop < 0 || second_next.t_snoop < 0 || !second.ack_seen)
+      fail($sformatf("stash CompAck case not set up: reads snooped at edges %0d and %0d, second stash acknowledged %0d",
+                     first_next.t_snoop, second_next.t_snoop, second.ack_seen));
+    else if (first_next.t_snoop > second.t_ack)
+      fail($sformatf("%s snooped cluster %0d at edge %0d, after the CompAck of the later stash at edge %0d: the CompAck of the first StashData at edge %0d must free its line (Interface, Ordering on one address)",
+                     describe(first_next), target, first_next.t_snoop, second.t_ack, first.t_ack));
+    if (second_next.t_snoop >= 0 && second.ack_seen && second_next.t_snoop <= second.t_ack)
+      fail($sformatf("%s snooped cluster %0d at edge %0d, before its CompAck for the stash at edge %0d (Interface, Ordering on one address)",
+                     describe(second_next), target, second_next.t_snoop, second.t_ack));
+    slow_ack_cluster = -1;
+    force_answer = -1;
+    wait_quiet(3000);
+  endtask
+
+  // Every request entry holds a stash whose StashOffer answer is held, so the mesh holds no
+  // REQ credit, and a ReadShared is sent without one.
+  task automatic req_beyond_credits();
+    txn stashes[$];
+    logic [127:0] flit;
+    logic [15:0] first;
+    line_t line;
+    longint start_edge;
+    wait_quiet(4000);
+    clear_error_log();
+    held_offer_cluster = 30;
+    for (int i = 0; i < tt_depth; i++)
+      stashes.push_back(request(i % 30, REQ_WRITE_UNIQUE_FULL_STASH, make_line(i % 4, 8'hD0 + i / 4, home_id, 7900 + i), 30));
+    wait_quiet_offers(tt_depth);
+    tick(20);
+    if (held[0] != 0 || requests_in_node != tt_depth)
+      fail($sformatf("REQ beyond the credits not set up: the mesh holds %0d REQ credits with %0d requests in the node",
+                     held[0], requests_in_node));
+
+    // the flit goes straight to the port, between the partner's steps
+    line = make_line(2, 8'hDA, home_id, 7950);
+    flit = '0;
+    flit[3:0] = REQ_READ_SHARED;
+    flit[11:4] = 8'd5;
+    flit[17:12] = 6'd7;
+    flit[65:18] = {line, 6'd0};
+    @(negedge clk);
+    #0.1;
+    mesh_rxreq_flitv = 1'b1;
+    mesh_rxreq_flit = flit;
+    check_error_log(int'(ERR_PROTOCOL), 2, 8'hDA, 1, "a REQ flit beyond the credits given (Interface, Concurrent events)");
+    ring_read(8'h07, first);
+    if (first[11:10] != 2'd2 || first[7:0] != 8'hDA)
+      fail($sformatf("a REQ flit beyond the credits given: ERR_FIRST %h, expected bank 2 and set DA (Interface, Register ring)", first));
+
+    // the stashes complete, and every REQ credit comes back
+    release_answers();
+    foreach (stashes[i])
+      wait_done(stashes[i], 3000);
+    start_edge = now;
+    while ((held[0] != tt_depth || held[1] != IN_CREDITS || held[2] != IN_CREDITS) && now - start_edge < 200)
+      tick(1);
+    idle_credit_check("a REQ flit beyond the credits dropped, and every request entry free since");
+    if (held[0] == tt_depth)
+      wait_quiet(4000);
+    clear_error_log();
+  endtask
+
+  // CTRL written with bit 1, bit 2 and bits 0 to 2 during a core reset that goes on for
+  // another 20 ring_clk cycles. With bit 2 a stray CompAck goes at the first RSP credit
+  // after the reset, which the dropped clear must leave in the log.
+  task automatic reset_core_ctrl_write();
+    logic [15:0] values[3];
+    logic [15:0] status;
+    logic [15:0] first;
+    logic [15:0] count;
+    flit_in stray;
+    values = '{16'h0002, 16'h0004, 16'h0007};
+    fall_allowed = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      wait_quiet(4000);
+      #0.37;
+      rst_n = 1'b0;
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      tick(24);
+      ring_write(8'h02, values[k]);
+      ring_pause(20);
+      if (values[k][2]) begin
+        stray = new();
+        stray.kind = K_RAW;
+        stray.bits = '0;
+        stray.bits[3:0] = RSP_COMP_ACK;
+        stray.bits[11:4] = 8'd99;
+        stray.bits[17:12] = 6'd7;
+        stray.t_ready = now;
+        queue_rsp.push_back(stray);
+      end
+      @(posedge clk);
+      #0.21;
+      rst_n = 1'b1;
+
+      // the broadcast request of bit 0 holds the node in broadcast mode after the power-up
+      if (values[k][0]) begin
+        @(negedge clk);
+        #0.1;
+        broadcast_until = NEVER;
+        power_up_broadcast = 1'b1;
+      end
+      wait_off_ack(1'b0, 4000, $sformatf("power-up after CTRL %h written in a core reset", values[k]));
+      power_up_broadcast = 1'b0;
+      ring_pause(20);
+      read_status(status);
+      if (status[7:4] != 0)
+        fail($sformatf("STATUS %h after a core reset in which CTRL was written with %h: a BIST start written while the core was in reset must be neither run nor refused (Interface, Resets)",
+                       status, values[k]));
+      if (values[k][2]) begin
+        ring_read(8'h07, first);
+        ring_read(8'h08, count);
+        if (count != 1 || !first[15] || first[14:12] != 3'(ERR_PROTOCOL))
+          fail($sformatf("ERR_FIRST %h and ERR_COUNT %0d after a stray CompAck that followed a core reset in which CTRL was written with %h, expected its kind-4 event alone: the log clear must be dropped (Interface, Resets)",
+                         first, count, values[k]));
+      end
+      clear_error_log();
+      if (values[k][0])
+        leave_broadcast(4000);
+      else
+        finish_flush(4000);
+    end
+    fall_allowed = 1'b0;
+    wait_quiet(4000);
+  endtask
+
+  // ring_rst_n asserted 0 to 64 edges after rst_n, and rst_n released two edges after it,
+  // so that the ring's reset meets the configuration handshake in each of its phases; the
+  // ring is held another 4 ring_clk cycles
+  task automatic reset_ring_held_short();
+    realtime core_released;
+    realtime released;
+    fall_allowed = 1'b1;
+    home_id = 0;
+    for (int delay = 0; delay <= 64; delay++) begin
+      wait_quiet(4000);
+      @(posedge ring_clk);
+      @(negedge clk);
+      #0.37;
+      rst_n = 1'b0;
+      tick(delay);
+      #0.29;
+      ring_rst_n = 1'b0;
+      tick(2);
+      #0.21;
+      rst_n = 1'b1;
+      core_released = $realtime;
+      @(negedge clk);
+      pm_flush_done = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #1.3;
+      if (!rx_ack_seen || held[1] == 0 || held[2] == 0)
+        fail($sformatf("ring held after the core, delay %0d, not set up: link active %0d, %0d RSP and %0d DAT credits at the ring's release",
+                       delay, rx_ack_seen, held[1], held[2]));
+      ring_rst_n = 1'b1;
+      released = $realtime;
+      if (req_credit_first >= 0)
+        fail($sformatf("ring_rst_n asserted %0d edges after rst_n and held: a REQ credit at edge %0d, %0.1f ns after the core's release and %0.1f ns before the ring's (Interface, Resets)",
+                       delay, req_credit_first, req_credit_first_time - core_released, released - req_credit_first_time));
+      while (req_credit_first < 0 && $realtime - released <= 6 * ring_period_ns + period_ns)
+        @(posedge clk);
+      if (req_credit_first < 0 || req_credit_first_time - released > 6 * ring_period_ns)
+        fail($sformatf("ring_rst_n asserted %0d edges after rst_n: no REQ credit within 6 ring_clk cycles of its release (Interface, Resets)",
+                       delay));
+    end
+    wait_off_ack(1'b0, 4000, "power-up after the ring held past the core");
+    fall_allowed = 1'b0;
+    finish_flush(4000);
+    wait_quiet(4000);
+  endtask
+
   initial begin
     int seed;
     model_init();
@@ -4673,6 +5039,10 @@ module hnsf_top_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     tick(20);
+    if (!transactions_over())
+      fail("credits not checked at the end of the run: transactions still open");
+    else
+      idle_credit_check("end of the run");
     running = 1'b0;
     finish_run();
   end
