@@ -110,9 +110,14 @@ module hnsf_fanout
   );
 
   // pick stage
+  // A pick waits out any SNP stall, in which its entry can finish that job and take a new
+  // one that may not snoop yet. It is served only while the entry's flag is still set.
   logic [N-1:0] pick;
+  logic [N-1:0] pick_live;
   logic         pick_valid;
   logic [31:0]  pick_vector;
+
+  assign pick_live = pick & pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,10 +130,10 @@ module hnsf_fanout
   always_comb begin
     pick_vector = '0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
-      pick_vector = pick_vector | ({32{pick[entry]}} & entry_vector[entry]);
+      pick_vector = pick_vector | ({32{pick_live[entry]}} & entry_vector[entry]);
     end
     for (int victim = 0; victim < VICTIMS; victim++) begin
-      pick_vector = pick_vector | ({32{pick[TT_DEPTH+victim]}} & victim_vector[victim]);
+      pick_vector = pick_vector | ({32{pick_live[TT_DEPTH+victim]}} & victim_vector[victim]);
     end
   end
 
@@ -166,7 +171,7 @@ module hnsf_fanout
 
   assign serve = advance && serve_valid && (serve_offer || serve_any);
   assign snoop_vector = serve_vector & ~serve_first;
-  assign again = (pick & serve_entry) != '0;
+  assign again = (pick_live & serve_entry) != '0;
   assign next_vector = again ? snoop_vector : pick_vector;
 
   hnsf_engine_first #(.N(32)) u_serve_first (
@@ -194,7 +199,7 @@ module hnsf_fanout
 
   always_ff @(posedge advance_clk) begin
     pick <= next_pick;
-    serve_entry <= pick;
+    serve_entry <= pick_live;
     serve_vector <= next_vector;
     serve_first <= next_first;
     serve_any <= next_vector_any;
