@@ -40,8 +40,10 @@ module hnsf_engine_dat
 
   localparam int N = TT_DEPTH + VICTIMS;
 
-  // the pick is registered and checked again against the request when it is served, and
-  // it is held for the second beat, so the two beats of a line are read in turn
+  // The pick is registered and checked again against the request when it is served. It is
+  // held for the second beat, which is read whatever the request is by then: an entry can
+  // stop requesting between the beats (a back-invalidation put ahead of it), and a line
+  // must still leave as beat 0 and then beat 1.
   logic [N-1:0]  request;
   logic [N-1:0]  request_q;
   logic [N-1:0]  grant;
@@ -75,7 +77,7 @@ module hnsf_engine_dat
   end
 
   assign load = !lb_rd_valid || lb_rd_ready;
-  assign serve = load && |(pick & request);
+  assign serve = load && (second || |(pick & request));
   assign hold = serve && !second;
 
   hnsf_engine_rr_split #(.LOW(TT_DEPTH), .HIGH(VICTIMS)) u_rr (
