@@ -14,10 +14,12 @@ module hnsf_linebuf (
   input  logic         lb_rd_beat,
   input  logic [31:0]  lb_rd_header,
   output logic         lb_rd_ready,
+  output logic         lb_rd_retry,
 
   // mesh interface
   output logic         dat_out_valid,
   output logic [287:0] dat_out_flit,
+  input  logic         dat_out_ready,
   input  logic         dat_out_room,
 
   // power sequencer
@@ -29,6 +31,7 @@ module hnsf_linebuf (
   logic [1:0]        write_sram;
   logic [1:0]        read_sram;
   logic              read_accept;
+  logic              retry_accept;
   logic              bist_busy;
   logic              bist_running;
   logic              bist_ce;
@@ -41,6 +44,7 @@ module hnsf_linebuf (
 
   logic              read_pending;
   logic              read_beat;
+  logic [5:0]        read_index;
   logic [20:0]       read_header;
   logic [255:0]      read_data;
 
@@ -50,10 +54,11 @@ module hnsf_linebuf (
   // engine's match, while the sram's clock-gate enable, address and data do not.
   assign write_sram[0] = lb_wr_valid && !lb_wr_beat;
   assign write_sram[1] = lb_wr_valid && lb_wr_beat;
-  assign lb_rd_ready = dat_out_room && !bist_busy && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
+  assign lb_rd_ready = dat_out_room && !bist_busy && !lb_rd_retry && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
   assign read_accept = lb_rd_valid && lb_rd_ready;
-  assign read_sram[0] = read_accept && !lb_rd_beat;
-  assign read_sram[1] = read_accept && lb_rd_beat;
+  assign retry_accept = lb_rd_retry && !read_pending && dat_out_room && !(lb_wr_valid && lb_wr_beat == read_beat);
+  assign read_sram[0] = (read_accept && !lb_rd_beat) || (retry_accept && !read_beat);
+  assign read_sram[1] = (read_accept && lb_rd_beat) || (retry_accept && read_beat);
 
   // the test never writes in a cycle with an engine write, so both srams share one bus
   assign wdata = lb_wr_valid ? lb_wr_data : {256{bist_pattern}};
@@ -68,7 +73,7 @@ module hnsf_linebuf (
     assign bist_here = bist_ce && bist_sram == 1'(b);
     assign ce = write_sram[b] || read_sram[b] || bist_here;
     assign we = (write_sram[b] && lb_wr_expected) || (bist_here && bist_we);
-    assign addr = write_sram[b] ? lb_wr_index : (read_sram[b] ? lb_rd_index : bist_addr);
+    assign addr = write_sram[b] ? lb_wr_index : (read_sram[b] ? (lb_rd_retry ? read_index : lb_rd_index) : bist_addr);
 
     hnsf_sram_64x256 u_sram (
       .clk     (clk),
@@ -114,23 +119,31 @@ module hnsf_linebuf (
 
   // read stage
   // The mesh interface gives room only when it can take the beat in the next cycle, so
-  // the beat leaves straight from the sram output and needs no buffer here.
+  // the beat leaves straight from the sram output and needs no buffer here. The one
+  // exception is an outbound link that the partner deactivates while a beat waits in the
+  // mesh interface and the next one is being read: that beat is not taken, and it is read
+  // again from its line, ahead of the engine's reads, once there is room.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_beat <= 1'b0;
+      lb_rd_retry <= 1'b0;
     end else begin
-      read_pending <= read_accept;
+      read_pending <= read_accept || retry_accept;
       if (read_accept) begin
         read_beat <= lb_rd_beat;
       end else if (bist_busy) begin
         read_beat <= bist_sram;
+      end
+      if (read_pending) begin
+        lb_rd_retry <= !dat_out_ready;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_accept) begin
+      read_index <= lb_rd_index;
       read_header <= lb_rd_header[20:0];
     end
   end

@@ -60,6 +60,7 @@ module hnsf_mesh_if (
   logic rsp_received;
   logic dat_received;
   logic tx_active;
+  logic tx_active_next;
 
   // inbound link
   hnsf_mesh_rx_link u_rx_link (
@@ -129,58 +130,62 @@ module hnsf_mesh_if (
     .rst_n         (rst_n),
     .linkactivereq (mesh_txlinkactivereq),
     .linkactiveack (mesh_txlinkactiveack),
-    .active        (tx_active)
+    .active        (tx_active),
+    .active_next   (tx_active_next)
   );
 
   hnsf_mesh_tx_channel #(
     .WIDTH (96),
     .STAGE (1'b0)
   ) u_tx_snp (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .active   (tx_active),
-    .lcrdv    (mesh_txsnp_lcrdv),
-    .flitv    (mesh_txsnp_flitv),
-    .flit     (mesh_txsnp_flit),
-    .in_valid (snp_out_valid),
-    .in_flit  (snp_out_flit),
-    .in_ready (snp_out_ready),
-    .in_room  ()
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .active      (tx_active),
+    .active_next (tx_active_next),
+    .lcrdv       (mesh_txsnp_lcrdv),
+    .flitv       (mesh_txsnp_flitv),
+    .flit        (mesh_txsnp_flit),
+    .in_valid    (snp_out_valid),
+    .in_flit     (snp_out_flit),
+    .in_ready    (snp_out_ready),
+    .in_room     ()
   );
 
   hnsf_mesh_tx_channel #(
     .WIDTH (64),
     .STAGE (1'b0)
   ) u_tx_rsp (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .active   (tx_active),
-    .lcrdv    (mesh_txrsp_lcrdv),
-    .flitv    (mesh_txrsp_flitv),
-    .flit     (mesh_txrsp_flit),
-    .in_valid (rsp_out_valid),
-    .in_flit  (rsp_out_flit),
-    .in_ready (rsp_out_ready),
-    .in_room  ()
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .active      (tx_active),
+    .active_next (tx_active_next),
+    .lcrdv       (mesh_txrsp_lcrdv),
+    .flitv       (mesh_txrsp_flitv),
+    .flit        (mesh_txrsp_flit),
+    .in_valid    (rsp_out_valid),
+    .in_flit     (rsp_out_flit),
+    .in_ready    (rsp_out_ready),
+    .in_room     ()
   );
 
   hnsf_mesh_tx_channel #(
     .WIDTH (288),
     .STAGE (1'b1)
   ) u_tx_dat (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .active   (tx_active),
-    .lcrdv    (mesh_txdat_lcrdv),
-    .flitv    (mesh_txdat_flitv),
-    .flit     (mesh_txdat_flit),
-    .in_valid (dat_out_valid),
-    .in_flit  (dat_out_flit),
-    .in_ready (dat_out_ready),
-    .in_room  (dat_out_room)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .active      (tx_active),
+    .active_next (tx_active_next),
+    .lcrdv       (mesh_txdat_lcrdv),
+    .flitv       (mesh_txdat_flitv),
+    .flit        (mesh_txdat_flit),
+    .in_valid    (dat_out_valid),
+    .in_flit     (dat_out_flit),
+    .in_ready    (dat_out_ready),
+    .in_room     (dat_out_room)
   );
 
 endmodule

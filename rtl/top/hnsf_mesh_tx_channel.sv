@@ -6,6 +6,7 @@ module hnsf_mesh_tx_channel #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             active,
+  input  logic             active_next,
   input  logic             lcrdv,
   output logic             flitv,
   output logic [WIDTH-1:0] flit,
@@ -41,12 +42,14 @@ module hnsf_mesh_tx_channel #(
   end
 
   if (STAGE) begin : g_stage
-    // The source presents a flit in the cycle after in_room and cannot hold it, so
-    // in_room keeps a credit for it. A flit that meets an inactive link waits here.
+    // The source presents a flit in the cycle after in_room, so in_room keeps a credit for
+    // it. The port shows a flit an edge after it is sent, so the send also needs the ack that
+    // this edge samples. A flit that meets an inactive link waits here, and a flit presented
+    // while one waits is not taken: its source reads it again.
     logic held;
     logic flit_clk;
 
-    assign send = active && credits != '0 && (in_valid || held);
+    assign send = active && active_next && credits != '0 && (in_valid || held);
     assign in_room = active && !held && credits > {3'd0, in_valid};
     assign in_ready = !held;
 
@@ -62,7 +65,7 @@ module hnsf_mesh_tx_channel #(
 
     hnsf_clk_gate u_flit_gate (
       .clk         (clk),
-      .enable      (in_valid),
+      .enable      (in_valid && !held),
       .test_enable (scan_en),
       .gated_clk   (flit_clk)
     );

@@ -3,7 +3,8 @@ module hnsf_mesh_tx_link (
   input  logic rst_n,
   output logic linkactivereq,
   input  logic linkactiveack,
-  output logic active
+  output logic active,
+  output logic active_next
 );
 
   logic acknowledged;
@@ -20,5 +21,6 @@ module hnsf_mesh_tx_link (
   end
 
   assign active = linkactivereq && acknowledged;
+  assign active_next = linkactivereq && linkactiveack;
 
 endmodule

@@ -79,6 +79,7 @@ module hnsf_top
   logic                          lb_rd_beat;
   logic [31:0]                   lb_rd_header;
   logic                          lb_rd_ready;
+  logic                          lb_rd_retry;
   logic                          lb_bist_start;
   logic                          lb_bist_done;
   logic [1:0]                    lb_bist_fail;
@@ -308,8 +309,10 @@ module hnsf_top
     .lb_rd_beat    (lb_rd_beat),
     .lb_rd_header  (lb_rd_header),
     .lb_rd_ready   (lb_rd_ready),
+    .lb_rd_retry   (lb_rd_retry),
     .dat_out_valid (dat_out_valid),
     .dat_out_flit  (dat_out_flit),
+    .dat_out_ready (dat_out_ready),
     .dat_out_room  (dat_out_room),
     .lb_bist_start (lb_bist_start),
     .lb_bist_done  (lb_bist_done),
