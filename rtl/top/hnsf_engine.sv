@@ -33,6 +33,7 @@ module hnsf_engine
   output logic                  lb_rd_beat,
   output logic [31:0]           lb_rd_header,
   input  logic                  lb_rd_ready,
+  input  logic                  lb_rd_retry,
   input  logic                  dat_out_valid,
   input  logic [21:0]           dat_out_header,
   input  logic                  dat_out_ready,
@@ -110,6 +111,7 @@ module hnsf_engine
   logic [VICTIMS-1:0]            victim_rsp_request;
   logic [VICTIMS-1:0]            victim_lb_request;
   logic                          insert_busy;
+  logic                          dat_waiting;
 
   // unit strobes into the table
   logic [TT_DEPTH-1:0]           dispatched;
@@ -185,6 +187,9 @@ module hnsf_engine
   assign lb_wr_data = dat_in_flit[DAT_DATA_LSB +: 256];
   assign lb_wr_expected = !dat_error;
 
+  // a beat read from the line buffer waits in the node for the outbound link
+  assign dat_waiting = lb_rd_retry || !dat_out_ready;
+
   hnsf_tt #(.TT_DEPTH(TT_DEPTH)) u_tt (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -258,6 +263,7 @@ module hnsf_engine
     .lb_request           (lb_request),
     .lb_opcode            (lb_opcode),
     .victim_lb_request    (victim_lb_request),
+    .dat_waiting          (dat_waiting),
     .engine_idle          (engine_idle),
     .skipped_busy         (skipped_busy)
   );

@@ -259,6 +259,7 @@ module hnsf_top
     .lb_rd_beat               (lb_rd_beat),
     .lb_rd_header             (lb_rd_header),
     .lb_rd_ready              (lb_rd_ready),
+    .lb_rd_retry              (lb_rd_retry),
     .dat_out_valid            (dat_out_valid),
     .dat_out_header           (dat_out_flit[21:0]),
     .dat_out_ready            (dat_out_ready),
