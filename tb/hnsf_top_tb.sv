@@ -174,6 +174,16 @@ module hnsf_top_tb;
   int out_flits[3];
   int in_flits[3];
 
+  // outbound link lowered by the mesh, and credits given while a channel is held
+  int out_extra[3] = '{0, 0, 0};
+  longint ack_drop_at = -1;
+  int ack_drop_length = 1;
+  bit ack_drop_random = 1'b0;
+  int ack_drop_gap_min = 12;
+  int ack_drop_gap_max = 48;
+  int ack_drops = 0;
+  bit dat_beat_due[longint];
+
   // traffic and run state
   bit traffic_on = 1'b0;
   int traffic_percent = 40;
@@ -229,6 +239,7 @@ module hnsf_top_tb;
       out_used[ch] = 0;
       due_clear(ch);
     end
+    link_drop_reset();
     mode_now = MODE_B;
     filter_wipe();
     broadcast_until = NEVER;
@@ -434,14 +445,77 @@ module hnsf_top_tb;
   endfunction
 
   function automatic void out_flit(int ch);
-    if (!(tx_req_seen && tx_ack_drive))
-      fail($sformatf("a flit on outbound channel %0d while the link is not active", ch));
     if (out_given[ch] - out_used[ch] <= 0)
       fail($sformatf("a flit on outbound channel %0d without a credit", ch));
     out_used[ch]++;
     out_flits[ch]++;
     due_push(ch, now + out_delay[ch]);
     last_activity = now;
+  endfunction
+
+  // The mesh ignores a flit in a cycle after an edge that sampled mesh_txlinkactiveack
+  // low, so such a flit is flagged and dropped (Interface, Link layer).
+  function automatic bit inactive_flits();
+    if (tx_req_seen && tx_ack_drive)
+      return 1'b0;
+    if (mesh_txsnp_flitv)
+      fail($sformatf("SNP flit opcode %0d TxnID %0d to %0d while mesh_txlinkactiveack was sampled low; the mesh drops it",
+                     mesh_txsnp_flit[3:0], mesh_txsnp_flit[11:4], mesh_txsnp_flit[17:12]));
+    if (mesh_txrsp_flitv)
+      fail($sformatf("RSP flit opcode %0d TxnID %0d to %0d while mesh_txlinkactiveack was sampled low; the mesh drops it",
+                     mesh_txrsp_flit[3:0], mesh_txrsp_flit[11:4], mesh_txrsp_flit[17:12]));
+    if (mesh_txdat_flitv)
+      fail($sformatf("DAT flit %s TxnID %0d to %0d beat %0d while mesh_txlinkactiveack was sampled low; the mesh drops it",
+                     dat_out_name(mesh_txdat_flit[3:0]), mesh_txdat_flit[11:4], mesh_txdat_flit[17:12], mesh_txdat_flit[21]));
+    return mesh_txsnp_flitv || mesh_txrsp_flitv || mesh_txdat_flitv;
+  endfunction
+
+  // every line leaves DAT out as beat 0 and then beat 1 of one opcode, target and TxnID
+  // (Interface, Flit formats)
+  function automatic void dat_beat_order(logic [287:0] flit);
+    longint line_key;
+    string what;
+    line_key = longint'({flit[3:0], flit[17:12], flit[11:4]});
+    what = $sformatf("%s TxnID %0d to %0d", dat_out_name(flit[3:0]), flit[11:4], flit[17:12]);
+    if (!flit[21]) begin
+      if (dat_beat_due.exists(line_key))
+        fail($sformatf("%s: beat 0 again before beat 1 of its line", what));
+      dat_beat_due[line_key] = 1'b1;
+    end else begin
+      if (!dat_beat_due.exists(line_key))
+        fail($sformatf("%s: beat 1 without a beat 0 ahead of it", what));
+      dat_beat_due.delete(line_key);
+    end
+  endfunction
+
+  // The mesh lowers mesh_txlinkactiveack for ack_drop_length cycles at ack_drop_at, or at
+  // random gaps, and gives its credits anew once it raises it again.
+  function automatic void link_drop_step();
+    if (!(tx_req_seen && tx_ack_drive))
+      return;
+    if (ack_drop_random && ack_drop_at < now) begin
+      ack_drop_at = now + urange(ack_drop_gap_min, ack_drop_gap_max);
+      ack_drop_length = 1;
+    end
+    if (now != ack_drop_at)
+      return;
+    if (trace)
+      $display("edge %0d mesh_txlinkactiveack low for %0d cycles", now, ack_drop_length);
+    tx_ack_drive = 1'b0;
+    tx_ack_due = now + ack_drop_length;
+    ack_drops++;
+    for (int ch = 0; ch < 3; ch++) begin
+      out_given[ch] = out_used[ch];
+      due_clear(ch);
+    end
+  endfunction
+
+  function automatic void link_drop_reset();
+    ack_drop_at = -1;
+    ack_drop_random = 1'b0;
+    dat_beat_due.delete();
+    for (int ch = 0; ch < 3; ch++)
+      out_extra[ch] = 0;
   endfunction
 
   bit trace = 1'b0;
@@ -653,6 +727,8 @@ module hnsf_top_tb;
       trace_flit("RSP", 288'(mesh_txrsp_flit));
     if (mesh_txdat_flitv)
       trace_flit("DAT", mesh_txdat_flit);
+    if (inactive_flits())
+      return;
     if (mesh_txsnp_flitv) begin
       out_flit(0);
       if (mesh_txsnp_flit[11:4] >= 32)
@@ -666,6 +742,7 @@ module hnsf_top_tb;
     end
     if (mesh_txdat_flitv) begin
       out_flit(2);
+      dat_beat_order(mesh_txdat_flit);
       arbiter_dat(mesh_txdat_flit);
       node_dat(mesh_txdat_flit);
       stray_dat_out(mesh_txdat_flit);
@@ -761,10 +838,12 @@ module hnsf_top_tb;
     bit give[3];
     for (int ch = 0; ch < 3; ch++) begin
       give[ch] = 1'b0;
-      if (tx_req_seen && tx_ack_drive && !out_hold[ch] && due_ready(ch)) begin
+      if (tx_req_seen && tx_ack_drive && (!out_hold[ch] || out_extra[ch] > 0) && due_ready(ch)) begin
         due_pop(ch);
         give[ch] = 1'b1;
         out_given[ch]++;
+        if (out_hold[ch])
+          out_extra[ch]--;
       end
     end
     mesh_txsnp_lcrdv = give[0];
@@ -1001,6 +1080,7 @@ module hnsf_top_tb;
     for (int ch = 0; ch < 3; ch++)
       held[ch] += credit_now[ch];
     learn_depth();
+    link_drop_step();
     give_credits();
     drive_links();
     credit_checks();
