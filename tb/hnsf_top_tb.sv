@@ -4219,6 +4219,7 @@ module hnsf_top_tb;
     make_pool(96, 24, 6100);
     run_traffic(3000);
     wait_quiet(8000);
+    random_link_drops();
   endtask
 
   task automatic own_line(input logic [3:0] opcode, input int txnid, input int target, input data_t value);
@@ -4722,6 +4723,45 @@ module hnsf_top_tb;
     partner_defaults();
     bring_up(1'b0);
     stray_dat_cases();
+  endtask
+
+  // one-cycle drops of mesh_txlinkactiveack at random phases, over random traffic and then
+  // over back-to-back stashes and ReadUniques of dirty lines, which keep DAT out busy
+  task automatic random_link_drops();
+    int drops;
+    int dat_flits;
+    wait_quiet(6000);
+    partner_defaults();
+    drops = ack_drops;
+    dat_flits = out_flits[2];
+    make_pool(48, 12, 6400);
+    traffic_percent = 70;
+    traffic_stash_percent = 30;
+    ack_drop_random = 1'b1;
+    run_traffic(2000);
+    ack_drop_random = 1'b0;
+    wait_quiet(8000);
+
+    snoop_delay_min = 1;
+    snoop_delay_max = 1;
+    answer_delay_min = 1;
+    answer_delay_max = 1;
+    data_delay_min = 1;
+    data_delay_max = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    force_answer = 1;
+    peak_setup(6500);
+    peak_on = 1'b1;
+    ack_drop_random = 1'b1;
+    tick(1500);
+    ack_drop_random = 1'b0;
+    peak_on = 1'b0;
+    wait_quiet(6000);
+    partner_defaults();
+    note($sformatf("%0d drops of mesh_txlinkactiveack over %0d DAT flits", ack_drops - drops, out_flits[2] - dat_flits));
+    if (ack_drops - drops < 50)
+      fail($sformatf("link drops not set up: %0d drops of mesh_txlinkactiveack", ack_drops - drops));
   endtask
 
   initial begin
