@@ -3636,6 +3636,7 @@ module hnsf_top_tb;
     end
     ordering_write_batch();
     ordering_slow_credits();
+    link_drop_last_beat();
   endtask
 
   task automatic do_bist_and_wait(input string what);
@@ -4725,6 +4726,20 @@ module hnsf_top_tb;
     stray_dat_cases();
   endtask
 
+  // the node's credits on one outbound channel run out: the mesh holds that channel's
+  // credits and lowers mesh_txlinkactiveack for a cycle, which clears every credit
+  task automatic outbound_credits_zero(input int ch);
+    int drops;
+    drops = ack_drops;
+    out_hold[ch] = 1'b1;
+    out_extra[ch] = 0;
+    ack_drop_length = 1;
+    ack_drop_at = now + 1;
+    tick(6);
+    if (ack_drops == drops || out_given[ch] != out_used[ch])
+      fail($sformatf("the credits of outbound channel %0d were not cleared", ch));
+  endtask
+
   // one-cycle drops of mesh_txlinkactiveack at random phases, over random traffic and then
   // over back-to-back stashes and ReadUniques of dirty lines, which keep DAT out busy
   task automatic random_link_drops();
@@ -4762,6 +4777,106 @@ module hnsf_top_tb;
     note($sformatf("%0d drops of mesh_txlinkactiveack over %0d DAT flits", ack_drops - drops, out_flits[2] - dat_flits));
     if (ack_drops - drops < 50)
       fail($sformatf("link drops not set up: %0d drops of mesh_txlinkactiveack", ack_drops - drops));
+  endtask
+
+  function automatic int line_beats_out(txn t);
+    return (t.opcode == REQ_WRITE_UNIQUE_FULL_STASH) ? t.stashdata_beats : t.compdata_beats;
+  endfunction
+
+  // Every request entry but one is held by a stash whose offer waits, so the mesh holds no
+  // REQ credit while the last entry, a ReadUnique of a dirty line or a stash, sends its
+  // line. Its first beat leaves on a single DAT credit, and mesh_txlinkactiveack falls for
+  // 200 cycles at each phase around the credit for its last beat. The entry, its index and
+  // its credit stay in use until that beat has left (Interface, Link layer).
+  task automatic link_drop_last_beat();
+    txn t;
+    txn next;
+    line_t line;
+    int holder;
+    int reader;
+    int tag;
+    longint start_edge;
+    longint drop_end;
+    bit early;
+    string name;
+    wait_quiet(4000);
+    tag = 6800;
+    held_offer_cluster = 30;
+    for (int i = 0; i < tt_depth - 1; i++) begin
+      void'(request(i % 28, REQ_WRITE_UNIQUE_FULL_STASH, make_line(i % 4, 241 + i / 4, home_id, tag), 30));
+      tag++;
+    end
+    wait_quiet_offers(tt_depth - 1);
+
+    for (int phase = 0; phase < 7; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        reader = 2 + phase;
+        tick(20);
+        if (held[0] != 1 || requests_in_node != tt_depth - 1)
+          fail($sformatf("last-beat case not set up: %0d REQ credits held, %0d requests in the node", held[0],
+                         requests_in_node));
+
+        // the line in the line buffer and no DAT credit
+        if (kind == 0) begin
+          line = make_line(phase % 4, 249, home_id, tag);
+          tag++;
+          holder = 10 + phase;
+          obtain(holder, line, CS_UD);
+          tick(20);
+          outbound_credits_zero(2);
+          t = request(reader, REQ_READ_UNIQUE, line, 0);
+          name = "CompData";
+          start_edge = now;
+          while (!(t.snooped != 0 && t.answered == t.snooped) && now - start_edge < 500)
+            tick(1);
+        end else begin
+          outbound_credits_zero(2);
+          force_answer = 1;
+          t = request(reader, REQ_WRITE_UNIQUE_FULL_STASH, make_line(phase % 4, 250, home_id, tag), reader + 12);
+          tag++;
+          name = "StashData";
+          start_edge = now;
+          while (!t.accepted && now - start_edge < 500)
+            tick(1);
+          force_answer = -1;
+        end
+        tick(8);
+        if (line_beats_out(t) != 0 || (kind == 0 && !t.answer_data) || (kind == 1 && !t.accepted))
+          fail($sformatf("last-beat case not set up: %s has sent %0d beats", describe(t), line_beats_out(t)));
+
+        // beat 0 on a single credit
+        out_extra[2] = 1;
+        start_edge = now;
+        while (line_beats_out(t) == 0 && now - start_edge < 100)
+          tick(1);
+        tick(6);
+        if (line_beats_out(t) != 1)
+          fail($sformatf("last-beat case not set up: %s has sent %0d beats on one DAT credit", describe(t),
+                         line_beats_out(t)));
+
+        // a request that waits for a REQ credit, then the last beat's credit and the drop
+        next = request(20 + phase, REQ_WRITE_UNIQUE_FULL_STASH, make_line(phase % 4, 251, home_id, tag), 21 + phase);
+        tag++;
+        early = 1'b0;
+        out_extra[2] = 1;
+        ack_drop_length = 200;
+        ack_drop_at = now + 1 + phase;
+        drop_end = ack_drop_at + 240;
+        while (now < drop_end) begin
+          @(posedge clk);
+          if (!early && credit_now[0] != 0 && line_beats_out(t) < 2) begin
+            early = 1'b1;
+            fail($sformatf("REQ credit at edge %0d while the last %s beat of %s waits in the node (drop %0d cycles after its credit)",
+                           now, name, describe(t), phase));
+          end
+        end
+        out_hold[2] = 1'b0;
+        wait_done(t, 2000);
+        wait_done(next, 2000);
+      end
+    end
+    release_answers();
+    wait_quiet(6000);
   endtask
 
   initial begin
