@@ -3301,6 +3301,7 @@ module hnsf_top_tb;
     run_traffic(2500);
     wait_quiet(6000);
     victim_case_check();
+    evict_write_back_beats();
   endtask
 
   // a write-back in every request entry at once, with RSP and DAT out held until all of
@@ -4738,6 +4739,105 @@ module hnsf_top_tb;
     tick(6);
     if (ack_drops == drops || out_given[ch] != out_used[ch])
       fail($sformatf("the credits of outbound channel %0d were not cleared", ch));
+  endtask
+
+  // A write-back whose line is evicted after its MemWrite has left, while its first
+  // MemWrData beat waits for a DAT credit. Reads of other sets of the bank arrive around
+  // the evicting read and the write-back, so that both wait for dispatch and the read may
+  // report the victim before the write-back's own pass. The back-invalidation goes first
+  // and the write-back keeps what it has sent, so memory sees beat 0 once and then beat 1
+  // (Interface, Flit formats and Ordering on one address). The writer answers the snoop
+  // late, and DAT out gets its credits back while the write-back waits behind it.
+  task automatic evict_write_back_beats();
+    line_t line;
+    line_t victim;
+    int bank;
+    int set;
+    int index;
+    int writer;
+    int met;
+    int tag;
+    int other;
+    txn write_back;
+    txn evictor;
+    longint start_edge;
+    longint write_edge;
+    longint snoop_edge;
+    met = 0;
+    bank = 2;
+    tag = 8000;
+    other = 0;
+    data_delay_min = 1;
+    data_delay_max = 1;
+    for (int ahead = 1; ahead <= 6; ahead++) begin
+      // every way of a set held dirty by a cluster of its own
+      set = 99 + ahead;
+      for (int w = 0; w < WAYS; w++) begin
+        line = make_line(bank, set, home_id, tag);
+        tag++;
+        obtain((set + 3 * w) % 24, line, CS_UD);
+        wait_quiet(2000);
+      end
+      index = bank * SETS + set;
+      writer = -1;
+      if (next_victim(index, victim))
+        for (int c = 0; c < CLUSTERS; c++)
+          if (state_of(c, victim) == CS_UD)
+            writer = c;
+      if (writer < 0) begin
+        fail("write-back case not set up: the model cannot name the next victim and its writer");
+        continue;
+      end
+
+      // Two reads of the bank in consecutive cycles, of which the second waits for dispatch
+      // alone, so that the reads of the variant start with the same order of waiting entries.
+      void'(issue(24, REQ_READ_SHARED, make_line(bank, 96, home_id, tag + 14), 0, now + 1));
+      void'(issue(25, REQ_READ_SHARED, make_line(bank, 97, home_id, tag + 15), 0, now + 2));
+      wait_quiet(2000);
+
+      // no DAT credit, then the reads, the evicting read and the write-back in consecutive cycles
+      outbound_credits_zero(2);
+      slow_snoop_cluster = writer;
+      slow_snoop_delay = 40;
+      for (int k = 0; k < 14; k++) begin
+        if (k == ahead)
+          evictor = issue(outsider(victim, 24), REQ_READ_SHARED, make_line(bank, set, home_id, tag), 0, now + 1 + k);
+        else if (k == ahead + 2)
+          write_back = issue(writer, REQ_WRITE_BACK_FULL, victim, 0, now + 1 + k);
+        else
+          void'(issue(24 + k % 8, REQ_READ_SHARED, make_line(bank, 40 + other % 56, home_id, tag + 1 + k), 0, now + 1 + k));
+        other++;
+      end
+      tag += 16;
+      write_edge = -1;
+      snoop_edge = -1;
+      start_edge = now;
+      while (snoop_edge < 0 && !(write_back.done && evictor.done) && now - start_edge < 600) begin
+        tick(1);
+        if (write_edge < 0 && write_back.memwrite_seen)
+          write_edge = now;
+        if (victim_log.exists(victim))
+          snoop_edge = now;
+      end
+      out_hold[2] = 1'b0;
+      slow_snoop_cluster = -1;
+
+      // The model applies a write-back at its MemWriteAck, so it cannot tell when its pass
+      // went ahead of the read's allocation. A variant without a victim leaves the set to
+      // the model as inexact.
+      while (!(write_back.done && evictor.done) && now - start_edge < 600)
+        tick(1);
+      if (snoop_edge < 0)
+        sets[index].loose = 1'b1;
+      wait_quiet(4000);
+      note($sformatf("write-back with %0d reads ahead of the evicting read: MemWrite at edge %0d, back-invalidation's first snoop at edge %0d",
+                     ahead, write_edge, snoop_edge));
+      if (write_edge >= 0 && snoop_edge > write_edge + 4)
+        met++;
+    end
+    partner_defaults();
+    if (met == 0)
+      fail("write-back case not set up: no back-invalidation came after the MemWrite of the write-back of its line");
   endtask
 
   // one-cycle drops of mesh_txlinkactiveack at random phases, over random traffic and then
