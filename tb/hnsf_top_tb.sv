@@ -2733,6 +2733,7 @@ module hnsf_top_tb;
     run_traffic(800);
     traffic_stash_percent = 15;
     wait_quiet(4000);
+    stash_stale_pick();
   endtask
 
   function automatic void arbiter_settled(string what);
@@ -4739,6 +4740,173 @@ module hnsf_top_tb;
     tick(6);
     if (ack_drops == drops || out_given[ch] != out_used[ch])
       fail($sformatf("the credits of outbound channel %0d were not cleared", ch));
+  endtask
+
+  // clusters that hold lines of the stale-pick case, which leaves out the slow cluster, the
+  // stash's requester and target, and the clusters that read from outside
+  localparam int STALE_SLOW = 27;
+  localparam int STALE_TARGET = 19;
+  localparam int STALE_WRITER = 31;
+
+  function automatic int stale_holder(int n);
+    int c;
+    c = n % 26;
+    return (c >= STALE_TARGET) ? c + 1 : c;
+  endfunction
+
+  // a line of one of the case's sets, shared by the given clusters one after another
+  task automatic stale_share(input line_t line, input int first, input int count);
+    txn t;
+    for (int j = 0; j < count; j++) begin
+      t = request(stale_holder(first + j), REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+    end
+  endtask
+
+  // A back-invalidation's last snoop leaves with the last SNP credit, while two other
+  // back-invalidations still snoop, so that the fan-out may have picked it again when SNP
+  // out stalls. Meanwhile it completes, and its victim entry, the only free one of its
+  // bank, is taken by the victim of a line whose stash is past its bank pass and waits for
+  // a snoop answer. That back-invalidation must wait behind the stash, and snoop the
+  // stash's target only once the stash is complete and its CompAck has arrived (Interface,
+  // Ordering on one address). The number of credits before the stall is varied, so that
+  // one of them ends the burst with that last snoop.
+  task automatic stash_stale_pick();
+    line_t x_lines[8];
+    line_t line;
+    line_t fresh;
+    line_t victims[3];
+    line_t job_fresh[3];
+    line_t held_fresh[3];
+    txn t;
+    txn stash;
+    txn job;
+    set_model scratch;
+    int job_bank[3];
+    int job_set[3];
+    int job_entry;
+    int x_index;
+    int way;
+    int w;
+    int tag;
+    int last_index;
+    int met;
+    longint start_edge;
+    wait_quiet(4000);
+    tag = 11000;
+    met = 0;
+    job_bank = '{0, 1, 2};
+    job_set = '{21, 23, 21};
+    x_index = 1 * SETS + 20;
+
+    // Set 20 of bank 1 is shared by two clusters a line, set 22 of bank 1 by the slow
+    // cluster and one other, and the sets of the three back-invalidations by three
+    // clusters a line.
+    for (int w = 0; w < WAYS; w++) begin
+      x_lines[w] = make_line(1, 20, home_id, tag);
+      stale_share(x_lines[w], 2 * w, 2);
+      line = make_line(1, 22, home_id, tag + 1);
+      stale_share(line, 3 * w + 1, 1);
+      t = request(STALE_SLOW, REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+      for (int j = 0; j < 3; j++)
+        stale_share(make_line(job_bank[j], job_set[j], home_id, tag + 2 + j), 3 * w + 5 * j, 3);
+      tag += 8;
+      wait_quiet(4000);
+    end
+    if (!set_exact(x_lines[0]))
+      fail("stale-pick case not set up: the model does not know set 20 of bank 1");
+    scratch = new();
+    scratch.plru = sets[x_index].plru;
+
+    for (int credits = 1; credits <= 12; credits++) begin
+      // the stash of a line that the slow cluster shares, waiting for that cluster's answer
+      way = credits % WAYS;
+      line = x_lines[way];
+      t = request(STALE_SLOW, REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+      plru_touch(scratch, way);
+      slow_snoop_cluster = STALE_SLOW;
+      slow_snoop_delay = 100000;
+      force_answer = 1;
+      stash = request(STALE_WRITER, REQ_WRITE_UNIQUE_FULL_STASH, line, STALE_TARGET);
+      start_edge = now;
+      while (!(stash.snooped[STALE_SLOW] && (stash.answered | (32'd1 << STALE_SLOW)) == stash.snooped)
+             && now - start_edge < 400)
+        tick(1);
+      plru_touch(scratch, way);
+
+      // hits on the other ways until the stash's line is the next victim of its set
+      while (plru_victim(scratch) != way) begin
+        w = plru_victim(scratch);
+        t = request(outsider(x_lines[w], 28), REQ_READ_SHARED, x_lines[w], 0);
+        wait_done(t, 2000);
+        plru_touch(scratch, w);
+      end
+
+      // three victim entries of bank 1 held by back-invalidations that wait for the slow cluster
+      for (int i = 0; i < 3; i++) begin
+        held_fresh[i] = make_line(1, 22, home_id, tag);
+        tag++;
+        t = request(outsider(held_fresh[i], 28), REQ_READ_SHARED, held_fresh[i], 0);
+        wait_done(t, 2000);
+      end
+      tick(60);
+
+      // no SNP credit, then three back-invalidations in banks 0, 1 and 2, and the read
+      // that evicts the stash's line, which waits for a victim entry of bank 1
+      outbound_credits_zero(0);
+      for (int j = 0; j < 3; j++) begin
+        if (!next_victim(job_bank[j] * SETS + job_set[j], victims[j]))
+          fail($sformatf("stale-pick case not set up: the model cannot name the victim of bank %0d", job_bank[j]));
+        job_fresh[j] = make_line(job_bank[j], job_set[j], home_id, tag);
+        tag++;
+        void'(issue(28 + j, REQ_READ_SHARED, job_fresh[j], 0, now + 1 + j));
+      end
+      tick(40);
+      fresh = make_line(1, 20, home_id, tag);
+      tag++;
+      void'(request(outsider(fresh, 28), REQ_READ_SHARED, fresh, 0));
+      tick(30);
+
+      // a burst of SNP credits, and the stall after it
+      out_extra[0] = credits;
+      last_index = -1;
+      repeat (credits + 40) begin
+        @(negedge clk);
+        if (mesh_txsnp_flitv)
+          last_index = int'(mesh_txsnp_flit[11:4]);
+      end
+      tick(100);
+      job_entry = victim_entry_of.exists(victims[1]) ? victim_entry_of[victims[1]] : -1;
+      job = (job_entry >= 0) ? by_index[32 + job_entry] : null;
+      if (job != null)
+        if (last_index == 32 + job_entry && victim_finished(job))
+          met++;
+      out_hold[0] = 1'b0;
+      tick(60);
+      release_held(STALE_SLOW);
+      slow_snoop_cluster = -1;
+      wait_quiet(6000);
+      force_answer = -1;
+      note($sformatf("stale-pick credits %0d: last SNP flit of the burst from index %0d, back-invalidation of bank 1 in entry %0d, stash's line evicted from entry %0d",
+                     credits, last_index, job_entry, victim_entry_of.exists(line) ? victim_entry_of[line] : -1));
+
+      // the evicting read took the stash's way, and each new line is shared as its set's are
+      plru_touch(scratch, way);
+      x_lines[way] = fresh;
+      stale_share(fresh, credits, 1);
+      plru_touch(scratch, way);
+      for (int j = 0; j < 3; j++)
+        stale_share(job_fresh[j], credits + 3 * j, 2);
+      for (int i = 0; i < 3; i++) begin
+        t = request(STALE_SLOW, REQ_READ_SHARED, held_fresh[i], 0);
+        wait_done(t, 2000);
+      end
+      wait_quiet(4000);
+    end
+    if (met == 0)
+      fail("stale-pick case not set up: no burst ended with the last snoop of a back-invalidation that then completed");
   endtask
 
   // A write-back whose line is evicted after its MemWrite has left, while its first
