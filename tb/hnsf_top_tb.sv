@@ -4889,8 +4889,9 @@ module hnsf_top_tb;
       slow_snoop_cluster = -1;
       wait_quiet(6000);
       force_answer = -1;
-      note($sformatf("stale-pick credits %0d: last SNP flit of the burst from index %0d, back-invalidation of bank 1 in entry %0d, stash's line evicted from entry %0d",
-                     credits, last_index, job_entry, victim_entry_of.exists(line) ? victim_entry_of[line] : -1));
+      note($sformatf("stale-pick credits %0d: last SNP flit of the burst from index %0d, back-invalidation of bank 1 at index %0d, stash's line evicted at index %0d",
+                     credits, last_index, (job_entry >= 0) ? 32 + job_entry : -1,
+                     victim_entry_of.exists(line) ? 32 + victim_entry_of[line] : -1));
 
       // the evicting read took the stash's way, and each new line is shared as its set's are
       plru_touch(scratch, way);
