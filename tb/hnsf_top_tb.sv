@@ -901,8 +901,9 @@ module hnsf_top_tb;
       req_over++;
     else
       req_over = 0;
-    if (req_over > 3)
-      fail($sformatf("%0d REQ credits held with %0d requests in the node", held[0], requests_in_node));
+    if (req_over == 1)
+      fail($sformatf("%0d REQ credits held with %0d requests in the node, more than TT_DEPTH %0d", held[0],
+                     requests_in_node, tt_depth));
   endfunction
 
   // workload streams
