@@ -174,6 +174,16 @@ module hnsf_top_tb;
   int out_flits[3];
   int in_flits[3];
 
+  // outbound link lowered by the mesh, and credits given while a channel is held
+  int out_extra[3] = '{0, 0, 0};
+  longint ack_drop_at = -1;
+  int ack_drop_length = 1;
+  bit ack_drop_random = 1'b0;
+  int ack_drop_gap_min = 12;
+  int ack_drop_gap_max = 48;
+  int ack_drops = 0;
+  bit dat_beat_due[longint];
+
   // traffic and run state
   bit traffic_on = 1'b0;
   int traffic_percent = 40;
@@ -229,6 +239,7 @@ module hnsf_top_tb;
       out_used[ch] = 0;
       due_clear(ch);
     end
+    link_drop_reset();
     mode_now = MODE_B;
     filter_wipe();
     broadcast_until = NEVER;
@@ -434,14 +445,77 @@ module hnsf_top_tb;
   endfunction
 
   function automatic void out_flit(int ch);
-    if (!(tx_req_seen && tx_ack_drive))
-      fail($sformatf("a flit on outbound channel %0d while the link is not active", ch));
     if (out_given[ch] - out_used[ch] <= 0)
       fail($sformatf("a flit on outbound channel %0d without a credit", ch));
     out_used[ch]++;
     out_flits[ch]++;
     due_push(ch, now + out_delay[ch]);
     last_activity = now;
+  endfunction
+
+  // The mesh ignores a flit in a cycle after an edge that sampled mesh_txlinkactiveack
+  // low, so such a flit is flagged and dropped (Interface, Link layer).
+  function automatic bit inactive_flits();
+    if (tx_req_seen && tx_ack_drive)
+      return 1'b0;
+    if (mesh_txsnp_flitv)
+      fail($sformatf("SNP flit opcode %0d TxnID %0d to %0d while mesh_txlinkactiveack was sampled low; the mesh drops it",
+                     mesh_txsnp_flit[3:0], mesh_txsnp_flit[11:4], mesh_txsnp_flit[17:12]));
+    if (mesh_txrsp_flitv)
+      fail($sformatf("RSP flit opcode %0d TxnID %0d to %0d while mesh_txlinkactiveack was sampled low; the mesh drops it",
+                     mesh_txrsp_flit[3:0], mesh_txrsp_flit[11:4], mesh_txrsp_flit[17:12]));
+    if (mesh_txdat_flitv)
+      fail($sformatf("DAT flit %s TxnID %0d to %0d beat %0d while mesh_txlinkactiveack was sampled low; the mesh drops it",
+                     dat_out_name(mesh_txdat_flit[3:0]), mesh_txdat_flit[11:4], mesh_txdat_flit[17:12], mesh_txdat_flit[21]));
+    return mesh_txsnp_flitv || mesh_txrsp_flitv || mesh_txdat_flitv;
+  endfunction
+
+  // every line leaves DAT out as beat 0 and then beat 1 of one opcode, target and TxnID
+  // (Interface, Flit formats)
+  function automatic void dat_beat_order(logic [287:0] flit);
+    longint line_key;
+    string what;
+    line_key = longint'({flit[3:0], flit[17:12], flit[11:4]});
+    what = $sformatf("%s TxnID %0d to %0d", dat_out_name(flit[3:0]), flit[11:4], flit[17:12]);
+    if (!flit[21]) begin
+      if (dat_beat_due.exists(line_key))
+        fail($sformatf("%s: beat 0 again before beat 1 of its line", what));
+      dat_beat_due[line_key] = 1'b1;
+    end else begin
+      if (!dat_beat_due.exists(line_key))
+        fail($sformatf("%s: beat 1 without a beat 0 ahead of it", what));
+      dat_beat_due.delete(line_key);
+    end
+  endfunction
+
+  // The mesh lowers mesh_txlinkactiveack for ack_drop_length cycles at ack_drop_at, or at
+  // random gaps, and gives its credits anew once it raises it again.
+  function automatic void link_drop_step();
+    if (!(tx_req_seen && tx_ack_drive))
+      return;
+    if (ack_drop_random && ack_drop_at < now) begin
+      ack_drop_at = now + urange(ack_drop_gap_min, ack_drop_gap_max);
+      ack_drop_length = 1;
+    end
+    if (now != ack_drop_at)
+      return;
+    if (trace)
+      $display("edge %0d mesh_txlinkactiveack low for %0d cycles", now, ack_drop_length);
+    tx_ack_drive = 1'b0;
+    tx_ack_due = now + ack_drop_length;
+    ack_drops++;
+    for (int ch = 0; ch < 3; ch++) begin
+      out_given[ch] = out_used[ch];
+      due_clear(ch);
+    end
+  endfunction
+
+  function automatic void link_drop_reset();
+    ack_drop_at = -1;
+    ack_drop_random = 1'b0;
+    dat_beat_due.delete();
+    for (int ch = 0; ch < 3; ch++)
+      out_extra[ch] = 0;
   endfunction
 
   bit trace = 1'b0;
@@ -653,6 +727,8 @@ module hnsf_top_tb;
       trace_flit("RSP", 288'(mesh_txrsp_flit));
     if (mesh_txdat_flitv)
       trace_flit("DAT", mesh_txdat_flit);
+    if (inactive_flits())
+      return;
     if (mesh_txsnp_flitv) begin
       out_flit(0);
       if (mesh_txsnp_flit[11:4] >= 32)
@@ -666,6 +742,7 @@ module hnsf_top_tb;
     end
     if (mesh_txdat_flitv) begin
       out_flit(2);
+      dat_beat_order(mesh_txdat_flit);
       arbiter_dat(mesh_txdat_flit);
       node_dat(mesh_txdat_flit);
       stray_dat_out(mesh_txdat_flit);
@@ -761,10 +838,12 @@ module hnsf_top_tb;
     bit give[3];
     for (int ch = 0; ch < 3; ch++) begin
       give[ch] = 1'b0;
-      if (tx_req_seen && tx_ack_drive && !out_hold[ch] && due_ready(ch)) begin
+      if (tx_req_seen && tx_ack_drive && (!out_hold[ch] || out_extra[ch] > 0) && due_ready(ch)) begin
         due_pop(ch);
         give[ch] = 1'b1;
         out_given[ch]++;
+        if (out_hold[ch])
+          out_extra[ch]--;
       end
     end
     mesh_txsnp_lcrdv = give[0];
@@ -822,8 +901,9 @@ module hnsf_top_tb;
       req_over++;
     else
       req_over = 0;
-    if (req_over > 3)
-      fail($sformatf("%0d REQ credits held with %0d requests in the node", held[0], requests_in_node));
+    if (req_over == 1)
+      fail($sformatf("%0d REQ credits held with %0d requests in the node, more than TT_DEPTH %0d", held[0],
+                     requests_in_node, tt_depth));
   endfunction
 
   // every credit back with the mesh once no transaction is left
@@ -1024,6 +1104,7 @@ module hnsf_top_tb;
     for (int ch = 0; ch < 3; ch++)
       held[ch] += credit_now[ch];
     learn_depth();
+    link_drop_step();
     give_credits();
     drive_links();
     credit_checks();
@@ -2682,6 +2763,7 @@ module hnsf_top_tb;
     traffic_stash_percent = 15;
     wait_quiet(4000);
     stash_ack_reused_index();
+    stash_stale_pick();
   endtask
 
   function automatic void arbiter_settled(string what);
@@ -3250,6 +3332,7 @@ module hnsf_top_tb;
     run_traffic(2500);
     wait_quiet(6000);
     victim_case_check();
+    evict_write_back_beats();
   endtask
 
   // a write-back in every request entry at once, with RSP and DAT out held until all of
@@ -3586,6 +3669,7 @@ module hnsf_top_tb;
     ordering_write_batch();
     ordering_slow_credits();
     ordering_ack_same_txnid();
+    link_drop_last_beat();
   endtask
 
   task automatic do_bist_and_wait(input string what);
@@ -4169,6 +4253,7 @@ module hnsf_top_tb;
     make_pool(96, 24, 6100);
     run_traffic(3000);
     wait_quiet(8000);
+    random_link_drops();
   endtask
 
   task automatic own_line(input logic [3:0] opcode, input int txnid, input int target, input data_t value);
@@ -5008,6 +5093,426 @@ module hnsf_top_tb;
     fall_allowed = 1'b0;
     finish_flush(4000);
     wait_quiet(4000);
+  endtask
+
+  // the node's credits on one outbound channel run out: the mesh holds that channel's
+  // credits and lowers mesh_txlinkactiveack for a cycle, which clears every credit
+  task automatic outbound_credits_zero(input int ch);
+    int drops;
+    drops = ack_drops;
+    out_hold[ch] = 1'b1;
+    out_extra[ch] = 0;
+    ack_drop_length = 1;
+    ack_drop_at = now + 1;
+    tick(6);
+    if (ack_drops == drops || out_given[ch] != out_used[ch])
+      fail($sformatf("the credits of outbound channel %0d were not cleared", ch));
+  endtask
+
+  // clusters that hold lines of the stale-pick case, which leaves out the slow cluster, the
+  // stash's requester and target, and the clusters that read from outside
+  localparam int STALE_SLOW = 27;
+  localparam int STALE_TARGET = 19;
+  localparam int STALE_WRITER = 31;
+
+  function automatic int stale_holder(int n);
+    int c;
+    c = n % 26;
+    return (c >= STALE_TARGET) ? c + 1 : c;
+  endfunction
+
+  // a line of one of the case's sets, shared by the given clusters one after another
+  task automatic stale_share(input line_t line, input int first, input int count);
+    txn t;
+    for (int j = 0; j < count; j++) begin
+      t = request(stale_holder(first + j), REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+    end
+  endtask
+
+  // A back-invalidation's last snoop leaves with the last SNP credit, while two other
+  // back-invalidations still snoop, so that the fan-out may have picked it again when SNP
+  // out stalls. Meanwhile it completes, and its victim entry, the only free one of its
+  // bank, is taken by the victim of a line whose stash is past its bank pass and waits for
+  // a snoop answer. That back-invalidation must wait behind the stash, and snoop the
+  // stash's target only once the stash is complete and its CompAck has arrived (Interface,
+  // Ordering on one address). The number of credits before the stall is varied, so that
+  // one of them ends the burst with that last snoop.
+  task automatic stash_stale_pick();
+    line_t x_lines[8];
+    line_t line;
+    line_t fresh;
+    line_t victims[3];
+    line_t job_fresh[3];
+    line_t held_fresh[3];
+    txn t;
+    txn stash;
+    txn job;
+    set_model scratch;
+    int job_bank[3];
+    int job_set[3];
+    int job_entry;
+    int x_index;
+    int way;
+    int w;
+    int tag;
+    int last_index;
+    int met;
+    longint start_edge;
+    wait_quiet(4000);
+    tag = 11000;
+    met = 0;
+    job_bank = '{0, 1, 2};
+    job_set = '{21, 23, 21};
+    x_index = 1 * SETS + 20;
+
+    // Set 20 of bank 1 is shared by two clusters a line, set 22 of bank 1 by the slow
+    // cluster and one other, and the sets of the three back-invalidations by three
+    // clusters a line.
+    for (int w = 0; w < WAYS; w++) begin
+      x_lines[w] = make_line(1, 20, home_id, tag);
+      stale_share(x_lines[w], 2 * w, 2);
+      line = make_line(1, 22, home_id, tag + 1);
+      stale_share(line, 3 * w + 1, 1);
+      t = request(STALE_SLOW, REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+      for (int j = 0; j < 3; j++)
+        stale_share(make_line(job_bank[j], job_set[j], home_id, tag + 2 + j), 3 * w + 5 * j, 3);
+      tag += 8;
+      wait_quiet(4000);
+    end
+    if (!set_exact(x_lines[0]))
+      fail("stale-pick case not set up: the model does not know set 20 of bank 1");
+    scratch = new();
+    scratch.plru = sets[x_index].plru;
+
+    for (int credits = 1; credits <= 12; credits++) begin
+      // the stash of a line that the slow cluster shares, waiting for that cluster's answer
+      way = credits % WAYS;
+      line = x_lines[way];
+      t = request(STALE_SLOW, REQ_READ_SHARED, line, 0);
+      wait_done(t, 2000);
+      plru_touch(scratch, way);
+      slow_snoop_cluster = STALE_SLOW;
+      slow_snoop_delay = 100000;
+      force_answer = 1;
+      stash = request(STALE_WRITER, REQ_WRITE_UNIQUE_FULL_STASH, line, STALE_TARGET);
+      start_edge = now;
+      while (!(stash.snooped[STALE_SLOW] && (stash.answered | (32'd1 << STALE_SLOW)) == stash.snooped)
+             && now - start_edge < 400)
+        tick(1);
+      plru_touch(scratch, way);
+
+      // hits on the other ways until the stash's line is the next victim of its set
+      while (plru_victim(scratch) != way) begin
+        w = plru_victim(scratch);
+        t = request(outsider(x_lines[w], 28), REQ_READ_SHARED, x_lines[w], 0);
+        wait_done(t, 2000);
+        plru_touch(scratch, w);
+      end
+
+      // three victim entries of bank 1 held by back-invalidations that wait for the slow cluster
+      for (int i = 0; i < 3; i++) begin
+        held_fresh[i] = make_line(1, 22, home_id, tag);
+        tag++;
+        t = request(outsider(held_fresh[i], 28), REQ_READ_SHARED, held_fresh[i], 0);
+        wait_done(t, 2000);
+      end
+      tick(60);
+
+      // no SNP credit, then three back-invalidations in banks 0, 1 and 2, and the read
+      // that evicts the stash's line, which waits for a victim entry of bank 1
+      outbound_credits_zero(0);
+      for (int j = 0; j < 3; j++) begin
+        if (!next_victim(job_bank[j] * SETS + job_set[j], victims[j]))
+          fail($sformatf("stale-pick case not set up: the model cannot name the victim of bank %0d", job_bank[j]));
+        job_fresh[j] = make_line(job_bank[j], job_set[j], home_id, tag);
+        tag++;
+        void'(issue(28 + j, REQ_READ_SHARED, job_fresh[j], 0, now + 1 + j));
+      end
+      tick(40);
+      fresh = make_line(1, 20, home_id, tag);
+      tag++;
+      void'(request(outsider(fresh, 28), REQ_READ_SHARED, fresh, 0));
+      tick(30);
+
+      // a burst of SNP credits, and the stall after it
+      out_extra[0] = credits;
+      last_index = -1;
+      repeat (credits + 40) begin
+        @(negedge clk);
+        if (mesh_txsnp_flitv)
+          last_index = int'(mesh_txsnp_flit[11:4]);
+      end
+      tick(100);
+      job_entry = victim_entry_of.exists(victims[1]) ? victim_entry_of[victims[1]] : -1;
+      job = (job_entry >= 0) ? by_index[32 + job_entry] : null;
+      if (job != null)
+        if (last_index == 32 + job_entry && victim_finished(job))
+          met++;
+      out_hold[0] = 1'b0;
+      tick(60);
+      release_held(STALE_SLOW);
+      slow_snoop_cluster = -1;
+      wait_quiet(6000);
+      force_answer = -1;
+      note($sformatf("stale-pick credits %0d: last SNP flit of the burst from index %0d, back-invalidation of bank 1 at index %0d, stash's line evicted at index %0d",
+                     credits, last_index, (job_entry >= 0) ? 32 + job_entry : -1,
+                     victim_entry_of.exists(line) ? 32 + victim_entry_of[line] : -1));
+
+      // the evicting read took the stash's way, and each new line is shared as its set's are
+      plru_touch(scratch, way);
+      x_lines[way] = fresh;
+      stale_share(fresh, credits, 1);
+      plru_touch(scratch, way);
+      for (int j = 0; j < 3; j++)
+        stale_share(job_fresh[j], credits + 3 * j, 2);
+      for (int i = 0; i < 3; i++) begin
+        t = request(STALE_SLOW, REQ_READ_SHARED, held_fresh[i], 0);
+        wait_done(t, 2000);
+      end
+      wait_quiet(4000);
+    end
+    if (met == 0)
+      fail("stale-pick case not set up: no burst ended with the last snoop of a back-invalidation that then completed");
+  endtask
+
+  // A write-back whose line is evicted after its MemWrite has left, while its first
+  // MemWrData beat waits for a DAT credit. Reads of other sets of the bank arrive around
+  // the evicting read and the write-back, so that both wait for dispatch and the read may
+  // report the victim before the write-back's own pass. The back-invalidation goes first
+  // and the write-back keeps what it has sent, so memory sees beat 0 once and then beat 1
+  // (Interface, Flit formats and Ordering on one address). The writer answers the snoop
+  // late, and DAT out gets its credits back while the write-back waits behind it.
+  task automatic evict_write_back_beats();
+    line_t line;
+    line_t victim;
+    int bank;
+    int set;
+    int index;
+    int writer;
+    int met;
+    int tag;
+    int other;
+    txn write_back;
+    txn evictor;
+    longint start_edge;
+    longint write_edge;
+    longint snoop_edge;
+    met = 0;
+    bank = 2;
+    tag = 8000;
+    other = 0;
+    data_delay_min = 1;
+    data_delay_max = 1;
+    for (int ahead = 1; ahead <= 6; ahead++) begin
+      // every way of a set held dirty by a cluster of its own
+      set = 99 + ahead;
+      for (int w = 0; w < WAYS; w++) begin
+        line = make_line(bank, set, home_id, tag);
+        tag++;
+        obtain((set + 3 * w) % 24, line, CS_UD);
+        wait_quiet(2000);
+      end
+      index = bank * SETS + set;
+      writer = -1;
+      if (next_victim(index, victim))
+        for (int c = 0; c < CLUSTERS; c++)
+          if (state_of(c, victim) == CS_UD)
+            writer = c;
+      if (writer < 0) begin
+        fail("write-back case not set up: the model cannot name the next victim and its writer");
+        continue;
+      end
+
+      // Two reads of the bank in consecutive cycles, of which the second waits for dispatch
+      // alone, so that the reads of the variant start with the same order of waiting entries.
+      void'(issue(24, REQ_READ_SHARED, make_line(bank, 96, home_id, tag + 14), 0, now + 1));
+      void'(issue(25, REQ_READ_SHARED, make_line(bank, 97, home_id, tag + 15), 0, now + 2));
+      wait_quiet(2000);
+
+      // no DAT credit, then the reads, the evicting read and the write-back in consecutive cycles
+      outbound_credits_zero(2);
+      slow_snoop_cluster = writer;
+      slow_snoop_delay = 40;
+      for (int k = 0; k < 14; k++) begin
+        if (k == ahead)
+          evictor = issue(outsider(victim, 24), REQ_READ_SHARED, make_line(bank, set, home_id, tag), 0, now + 1 + k);
+        else if (k == ahead + 2)
+          write_back = issue(writer, REQ_WRITE_BACK_FULL, victim, 0, now + 1 + k);
+        else
+          void'(issue(24 + k % 8, REQ_READ_SHARED, make_line(bank, 40 + other % 56, home_id, tag + 1 + k), 0, now + 1 + k));
+        other++;
+      end
+      tag += 16;
+      write_edge = -1;
+      snoop_edge = -1;
+      start_edge = now;
+      while (snoop_edge < 0 && !(write_back.done && evictor.done) && now - start_edge < 600) begin
+        tick(1);
+        if (write_edge < 0 && write_back.memwrite_seen)
+          write_edge = now;
+        if (victim_log.exists(victim))
+          snoop_edge = now;
+      end
+      out_hold[2] = 1'b0;
+      slow_snoop_cluster = -1;
+
+      // The model applies a write-back at its MemWriteAck, so it cannot tell when its pass
+      // went ahead of the read's allocation. A variant without a victim leaves the set to
+      // the model as inexact.
+      while (!(write_back.done && evictor.done) && now - start_edge < 600)
+        tick(1);
+      if (snoop_edge < 0)
+        sets[index].loose = 1'b1;
+      wait_quiet(4000);
+      note($sformatf("write-back with %0d reads ahead of the evicting read: MemWrite at edge %0d, back-invalidation's first snoop at edge %0d",
+                     ahead, write_edge, snoop_edge));
+      if (write_edge >= 0 && snoop_edge > write_edge + 4)
+        met++;
+    end
+    partner_defaults();
+    if (met == 0)
+      fail("write-back case not set up: no back-invalidation came after the MemWrite of the write-back of its line");
+  endtask
+
+  // one-cycle drops of mesh_txlinkactiveack at random phases, over random traffic and then
+  // over back-to-back stashes and ReadUniques of dirty lines, which keep DAT out busy
+  task automatic random_link_drops();
+    int drops;
+    int dat_flits;
+    wait_quiet(6000);
+    partner_defaults();
+    drops = ack_drops;
+    dat_flits = out_flits[2];
+    make_pool(48, 12, 6400);
+    traffic_percent = 70;
+    traffic_stash_percent = 30;
+    ack_drop_random = 1'b1;
+    run_traffic(2000);
+    ack_drop_random = 1'b0;
+    wait_quiet(8000);
+
+    snoop_delay_min = 1;
+    snoop_delay_max = 1;
+    answer_delay_min = 1;
+    answer_delay_max = 1;
+    data_delay_min = 1;
+    data_delay_max = 1;
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    force_answer = 1;
+    peak_setup(6500);
+    peak_on = 1'b1;
+    ack_drop_random = 1'b1;
+    tick(1500);
+    ack_drop_random = 1'b0;
+    peak_on = 1'b0;
+    wait_quiet(6000);
+    partner_defaults();
+    note($sformatf("%0d drops of mesh_txlinkactiveack over %0d DAT flits", ack_drops - drops, out_flits[2] - dat_flits));
+    if (ack_drops - drops < 50)
+      fail($sformatf("link drops not set up: %0d drops of mesh_txlinkactiveack", ack_drops - drops));
+  endtask
+
+  function automatic int line_beats_out(txn t);
+    return (t.opcode == REQ_WRITE_UNIQUE_FULL_STASH) ? t.stashdata_beats : t.compdata_beats;
+  endfunction
+
+  // Every request entry but one is held by a stash whose offer waits, so the mesh holds no
+  // REQ credit while the last entry, a ReadUnique of a dirty line or a stash, sends its
+  // line. Its first beat leaves on a single DAT credit, and mesh_txlinkactiveack falls for
+  // 200 cycles at each phase around the credit for its last beat. The entry, its index and
+  // its credit stay in use until that beat has left (Interface, Link layer).
+  task automatic link_drop_last_beat();
+    txn t;
+    txn next;
+    line_t line;
+    int holder;
+    int reader;
+    int tag;
+    longint start_edge;
+    longint drop_end;
+    bit early;
+    string name;
+    wait_quiet(4000);
+    tag = 6800;
+    held_offer_cluster = 30;
+    for (int i = 0; i < tt_depth - 1; i++) begin
+      void'(request(i % 28, REQ_WRITE_UNIQUE_FULL_STASH, make_line(i % 4, 241 + i / 4, home_id, tag), 30));
+      tag++;
+    end
+    wait_quiet_offers(tt_depth - 1);
+
+    for (int phase = 0; phase < 7; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        reader = 2 + phase;
+        tick(20);
+        if (held[0] != 1 || requests_in_node != tt_depth - 1)
+          fail($sformatf("last-beat case not set up: %0d REQ credits held, %0d requests in the node", held[0],
+                         requests_in_node));
+
+        // the line in the line buffer and no DAT credit
+        if (kind == 0) begin
+          line = make_line(phase % 4, 249, home_id, tag);
+          tag++;
+          holder = 10 + phase;
+          obtain(holder, line, CS_UD);
+          tick(20);
+          outbound_credits_zero(2);
+          t = request(reader, REQ_READ_UNIQUE, line, 0);
+          name = "CompData";
+          start_edge = now;
+          while (!(t.snooped != 0 && t.answered == t.snooped) && now - start_edge < 500)
+            tick(1);
+        end else begin
+          outbound_credits_zero(2);
+          force_answer = 1;
+          t = request(reader, REQ_WRITE_UNIQUE_FULL_STASH, make_line(phase % 4, 250, home_id, tag), reader + 12);
+          tag++;
+          name = "StashData";
+          start_edge = now;
+          while (!t.accepted && now - start_edge < 500)
+            tick(1);
+          force_answer = -1;
+        end
+        tick(8);
+        if (line_beats_out(t) != 0 || (kind == 0 && !t.answer_data) || (kind == 1 && !t.accepted))
+          fail($sformatf("last-beat case not set up: %s has sent %0d beats", describe(t), line_beats_out(t)));
+
+        // beat 0 on a single credit
+        out_extra[2] = 1;
+        start_edge = now;
+        while (line_beats_out(t) == 0 && now - start_edge < 100)
+          tick(1);
+        tick(6);
+        if (line_beats_out(t) != 1)
+          fail($sformatf("last-beat case not set up: %s has sent %0d beats on one DAT credit", describe(t),
+                         line_beats_out(t)));
+
+        // a request that waits for a REQ credit, then the last beat's credit and the drop
+        next = request(20 + phase, REQ_WRITE_UNIQUE_FULL_STASH, make_line(phase % 4, 251, home_id, tag), 21 + phase);
+        tag++;
+        early = 1'b0;
+        out_extra[2] = 1;
+        ack_drop_length = 200;
+        ack_drop_at = now + 1 + phase;
+        drop_end = ack_drop_at + 240;
+        while (now < drop_end) begin
+          @(posedge clk);
+          if (!early && credit_now[0] != 0 && line_beats_out(t) < 2) begin
+            early = 1'b1;
+            fail($sformatf("REQ credit at edge %0d while the last %s beat of %s waits in the node (drop %0d cycles after its credit)",
+                           now, name, describe(t), phase));
+          end
+        end
+        out_hold[2] = 1'b0;
+        wait_done(t, 2000);
+        wait_done(next, 2000);
+      end
+    end
+    release_answers();
+    wait_quiet(6000);
   endtask
 
   initial begin
