@@ -1,0 +1,124 @@
+release-1.2: nine RTL defects mended, a third of the bank's M6 tracks, one new layout
+======================================================================================
+
+Release 1.1 was run against the interface specification at the top's ports, and nine
+defects of its RTL followed, five of which lose or corrupt data or hang a line. The
+bank's layout also left 464 of its 1,620 M6 tracks to the top, where the requirements
+ask for a third (540). Release 1.2 mends all ten. The RTL holds release 1.1's stray-DAT
+change directly (eco/release-1.1.patch applied to rtl/ and tb/), and both levels are laid
+out again by the flow from their sources: the bank because its grid and abstract
+change, the top because its RTL and the bank's abstract do. The ECO rules of release
+1.1 (mk/eco.mk) are no longer part of the build and run at commit 8d2a65e.
+
+Defects and mends
+-----------------
+
+Each defect has a case in the top bench, written from the specification apart from the
+mend, that fails on release 1.1 (RTL of commit 4f9b9b1) and passes on release 1.2. Every
+case joins one of the twelve existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+     - case (run)
+   * - 1. stale fan-out pick snoops a waiting back-invalidation's new victim
+     - the pick stage's entry was loaded into the serve stage at the next advance,
+       however late, with the entry's current vector
+     - the serve stage loads the pick masked by the registered snoop-pending flags
+       (``hnsf_fanout``)
+     - ``stash_stale_pick`` (stash)
+   * - 2. MemWrData beat 0 sent twice when a back-invalidation goes ahead between beats
+     - the held second beat was served only while the entry still requested
+     - the held second beat is served on the held pick alone (``hnsf_engine_dat``)
+     - ``evict_write_back_beats`` (evict)
+   * - 3. a CompAck one cycle after another with the same SrcID and TxnID is lost
+     - ``ack_older`` counted the tracker line that the previous CompAck had picked, and
+       ignored an older line waiting in the table
+     - a line or entry being freed drops out of the match, and any other match is older
+       (``hnsf_tt``, ``hnsf_compack``, ``hnsf_tt_req``); the unmatched-response log sees
+       the same masks
+     - ``ordering_ack_same_txnid`` (ordering)
+   * - 4. a StashData TxnID reused towards a target that owes its CompAck
+     - a stash's index is free at its last StashData beat while its CompAck is due
+     - StashData of an index waits while that index still has a stash line in the
+       CompAck tracker (``stash_owed`` in ``hnsf_tt``)
+     - ``stash_ack_reused_index`` (stash)
+   * - 5. a DAT beat leaves after the edge that samples ``mesh_txlinkactiveack`` low
+     - DAT out decided from the registered ack and registered the decision again
+     - DAT out sends on the ack that the next edge samples, takes a beat only while it
+       holds none, and the line buffer reads again a beat that was not taken
+       (``hnsf_mesh_tx_channel``, ``hnsf_mesh_tx_link``, ``hnsf_linebuf``)
+     - ``random_link_drops`` (random)
+   * - 6. entry, index and REQ credit freed while the last DAT beat waits in the node
+     - a completing beat was counted only until it entered the DAT out register
+     - no request entry is done while a beat waits for the outbound link
+       (``dat_waiting``, ``hnsf_engine``, ``hnsf_tt_req``)
+     - ``link_drop_last_beat`` (ordering)
+   * - 7. no REQ credit after a REQ flit beyond the credits
+     - the held-credit counts wrapped from 0 to their maximum
+     - a flit counts against the held credits only while some are held, on REQ, RSP
+       and DAT (``hnsf_mesh_rx_link``)
+     - ``req_beyond_credits`` (reset_core)
+   * - 8. a REQ credit with ``ring_rst_n`` held after a short core reset
+     - a configuration transfer standing when the ring reset fell was still taken by
+       the core after its release
+     - each handshake's receiving side is held in reset while the sending domain is,
+       through a two-flop synchronizer of that domain's reset (``hnsf_ring_cdc``)
+     - ``reset_ring_held_short`` (reset_ring)
+   * - 9. a BIST start or log clear written during a core reset runs afterwards
+     - strobes written during the reset rode on the second transfer after it
+     - the ring side clears the waiting strobes while the core is in reset
+     - ``reset_core_ctrl_write`` (reset_core)
+
+New checks that run in every run of the top bench: the mesh drops and flags a flit in a
+cycle after an edge that sampled ``mesh_txlinkactiveack`` low; every line on DAT out is
+beat 0 then beat 1, never a repeated beat; the REQ credits held by the mesh plus the
+requests in the node never exceed ``TT_DEPTH``, from the first edge; the mesh holds
+``TT_DEPTH`` REQ and 8 RSP and 8 DAT credits once a run is quiet; a StashOffer to a
+cluster that owes a CompAck for the line fails the run, as a snoop already did.
+
+Failing runs on release 1.1
+---------------------------
+
+Release 1.2's bench with release 1.1's RTL (rtl/ of commit 4f9b9b1 in a scratch checkout
+of the merged sources), built and run by sign-off's bench check (``signoff run
+signoff/hnsf_top.toml -j 4 --only lock,design,bench``), seed 1: bench 10 of 16 items
+passed. The runs workload, latency, power, bist, parity and ring pass; the six below fail,
+and between them show all nine defects. The bench stops a run at its sixth error.
+
+.. code-block:: text
+
+   test=stash: BENCH FAIL: 5 errors (defects 4 and 1)
+   ERROR edge 11052: snoop to cluster 9 for line 000044e00ba before its CompAck was sampled
+   ERROR edge 11168: ReadShared of line 000044d00b5 from cluster 11 TxnID 0 snooped cluster 9 at edge 11142, after the CompAck of the later stash at edge 11129: the CompAck of the first StashData at edge 11039 must free its line (Interface, Ordering on one address)
+   ERROR edge 22392: back-invalidation 39 of line 0002af80051 ran beside WriteUniqueFullStash of line 0002af80051 from cluster 31 TxnID 0, which had passed the bank
+   test=evict: BENCH FAIL: 2 errors (defect 2)
+   ERROR edge 58262: MemWrData TxnID 5 to 32: beat 0 again before beat 1 of its line
+   test=ordering: BENCH FAIL: 7 errors (defects 3 and 6)
+   ERROR edge 24455: ReadUnique of line 0000c8b0235 from cluster 24 TxnID 0 never completed: the CompAck at edge 22955, which follows one with the same SrcID and TxnID at edge 22954 for line A in the CompAck tracker, must be kept by the ReadShared that waits for its MemWriteAck (Interface, Flows)
+   ERROR edge 31641: CompAcks with one SrcID and TxnID at spacing 3, for line A in the table with the tracker full and a ReadShared in the table: error log c000 count 1, expected empty
+   ERROR edge 35153: 1 REQ credits held with 16 requests in the node, more than TT_DEPTH 16
+   ERROR edge 35153: REQ credit at edge 35153 while the last CompData beat of ReadUnique of line 0001aa703e6 from cluster 4 TxnID 0 waits in the node (drop 2 cycles after its credit)
+   test=random: BENCH FAIL: 6 errors (defect 5)
+   ERROR edge 6697: DAT flit MemWrData TxnID 7 to 32 beat 0 while mesh_txlinkactiveack was sampled low; the mesh drops it
+   ERROR edge 6701: MemWrData TxnID 7 to 32: beat 1 without a beat 0 ahead of it
+   test=reset_core: BENCH FAIL: 6 errors (defects 9 and 7)
+   ERROR edge 18202: STATUS 0145 after a core reset in which CTRL was written with 0002: a BIST start written while the core was in reset must be neither run nor refused (Interface, Resets)
+   ERROR edge 19202: ERR_FIRST 0000 and ERR_COUNT 0 after a stray CompAck that followed a core reset in which CTRL was written with 0004, expected its kind-4 event alone: the log clear must be dropped (Interface, Resets)
+   ERROR edge 21562: a REQ flit beyond the credits dropped, and every request entry free since: the mesh holds 0 REQ credits with every transaction complete, expected 16, one for each request entry (Interface, Link layer)
+   test=reset_ring: BENCH FAIL: 6 errors (defect 8; the run stops at the sixth of the failing delays)
+   ERROR edge 7682: ring_rst_n asserted 19 edges after rst_n and held: a REQ credit at edge 7653, 5.3 ns after the core's release and 32.9 ns before the ring's (Interface, Resets)
+
+Leaving out one mend at a time in a scratch copy of the RTL, outside the repository,
+only that defect's case failed among the cases for defects 1, 2, 5 and 6 (the ordering
+run's last-beat case also catches defect 5 at one of its seven phases). Each of the two
+sets of mends alone (defects 3, 4 and 7; defects 8 and 9) left exactly the other set's
+cases failing.
+
+On release 1.2 every run passes (sign-off's bench check, 16 of 16 items), and so do the
+transaction table bench and its self-test. ``make function-top`` on the merged sources:
+bench 16 of 16, coverage 99.56% of lines and 99.06% of branches, mutants 30 of 30 and
+20 of 20.
