@@ -111,7 +111,7 @@ module hnsf_engine
   logic [VICTIMS-1:0]            victim_rsp_request;
   logic [VICTIMS-1:0]            victim_lb_request;
   logic                          insert_busy;
-  logic                          dat_waiting;
+  logic                          outbound_waiting;
 
   // unit strobes into the table
   logic [TT_DEPTH-1:0]           dispatched;
@@ -187,8 +187,8 @@ module hnsf_engine
   assign lb_wr_data = dat_in_flit[DAT_DATA_LSB +: 256];
   assign lb_wr_expected = !dat_error;
 
-  // a beat read from the line buffer waits in the node for the outbound link
-  assign dat_waiting = lb_rd_retry || !dat_out_ready;
+  // a completing RSP flit, or any beat read from the line buffer, waits in the node
+  assign outbound_waiting = rsp_comp_held || lb_rd_retry || !dat_out_ready;
 
   hnsf_tt #(.TT_DEPTH(TT_DEPTH)) u_tt (
     .clk                  (clk),
@@ -263,7 +263,7 @@ module hnsf_engine
     .lb_request           (lb_request),
     .lb_opcode            (lb_opcode),
     .victim_lb_request    (victim_lb_request),
-    .dat_waiting          (dat_waiting),
+    .outbound_waiting     (outbound_waiting),
     .engine_idle          (engine_idle),
     .skipped_busy         (skipped_busy)
   );

@@ -93,7 +93,7 @@ module hnsf_tt
   output logic [TT_DEPTH-1:0]           lb_request,
   output logic [TT_DEPTH-1:0][1:0]      lb_opcode,
   output logic [VICTIMS-1:0]            victim_lb_request,
-  input  logic                          dat_waiting,
+  input  logic                          outbound_waiting,
 
   // status
   output logic                          engine_idle,
@@ -756,7 +756,7 @@ module hnsf_tt
       .ack_match         (entry_ack_match[entry]),
       .ack_hold          (entry_ack_hold[entry]),
       .ack_free          (entry_ack_free[entry]),
-      .dat_waiting       (dat_waiting),
+      .outbound_waiting  (outbound_waiting),
       .done_free         (entry_done_free[entry]),
       .done_track        (entry_done_track[entry]),
       .valid             (entry_valid[entry]),

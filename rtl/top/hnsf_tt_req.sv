@@ -97,7 +97,7 @@ module hnsf_tt_req
   output logic        ack_match,
   output logic        ack_hold,
   input  logic        ack_free,
-  input  logic        dat_waiting,
+  input  logic        outbound_waiting,
   output logic        done_free,
   output logic        done_track,
 
@@ -327,11 +327,11 @@ module hnsf_tt_req
   assign ack_match = ack_valid && valid && ack_ready && !acked
                      && ack_expect_src == ack_src && ack_expect_txn == ack_txn;
   assign ack_hold = phase == PH_DONE_TRACK || phase == PH_COMP_ACK;
-  // While a beat read from the line buffer waits for the outbound link, no entry leaves, so
-  // that a last CompData or StashData beat keeps its entry, index and REQ credit in use until
-  // it has left on the port.
-  assign done_free = valid && !dat_waiting && (phase == PH_DONE_FREE || (phase == PH_DONE_TRACK && acked));
-  assign done_track = valid && !dat_waiting && phase == PH_DONE_TRACK && !acked;
+  // While a completing flit waits in the node for an RSP credit or the outbound link, or a
+  // line-buffer beat waits for the link, no entry leaves. A request's entry, index and REQ
+  // credit thus stay in use until its MemRead, Comp or last data beat has left on the port.
+  assign done_free = valid && !outbound_waiting && (phase == PH_DONE_FREE || (phase == PH_DONE_TRACK && acked));
+  assign done_track = valid && !outbound_waiting && phase == PH_DONE_TRACK && !acked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
