@@ -102,13 +102,15 @@ to 47. Beat b of a line is in SRAM b.
        ``lb_rd_ready``
      - engine, engine, engine, engine, linebuf
      - read of one beat, sent on DAT out with this header; ``lb_rd_ready`` is low when a
-       write takes the same SRAM in that cycle, during BIST, or while ``dat_out_room``
-       is low
+       write takes the same SRAM in that cycle, during BIST, while ``dat_out_room`` is
+       low, or while the line buffer owes a beat that it reads again
+   * - ``lb_rd_retry``
+     - linebuf
+     - a beat that the DAT out register did not take is read again before any other
    * - ``dat_out_valid``, ``dat_out_flit[287:0]``, ``dat_out_ready``
      - linebuf, linebuf, mesh_if
      - DAT flit to the mesh interface, in the cycle after its read; ``dat_out_ready``
-       is high whenever a flit is presented, because the read was admitted by
-       ``dat_out_room``
+       is low only while the DAT out register holds a waiting flit
    * - ``dat_out_room``
      - mesh_if
      - a read may start in this cycle: the link is active, the DAT out register holds
@@ -118,9 +120,12 @@ A read that is accepted is sent: the engine counts a beat as sent when ``lb_rd_v
 and ``lb_rd_ready`` are both high. The beat leaves the SRAM output in the next cycle and
 goes straight into the DAT out register of the mesh interface, which is on the port a
 cycle later. Because ``dat_out_room`` keeps a credit for every beat in the read stage,
-the line buffer needs no buffer of its own. A beat that meets an outbound link that the
-partner has just deactivated waits in the DAT out register, and reads stop, until the
-link is active again and a credit arrives.
+the line buffer needs no buffer of its own. The DAT out register sends a beat only when
+the edge that registers it also samples ``mesh_txlinkactiveack`` high, so a beat that
+meets an outbound link that the partner has just deactivated waits there, and reads stop,
+until the link is active again and a credit arrives. The beat read in the cycle before
+the deactivation is then not taken. The line buffer keeps its index and header and reads
+it again from its line once there is room, ahead of the engine's reads.
 
 One March C- engine tests SRAM 0 and then SRAM 1, and checks the read data of either
 SRAM through the same multiplexer that selects the DAT out beat, with a fail flag per
@@ -304,7 +309,8 @@ ahead of the registers that it clocks.
 The job stage takes one bank response per cycle (stage a) and loads the entry's snoop
 vector one cycle later (stage b). The rsp unit picks among the entries' live requests by
 round robin, leaving out its current pick, and serves the pick in the next cycle; the
-line-buffer read unit does the same and reads both beats of a line in turn. It holds
+line-buffer read unit does the same and reads both beats of a line in turn, the second
+on the held pick alone, because an entry can stop requesting between them. It holds
 the reads of an entry while the entry's MemWrite or Comp is still in the RSP output
 register, so that MemWrData and StashData follow them on the port.
 
@@ -313,7 +319,11 @@ done (port a, by round robin, moving to the tracker when a CompAck is still due)
 victim entry that is done (port b), or a CompAck (port c). Each port names the
 successor of the leaving entry in the next cycle. An entry whose MemRead or Comp the rsp
 unit has picked asks port a at once, and the port checks the entry when it carries the
-move out, which takes a cycle off every read's stay in the table.
+move out, which takes a cycle off every read's stay in the table. No request entry is
+done while a MemRead or Comp waits in the RSP output register, or a line-buffer beat
+waits for the outbound link, so that a request keeps its entry, index and REQ credit
+until the flit that completes it has left on the port. With credits in hand this never
+delays an entry.
 
 .. list-table:: Entry of a ReadShared with nothing to snoop, and its credit
    :header-rows: 1
@@ -395,7 +405,8 @@ three stages:
      - round robin over the request entries and over the victim entries, the two
        groups taking turns
    * - serve
-     - the picked entry, a copy of its snoop vector and the copy's lowest target
+     - the picked entry if its flag is still set, a copy of its snoop vector and the
+       copy's lowest target
      - target and transaction index encoded, line address and opcode selected
    * - output
      - the SNP flit
@@ -403,11 +414,13 @@ three stages:
 
 The served entry's vector is written back without the target that was sent. When the
 same entry is picked in the next cycle, its vector in the table is still one target
-behind, so the serve stage takes its own copy instead. A job that ends while it is
-being picked again costs up to two empty cycles, which send nothing. The lowest target
-is found while the copy is loaded, so no path from a flop to the output register runs
-through a 32-bit priority pick, only through one encoder and the opcode and target
-selection.
+behind, so the serve stage takes its own copy instead. A pick can wait out a long stall
+of SNP out, in which its entry may finish that job and take a new one that may not snoop
+yet (a victim behind a transaction on its line), so the serve stage drops a pick whose
+flag has fallen. A job that ends while it is being picked again costs up to two empty
+cycles, which send nothing. The lowest target is found while the copy is loaded, so no
+path from a flop to the output register runs through a 32-bit priority pick, only
+through one encoder and the opcode and target selection.
 
 The job stage looks for the first target only in a filtered snoop set. A broadcast set
 always starts at cluster 0, or at cluster 1 when cluster 0 is the requester of a read,
