@@ -171,7 +171,7 @@ module hnsf_fanout
 
   assign serve = advance && serve_valid && (serve_offer || serve_any);
   assign snoop_vector = serve_vector & ~serve_first;
-  assign again = (pick_live & serve_entry) != '0;
+  assign again = (pick & serve_entry) != '0;
   assign next_vector = again ? snoop_vector : pick_vector;
 
   hnsf_engine_first #(.N(32)) u_serve_first (
