@@ -54,9 +54,11 @@ module hnsf_linebuf (
   // engine's match, while the sram's clock-gate enable, address and data do not.
   assign write_sram[0] = lb_wr_valid && !lb_wr_beat;
   assign write_sram[1] = lb_wr_valid && lb_wr_beat;
-  assign lb_rd_ready = dat_out_room && !bist_busy && !lb_rd_retry && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
+  assign lb_rd_ready = dat_out_room && !bist_busy && !lb_rd_retry
+                       && !(lb_wr_valid && lb_wr_beat == lb_rd_beat);
   assign read_accept = lb_rd_valid && lb_rd_ready;
-  assign retry_accept = lb_rd_retry && !read_pending && dat_out_room && !(lb_wr_valid && lb_wr_beat == read_beat);
+  assign retry_accept = lb_rd_retry && !read_pending && dat_out_room
+                        && !(lb_wr_valid && lb_wr_beat == read_beat);
   assign read_sram[0] = (read_accept && !lb_rd_beat) || (retry_accept && !read_beat);
   assign read_sram[1] = (read_accept && lb_rd_beat) || (retry_accept && read_beat);
 
@@ -73,7 +75,8 @@ module hnsf_linebuf (
     assign bist_here = bist_ce && bist_sram == 1'(b);
     assign ce = write_sram[b] || read_sram[b] || bist_here;
     assign we = (write_sram[b] && lb_wr_expected) || (bist_here && bist_we);
-    assign addr = write_sram[b] ? lb_wr_index : (read_sram[b] ? (lb_rd_retry ? read_index : lb_rd_index) : bist_addr);
+    assign addr = write_sram[b] ? lb_wr_index
+                  : (read_sram[b] ? (lb_rd_retry ? read_index : lb_rd_index) : bist_addr);
 
     hnsf_sram_64x256 u_sram (
       .clk     (clk),

@@ -330,7 +330,8 @@ module hnsf_tt_req
   // While a completing flit waits in the node for an RSP credit or the outbound link, or a
   // line-buffer beat waits for the link, no entry leaves. A request's entry, index and REQ
   // credit thus stay in use until its MemRead, Comp or last data beat has left on the port.
-  assign done_free = valid && !outbound_waiting && (phase == PH_DONE_FREE || (phase == PH_DONE_TRACK && acked));
+  assign done_free = valid && !outbound_waiting
+                     && (phase == PH_DONE_FREE || (phase == PH_DONE_TRACK && acked));
   assign done_track = valid && !outbound_waiting && phase == PH_DONE_TRACK && !acked;
 
   always_ff @(posedge clk) begin
