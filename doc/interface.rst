@@ -922,7 +922,12 @@ Power-manager handshake
    * - ``pm_off_req`` low (supply good) while off
      - bank reset held 16 cycles, clamps opened, clear sweep of every bank, tracking
        mode; once no transaction that skipped its bank pass is in flight (CompAck
-       included), ``pm_off_ack`` falls
+       included), ``pm_off_ack`` falls, at the later of the fifth edge after the edge
+       that samples the last such transaction's CompAck and the fourth edge of tracking
+       mode. When the last such transaction ends without a CompAck (at its Comp, MemWriteAck,
+       write data or second bank pass), ``pm_off_ack`` falls within ``TT_DEPTH`` + 7
+       edges of that event, not counting edges in which a completing flit waits in the
+       node for an outbound credit or for the outbound link
    * - ``pm_flush_done`` seen low after ``pm_off_ack`` has fallen, and then high
      - filtered mode, ``pm_filtered`` rises
    * - ``pm_off_req`` high while on
