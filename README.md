@@ -114,7 +114,16 @@ Changes after the freeze:
 | 82c3d6e | MemRead carries TgtID 0x20 and the requester's node ID in the PA[21:16] position of its address | specification finding: the mesh routes every outgoing RSP flit by TgtID, so a MemRead with the requester in TgtID went to the cluster and never reached memory |
 | b22ac4c | the inbound link gives no REQ credit after a core reset until the core's copy of `NODE_ID` has been loaded from the ring | specification finding: after `rst_n` alone the copy reads 0 for up to about 144 cycles while REQ credits flow, so requests for the node's own lines logged home-node mismatches (reproduced with core resets of 1 to 15 cycles in the core-reset run) |
 | f137a96 | the transaction table inserts a new victim behind the last victim that already waits behind a head past its bank pass, no longer right behind the head | the transaction table bench (`make bench-engine`): a second victim of a line snooped ahead of a first one waiting behind the same head, against Interface, "Ordering on one address" (160 errors in 32 insertions, tests/cases/victim_behind_waiting_victim.rst) |
-| release 1.1 (eco/release-1.1.patch) | the line buffer's SRAM write enables also need the engine's kind-4 match, so that the data of a DAT flit that no transaction expects is dropped | specification finding after release 1.0: a stray DAT flit whose TxnID[5:0] names a waiting line's index overwrote one of its beats, and the line left with the stray data and no error against its own transaction (top bench, ring run: 6 errors on release 1.0, tests/cases/stray_dat_flit.rst) |
+| release 1.1 (eco/release-1.1.patch), in rtl/ from 4f9b9b1 | the line buffer's SRAM write enables also need the engine's kind-4 match, so that the data of a DAT flit that no transaction expects is dropped | specification finding after release 1.0: a stray DAT flit whose TxnID[5:0] names a waiting line's index overwrote one of its beats, and the line left with the stray data and no error against its own transaction (top bench, ring run: 6 errors on release 1.0, tests/cases/stray_dat_flit.rst) |
+| 7cf4843, fe34d06 | the fan-out's serve stage loads its pick only while the entry still has snoops pending | specification finding after release 1.1: a pick left over from a victim entry's previous use, served after a long SNP stall, snooped a new back-invalidation ahead of a stash on its line (stash run, `stash_stale_pick`) |
+| ebcd251 | the line-buffer read unit serves a line's held second beat whatever the entry's request | a write-back put behind a back-invalidation between its beats sent MemWrData beat 0 twice (evict run, `evict_write_back_beats`) |
+| 9cb6290, f293b01 | a CompAck tracker line or table entry being freed drops out of the CompAck match, and any other match is older | a CompAck one cycle after another with the same SrcID and TxnID was taken by nothing, and the line was never freed (ordering run, `ordering_ack_same_txnid`) |
+| f857865 | StashData of an index waits while that index still has a stash line in the CompAck tracker | a StashData TxnID went again to a target that still owed the CompAck of the first, which then freed the newer line (stash run, `stash_ack_reused_index`) |
+| e85c93d | DAT out sends on the acknowledge that the next edge samples, and the line buffer reads again a beat that DAT out did not take | a DAT beat left in the cycle after the edge that sampled `mesh_txlinkactiveack` low (random run, `random_link_drops`) |
+| 9381aae, 497a863 | no request entry leaves while a completing flit waits in the node (a DAT beat for the outbound link, a MemRead or Comp for an RSP credit) | an entry, its index and its REQ credit were freed while its last beat still waited after an acknowledge drop (ordering run, `link_drop_last_beat`) |
+| ba51eda | the inbound credit counts take a flit off only while a credit is held | a REQ flit beyond the credits wrapped the count, and no REQ credit was given again (core reset run, `req_beyond_credits`) |
+| d43eea4 | each ring handshake's receiving side is held in reset while the sending domain is, through a synchronizer of that domain's reset | a core reset released shortly after a ring reset took a stale configuration transfer and gave a REQ credit with `ring_rst_n` held (ring reset run, `reset_ring_held_short`) |
+| e472310 | `CTRL` strobes waiting for the next transfer are cleared while the core is in reset | a BIST start or log clear written during a core reset ran after it (core reset run, `reset_core_ctrl_write`) |
 
 ## Layout of the repository
 
@@ -129,7 +138,7 @@ Changes after the freeze:
 | signoff/ | sign-off configurations, locked limits and the open items |
 | runs/ | run table, run records and layout pictures |
 | tests/cases/ | directed cases and inputs of the project's own checks |
-| eco/ | release 1.1's RTL and bench change, a patch that make applies to a copy of the sources |
+| eco/ | release 1.1's RTL and bench change as a patch, for the ECO rules of mk/eco.mk; both are outside the build and run at commit 8d2a65e |
 
 ## Tools
 
@@ -146,8 +155,7 @@ model` only, rumur (Debian package `rumur`).
 | `make bank`, `make top` | each level through detailed placement and its timing report |
 | `make bank-final`, `make bank-gds` | the bank's clock tree, routing, ECO round, final database and GDS |
 | `make top-final`, `make top-gds` | the same for the top, on the bank's routed hand-off views (`make bank-handoff`) |
-| `make eco-source`, `make eco-final` | release 1.1's patched sources under build/eco/src, and the ECO on release 1.0's final top database to its final stage (build/hnsf_top/eco) |
-| `make -j5 signoff` | every level from a clean checkout, the ECO included, then both levels' full sign-off runs and the project's own checks on the final databases: the netlist checks, the IR maps, flat timing over both levels with the clock's insertion delay and spread, SLVT share and utilization, and the md5 of each stage's result (`make -k signoff` runs every part past a failure). Any -j is safe; ORFS's synthesis always runs as a serial make |
+| `make -j5 signoff` | every level from a clean checkout, then both levels' full sign-off runs and the project's own checks on the final databases: the netlist checks, the IR maps, flat timing over both levels with the clock's insertion delay and spread, SLVT share and utilization, and the md5 of each stage's result (`make -k signoff` runs every part past a failure). Any -j is safe; ORFS's synthesis always runs as a serial make |
 | `make netsim` | the netlist checks of doc/netlist_checks.rst: scan flush, four-state reset, clamp completeness, BIST and power cycle (`make -j4 netsim` runs the four BIST parts of the top side by side) |
 | `make handoff` | every view that chip integration takes, for both levels, under build/release (doc/integration.rst) |
 | `make throughput` | the workload run at `TT_DEPTH` 16 and 32 |
