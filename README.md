@@ -179,16 +179,41 @@ not made.
   Two builds' sign-off figures of release 1.0 differ by up to 5.4 ps of setup, 3.2 ps of
   hold and 13.2 ps of port skew. `make signoff` now writes the md5 of each stage's result
   (build/stage_hashes.txt) for the next comparison.
-- The fix drops stray DAT data with the engine's match in front of the line buffer's two
-  write enables. A view registered a cycle earlier was not built, since it adds
-  registers to the frozen tree and chains. The ECO's new cells are LVT at the next drive
-  up, because their wires get no parasitics before they are routed.
 - A flit is expected on its whole TxnID and opcode: SrcID and the beat number are not
   checked, so a repeated beat of an expected line is written over the first (now stated
   in doc/interface.rst). A stray flit during a line-buffer test, and the one-cycle wait of
   a read of the same SRAM, are specified but not driven by the bench; the three-event
   limit per error source is not stressed by the stray cases, and only victim indices 36
   and 40 are hit while a line waits.
+- Cases of the release 1.2 mends that the bench leaves out: RSP and DAT flits beyond
+  the credits have no directed case (only the end-of-run credit counts see them); the
+  kind-4 error check ignores bank and set except in the REQ-beyond-credits case; a TxnID
+  is reused only in the directed CompAck cases; the ring-held case sweeps whole edges at
+  one phase of the two clocks; the stale-pick and write-back-beat cases reproduce the
+  release 1.1 faults at one point of their scans each (8 SNP credits, 3 reads ahead), and
+  a timing change that moves them fails the case's setup check rather than passing.
+  Sign-off's bench builds `TT_DEPTH` 16 only; the new cases were run at 32 by hand, and
+  `make throughput` builds both depths.
+- The bench stops a run at its sixth error, so on a failing design a later case in the
+  same run can be hidden.
+- A cluster that reuses a read's TxnID before sending its CompAck can leave two CompAck
+  tracker lines with one SrcID and TxnID; the lowest slot then takes the first CompAck.
+  The interface specification has no rule for this. StashData waits on its index, not
+  on its target, so a stash to another target on the same index also waits for the
+  earlier CompAck.
+- Under eviction-heavy traffic that the twelve runs do not make (scratch runs of a
+  deeper table with few lines a set), the top bench's reference model reports errors
+  where the sampled cases, traced by hand, follow the specification: a line evicted
+  after its stash was declined, two back-invalidations of one line on one victim entry,
+  and a write-back's bank pass racing an allocation in its set. The
+  write-back case of the evict run marks such a set as inexact for the model.
+- `pm_off_ack`'s fall is checked by the bench against transactions that have sent a
+  message, so a skipped Evict whose only message is its Comp is not covered there. In
+  broadcast mode `pm_off_ack` falls whatever is in flight; the power-up rule
+  (doc/interface.rst, "Power-manager handshake") is stated for tracking mode.
+- After a core reset the status transfer can be sampled by the ring side for up to two
+  `ring_clk` cycles on a request that the core side has already dropped, so one
+  `STATUS` or error-log read there may mix old and new fields.
 - Sign-off's DRC deck reads 193 of the top's 961 windows and 36 of the bank's 165; the
   other windows were not checked by the deck. The router reports no violation on
   either final database.
