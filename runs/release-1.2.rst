@@ -122,3 +122,51 @@ On release 1.2 every run passes (sign-off's bench check, 16 of 16 items), and so
 transaction table bench and its self-test. ``make function-top`` on the merged sources:
 bench 16 of 16, coverage 99.56% of lines and 99.06% of branches, mutants 30 of 30 and
 20 of 20.
+
+The bank's M6 tracks
+--------------------
+
+The bank's grid reserved every third M6 track and skipped the ones that fell within a
+wire's clearance of an M6 supply strap, so 464 of 1,620 tracks were left to the top,
+76 short of a third. flow/hnsf_bank/pdn.tcl now walks the tracks from the south edge and
+reserves each free track while fewer than one in three have been reserved so far: every
+third track where the straps allow, and the tracks that a strap pair takes are made up
+by the next free tracks above it. The floorplan check (scripts/check_floorplan.tcl,
+`reserved_tracks`) now counts the blocked tracks that are clear of every strap and fails
+below a third of all tracks; it fails on tests/cases/reserved_tracks_short.def (8 of 30).
+
+.. code-block:: text
+
+   pdn.log:          reserved 540 of 1620 M6 tracks
+   check_floorplan:  pass  reserved_tracks  540 of 1620 M6 tracks reserved and free of straps (a third is 540), 0 under a strap, 0 off the tracks
+
+The bank's RTL is unchanged, and its layout was run again from the grid on, at the
+Makefile's 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (bank-11-outline, release-1.0-clean)
+     - release 1.2
+   * - M6 tracks left to the top
+     - 464 of 1,620
+     - 540 of 1,620
+   * - setup, slow corner (final stage)
+     - +19.2 ps
+     - +14.0 ps
+   * - hold, fast corner (final stage)
+     - +10.3 ps
+     - +9.2 ps
+   * - sign-off
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks (lock compared); setup +14.0 ps, hold +9.2 ps
+   * - static IR drop, VDD and VSS
+     - 0.29% and 0.39%
+     - 0.29% and 0.38%
+   * - power, bank bench window
+     - 19.1 mW
+     - 19.12 mW
+   * - cell area
+     - 2,170 um2
+     - 2,172.4 um2
