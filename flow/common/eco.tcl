@@ -282,7 +282,11 @@ dict for {corner sides} [corner_slacks] {
     set settle 1
   }
 }
+# Buffer removal stopped the release 1.2 run's settling round with a
+# segmentation fault (rsz::UnbufferMove), after a first round that had
+# removed no buffer, so the settling round only sizes and inserts.
 if {$settle} {
+  lappend repair_options -skip_buffer_removal
   set violations [eco_round 2]
   finish_round 2 "after the settling round"
 }
