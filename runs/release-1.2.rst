@@ -170,3 +170,48 @@ Makefile's 8 threads:
    * - cell area
      - 2,170 um2
      - 2,172.4 um2
+
+The top
+-------
+
+The top was synthesised from release 1.2's RTL and laid out by the flow from its
+netlist, on the bank's new placed views (floorplan, placement) and routed hand-off views
+(clock tree on), with the Makefile's thread counts (8, and 12 from the clock tree on).
+Its scripts are release 1.1's, but for the abstract's wider M6 openings and one change
+to the ECO stage below.
+
+A run of release 1.1's RTL on the new bank, made while the RTL was being mended and
+stopped at global route, read +20.4 ps at placement and +20.1 ps setup and +2.5 ps fast
+hold after global route's repair, with no overflow: the bank's 76 extra open tracks
+changed nothing that the top needed. A first run of release 1.2's RTL was stopped after
+the tree when the last mend (entries held while a MemRead or Comp waits for an RSP
+credit) was merged; the run below is of the final RTL.
+
+.. list-table:: Stage figures, the flow's own reports (slow corner setup, hold at both corners)
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold, slow
+     - hold, fast
+     - notes
+   * - detailed placement
+     - +21.6 ps
+     -
+     -
+     - ideal clock
+   * - clock tree, after repair
+     - -15.2 ps
+     - +21.7 ps
+     - +11.2 ps
+     - worst path: bank 3's scan_out through its clamp to the port scan_out[12]
+   * - global route, after repair
+     - -17.4 ps
+     - +14.9 ps
+     - +5.4 ps
+     - no overflow; the one path under +20 ps is bank 3's scan_out to the port scan_out[13]
+   * - detailed route, extracted
+     - -54.4 ps
+     - +13.2 ps
+     - +2.2 ps
+     - 0 router violations after 6 iterations

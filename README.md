@@ -9,85 +9,56 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![routed top, release-1.0-clean](runs/hnsf_top_routed.png)
+![routed top, release 1.2](runs/hnsf_top_routed.png)
 
-Release 1.1 is commit cc98a51: release 1.0 with one functional change, made as an ECO on release 1.0's
-routed top: the data of an inbound DAT flit that no transaction expects is dropped, where
-release 1.0 wrote it over the line waiting at that line-buffer index (doc/design_review.rst,
-case 25). Release 1.0's RTL and scripts stay as they are, so `make` still builds its final
-top database, the ECO's start; the RTL and bench change is eco/release-1.1.patch, and the
-ECO stage (mk/eco.mk) synthesises the patched RTL, copies the two changed write-enable
-cones into the start, places and routes them locally and keeps every start cell where it
-is. The bank is unchanged. runs/release-1.1.rst records the ECO, its three runs, the builds it
-rests on and its sign-off, which passes at both levels.
+Release 1.2 is release 1.1 with nine RTL defects mended and the bank leaving a third of
+its M6 tracks to the top's buses (540 of 1,620, where release 1.1 left 464). Five of the
+defects lost or corrupted data or hung a line in a system built as the documents say: a
+stale snoop fan-out pick, a repeated MemWrData beat, a lost CompAck, a reused StashData
+TxnID and a DAT beat sent after the outbound link's acknowledge fell. The other four
+freed a request entry before its last beat had left, stopped REQ credits after a flit
+beyond them, and let the register ring's handshake carry values and commands across a
+reset. Each has a top-bench case that fails on release 1.1 and passes on release 1.2 (the
+RTL freeze table below, runs/release-1.2.rst). Both levels are laid out again by the
+flow from their RTL; the picture above is that run's routed top.
 
-Release 1.0 is commit 204cd0b, and it signs off both levels. A `make signoff` from a
-clean checkout of that commit, built from an empty folder in 178 minutes, gives SIGNOFF
-PASS for `hnsf_bank` and `hnsf_top`; the project's own checks pass on the same databases,
-and the release runs of both levels on that build give SIGNOFF PASS against the commit's
-record (runs/release-1.0-clean.rst). The filter bank is laid out at the specification's
-53% utilization. The top is a 300.8 x 300.2 um die with the banks as a 2x2 group along
-its south edge; the picture above is that build's routed top, and
-runs/hnsf_top_eco_added.png marks the cells that release 1.1's ECO added.
+Release 1.1 is commit cc98a51, an ECO on release 1.0's routed top that drops the data of
+a stray DAT flit (runs/release-1.1.rst). Its change is now in rtl/, and its ECO rules
+(mk/eco.mk with eco/release-1.1.patch, scripts/eco_cones.py, scripts/eco_dump.tcl,
+flow/common/functional_eco.tcl and flow/common/eco_picture.tcl) stay in the tree outside
+the build and CI; they run at commit 8d2a65e. Release 1.0 is commit 204cd0b
+(runs/release-1.0-clean.rst).
 
-## Release 1.1
+## Release 1.2
 
-`make -j5 signoff` on the ECO's build gives SIGNOFF PASS at both levels (runs/release-1.1.rst):
-`hnsf_bank` 28 checks, `hnsf_top` 30 checks with `frozen` and `levels`; the release runs
-against commit cc98a51's record pass too (29 and 31 checks). The project's own
-checks pass on the same databases. Figures of that run:
-
-| target | limit | measured, release 1.1 |
-| --- | --- | --- |
-| core clock, top | 1.111 ns setup, hold at both corners | +8.9 ps setup (slow), +7.7 ps hold (fast); the ECO's write-enable paths were +9.5 ps in the flow's final report |
-| top clock tree, port registers | within 55.6 ps of the mean | 29.6 ps |
-| frozen layout | start cells kept in place, no register added | 12 cells added, 4 removed (listed), 0 resized, 0 moved; pins, pin order, outline and clock tree unchanged; 59 nets routed differently by sign-off's count (23 by the stage's) |
-| function | the patched netlist equals the patched RTL | equiv, rtl and the gate-level benches (with the stray DAT cases) pass |
-| static IR drop, top | 1.8% | VDD 1.10%, VDD_SW 1.65%, VSS 1.71% |
-| top power | | 99.09 mW in the workload window |
-| flat timing | setup and hold, both modes and corners | func +13.9 ps setup, hold +21.9 ps (slow) and +7.7 ps (fast); fast hold at `mesh_rxdat_flit[61]` +21.1 ps, as in sign-off's own session (+21.1 ps) |
-| netlist checks | clamps, scan, reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on the patched top netlist |
-| bank | unchanged | the same final database and views as the start's build (md5 df92352b...), SIGNOFF PASS, setup +19.8 ps, hold +10.2 ps |
-
-The table below gives release 1.0's figures.
+The bank signs off (SIGNOFF PASS, 28 checks; runs/release-1.2.rst). At this commit the
+top's layout run of release 1.2 is in its ECO stage: its routed figures and sign-off are
+not yet recorded, so release 1.2's top is not signed off here.
 
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the last recorded sign-off run of each level: the full runs of release-1.0-clean,
-the clean build of the release commit. Rows that name an earlier run give figures that
-the clean build did not remeasure, or repeated exactly (the bank's stages, the top's
-synthesis and placement).
+of the last recorded sign-off run of each level. Rows marked release-1.2 are of release
+1.2's build (runs/release-1.2.rst); rows that name an earlier run give figures that this
+build did not remeasure.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, bank | 1.111 ns at the slow corner, hold at both | +19.2 ps setup, +10.3 ps hold (fast corner), routed and extracted | bank-11-outline, repeated exactly by release-1.0-clean, SIGNOFF PASS |
-| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +19.9 ps (ideal clock) | top-18, top-21, release-1.0-clean |
-| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -3.6 ps setup, hold +23.4 ps (slow) and +11.7 ps (fast), 1,388 hold buffers | release-1.0-clean |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -22.9 ps setup, hold +17.2 ps (slow) and +3.9 ps (fast), no overflow | release-1.0-clean |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -32.9 ps setup and -12.2 ps hold (fast) before the repair round; +4.8 ps setup and +4.2 ps hold (fast) after its two rounds; sign-off: +4.8 ps setup, +4.5 ps hold (fast corner) | release-1.0-clean, sign-off run |
-| top clock tree, port registers | within 55.6 ps of the registers' mean | 42.7 ps at the slow corner, 0 of 807 port registers over | release-1.0-clean, sign-off run |
-| flat timing over both levels | setup and hold in both modes at both corners | func +4.8 ps setup, hold +25.8 ps (slow) and +10.3 ps (fast); shift hold +25.8 ps (slow) and +8.7 ps (fast) | release-1.0-clean |
-| top routing | no overflow, no router violations | no overflow; no router violation after either repair round | release-1.0-clean |
-| top function | the final netlist equals the RTL | equivalence, RTL comparison and gate-level benches pass | release-1.0-clean, sign-off run |
-| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | release-1.0-clean, sign-off run |
+| core clock, bank | 1.111 ns at the slow corner, hold at both | +14.0 ps setup, +9.2 ps hold (fast corner), routed and extracted | release-1.2, SIGNOFF PASS |
+| M6 tracks left to the top over each bank | a third (540 of 1,620) | 540, each clear of the bank's supply straps | release-1.2, floorplan check |
+| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +21.6 ps (ideal clock) | release-1.2 |
+| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -15.2 ps setup (a bank's scan_out to its port), hold +21.7 ps (slow) and +11.2 ps (fast) | release-1.2 |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | -17.4 ps setup (the same path), hold +14.9 ps (slow) and +5.4 ps (fast), no overflow | release-1.2 |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -54.4 ps setup and +2.2 ps hold (fast) before the repair round; after it not yet measured | release-1.2 |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 edges | 9 (the latency run prints 10, the edge at which the partner samples the flit) | top bench, latency |
-| requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | release-1.0-clean final databases |
-| bank utilization | 53% (52% to 54%) | 53.3% on the final database | bank-11-outline, release-1.0-clean |
+| requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` on release 1.2's RTL |
 | outlines | bank 14,700 to 15,350 um2, top at most 95,000 um2 | bank 14,977 um2, top 90,322 um2 (300.834 x 300.24 um) | bank-11-outline, top-18 |
-| cells, bank | about 24,000 (sign-off ceiling 72,000 at synthesis) | 13,812 at synthesis; 15,374 logic cells placed in the final database (1,881 taps, 1 tie cell and 32,186 fill cells apart) | bank-11-outline, repeated exactly by release-1.0-clean |
-| cells, top's own | about 17,000 (sign-off ceiling 51,000 at synthesis) | 43,932 at synthesis; 51,526 logic cells placed in the final database (4,154 taps, 191 tie cells and 106,217 fill cells apart) | release-1.0-clean |
-| static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.39% | bank-11-outline, repeated exactly by release-1.0-clean |
-| static IR drop, top | 1.8% | VDD 1.12%, VDD_SW 1.65%, VSS 1.71% | release-1.0-clean, sign-off run |
-| top power | | 99.1 mW in the top bench's workload window, the banks at 19.1 mW each | release-1.0-clean, sign-off run |
-| bank power | | 19.1 mW in the bank bench's power window | bank-11-outline, repeated exactly by release-1.0-clean |
-| benches | every run passes | bank 7 of 7, top 16 of 16, transaction table 29 of 29 cases | CI |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 99.55% and 99.05% | CI |
-| mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | CI |
-| netlist checks, bank | scan, reset, BIST with a fault in each way | pass on the final bank netlist | release-1.0-clean |
-| netlist checks, top | clamps, scan through 21 chains, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | pass on the final top netlist with the final bank netlists | release-1.0-clean |
+| static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.38% | release-1.2, sign-off run |
+| bank power | | 19.1 mW in the bank bench's power window | release-1.2, sign-off run |
+| benches | every run passes | bank 7 of 7, top 12 of 12 runs (16 of 16 items), transaction table bench | release-1.2 sources |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 99.56% and 99.06% | release-1.2 sources |
+| mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | release-1.2 sources |
 
 As placed in the final databases, the design is 4 x 15,374 + 51,526 = 113,022 logic
 cells, against about 113,000 planned (at synthesis 4 x 13,812 + 43,932 = 99,180). The
