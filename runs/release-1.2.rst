@@ -215,3 +215,29 @@ credit) was merged; the run below is of the final RTL.
      - +13.2 ps
      - +2.2 ps
      - 0 router violations after 6 iterations
+   * - ECO, first round (sizing, hold buffers)
+     - -96.3 ps
+     - +14.9 ps
+     - +8.6 ps
+     - 764 cells added, moved or resized, 2,697 of 53,243 nets routed again, 0 router
+       violations; the miss is bank 3's scan_out to the port scan_out[13]
+   * - ECO, settling round (sizing)
+     - -45.5 ps
+     -
+     - +12.0 ps (repair target)
+     - 54 cells, 557 nets routed again; the same port path, 1 endpoint
+
+The first attempt of the ECO stage stopped in its settling round with a segmentation
+fault in repair_timing's buffer removal (rsz::UnbufferMove); the settling round now
+repairs without it, and the stage was run again from the routed database, repeating the
+first round exactly (764 cells, 2,697 nets). The settling round's sizing cannot mend a
+long route: the path's wire from a BUFx16f to the next buffer takes about 150 ps. A
+third round with buffering allowed for a setup miss left after the settling round was
+added to flow/common/eco.tcl and has not been run.
+
+Not run on release 1.2's top: the final stage, GDS, the top's sign-off run, the netlist
+checks, flat timing, the IR maps and the SLVT and utilization figures. The top is not
+signed off. The bank's final stage was run twice on one routed database (the second
+time after the ECO stage's change, which the bank's rounds do not reach) and gave the
+same figures to the last digit; the bytes were not compared with the database that
+sign-off read.

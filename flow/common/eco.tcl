@@ -290,6 +290,25 @@ if {$settle} {
   set violations [eco_round 2]
   finish_round 2 "after the settling round"
 }
+
+# A setup miss that sizing alone leaves, such as a long route to a port, gets
+# one more round with buffering allowed (BUFx4 and up, as eco_dont_use leaves
+# them). Release 1.2's top kept a bank's scan_out to its port at -45.5 ps
+# after sizing in the settling round.
+set buffer 0
+dict for {corner sides} [corner_slacks] {
+  if {[dict get $sides setup] < 0.0} {
+    set buffer 1
+  }
+}
+if {$buffer} {
+  set repair_options [lsearch -all -inline -not -exact $repair_options -skip_buffering]
+  if {"-skip_buffer_removal" ni $repair_options} {
+    lappend repair_options -skip_buffer_removal
+  }
+  set violations [eco_round 3]
+  finish_round 3 "after the buffering round"
+}
 if {$violations} {
   utl::error FLW 24 "$level has $violations router violations after the eco"
 }

@@ -31,9 +31,14 @@ the build and CI; they run at commit 8d2a65e. Release 1.0 is commit 204cd0b
 
 ## Release 1.2
 
-The bank signs off (SIGNOFF PASS, 28 checks; runs/release-1.2.rst). At this commit the
-top's layout run of release 1.2 is in its ECO stage: its routed figures and sign-off are
-not yet recorded, so release 1.2's top is not signed off here.
+The bank signs off (SIGNOFF PASS, 28 checks; runs/release-1.2.rst). The top is not
+closed and not signed off. Its routed database read -54.4 ps of setup before the ECO
+stage; the ECO's first round (sizing only) left -96.3 ps and its settling round -45.5 ps,
+all on one path, from bank 3's `scan_out` through its clamp to the port `scan_out[13]`
+(a long route whose wire alone takes about 150 ps); every other path had at least
++20 ps at global route. flow/common/eco.tcl now has a third round with buffering allowed
+for such a miss, which has not been run. No final database, GDS or sign-off run of
+release 1.2's top exists, so the top's rows below stop at the routed stage.
 
 ## Targets and results
 
@@ -49,7 +54,7 @@ build did not remeasure.
 | core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +21.6 ps (ideal clock) | release-1.2 |
 | core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -15.2 ps setup (a bank's scan_out to its port), hold +21.7 ps (slow) and +11.2 ps (fast) | release-1.2 |
 | core clock, top, at global route | 1.111 ns setup, hold at both corners | -17.4 ps setup (the same path), hold +14.9 ps (slow) and +5.4 ps (fast), no overflow | release-1.2 |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -54.4 ps setup and +2.2 ps hold (fast) before the repair round; after it not yet measured | release-1.2 |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -54.4 ps setup and +2.2 ps hold (fast) before the ECO; -96.3 ps after its first round and -45.5 ps after its settling round, on `scan_out[13]` alone: not met | release-1.2 |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 edges | 9 (the latency run prints 10, the edge at which the partner samples the flit) | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` on release 1.2's RTL |
@@ -60,8 +65,9 @@ build did not remeasure.
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.56% and 99.06% | release-1.2 sources |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | release-1.2 sources |
 
-As placed in the final databases, the design is 4 x 15,374 + 51,526 = 113,022 logic
-cells, against about 113,000 planned (at synthesis 4 x 13,812 + 43,932 = 99,180). The
+In release 1.0's final databases, the design is 4 x 15,374 + 51,526 = 113,022 logic
+cells, against about 113,000 planned (at synthesis 4 x 13,812 + 43,932 = 99,180;
+release 1.2's top synthesises to 44,154 cells). The
 top is three times its estimate of 17,000 and each bank 8,600 under its 24,000. A deeper
 transaction table would add about 700 cells an entry to the top alone, and the request
 rate is 1,000 per 1,000 cycles at a `TT_DEPTH` of 16 as at 32, so the depth stays at 16.
@@ -135,12 +141,10 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-signoff/pending is empty: release 1.1's `make -j5 signoff` gives SIGNOFF PASS at both
-levels, and the project's own checks pass on the same databases. That run was made on a
-build folder whose release 1.0 stages a `make -j5 signoff` of commit 0758af3 had built
-from an empty folder; the stages' stamps were unchanged, so none was run again. A
-parallel `make signoff` of release 1.1 from an empty folder, base and ECO in one run, was
-not made.
+Release 1.2's top is not signed off: its ECO stage leaves -45.5 ps of setup on the port
+path `scan_out[13]` (see Release 1.2), and its final stage, GDS, sign-off run and the
+project's own layout checks (netlist checks, flat timing, IR maps, SLVT share) were not
+run on it. The bank of release 1.2 signs off. signoff/pending is empty.
 
 - Builds of the same commit on different machines part: this machine's top matched
   release-1.0-clean through the tree's repair and parted at global route, another
