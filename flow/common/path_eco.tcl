@@ -1,22 +1,16 @@
 source $::env(PROJECT_DIR)/flow/common/corners.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
 
-# Repeater paths drawn by hand, on the database that the ECO stage leaves.
-# A level that gives flow/LEVEL/path_eco.tcl names output ports whose path
-# to or from a block runs where placement's repeaters cannot follow, such as
-# along a block's edge: the buffers between the port's own buffer and the
-# block's pin or clamp are moved to points at each step of the given length
-# along the level's waypoints and given the level's master, and points beyond
-# them get new buffers. Only the nets of the
-# cells moved and of the cells around them are routed again. A level without
-# the file, or with the core clock's setup met, passes the database on.
-
-set settings $project/flow/$level/path_eco.tcl
-if {![file exists $settings]} {
-  puts "path eco: $level draws no paths"
-  file copy -force $build/10_eco.odb $build/11_path_eco.odb
-  exit
-}
+# Slew repair and repeater paths drawn by hand, on the database that the ECO
+# stage leaves. A level that gives flow/LEVEL/path_eco.tcl names output ports
+# whose path to or from a block runs where placement's repeaters cannot
+# follow, such as along a block's edge: the buffers between the port's own
+# buffer and the block's pin or clamp are moved to points at each step of the
+# given length along the level's waypoints and given the level's master, and
+# points beyond them get new buffers. The paths are drawn only while the core
+# clock's setup is missed. Only the nets of the cells moved and of the cells
+# around them are routed again. A level with neither slew nor capacitance
+# violators nor paths to draw passes the database on.
 
 # the ECO stage's last extraction, or the routed one where the stage ran no
 # round and its database is the routed one, byte for byte
@@ -31,15 +25,46 @@ routing_layers
 set block [ord::get_db_block]
 report_corners "after the eco"
 
+# pins over the slew limit, from the violator report of both corners
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  set section ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^max (\S+)} $line -> section]} continue
+    if {$section eq "slew" && [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$section eq "slew" && [string match *VIOLATED* $line]} {
+      utl::error FLW 35 "unparsed slew violator line: $line"
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# path_eco_paths: a list of {port waypoints step_um master}, waypoints a list
+# of {x y} in um from the clamp's end towards the port's
+set settings $project/flow/$level/path_eco.tcl
 set slow_setup [dict get [corner_slacks] slow setup]
-if {$slow_setup >= 0.0} {
+set path_eco_paths {}
+if {![file exists $settings]} {
+  puts "path eco: $level draws no paths"
+} elseif {$slow_setup >= 0.0} {
   puts "path eco: slow setup $slow_setup ps, no paths drawn"
+} else {
+  source $settings
+}
+set violations_before [electrical_violations]
+puts "path eco: $violations_before slew and capacitance violations"
+if {$path_eco_paths eq {} && $violations_before == 0} {
   file copy -force $build/10_eco.odb $build/11_path_eco.odb
   exit
 }
-# path_eco_paths: a list of {port waypoints step_um master}, waypoints a list
-# of {x y} in um from the clamp's end towards the port's
-source $settings
 
 proc is_buffer {inst} {
   set master [$inst getMaster]
@@ -177,6 +202,35 @@ foreach path $path_eco_paths {
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 foreach net $kept {
   $net setDoNotTouch 0
+}
+
+# A net that the repair leaves over the slew limit runs where no buffer can
+# stand, such as across a block. Its driver, where that is a buffer, is given
+# the family's largest drive at its own threshold voltage.
+foreach pin [slew_violators $build/path_eco_slew.rpt] {
+  set slash [string last / $pin]
+  set load [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$load eq "NULL"} {
+    utl::error FLW 36 "no instance for the slew violator $pin"
+  }
+  set driver [only_driver [[$load findITerm [string range $pin [expr {$slash + 1}] end]] getNet]]
+  if {$driver eq ""} {
+    puts "path eco: $pin is not driven by a cell, left"
+    continue
+  }
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  if {![is_buffer $inst] || ![regexp {^BUFx\d+f?_(.*)$} $name -> suffix]} {
+    puts "path eco: $pin is driven by [$inst getName] ($name), not a buffer, left"
+    continue
+  }
+  set largest [[ord::get_db] findMaster BUFx16f_$suffix]
+  if {$largest eq "NULL" || $name eq [$largest getName]} {
+    puts "path eco: $pin is driven by [$inst getName] ($name), no larger buffer, left"
+    continue
+  }
+  $inst swapMaster $largest
+  puts "path eco: $pin, driver [$inst getName] $name resized to [$largest getName]"
 }
 set drawn 0
 foreach path $path_eco_paths {

@@ -1,6 +1,8 @@
 module hnsf_compack
   import hnsf_pkg::*;
-(
+#(
+  parameter int AHEAD_W = 5
+) (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
@@ -11,6 +13,7 @@ module hnsf_compack
   input  logic [4:0]                       move_src,
   input  logic [7:0]                       move_txn,
   input  logic                             move_skipped,
+  input  logic [AHEAD_W-1:0]               move_ahead,
   input  logic                             move_has_succ,
   input  logic [5:0]                       move_succ_n,
   input  logic                             sweep_end,
@@ -34,8 +37,14 @@ module hnsf_compack
   input  logic                             ack_valid,
   input  logic [4:0]                       ack_src,
   input  logic [7:0]                       ack_txn,
+  input  logic                             ack_taken,
   output logic [COMPACK_ENTRIES-1:0]       ack_match,
   input  logic [COMPACK_ENTRIES-1:0]       ack_free,
+
+  // lines that expect the CompAck of the read allocated a cycle earlier
+  input  logic [4:0]                       fresh_src,
+  input  logic [6:0]                       fresh_txn,
+  output logic [COMPACK_ENTRIES-1:0]       fresh_match,
 
   output logic [COMPACK_ENTRIES-1:0]       valid,
   output logic                             skipped_any
@@ -68,12 +77,27 @@ module hnsf_compack
     logic [7:0]  txn;
     logic [5:0]  succ_n;
     logic        ins_hit;
+    logic        ack_id;
+    logic [AHEAD_W-1:0] ahead;
 
     assign take = move && slot_onehot[entry];
     assign req_match[entry] = valid[entry] && key == req_key;
     assign ins_match[entry] = valid[entry] && ins_hit;
-    assign ack_match[entry] = ack_valid && valid[entry] && !ack_free[entry]
-                              && src == ack_src && txn == ack_txn;
+    assign ack_id = src == ack_src && txn == ack_txn;
+    assign ack_match[entry] = ack_valid && valid[entry] && !ack_free[entry] && ahead == '0 && ack_id;
+    assign fresh_match[entry] = valid[entry] && !ack_free[entry]
+                                && src == fresh_src && txn == {1'b0, fresh_txn};
+
+    // older lines and entries that expect the same CompAck, as counted in the table
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead <= '0;
+      end else if (take) begin
+        ahead <= move_ahead;
+      end else if (ack_valid && ack_taken && ack_id && ahead != '0) begin
+        ahead <= ahead - 1'b1;
+      end
+    end
 
     hnsf_clk_gate u_field_gate (
       .clk         (clk),

@@ -102,6 +102,7 @@ module hnsf_tt
 
   localparam int VICTIM_BASE = 32;
   localparam int TRACKER_BASE = 48;
+  localparam int AHEAD_W = $clog2(TT_DEPTH + COMPACK_ENTRIES);
 
   // request entry outputs
   logic [TT_DEPTH-1:0]           entry_req_match;
@@ -119,6 +120,8 @@ module hnsf_tt
   logic [TT_DEPTH-1:0]           entry_skipped;
   logic [TT_DEPTH-1:0]           entry_ack_free;
   logic [TT_DEPTH-1:0]           entry_lb_request;
+  logic [TT_DEPTH-1:0]           entry_fresh_match;
+  logic [TT_DEPTH-1:0][AHEAD_W-1:0] entry_ahead_next;
 
   // victim entry outputs
   logic [VICTIMS-1:0]            victim_free_each;
@@ -138,6 +141,7 @@ module hnsf_tt
   logic [COMPACK_ENTRIES-1:0]      tracker_has_succ;
   logic [COMPACK_ENTRIES-1:0][5:0] tracker_succ;
   logic [COMPACK_ENTRIES-1:0]      tracker_ack_match;
+  logic [COMPACK_ENTRIES-1:0]      tracker_fresh_match;
   logic [COMPACK_ENTRIES-1:0]      tracker_valid;
   logic                            tracker_full;
   logic                            tracker_skipped;
@@ -459,6 +463,7 @@ module hnsf_tt
   logic [6:0]  move_txn;
   logic        move_stash;
   logic        move_skipped;
+  logic [AHEAD_W-1:0] move_ahead;
   logic        move_has_succ;
   logic [5:0]  move_succ;
   logic        pick_had_succ;
@@ -473,6 +478,7 @@ module hnsf_tt
     move_txn = '0;
     move_stash = 1'b0;
     move_skipped = 1'b0;
+    move_ahead = '0;
     pick_had_succ = 1'b0;
     pick_succ = '0;
     for (int entry = 0; entry < TT_DEPTH; entry++) begin
@@ -482,6 +488,7 @@ module hnsf_tt
       move_txn = move_txn | ({7{pick[entry]}} & entry_txn[entry]);
       move_stash = move_stash | (pick[entry] && entry_op[entry] == REQ_WRITE_UNIQUE_FULL_STASH[2:0]);
       move_skipped = move_skipped | (pick[entry] & entry_skipped[entry]);
+      move_ahead = move_ahead | ({AHEAD_W{pick[entry]}} & entry_ahead_next[entry]);
       pick_had_succ = pick_had_succ | (pick[entry] & entry_has_succ[entry]);
       pick_succ = pick_succ | ({6{pick[entry]}} & entry_succ[entry]);
     end
@@ -538,6 +545,7 @@ module hnsf_tt
   logic [TT_DEPTH+COMPACK_ENTRIES-1:0]  ack_first;
   logic                                 ack_any;
   logic                                 ack_older;
+  logic                                 ack_taken;
   logic [TT_DEPTH+COMPACK_ENTRIES-1:0]  ack_pick;
   logic [COMPACK_ENTRIES-1:0]           tracker_ack_free;
   logic                                 ack_has_succ;
@@ -549,16 +557,14 @@ module hnsf_tt
   assign ack_src = rsp_in_flit[RSP_ID_LSB +: 5];
   assign ack_txn = rsp_in_flit[RSP_TXN_LSB +: 8];
 
-  // A line that waits only for its CompAck, in the tracker or held in the table, is older
-  // than an entry that expects the same CompAck before its MemWriteAck, so the line takes
-  // it. This happens when a cluster reuses a read's TxnID before its CompAck. A line or entry
-  // that the previous CompAck picked is freed in this cycle and no longer matches.
+  // Only the oldest of the lines and entries that expect one SrcID and TxnID matches (its
+  // count of older ones is zero), so at most one candidate is found. A line that waits only
+  // for its CompAck, in the tracker or held in the table, is taken here. An entry that
+  // expects its CompAck before its MemWriteAck takes it in the entry when nothing here
+  // matches. A line or entry that the previous CompAck picked is freed in this cycle and no
+  // longer matches.
   assign ack_candidates = {entry_ack_match & entry_ack_hold, tracker_ack_match};
 
-  // Tracker lines come first, then table entries, each from the lowest slot. No two stash
-  // lines in the tracker share a TxnID, since StashData waits while its index still has a
-  // line there (stash_owed). Two read lines can, when a cluster reuses a TxnID, and the
-  // lowest slot then takes the CompAck.
   hnsf_engine_first #(.N(TT_DEPTH + COMPACK_ENTRIES)) u_ack_first (
     .bits  (ack_candidates),
     .first (ack_first),
@@ -567,6 +573,49 @@ module hnsf_tt
   );
 
   assign ack_older = ack_any;
+  assign ack_taken = ack_any || |(entry_ack_match & ~entry_ack_hold);
+
+  // count for a read allocated in the previous cycle
+  // Every older read with its SrcID and TxnID is in the table or the tracker by now, since
+  // the cluster has its data. One that takes a CompAck in this cycle is counted off at once.
+  logic [TT_DEPTH-1:0] fresh_entry;
+  logic                fresh_read;
+  logic [4:0]          fresh_src;
+  logic [6:0]          fresh_txn;
+  logic [5:0]          fresh_entries;
+  logic [4:0]          fresh_lines;
+  logic [6:0]          fresh_older;
+  logic                fresh_taken;
+  logic [AHEAD_W-1:0]  fresh_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_entry <= '0;
+    end else begin
+      fresh_entry <= alloc_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_read <= req_opcode[2:0] == REQ_READ_SHARED[2:0] || req_opcode[2:0] == REQ_READ_UNIQUE[2:0];
+    fresh_src <= req_src;
+    fresh_txn <= req_txn;
+  end
+
+  hnsf_engine_count #(.N(COUNT_WIDTH), .W(6)) u_fresh_entries (
+    .bits  (COUNT_WIDTH'(entry_fresh_match & ~fresh_entry)),
+    .count (fresh_entries)
+  );
+
+  hnsf_engine_count #(.N(COMPACK_ENTRIES), .W(5)) u_fresh_lines (
+    .bits  (tracker_fresh_match),
+    .count (fresh_lines)
+  );
+
+  assign fresh_older = 7'(fresh_entries) + 7'(fresh_lines);
+  assign fresh_taken = ack_taken && ack_src == fresh_src && ack_txn == {1'b0, fresh_txn};
+  assign fresh_ahead = (fresh_read && fresh_older > 7'(fresh_taken))
+                       ? AHEAD_W'(fresh_older - 7'(fresh_taken)) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -714,7 +763,7 @@ module hnsf_tt
 
   // request entries
   for (genvar entry = 0; entry < TT_DEPTH; entry++) begin : g_entry
-    hnsf_tt_req #(.INDEX(entry)) u_entry (
+    hnsf_tt_req #(.INDEX(entry), .AHEAD_W(AHEAD_W)) u_entry (
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (scan_en),
@@ -788,9 +837,16 @@ module hnsf_tt
       .ack_src           (ack_src),
       .ack_txn           (ack_txn),
       .ack_older         (ack_older),
+      .ack_taken         (ack_taken),
       .ack_match         (entry_ack_match[entry]),
       .ack_hold          (entry_ack_hold[entry]),
       .ack_free          (entry_ack_free[entry]),
+      .fresh             (fresh_entry[entry]),
+      .fresh_src         (fresh_src),
+      .fresh_txn         (fresh_txn),
+      .fresh_ahead       (fresh_ahead),
+      .fresh_match       (entry_fresh_match[entry]),
+      .ahead_next        (entry_ahead_next[entry]),
       .outbound_waiting  (outbound_waiting),
       .done_free         (entry_done_free[entry]),
       .done_track        (entry_done_track[entry]),
@@ -937,7 +993,7 @@ module hnsf_tt
   end
 
   // CompAck tracker
-  hnsf_compack u_compack (
+  hnsf_compack #(.AHEAD_W(AHEAD_W)) u_compack (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -946,6 +1002,7 @@ module hnsf_tt
     .move_src      (move_stash ? move_tgt : move_src),
     .move_txn      (move_stash ? (STASH_TXN_FLAG | {2'b00, pick_index}) : {1'b0, move_txn}),
     .move_skipped  (move_skipped),
+    .move_ahead    (move_ahead),
     .sweep_end     (sweep_end),
     .move_has_succ (move_has_succ),
     .move_succ_n   (~move_succ),
@@ -963,8 +1020,12 @@ module hnsf_tt
     .ack_valid     (ack_valid),
     .ack_src       (ack_src),
     .ack_txn       (ack_txn),
+    .ack_taken     (ack_taken),
     .ack_match     (tracker_ack_match),
     .ack_free      (tracker_ack_free),
+    .fresh_src     (fresh_src),
+    .fresh_txn     (fresh_txn),
+    .fresh_match   (tracker_fresh_match),
     .valid         (tracker_valid),
     .skipped_any   (tracker_skipped)
   );

@@ -1,7 +1,8 @@
 module hnsf_tt_req
   import hnsf_pkg::*;
 #(
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int AHEAD_W = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -94,9 +95,18 @@ module hnsf_tt_req
   input  logic [4:0]  ack_src,
   input  logic [7:0]  ack_txn,
   input  logic        ack_older,
+  input  logic        ack_taken,
   output logic        ack_match,
   output logic        ack_hold,
   input  logic        ack_free,
+
+  // reads that expect the same CompAck, counted for the request allocated a cycle earlier
+  input  logic                fresh,
+  input  logic [4:0]          fresh_src,
+  input  logic [6:0]          fresh_txn,
+  input  logic [AHEAD_W-1:0]  fresh_ahead,
+  output logic                fresh_match,
+  output logic [AHEAD_W-1:0]  ahead_next,
   input  logic        outbound_waiting,
   output logic        done_free,
   output logic        done_track,
@@ -138,6 +148,7 @@ module hnsf_tt_req
   logic       share;
   logic [5:0] count;
   logic       acked;
+  logic [AHEAD_W-1:0] ahead;
 
   logic is_read_shared;
   logic is_read;
@@ -322,10 +333,12 @@ module hnsf_tt_req
   assign ack_ready = phase == PH_DONE_TRACK || phase == PH_COMP_ACK
                      || (is_read_shared && snoop_data
                          && (phase == PH_MEM_WRITE || phase == PH_WRITE_DATA || phase == PH_WRITE_ACK));
+  logic       ack_id;
+
   assign ack_expect_src = is_stash ? tgt : src;
   assign ack_expect_txn = is_stash ? (STASH_TXN_FLAG | 8'(INDEX)) : {1'b0, txn};
-  assign ack_match = ack_valid && valid && !ack_free && ack_ready && !acked
-                     && ack_expect_src == ack_src && ack_expect_txn == ack_txn;
+  assign ack_id = ack_expect_src == ack_src && ack_expect_txn == ack_txn;
+  assign ack_match = ack_valid && valid && !ack_free && ack_ready && !acked && ahead == '0 && ack_id;
   assign ack_hold = phase == PH_DONE_TRACK || phase == PH_COMP_ACK;
   // While a completing flit waits in the node for an RSP credit or the outbound link, or a
   // line-buffer beat waits for the link, no entry leaves. A request's entry, index and REQ
@@ -341,6 +354,22 @@ module hnsf_tt_req
       acked <= 1'b0;
     end else if (ack_match && !ack_hold && !ack_older) begin
       acked <= 1'b1;
+    end
+  end
+
+  // older reads with this SrcID and TxnID
+  // A cluster may reuse a read's TxnID once it has the data, before its CompAck. Each read
+  // counts the older lines and entries that still expect that CompAck, and takes one only
+  // at a count of zero. Every CompAck with its ID that another takes counts one down.
+  assign fresh_match = valid && is_read && !acked && !ack_free && src == fresh_src && txn == fresh_txn;
+  assign ahead_next = fresh ? fresh_ahead
+                      : ((ack_valid && ack_taken && ack_id && ahead != '0) ? ahead - 1'b1 : ahead);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || alloc) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead_next;
     end
   end
 
