@@ -559,9 +559,10 @@ Ordering on one address
    * - a victim and a stash that waits for StashAccept or StashDecline
      - the back-invalidation waits behind the stash. After a decline the stash's second
        pass misses and changes nothing
-   * - a CompAck that matches both a line in the CompAck tracker and an entry still in
-       the table (same cluster and TxnID)
-     - the tracker's line, which is the older, takes it
+   * - a CompAck that matches two lines or entries that expect it (same cluster and
+       TxnID), since the cluster reused a read's TxnID before sending its CompAck
+     - the older takes it, whether each waits in the CompAck tracker, is held in the table
+       or waits for its MemWriteAck
    * - a stash on the transaction index of an earlier stash whose CompAck is still due
      - a StashData TxnID is not sent again to a target that still owes its CompAck
    * - two requests on different lines of one bank

@@ -276,16 +276,19 @@ into a hit per entry, and the shared inputs of the entries are inverted once.
      - compares
    * - request
      - op, PA[47:6], requester (5 bits), TxnID (7 bits), stash target (5 bits), phase,
-       snoop vector and response count, successor
-     - REQ line and victim line on PA[47:22] and PA[15:6]; CompAck (SrcID, TxnID)
+       snoop vector and response count, successor, older CompAcks
+     - REQ line and victim line on PA[47:22] and PA[15:6]; CompAck (SrcID, TxnID);
+       the SrcID and TxnID of the previous cycle's allocation
    * - victim
      - PA[47:22] and PA[15:8] (the bank is the entry's own, PA[21:16] is ``NODE_ID``),
        state, snoop vector and response count, successor
      - REQ line and victim line, each with one bank compare shared by the bank's four
        entries
    * - CompAck tracker
-     - PA[47:22] and PA[15:6], expected SrcID (5 bits) and TxnID, successor
-     - REQ line and victim line; CompAck
+     - PA[47:22] and PA[15:6], expected SrcID (5 bits) and TxnID, successor, older
+       CompAcks
+     - REQ line and victim line; CompAck; the SrcID and TxnID of the previous cycle's
+       allocation
 
 The victim line is compared in the cycle in which the victim is filled, and each entry
 registers the result for the insertion in the next cycle. A victim whose line has a head
@@ -320,6 +323,15 @@ line-buffer read unit does the same and reads both beats of a line in turn, the 
 on the held pick alone, because an entry can stop requesting between them. It holds
 the reads of an entry while the entry's MemWrite or Comp is still in the RSP output
 register, so that MemWrData and StashData follow them on the port.
+
+A cluster can reuse a read's TxnID once it has the data, before its CompAck, so several
+lines and entries can expect one CompAck, and the oldest takes it. In the cycle after a
+read is allocated, the table counts the request entries and tracker lines that still
+expect a CompAck with its SrcID and TxnID, less one that takes such a CompAck in that
+cycle, and the read keeps the count of older CompAcks (5 bits at ``TT_DEPTH`` 16, 6 at
+32). A line or entry matches a CompAck only at a count of zero, and each CompAck with
+its SrcID and TxnID that another takes counts it down by one. The count moves with the
+line into the tracker.
 
 An entry leaves the table through one of three release ports: a request entry that is
 done (port a, by round robin, moving to the tracker when a CompAck is still due), a

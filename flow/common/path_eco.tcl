@@ -49,15 +49,20 @@ proc electrical_violations {} {
 
 # path_eco_paths: a list of {port waypoints step_um master}, waypoints a list
 # of {x y} in um from the clamp's end towards the port's
+# path_eco_channels: x in um of the channels that a link may run up or down,
+# with path_eco_link_step (um) and path_eco_link_buffer
 set settings $project/flow/$level/path_eco.tcl
 set slow_setup [dict get [corner_slacks] slow setup]
 set path_eco_paths {}
+set path_eco_channels {}
 if {![file exists $settings]} {
   puts "path eco: $level draws no paths"
-} elseif {$slow_setup >= 0.0} {
-  puts "path eco: slow setup $slow_setup ps, no paths drawn"
 } else {
   source $settings
+  if {$slow_setup >= 0.0} {
+    puts "path eco: slow setup $slow_setup ps, no paths drawn"
+    set path_eco_paths {}
+  }
 }
 set violations_before [electrical_violations]
 puts "path eco: $violations_before slew and capacitance violations"
@@ -204,18 +209,51 @@ foreach net $kept {
   $net setDoNotTouch 0
 }
 
-# A net that the repair leaves over the slew limit runs where no buffer can
-# stand, such as across a block. Its driver, where that is a buffer, is given
-# the family's largest drive at its own threshold voltage.
-foreach pin [slew_violators $build/path_eco_slew.rpt] {
-  set slash [string last / $pin]
-  set load [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$load eq "NULL"} {
-    utl::error FLW 36 "no instance for the slew violator $pin"
+# buffers at points from the driving end towards a load pin, added from the
+# far end, each ahead of the cell after it
+proc add_buffers {load points master prefix} {
+  foreach point [lreverse $points] {
+    insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell $master -location $point \
+      -buffer_name $prefix -net_name ${prefix}_net
+    set new [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+    set load [get_pins [get_full_name $new]/A]
+    puts [format "path eco %s: %s added at (%.1f, %.1f)" $prefix [get_full_name $new] {*}$point]
   }
-  set driver [only_driver [[$load findITerm [string range $pin [expr {$slash + 1}] end]] getNet]]
+  return [llength $points]
+}
+
+# A net that the repair leaves over the slew limit runs where no buffer can
+# stand, such as across a block. A link from one driver to one load that
+# spans more than a step north to south is drawn through the nearest of the
+# level's channels, with a buffer at each step. Any other gets the largest
+# buffer of its driver's family, at the driver's threshold voltage.
+set linked 0
+foreach pin [slew_violators $build/path_eco_slew.rpt] {
+  set load_pin [get_pins -quiet $pin]
+  if {[llength $load_pin] != 1} {
+    utl::error FLW 36 "no cell pin for the slew violator $pin"
+  }
+  set load_iterm [sta::sta_to_db_pin $load_pin]
+  set net [$load_iterm getNet]
+  if {[lsearch -exact $kept $net] >= 0} continue
+  set driver [only_driver $net]
   if {$driver eq ""} {
     puts "path eco: $pin is not driven by a cell, left"
+    continue
+  }
+  lassign [pin_point $driver] x0 y0
+  lassign [pin_point $load_iterm] x1 y1
+  if {$path_eco_channels ne {} && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0
+      && abs($y1 - $y0) > $path_eco_link_step} {
+    set channel [lindex $path_eco_channels 0]
+    foreach x $path_eco_channels {
+      if {abs($x - ($x0 + $x1) / 2) < abs($channel - ($x0 + $x1) / 2)} {
+        set channel $x
+      }
+    }
+    set points [steps_along [list [list $x0 $y0] [list $channel $y0] [list $channel $y1] [list $x1 $y1]] $path_eco_link_step]
+    puts [format "path eco: %s, from (%.1f, %.1f) to (%.1f, %.1f), drawn through x = %.1f" $pin $x0 $y0 $x1 $y1 $channel]
+    incr linked [add_buffers $load_pin $points $path_eco_link_buffer path_eco_link]
     continue
   }
   set inst [$driver getInst]
@@ -251,19 +289,13 @@ foreach path $path_eco_paths {
     puts [format "path eco %s: %s moved to (%.1f, %.1f)" $port [$inst getName] $x $y]
     incr drawn
   }
-  # further points, from the path's far end, each ahead of the cell after it
   set load [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-  foreach point [lreverse [lrange $points [llength $chain] end]] {
-    insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell $master -location $point \
-      -buffer_name path_eco -net_name path_eco_net
-    set new [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-    set load [get_pins [get_full_name [get_cells -of_objects $new]]/A]
-    puts [format "path eco %s: %s added at (%.1f, %.1f)" $port [get_full_name [get_cells -of_objects $new]] {*}$point]
-    incr drawn
-  }
+  incr drawn [add_buffers $load [lrange $points [llength $chain] end] $master path_eco]
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_path_eco.rpt
+estimate_parasitics -global_routing
+puts "path eco: [sta::max_slew_violation_count] slew violations on the global route's estimate"
 
 # the chain's nets and those of every cell added, moved or resized, with
 # their neighbours in the row
@@ -276,7 +308,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [neighbour_nets $block $changed [um 0.3] 0]
-puts "path eco: $drawn buffers drawn, [llength $changed] cells added or moved, [llength $touched] nets routed again"
+puts "path eco: $drawn buffers drawn, $linked on links, [llength $changed] cells added or moved, [llength $touched] nets routed again"
 set violations [route_again $block $touched]
 if {$violations} {
   set violations [clean_up_violations $block]

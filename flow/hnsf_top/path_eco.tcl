@@ -19,3 +19,12 @@ set path_eco_paths {
   {scan_out[13] {{150.4 109.6} {150.4 223.6} {1.0 223.6}} 45.0 BUFx12f_ASAP7_75t_L}
   {scan_in[13] {{150.4 223.6} {150.4 112.6} {215.5 112.6}} 45.0 BUFx12f_ASAP7_75t_L}
 }
+
+# Links that repair leaves over the slew limit between the channel above the
+# lower banks and the north strip run over an upper bank, where no buffer can
+# stand (a scan link across bank 1: 406 ps against 320 at sign-off, 347 ps
+# with a BUFx16f driving it). They are drawn up or down the channel between
+# banks 0 and 1.
+set path_eco_channels {150.4}
+set path_eco_link_step 45.0
+set path_eco_link_buffer BUFx12f_ASAP7_75t_L
