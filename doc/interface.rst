@@ -1103,7 +1103,8 @@ Resets
        and are copied to the core again within 16 ``ring_clk`` cycles, and no REQ
        credit is given before that copy has arrived. The error log
        and BIST results are cleared. A BIST start or log clear written while the core
-       was in reset is dropped, neither run nor refused.
+       was in reset, or in the two ``ring_clk`` cycles after ``rst_n`` is released, is
+       dropped, neither run nor refused.
    * - ``ring_rst_n`` alone
      - ring registers return to their reset values, ``ring_out_valid`` is low and input
        words are dropped while asserted, and the first word after it is a header. Words

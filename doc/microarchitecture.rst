@@ -249,10 +249,11 @@ Errors and ring
 
 Each domain's reset is also synchronized into the other clock. The receiving side of each
 handshake is held in reset while the sending domain is, so that it never takes a request
-that the sender's synchronous reset has yet to remove. While the core is in reset, the
-ring side clears the ``CTRL`` strobes that wait for the next transfer, and the first
-transfer after a core reset updates only the copies of ``NODE_ID`` and the broadcast
-request, so that a BIST start or log clear written during the reset is dropped.
+that the sender's synchronous reset has yet to remove. While the ring side sees the core
+in reset through its synchronizer of ``rst_n``, it clears the ``CTRL`` strobes that wait
+for the next transfer. The first transfer after a core reset updates only the copies of
+``NODE_ID`` and the broadcast request. Which BIST starts and log clears are dropped
+as a result is given in :doc:`interface`, "Resets".
 
 A response flit that matches no entry, no victim and no CompAck is logged as a protocol
 error one cycle after it is presented: its match against every entry and the tracker
