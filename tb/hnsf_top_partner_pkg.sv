@@ -262,14 +262,21 @@ package hnsf_top_partner_pkg;
 
     // a request from a cluster whose state the caller has checked
     static function txn issue(int cluster, logic [3:0] opcode, line_t line, int target, longint t_ready);
-      txn t;
-      flit_in f;
-      int txnid;
       if (!can_issue(cluster, line)) begin
         fail($sformatf("bench issued a request for busy cluster %0d line %h", cluster, line));
         return null;
       end
-      txnid = free_txnid(cluster);
+      return issue_txnid(cluster, opcode, line, target, free_txnid(cluster), t_ready);
+    endfunction
+
+    // a request with a TxnID that the caller chose
+    static function txn issue_txnid(int cluster, logic [3:0] opcode, line_t line, int target, int txnid, longint t_ready);
+      txn t;
+      flit_in f;
+      if (is_busy(cluster, line) || txnid < 0 || txnid > 127 || txnid_used[cluster][txnid]) begin
+        fail($sformatf("bench issued TxnID %0d of cluster %0d for line %h, which it may not", txnid, cluster, line));
+        return null;
+      end
       txnid_used[cluster][txnid] = 1'b1;
       t = new_request(cluster, txnid, opcode, line, target);
       case (opcode)
@@ -302,11 +309,12 @@ package hnsf_top_partner_pkg;
 
     // A request with the TxnID of an earlier one whose data the cluster has received but
     // whose CompAck it still holds. The earlier transaction keeps its own flits, so that
-    // each CompAck names the transaction that it belongs to.
+    // each CompAck names the transaction that it belongs to. A ReadShared served from a
+    // snoop may be reused once its CompData is in, before its MemWriteAck.
     static function txn issue_reusing(int cluster, logic [3:0] opcode, line_t line, txn earlier, longint t_ready);
       txn t;
       flit_in f;
-      if (is_busy(cluster, line) || earlier.source != cluster || !earlier.done || earlier.ack_seen) begin
+      if (is_busy(cluster, line) || earlier.source != cluster || !(earlier.done || earlier.compdata_beats == 2) || earlier.ack_seen) begin
         fail($sformatf("bench reused TxnID %0d of cluster %0d for line %h, which it may not", earlier.txnid, cluster, line));
         return null;
       end
@@ -1013,6 +1021,10 @@ package hnsf_top_partner_pkg;
 
   function automatic void release_request(txn t);
     partner_model::release_request(t);
+  endfunction
+
+  function automatic txn issue_txnid(int cluster, logic [3:0] opcode, line_t line, int target, int txnid, longint t_ready);
+    return partner_model::issue_txnid(cluster, opcode, line, target, txnid, t_ready);
   endfunction
 
   function automatic txn issue_reusing(int cluster, logic [3:0] opcode, line_t line, txn earlier, longint t_ready);

@@ -3670,6 +3670,7 @@ module hnsf_top_tb;
     ordering_slow_credits();
     ordering_ack_same_txnid();
     link_drop_last_beat();
+    ordering_ack_age();
   endtask
 
   task automatic do_bist_and_wait(input string what);
@@ -4856,6 +4857,344 @@ module hnsf_top_tb;
         check_error_log(0, 0, 0, 0, $sformatf("CompAcks with one SrcID and TxnID at spacing %0d, for line A %s and a ReadShared in the table",
                                               spacing, where));
       end
+  endtask
+
+  // A CompAck that two lines or entries expect, with one SrcID and TxnID, goes to the older
+  // of them (Interface, Ordering on one address). In each case cluster R reads line A, and
+  // once A's data is in, reuses A's TxnID for a read of line B before it sends A's CompAck.
+  function automatic bit data_received(txn t);
+    return t.ack_seen || queued_ack(t) != null;
+  endfunction
+
+  task automatic wait_data(input txn t, input int limit);
+    longint start_edge;
+    start_edge = now;
+    while (!data_received(t) && now - start_edge <= limit)
+      tick(1);
+  endtask
+
+  task automatic send_held_ack(input txn t, input int limit);
+    flit_in ack;
+    longint start_edge;
+    ack = queued_ack(t);
+    if (ack != null)
+      ack.t_ready = now;
+    start_edge = now;
+    while (!t.ack_seen && now - start_edge <= limit)
+      tick(1);
+  endtask
+
+  // A's CompAck has been sampled, and B's is still held. A ReadUnique of each line follows
+  // from other clusters. A's must complete while B's CompAck is held, within hold + 500
+  // cycles, and B's may snoop only after B's CompAck, which is held for at least 100
+  // cycles after B's ReadUnique and until B's data is in.
+  task automatic ack_age_verdict(input txn first, input txn second, input int hold, input string what);
+    txn first_next;
+    txn second_next;
+    longint start_edge;
+    bit early;
+    first_next = request(outsider(first.line, 20), REQ_READ_UNIQUE, first.line, 0);
+    second_next = request(outsider(second.line, 24), REQ_READ_UNIQUE, second.line, 0);
+    start_edge = now;
+    early = 1'b0;
+    while ((!first_next.done || now - start_edge < 100) && now - start_edge < hold + 500) begin
+      tick(1);
+      if (!early && second_next.t_snoop >= 0 && !second.ack_seen) begin
+        early = 1'b1;
+        fail($sformatf("%s: %s snooped clusters %h at edge %0d while cluster %0d still owed its CompAck for line %h; the CompAck (%0d, %0d) at edge %0d was line %h's, the older (Interface, Ordering on one address)",
+                       what, describe(second_next), second_next.snooped, second_next.t_snoop, second.source, second.line,
+                       first.source, first.txnid, first.t_ack, first.line));
+      end
+    end
+    if (!first_next.done)
+      fail($sformatf("%s: %s not complete %0d cycles after the CompAck (%0d, %0d) at edge %0d, with cluster %0d's CompAck for line %h still held; that CompAck was line %h's, the older, and must free it (Interface, Ordering on one address)",
+                     what, describe(first_next), now - start_edge, first.source, first.txnid, first.t_ack, second.source,
+                     second.line, first.line));
+
+    // B's CompAck once B's data is in
+    wait_data(second, 2000);
+    if (!data_received(second))
+      fail($sformatf("%s: %s has no data 2000 cycles after its completion", what, describe(second)));
+    send_held_ack(second, 200);
+    wait_done(second_next, 3000);
+    wait_done(first_next, 3000);
+    note($sformatf("%s: A acknowledged at edge %0d, its ReadUnique done at %0d; B acknowledged at %0d, its ReadUnique snooped at %0d",
+                   what, first.t_ack, first_next.t_done, second.t_ack, second_next.t_snoop));
+    if (!early && second_next.t_snoop >= 0 && second.ack_seen && second_next.t_snoop <= second.t_ack)
+      fail($sformatf("%s: %s snooped clusters %h at edge %0d, before cluster %0d's CompAck for line %h at edge %0d (Interface, Ordering on one address)",
+                     what, describe(second_next), second_next.snooped, second_next.t_snoop, second.source, second.line,
+                     second.t_ack));
+  endtask
+
+  task automatic ack_age_settle(input int reader, input int other, input string what);
+    slow_ack_cluster = -1;
+    slow_snoop_cluster = -1;
+    held_write_valid = 1'b0;
+    release_held(reader);
+    if (other >= 0)
+      release_held(other);
+    wait_quiet(4000);
+    check_error_log(0, 0, 0, 0, what);
+  endtask
+
+  // Cluster 12 reads line L0 from memory and holds its CompAck, so that L0 is the first
+  // line in the CompAck tracker. Cluster 11 reads A with TxnID 62 and holds its CompAck.
+  // Once cluster 12's CompAck has freed L0, cluster 11 reuses TxnID 62 for B. Both reads
+  // miss, so A and B wait in the tracker, B in the line that L0 left.
+  task automatic ordering_ack_age_tracker();
+    line_t lead_line;
+    line_t first_line;
+    line_t second_line;
+    txn lead;
+    txn first;
+    txn second;
+    string what;
+    what = "CompAck (11, 62) for two tracker lines";
+    lead_line = make_line(0, 170, home_id, 3400);
+    first_line = make_line(1, 171, home_id, 3401);
+    second_line = make_line(2, 172, home_id, 3402);
+    wait_quiet(3000);
+    clear_error_log();
+
+    // L0, then A
+    slow_ack_cluster = 12;
+    slow_ack_delay = 100000;
+    lead = request(12, REQ_READ_SHARED, lead_line, 0);
+    wait_data(lead, 2000);
+    slow_ack_cluster = 11;
+    first = issue_txnid(11, REQ_READ_SHARED, first_line, 0, 62, now);
+    if (first == null) begin
+      ack_age_settle(12, -1, what);
+      return;
+    end
+    wait_data(first, 2000);
+
+    // L0 freed, then B with TxnID 62
+    send_held_ack(lead, 200);
+    second = issue_reusing(11, REQ_READ_SHARED, second_line, first, now);
+    if (second == null) begin
+      ack_age_settle(11, 12, what);
+      return;
+    end
+    wait_txn_done(second, 2000);
+
+    // one CompAck (11, 62), for A
+    send_held_ack(first, 200);
+    if (!lead.ack_seen || !first.ack_seen || second.ack_seen || !second.done || first.t_req <= lead.t_done
+        || second.t_req <= lead.t_ack || first.t_ack <= second.t_done || first.snooped != 0 || second.snooped != 0) begin
+      fail($sformatf("%s not set up: L0 done at edge %0d and acknowledged at %0d, A sampled at %0d and acknowledged at %0d, B sampled at %0d and done at %0d (%0d), B acknowledged %0d, A and B snooped %h %h",
+                     what, lead.t_done, lead.t_ack, first.t_req, first.t_ack, second.t_req, second.t_done, second.done,
+                     second.ack_seen, first.snooped, second.snooped));
+      ack_age_settle(11, 12, what);
+      return;
+    end
+    ack_age_verdict(first, second, 0, what);
+    ack_age_settle(11, 12, what);
+  endtask
+
+  // Cluster 16 reads A, which cluster 17 holds dirty, so that A is served from the snoop,
+  // and memory holds A's MemWriteAck, so that A stays in the table. Once A's CompData is in,
+  // cluster 16 reuses its TxnID for B, which misses and waits in the CompAck tracker. A's
+  // CompAck then comes before its MemWriteAck.
+  task automatic ordering_ack_age_write_ack();
+    line_t first_line;
+    line_t second_line;
+    txn first;
+    txn second;
+    string what;
+    what = "CompAck for a ReadShared that waits for its MemWriteAck and a younger tracker line";
+    first_line = make_line(3, 173, home_id, 3403);
+    second_line = make_line(0, 174, home_id, 3404);
+    obtain(17, first_line, CS_UD);
+    wait_quiet(3000);
+    clear_error_log();
+
+    // A served from the snoop, its MemWriteAck held
+    slow_ack_cluster = 16;
+    slow_ack_delay = 100000;
+    held_write_valid = 1'b1;
+    held_write_line = first_line;
+    held_write_delay = 600;
+    first = request(16, REQ_READ_SHARED, first_line, 0);
+    wait_data(first, 2000);
+
+    // B with the same TxnID, into the tracker
+    second = issue_reusing(16, REQ_READ_SHARED, second_line, first, now);
+    if (second == null) begin
+      ack_age_settle(16, -1, what);
+      return;
+    end
+    wait_txn_done(second, 2000);
+
+    // one CompAck, for A
+    send_held_ack(first, 200);
+    if (!first.answer_data || first.compdata_beats != 2 || first.memwrite_acked || !first.ack_seen || second.ack_seen
+        || !second.done || first.t_ack <= second.t_done || second.snooped != 0) begin
+      fail($sformatf("%s not set up: A served from the snoop %0d with %0d CompData beats, A's MemWriteAck in %0d, A acknowledged at edge %0d, B done at %0d (%0d) and acknowledged %0d, B snooped %h",
+                     what, first.answer_data, first.compdata_beats, first.memwrite_acked, first.t_ack, second.t_done,
+                     second.done, second.ack_seen, second.snooped));
+      ack_age_settle(16, -1, what);
+      return;
+    end
+    ack_age_verdict(first, second, held_write_delay, what);
+    if (!first.memwrite_acked)
+      fail($sformatf("%s not set up: A's MemWriteAck never arrived", what));
+    ack_age_settle(16, -1, what);
+  endtask
+
+  // Sixteen reads of cluster 19 hold their CompAcks in the tracker, so that A and B, read
+  // by cluster 19 with one TxnID, both wait for their CompAcks in the table. A read whose
+  // snoop answer is held takes the lowest free request entry while A arrives and leaves
+  // before B, so that B may take a lower entry than A. A and B are each held clean by
+  // another cluster, so their snoops show their entries.
+  task automatic ordering_ack_age_held_entries();
+    line_t blocker_line;
+    line_t first_line;
+    line_t second_line;
+    txn fillers[$];
+    txn blocker;
+    txn first;
+    txn second;
+    longint start_edge;
+    bit ready;
+    bit held;
+    string what;
+    what = "CompAck for two table entries with the tracker full";
+    blocker_line = make_line(1, 175, home_id, 3405);
+    first_line = make_line(2, 176, home_id, 3406);
+    second_line = make_line(3, 177, home_id, 3407);
+    obtain(25, blocker_line, CS_UC);
+    obtain(26, first_line, CS_UC);
+    obtain(27, second_line, CS_UC);
+    wait_quiet(3000);
+    clear_error_log();
+
+    // the tracker full
+    slow_ack_cluster = 19;
+    slow_ack_delay = 100000;
+    for (int i = 0; i < COMPACK_ENTRIES; i++)
+      fillers.push_back(request(19, REQ_READ_SHARED, make_line(i % 4, 180 + i / 4, home_id, 3420 + i), 0));
+    foreach (fillers[i])
+      wait_txn_done(fillers[i], 2000);
+
+    // the blocker, then A, then B once the blocker has left
+    slow_snoop_cluster = 25;
+    slow_snoop_delay = 120;
+    blocker = request(28, REQ_READ_SHARED, blocker_line, 0);
+    start_edge = now;
+    while (blocker.t_snoop < 0 && now - start_edge < 200)
+      tick(1);
+    first = request(19, REQ_READ_SHARED, first_line, 0);
+    wait_txn_done(first, 2000);
+    wait_data(first, 2000);
+    start_edge = now;
+    while (!blocker.finished && now - start_edge < 1000)
+      tick(1);
+    slow_snoop_cluster = -1;
+    tick(16);
+    second = issue_reusing(19, REQ_READ_SHARED, second_line, first, now);
+    if (second == null) begin
+      ack_age_settle(19, -1, what);
+      return;
+    end
+    wait_txn_done(second, 2000);
+    note($sformatf("%s: blocker in request entry %0d, A in %0d, B in %0d", what, blocker.index, first.index, second.index));
+
+    // one CompAck, for A
+    send_held_ack(first, 200);
+    held = 1'b1;
+    foreach (fillers[i])
+      if (!fillers[i].done || fillers[i].ack_seen || fillers[i].t_done >= first.t_done)
+        held = 1'b0;
+    ready = held && blocker.finished && first.ack_seen && !second.ack_seen && second.done
+            && second.t_req > blocker.t_finish && first.t_ack > second.t_done;
+    if (!ready) begin
+      fail($sformatf("%s not set up: blocker finished %0d at edge %0d, A done at %0d and acknowledged at %0d, B sampled at %0d and done at %0d (%0d), B acknowledged %0d, tracker held full %0d",
+                     what, blocker.finished, blocker.t_finish, first.t_done, first.t_ack, second.t_req, second.t_done,
+                     second.done, second.ack_seen, held));
+      ack_age_settle(19, -1, what);
+      return;
+    end
+    ack_age_verdict(first, second, 0, what);
+    ack_age_settle(19, -1, what);
+  endtask
+
+  // Sixteen reads of cluster 20 hold their CompAcks in the tracker, and A, read by cluster
+  // 20 too, waits for its CompAck in the table. The last and then the first of those reads
+  // send their CompAcks, and cluster 20 reuses A's TxnID for B, which misses and moves into
+  // a freed tracker line. The two lines are freed in that order so that a design that moves
+  // A into a freed line still leaves B the lower one.
+  task automatic ordering_ack_age_freed_line();
+    line_t first_line;
+    line_t second_line;
+    txn fillers[$];
+    txn first;
+    txn second;
+    txn last_filler;
+    bit ready;
+    string what;
+    what = "CompAck for a table entry and a younger tracker line with the tracker full";
+    first_line = make_line(0, 188, home_id, 3460);
+    second_line = make_line(1, 188, home_id, 3461);
+    wait_quiet(3000);
+    clear_error_log();
+
+    // the tracker full, then A held in the table
+    slow_ack_cluster = 20;
+    slow_ack_delay = 100000;
+    for (int i = 0; i < COMPACK_ENTRIES; i++)
+      fillers.push_back(request(20, REQ_READ_SHARED, make_line(i % 4, 184 + i / 4, home_id, 3440 + i), 0));
+    foreach (fillers[i])
+      wait_txn_done(fillers[i], 2000);
+    first = request(20, REQ_READ_SHARED, first_line, 0);
+    wait_txn_done(first, 2000);
+    wait_data(first, 2000);
+
+    // two tracker lines freed, then B
+    last_filler = fillers[COMPACK_ENTRIES - 1];
+    send_held_ack(last_filler, 200);
+    tick(16);
+    send_held_ack(fillers[0], 200);
+    second = issue_reusing(20, REQ_READ_SHARED, second_line, first, now);
+    if (second == null) begin
+      ack_age_settle(20, -1, what);
+      return;
+    end
+    wait_txn_done(second, 2000);
+
+    // one CompAck, for A
+    send_held_ack(first, 200);
+    ready = fillers[0].ack_seen && last_filler.ack_seen && first.t_done < last_filler.t_ack && first.ack_seen
+            && !second.ack_seen && second.done && second.t_req > fillers[0].t_ack && first.t_ack > second.t_done
+            && second.snooped == 0;
+    foreach (fillers[i])
+      if (!fillers[i].done || fillers[i].t_done >= first.t_done || (i > 0 && i < COMPACK_ENTRIES - 1 && fillers[i].ack_seen))
+        ready = 1'b0;
+    if (!ready) begin
+      fail($sformatf("%s not set up: A done at edge %0d and acknowledged at %0d, filler CompAcks at %0d and %0d, B sampled at %0d and done at %0d (%0d), B acknowledged %0d, B snooped %h",
+                     what, first.t_done, first.t_ack, last_filler.t_ack, fillers[0].t_ack, second.t_req, second.t_done,
+                     second.done, second.ack_seen, second.snooped));
+      ack_age_settle(20, -1, what);
+      return;
+    end
+    ack_age_verdict(first, second, 0, what);
+    ack_age_settle(20, -1, what);
+  endtask
+
+  // +ack_age_case=N runs case N alone, so that each can be seen to fail before the
+  // six-error stop
+  task automatic ordering_ack_age();
+    int only;
+    only = 0;
+    void'($value$plusargs("ack_age_case=%d", only));
+    if (only == 0 || only == 1)
+      ordering_ack_age_tracker();
+    if (only == 0 || only == 2)
+      ordering_ack_age_write_ack();
+    if (only == 0 || only == 3)
+      ordering_ack_age_held_entries();
+    if (only == 0 || only == 4)
+      ordering_ack_age_freed_line();
   endtask
 
   // Two stashes to cluster 9 in turn, the second once the first's StashData has left and
