@@ -327,10 +327,11 @@ register, so that MemWrData and StashData follow them on the port.
 
 A cluster can reuse a read's TxnID once it has the data, before its CompAck, so several
 lines and entries can expect one CompAck, and the oldest takes it. In the cycle after a
-read is allocated, the table counts the request entries and tracker lines that still
-expect a CompAck with its SrcID and TxnID, less one that takes such a CompAck in that
-cycle, and the read keeps the count of older CompAcks (5 bits at ``TT_DEPTH`` 16, 6 at
-32). A line or entry matches a CompAck only at a count of zero, and each CompAck with
+read is allocated, the table marks the request entries and tracker lines that still
+expect a CompAck with its SrcID and TxnID. In the next cycle it counts them, less the
+CompAcks with that ID taken in the two cycles, and the read keeps the count of older
+CompAcks (5 bits at ``TT_DEPTH`` 16, 6 at 32). A read cannot expect its own CompAck
+that early. A line or entry matches a CompAck only at a count of zero, and each CompAck with
 its SrcID and TxnID that another takes counts it down by one. The count moves with the
 line into the tracker.
 

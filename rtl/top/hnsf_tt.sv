@@ -575,24 +575,36 @@ module hnsf_tt
   assign ack_older = ack_any;
   assign ack_taken = ack_any || |(entry_ack_match & ~entry_ack_hold);
 
-  // count for a read allocated in the previous cycle
-  // Every older read with its SrcID and TxnID is in the table or the tracker by now, since
-  // the cluster has its data. One that takes a CompAck in this cycle is counted off at once.
-  logic [TT_DEPTH-1:0] fresh_entry;
-  logic                fresh_read;
-  logic [4:0]          fresh_src;
-  logic [6:0]          fresh_txn;
-  logic [5:0]          fresh_entries;
-  logic [4:0]          fresh_lines;
-  logic [6:0]          fresh_older;
-  logic                fresh_taken;
-  logic [AHEAD_W-1:0]  fresh_ahead;
+  // count of older CompAcks for a new read
+  // Every older read with its SrcID and TxnID is in the table or the tracker by the cycle
+  // after the allocation, since the cluster has its data. They are marked in that cycle and
+  // counted in the next, less the CompAcks with the ID that are taken in the two cycles.
+  // The new read cannot expect its own CompAck so soon.
+  logic [TT_DEPTH-1:0]        fresh_entry;
+  logic                       fresh_read;
+  logic [4:0]                 fresh_src;
+  logic [6:0]                 fresh_txn;
+  logic                       fresh_taken;
+  logic [TT_DEPTH-1:0]        count_entry;
+  logic [4:0]                 count_src;
+  logic [6:0]                 count_txn;
+  logic [TT_DEPTH-1:0]        older_entries;
+  logic [COMPACK_ENTRIES-1:0] older_lines;
+  logic                       older_taken;
+  logic                       count_taken;
+  logic [5:0]                 count_entries;
+  logic [4:0]                 count_lines;
+  logic [6:0]                 count_older;
+  logic [6:0]                 count_off;
+  logic [AHEAD_W-1:0]         fresh_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh_entry <= '0;
+      count_entry <= '0;
     end else begin
       fresh_entry <= alloc_now;
+      count_entry <= fresh_read ? fresh_entry : '0;
     end
   end
 
@@ -600,22 +612,29 @@ module hnsf_tt
     fresh_read <= req_opcode[2:0] == REQ_READ_SHARED[2:0] || req_opcode[2:0] == REQ_READ_UNIQUE[2:0];
     fresh_src <= req_src;
     fresh_txn <= req_txn;
+    count_src <= fresh_src;
+    count_txn <= fresh_txn;
+    older_entries <= entry_fresh_match & ~fresh_entry;
+    older_lines <= tracker_fresh_match;
+    older_taken <= fresh_taken;
   end
 
-  hnsf_engine_count #(.N(COUNT_WIDTH), .W(6)) u_fresh_entries (
-    .bits  (COUNT_WIDTH'(entry_fresh_match & ~fresh_entry)),
-    .count (fresh_entries)
-  );
-
-  hnsf_engine_count #(.N(COMPACK_ENTRIES), .W(5)) u_fresh_lines (
-    .bits  (tracker_fresh_match),
-    .count (fresh_lines)
-  );
-
-  assign fresh_older = 7'(fresh_entries) + 7'(fresh_lines);
   assign fresh_taken = ack_taken && ack_src == fresh_src && ack_txn == {1'b0, fresh_txn};
-  assign fresh_ahead = (fresh_read && fresh_older > 7'(fresh_taken))
-                       ? AHEAD_W'(fresh_older - 7'(fresh_taken)) : '0;
+  assign count_taken = ack_taken && ack_src == count_src && ack_txn == {1'b0, count_txn};
+
+  hnsf_engine_count #(.N(COUNT_WIDTH), .W(6)) u_count_entries (
+    .bits  (COUNT_WIDTH'(older_entries)),
+    .count (count_entries)
+  );
+
+  hnsf_engine_count #(.N(COMPACK_ENTRIES), .W(5)) u_count_lines (
+    .bits  (older_lines),
+    .count (count_lines)
+  );
+
+  assign count_older = 7'(count_entries) + 7'(count_lines);
+  assign count_off = 7'(older_taken) + 7'(count_taken);
+  assign fresh_ahead = (count_older > count_off) ? AHEAD_W'(count_older - count_off) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -841,7 +860,7 @@ module hnsf_tt
       .ack_match         (entry_ack_match[entry]),
       .ack_hold          (entry_ack_hold[entry]),
       .ack_free          (entry_ack_free[entry]),
-      .fresh             (fresh_entry[entry]),
+      .fresh             (count_entry[entry]),
       .fresh_src         (fresh_src),
       .fresh_txn         (fresh_txn),
       .fresh_ahead       (fresh_ahead),

@@ -100,7 +100,7 @@ module hnsf_tt_req
   output logic        ack_hold,
   input  logic        ack_free,
 
-  // reads that expect the same CompAck, counted for the request allocated a cycle earlier
+  // older reads that expect the same CompAck, counted two cycles after the allocation
   input  logic                fresh,
   input  logic [4:0]          fresh_src,
   input  logic [6:0]          fresh_txn,
@@ -362,12 +362,13 @@ module hnsf_tt_req
   // counts the older lines and entries that still expect that CompAck, and takes one only
   // at a count of zero. Every CompAck with its ID that another takes counts one down.
   assign fresh_match = valid && is_read && !acked && !ack_free && src == fresh_src && txn == fresh_txn;
-  assign ahead_next = fresh ? fresh_ahead
-                      : ((ack_valid && ack_taken && ack_id && ahead != '0) ? ahead - 1'b1 : ahead);
+  assign ahead_next = (ack_valid && ack_taken && ack_id && ahead != '0) ? ahead - 1'b1 : ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n || alloc) begin
       ahead <= '0;
+    end else if (fresh) begin
+      ahead <= fresh_ahead;
     end else begin
       ahead <= ahead_next;
     end
