@@ -328,12 +328,13 @@ register, so that MemWrData and StashData follow them on the port.
 A cluster can reuse a read's TxnID once it has the data, before its CompAck, so several
 lines and entries can expect one CompAck, and the oldest takes it. In the cycle after a
 read is allocated, the table marks the request entries and tracker lines that still
-expect a CompAck with its SrcID and TxnID. In the next cycle it counts them, less the
-CompAcks with that ID taken in the two cycles, and the read keeps the count of older
+expect a CompAck with its SrcID and TxnID. In the next cycle it counts them, less a
+CompAck with that ID taken in the marking cycle, and the read keeps the count of older
 CompAcks (5 bits at ``TT_DEPTH`` 16, 6 at 32). A read cannot expect its own CompAck
-that early. A line or entry matches a CompAck only at a count of zero, and each CompAck with
-its SrcID and TxnID that another takes counts it down by one. The count moves with the
-line into the tracker.
+that early. Each CompAck with its SrcID and TxnID that another takes counts it down by
+one in the next cycle, which the match of that cycle already sees, and a line or entry
+matches a CompAck only at a count of zero. The count moves with the line into the
+tracker.
 
 An entry leaves the table through one of three release ports: a request entry that is
 done (port a, by round robin, moving to the tracker when a CompAck is still due), a

@@ -37,7 +37,9 @@ module hnsf_compack
   input  logic                             ack_valid,
   input  logic [4:0]                       ack_src,
   input  logic [7:0]                       ack_txn,
-  input  logic                             ack_taken,
+  input  logic                             taken,
+  input  logic [4:0]                       taken_src,
+  input  logic [7:0]                       taken_txn,
   output logic [COMPACK_ENTRIES-1:0]       ack_match,
   input  logic [COMPACK_ENTRIES-1:0]       ack_free,
 
@@ -78,13 +80,17 @@ module hnsf_compack
     logic [5:0]  succ_n;
     logic        ins_hit;
     logic        ack_id;
+    logic        taken_id;
     logic [AHEAD_W-1:0] ahead;
+    logic [AHEAD_W-1:0] ahead_now;
 
     assign take = move && slot_onehot[entry];
     assign req_match[entry] = valid[entry] && key == req_key;
     assign ins_match[entry] = valid[entry] && ins_hit;
     assign ack_id = src == ack_src && txn == ack_txn;
-    assign ack_match[entry] = ack_valid && valid[entry] && !ack_free[entry] && ahead == '0 && ack_id;
+    assign taken_id = taken && src == taken_src && txn == taken_txn;
+    assign ahead_now = (taken_id && ahead != '0) ? ahead - 1'b1 : ahead;
+    assign ack_match[entry] = ack_valid && valid[entry] && !ack_free[entry] && ahead_now == '0 && ack_id;
     assign fresh_match[entry] = valid[entry] && !ack_free[entry]
                                 && src == fresh_src && txn == {1'b0, fresh_txn};
 
@@ -94,8 +100,8 @@ module hnsf_compack
         ahead <= '0;
       end else if (take) begin
         ahead <= move_ahead;
-      end else if (ack_valid && ack_taken && ack_id && ahead != '0) begin
-        ahead <= ahead - 1'b1;
+      end else begin
+        ahead <= ahead_now;
       end
     end
 

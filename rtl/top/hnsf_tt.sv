@@ -546,6 +546,9 @@ module hnsf_tt
   logic                                 ack_any;
   logic                                 ack_older;
   logic                                 ack_taken;
+  logic                                 taken;
+  logic [4:0]                           taken_src;
+  logic [7:0]                           taken_txn;
   logic [TT_DEPTH+COMPACK_ENTRIES-1:0]  ack_pick;
   logic [COMPACK_ENTRIES-1:0]           tracker_ack_free;
   logic                                 ack_has_succ;
@@ -575,23 +578,36 @@ module hnsf_tt
   assign ack_older = ack_any;
   assign ack_taken = ack_any || |(entry_ack_match & ~entry_ack_hold);
 
+  // A CompAck taken in this cycle counts the younger lines and entries with its SrcID and
+  // TxnID down in the next, and each of them already matches as counted down then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= ack_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_src <= ack_src;
+    taken_txn <= ack_txn;
+  end
+
   // count of older CompAcks for a new read
   // Every older read with its SrcID and TxnID is in the table or the tracker by the cycle
   // after the allocation, since the cluster has its data. They are marked in that cycle and
-  // counted in the next, less the CompAcks with the ID that are taken in the two cycles.
-  // The new read cannot expect its own CompAck so soon.
+  // counted in the next, less a CompAck with the ID taken in the marking cycle. One taken
+  // in the counting cycle counts the new read down a cycle later, as every other. The new
+  // read cannot expect its own CompAck so soon.
   logic [TT_DEPTH-1:0]        fresh_entry;
   logic                       fresh_read;
   logic [4:0]                 fresh_src;
   logic [6:0]                 fresh_txn;
   logic                       fresh_taken;
   logic [TT_DEPTH-1:0]        count_entry;
-  logic [4:0]                 count_src;
-  logic [6:0]                 count_txn;
   logic [TT_DEPTH-1:0]        older_entries;
   logic [COMPACK_ENTRIES-1:0] older_lines;
   logic                       older_taken;
-  logic                       count_taken;
   logic [5:0]                 count_entries;
   logic [4:0]                 count_lines;
   logic [6:0]                 count_older;
@@ -612,15 +628,12 @@ module hnsf_tt
     fresh_read <= req_opcode[2:0] == REQ_READ_SHARED[2:0] || req_opcode[2:0] == REQ_READ_UNIQUE[2:0];
     fresh_src <= req_src;
     fresh_txn <= req_txn;
-    count_src <= fresh_src;
-    count_txn <= fresh_txn;
     older_entries <= entry_fresh_match & ~fresh_entry;
     older_lines <= tracker_fresh_match;
     older_taken <= fresh_taken;
   end
 
   assign fresh_taken = ack_taken && ack_src == fresh_src && ack_txn == {1'b0, fresh_txn};
-  assign count_taken = ack_taken && ack_src == count_src && ack_txn == {1'b0, count_txn};
 
   hnsf_engine_count #(.N(COUNT_WIDTH), .W(6)) u_count_entries (
     .bits  (COUNT_WIDTH'(older_entries)),
@@ -633,7 +646,7 @@ module hnsf_tt
   );
 
   assign count_older = 7'(count_entries) + 7'(count_lines);
-  assign count_off = 7'(older_taken) + 7'(count_taken);
+  assign count_off = 7'(older_taken);
   assign fresh_ahead = (count_older > count_off) ? AHEAD_W'(count_older - count_off) : '0;
 
   always_ff @(posedge clk) begin
@@ -856,7 +869,9 @@ module hnsf_tt
       .ack_src           (ack_src),
       .ack_txn           (ack_txn),
       .ack_older         (ack_older),
-      .ack_taken         (ack_taken),
+      .taken             (taken),
+      .taken_src         (taken_src),
+      .taken_txn         (taken_txn),
       .ack_match         (entry_ack_match[entry]),
       .ack_hold          (entry_ack_hold[entry]),
       .ack_free          (entry_ack_free[entry]),
@@ -1039,7 +1054,9 @@ module hnsf_tt
     .ack_valid     (ack_valid),
     .ack_src       (ack_src),
     .ack_txn       (ack_txn),
-    .ack_taken     (ack_taken),
+    .taken         (taken),
+    .taken_src     (taken_src),
+    .taken_txn     (taken_txn),
     .ack_match     (tracker_ack_match),
     .ack_free      (tracker_ack_free),
     .fresh_src     (fresh_src),

@@ -95,7 +95,9 @@ module hnsf_tt_req
   input  logic [4:0]  ack_src,
   input  logic [7:0]  ack_txn,
   input  logic        ack_older,
-  input  logic        ack_taken,
+  input  logic        taken,
+  input  logic [4:0]  taken_src,
+  input  logic [7:0]  taken_txn,
   output logic        ack_match,
   output logic        ack_hold,
   input  logic        ack_free,
@@ -334,11 +336,15 @@ module hnsf_tt_req
                      || (is_read_shared && snoop_data
                          && (phase == PH_MEM_WRITE || phase == PH_WRITE_DATA || phase == PH_WRITE_ACK));
   logic       ack_id;
+  logic       taken_id;
+  logic [AHEAD_W-1:0] ahead_now;
 
   assign ack_expect_src = is_stash ? tgt : src;
   assign ack_expect_txn = is_stash ? (STASH_TXN_FLAG | 8'(INDEX)) : {1'b0, txn};
   assign ack_id = ack_expect_src == ack_src && ack_expect_txn == ack_txn;
-  assign ack_match = ack_valid && valid && !ack_free && ack_ready && !acked && ahead == '0 && ack_id;
+  assign taken_id = taken && ack_expect_src == taken_src && ack_expect_txn == taken_txn;
+  assign ahead_now = (taken_id && ahead != '0) ? ahead - 1'b1 : ahead;
+  assign ack_match = ack_valid && valid && !ack_free && ack_ready && !acked && ahead_now == '0 && ack_id;
   assign ack_hold = phase == PH_DONE_TRACK || phase == PH_COMP_ACK;
   // While a completing flit waits in the node for an RSP credit or the outbound link, or a
   // line-buffer beat waits for the link, no entry leaves. A request's entry, index and REQ
@@ -360,9 +366,10 @@ module hnsf_tt_req
   // older reads with this SrcID and TxnID
   // A cluster may reuse a read's TxnID once it has the data, before its CompAck. Each read
   // counts the older lines and entries that still expect that CompAck, and takes one only
-  // at a count of zero. Every CompAck with its ID that another takes counts one down.
+  // at a count of zero. Every CompAck with its ID that another takes counts one down, in
+  // the next cycle.
   assign fresh_match = valid && is_read && !acked && !ack_free && src == fresh_src && txn == fresh_txn;
-  assign ahead_next = (ack_valid && ack_taken && ack_id && ahead != '0) ? ahead - 1'b1 : ahead;
+  assign ahead_next = ahead_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n || alloc) begin
@@ -370,7 +377,7 @@ module hnsf_tt_req
     end else if (fresh) begin
       ahead <= fresh_ahead;
     end else begin
-      ahead <= ahead_next;
+      ahead <= ahead_now;
     end
   end
 
