@@ -780,7 +780,7 @@ module hnsf_tt
   // every entry and the tracker takes the whole cycle.
   logic rsp_unmatched;
 
-  assign rsp_unmatched = rsp_in_valid && !ack_any && !(|entry_ack_match) && !(|entry_rsp_expected)
+  assign rsp_unmatched = rsp_in_valid && !(|tracker_ack_match) && !(|entry_ack_match) && !(|entry_rsp_expected)
                          && !(|victim_rsp_expected);
 
   always_ff @(posedge clk) begin
