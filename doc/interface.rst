@@ -561,8 +561,8 @@ Ordering on one address
        pass misses and changes nothing
    * - a CompAck that matches two lines or entries that expect it (same cluster and
        TxnID), since the cluster reused a read's TxnID before sending its CompAck
-     - the older takes it, whether each waits in the CompAck tracker, is held in the table
-       or waits for its MemWriteAck
+     - the older (the one whose request was sampled first) takes it, whether each waits
+       in the CompAck tracker, is held in the table or waits for its MemWriteAck
    * - a stash on the transaction index of an earlier stash whose CompAck is still due
      - a StashData TxnID is not sent again to a target that still owes its CompAck
    * - two requests on different lines of one bank

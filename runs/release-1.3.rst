@@ -1,0 +1,61 @@
+release-1.3: the older line takes a shared CompAck, and the top laid out once more
+==================================================================================
+
+A cluster may reuse a read's TxnID once it has the read's data, before it sends that
+read's CompAck. Two lines or entries then expect one CompAck (same SrcID and TxnID). In
+release 1.2 the CompAck went to the CompAck tracker's lowest line, or with no tracker
+line to the lowest table entry held for its CompAck, and an entry that expects its
+CompAck before its MemWriteAck took one only when neither matched. Slot order is not age
+order: a CompAck for the older read freed the younger read's line, and a later request
+snooped the cluster while its CompAck for that line was still due, so the snoop could
+overtake the line's data on the mesh.
+
+Release 1.3 keeps the interface and mends the table. Each read counts the lines and
+entries that still expect a CompAck with its SrcID and TxnID: they are marked in the
+cycle after the read's allocation and counted in the next, less a CompAck with that ID
+taken in the marking cycle. A line or entry matches a CompAck only at a count of zero,
+and each CompAck with its ID that another takes counts it down one cycle later, in time
+for the match of that cycle. The count moves with the line into the tracker. Interface,
+"Ordering on one address" now states the rule for any two lines or entries: the older
+takes it.
+
+Failing run on release 1.2
+--------------------------
+
+Four cases at the end of the ordering run (tests/cases/compack_older_line.rst), built
+with the sign-off bench's flags on release 1.2's RTL (commit 26cf8ee). ``+ack_age_case=N``
+runs case N alone, since the run stops at its sixth error. At ``TT_DEPTH`` 16, seed 1:
+
+.. code-block:: text
+
+   case 1, two tracker lines: BENCH FAIL, 4 errors
+   ERROR edge 31874: CompAck (11, 62) for two tracker lines: ReadUnique of line 0000d4a02b2 from cluster 24 TxnID 0 snooped clusters 00000800 at edge 31874 while cluster 11 still owed its CompAck for line 0000d4a02b2; the CompAck (11, 62) at edge 31862 was line 0000d4902ad's, the older (Interface, Ordering on one address)
+   ERROR edge 32362: CompAck (11, 62) for two tracker lines: ReadUnique of line 0000d4902ad from cluster 20 TxnID 0 not complete 500 cycles after the CompAck (11, 62) at edge 31862, with cluster 11's CompAck for line 0000d4a02b2 still held; that CompAck was line 0000d4902ad's, the older, and must free it (Interface, Ordering on one address)
+   case 2, an entry waiting for its MemWriteAck and a younger tracker line: BENCH FAIL, 4 errors
+   ERROR edge 31896: CompAck for a ReadShared that waits for its MemWriteAck and a younger tracker line: ReadUnique of line 0000d4c02b8 from cluster 24 TxnID 0 snooped clusters 00010000 at edge 31896 while cluster 16 still owed its CompAck for line 0000d4c02b8; the CompAck (16, 0) at edge 31884 was line 0000d4b02b7's, the older (Interface, Ordering on one address)
+   case 3, two table entries with the tracker full: BENCH FAIL, 4 errors
+   ERROR edge 32173: CompAck for two table entries with the tracker full: ReadUnique of line 0000d4f02c7 from cluster 24 TxnID 0 snooped clusters 00080000 at edge 32173 while cluster 19 still owed its CompAck for line 0000d4f02c7; the CompAck (19, 16) at edge 32161 was line 0000d4e02c2's, the older (Interface, Ordering on one address)
+   ERROR edge 32203: cluster 24 granted a unique copy of line 0000d4f02c7 while cluster 19 holds it in state 1 (memory CompData)
+   case 4, a table entry and a younger tracker line with the tracker full: BENCH FAIL, 4 errors
+   ERROR edge 31905: CompAck for a table entry and a younger tracker line with the tracker full: ReadUnique of line 0000d8502f1 from cluster 24 TxnID 0 snooped clusters 00100000 at edge 31905 while cluster 20 still owed its CompAck for line 0000d8502f1; the CompAck (20, 16) at edge 31893 was line 0000d8402f0's, the older (Interface, Ordering on one address)
+
+The same four fail at ``TT_DEPTH`` 32, at other edges, and every whole run of seeds 1 to
+24 fails. With the four cases left out (``+ack_age_case=99``) the run passes on release
+1.2, so the cases before them are unchanged.
+
+Release 1.3's RTL
+-----------------
+
+A first form counted the older lines and entries in the cycle after the allocation and
+counted down in the cycle of each CompAck. Its layout run was stopped at global route
+with -378.3 ps of setup, on the count's path from the compare through the population
+count and on through the move into the tracker. A second form registered the marks and
+counted a cycle later: -179.0 ps after the tree's repair, now on the count-down, from
+the RSP input through every entry's match and the take into each count. The committed
+form also registers the take, with its SrcID and TxnID, and counts down a cycle later.
+
+On release 1.3's RTL, ``make function-top`` (sign-off's lock, design, bench, coverage
+and mutants): bench 16 of 16 items, coverage and mutants pass. The ordering run passes
+at ``TT_DEPTH`` 16 (seeds 1 to 6) and 32 (seeds 1 to 3), and the transaction table bench
+and its self-test pass. One mutant survived: ``fresh_entry[8]`` stuck at 1 in the mask
+of the marks, so that a read waiting in request entry 8 is never counted as older.

@@ -11,6 +11,16 @@ ring.
 
 ![routed top, release 1.2](runs/hnsf_top_routed.png)
 
+Release 1.3 is release 1.2 with one more RTL defect mended. A cluster may reuse a read's
+TxnID once it has the read's data, before it sends the read's CompAck, and a CompAck
+that two lines or entries then expected went to the lowest CompAck tracker line, or the
+lowest table entry, not to the older read. The younger read's line was freed, and a
+later snoop could reach the cluster ahead of that read's data. Each read now counts the
+older lines and entries that expect a CompAck with its SrcID and TxnID, and takes one
+only at a count of zero (Microarchitecture, "Transaction table"). Four cases of the top
+bench's ordering run fail on release 1.2 and pass on release 1.3 (runs/release-1.3.rst).
+Release 1.3's top is laid out again from its RTL (Release 1.3 below).
+
 Release 1.2 is release 1.1 with nine RTL defects mended and the bank leaving a third of
 its M6 tracks to the top's buses (540 of 1,620, where release 1.1 left 464). Five of the
 defects lost or corrupted data or hung a line in a system built as the documents say: a
@@ -124,6 +134,7 @@ Changes after the freeze:
 | ba51eda | the inbound credit counts take a flit off only while a credit is held | a REQ flit beyond the credits wrapped the count, and no REQ credit was given again (core reset run, `req_beyond_credits`) |
 | d43eea4 | each ring handshake's receiving side is held in reset while the sending domain is, through a synchronizer of that domain's reset | a core reset released shortly after a ring reset took a stale configuration transfer and gave a REQ credit with `ring_rst_n` held (ring reset run, `reset_ring_held_short`) |
 | e472310 | `CTRL` strobes waiting for the next transfer are cleared while the core is in reset | a BIST start or log clear written during a core reset ran after it (core reset run, `reset_core_ctrl_write`) |
+| 6d876ca, 21697b2, 29e6ebb | a CompAck that several lines or entries expect (same SrcID and TxnID) goes to the oldest: each read keeps a count of the older lines and entries that expect it, marked in the cycle after its allocation and counted in the next, and counted down in the cycle after each such CompAck | a CompAck for an older read freed a younger read's tracker line after the cluster reused the TxnID, and a snoop of that line reached the cluster ahead of its data (ordering run, `ordering_ack_age_tracker`, `ordering_ack_age_write_ack`, `ordering_ack_age_held_entries`, `ordering_ack_age_freed_line`) |
 
 ## Layout of the repository
 
@@ -201,14 +212,18 @@ path stage. The bank of release 1.2 signs off. signoff/pending is empty.
   `make throughput` builds both depths.
 - The bench stops a run at its sixth error, so on a failing design a later case in the
   same run can be hidden.
-- A cluster that reuses a read's TxnID before sending its CompAck can leave two lines or
-  entries that expect one CompAck; the lowest tracker line, or with none the lowest table
-  entry, then takes the first CompAck, not the older. The ordering run's four cases in
-  tests/cases/compack_older_line.rst check that the older takes it, and fail on release
-  1.2. The interface specification's row for a tracker line and a table entry names the
-  tracker's line as the older, which is wrong when the entry still waits for its
-  MemWriteAck. StashData waits on its index, not on its target, so a stash to another
-  target on the same index also waits for the earlier CompAck.
+- StashData waits on its index, not on its target, so a stash to another target on the
+  same index also waits for the earlier CompAck.
+- The partner's `issue_reusing` counts a read that misses as complete at its MemRead,
+  before memory's data has reached the cluster, so `ordering_ack_same_txnid` may reuse
+  the TxnID earlier than a cluster could. The partner's check that no snoop reaches a
+  cluster before a CompAck that it owes arms only once the cluster has the line's data,
+  and the partner frees a TxnID when a CompAck with it is sampled, even while a read
+  that reused it is still open. The ordering run's CompAck-age cases send nothing else
+  from the reader, so they do not depend on the last point.
+- With the tracker full, a read held in the table for its CompAck moves into a tracker
+  line as soon as one is freed, while Interface, "Flows" says that it stays in the table
+  until the CompAck. Both keep the line held until its CompAck; this was not changed.
 - Under eviction-heavy traffic that the twelve runs do not make (scratch runs of a
   deeper table with few lines a set), the top bench's reference model reports errors
   where the sampled cases, traced by hand, follow the specification: a line evicted
