@@ -4886,9 +4886,10 @@ module hnsf_top_tb;
 
   // A's CompAck has been sampled, and B's is still held. A ReadUnique of each line follows
   // from other clusters. A's must complete while B's CompAck is held, within hold + 500
-  // cycles, and B's may snoop only after B's CompAck, which is held for at least 100
-  // cycles after B's ReadUnique and until B's data is in.
-  task automatic ack_age_verdict(input txn first, input txn second, input int hold, input string what);
+  // cycles, and B's may snoop only after B's CompAck, which is held for at least watch
+  // cycles (100 unless given) after B's ReadUnique and until B's data is in.
+  task automatic ack_age_verdict(input txn first, input txn second, input int hold, input string what,
+                                 input int watch = 100);
     txn first_next;
     txn second_next;
     longint start_edge;
@@ -4897,7 +4898,7 @@ module hnsf_top_tb;
     second_next = request(outsider(second.line, 24), REQ_READ_UNIQUE, second.line, 0);
     start_edge = now;
     early = 1'b0;
-    while ((!first_next.done || now - start_edge < 100) && now - start_edge < hold + 500) begin
+    while ((!first_next.done || now - start_edge < watch) && now - start_edge < hold + 500) begin
       tick(1);
       if (!early && second_next.t_snoop >= 0 && !second.ack_seen) begin
         early = 1'b1;
@@ -5181,6 +5182,237 @@ module hnsf_top_tb;
     ack_age_settle(20, -1, what);
   endtask
 
+  // The sweeps' lines go to the four banks in turn, over sets 0 to 15 and 32 to 59, which
+  // the rest of the run leaves alone, so that no set fills and no back-invalidation is drawn.
+  function automatic line_t sweep_line(int tag_base, int n);
+    int set;
+    set = (n / BANKS) % 44;
+    if (set >= 16)
+      set += 16;
+    return make_line(n % BANKS, set, home_id, tag_base + n);
+  endfunction
+
+  // The REQ credits that the partner holds show how many requests still have an entry.
+  task automatic wait_credits(input int credits, input int limit);
+    longint start_edge;
+    start_edge = now;
+    while (held[0] != credits && now - start_edge <= limit)
+      tick(1);
+  endtask
+
+  task automatic send_held_acks(input txn reads[$], input int limit);
+    flit_in ack;
+    longint start_edge;
+    bit all_seen;
+    foreach (reads[i]) begin
+      ack = queued_ack(reads[i]);
+      if (ack != null)
+        ack.t_ready = now;
+    end
+    start_edge = now;
+    do begin
+      tick(1);
+      all_seen = 1'b1;
+      foreach (reads[i])
+        if (!reads[i].ack_seen)
+          all_seen = 1'b0;
+    end while (!all_seen && now - start_edge <= limit);
+  endtask
+
+  // Cluster 29 fills the CompAck tracker with 16 reads whose CompAcks it holds. For each
+  // request entry in turn it then holds the entries below with more such reads and reads
+  // A, which cluster 30 holds dirty, so that A's snoop shows A's entry. A is served from
+  // the snoop, and memory holds its MemWriteAck. The holders' CompAcks and that of one
+  // tracker line follow, and cluster 29 reuses A's TxnID for B, which misses and moves
+  // into the freed line. A's CompAck then comes before its MemWriteAck.
+  task automatic ordering_ack_age_entries();
+    line_t first_lines[$];
+    txn owners[$];
+    txn fillers[$];
+    txn holders[$];
+    txn first;
+    txn second;
+    int reader;
+    int owner;
+    int count;
+    int spare;
+    int below;
+    bit holders_in;
+    bit second_moved;
+    bit ready;
+    string what;
+    reader = 29;
+    owner = 30;
+    count = 0;
+    wait_quiet(3000);
+
+    // A's lines, dirty in cluster 30
+    for (int entry = 0; entry < tt_depth; entry++) begin
+      first_lines.push_back(sweep_line(20000, count++));
+      owners.push_back(request(owner, REQ_READ_UNIQUE, first_lines[entry], 0));
+    end
+    foreach (owners[i]) begin
+      wait_done(owners[i], 3000);
+      void'(cluster_write(owner, first_lines[i]));
+    end
+    clear_error_log();
+
+    // the tracker full
+    slow_ack_cluster = reader;
+    slow_ack_delay = 100000;
+    for (int i = 0; i < COMPACK_ENTRIES; i++)
+      fillers.push_back(request(reader, REQ_READ_SHARED, sweep_line(20000, count++), 0));
+    foreach (fillers[i])
+      wait_data(fillers[i], 2000);
+    wait_credits(tt_depth, 100);
+
+    for (int entry = 0; entry < tt_depth; entry++) begin
+      what = $sformatf("CompAck for a read in request entry %0d and a younger tracker line", entry);
+
+      // the entries below held, then A
+      holders.delete();
+      for (int i = 0; i < entry; i++)
+        holders.push_back(request(reader, REQ_READ_SHARED, sweep_line(20000, count++), 0));
+      held_write_valid = 1'b1;
+      held_write_line = first_lines[entry];
+      held_write_delay = 100;
+      first = request(reader, REQ_READ_SHARED, first_lines[entry], 0);
+      wait_data(first, 2000);
+      foreach (holders[i])
+        wait_data(holders[i], 2000);
+      below = tt_depth - 1 - held[0];
+      holders_in = below == entry;
+
+      // the holders and one tracker line freed, then B
+      send_held_acks(holders, 200);
+      spare = entry % COMPACK_ENTRIES;
+      send_held_ack(fillers[spare], 200);
+      second = issue_reusing(reader, REQ_READ_SHARED, sweep_line(20000, count++), first, now);
+      if (second == null) begin
+        ack_age_settle(reader, -1, what);
+        return;
+      end
+      wait_txn_done(second, 2000);
+      wait_credits(tt_depth - 1, 40);
+      second_moved = held[0] == tt_depth - 1;
+
+      // one CompAck, for A
+      send_held_ack(first, 200);
+      note($sformatf("%s: A in request entry %0d, %0d other entries held at A's data", what, first.index, below));
+      ready = first.index == entry && holders_in && first.answer_data && first.compdata_beats == 2
+              && first.ack_seen && !first.memwrite_acked && fillers[spare].ack_seen && second.done
+              && !second.ack_seen && second_moved && second.snooped == 0 && first.t_ack > second.t_done
+              && second.t_req > fillers[spare].t_ack;
+      foreach (holders[i])
+        if (!holders[i].ack_seen || holders[i].t_req >= first.t_req || holders[i].t_ack >= fillers[spare].t_ack)
+          ready = 1'b0;
+      foreach (fillers[i])
+        if (i != spare && fillers[i].ack_seen)
+          ready = 1'b0;
+      if (!ready) begin
+        fail($sformatf("%s not set up: A in request entry %0d, other entries held %0d, A served from the snoop %0d with %0d CompData beats, A acknowledged at edge %0d, A's MemWriteAck in %0d, tracker line freed at %0d, B sampled at %0d and done at %0d (%0d), B out of the table %0d, B acknowledged %0d, B snooped %h",
+                       what, first.index, below, first.answer_data, first.compdata_beats, first.t_ack,
+                       first.memwrite_acked, fillers[spare].t_ack, second.t_req, second.t_done, second.done,
+                       second_moved, second.ack_seen, second.snooped));
+        ack_age_settle(reader, -1, what);
+        return;
+      end
+      ack_age_verdict(first, second, held_write_delay, what, 50);
+      if (!first.memwrite_acked)
+        fail($sformatf("%s not set up: A's MemWriteAck never arrived", what));
+
+      // a new read in the line that B left
+      fillers[spare] = request(reader, REQ_READ_SHARED, sweep_line(20000, count++), 0);
+      wait_data(fillers[spare], 2000);
+      wait_credits(tt_depth, 100);
+    end
+    ack_age_settle(reader, -1, "CompAck sweep over the request entries");
+  endtask
+
+  // Cluster 31 keeps reads whose CompAcks it holds in the lowest lines of the CompAck
+  // tracker, one more in each round. A, a read of cluster 31 that misses, moves into the
+  // next line. One of the reads below sends its CompAck, and cluster 31 reuses A's TxnID
+  // for B, which misses and moves into the line that was freed, below A's. The ports do
+  // not show tracker lines, so the rounds rest on a moving line taking the lowest free
+  // one. Each round checks from the REQ credits that the held reads, A and B have left
+  // the table.
+  task automatic ordering_ack_age_lines();
+    txn fillers[$];
+    txn freed;
+    txn first;
+    txn second;
+    longint first_left;
+    int reader;
+    int count;
+    bit fillers_in;
+    bit first_moved;
+    bit second_moved;
+    bit ready;
+    string second_after;
+    string what;
+    reader = 31;
+    count = 0;
+    wait_quiet(3000);
+    clear_error_log();
+    slow_ack_cluster = reader;
+    slow_ack_delay = 100000;
+
+    for (int line = 0; line < COMPACK_ENTRIES; line++) begin
+      what = $sformatf("CompAck for a read in tracker line %0d and a younger line", line);
+
+      // the lines below held
+      while (fillers.size() < line)
+        fillers.push_back(request(reader, REQ_READ_SHARED, sweep_line(24000, count++), 0));
+      foreach (fillers[i])
+        wait_data(fillers[i], 2000);
+      wait_credits(tt_depth, 100);
+      fillers_in = held[0] == tt_depth;
+
+      // A, then a line below freed, then B
+      first = request(reader, REQ_READ_SHARED, sweep_line(24000, count++), 0);
+      wait_data(first, 2000);
+      wait_credits(tt_depth, 100);
+      first_moved = held[0] == tt_depth;
+      first_left = now;
+      freed = null;
+      if (line > 0) begin
+        freed = fillers.pop_front();
+        send_held_ack(freed, 200);
+      end
+      second = issue_reusing(reader, REQ_READ_SHARED, sweep_line(24000, count++), first, now);
+      if (second == null) begin
+        ack_age_settle(reader, -1, what);
+        return;
+      end
+      wait_txn_done(second, 2000);
+      wait_credits(tt_depth, 40);
+      second_moved = held[0] == tt_depth;
+
+      // one CompAck, for A
+      send_held_ack(first, 200);
+      second_after = (freed == null) ? "after it" : "after one of them was freed";
+      note($sformatf("%s: A left the table with %0d tracker lines held, B %s", what, line, second_after));
+      ready = fillers_in && first_moved && first.done && first.ack_seen && first.snooped == 0
+              && second.done && !second.ack_seen && second_moved && second.snooped == 0
+              && first.t_ack > second.t_done;
+      if (freed != null)
+        if (!freed.ack_seen || freed.t_ack <= first_left || second.t_req <= freed.t_ack)
+          ready = 1'b0;
+      foreach (fillers[i])
+        if (!fillers[i].done || fillers[i].ack_seen || fillers[i].t_done >= first.t_req)
+          ready = 1'b0;
+      if (!ready) begin
+        fail($sformatf("%s not set up: lines below held %0d, A done at edge %0d and out of the table %0d by %0d, line below freed at %0d, B sampled at %0d and done at %0d (%0d), B out of the table %0d, B acknowledged %0d, A and B snooped %h %h",
+                       what, fillers_in, first.t_done, first_moved, first_left, freed == null ? -1 : freed.t_ack, second.t_req,
+                       second.t_done, second.done, second_moved, second.ack_seen, first.snooped, second.snooped));
+        ack_age_settle(reader, -1, what);
+        return;
+      end
+      ack_age_verdict(first, second, 0, what, 50);
+    end
+    ack_age_settle(reader, -1, "CompAck sweep over the tracker lines");
+  endtask
+
   // +ack_age_case=N runs case N alone, so that each can be seen to fail before the
   // six-error stop
   task automatic ordering_ack_age();
@@ -5195,6 +5427,10 @@ module hnsf_top_tb;
       ordering_ack_age_held_entries();
     if (only == 0 || only == 4)
       ordering_ack_age_freed_line();
+    if (only == 0 || only == 5)
+      ordering_ack_age_entries();
+    if (only == 0 || only == 6)
+      ordering_ack_age_lines();
   endtask
 
   // Two stashes to cluster 9 in turn, the second once the first's StashData has left and

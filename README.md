@@ -203,12 +203,14 @@ path stage. The bank of release 1.2 signs off. signoff/pending is empty.
   same run can be hidden.
 - A cluster that reuses a read's TxnID before sending its CompAck can leave two lines or
   entries that expect one CompAck; the lowest tracker line, or with none the lowest table
-  entry, then takes the first CompAck, not the older. The ordering run's four cases in
+  entry, then takes the first CompAck, not the older. The ordering run's six cases in
   tests/cases/compack_older_line.rst check that the older takes it, and fail on release
-  1.2. The interface specification's row for a tracker line and a table entry names the
-  tracker's line as the older, which is wrong when the entry still waits for its
-  MemWriteAck. StashData waits on its index, not on its target, so a stash to another
-  target on the same index also waits for the earlier CompAck.
+  1.2. Two of them sweep the older read over every request entry and every tracker line,
+  the latter assuming that a line moving into the tracker takes the lowest free one. The
+  interface specification's row for a tracker line and a table entry names the tracker's
+  line as the older, which is wrong when the entry still waits for its MemWriteAck.
+  StashData waits on its index, not on its target, so a stash to another target on the
+  same index also waits for the earlier CompAck.
 - Under eviction-heavy traffic that the twelve runs do not make (scratch runs of a
   deeper table with few lines a set), the top bench's reference model reports errors
   where the sampled cases, traced by hand, follow the specification: a line evicted
