@@ -224,6 +224,11 @@ path stage. The bank of release 1.2 signs off. signoff/pending is empty.
 - With the tracker full, a read held in the table for its CompAck moves into a tracker
   line as soon as one is freed, while Interface, "Flows" says that it stays in the table
   until the CompAck. Both keep the line held until its CompAck; this was not changed.
+- The ordering run's CompAck-age cases sweep the older read over every request entry and
+  every tracker line; the tracker sweep assumes that a line moving into the tracker takes
+  the lowest free one, which the ports do not show and no document states. An entry held
+  in the table for its CompAck is a candidate at request entry 1 only. Sign-off's bench
+  builds `TT_DEPTH` 16; the cases were run at 32 by hand.
 - Under eviction-heavy traffic that the twelve runs do not make (scratch runs of a
   deeper table with few lines a set), the top bench's reference model reports errors
   where the sampled cases, traced by hand, follow the specification: a line evicted
