@@ -58,4 +58,16 @@ On release 1.3's RTL, ``make function-top`` (sign-off's lock, design, bench, cov
 and mutants): bench 16 of 16 items, coverage and mutants pass. The ordering run passes
 at ``TT_DEPTH`` 16 (seeds 1 to 6) and 32 (seeds 1 to 3), and the transaction table bench
 and its self-test pass. One mutant survived: ``fresh_entry[8]`` stuck at 1 in the mask
-of the marks, so that a read waiting in request entry 8 is never counted as older.
+of the marks, so that a read waiting in request entry 8 is never counted as older. Two
+more cases sweep the older read over every request entry (``ordering_ack_age_entries``)
+and every tracker line (``ordering_ack_age_lines``). On a scratch copy of the RTL with
+that mutant, the entry sweep fails in its round for entry 8:
+
+.. code-block:: text
+
+   ERROR edge 37487: CompAck for a read in request entry 8 and a younger tracker line: ReadUnique of line 0004e740094 from cluster 24 TxnID 0 snooped clusters 20000000 at edge 37487 while cluster 29 still owed its CompAck for line 0004e740094; the CompAck (29, 24) at edge 37475 was line 0004e280008's, the older (Interface, Ordering on one address)
+
+With the two sweeps, sign-off's mutants check kills 30 of 30 and 20 of 20 with no
+survivor, coverage reads 99.57% of lines and 99.08% of branches, and the bench passes 16
+of 16 items. Release 1.2 fails the entry sweep from its first round and the line sweep
+from its second.

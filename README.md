@@ -17,7 +17,7 @@ that two lines or entries then expected went to the lowest CompAck tracker line,
 lowest table entry, not to the older read. The younger read's line was freed, and a
 later snoop could reach the cluster ahead of that read's data. Each read now counts the
 older lines and entries that expect a CompAck with its SrcID and TxnID, and takes one
-only at a count of zero (Microarchitecture, "Transaction table"). Four cases of the top
+only at a count of zero (Microarchitecture, "Transaction table"). Six cases of the top
 bench's ordering run fail on release 1.2 and pass on release 1.3 (runs/release-1.3.rst).
 Release 1.3's top is laid out again from its RTL (Release 1.3 below).
 
