@@ -19,7 +19,8 @@ later snoop could reach the cluster ahead of that read's data. Each read now cou
 older lines and entries that expect a CompAck with its SrcID and TxnID, and takes one
 only at a count of zero (Microarchitecture, "Transaction table"). Six cases of the top
 bench's ordering run fail on release 1.2 and pass on release 1.3 (runs/release-1.3.rst).
-Release 1.3's top is laid out again from its RTL (Release 1.3 below).
+Release 1.3's RTL has not yet been laid out: the layout and sign-off figures below are
+release 1.2's (RTL of commit 26cf8ee).
 
 Release 1.2 is release 1.1 with nine RTL defects mended and the bank leaving a third of
 its M6 tracks to the top's buses (540 of 1,620, where release 1.1 left 464). Five of the
