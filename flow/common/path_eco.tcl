@@ -7,9 +7,8 @@ source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
 # follow, such as along a block's edge: the buffers between the port's own
 # buffer and the block's pin or clamp are moved to points at each step of the
 # given length along the level's waypoints and given the level's master, and
-# points beyond them get new buffers. The paths are drawn only while the core
-# clock's setup is missed. Only the nets of the cells moved and of the cells
-# around them are routed again. A level with neither slew nor capacitance
+# points beyond them get new buffers. Only the nets of the cells moved and of
+# the cells around them are routed again. A level with neither slew nor capacitance
 # violators nor paths to draw passes the database on.
 
 # the ECO stage's last extraction, or the routed one where the stage ran no
@@ -52,17 +51,12 @@ proc electrical_violations {} {
 # path_eco_channels: x in um of the channels that a link may run up or down,
 # with path_eco_link_step (um) and path_eco_link_buffer
 set settings $project/flow/$level/path_eco.tcl
-set slow_setup [dict get [corner_slacks] slow setup]
 set path_eco_paths {}
 set path_eco_channels {}
 if {![file exists $settings]} {
   puts "path eco: $level draws no paths"
 } else {
   source $settings
-  if {$slow_setup >= 0.0} {
-    puts "path eco: slow setup $slow_setup ps, no paths drawn"
-    set path_eco_paths {}
-  }
 }
 set violations_before [electrical_violations]
 puts "path eco: $violations_before slew and capacitance violations"
