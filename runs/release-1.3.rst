@@ -71,3 +71,59 @@ With the two sweeps, sign-off's mutants check kills 30 of 30 and 20 of 20 with n
 survivor, coverage reads 99.57% of lines and 99.08% of branches, and the bench passes 16
 of 16 items. Release 1.2 fails the entry sweep from its first round and the line sweep
 from its second.
+
+Layout
+------
+
+The bank's RTL is unchanged. The path stage's change made the bank's stages from the
+path stage on run again: with no slew or capacitance violator and no listed path, the
+bank's path stage passes its ECO database on, and its final database and views are as
+before. Its GDS was streamed again, and sign-off on it: SIGNOFF PASS, 28 checks, setup
++14.0 ps, hold +9.2 ps, power 19.12 mW.
+
+The top was synthesised and laid out by the flow, with the Makefile's thread counts, four
+times on the way to the committed RTL. Synthesis gives 47,757 cells (release 1.2: 44,154).
+
+.. list-table:: Top runs of release 1.3's RTL (slow corner setup; the flow's own reports)
+   :header-rows: 1
+
+   * - RTL
+     - placed, after repair
+     - clock tree, after repair
+     - global route, after repair
+     - stopped
+   * - count in one cycle (6d876ca)
+     - -308.0 ps
+     -
+     - -378.3 ps
+     - at detailed route
+   * - marks counted a cycle later (21697b2)
+     - -178.3 ps
+     - -179.0 ps
+     -
+     - after the tree
+   * - count-down a cycle later (29e6ebb)
+     - -16.6 ps
+     - -63.0 ps (``rsp_error``)
+     -
+     - at global route
+   * - unmatched check ORed directly (095a6d7)
+     - -41.5 ps
+     - -54.2 ps
+     - -44.3 ps, no overflow
+     - running
+
+The fourth run's routed database reads -59.0 ps setup, +15.8 ps slow hold and -2.6 ps fast
+hold on its extraction, with no router violation (release 1.2: -54.4 ps, +13.2 ps,
++2.2 ps). Its worst paths after the tree and global route end at the enables of the
+CompAck tracker lines' field clock gates, from the RSP input register through every
+request entry's CompAck match and the move decision of port a. The ECO stage was
+running when this record was written; its rounds, the path stage, the final database,
+sign-off, flat timing and the netlist checks of release 1.3 are not recorded here.
+
+The path stage's new link drawing was tried on a copy of release 1.2's ECO database:
+the scan link that had failed release 1.2's sign-off, from (206.6, 113.3) to
+(201.1, 226.6) um across bank 1, got four buffers up the channel at x = 150.4 um, the
+two listed port paths were drawn as before, and the global route's estimate showed no
+slew violation. The copy's detailed route was stopped before it ended, to keep the
+layout run's route the only one on the machine.

@@ -19,8 +19,9 @@ later snoop could reach the cluster ahead of that read's data. Each read now cou
 older lines and entries that expect a CompAck with its SrcID and TxnID, and takes one
 only at a count of zero (Microarchitecture, "Transaction table"). Six cases of the top
 bench's ordering run fail on release 1.2 and pass on release 1.3 (runs/release-1.3.rst).
-Release 1.3's RTL has not yet been laid out: the layout and sign-off figures below are
-release 1.2's (RTL of commit 26cf8ee).
+Release 1.3's top is being laid out again from its RTL, and is not yet signed off
+(Release 1.3 below). The layout and sign-off figures in Targets and results are release
+1.2's (RTL of commit 26cf8ee) unless a row names release 1.3.
 
 Release 1.2 is release 1.1 with nine RTL defects mended and the bank leaving a third of
 its M6 tracks to the top's buses (540 of 1,620, where release 1.1 left 464). Five of the
@@ -39,6 +40,36 @@ a stray DAT flit (runs/release-1.1.rst). Its change is now in rtl/, and its ECO 
 flow/common/functional_eco.tcl and flow/common/eco_picture.tcl) stay in the tree outside
 the build and CI; they run at commit 8d2a65e. Release 1.0 is commit 204cd0b
 (runs/release-1.0-clean.rst).
+
+## Release 1.3
+
+The bank is release 1.2's and signs off again on its GDS as streamed for release 1.3
+(SIGNOFF PASS, 28 checks, setup +14.0 ps, hold +9.2 ps). The top's RTL synthesises to
+47,757 cells (44,154 in release 1.2). Its layout run from that netlist, with the
+Makefile's scripts and thread counts, had reached the ECO stage when this was written:
+
+| stage | setup, slow corner | hold, slow | hold, fast |
+| --- | --- | --- | --- |
+| detailed placement, after repair | -41.5 ps (ideal clock) | | |
+| clock tree, after repair | -54.2 ps | +16.7 ps | +11.1 ps |
+| global route, after repair, no overflow | -44.3 ps | +11.7 ps | -0.4 ps |
+| detailed route, extracted, 0 router violations | -59.0 ps | +15.8 ps | -2.6 ps |
+
+The worst paths at the tree and at global route run from the RSP input register through
+the CompAck match of every request entry and the port a move into the enable of a
+CompAck tracker line's field clock gate; the match now also reads each line's and
+entry's count of older CompAcks. Release 1.2's run read -15.2 ps and -17.4 ps at the same
+stages. Three earlier runs of the mended RTL were stopped at placement or global route
+(runs/release-1.3.rst). The ECO stage, the path stage, sign-off, flat timing and the
+netlist checks have not been run on release 1.3.
+
+The path stage now also draws a net that its slew repair leaves over the limit, where
+it links the channel above the lower banks with the north strip across an upper bank,
+up the channel between banks 0 and 1 with a BUFx12f every 45 um. On release 1.2's ECO
+database this gave the scan link that failed release 1.2's sign-off (406 ps) four
+buffers, and the global route's estimate then showed no slew violation; that database
+was not routed and signed off again. The stage draws the level's listed port paths
+whatever the ECO's setup.
 
 ## Release 1.2
 
@@ -176,12 +207,18 @@ model` only, rumur (Debian package `rumur`).
 
 ## Open items
 
-Release 1.2's top is not signed off: sign-off's electrical check fails on one pin (see
-Release 1.2). The failing pin's net runs from a buffer in the channel above bank 3's clamp band to a
-flop in the north strip, over bank 1, a scan link that the chain's stitching by location
-made; the path stage's slew repair left it, since no buffer can stand along it. The next
-step is to give that net's driver a larger buffer, or to draw the link as a path, in the
-path stage. The bank of release 1.2 signs off. signoff/pending is empty.
+Neither release 1.2's nor release 1.3's top is signed off (see Release 1.3 and Release
+1.2). Release 1.3's layout run is to be taken through the ECO stage, the path stage and
+sign-off; its ECO stage must recover the -59.0 ps of the routed database, and a field
+clock gate enable of the CompAck tracker that no longer waits for the move decision (as
+the tracker's successor field already does) would take the new gate level off the worst
+paths. The bank signs off. signoff/pending is empty.
+
+- The chain's stitching by location joins flops in the channel above the lower banks
+  with flops in the north strip across an upper bank, and placement cannot buffer such a
+  link. The path stage draws them through the channel between banks 0 and 1 after the
+  ECO; the stitching itself was not changed, since that reruns the top from its
+  placement.
 
 - Sign-off takes a hardened block's power from the block's own passing run on the same
   GDS, which its levels check finds when the top's run begins. Two top runs of release
