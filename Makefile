@@ -123,10 +123,18 @@ $(call at,eco.sum): $(BUILD)/%/eco.sum: $(BUILD)/%/route.sum FORCE
 	@$(call stamp,$< $(CLOSURE_TCL) flow/$*/closure.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl)
 
 # A level without a repair round passes on a copy of its routed database,
-# which keeps that database's date, so the copy is touched.
+# which keeps that database's date, so the copy is touched. A session whose
+# detailed route stopped ends with status 3 and leaves its state in
+# eco_resume.tcl (flow/common/eco_route.tcl); the stage is then started again,
+# four times at most, each stopped session's log kept as eco_stopped_N.log.
 $(call at,10_eco.odb): $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.sum | $(BUILD)/%/9_route.odb
 	$(call stage,extract)
-	$(call stage,eco)
+	rm -f $(BUILD)/$*/eco_resume.tcl $(BUILD)/$*/route_resume.odb $(BUILD)/$*/logs/eco_stopped_*.log
+	status=0; $(call stage,eco) || status=$$?; try=0; \
+	while [ $$status -eq 3 ] && [ -f $(BUILD)/$*/eco_resume.tcl ] && [ $$try -lt 4 ]; do \
+	  try=$$((try + 1)); cp $(BUILD)/$*/logs/eco.log $(BUILD)/$*/logs/eco_stopped_$$try.log; \
+	  status=0; $(call stage,eco) || status=$$?; \
+	done; exit $$status
 	touch $@
 
 # Repeater paths that a level draws by hand (flow/LEVEL/path_eco.tcl) on the

@@ -4,14 +4,28 @@ source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
 # The routed parasitics come from the extraction stage's session: an
 # extraction in this one would drop the router's patches from the database
 # that the round routes again.
-load_corner_stage 9_route {
-  rename_nets_apart
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/routed_$corner.spef
+#
+# A session that a detailed route stopped (route_again, eco_route.tcl) left
+# its round's database and state in route_resume.odb and the resume file; the
+# stage then starts from them, routes the nets left unrouted, and goes on
+# with that round.
+set route_resume_file $build/eco_resume.tcl
+set resuming [file exists $route_resume_file]
+if {$resuming} {
+  load_corner_stage route_resume {
+    rename_nets_apart
+  }
+} else {
+  load_corner_stage 9_route {
+    rename_nets_apart
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/routed_$corner.spef
+    }
   }
 }
 routing_layers
 set block [ord::get_db_block]
+if {!$resuming} {
 report_corners "routed"
 
 # A corner side misses when its setup slack is negative or its hold slack is
@@ -32,6 +46,7 @@ if {!$misses || ([info exists eco_repair] && !$eco_repair)} {
   puts "eco: $misses corner sides miss, no repair round"
   file copy -force $build/9_route.odb $build/10_eco.odb
   exit
+}
 }
 
 # The pins of each routed net, with their cells' masters, places and
@@ -237,7 +252,15 @@ proc eco_round {round} {
     }
   }
   puts "eco round $round: [llength $changed] cells added, moved or resized, [dict size $touched] of [llength $signal] signal nets routed again"
-  set violations [route_again $block [dict values $touched]]
+  return [route_round $round [dict values $touched]]
+}
+
+# The round's nets routed again, and the routed database checked. A session
+# that resumes a stopped route gives no nets: those without wires are routed.
+proc route_round {round nets} {
+  global level
+  set block [ord::get_db_block]
+  set violations [route_again $block $nets]
   puts "eco round $round: router violations: $violations"
   if {![design_is_routed]} {
     utl::error FLW 22 "$level has unrouted nets after the eco"
@@ -274,8 +297,31 @@ proc finish_round {round what} {
 if {![info exists eco_settle_floor_ps]} {
   set eco_settle_floor_ps 0.0
 }
-set violations [eco_round 1]
-finish_round 1 "after the eco"
+# what a session that resumes the round's route needs
+proc route_resume_state {} {
+  global eco_current_round eco_current_what repair_options
+  set state "set resume_round $eco_current_round\nset resume_what [list $eco_current_what]"
+  if {[info exists repair_options]} {
+    append state "\nset repair_options [list $repair_options]"
+  }
+  return $state
+}
+
+if {$resuming} {
+  source $route_resume_file
+  set round $resume_round
+  set eco_current_round $round
+  set eco_current_what $resume_what
+  puts "eco round $round: resumed after try $route_attempt, nets without wires routed"
+  set violations [route_round $round {}]
+  finish_round $round $resume_what
+} else {
+  set round 1
+  set eco_current_round 1
+  set eco_current_what "after the eco"
+  set violations [eco_round 1]
+  finish_round 1 "after the eco"
+}
 set settle 0
 dict for {corner sides} [corner_slacks] {
   if {[dict get $sides setup] < 0.0 || [dict get $sides hold] < $eco_settle_floor_ps} {
@@ -285,8 +331,11 @@ dict for {corner sides} [corner_slacks] {
 # Buffer removal stopped the release 1.2 run's settling round with a
 # segmentation fault (rsz::UnbufferMove), after a first round that had
 # removed no buffer, so the settling round only sizes and inserts.
-if {$settle} {
+if {$settle && $round < 2} {
   lappend repair_options -skip_buffer_removal
+  set round 2
+  set eco_current_round 2
+  set eco_current_what "after the settling round"
   set violations [eco_round 2]
   finish_round 2 "after the settling round"
 }
@@ -301,14 +350,18 @@ dict for {corner sides} [corner_slacks] {
     set buffer 1
   }
 }
-if {$buffer} {
+if {$buffer && $round < 3} {
   set repair_options [lsearch -all -inline -not -exact $repair_options -skip_buffering]
   if {"-skip_buffer_removal" ni $repair_options} {
     lappend repair_options -skip_buffer_removal
   }
+  set round 3
+  set eco_current_round 3
+  set eco_current_what "after the buffering round"
   set violations [eco_round 3]
   finish_round 3 "after the buffering round"
 }
 if {$violations} {
   utl::error FLW 24 "$level has $violations router violations after the eco"
 }
+file delete -force $route_resume_file $build/route_resume.odb

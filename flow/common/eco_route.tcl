@@ -83,10 +83,22 @@ proc eco_detailed_route {} {
 # (DRT-1231). The nets of that pin's cell and its neighbours then lose their
 # wires too, with the given nets, since the stopped route leaves those
 # part-done; up to three times, and after that every signal wire.
+#
+# The router keeps its own copy of the design after it stops, and a second
+# route in the same session starts from that copy's violations: release 1.3's
+# top stopped 80% into its ECO's first route with 14,512 violations, and the
+# same session's second route started from them and ended with 15,470 after
+# clean-up. A stage that names a resume file (route_resume_file) therefore
+# saves the database with those nets unrouted, writes what the next session
+# needs, and ends with status 3; make then starts the stage again, which
+# routes the unrouted nets in a new session. The count of tries goes with it.
 proc route_again {block nets} {
   destroy_wires $block $nets
   set row_height [[placement_site] getHeight]
-  for {set attempt 0} {[catch eco_detailed_route message]} {incr attempt} {
+  if {![info exists ::route_attempt]} {
+    set ::route_attempt 0
+  }
+  while {[catch eco_detailed_route message]} {
     puts "eco: the detailed route stopped: $message"
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output]
     set insts {}
@@ -96,17 +108,39 @@ proc route_again {block nets} {
         lappend insts $inst
       }
     }
-    if {$attempt >= 3 || ![llength $insts]} {
+    if {$::route_attempt >= 3 || ![llength $insts]} {
       puts "eco: every signal wire removed, routing again"
       destroy_wires $block [signal_nets $block]
+      set around {}
+    } else {
+      set around [neighbour_nets $block $insts [um 2.0] $row_height]
+      puts "eco: [llength $around] nets around [llength $insts] cells without pin access routed again, with [llength $nets] others"
+      destroy_wires $block [concat $around $nets]
+    }
+    incr ::route_attempt
+    if {[info exists ::route_resume_file]} {
+      route_resume_exit
+    }
+    if {![llength $around]} {
       eco_detailed_route
       break
     }
-    set around [neighbour_nets $block $insts [um 2.0] $row_height]
-    puts "eco: [llength $around] nets around [llength $insts] cells without pin access routed again, with [llength $nets] others"
-    destroy_wires $block [concat $around $nets]
   }
   return [report_violations]
+}
+
+# Saves the database, with the nets that the stopped route left unrouted, and
+# the stage's state (route_resume_state, a script), and ends the session with
+# status 3 for make to start the stage again.
+proc route_resume_exit {} {
+  global build
+  write_db $build/route_resume.odb
+  set file [open $::route_resume_file w]
+  puts $file "set ::route_attempt $::route_attempt"
+  puts $file [uplevel #0 route_resume_state]
+  close $file
+  puts "eco: database saved with the nets above unrouted (try $::route_attempt); the stage starts again in a new session"
+  exit 3
 }
 
 # the number of violations in the last route's report

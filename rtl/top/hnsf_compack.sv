@@ -7,7 +7,9 @@ module hnsf_compack
   input  logic                             rst_n,
   input  logic                             scan_en,
 
-  // a completed transaction moves in
+  // a completed transaction moves in; load is set whenever port a holds a move
+  // candidate, before the move is decided
+  input  logic                             load,
   input  logic                             move,
   input  logic [35:0]                      move_key,
   input  logic [4:0]                       move_src,
@@ -105,9 +107,12 @@ module hnsf_compack
       end
     end
 
+    // The free slot loads the fields of every move candidate, as it does the successor, so
+    // that the CompAck match and the move decision stay off the gate's enable. A slot that
+    // is not taken stays invalid, and its fields are never read.
     hnsf_clk_gate u_field_gate (
       .clk         (clk),
-      .enable      (take),
+      .enable      (load && slot_onehot[entry]),
       .test_enable (scan_en),
       .gated_clk   (field_clk)
     );

@@ -1031,6 +1031,7 @@ module hnsf_tt
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .load          (pick_track),
     .move          (pick_move),
     .move_key      (move_key),
     .move_src      (move_stash ? move_tgt : move_src),
