@@ -81,8 +81,9 @@ bank's path stage passes its ECO database on, and its final database and views a
 before. Its GDS was streamed again, and sign-off on it: SIGNOFF PASS, 28 checks, setup
 +14.0 ps, hold +9.2 ps, power 19.12 mW.
 
-The top was synthesised and laid out by the flow, with the Makefile's thread counts, four
-times on the way to the committed RTL. Synthesis gives 47,757 cells (release 1.2: 44,154).
+The top was synthesised and laid out by the flow, with the Makefile's thread counts, five
+times on the way to the committed RTL. Synthesis gives 47,822 cells on the last RTL
+(47,757 on the fourth run's; release 1.2: 44,154).
 
 .. list-table:: Top runs of release 1.3's RTL (slow corner setup; the flow's own reports)
    :header-rows: 1
@@ -111,15 +112,39 @@ times on the way to the committed RTL. Synthesis gives 47,757 cells (release 1.2
      - -41.5 ps
      - -54.2 ps
      - -44.3 ps, no overflow
-     - running
+     - in the ECO stage
+   * - field gate on the move candidate (573994d)
+     - +22.8 ps
+     - +14.8 ps
+     - +0.4 ps, no overflow
+     - completed
 
-The fourth run's routed database reads -59.0 ps setup, +15.8 ps slow hold and -2.6 ps fast
+The fourth run's routed database read -59.0 ps setup, +15.8 ps slow hold and -2.6 ps fast
 hold on its extraction, with no router violation (release 1.2: -54.4 ps, +13.2 ps,
-+2.2 ps). Its worst paths after the tree and global route end at the enables of the
++2.2 ps). Its worst paths after the tree and global route ended at the enables of the
 CompAck tracker lines' field clock gates, from the RSP input register through every
-request entry's CompAck match and the move decision of port a. The ECO stage was
-running when this record was written; its rounds, the path stage, the final database,
-sign-off, flat timing and the netlist checks of release 1.3 are not recorded here.
+request entry's CompAck match and the move decision of port a. Its ECO stage's first
+round (1,478 cells added, moved or resized; -40.0 ps on the estimate after its sizing)
+stopped in its detailed route with DRT-1231, a pin without an access point
+(``u_engine/u_tt/g_victim[9].u_victim/state[1]``, SE), on a net that the round had not
+touched. The stage's recovery removed the wires of the 51 nets around that cell and
+routed again in the same session; that route started from the stopped route's 14,512
+violations and ended at 15,470 after the clean-up, and the run was stopped.
+
+Two changes followed (573994d). The field clock gate of each CompAck tracker line is now
+enabled by port a's registered move candidate and the free-slot bit: the free slot loads
+the fields of every candidate, as it already did the successor, and a slot that is not
+taken stays invalid. The match and the move decision no longer reach a gate enable.
+Sign-off's function checks on this RTL: bench 16 of 16 items, coverage 99.57% of lines
+and 99.08% of branches, mutants 30 of 30 and 20 of 20 with no survivor (two more proved
+equivalent). And a detailed route in the ECO stage that stops with DRT-1231 now saves
+the database with the nets around the named cell and the round's nets unrouted, and ends
+the session with status 3; make starts the stage again, and the new session routes the
+nets that have no wires. This was tried on a scratch copy of the bank with an injected
+stop: the new session routed the bank's 15,811 nets with no violation and the stage
+ended. The change of the ECO scripts made the bank's stages from the ECO stage on run
+again; its ECO and final databases and its views came out byte for byte as before, its
+GDS was streamed again, and the bank's sign-off was run again on it.
 
 The path stage's new link drawing was tried on a copy of release 1.2's ECO database:
 the scan link that had failed release 1.2's sign-off, from (206.6, 113.3) to
