@@ -134,6 +134,7 @@ proc route_again {block nets} {
 # status 3 for make to start the stage again.
 proc route_resume_exit {} {
   global build
+  remove_obstructions
   write_db $build/route_resume.odb
   set file [open $::route_resume_file w]
   puts $file "set ::route_attempt $::route_attempt"
@@ -178,6 +179,80 @@ proc violation_nets {block} {
   return [dict values $nets]
 }
 
+# A block's abstract leaves a gap of half a micron or so between its edge and
+# its obstructions, and the router runs wires up it. Release 1.3's top
+# routed with two spacing violations there, between a wire's jog and a bank's
+# obstruction on M2 and M3, and a round's route and its clean-up left one of
+# them for 60 iterations each time. A violation against a block gets a
+# routing obstruction on its layer over the violation's box, widened by
+# half a micron and kept inside the block, for the clean-up's route; the nets
+# whose guides come within 2 um of it lose their wires with the nets that
+# the violations name. The obstructions are removed after the route, which
+# leaves the wires where they are.
+proc block_gap_obstructions {block} {
+  global build
+  set report [open $build/eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set tech [ord::get_db_tech]
+  set obstructions {}
+  set boxes {}
+  foreach {-> srcs x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    foreach {-> name} [regexp -all -inline {inst:(\S+)} $srcs] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![$inst isBlock]} continue
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        utl::error FLW 37 "router violation on a layer $layer_name that the technology does not hold"
+      }
+      set edge [$inst getBBox]
+      set bx0 [expr {max([um $x0] - [um 0.5], [$edge xMin])}]
+      set by0 [expr {max([um $y0] - [um 0.5], [$edge yMin])}]
+      set bx1 [expr {min([um $x1] + [um 0.5], [$edge xMax])}]
+      set by1 [expr {min([um $y1] + [um 0.5], [$edge yMax])}]
+      if {$bx0 >= $bx1 || $by0 >= $by1} continue
+      set obstruction [odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1]
+      lappend obstructions $obstruction
+      lappend ::eco_obstructions $obstruction
+      lappend boxes [list [expr {$bx0 - [um 2.0]}] [expr {$by0 - [um 2.0]}] [expr {$bx1 + [um 2.0]}] [expr {$by1 + [um 2.0]}]]
+      puts [format "eco clean-up: routing obstruction on %s over (%.3f, %.3f) - (%.3f, %.3f) in %s" \
+        $layer_name [dbu_um $bx0] [dbu_um $by0] [dbu_um $bx1] [dbu_um $by1] $name]
+    }
+  }
+  set nets {}
+  if {[llength $boxes]} {
+    foreach net [signal_nets $block] {
+      foreach guide [$net getGuides] {
+        set g [$guide getBox]
+        set near 0
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {[$g xMax] > $bx0 && [$g xMin] < $bx1 && [$g yMax] > $by0 && [$g yMin] < $by1} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return [list $obstructions $nets]
+}
+
+# the clean-up's routing obstructions, removed once its route has ended or
+# stopped
+set eco_obstructions {}
+proc remove_obstructions {} {
+  foreach obstruction $::eco_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_obstructions {}
+}
+
 # Top-21's and top-22's rounds routed their nets again and stalled at 214
 # and 211 violations for 60 iterations, scattered over the die, half of them
 # between a round's net and a supply or a net that kept its wire. The nets
@@ -188,8 +263,11 @@ proc clean_up_violations {block} {
   set violations [report_violations]
   for {set pass 1} {$violations && $pass <= 2} {incr pass} {
     set nets [violation_nets $block]
-    puts "eco clean-up $pass: $violations router violations, [llength $nets] nets routed again"
-    set violations [route_again $block $nets]
+    lassign [block_gap_obstructions $block] obstructions near
+    puts "eco clean-up $pass: $violations router violations, [llength $nets] nets routed again,\
+      [llength $obstructions] routing obstructions in blocks with [llength $near] nets near them"
+    set violations [route_again $block [concat $nets $near]]
+    remove_obstructions
   }
   if {$violations} {
     puts "eco clean-up: $violations router violations, every signal wire routed again"

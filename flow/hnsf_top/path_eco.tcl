@@ -14,9 +14,14 @@
 # Both paths go up or down the channel between banks 0 and 1 and along the
 # strip, where a buffer can stand at each step, clear of bank 3's clamp band
 # (6.48 um above the bank).
+# Release 1.3's placement took scan_out[15], from bank 3's fourth chain, the
+# same way: west along the channel to x = 48.5 um, then 113 um up the gap to
+# a BUFx6f at (3.4, 226.0), 152 ps in that one stage at the slow corner, and
+# -42.6 ps on the routed database, where scan_out[13] now read +12.4 ps.
 #   port  waypoints (um), from the driving end  step (um)  buffer
 set path_eco_paths {
   {scan_out[13] {{150.4 109.6} {150.4 223.6} {1.0 223.6}} 45.0 BUFx12f_ASAP7_75t_L}
+  {scan_out[15] {{150.4 109.6} {150.4 223.6} {1.0 223.6}} 45.0 BUFx12f_ASAP7_75t_L}
   {scan_in[13] {{150.4 223.6} {150.4 112.6} {215.5 112.6}} 45.0 BUFx12f_ASAP7_75t_L}
 }
 
