@@ -314,6 +314,7 @@ if {$resuming} {
   set eco_current_what $resume_what
   puts "eco round $round: resumed after try $route_attempt, nets without wires routed"
   set violations [route_round $round {}]
+  remove_resumed_obstructions $block
   finish_round $round $resume_what
 } else {
   set round 1

@@ -132,16 +132,50 @@ proc route_again {block nets} {
 # Saves the database, with the nets that the stopped route left unrouted, and
 # the stage's state (route_resume_state, a script), and ends the session with
 # status 3 for make to start the stage again.
-proc route_resume_exit {} {
+proc route_resume_exit {{keep_obstructions 0}} {
   global build
-  remove_obstructions
+  set boxes {}
+  if {$keep_obstructions} {
+    foreach obstruction $::eco_obstructions {
+      set box [$obstruction getBBox]
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  } else {
+    remove_obstructions
+  }
   write_db $build/route_resume.odb
   set file [open $::route_resume_file w]
   puts $file "set ::route_attempt $::route_attempt"
+  puts $file "set ::gap_resumes $::gap_resumes"
+  puts $file "set ::resume_obstructions [list $boxes]"
   puts $file [uplevel #0 route_resume_state]
   close $file
   puts "eco: database saved with the nets above unrouted (try $::route_attempt); the stage starts again in a new session"
   exit 3
+}
+
+# A resumed session's obstructions from the clean-up, found by their layer
+# and box, removed once its route has ended
+proc remove_resumed_obstructions {block} {
+  if {![info exists ::resume_obstructions]} {
+    return
+  }
+  foreach box $::resume_obstructions {
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set b [$obstruction getBBox]
+      if {[list [[$b getTechLayer] getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]] eq $box} {
+        odb::dbObstruction_destroy $obstruction
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      utl::error FLW 38 "the resumed session holds no clean-up obstruction $box"
+    }
+  }
+  puts "eco: [llength $::resume_obstructions] clean-up routing obstructions removed after the resumed route"
+  set ::resume_obstructions {}
 }
 
 # the number of violations in the last route's report
@@ -185,7 +219,8 @@ proc violation_nets {block} {
 # obstruction on M2 and M3, and a round's route and its clean-up left one of
 # them for 60 iterations each time. A violation against a block gets a
 # routing obstruction on its layer over the violation's box, widened by
-# half a micron and kept inside the block, for the clean-up's route; the nets
+# 5 um and kept inside the block (only the gap is free of the block's own
+# obstruction there), for the clean-up's route; the nets
 # whose guides come within 2 um of it lose their wires with the nets that
 # the violations name. The obstructions are removed after the route, which
 # leaves the wires where they are.
@@ -207,10 +242,10 @@ proc block_gap_obstructions {block} {
         utl::error FLW 37 "router violation on a layer $layer_name that the technology does not hold"
       }
       set edge [$inst getBBox]
-      set bx0 [expr {max([um $x0] - [um 0.5], [$edge xMin])}]
-      set by0 [expr {max([um $y0] - [um 0.5], [$edge yMin])}]
-      set bx1 [expr {min([um $x1] + [um 0.5], [$edge xMax])}]
-      set by1 [expr {min([um $y1] + [um 0.5], [$edge yMax])}]
+      set bx0 [expr {max([um $x0] - [um 5.0], [$edge xMin])}]
+      set by0 [expr {max([um $y0] - [um 5.0], [$edge yMin])}]
+      set bx1 [expr {min([um $x1] + [um 5.0], [$edge xMax])}]
+      set by1 [expr {min([um $y1] + [um 5.0], [$edge yMax])}]
       if {$bx0 >= $bx1 || $by0 >= $by1} continue
       set obstruction [odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1]
       lappend obstructions $obstruction
@@ -246,6 +281,9 @@ proc block_gap_obstructions {block} {
 # the clean-up's routing obstructions, removed once its route has ended or
 # stopped
 set eco_obstructions {}
+if {![info exists gap_resumes]} {
+  set gap_resumes 0
+}
 proc remove_obstructions {} {
   foreach obstruction $::eco_obstructions {
     odb::dbObstruction_destroy $obstruction
@@ -266,6 +304,17 @@ proc clean_up_violations {block} {
     lassign [block_gap_obstructions $block] obstructions near
     puts "eco clean-up $pass: $violations router violations, [llength $nets] nets routed again,\
       [llength $obstructions] routing obstructions in blocks with [llength $near] nets near them"
+    # The router keeps its copy of the design between routes in a session,
+    # and a route in the session that added the obstructions did not see
+    # them: release 1.3's top put the same jog in the same gap in both
+    # clean-up passes. A stage that names a resume file saves the database
+    # with the obstructions and the nets unrouted, and the next session
+    # routes them (twice at most).
+    if {[llength $obstructions] && [info exists ::route_resume_file] && $::gap_resumes < 2} {
+      destroy_wires $block [concat $nets $near]
+      incr ::gap_resumes
+      route_resume_exit 1
+    }
     set violations [route_again $block [concat $nets $near]]
     remove_obstructions
   }
