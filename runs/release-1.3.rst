@@ -152,3 +152,45 @@ the scan link that had failed release 1.2's sign-off, from (206.6, 113.3) to
 two listed port paths were drawn as before, and the global route's estimate showed no
 slew violation. The copy's detailed route was stopped before it ended, to keep the
 layout run's route the only one on the machine.
+
+Layout of 573994d
+-----------------
+
+Both levels were built again from the committed scripts on a machine whose build folder
+had been emptied, with the Makefile's thread counts. The bank's routed database differs
+from the earlier build's (wire length 123,861 um against 123,868; the known parting of
+builds between hosts), and its sign-off reads SIGNOFF PASS, 28 checks, setup +14.5 ps,
+hold +9.2 ps, 19.12 mW. The top repeated the fifth run above through global route:
+47,822 cells, +22.8 ps placed, +14.8 ps after the tree's repair (hold +20.5 ps slow,
++10.0 ps fast), +0.4 ps at global route (hold +22.6 ps and +1.2 ps), no overflow.
+
+Detailed routing took 41 minutes 52 seconds on 12 threads (peak 26.3 GB) and ended with
+two router violations, both metal spacing to bank 1's obstruction: an M2 jog of
+``u_engine/u_job/net8407`` at (156.91, 189.00) um, which runs up the last M3 track of
+the 0.54 um gap that the bank's abstract leaves at its west edge, and an M3 wire of
+``bank_req_id[8]`` against the bank's north edge. The routed extraction read -42.6 ps of
+setup and -1.1 ps (slow) and -7.8 ps (fast) of hold. The worst setup path was
+``scan_out[15]``, from bank 3's fourth chain: placement had taken it west along the
+channel above the lower banks to x = 48.5 um and then 113 um up the gap at the die's
+west edge to a BUFx6f at (3.4, 226.0) um, 152 ps in that one stage, the form that
+``scan_out[13]`` had in release 1.2 (now +12.4 ps). The path stage now draws
+``scan_out[15]`` through the channel between banks 0 and 1 as well.
+
+The ECO stage's first round (881 cells added, moved or resized, 2,875 of 57,464 signal
+nets routed again) ended with one violation, the same jog into the same gap at
+y = 158.9 um, and both clean-up passes left it after 60 iterations each. Its next step
+would have routed every signal wire again, and the stage was stopped. A routing
+obstruction over the violation, added in the same session, did not move the jog: the
+router keeps its own copy of the design between routes in one session. The clean-up now
+saves the database with the obstruction and the nets near it unrouted and ends the
+session, as it does after DRT-1231, and the next session routes them and removes the
+obstruction.
+
+The ECO stage was started again with that change (33b33c7). Its first round ended its
+route with the violation in the same gap, at (156.91, 158.90) um; the clean-up put an M2
+obstruction over (156.384, 153.904) - (161.924, 163.922) um and saved the database with
+the violating net and the 71 nets near it unrouted. The next session routed them from
+469 violations to none in seven iterations and removed the obstruction. After the first
+round: setup -48.6 ps, hold +2.5 ps (slow) and -4.4 ps (fast), on the round's
+extraction. The settling and buffering rounds, the path stage and the final stage were
+still to run when this was written.

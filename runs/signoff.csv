@@ -5,13 +5,13 @@ hnsf_bank,core_area_um2,14709.8
 hnsf_bank,die_area_um2,14976.6
 hnsf_bank,excepted_endpoints,0
 hnsf_bank,exceptions,2
-hnsf_bank,hold_slack_ns,0.009208
+hnsf_bank,hold_slack_ns,0.009152
 hnsf_bank,period_ns,1.111
-hnsf_bank,power_mw,19.1208
-hnsf_bank,setup_slack_ns,0.014049
+hnsf_bank,power_mw,19.1206
+hnsf_bank,setup_slack_ns,0.01451
 hnsf_bank,synth_cells,13812
 hnsf_bank,timed_endpoints,10920
-hnsf_bank,wire_length_um,123868
+hnsf_bank,wire_length_um,123861
 hnsf_top,bench_peak_end_ns,8815.2
 hnsf_top,bench_peak_start_ns,6037.7
 hnsf_top,bench_req_per_kcycle,1000

@@ -19,8 +19,8 @@ later snoop could reach the cluster ahead of that read's data. Each read now cou
 older lines and entries that expect a CompAck with its SrcID and TxnID, and takes one
 only at a count of zero (Microarchitecture, "Transaction table"). Six cases of the top
 bench's ordering run fail on release 1.2 and pass on release 1.3 (runs/release-1.3.rst).
-Release 1.3's top is being laid out again from its RTL, and is not yet signed off
-(Release 1.3 below). The layout and sign-off figures in Targets and results are release
+Release 1.3's bank signs off; its top is being laid out again from its RTL and is not
+yet signed off (Release 1.3 below). The layout and sign-off figures in Targets and results are release
 1.2's (RTL of commit 26cf8ee) unless a row names release 1.3.
 
 Release 1.2 is release 1.1 with nine RTL defects mended and the bank leaving a third of
@@ -43,25 +43,32 @@ the build and CI; they run at commit 8d2a65e. Release 1.0 is commit 204cd0b
 
 ## Release 1.3
 
-The bank is release 1.2's and signs off again on its GDS as streamed for release 1.3
-(SIGNOFF PASS, 28 checks, setup +14.0 ps, hold +9.2 ps). The top's RTL synthesises to
-47,757 cells (44,154 in release 1.2). Its layout run from that netlist, with the
-Makefile's scripts and thread counts, had reached the ECO stage when this was written:
+Release 1.3's RTL is commit 573994d. Both levels were built again from the committed
+scripts into an empty build folder. The bank's netlist is release 1.2's; its routed
+database here differs slightly from the earlier build's, and it signs off on its GDS
+(SIGNOFF PASS, 28 checks, setup +14.5 ps, hold +9.2 ps, 19.12 mW). The top synthesises
+to 47,822 cells (44,154 in release 1.2). Its layout run, with the Makefile's scripts and
+thread counts, was in its ECO stage when this was written:
 
 | stage | setup, slow corner | hold, slow | hold, fast |
 | --- | --- | --- | --- |
-| detailed placement, after repair | -41.5 ps (ideal clock) | | |
-| clock tree, after repair | -54.2 ps | +16.7 ps | +11.1 ps |
-| global route, after repair, no overflow | -44.3 ps | +11.7 ps | -0.4 ps |
-| detailed route, extracted, 0 router violations | -59.0 ps | +15.8 ps | -2.6 ps |
+| detailed placement, after repair | +22.8 ps (ideal clock) | | |
+| clock tree, after repair | +14.8 ps | +20.5 ps | +10.0 ps |
+| global route, after repair, no overflow | +0.4 ps | +22.6 ps | +1.2 ps |
+| detailed route, extracted, 2 router violations | -42.6 ps (`scan_out[15]`) | -1.1 ps | -7.8 ps |
+| ECO stage, first round, 0 router violations | -48.6 ps | +2.5 ps | -4.4 ps |
 
-The worst paths at the tree and at global route run from the RSP input register through
-the CompAck match of every request entry and the port a move into the enable of a
-CompAck tracker line's field clock gate; the match now also reads each line's and
-entry's count of older CompAcks. Release 1.2's run read -15.2 ps and -17.4 ps at the same
-stages. Three earlier runs of the mended RTL were stopped at placement or global route
-(runs/release-1.3.rst). The ECO stage, the path stage, sign-off, flat timing and the
-netlist checks have not been run on release 1.3.
+The router left two spacing violations to bank 1's obstruction, one of them a jog into
+the 0.54 um gap that the bank's abstract leaves at its west edge, which the ECO round's
+route made again. The ECO clean-up now blocks the gap around such a violation and routes
+the nets near it in a new session (flow/common/eco_route.tcl); the first round then
+ended with no violation. `scan_out[15]` runs up the gap at the die's west edge behind
+one buffer, as `scan_out[13]` did in release 1.2, and the path stage now draws it through
+the channel between banks 0 and 1 (flow/hnsf_top/path_eco.tcl). Four earlier runs of
+release 1.3's RTL were stopped at placement, global route or in the ECO stage
+(runs/release-1.3.rst). The path stage, the final stage, the top's sign-off, flat timing
+and the netlist checks of the top have not been run on release 1.3; the bank's netlist
+checks pass on its final netlist.
 
 The path stage now also draws a net that its slew repair leaves over the limit, where
 it links the channel above the lower banks with the north strip across an upper bank,
@@ -99,13 +106,14 @@ sign-off's electrical check failed on three pins; the stage now draws both.
 ## Targets and results
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
-of the last recorded sign-off run of each level. Rows marked release-1.2 are of release
-1.2's build (runs/release-1.2.rst); rows that name an earlier run give figures that this
+of the last recorded sign-off run of each level. Rows marked release-1.3 are of release
+1.3's build (runs/release-1.3.rst), rows marked release-1.2 of release 1.2's build
+(runs/release-1.2.rst); rows that name an earlier run give figures that this
 build did not remeasure.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, bank | 1.111 ns at the slow corner, hold at both | +14.0 ps setup, +9.2 ps hold (fast corner), routed and extracted | release-1.2, SIGNOFF PASS |
+| core clock, bank | 1.111 ns at the slow corner, hold at both | +14.5 ps setup, +9.2 ps hold (fast corner), routed and extracted | release-1.3, SIGNOFF PASS |
 | M6 tracks left to the top over each bank | a third (540 of 1,620) | 540, each clear of the bank's supply straps | release-1.2, floorplan check |
 | core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +21.6 ps (ideal clock) | release-1.2 |
 | core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -15.2 ps setup (a bank's scan_out to its port), hold +21.7 ps (slow) and +11.2 ps (fast) | release-1.2 |
@@ -124,8 +132,8 @@ build did not remeasure.
 | mesh REQ to first SNP | at most 11 edges | 9 (the latency run prints 10, the edge at which the partner samples the flit) | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` on release 1.2's RTL |
 | outlines | bank 14,700 to 15,350 um2, top at most 95,000 um2 | bank 14,977 um2, top 90,322 um2 (300.834 x 300.24 um) | bank-11-outline, top-18 |
-| static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.38% | release-1.2, sign-off run |
-| bank power | | 19.1 mW in the bank bench's power window | release-1.2, sign-off run |
+| static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.38% | release-1.3, sign-off run |
+| bank power | | 19.1 mW in the bank bench's power window | release-1.3, sign-off run |
 | benches | every run passes | bank 7 of 7, top 12 of 12 runs (16 of 16 items), transaction table bench | release-1.2 sources |
 | coverage | 90% of lines and branches | bank 100% and 100%, top 99.56% and 99.06% | release-1.2 sources |
 | mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | release-1.2 sources |
@@ -167,6 +175,8 @@ Changes after the freeze:
 | d43eea4 | each ring handshake's receiving side is held in reset while the sending domain is, through a synchronizer of that domain's reset | a core reset released shortly after a ring reset took a stale configuration transfer and gave a REQ credit with `ring_rst_n` held (ring reset run, `reset_ring_held_short`) |
 | e472310 | `CTRL` strobes waiting for the next transfer are cleared while the core is in reset | a BIST start or log clear written during a core reset ran after it (core reset run, `reset_core_ctrl_write`) |
 | 6d876ca, 21697b2, 29e6ebb | a CompAck that several lines or entries expect (same SrcID and TxnID) goes to the oldest: each read keeps a count of the older lines and entries that expect it, marked in the cycle after its allocation and counted in the next, and counted down in the cycle after each such CompAck | a CompAck for an older read freed a younger read's tracker line after the cluster reused the TxnID, and a snoop of that line reached the cluster ahead of its data (ordering run, `ordering_ack_age_tracker`, `ordering_ack_age_write_ack`, `ordering_ack_age_held_entries`, `ordering_ack_age_freed_line`) |
+| 095a6d7 | the unmatched-response check ORs the CompAck tracker's and the entries' CompAck matches directly, not through the CompAck pick | release 1.3's third layout run: `rsp_error` read -63.0 ps after the tree's repair, 1,079 ps of data path from the RSP input register through the pick's serial chain (runs/release-1.3.rst) |
+| 573994d | each CompAck tracker line's field clock gate is enabled by port a's registered move candidate and the free-slot bit, not by the move decision; a slot that is not taken stays invalid | release 1.3's fourth layout run routed at -59.0 ps, and its worst paths after the tree and at global route ended at those gates' enables, from the RSP input register through every request entry's CompAck match and the move decision (runs/release-1.3.rst) |
 
 ## Layout of the repository
 
@@ -208,11 +218,14 @@ model` only, rumur (Debian package `rumur`).
 ## Open items
 
 Neither release 1.2's nor release 1.3's top is signed off (see Release 1.3 and Release
-1.2). Release 1.3's layout run is to be taken through the ECO stage, the path stage and
-sign-off; its ECO stage must recover the -59.0 ps of the routed database, and a field
-clock gate enable of the CompAck tracker that no longer waits for the move decision (as
-the tracker's successor field already does) would take the new gate level off the worst
-paths. The bank signs off. signoff/pending is empty.
+1.2). Release 1.3's layout run is to be taken through the rest of its ECO stage, the path
+stage, the final stage and sign-off, and the top's netlist checks and flat timing run on
+its final databases. The bank signs off. signoff/pending is empty.
+
+- The top's router runs wires up the 0.54 um gap that a bank's abstract leaves between
+  its edge and its obstructions, and a jog onto the gap's last track breaks the spacing
+  to the obstruction. The ECO clean-up mends such a violation after the fact; the gaps
+  are not blocked ahead of routing, since that reruns the top from its global route.
 
 - The chain's stitching by location joins flops in the channel above the lower banks
   with flops in the north strip across an upper bank, and placement cannot buffer such a
