@@ -190,7 +190,7 @@ The ECO stage was started again with that change (33b33c7). Its first round ende
 route with the violation in the same gap, at (156.91, 158.90) um; the clean-up put an M2
 obstruction over (156.384, 153.904) - (161.924, 163.922) um and saved the database with
 the violating net and the 71 nets near it unrouted. The next session routed them from
-469 violations to none in seven iterations and removed the obstruction. After the first
+469 violations to none in six iterations and removed the obstruction. After the first
 round: setup -48.6 ps, hold +2.5 ps (slow) and -4.4 ps (fast), on the round's
 extraction. The settling and buffering rounds, the path stage and the final stage were
 still to run when this was written.
