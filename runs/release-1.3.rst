@@ -192,5 +192,16 @@ obstruction over (156.384, 153.904) - (161.924, 163.922) um and saved the databa
 the violating net and the 71 nets near it unrouted. The next session routed them from
 469 violations to none in six iterations and removed the obstruction. After the first
 round: setup -48.6 ps, hold +2.5 ps (slow) and -4.4 ps (fast), on the round's
-extraction. The settling and buffering rounds, the path stage and the final stage were
-still to run when this was written.
+extraction. The settling round (767 cells, 2,267 nets routed again, no router violation) gave
+-48.3 ps of setup, +3.4 ps (slow) and -2.9 ps (fast) of hold. The buffering round's
+detailed route (82 cells, 623 nets) stopped with DRT-1231 on
+``u_engine/u_tt/g_entry[7].u_entry/txn_n[6]$_DFF_P_/SE``; the stage saved the
+database with the 40 nets around that cell and the round's nets unrouted and ended with
+status 3, as 573994d made it do. The next session loaded that database, and its
+detailed route reported pins that the nets' guides do not reach ("pin not visited") on
+11,786 lines, then 764 connectivity breaks, and ended in a segmentation fault. The
+scratch trial of 573994d had injected the stop after a complete route, so it did not
+show this. The run ended there; the path stage, the final stage and the top's sign-off
+were not run. The resumed session does not run a global route of its own, so the nets
+that lost their wires keep the guides that the stopped session's route left; whether
+those guides are what is broken was not found.

@@ -92,6 +92,9 @@ proc eco_detailed_route {} {
 # saves the database with those nets unrouted, writes what the next session
 # needs, and ends with status 3; make then starts the stage again, which
 # routes the unrouted nets in a new session. The count of tries goes with it.
+# The new session has routed cleanly after a clean-up's stop, but not after
+# a real DRT-1231 stop, where its route found pins that the nets' guides do
+# not reach and crashed (README, open items).
 proc route_again {block nets} {
   destroy_wires $block $nets
   set row_height [[placement_site] getHeight]

@@ -48,7 +48,7 @@ scripts into an empty build folder. The bank's netlist is release 1.2's; its rou
 database here differs slightly from the earlier build's, and it signs off on its GDS
 (SIGNOFF PASS, 28 checks, setup +14.5 ps, hold +9.2 ps, 19.12 mW). The top synthesises
 to 47,822 cells (44,154 in release 1.2). Its layout run, with the Makefile's scripts and
-thread counts, was in its ECO stage when this was written:
+thread counts, stopped in its ECO stage:
 
 | stage | setup, slow corner | hold, slow | hold, fast |
 | --- | --- | --- | --- |
@@ -57,6 +57,12 @@ thread counts, was in its ECO stage when this was written:
 | global route, after repair, no overflow | +0.4 ps | +22.6 ps | +1.2 ps |
 | detailed route, extracted, 2 router violations | -42.6 ps (`scan_out[15]`) | -1.1 ps | -7.8 ps |
 | ECO stage, first round, 0 router violations | -48.6 ps | +2.5 ps | -4.4 ps |
+| ECO stage, settling round, 0 router violations | -48.3 ps | +3.4 ps | -2.9 ps |
+
+The buffering round's detailed route stopped with DRT-1231; the stage saved its database
+with the nets around the named cell unrouted and was started again, and the new
+session's route found pins that those nets' guides do not reach and ended in a
+segmentation fault (runs/release-1.3.rst).
 
 The router left two spacing violations to bank 1's obstruction, one of them a jog into
 the 0.54 um gap that the bank's abstract leaves at its west edge, which the ECO round's
@@ -218,9 +224,11 @@ model` only, rumur (Debian package `rumur`).
 ## Open items
 
 Neither release 1.2's nor release 1.3's top is signed off (see Release 1.3 and Release
-1.2). Release 1.3's layout run is to be taken through the rest of its ECO stage, the path
-stage, the final stage and sign-off, and the top's netlist checks and flat timing run on
-its final databases. The bank signs off. signoff/pending is empty.
+1.2). Release 1.3's layout run is to be taken through its ECO stage again, the path stage, the
+final stage and sign-off, and the top's netlist checks and flat timing run on its final
+databases. The ECO stage's new session after DRT-1231 fails on a real stop (pins that
+the unrouted nets' guides do not reach, then a segmentation fault) and must be mended
+first: it was tried only with an injected stop after a complete route. The bank signs off. signoff/pending is empty.
 
 - The top's router runs wires up the 0.54 um gap that a bank's abstract leaves between
   its edge and its obstructions, and a jog onto the gap's last track breaks the spacing
