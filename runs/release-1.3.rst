@@ -202,6 +202,7 @@ detailed route reported pins that the nets' guides do not reach ("pin not visite
 11,786 lines, then 764 connectivity breaks, and ended in a segmentation fault. The
 scratch trial of 573994d had injected the stop after a complete route, so it did not
 show this. The run ended there; the path stage, the final stage and the top's sign-off
-were not run. The resumed session does not run a global route of its own, so the nets
-that lost their wires keep the guides that the stopped session's route left; whether
-those guides are what is broken was not found.
+were not run. The saved database (route_resume.odb, read afterwards in a session of its
+own) holds 663 signal nets without wires, and 387 of them have no route guides at all:
+the stopped route had taken them. The resumed session runs no global route of its own,
+so those nets reach the detailed router without guides.

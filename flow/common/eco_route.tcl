@@ -94,7 +94,8 @@ proc eco_detailed_route {} {
 # routes the unrouted nets in a new session. The count of tries goes with it.
 # The new session has routed cleanly after a clean-up's stop, but not after
 # a real DRT-1231 stop, where its route found pins that the nets' guides do
-# not reach and crashed (README, open items).
+# not reach and crashed: the stopped route had taken the guides of 387 of
+# the 663 nets that it left without wires (README, open items).
 proc route_again {block nets} {
   destroy_wires $block $nets
   set row_height [[placement_site] getHeight]

@@ -228,7 +228,9 @@ Neither release 1.2's nor release 1.3's top is signed off (see Release 1.3 and R
 final stage and sign-off, and the top's netlist checks and flat timing run on its final
 databases. The ECO stage's new session after DRT-1231 fails on a real stop (pins that
 the unrouted nets' guides do not reach, then a segmentation fault) and must be mended
-first: it was tried only with an injected stop after a complete route. The bank signs off. signoff/pending is empty.
+first: it was tried only with an injected stop after a complete route. In the saved
+database of the failed run, 387 of the 663 nets left without wires had no route
+guides, which the resumed session does not make again. The bank signs off. signoff/pending is empty.
 
 - The top's router runs wires up the 0.54 um gap that a bank's abstract leaves between
   its edge and its obstructions, and a jog onto the gap's last track breaks the spacing
