@@ -282,9 +282,6 @@ guides, which the resumed session does not make again. The bank signs off. signo
   and the partner frees a TxnID when a CompAck with it is sampled, even while a read
   that reused it is still open. The ordering run's CompAck-age cases send nothing else
   from the reader, so they do not depend on the last point.
-- With the tracker full, a read held in the table for its CompAck moves into a tracker
-  line as soon as one is freed, while Interface, "Flows" says that it stays in the table
-  until the CompAck. Both keep the line held until its CompAck; this was not changed.
 - The ordering run's CompAck-age cases sweep the older read over every request entry and
   every tracker line; the tracker sweep assumes that a line moving into the tracker takes
   the lowest free one, which the ports do not show and no document states. An entry held
