@@ -80,22 +80,24 @@ proc eco_detailed_route {} {
 # The given nets lose their wires and are routed again; the result is the
 # number of router violations left. A detailed route on a routed database
 # can stop on a pin without an access point on a net that kept its wire
-# (DRT-1231). The nets of that pin's cell and its neighbours then lose their
-# wires too, with the given nets, since the stopped route leaves those
-# part-done; up to three times, and after that every signal wire.
+# (DRT-1231). In a session without a resume file, the nets of that pin's cell
+# and its neighbours then lose their wires too, with the given nets, since the
+# stopped route leaves those part-done; up to three times, and after that
+# every signal wire.
 #
 # The router keeps its own copy of the design after it stops, and a second
 # route in the same session starts from that copy's violations: release 1.3's
 # top stopped 80% into its ECO's first route with 14,512 violations, and the
 # same session's second route started from them and ended with 15,470 after
 # clean-up. A stage that names a resume file (route_resume_file) therefore
-# saves the database with those nets unrouted, writes what the next session
-# needs, and ends with status 3; make then starts the stage again, which
-# routes the unrouted nets in a new session. The count of tries goes with it.
-# The new session has routed cleanly after a clean-up's stop, but not after
-# a real DRT-1231 stop, where its route found pins that the nets' guides do
-# not reach and crashed: the stopped route had taken the guides of 387 of
-# the 663 nets that it left without wires (README, open items).
+# saves the database and what the next session needs, and ends with status
+# 3; make then starts the stage again, which routes the nets without wires in
+# a new session. After a stop with DRT-1231 the saved database has no signal
+# wire at all, and the new session routes the whole level again along the
+# round's guides, which the database keeps: a stop in the route's third
+# iteration left wires that the next session could not use, when only the
+# stopped pin's neighbours had been unrouted (release 1.3's top: 1.1 million
+# violations in the new session's first iteration, then a crash).
 proc route_again {block nets} {
   destroy_wires $block $nets
   set row_height [[placement_site] getHeight]
@@ -112,6 +114,15 @@ proc route_again {block nets} {
         lappend insts $inst
       }
     }
+    if {[info exists ::route_resume_file]} {
+      if {$::route_attempt >= 3} {
+        utl::error FLW 39 "the detailed route stopped in [expr {$::route_attempt + 1}] sessions"
+      }
+      puts "eco: every signal wire removed, to be routed again in a new session"
+      destroy_wires $block [signal_nets $block]
+      incr ::route_attempt
+      route_resume_exit
+    }
     if {$::route_attempt >= 3 || ![llength $insts]} {
       puts "eco: every signal wire removed, routing again"
       destroy_wires $block [signal_nets $block]
@@ -122,9 +133,6 @@ proc route_again {block nets} {
       destroy_wires $block [concat $around $nets]
     }
     incr ::route_attempt
-    if {[info exists ::route_resume_file]} {
-      route_resume_exit
-    }
     if {![llength $around]} {
       eco_detailed_route
       break
