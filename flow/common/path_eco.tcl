@@ -220,8 +220,11 @@ proc add_buffers {load points master prefix} {
 # stand, such as across a block. A link from one driver to one load that
 # spans more than a step north to south is drawn through the nearest of the
 # level's channels, with a buffer at each step. Any other gets the largest
-# buffer of its driver's family, at the driver's threshold voltage.
+# buffer of its driver's family, at the driver's threshold voltage, where a
+# buffer drives it; where a register or gate drives it, the violating load
+# gets a buffer of the level's path_eco_drive_buffer at the driver's pin.
 set linked 0
+set driven 0
 foreach pin [slew_violators $build/path_eco_slew.rpt] {
   set load_pin [get_pins -quiet $pin]
   if {[llength $load_pin] != 1} {
@@ -253,7 +256,13 @@ foreach pin [slew_violators $build/path_eco_slew.rpt] {
   set inst [$driver getInst]
   set name [[$inst getMaster] getName]
   if {![is_buffer $inst] || ![regexp {^BUFx\d+f?_(.*)$} $name -> suffix]} {
-    puts "path eco: $pin is driven by [$inst getName] ($name), not a buffer, left"
+    if {![info exists path_eco_drive_buffer]} {
+      puts "path eco: $pin is driven by [$inst getName] ($name), not a buffer, left"
+      continue
+    }
+    puts [format "path eco: %s, driven by %s (%s) from (%.1f, %.1f) at (%.1f, %.1f), given a buffer at the driver" \
+      $pin [$inst getName] $name $x0 $y0 $x1 $y1]
+    incr driven [add_buffers $load_pin [list [list $x0 $y0]] $path_eco_drive_buffer path_eco_drive]
     continue
   }
   set largest [[ord::get_db] findMaster BUFx16f_$suffix]
@@ -285,6 +294,16 @@ foreach path $path_eco_paths {
   }
   set load [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
   incr drawn [add_buffers $load [lrange $points [llength $chain] end] $master path_eco]
+  # An output port's own buffer takes the path's master too: on release
+  # 1.3's final database, scan_out[13]'s BUFx4f took 52 ps, the drawn
+  # BUFx12f stages 33 to 40 ps each, and the path missed by 0.7 ps.
+  if {[[[ord::get_db_block] findBTerm $port] getIoType] eq "OUTPUT"} {
+    set port_buffer [$sink getInst]
+    if {[[$port_buffer getMaster] getName] ne $master} {
+      puts "path eco $port: [$port_buffer getName] [[$port_buffer getMaster] getName] resized to $master"
+      $port_buffer swapMaster $db_master
+    }
+  }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_path_eco.rpt
@@ -302,7 +321,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [neighbour_nets $block $changed [um 0.3] 0]
-puts "path eco: $drawn buffers drawn, $linked on links, [llength $changed] cells added or moved, [llength $touched] nets routed again"
+puts "path eco: $drawn buffers drawn, $linked on links, $driven at drivers, [llength $changed] cells added or moved, [llength $touched] nets routed again"
 set violations [route_again $block $touched]
 if {$violations} {
   set violations [clean_up_violations $block]

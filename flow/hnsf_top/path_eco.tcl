@@ -33,3 +33,9 @@ set path_eco_paths {
 set path_eco_channels {150.4}
 set path_eco_link_step 45.0
 set path_eco_link_buffer BUFx12f_ASAP7_75t_L
+
+# A register or gate that the repair leaves driving a load over the slew limit
+# gets a buffer at its pin for that load: on release 1.3's final database the
+# QN of u_mesh_if/u_tx_dat's flit[208] (SDFHx2) drove an inverter 58 um away
+# over 28.6 fF of wire, 340.9 ps against the 320 ps limit at the slow corner.
+set path_eco_drive_buffer BUFx4f_ASAP7_75t_L
