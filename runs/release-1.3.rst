@@ -203,6 +203,85 @@ detailed route reported pins that the nets' guides do not reach ("pin not visite
 scratch trial of 573994d had injected the stop after a complete route, so it did not
 show this. The run ended there; the path stage, the final stage and the top's sign-off
 were not run. The saved database (route_resume.odb, read afterwards in a session of its
-own) holds 663 signal nets without wires, and 387 of them have no route guides at all:
-the stopped route had taken them. The resumed session runs no global route of its own,
-so those nets reach the detailed router without guides.
+own) holds 663 signal nets without wires; 387 signal nets have no route guides, but the
+detailed route stage's database (9_route.odb) has the same count, so the stop had not
+taken them, and the resumed route read the same 598,238 guides as the stopped one. The
+resumed route's first iteration stood at 1,105,946 violations at 20%, where the stopped
+route's had stood at 451: the wires that the stopped route had left in the database
+were not usable by a new session.
+
+The ECO stage's buffering round, resumed
+----------------------------------------
+
+The stage now removes every signal wire after a stop with DRT-1231 and saves, and the
+next session routes the level again along the round's guides, which the database keeps
+(flow/common/eco_route.tcl). A scratch trial on a copy of the bank's ECO database, with
+the router's stop injected, ended the first session with status 3 and no signal wire
+left; the second session routed 15,810 nets with no violation.
+
+The run above was not started again from its routed database. Its saved database
+(route_resume.odb, the round's placement and guides with 663 nets unrouted) had every
+remaining signal wire removed by a one-off session, which leaves it as the new script
+leaves it, and the ECO stage was then run on it in a new session, as make runs it after
+status 3, on 12 threads. Its detailed route took 53 minutes 25 seconds (peak 26.5 GB;
+the bank's stages ran beside it for part of that time) and ended with no violation:
+665,407 um of wire. After the round, on its extraction: setup -50.8 ps, hold +10.1 ps
+(slow) and +2.0 ps (fast).
+
+Path and final stages
+---------------------
+
+The path stage's first run on that database drew ``scan_out[13]`` and ``scan_out[15]``
+(17 buffers) and sized two buffers for slew; its route ended with no violation, and
+the final stage read -0.67 ps of setup on ``scan_out[13]`` and one pin over the slew
+limit, ``u_mesh_if/u_tx_dat/_427_/A`` at 340.9 ps against 320: its driver, the QN of the
+scan flop ``flit[208]`` (SDFHx2), lies 58 um away over 28.6 fF of wire, and the stage
+sized only buffers. On ``scan_out[13]`` the port's BUFx4f took 52 ps, each drawn BUFx12f
+33 to 40 ps. The stage now puts a buffer of the level's ``path_eco_drive_buffer``
+(BUFx4f, LVT) at a non-buffer driver's pin for the violating load, and gives an output
+port's own buffer the path's master. Its second run on the same ECO database added one
+drive buffer at (252.8, 286.3) um and resized ``output13662``; 40 cells added or moved,
+98 nets routed again, no router violation.
+
+Final stage: setup +0.24 ps at the slow corner (``u_engine/u_tt/g_entry[11].u_entry/acked``,
+the CompAck match into a request entry's acknowledge flag; ``g_entry[0]`` +0.40 ps,
+``scan_out[13]`` +3.0 ps), hold +17.8 ps (slow) and +7.1 ps (fast), no slew or
+capacitance violation.
+
+Sign-off and the project's checks
+---------------------------------
+
+Two makes were started side by side on the same build folder after the final stage (the
+bank's sign-off, and the top's netlist checks with flat timing). Both ran the bank's
+synthesis stamp at once; one removed the other's new stamp, make deleted the stamp and
+the bank's netlist, both makes stopped, and a later make (layout figures and the routed
+picture) started the bank again from synthesis and ran it to global route before it was
+stopped. The bank's routed, ECO and final databases, its GDS and its hand-off views were
+not written by it. The dates of the bank's stage results were then set in stage order so
+that make would not run them again, and every later make on this build was a single make.
+
+Sign-off, on the final databases and GDS of this build, with the committed
+configurations:
+
+- bank (``make bank-signoff``, run again on the restreamed GDS): SIGNOFF PASS, 28 checks;
+  setup +14.51 ps, hold +9.152 ps, 19.121 mW, wire 123,861 um.
+- top (``signoff run signoff/hnsf_top.toml -j 6 --record --out build/signoff/top-full
+  -D bank_views=build/hnsf_bank/handoff``, the command of ``make top-signoff``, started
+  after the bank's run had passed): SIGNOFF PASS, 29 checks in 2,340 s. Setup +0.241 ps
+  (slow corner, ``u_mesh_if/u_rx_rsp/stored[9]`` to
+  ``u_engine/u_tt/g_entry[11].u_entry/acked``), output setup +3.0 ps (``scan_out[13]``),
+  hold +17.9 ps (slow) and +7.4 ps (fast, ``mesh_rxdat_flit[82]`` to its input
+  register); port skew 46.8 ps against 55.6 ps, 0 of 812 port registers over; no slew or
+  capacitance violation; 99.73 mW; static IR drop VDD 1.53%, VDD_SW 1.65%, VSS 1.71%
+  against 1.8%; DRC on 193 of 961 windows with no judged marker; wire 665,269 um;
+  32,690 timed endpoints.
+
+The project's checks on the same databases: flat timing over both levels passes in both
+modes at both corners (func: setup +0.2 ps, hold +17.9 ps slow and +7.4 ps fast; shift:
+hold +17.9 ps and +7.4 ps; clock insertion at the slow corner 413.1 to 523.4 ps over
+16,599 registers); the top's netlist checks pass (clamps, scan, four-state reset on the
+RTL and the netlist, BIST clean, with a fault in each bank and in the line buffer, and
+one in each of the 34 SRAMs, power cycle), and so do the bank's on its final netlist;
+SLVT share 0% at both levels; the bank's
+utilization 53.3%; the top's 78.6%. ``make stage-hashes`` wrote the md5 of each stage's
+result (build/stage_hashes.txt).

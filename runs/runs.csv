@@ -85,3 +85,11 @@ release-1.1-eco-2,hnsf_top,functional ECO final (match taken where first there; 
 release-1.1-eco-3,hnsf_top,functional ECO final (new cells LVT at the next drive),9.5,,7.7,,0,,
 release-1.1,hnsf_top,sign-off (setup and hold of the sign-off run),8.9,,7.7,,0,,51644
 release-1.1,hnsf_bank,sign-off (setup and hold of the sign-off run),19.8,,10.2,,0,,15375
+release-1.3,hnsf_top,detail_place (ideal clock),22.8,,,,,,
+release-1.3,hnsf_top,cts (after repair),14.8,,10.0,,,,
+release-1.3,hnsf_top,global_route (after repair),0.4,,1.2,0,,,
+release-1.3,hnsf_top,route (extracted),-42.6,,-7.8,,2,,
+release-1.3,hnsf_top,eco (after the buffering round),-50.8,,2.0,,0,,
+release-1.3,hnsf_top,final (after the path stage),0.24,,7.1,,0,,56402
+release-1.3,hnsf_top,sign-off (setup and hold of the sign-off run),0.24,,7.4,,0,,56402
+release-1.3,hnsf_bank,sign-off (setup and hold of the sign-off run),14.5,,9.2,,0,,15406

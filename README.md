@@ -9,7 +9,7 @@ on) holds the mesh interface, the transient table, the stash converter, the line
 buffer, the snoop fan-out, the power sequencer, the isolation clamps and the register
 ring.
 
-![routed top, release 1.2](runs/hnsf_top_routed.png)
+![routed top, release 1.3](runs/hnsf_top_routed.png)
 
 Release 1.3 is release 1.2 with one more RTL defect mended. A cluster may reuse a read's
 TxnID once it has the read's data, before it sends the read's CompAck, and a CompAck
@@ -19,9 +19,9 @@ later snoop could reach the cluster ahead of that read's data. Each read now cou
 older lines and entries that expect a CompAck with its SrcID and TxnID, and takes one
 only at a count of zero (Microarchitecture, "Transaction table"). Six cases of the top
 bench's ordering run fail on release 1.2 and pass on release 1.3 (runs/release-1.3.rst).
-Release 1.3's bank signs off; its top is being laid out again from its RTL and is not
-yet signed off (Release 1.3 below). The layout and sign-off figures in Targets and results are release
-1.2's (RTL of commit 26cf8ee) unless a row names release 1.3.
+Both levels of release 1.3 were laid out again from their RTL and sign off (SIGNOFF PASS:
+bank 28 checks, top 29; Release 1.3 below). The layout and sign-off figures in Targets and
+results are release 1.3's unless a row names an earlier run.
 
 Release 1.2 is release 1.1 with nine RTL defects mended and the bank leaving a third of
 its M6 tracks to the top's buses (540 of 1,620, where release 1.1 left 464). Five of the
@@ -31,8 +31,8 @@ TxnID and a DAT beat sent after the outbound link's acknowledge fell. The other 
 freed a request entry before its last beat had left, stopped REQ credits after a flit
 beyond them, and let the register ring's handshake carry values and commands across a
 reset. Each has a top-bench case that fails on release 1.1 and passes on release 1.2 (the
-RTL freeze table below, runs/release-1.2.rst). Both levels are laid out again by the
-flow from their RTL; the picture above is that run's routed top.
+RTL freeze table below, runs/release-1.2.rst). Both levels were laid out again by the
+flow from their RTL (Release 1.2 below).
 
 Release 1.1 is commit cc98a51, an ECO on release 1.0's routed top that drops the data of
 a stray DAT flit (runs/release-1.1.rst). Its change is now in rtl/, and its ECO rules
@@ -44,11 +44,14 @@ the build and CI; they run at commit 8d2a65e. Release 1.0 is commit 204cd0b
 ## Release 1.3
 
 Release 1.3's RTL is commit 573994d. Both levels were built again from the committed
-scripts into an empty build folder. The bank's netlist is release 1.2's; its routed
-database here differs slightly from the earlier build's, and it signs off on its GDS
-(SIGNOFF PASS, 28 checks, setup +14.5 ps, hold +9.2 ps, 19.12 mW). The top synthesises
-to 47,822 cells (44,154 in release 1.2). Its layout run, with the Makefile's scripts and
-thread counts, stopped in its ECO stage:
+scripts into an empty build folder, with the Makefile's thread counts. The bank's
+netlist is release 1.2's, and it signs off on its GDS (SIGNOFF PASS, 28 checks, setup
++14.5 ps, hold +9.2 ps, 19.12 mW). The top synthesises to 47,822 cells (44,154 in release
+1.2) and ends with 56,402 outside the banks. It signs off on its GDS: SIGNOFF PASS,
+29 checks, setup +0.24 ps, hold +7.4 ps (fast corner), port skew 46.8 ps against
+55.6 ps, 99.7 mW, static IR drop VDD 1.53%, VDD_SW 1.65% and VSS 1.71% against 1.8%.
+Flat timing over both levels passes in both modes at both corners, and the netlist checks
+pass on both final netlists.
 
 | stage | setup, slow corner | hold, slow | hold, fast |
 | --- | --- | --- | --- |
@@ -58,31 +61,33 @@ thread counts, stopped in its ECO stage:
 | detailed route, extracted, 2 router violations | -42.6 ps (`scan_out[15]`) | -1.1 ps | -7.8 ps |
 | ECO stage, first round, 0 router violations | -48.6 ps | +2.5 ps | -4.4 ps |
 | ECO stage, settling round, 0 router violations | -48.3 ps | +3.4 ps | -2.9 ps |
-
-The buffering round's detailed route stopped with DRT-1231; the stage saved its database
-with the nets around the named cell unrouted and was started again, and the new
-session's route found pins that those nets' guides do not reach and ended in a
-segmentation fault (runs/release-1.3.rst).
+| ECO stage, buffering round, the level routed again, 0 router violations | -50.8 ps | +10.1 ps | +2.0 ps |
+| path stage, 0 router violations | +0.24 ps | +17.9 ps | +7.2 ps |
+| final stage | +0.24 ps | +17.8 ps | +7.1 ps |
+| sign-off | +0.24 ps | +17.9 ps | +7.4 ps |
+| flat timing over both levels, func | +0.2 ps | +17.9 ps | +7.4 ps |
 
 The router left two spacing violations to bank 1's obstruction, one of them a jog into
 the 0.54 um gap that the bank's abstract leaves at its west edge, which the ECO round's
-route made again. The ECO clean-up now blocks the gap around such a violation and routes
-the nets near it in a new session (flow/common/eco_route.tcl); the first round then
-ended with no violation. `scan_out[15]` runs up the gap at the die's west edge behind
-one buffer, as `scan_out[13]` did in release 1.2, and the path stage now draws it through
-the channel between banks 0 and 1 (flow/hnsf_top/path_eco.tcl). Four earlier runs of
-release 1.3's RTL were stopped at placement, global route or in the ECO stage
-(runs/release-1.3.rst). The path stage, the final stage, the top's sign-off, flat timing
-and the netlist checks of the top have not been run on release 1.3; the bank's netlist
-checks pass on its final netlist.
+route made again. The ECO clean-up blocks the gap around such a violation and routes the
+nets near it in a new session (flow/common/eco_route.tcl); the first round then ended
+with no violation. The buffering round's detailed route stopped in its third iteration
+with DRT-1231 (a pin without an access point). A new session could not go on from the
+wires that the stopped route had left: with only the named cell's neighbours unrouted,
+its route stood at 1.1 million violations and crashed. The stage now removes every
+signal wire after such a stop, and the next session routes the level again along the
+round's guides; that route took 53 minutes and ended with no violation.
 
-The path stage now also draws a net that its slew repair leaves over the limit, where
-it links the channel above the lower banks with the north strip across an upper bank,
-up the channel between banks 0 and 1 with a BUFx12f every 45 um. On release 1.2's ECO
-database this gave the scan link that failed release 1.2's sign-off (406 ps) four
-buffers, and the global route's estimate then showed no slew violation; that database
-was not routed and signed off again. The stage draws the level's listed port paths
-whatever the ECO's setup.
+`scan_out[15]` runs up the gap at the die's west edge behind one buffer, as
+`scan_out[13]` did in release 1.2, and the path stage draws it through the channel
+between banks 0 and 1 (flow/hnsf_top/path_eco.tcl). The path stage now also gives an
+output port's own buffer the drawn path's master (`scan_out[13]` missed by 0.7 ps behind
+its BUFx4f) and puts a buffer at a register's pin where the register drives a load over
+the slew limit (a scan flop's QN at 340.9 ps against 320). It also draws a net that its
+slew repair leaves over the limit, where it links the channel above the lower banks with
+the north strip across an upper bank, up the channel between banks 0 and 1 with a
+BUFx12f every 45 um; this build had no such net. The stages, the runs that were stopped
+and the one-off steps of this build are in runs/release-1.3.rst.
 
 ## Release 1.2
 
@@ -113,36 +118,35 @@ sign-off's electrical check failed on three pins; the stage now draws both.
 
 Runs/ has the records of the layout runs named here, and runs/signoff.csv the figures
 of the last recorded sign-off run of each level. Rows marked release-1.3 are of release
-1.3's build (runs/release-1.3.rst), rows marked release-1.2 of release 1.2's build
-(runs/release-1.2.rst); rows that name an earlier run give figures that this
+1.3's build (runs/release-1.3.rst); rows that name an earlier run give figures that this
 build did not remeasure.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | core clock, bank | 1.111 ns at the slow corner, hold at both | +14.5 ps setup, +9.2 ps hold (fast corner), routed and extracted | release-1.3, SIGNOFF PASS |
 | M6 tracks left to the top over each bank | a third (540 of 1,620) | 540, each clear of the bank's supply straps | release-1.2, floorplan check |
-| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +21.6 ps (ideal clock) | release-1.2 |
-| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | -15.2 ps setup (a bank's scan_out to its port), hold +21.7 ps (slow) and +11.2 ps (fast) | release-1.2 |
-| core clock, top, at global route | 1.111 ns setup, hold at both corners | -17.4 ps setup (the same path), hold +14.9 ps (slow) and +5.4 ps (fast), no overflow | release-1.2 |
-| core clock, top, routed | 1.111 ns setup, hold at both corners | -54.4 ps setup and +2.2 ps hold (fast) before the ECO stage; -96.3, -75.9 and -80.5 ps after its three rounds, on `scan_out[13]`; after the path stage +3.9 ps setup, +13.8 ps (slow) and +5.6 ps (fast) hold; sign-off the same | release-1.2, sign-off run |
-| top clock tree, port registers | within 55.6 ps of the registers' mean | 29.8 ps at the slow corner, 0 of 812 port registers over | release-1.2, sign-off run |
-| flat timing over both levels | setup and hold in both modes at both corners | func +3.9 ps setup, hold +13.8 ps (slow) and +5.6 ps (fast); shift hold +13.8 ps (slow) and +5.6 ps (fast) | release-1.2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 of 29 checks: electrical, one pin over the slew limit (`u_engine/u_dispatch/g_bank[1].mask_n[15]`'s scan input, 406 ps against 320 at the slow corner) | release-1.2, sign-off run |
-| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | release-1.2, sign-off run |
-| static IR drop, top | 1.8% | VDD 1.06%, VDD_SW 1.65%, VSS 1.71% | release-1.2, sign-off run |
-| top power | | 98.4 mW in the top bench's workload window, the banks at 19.12 mW each | release-1.2, sign-off run |
-| netlist checks | scan, reset, BIST, clamps, power cycle at both levels | all pass on the final netlists: clamps, scan through every chain, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | release-1.2 |
-| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | release-1.2 |
-| bank utilization | 53% (52% to 54%) | 53.3% on the final database | release-1.2 |
+| core clock, top, placed | 1.111 ns, WNS no worse than about -55 ps | +22.8 ps (ideal clock) | release-1.3 |
+| core clock, top, after the tree's repair | 1.111 ns setup, hold at both corners | +14.8 ps setup, hold +20.5 ps (slow) and +10.0 ps (fast) | release-1.3 |
+| core clock, top, at global route | 1.111 ns setup, hold at both corners | +0.4 ps setup, hold +22.6 ps (slow) and +1.2 ps (fast), no overflow | release-1.3 |
+| core clock, top, routed | 1.111 ns setup, hold at both corners | -42.6 ps setup (`scan_out[15]`), -1.1 ps (slow) and -7.8 ps (fast) hold before the ECO stage; -48.6, -48.3 and -50.8 ps setup after its three rounds; after the path stage +0.24 ps setup, +17.8 ps (slow) and +7.1 ps (fast) hold at the final stage; sign-off +0.24 ps, +17.9 ps and +7.4 ps | release-1.3, sign-off run |
+| top clock tree, port registers | within 55.6 ps of the registers' mean | 46.8 ps at the slow corner, 0 of 812 port registers over | release-1.3, sign-off run |
+| flat timing over both levels | setup and hold in both modes at both corners | func +0.2 ps setup, hold +17.9 ps (slow) and +7.4 ps (fast); shift hold +17.9 ps (slow) and +7.4 ps (fast) | release-1.3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release-1.3, sign-off run |
+| top DRC | no marker beyond the rules that stock blocks break | 0 on 193 of 961 windows | release-1.3, sign-off run |
+| static IR drop, top | 1.8% | VDD 1.53%, VDD_SW 1.65%, VSS 1.71% | release-1.3, sign-off run |
+| top power | | 99.7 mW in the top bench's workload window, the banks at 19.12 mW each | release-1.3, sign-off run |
+| netlist checks | scan, reset, BIST, clamps, power cycle at both levels | all pass on the final netlists: clamps, scan through every chain, four-state reset, BIST with a fault in each of 34 SRAMs, power cycle | release-1.3 |
+| SLVT share | at most 28% | 0% at both levels (LVT and RVT only) | release-1.3 |
+| bank utilization | 53% (52% to 54%) | 53.3% on the final database | release-1.3 |
 | bank hit latency | at most 5 cycles | 3 | bank bench, workload |
 | mesh REQ to first SNP | at most 11 edges | 9 (the latency run prints 10, the edge at which the partner samples the flit) | top bench, latency |
 | requests per 1,000 cycles | at least 1,000 | 1,000 at `TT_DEPTH` 16, 1,000 at 32 | top bench, workload; `make throughput` on release 1.2's RTL |
 | outlines | bank 14,700 to 15,350 um2, top at most 95,000 um2 | bank 14,977 um2, top 90,322 um2 (300.834 x 300.24 um) | bank-11-outline, top-18 |
 | static IR drop, bank | 0.6% | VDD 0.29%, VSS 0.38% | release-1.3, sign-off run |
 | bank power | | 19.1 mW in the bank bench's power window | release-1.3, sign-off run |
-| benches | every run passes | bank 7 of 7, top 12 of 12 runs (16 of 16 items), transaction table bench | release-1.2 sources |
-| coverage | 90% of lines and branches | bank 100% and 100%, top 99.56% and 99.06% | release-1.2 sources |
-| mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | release-1.2 sources |
+| benches | every run passes | bank 7 of 7, top 12 of 12 runs (16 of 16 items), transaction table bench | release-1.3 sources, sign-off runs and CI |
+| coverage | 90% of lines and branches | bank 100% and 100%, top 99.57% and 99.08% | release-1.3 sources, sign-off runs |
+| mutants | 26 of 30 and 14 of 20 | bank 30 and 20, top 30 and 20 | release-1.3 sources, sign-off runs |
 
 In release 1.0's final databases, the design is 4 x 15,374 + 51,526 = 113,022 logic
 cells, against about 113,000 planned (at synthesis 4 x 13,812 + 43,932 = 99,180;
@@ -221,16 +225,28 @@ model` only, rumur (Debian package `rumur`).
 | `make model` | both Murphi models and every counterexample trace (outside CI, about 16 minutes) |
 | `make bench` | both benches under `signoff` |
 
+Run one make at a time in a checkout, with -j for parallel parts: each make runs the
+stages' stamps, and two makes at once can delete each other's stamps and results, which
+then start the stages again (release 1.3's build, runs/release-1.3.rst).
+
 ## Open items
 
-Neither release 1.2's nor release 1.3's top is signed off (see Release 1.3 and Release
-1.2). Release 1.3's layout run is to be taken through its ECO stage again, the path stage, the
-final stage and sign-off, and the top's netlist checks and flat timing run on its final
-databases. The ECO stage's new session after DRT-1231 fails on a real stop (pins that
-the unrouted nets' guides do not reach, then a segmentation fault) and must be mended
-first: it was tried only with an injected stop after a complete route. In the saved
-database of the failed run, 387 of the 663 nets left without wires had no route
-guides, which the resumed session does not make again. The bank signs off. signoff/pending is empty.
+Release 1.3 signs off at both levels; release 1.2's top was not signed off (Release 1.2).
+signoff/pending is empty.
+
+- Release 1.3's top signs off with +0.24 ps of setup, on the CompAck tracker's match
+  into a request entry's `acked` flag (`u_mesh_if/u_rx_rsp/stored[9]` to
+  `u_engine/u_tt/g_entry[11].u_entry/acked`), and `scan_out[13]` has +3.0 ps. Any change
+  to the top's layout or to the views of the bank is likely to need timing repair on
+  these paths again.
+- Release 1.3's top was not built in one make from its routed database: the ECO stage's
+  buffering round was resumed from the database of a session that the earlier script had
+  saved, after a one-off session removed every signal wire from it as the stage's script
+  now does; the path stage, changed after its first run on that ECO database, ran again
+  on it (runs/release-1.3.rst). A build from an empty folder runs the committed scripts from
+  synthesis, and was not repeated.
+- The ECO stage's route after DRT-1231 routes the whole level again (53 minutes for the
+  top); routing only the nets around the stopped pin in a new session did not work.
 
 - The top's router runs wires up the 0.54 um gap that a bank's abstract leaves between
   its edge and its obstructions, and a jog onto the gap's last track breaks the spacing
