@@ -24,8 +24,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)
 # its own scripts and of the stamp before it, and is rewritten only when that
 # hash moves, so dates alone never start a stage. Only the files' contents
 # count, in their order, not their paths.
-stamp = mkdir -p $(@D) && { sha256sum $1 | cut -c1-64; echo '$2'; } | sha256sum >$@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Each stamp writes a file of its own name first, so that two makes that
+# check one stamp at once do not remove each other's (30 of 60 makes failed
+# in pairs with a shared name).
+stamp = mkdir -p $(@D) && new=$$(mktemp $@.XXXXXX) && { sha256sum $1 | cut -c1-64; echo '$2'; } | sha256sum >$$new && \
+  if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@; fi
 
 # The top's stages from the clock tree on run once the bank is routed, with
 # nothing beside them, at a thread count of their own. A stage repeats

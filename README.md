@@ -44,7 +44,8 @@ the build and CI; they run at commit 8d2a65e. Release 1.0 is commit 204cd0b
 ## Release 1.3
 
 Release 1.3's RTL is commit 573994d. Both levels were built again from the committed
-scripts into an empty build folder, with the Makefile's thread counts. The bank's
+scripts into an empty build folder, with the Makefile's thread counts and one step by
+hand in the top's ECO stage (Open items). The bank's
 netlist is release 1.2's, and it signs off on its GDS (SIGNOFF PASS, 28 checks, setup
 +14.5 ps, hold +9.2 ps, 19.12 mW). The top synthesises to 47,822 cells (44,154 in release
 1.2) and ends with 56,402 outside the banks. It signs off on its GDS: SIGNOFF PASS,
@@ -225,9 +226,10 @@ model` only, rumur (Debian package `rumur`).
 | `make model` | both Murphi models and every counterexample trace (outside CI, about 16 minutes) |
 | `make bench` | both benches under `signoff` |
 
-Run one make at a time in a checkout, with -j for parallel parts: each make runs the
-stages' stamps, and two makes at once can delete each other's stamps and results, which
-then start the stages again (release 1.3's build, runs/release-1.3.rst).
+Run one make at a time in a checkout, with -j for parallel parts: two makes can start
+the same stage at once. In release 1.3's build two makes removed each other's stamps,
+and make then deleted a stage's result (runs/release-1.3.rst); each stamp now writes a
+file of its own name first, and 60 makes started in pairs on one stamp then passed.
 
 ## Open items
 
